@@ -1,0 +1,594 @@
+Sungari-RME interface
+=====================
+
+Sungari-RME receives ATM cells from the switch fabric on a 32-bit ingress bus and sends them to the egress traffic
+manager on a matching 32-bit egress bus. A cell on a replication connection leaves once for every leaf of the
+connection. Cells on merge connections are collected into whole AAL5 frames, and each frame leaves on the outgoing VC
+of its merge queue without interleaving with other frames of that queue. The chip is configured by management cells on
+a reserved connection number, and it answers each of them with a reply cell on the egress bus.
+
+This document gives everything that can be seen at the pins. Sizes that follow from the parameter ``MQ_COUNT`` (the
+number of merge queues) are given for the built value, 64.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 66
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``ing_clk``
+     - in
+     -
+     - Fabric clock, 100 MHz, forwarded by the fabric with the ingress bus. Source of ``fab_clk``.
+   * - ``ing_data[31:0]``
+     - in
+     - ``ing_clk``
+     - Ingress cell word.
+   * - ``ing_soc``
+     - in
+     - ``ing_clk``
+     - First word of a cell (the prefix word).
+   * - ``ing_valid``
+     - in
+     - ``ing_clk``
+     - ``ing_data`` and ``ing_soc`` carry a word in this cycle.
+   * - ``ing_ready``
+     - out
+     - none
+     - The fabric may start a cell. Asynchronous to the fabric, which synchronizes it.
+   * - ``egr_clk``
+     - out
+     -
+     - ``fab_clk`` forwarded with the egress bus.
+   * - ``egr_data[31:0]``
+     - out
+     - ``egr_clk``
+     - Egress cell word.
+   * - ``egr_soc``
+     - out
+     - ``egr_clk``
+     - First word of a cell.
+   * - ``egr_valid``
+     - out
+     - ``egr_clk``
+     - ``egr_data`` and ``egr_soc`` carry a word in this cycle.
+   * - ``egr_ready``
+     - in
+     - none
+     - The traffic manager can take another cell. Asynchronous, synchronized in the chip.
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 116.64 MHz. The scan clock in test mode.
+   * - ``rst_n``
+     - in
+     - none
+     - Chip reset, active low, asynchronous.
+   * - ``scan_en``
+     - in
+     - none
+     - Scan shift enable. Low in functional mode.
+   * - ``test_mode``
+     - in
+     - none
+     - Test mode. Low in functional mode.
+
+Ingress and egress words are sampled and launched on the rising edge of their clock. ``ing_clk`` and ``core_clk`` are
+asynchronous to each other.
+
+Cell format
+-----------
+
+A cell is 14 words on either bus: a prefix word, the ATM header without HEC, and 48 bytes of payload in 12 words. The
+first payload byte is in bits 31:24 of the first payload word.
+
+.. list-table:: Ingress cell
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - Prefix. Bits 8:0 are the connection number. Bits 31:9 are ignored.
+   * - 1
+     - Header in NNI format: VPI in bits 31:20, VCI in bits 19:4, PTI in bits 3:1, CLP in bit 0.
+   * - 2 to 13
+     - Payload words 0 to 11.
+
+.. list-table:: Egress cell
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - Prefix. Bits 3:0 are the egress port. Bits 5:4 give the source: 0 for a replication copy, 1 for a merged cell,
+       2 for a management reply. Bits 31:6 are zero.
+   * - 1
+     - Header. For a copy or a merged cell, bits 31:4 are the VPI and VCI of the leaf or of the merge queue, and bits
+       3:0 (PTI and CLP) are those of the ingress cell. For a reply, the header of the management cell unchanged.
+   * - 2 to 13
+     - Payload words 0 to 11, unchanged (for a reply, the reply payload).
+
+A cell is a user cell when PTI bit 2 (header bit 3) is 0. The AAL5 end-of-frame bit is PTI bit 0 (header bit 1) of a
+user cell. A cell with PTI bit 2 set is never an end-of-frame cell.
+
+Ingress bus
+-----------
+
+A cell starts with a word that has ``ing_soc`` high and continues with 13 more words. Cycles with ``ing_valid`` low may
+come between the words of a cell and between cells. ``ing_soc`` is ignored in a cycle with ``ing_valid`` low.
+
+``ing_ready`` high permits the fabric to start a cell. A cell that has been started is always sent whole, whatever
+``ing_ready`` does. ``ing_ready`` is not related to ``ing_clk``, and the fabric sees it two or three cycles late, so it
+may start one more cell up to three ``ing_clk`` cycles after ``ing_ready`` falls. The chip accepts every word of such a
+cell: at most 17 words arrive after ``ing_ready`` falls, and none is lost. A fabric that starts a cell later than that,
+with ``ing_ready`` low, can overflow the ingress FIFO. A word that finds the FIFO full is lost, and the cell is then
+dropped as a framing error.
+
+``ing_ready`` is low while either clock domain is in reset, for the 512 core cycles of the connection table's
+initialization after every core reset, and while the ingress FIFO has fewer than 20 free entries.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+- A word with ``ing_soc`` high before the current cell has 14 words ends that cell as a framing error, and starts a new
+  cell.
+- Words with ``ing_soc`` low while no cell is open are discarded. Each such run of words counts one framing error.
+- A cell that a fabric reset cuts short is a framing error.
+
+A cell with a framing error is dropped whole and counted in ``DROP_FRAMING``. If it was on a merge connection with an
+open frame, that frame is discarded (see `Merge connections`_).
+
+Egress bus
+----------
+
+The chip sends a cell as 14 words on 14 consecutive ``egr_clk`` cycles, with ``egr_valid`` high on each and
+``egr_soc`` high on the first. ``egr_valid`` is low between cells. ``egr_data``, ``egr_soc`` and ``egr_valid`` change
+only after rising edges of ``egr_clk``.
+
+``egr_ready`` high permits the chip to start a cell, and a started cell is always sent whole. The chip synchronizes
+``egr_ready`` in two ``fab_clk`` stages and then decides, so it may start one more cell up to three ``egr_clk`` cycles
+after ``egr_ready`` falls. The traffic manager must accept the rest of a cell in progress and one more cell: at most 17
+words after it lowers ``egr_ready``.
+
+``egr_valid`` is low while the fabric domain is in reset. ``egr_clk`` runs whenever ``ing_clk`` runs.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - ``ing_data``, ``ing_soc``, ``ing_valid`` after ``ing_clk`` at the pin
+     - 1.0 ns minimum, 4.5 ns maximum
+   * - ``egr_data``, ``egr_soc``, ``egr_valid`` after ``egr_clk`` at the pin
+     - 1.0 ns minimum, 5.0 ns maximum, into 10 pF
+   * - Load on every output
+     - 10 pF
+   * - ``ing_clk`` period
+     - 10.0 ns
+   * - ``core_clk`` period
+     - 8.5734 ns (116.64 MHz)
+
+Connections
+-----------
+
+The connection table has 512 entries, one for each connection number. Connection 511 is the management connection:
+its cells go to the management unit whatever entry 511 holds, and entry 511 has no other use.
+
+.. list-table:: Connection table entry (64 bits)
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - type
+     - 0 disabled, 1 replicate, 2 merge, 3 reserved (acts as disabled)
+   * - 11:2
+     - leaf base
+     - First leaf of a replicate connection, 0 to 1023
+   * - 22:12
+     - leaf count
+     - Number of leaves, 0 to 1024. Values above 1024 act as 1024.
+   * - 29:23
+     - merge queue
+     - Merge queue of a merge connection. A merge connection whose queue is ``MQ_COUNT`` or more acts as disabled.
+   * - 31:30
+     - reserved
+     - Written as zero
+   * - 32
+     - open
+     - A frame is being collected (read only)
+   * - 33
+     - discarding
+     - Cells are dropped up to and including the next end-of-frame cell (read only)
+   * - 42:34
+     - head
+     - First slot of the open frame (read only)
+   * - 51:43
+     - tail
+     - Last slot of the open frame (read only)
+   * - 62:52
+     - cells
+     - Cells in the open frame (read only)
+   * - 63
+     - age
+     - Set by the age walk, cleared by every cell of the connection (read only)
+
+Bits 31:0 are the configuration. Bits 63:32 are the merge state, which only the chip writes. Every core reset writes
+all 512 entries to zero.
+
+Leaves and merge queues
+~~~~~~~~~~~~~~~~~~~~~~~
+
+There are 1,024 leaves. Leaf *i* of a connection with leaf base *b* and leaf count *n* is leaf number
+(*b* + *i*) mod 1024, for *i* from 0 to *n* - 1. A leaf word and a merge queue header have the same format.
+
+.. list-table:: Leaf word and merge queue header (32 bits)
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - port
+     - Egress port, sent in the egress prefix
+   * - 27:16
+     - VPI
+     - Outgoing VPI
+   * - 15:0
+     - VCI
+     - Outgoing VCI
+
+Leaf words are not initialized by a reset. Merge queue headers are reset to zero.
+
+Cell processing
+---------------
+
+Each ingress cell is handled by the type of its connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Connection
+     - Outcome
+   * - management (511)
+     - Stored, executed, answered by a reply cell (see `Management`_).
+   * - disabled
+     - Dropped, counted in ``DROP_DISABLED``.
+   * - replicate, leaf count 0
+     - Dropped, counted in ``DROP_NO_LEAF``. No buffer slot is used.
+   * - replicate
+     - Stored once. One copy leaves for each leaf, in leaf order, with the leaf's port, VPI and VCI.
+   * - merge
+     - Collected into its frame, and sent with its whole frame on the merge queue's port, VPI and VCI.
+
+The cell buffer holds 512 cells. An ordinary cell is stored only while more than two slots are free. A management cell
+is stored while any slot is free, so the chip can always be configured. A cell that finds no slot is dropped and counted
+in ``DROP_NO_SLOT``. A slot is freed after the cell's last copy, after a merged cell, and after a reply has been sent
+into the egress FIFO. At idle all 512 slots are free.
+
+Replication waits for nothing at the ingress: cells of replicate connections queue in the buffer in arrival order
+while earlier cells are still being copied, so a connection with 1,024 leaves or a paused egress stalls no ingress
+traffic until the buffer is full.
+
+Merge connections
+~~~~~~~~~~~~~~~~~
+
+A merge connection collects its cells into a frame, in arrival order, until an end-of-frame cell. The whole frame then
+joins its merge queue. Frames from several connections on one queue are sent one after another, each whole, in the
+order in which they completed, so frames never interleave on an outgoing VC.
+
+A frame is discarded in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Cells counted in
+   * - The first cell of a frame finds fewer free slots than the early-discard threshold
+     - ``DROP_DISCARD``
+   * - A cell would make the frame longer than the frame limit
+     - ``DROP_DISCARD``
+   * - A cell of an open frame finds no free slot
+     - ``DROP_NO_SLOT``
+   * - A cell of an open frame has a framing error
+     - ``DROP_FRAMING``
+   * - The connection's type or merge queue is changed by a management write while its frame is open
+     - none (the cells already stored are freed)
+   * - The frame receives no cell during two passes of the age walk
+     - none (the cells already stored are freed)
+
+In each case the cells stored so far are freed without being sent, ``FRAMES_DISCARDED`` counts the frame, and the
+connection then drops its cells up to and including the next end-of-frame cell (counted in ``DROP_DISCARD``). A cell
+that triggers the discard and is itself an end-of-frame cell ends the discard at once. After a management write that
+takes the connection out of merge type, no cells are dropped for the old frame. ``FRAMES_AGED`` also counts frames
+discarded by the age walk.
+
+The age walk visits every connection once in every 2\ :sup:`n+10` core cycles, where *n* is the control register's age
+period (0 turns the walk off). A frame that has received no cell for two visits is discarded, so an unfinished frame
+can never hold its slots for ever.
+
+Management
+----------
+
+A management cell is an ingress cell on connection 511. Its 12 payload words hold four commands of three words each:
+command *k* (0 to 3) is in payload words 3\ *k*, 3\ *k* + 1 and 3\ *k* + 2, as the command word, the data high word
+and the data low word. The commands are executed in order, 0 to 3. After all four, the chip sends the same cell back
+as a reply: the egress prefix has source 2 and the reply port of the control register, the header is the management
+cell's header unchanged, and each command's three words are replaced by its reply.
+
+.. list-table:: Command word
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - opcode
+     - See the command table
+   * - 27
+     - done
+     - Written 1 in every reply
+   * - 26
+     - error
+     - Written 1 in the reply to an unknown opcode (13 to 15) or an address out of range; the command has no effect
+   * - 25:22
+     - latency
+     - In the reply to ``BUF_READ``: core cycles from the registered request to the data's arrival. Zero otherwise.
+   * - 21:0
+     - argument
+     - Address and options, by opcode
+
+The reply keeps the opcode and argument of the command word. A reply's data words are those of the request unless the
+table says otherwise.
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 6 16 26 52
+
+   * - Op
+     - Name
+     - Argument
+     - Effect and reply data
+   * - 0
+     - ``NOP``
+     -
+     - Nothing.
+   * - 1
+     - ``CONN_READ``
+     - 8:0 connection
+     - Data high and low: the 64-bit entry.
+   * - 2
+     - ``CONN_WRITE``
+     - 8:0 connection
+     - Writes the configuration (entry bits 31:0) from data low. Data high and low: the entry after the write.
+   * - 3
+     - ``LEAF_READ``
+     - 9:0 leaf
+     - Data low: the leaf word. Data high: zero.
+   * - 4
+     - ``LEAF_WRITE``
+     - 9:0 leaf
+     - Writes the leaf word from data low. Data low: the leaf word written. Data high: zero.
+   * - 5
+     - ``MQ_READ``
+     - 6:0 queue
+     - Data low: the queue header. Data high: bits 9:0 the cells queued, bit 16 a pending frame, bit 17 the queue is
+       empty.
+   * - 6
+     - ``MQ_WRITE``
+     - 6:0 queue
+     - Writes the queue header from data low. It takes effect at a frame boundary of the queue (while the queue is
+       empty, or after an end-of-frame cell has left), and the command waits for it. Data low: the header written.
+   * - 7
+     - ``CNT_READ``
+     - 3:0 counter
+     - Data low: the counter. Data high: zero.
+   * - 8
+     - ``CTRL_READ``
+     -
+     - Data low: the control register. Data high: zero.
+   * - 9
+     - ``CTRL_WRITE``
+     -
+     - Writes the control register from data low. Data low: the register after the write. Data high: zero.
+   * - 10
+     - ``BUF_READ``
+     - 8:0 slot, 11:9 bank, 12 own slot
+     - Reads one 64-bit word of the cell buffer: data high is bits 63:32 and data low bits 31:0. With bit 12 set the
+       slot is the management cell's own slot, and the word is the one received (the reply is written after all four
+       commands). The latency field gives the read latency.
+   * - 11
+     - ``FABRIC_RESET``
+     -
+     - Resets the fabric clock domain alone (see `Resets`_). The reply is queued after the domain has left reset.
+   * - 12
+     - ``FREE_READ``
+     -
+     - Data low: the number of free slots (0 to 512). Data high: zero.
+
+A queue number of ``MQ_COUNT`` or more is an address out of range. A word of the cell buffer is laid out as follows:
+bank 0 holds the header in bits 63:32 and payload word 0 in bits 31:0; bank *w* (1 to 5) holds payload words
+2\ *w* - 1 and 2\ *w*; bank 6 holds payload word 11 in bits 63:32 and the connection number in bits 8:0; bank 7 holds
+the cell's descriptor, whose content is internal.
+
+Control register
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 14 50
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 9:0
+     - early-discard threshold
+     - 32
+     - A merge frame's first cell is dropped, and the frame discarded, when fewer slots than this are free.
+   * - 20:10
+     - frame limit
+     - 0
+     - Longest frame in cells (1 to 2047). 0 sets no limit.
+   * - 24:21
+     - reply port
+     - 0
+     - Egress port of reply cells.
+   * - 28:25
+     - age period
+     - 8
+     - The age walk visits every connection once in every 2\ :sup:`n+10` core cycles. 0 turns it off.
+   * - 31:29
+     - reserved
+     - 0
+     - Written as zero.
+
+Counters
+~~~~~~~~
+
+All counters are 32 bits, wrap around, are not cleared by reading, and are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Index
+     - Counter
+     - Counts
+   * - 0
+     - ``CELLS_ACCEPTED``
+     - Cells stored in the buffer, management cells included
+   * - 1
+     - ``DROP_DISABLED``
+     - Cells on disabled connections
+   * - 2
+     - ``DROP_FRAMING``
+     - Framing errors
+   * - 3
+     - ``DROP_NO_SLOT``
+     - Cells that found no free slot
+   * - 4
+     - ``DROP_DISCARD``
+     - Cells dropped by a frame discard, early discard included
+   * - 5
+     - ``DROP_NO_LEAF``
+     - Cells on replicate connections with no leaf
+   * - 6
+     - ``FRAMES_DISCARDED``
+     - Merge frames discarded, for any reason
+   * - 7
+     - ``FRAMES_AGED``
+     - Merge frames discarded by the age walk
+   * - 8
+     - ``FRAMES_MERGED``
+     - Merge frames completed and queued
+   * - 9
+     - ``CELLS_SENT``
+     - Cells written into the egress FIFO: copies, merged cells and replies
+   * - 10
+     - ``MGMT_CELLS``
+     - Management cells received
+   * - 11
+     - ``EGRESS_LOST``
+     - Cells lost from the egress FIFO by a fabric reset
+   * - 12 to 15
+     - reserved
+     - Read as zero
+
+Order and contention
+--------------------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Resource
+     - Outcome
+   * - Cell buffer bank
+     - The crossbar gives each requester two of the eight banks in each core cycle, in a fixed rotation, so there is
+       no arbitration and no wait. Accesses to one bank take effect in the order in which they were requested. A read
+       takes 4 core cycles for every bank.
+   * - Connection table entry
+     - A management write to an entry that a cell in flight has read waits until that cell is finished with it, so a
+       cell sees either the old or the new configuration whole. Which one a cell arriving during a write sees is free.
+       A management read returns the entry at some point during the command.
+   * - Buffer slot
+     - A slot is reused only after the last read of its previous cell, so a copy never reads a later cell.
+   * - Merge queue
+     - Frames join a queue whole, in the order in which they completed. A header write takes effect between two
+       frames.
+   * - Copies
+     - The copies of one cell leave in leaf order. Copies for one leaf leave in the order in which their cells
+       arrived on the connection. How copies of different connections interleave is free.
+   * - Egress bus
+     - Replies go first, then copies and merged cells alternate while both are waiting. How frames of different merge
+       queues interleave, and how copies interleave with frames, is free.
+   * - Replies
+     - Replies leave in the order in which their management cells arrived.
+   * - Management commands
+     - The four commands of a cell execute in order, and one cell's commands before the next cell's. A command's
+       effect on traffic starts at a cell boundary; whether a cell in flight during the command sees it is free.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - Resets both clock domains. Every cell in the chip is lost, counters and the control register return to their
+       reset values, and the connection table is written to zero in the 512 core cycles after the release, during which
+       ``ing_ready`` stays low. Leaf words keep their contents. The first cell may start in the first ``ing_clk`` cycle
+       in which the fabric sees ``ing_ready`` high.
+   * - ``FABRIC_RESET`` command
+     - Resets the fabric domain alone, for at least 16 ``ing_clk`` cycles. Words in the ingress FIFO are lost; a cell
+       that was being received is dropped as a framing error, with its slot freed and its merge frame discarded. Cells
+       in the egress FIFO are lost and counted in ``EGRESS_LOST``, and a cell that was being sent is cut short (the
+       traffic manager drops it). A copy that was being written into the egress FIFO is written again in full after the
+       reset. The connection table, the buffer, the queues, the counters and the control register are kept. The reply
+       leaves after the domain has left reset.
+
+While either domain is in reset, ``ing_ready`` and ``egr_valid`` are low. The fabric domain enters and leaves reset on
+``ing_clk`` edges, so the egress bus never changes between ``egr_clk`` edges.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - Pins
+     - Behaviour
+   * - func
+     - ``test_mode`` 0, ``scan_en`` 0
+     - Normal operation
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1
+     - Four scan chains shift on ``core_clk`` at up to 25 MHz. Chain *k* (0 to 3) enters on ``ing_data[k]`` and
+       leaves on ``egr_data[k]``. The fabric registers are clocked by ``core_clk``.
+
+``test_mode`` and ``scan_en`` are static in each mode.
