@@ -1,0 +1,479 @@
+Sungari-RME design plan
+=======================
+
+Sungari-RME is a cell replication and VC-merge engine for OC-48 ATM line cards. It sits between the switch fabric and
+the egress traffic manager, in a 100-lead LQFP with 90 pads, and is built in IHP SG13G2 as one flat chip with its pad
+ring. Cells arrive on a 32-bit source-synchronous ingress bus at 100 MHz, are stored once in a shared buffer of eight
+SRAM banks, and leave on a matching egress bus, either once for every leaf of a point-to-multipoint connection or as
+whole AAL5 frames merged onto an outgoing VC. The core runs at 116.64 MHz, 1.5 times the OC-48 32-bit word rate. The
+chip is configured by management cells on connection 511.
+
+This document is the specification. What is seen at the pins (ports, formats, commands, registers, counters and the
+order rules) is given in the *Sungari-RME interface* document, and is not repeated here.
+
+Function
+--------
+
+Data flow
+~~~~~~~~~
+
+1. The ingress receiver (``ing_rx``) captures the bus on the fabric clock, checks framing and writes each word with its
+   start-of-cell flag into the ingress FIFO, which crosses to the core clock.
+2. The ingress processor (``ing_proc``) reads the prefix word, looks up the connection in the connection table, takes
+   a free slot and writes the cell into the buffer through crossbar port 0. Word *w* of the stored cell goes to bank
+   *w* at the slot's address. Banks 0 to 6 hold the header and payload, and bank 7 holds the cell's descriptor.
+3. By connection type the cell is dropped and counted, handed to replication, appended to a merge frame, or handed to
+   the management unit.
+4. Replication (``repl``) keeps the waiting replication cells in a list linked through their descriptors. Its walker
+   takes one cell at a time, reads the connection's leaves from the two leaf tables and pushes one copy descriptor
+   (slot, leaf word, last) per leaf into the copy queue.
+5. VC merge appends each cell to its connection's open chain, whose head, tail and length are the merge state of the
+   connection table entry. On the end-of-frame cell the chain becomes the pending frame of the connection's merge
+   queue. The frame arbiter grants one pending frame at a time, and the linker appends it whole to the queue's list.
+6. The egress scheduler (``egr_sched``) picks the next cell from the reply queue, the copy queue or a merge queue,
+   reads its words through crossbar port 1, rewrites the header and writes the 14 words into the egress FIFO. It frees
+   the slot after the cell's last word has entered the FIFO: after the last copy, after every merged cell and after
+   every reply. It also drains the discard list, freeing each slot without sending.
+7. The egress transmitter (``egr_tx``) sends each cell on the fabric clock once ``egr_ready`` permits and forwards the
+   fabric clock on ``egr_clk``.
+
+Cell storage
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bank
+     - Word at the slot's address
+   * - 0
+     - header (bits 63:32), payload word 0
+   * - 1 to 5
+     - payload words 2\ *w* - 1 and 2\ *w*
+   * - 6
+     - payload word 11 (bits 63:32), connection number (bits 8:0)
+   * - 7
+     - descriptor: next slot (8:0), end of frame (9), leaf base (19:10), leaf count (30:20)
+
+The next-slot field links a cell to the following cell of its list: an open chain, a merge queue, the discard list or
+the replication wait list. It is written by a masked write of bits 8:0 alone, which is the only use of the SRAM's bit
+mask. The descriptor of a new cell is written with the cell, with next slot 0.
+
+Queues and lists
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - List
+     - Kept in
+     - Contents
+   * - open chain
+     - connection table
+     - the cells of a frame still being received (head, tail, cells)
+   * - pending frame
+     - merge, one per queue
+     - a completed frame waiting for the arbiter
+   * - merge queue
+     - merge, ``MQ_COUNT``
+     - head, tail, cells, outgoing header, frame boundary flag
+   * - discard list
+     - merge
+     - the cells of discarded frames, waiting to be freed
+   * - replication wait list
+     - repl
+     - replication cells waiting for the walker (head, tail, count)
+   * - copy queue
+     - repl, 8 entries
+     - copy descriptors (slot, leaf word, last)
+   * - reply queue
+     - mgmt, 4 entries
+     - slots of answered management cells
+
+Every slot is in exactly one of these places, or free, or in ``ing_proc`` while its cell is being written. A list is
+appended to by a masked write of the old tail's next field. When the egress scheduler or the walker takes the last
+element of a list while an append to that list is in flight, the next slot comes from the append, not from the
+descriptor it read.
+
+Discard, slot and frame rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two slots are kept for management cells: an ordinary cell is stored only while more than two slots are free. A merge
+frame is discarded when one of its cells is dropped, when it would pass the frame limit, when its first cell finds fewer
+free slots than the early-discard threshold, when a management write changes its connection's type or queue, and when
+the age walk finds it without a new cell for two passes. The chain built so far goes to the discard list, and the
+connection drops its cells up to and including the end-of-frame cell. Open frames therefore never hold every slot,
+whether their sources keep sending or stop.
+
+A replicate connection with a leaf count of 0 drops its cells before a slot is taken, so a connection enabled before
+its first leaf is added loses no slot.
+
+Ingress never waits for replication: a cell that finds the walker busy joins the wait list in the buffer. ``ing_proc``
+waits only for the frame arbiter (one pending frame per queue), for the management queue (four cells) and for its
+crossbar phase.
+
+Management
+~~~~~~~~~~
+
+A management cell is stored like any cell. The management unit (``mgmt``) reads its command words through crossbar
+port 3, executes the four commands against the connection table, the leaf tables, the merge queue registers, the
+counters, the cell buffer or the control register, writes the reply words into the same slot and queues the slot on the
+reply queue. Management writes to the connection table use the bit mask and change only the configuration. A write to an
+entry that a cell in flight has read waits for that cell's write-back. A merge queue header write waits for a frame
+boundary of the queue.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 77
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``ing_rx``
+     - fabric
+     - pad capture registers, framing check, write side of the ingress FIFO, ``ing_ready``
+   * - ``cdc_fifo``
+     - both
+     - Gray-pointer asynchronous FIFO of 32 entries, used for ingress and egress
+   * - ``ing_proc``
+     - core
+     - cell parse, connection lookup with merge-state forwarding, slot allocation, buffer writes (port 0), dispatch
+   * - ``conn_table``
+     - core
+     - connection table SRAM, reset walk, age walk, entry locks
+   * - ``slot_pool``
+     - core
+     - free-slot bitmap in 512 flops with a prefetched free slot
+   * - ``cell_xbar``
+     - core
+     - four-requester, eight-bank crossbar with bank input and output registers and the eight bank SRAMs
+   * - ``repl``
+     - core
+     - replication wait list, leaf walker, two leaf SRAMs, copy queue
+   * - ``merge``
+     - core
+     - merge queue registers, pending frames, frame arbiter, discard list, linker (port 2)
+   * - ``egr_sched``
+     - core
+     - cell scheduler, buffer reads (port 1), header rewrite, slot free, discard drain
+   * - ``egr_tx``
+     - fabric
+     - read side of the egress FIFO, ``egr_ready`` synchronizer, output registers, forwarded clock
+   * - ``mgmt``
+     - core
+     - command execution (port 3), counters, control register, reply queue, fabric reset command
+   * - ``clk_rst``
+     - both
+     - clock gate per unit, test clock multiplexer, reset synchronizers
+   * - ``sungari_core``
+     -
+     - the units above
+   * - ``sungari``
+     -
+     - pad ring and ``sungari_core``
+
+SRAMs, clock gates, the test clock multiplexer, synchronizers and reset synchronizers sit behind wrappers
+(``ram_512x64``, ``ram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync``).
+
+Crossbar
+~~~~~~~~
+
+The crossbar has four requesters (0 ``ing_proc``, 1 ``egr_sched``, 2 the linker in ``merge``, 3 ``mgmt``) and eight
+banks. A free-running two-bit phase *p* assigns the banks: in phase *p*, requester *r* owns banks (*r* + *p*) mod 4 and
+(*r* + *p*) mod 4 + 4. A requester registers a request only for a bank that it owns in the cycle in which the request
+is presented, so there is no arbitration and no stall. The phase counter is replicated in each requester, with the
+same reset and the same ungated clock.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register
+   * - 0
+     - request register in the requester
+   * - 1
+     - bank input register, placed at the bank's pins
+   * - 2
+     - SRAM captures address, data and enables
+   * - 3
+     - bank output register, placed at the DOUT pins
+   * - 4
+     - return register in the requester, through the 8-to-1 return multiplexer
+
+A read therefore takes exactly four core cycles for every bank. Accesses to one bank take effect in the order in
+which their requests were registered. A slot is freed only after the last read of it has been registered, so a new
+cell in that slot is never read by an old copy.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.5734 ns
+     - 0.26 ns, 0.05 ns
+   * - ``fab_clk``
+     - pad ``ing_clk``
+     - 10.0 ns
+     - 0.30 ns, 0.05 ns
+   * - ``egr_clk``
+     - generated on port ``egr_clk`` from ``fab_clk``
+     - 10.0 ns
+     - 0.30 ns, 0.05 ns
+   * - ``scan_clk``
+     - pad ``core_clk``, mode shift
+     - 40.0 ns
+     - 0.26 ns, 0.05 ns
+
+``core_clk`` and ``fab_clk`` are asynchronous. Signals cross between them only through the two FIFOs (Gray pointers
+through two-flop synchronizers) and through single-bit synchronizers for levels: the core's readiness into ``ing_rx``,
+the fabric reset request into the fabric domain, and its release back into the core.
+
+Every unit's clock passes through its own clock gate, enabled while the unit has work. Synthesis adds a gate for each
+register bank with an enable, above all the merge queue registers. The crossbar's phase counter and the requesters'
+copies of it, the FIFO pointer synchronizers and the ``egr_ready`` synchronizer sit on ungated branches, so they keep
+counting and see new work while a unit is idle. ``ing_rx``'s gate is closed only while the fabric domain is in reset.
+In test mode the clock multiplexer gives the fabric registers ``core_clk``, so one scan clock shifts every chain, and
+``scan_en`` opens every clock gate.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a reset synchronizer in each domain, which ``test_mode``
+bypasses. It resets both domains. After every core reset, ``conn_table`` writes all 512 entries to zero (disabled, no
+open frame) in 512 cycles, and ``ing_ready`` stays low until the walk ends, so no open-frame state survives a reset.
+
+The ``FABRIC_RESET`` command resets the fabric domain alone. It is a pulse: ``mgmt`` holds the request for 64 core
+cycles, then releases it, so the domain always comes out of reset, and the reply is queued after the release. The
+request passes a synchronizer on ``fab_clk``, so the fabric domain enters and leaves reset on ``fab_clk`` edges and the
+egress bus never changes between edges.
+
+Each FIFO is reset as a whole. The core sides (the ingress FIFO's read side and the egress FIFO's write side) are held in
+reset with the fabric side and released only after the fabric side's release has come back through a synchronizer.
+``ing_proc`` is not reset: a cell that it was receiving is ended through the framing-error path, which returns its slot,
+discards its merge frame, writes back its entry and releases the entry's lock, before the FIFO's read side leaves reset.
+Cells already in the egress FIFO are lost and counted, and the copy that ``egr_sched`` was writing is written again from
+its first word, because its slot is still held. A cell cut short on either bus is dropped by its receiver.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Part
+     - ``rst_n`` (both domains)
+     - ``FABRIC_RESET`` (fabric alone)
+   * - ingress FIFO and ``ing_rx``
+     - reset
+     - reset, words lost, partial cell dropped as a framing error
+   * - ``ing_proc``
+     - reset
+     - kept, partial cell ended through the framing-error path
+   * - connection table
+     - written to zero in 512 cycles
+     - kept
+   * - buffer, lists, queues, counters, control register
+     - reset (the buffer's contents are unused)
+     - kept
+   * - egress FIFO and ``egr_tx``
+     - reset
+     - reset, cells lost and counted, cell in transmission cut short
+   * - ``egr_sched``
+     - reset
+     - kept, the cell being written is written again
+   * - ``ing_ready``, ``egr_valid``
+     - low until the walk ends / low
+     - low during the reset
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``core_clk``, ``fab_clk``, ``egr_clk``
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk``
+
+Scan uses four chains of about equal length. Chain *k* enters on ``ing_data[k]``, follows the data flow from the
+ingress registers to the egress registers, and leaves on ``egr_data[k]``, whose output register is the chain's last
+flop. A lockup latch is placed where a chain passes between the two clock trees. No chain ends on the first stage of a
+synchronizer. The chip is one level, so flat timing across a hierarchy does not apply.
+
+Ports and pads
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Side
+     - Pads in order
+   * - West, south to north (22)
+     - ``ing_data[0]`` to ``[5]``, VDD, VSS, ``ing_data[6]`` to ``[11]``, ``rst_n``, IOVDD, ``ing_data[12]`` to ``[17]``
+   * - North, west to east (22)
+     - ``ing_clk``, ``ing_data[18]`` to ``[24]``, VDD, ``core_clk``, VSS, ``ing_data[25]`` to ``[31]``, IOVSS,
+       ``ing_soc``, ``ing_valid``, ``ing_ready``
+   * - East, north to south (23)
+     - ``egr_data[0]`` to ``[5]``, VDD, VSS, ``egr_data[6]`` to ``[11]``, ``scan_en``, IOVDD, IOVSS,
+       ``egr_data[12]`` to ``[17]``
+   * - South, east to west (23)
+     - ``egr_clk``, ``egr_data[18]`` to ``[24]``, VDD, VSS, ``egr_data[25]`` to ``[31]``, IOVDD, IOVSS, ``egr_soc``,
+       ``egr_valid``, ``egr_ready``, ``test_mode``
+
+Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut30mA``, the strongest output pad of the kit. The 10 pF
+board load is above every output pad's rated capacitance (2.6 pF at the slow corner for 30 mA) but inside its tables,
+so the pads' outside pins are listed in the sign-off configuration as board loads held to the tables' range. The
+forwarded clocks sit at the corners, in the middle of their buses, and the extra I/O supply pads stand beside the
+egress outputs that switch 10 pF.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros cover 1.510 mm\ :sup:`2`: nine 784.48 um by 191.34 um 512x64 macros (1.351 mm\ :sup:`2`) and two
+416.64 um by 191.34 um 512x32 macros (0.159 mm\ :sup:`2`). With the first estimate of 1.2 mm\ :sup:`2` of standard
+cells after scan, clock tree and repair, 56% utilization (standard cells and macros over the core) needs a core of
+4.84 mm\ :sup:`2`, a square of 2,200 um. The die adds 365 um on each side (seal ring and bond pads 140 um, pad 180 um,
+core ring 45 um), 2,930 um. Each side then has 2,930 - 2 x 140 - 2 x 180 = 2,290 um of pad row, room for 28 pads of
+80 um against at most 23. The pad ring alone would allow a die of 23 x 80 + 640 = 2,480 um, so the die is set by the
+core. The flow derives the outline from the synthesized standard-cell area, with the growth factor for scan, tree and
+repair stated in its floorplan settings.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+SRAM pins are all on one long edge (the bottom edge in R0), with address and control near the middle and data along the
+whole edge.
+
+- The eight banks form a band across the middle of the core, in two columns of four. Banks 0 to 3 sit against the west
+  core edge and banks 4 to 7 against the east edge. In each column the banks face each other in pairs across two
+  horizontal channels of about 110 um (upper bank R0 with pins down, lower bank MX with pins up), and the two inner
+  banks sit back to back. The band is about 1,000 um tall.
+- The channels open onto a central spine of 2,200 - 2 x 784.48 = 631 um, which holds the crossbar's multiplexers. The
+  bank input and output registers sit in the channels against the pins.
+- The connection table sits in the north-west corner of the core, pins down, with ``ing_rx``, the ingress FIFO,
+  ``ing_proc``, ``slot_pool`` and ``mgmt`` between it and the band.
+- The two leaf tables sit side by side in the south-east corner, pins up, with ``repl``, the merge queue registers,
+  ``egr_sched``, the egress FIFO and ``egr_tx`` between them and the band.
+- Macros keep a 10 um halo, and soft blockages keep the placer out of the narrow gaps between macros.
+
+Power grid
+~~~~~~~~~~
+
+A core ring on TopMetal1 and TopMetal2 is fed by the four core supply pairs, one on each side. TopMetal1 and TopMetal2
+straps cross the whole core, Metal1 rails feed the rows, and Metal5 straps over each SRAM cross its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. Signals use Metal1 to Metal5 only. Static IR drop is at most 3% on each rail (36 mV of
+1.2 V at the typical corner), with the supply pads as the only sources. With four feeds, each rail's current enters the
+ring at four points at most 1,100 um from any spot of the core along the ring, and the straps carry it inward over at
+most 1,100 um on TopMetal2.
+
+Timing budgets
+--------------
+
+SRAM read stage
+~~~~~~~~~~~~~~~
+
+Clock to ``A_DOUT`` is 6.42 to 6.56 ns at the slow corner (6.74 to 6.89 ns with the 5% derate). With the 0.26 ns
+uncertainty and a scan flop's setup of about 0.31 ns, the stage uses about 7.46 ns of the 8.573 ns period. The
+remaining 1.1 ns covers clock skew and the ``A_DOUT`` wire, so each bank output register sits within about 50 um of its
+pin and has no logic in front of it. The same holds for the connection table and the leaf tables.
+
+SRAM input hold and the early SRAM clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM inputs have long hold times: about 1.05 ns for ``A_DIN`` and 0.85 ns for ``A_ADDR`` at the slow corner with sharp
+edges, and about 0.45 ns at the fast corner, against 0.2 to 0.4 ns of clock-to-output and wire from the bank input
+registers. Each SRAM's ``A_CLK`` is therefore taken from one tree level above its bank registers, so that it arrives
+about 0.8 ns early at the slow corner and 0.35 ns early at the fast corner. This clears most of the input hold
+(slow: 1.05 - 0.8 = 0.25 ns needed against 0.2 to 0.4 ns available) and adds the same 0.8 ns to the read stage. The
+input stage, whose SRAM setup is under 0.5 ns, keeps ample slack. Hold repair covers what is left, and its cells are
+counted.
+
+Crossbar stages
+~~~~~~~~~~~~~~~
+
+The request stage (edge 0 to 1) runs from a requester's register through the bank's 4-to-1 multiplexer to the bank
+input register, and the return stage (edge 3 to 4) from a bank output register through the requester's 8-to-1
+multiplexer to its return register. Each crosses at most about 2.6 mm of wire, buffered and with no pipeline register
+on the way, in a cycle of 8.31 ns after uncertainty. Such a path needs about 3.3 ns. Long paths found at placement are
+fixed in the RTL.
+
+Ingress and egress windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress data arrives 1.0 to 4.5 ns after ``ing_clk`` at the pin and is captured on the next rising edge. The setup side
+leaves 10.0 - 4.5 - 0.3 = 5.2 ns plus the capture flop's clock insertion for the data's wire and setup. The hold side
+needs the clock insertion at the capture flops to stay under 1.0 ns less their hold and 0.05 ns, so the capture flops
+sit on a short branch of the fabric tree beside the pads.
+
+Egress data must reach its pins between 1.0 ns and 5.0 ns after ``egr_clk``. Data and the forwarded clock leave through
+the same pad type into the same 10 pF, launched by the same ``fab_clk`` edge, so without added delay the data would
+lead by only its clock-to-output and wire (about 0.4 ns at the fast corner). The pad's fall is also about 0.35 ns faster
+than its rise at the fast corner. Hold repair therefore adds about 1.4 ns of data delay at the fast corner, which grows
+to about 3 ns at the slow corner and leaves about 0.3 ns of the 5.0 ns setup side. This window is reported at the first
+placed timing.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Part (plan estimate)
+     - Flip-flops
+     - Cells
+   * - merge with 64 queues
+     - 5,800
+     - 14,000
+   * - ingress receiver, ingress FIFO, ``ing_proc``
+     - 1,900
+     - 3,800
+   * - crossbar and bank registers
+     - 2,000
+     - 3,500
+   * - ``slot_pool``
+     - 530
+     - 1,800
+   * - egress FIFO, ``egr_tx``, ``egr_sched``
+     - 1,600
+     - 3,500
+   * - ``repl``, ``mgmt``, counters, clocks and resets
+     - 950
+     - 2,700
+   * - total
+     - 12,800
+     - 29,300
+
+The count is the synthesized netlist's logic cells, buffers and tie cells aside. The first synthesis replaces these
+estimates, and ``MQ_COUNT`` is then set within 32 to 96 to come nearest 30,000 cells. The routed totals (clock buffers,
+repeaters, hold cells and ties) are reported beside it.
+
+Verification
+------------
+
+The merge, queue and slot protocol is model-checked in Murphi: one model of its messages and one of the ingress and
+linker pipeline, cycle by cycle. The self-checking top-level testbench drives both buses at their clocks, configures the
+chip by management cells, and checks every egress cell against a reference model written from the interface
+document. Each finding of the design review has a test or run, named in the design review table.
