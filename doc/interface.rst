@@ -316,7 +316,9 @@ A frame is discarded in these cases:
 In each case the cells stored so far are freed without being sent, ``FRAMES_DISCARDED`` counts the frame, and the
 connection then drops its cells up to and including the next end-of-frame cell (counted in ``DROP_DISCARD``). A cell
 that triggers the discard and is itself an end-of-frame cell ends the discard at once. After a management write that
-takes the connection out of merge type, no cells are dropped for the old frame. ``FRAMES_AGED`` also counts frames
+takes the connection out of merge type, no cells are dropped for the old frame. A connection made a merge connection
+again must be enabled at a frame boundary of its source: the chip takes the first cell it sees as the start of a frame,
+so the tail of a frame cut by the write would leave as a short frame of its own. ``FRAMES_AGED`` also counts frames
 discarded by the age walk.
 
 The age walk visits every connection once in every 2\ :sup:`n+10` core cycles, where *n* is the control register's age
