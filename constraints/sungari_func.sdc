@@ -1,0 +1,37 @@
+# functional mode
+set_case_analysis 0 [get_ports test_mode] ;# the clock mux passes ing_clk and the reset synchronizers are in use
+set_case_analysis 0 [get_ports scan_en]   ;# scan shift is off and the clock gates follow their enables
+
+# core clock
+create_clock -name core_clk -period 8.5734 [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# fabric clock
+create_clock -name fab_clk -period 10.0 [get_ports ing_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks fab_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fab_clk]
+
+# forwarded egress clock
+create_generated_clock -name egr_clk -source [get_ports ing_clk] -master_clock fab_clk -divide_by 1 [get_ports egr_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks egr_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks egr_clk]
+
+# clock domain crossings
+# core_clk and fab_clk are asynchronous. Every path between them is held under 8.0 ns, less than one core period,
+# so that the bits of a Gray pointer never arrive a whole cycle apart. Hold between the two has no meaning.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# ingress bus, from ing_clk at the pin
+set_input_delay -clock fab_clk -max 4.5 [get_ports {ing_data[*] ing_soc ing_valid}]
+set_input_delay -clock fab_clk -min 1.0 [get_ports {ing_data[*] ing_soc ing_valid}]
+
+# egress bus, from egr_clk at the pin
+# data must change between 1.0 and 5.0 ns after the forwarded clock's edge
+set_output_delay -clock egr_clk -max 5.0 [get_ports {egr_data[*] egr_soc egr_valid}]
+set_output_delay -clock egr_clk -min -1.0 [get_ports {egr_data[*] egr_soc egr_valid}]
+
+source [file join [file dirname [info script]] sungari_board.sdc]

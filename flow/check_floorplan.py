@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION_PCT = 56.0
+UTILIZATION_TOLERANCE_PCT = 3.0
+SQUARE_TOLERANCE_UM = 5.0
+HALO_UM = 10.0
+EDGE_TOLERANCE_UM = 20.0
+CHAIN_COUNT = 4
+CHAIN_SPREAD_PCT = 5.0
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TOP_SIGNAL_LAYER = "Metal5"
+
+BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+LEAF_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+PINS_DOWN = "N"
+PINS_UP = "FS"
+
+KIT_LEFS = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
+
+def bits(name, first, last):
+    return [f"{name}[{index}]" for index in range(first, last + 1)]
+
+
+# planned pad order: west from the south, north from the west, east from the north, south from the east
+PAD_ORDER = {
+    "west": bits("ing_data", 0, 5) + ["pad_vdd_west", "pad_vss_west"] + bits("ing_data", 6, 11)
+    + ["rst_n", "pad_iovdd_west"] + bits("ing_data", 12, 17),
+    "north": ["ing_clk"] + bits("ing_data", 18, 24) + ["pad_vdd_north", "core_clk", "pad_vss_north"]
+    + bits("ing_data", 25, 31) + ["pad_iovss_north", "ing_soc", "ing_valid", "ing_ready"],
+    "east": bits("egr_data", 0, 5) + ["pad_vdd_east", "pad_vss_east"] + bits("egr_data", 6, 11)
+    + ["scan_en", "pad_iovdd_east", "pad_iovss_east"] + bits("egr_data", 12, 17),
+    "south": ["egr_clk"] + bits("egr_data", 18, 24) + ["pad_vdd_south", "pad_vss_south"]
+    + bits("egr_data", 25, 31) + ["pad_iovdd_south", "pad_iovss_south", "egr_soc", "egr_valid", "egr_ready", "test_mode"],
+}
+
+
+class Failure(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lefs(paths):
+    masters, sites = {}, {}
+    for path in paths:
+        path = os.path.expandvars(path)
+        if not os.path.isfile(path):
+            raise Failure(f"LEF {path} is missing")
+        master, site = None, None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and len(words) > 1 and master is None:
+                site = words[1]
+            elif site and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+                site = None
+            elif words[0] == "MACRO" and len(words) == 2:
+                master = {"class": "", "size": None, "pins": {}}
+                masters[words[1]] = master
+                pin = None
+            elif master is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] in masters and masters[words[1]] is master:
+                master = None
+            elif words[0] == "CLASS" and pin is None:
+                master["class"] = " ".join(word for word in words[1:] if word != ";")
+            elif words[0] == "SIZE":
+                master["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                master["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+            elif pin and words[0] == "DIRECTION":
+                master["pins"][pin]["direction"] = words[1]
+            elif pin and words[0] == "USE":
+                master["pins"][pin]["use"] = words[1]
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters, sites
+
+
+def statements(path):
+    """(line number, words) of each statement, split at the semicolons."""
+    words, start = [], None
+    for number, line in enumerate(open(path, errors="replace"), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        if not words and re.fullmatch(r"\s*END\s+\w+\s*", line):
+            yield number, line.split()
+            continue
+        for word in line.split():
+            if start is None:
+                start = number
+            if word == ";" or (word.endswith(";") and not word.endswith("\\;")):
+                if word != ";":
+                    words.append(word[:-1])
+                yield start, words
+                words, start = [], None
+            else:
+                words.append(word)
+    if words:
+        raise Failure(f"{path}:{start}: statement without its closing semicolon")
+
+
+def read_def(path):
+    if not os.path.isfile(path):
+        raise Failure(f"DEF {path} is missing")
+    design = {"units": None, "die": None, "rows": [], "components": {}, "nets": {}, "layers": defaultdict(set)}
+    skipped = {"VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "BLOCKAGES", "PROPERTYDEFINITIONS",
+               "FILLS", "STYLES", "PINPROPERTIES", "SCANCHAINS", "SLOTS", "PINS"}
+    headers = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "TRACKS", "GCELLGRID", "HISTORY",
+               "COMPONENTMASKSHIFT"}
+    section = None
+    for number, words in statements(path):
+        where = f"{path}:{number}"
+        head = words[0] if words else ""
+        if section:
+            if head == "END" and words[1:] == [section]:
+                section = None
+            elif section in skipped:
+                continue
+            elif head != "-":
+                raise Failure(f"{where}: unparsed line in {section}: {' '.join(words[:6])}")
+            elif section == "COMPONENTS":
+                read_component(design, words, where)
+            else:
+                read_net(design, words, where, section == "SPECIALNETS")
+            continue
+        if head == "END" and words[1:] == ["DESIGN"]:
+            break
+        if head in skipped or head in ("COMPONENTS", "NETS", "SPECIALNETS"):
+            section = head
+        elif head == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+            design["units"] = float(words[3])
+        elif head == "DIEAREA":
+            numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+            design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif head == "ROW":
+            design["rows"].append((words, where))
+        elif head not in headers:
+            raise Failure(f"{where}: unparsed line: {' '.join(words[:6])}")
+    else:
+        raise Failure(f"{path}: no END DESIGN")
+    for key in ("units", "die"):
+        if design[key] is None:
+            raise Failure(f"{path}: no {key.upper() if key == 'units' else 'DIEAREA'} statement")
+    for key in ("components", "nets"):
+        if not design[key]:
+            raise Failure(f"{path}: no {key.upper()} section")
+    if not design["rows"]:
+        raise Failure(f"{path}: no ROW statements, so the core box is unknown")
+    return design
+
+
+def read_component(design, words, where):
+    name, master = plain(words[1]), words[2]
+    component = {"master": master, "status": None, "at": None, "orient": None}
+    at = 3
+    while at < len(words):
+        if words[at] != "+":
+            raise Failure(f"{where}: unparsed component option {words[at]}")
+        option = words[at + 1]
+        if option in ("PLACED", "FIXED", "COVER"):
+            if words[at + 2] != "(" or words[at + 5] != ")":
+                raise Failure(f"{where}: unparsed placement of {name}")
+            component.update(status=option, at=(float(words[at + 3]), float(words[at + 4])), orient=words[at + 6])
+            at += 7
+        elif option in ("UNPLACED", "SOURCE", "WEIGHT", "EEQMASTER", "REGION", "HALO", "ROUTEHALO", "PROPERTY"):
+            at += 2
+            while at < len(words) and words[at] != "+":
+                at += 1
+        else:
+            raise Failure(f"{where}: unparsed component option {option}")
+    design["components"][name] = component
+
+
+def read_net(design, words, where, special):
+    name, pins, at = plain(words[1]), [], 2
+    while at < len(words) and words[at] == "(":
+        if at + 3 >= len(words) or words[at + 3] != ")":
+            raise Failure(f"{where}: unparsed connection in net {name}")
+        if words[at + 1] != "*":
+            pins.append((plain(words[at + 1]), plain(words[at + 2])))
+        at += 4
+    if at < len(words) and words[at] != "+":
+        raise Failure(f"{where}: unparsed text in net {name}: {words[at]}")
+
+    # supply and pad ring wiring may use the top metals
+    for index in range(at, len(words) - 1):
+        if words[index] in ("ROUTED", "FIXED", "COVER", "NEW") and not special:
+            design["layers"][words[index + 1]].add(name)
+    design["nets"].setdefault(name, []).extend(pins)
+
+
+def box_of(design, masters, name):
+    component = design["components"][name]
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = (value / design["units"] for value in component["at"])
+    return (x, y, x + width, y + height)
+
+
+def overlaps(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def check_layout(design, masters, sites, failures, figures):
+    unknown = sorted({component["master"] for component in design["components"].values()} - masters.keys())
+    if unknown:
+        raise Failure(f"masters with no LEF: {', '.join(unknown[:5])}")
+    unplaced = [name for name, component in design["components"].items() if component["at"] is None]
+    if unplaced:
+        failures.append(f"placement: {len(unplaced)} instances are not placed, such as {unplaced[0]}")
+        return
+
+    # core box
+    corners, units = [], design["units"]
+    for words, where in design["rows"]:
+        if len(words) < 10 or words[6] != "DO" or words[8] != "BY" or words[2] not in sites:
+            raise Failure(f"{where}: unparsed row, or its site is in no LEF")
+        width, height = sites[words[2]]
+        x, y, count_x, count_y = float(words[3]) / units, float(words[4]) / units, int(words[7]), int(words[9])
+        step_x, step_y = (float(words[11]) / units, float(words[12]) / units) if len(words) > 12 and words[10] == "STEP" else (width, height)
+        corners.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
+    core = (min(c[0] for c in corners), min(c[1] for c in corners), max(c[2] for c in corners), max(c[3] for c in corners))
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    figures["core_um"] = f"{core_width:.1f} x {core_height:.1f}"
+    if abs(core_width - core_height) > SQUARE_TOLERANCE_UM:
+        failures.append(f"square: the core is {core_width:.2f} um by {core_height:.2f} um (at most {SQUARE_TOLERANCE_UM:g} um apart)")
+
+    # utilization
+    kinds = {name: masters[component["master"]]["class"] for name, component in design["components"].items()}
+    counted = [name for name, kind in kinds.items() if kind in ("CORE", "CORE ANTENNACELL") or kind.startswith("BLOCK")]
+    area = sum(masters[design["components"][name]["master"]]["size"][0] * masters[design["components"][name]["master"]]["size"][1]
+               for name in counted)
+    utilization = 100.0 * area / (core_width * core_height)
+    figures["utilization_pct"] = f"{utilization:.2f}"
+    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        failures.append(f"utilization: {utilization:.2f}% of the core (standard cells and macros), "
+                        f"planned {UTILIZATION_PCT:g}% within {UTILIZATION_TOLERANCE_PCT:g} points")
+
+    # macro halos
+    macros = sorted(name for name, kind in kinds.items() if kind.startswith("BLOCK"))
+    halos = {name: tuple(value + HALO_UM * side for value, side in zip(box_of(design, masters, name), (-1, -1, 1, 1))) for name in macros}
+    intruders = defaultdict(list)
+    for name, kind in kinds.items():
+        if kind.startswith("CORE"):
+            cell = box_of(design, masters, name)
+            for macro, halo in halos.items():
+                if overlaps(cell, halo):
+                    intruders[macro].append(name)
+    for macro, names in sorted(intruders.items()):
+        failures.append(f"halo: {len(names)} standard cells lie within {HALO_UM:g} um of {macro}, such as {names[0]}")
+    for one in macros:
+        for other in macros:
+            if one < other and overlaps(box_of(design, masters, one), box_of(design, masters, other)):
+                failures.append(f"halo: {one} overlaps {other}")
+
+    check_macros(design, masters, core, failures)
+    check_pads(design, masters, failures)
+    check_chains(design, masters, failures, figures)
+
+    # routed layers
+    above = LAYER_ORDER[LAYER_ORDER.index(TOP_SIGNAL_LAYER) + 1:]
+    for layer in above:
+        if design["layers"].get(layer):
+            failures.append(f"layers: {len(design['layers'][layer])} signal nets are routed on {layer}")
+
+
+def check_macros(design, masters, core, failures):
+    by_master = defaultdict(list)
+    for name, component in design["components"].items():
+        by_master[component["master"]].append(name)
+    wide, narrow = sorted(by_master[BANK_MASTER]), sorted(by_master[LEAF_MASTER])
+    if len(wide) != 9 or len(narrow) != 2:
+        failures.append(f"macros: {len(wide)} of {BANK_MASTER} (9 planned) and {len(narrow)} of {LEAF_MASTER} (2 planned)")
+        return
+    connection = [name for name in wide if re.search(r"(^|[./])u_conn[./]", name)]
+    banks = {}
+    for name in wide:
+        found = re.search(r"gen_bank\[(\d+)\]", name)
+        if found:
+            banks[int(found[1])] = name
+    if len(connection) != 1 or sorted(banks) != list(range(8)):
+        failures.append(f"macros: the connection table and banks 0 to 7 are not found among {', '.join(wide)}")
+        return
+    centre_x, centre_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+
+    # bank columns
+    band_top, band_bottom = max(box_of(design, masters, name)[3] for name in banks.values()), min(box_of(design, masters, name)[1] for name in banks.values())
+    for side, numbers in (("west", range(0, 4)), ("east", range(4, 8))):
+        column = sorted((banks[number] for number in numbers), key=lambda name: -box_of(design, masters, name)[1])
+        for name in column:
+            box = box_of(design, masters, name)
+            gap = box[0] - core[0] if side == "west" else core[2] - box[2]
+            if gap > EDGE_TOLERANCE_UM:
+                failures.append(f"macros: {name} is {gap:.1f} um from the {side} core edge (at most {EDGE_TOLERANCE_UM:g})")
+        orients = [design["components"][name]["orient"] for name in column]
+        if orients != [PINS_DOWN, PINS_UP, PINS_DOWN, PINS_UP]:
+            failures.append(f"macros: the {side} column reads {' '.join(orients)} from north to south "
+                            f"(planned {PINS_DOWN} {PINS_UP} {PINS_DOWN} {PINS_UP}, pins facing across the two channels)")
+    middle = (band_top + band_bottom) / 2
+    if abs(middle - centre_y) > 0.15 * (core[3] - core[1]):
+        failures.append(f"macros: the bank band is centred {middle - centre_y:+.1f} um from the core's middle")
+
+    # connection table and leaf tables
+    box = box_of(design, masters, connection[0])
+    if (box[0] + box[2]) / 2 > centre_x or (box[1] + box[3]) / 2 < centre_y or box[1] < band_top:
+        failures.append(f"macros: the connection table {connection[0]} is not in the north-west corner above the banks")
+    if design["components"][connection[0]]["orient"] != PINS_DOWN:
+        failures.append(f"macros: the connection table is {design['components'][connection[0]]['orient']} (planned {PINS_DOWN}, pins down)")
+    for name in narrow:
+        box = box_of(design, masters, name)
+        if (box[0] + box[2]) / 2 < centre_x or (box[1] + box[3]) / 2 > centre_y or box[3] > band_bottom:
+            failures.append(f"macros: the leaf table {name} is not in the south-east corner below the banks")
+        if design["components"][name]["orient"] != PINS_UP:
+            failures.append(f"macros: the leaf table {name} is {design['components'][name]['orient']} (planned {PINS_UP}, pins up)")
+
+
+def check_pads(design, masters, failures):
+    die = tuple(value / design["units"] for value in design["die"])
+    pads = {name for name, component in design["components"].items()
+            if masters[component["master"]]["class"].startswith("PAD") and masters[component["master"]]["class"] != "PAD SPACER"}
+    labels = {}
+    for net, pins in design["nets"].items():
+        ports = [pin for instance, pin in pins if instance == "PIN"]
+        for instance, pin in pins:
+            if instance in pads and pin == "pad" and ports:
+                labels[instance] = ports[0]
+    for name in pads:
+        found = re.search(r"(?:^|[./])(pad_(?:io)?v(?:dd|ss)_(?:west|north|east|south))$", name)
+        if name not in labels and found:
+            labels[name] = found[1]
+    unnamed = sorted(pads - labels.keys())
+    if unnamed:
+        failures.append(f"pads: {len(unnamed)} pads have neither a port on their pad pin nor a supply pad's name, such as {unnamed[0]}")
+    sides = defaultdict(list)
+    for name in pads:
+        box = box_of(design, masters, name)
+        distance = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        side = min(distance, key=distance.get)
+        along = (box[1] + box[3]) / 2 if side in ("west", "east") else (box[0] + box[2]) / 2
+        sides[side].append((along, labels.get(name, name)))
+    total = sum(len(order) for order in PAD_ORDER.values())
+    if len(pads) != total:
+        failures.append(f"pads: {len(pads)} pads in the ring ({total} planned)")
+    for side, order in PAD_ORDER.items():
+        placed = [label for _, label in sorted(sides[side], reverse=side in ("east", "south"))]
+        if placed != order:
+            wrong = next((index for index, (one, other) in enumerate(zip(placed, order)) if one != other), min(len(placed), len(order)))
+            seen = placed[wrong] if wrong < len(placed) else "nothing"
+            planned = order[wrong] if wrong < len(order) else "nothing"
+            failures.append(f"pads: the {side} side holds {len(placed)} of {len(order)} planned pads, and its pad {wrong + 1} is {seen} where {planned} is planned")
+
+
+def check_chains(design, masters, failures, figures):
+    loads, drivers, pins_of = defaultdict(list), {}, defaultdict(dict)
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            pins_of[instance][pin] = net
+            master = masters[design["components"][instance]["master"]] if instance in design["components"] else None
+            if master is None or pin not in master["pins"]:
+                raise Failure(f"net {net} names {instance}/{pin}, which the layout lacks")
+            if master["pins"][pin]["direction"] == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+    ports = {pin: net for net, pins in design["nets"].items() for instance, pin in pins if instance == "PIN"}
+
+    def signal_pins(master, direction):
+        return [pin for pin, about in master["pins"].items() if about["direction"] == direction and about["use"] in ("SIGNAL", "CLOCK")]
+
+    def is_scan(instance):
+        return {"SCD", "SCE"} <= masters[design["components"][instance]["master"]]["pins"].keys()
+
+    def passes(instance, pin):
+        """The output net that an input pin passes on to along a chain: buffers, inverters, delay cells and lockup latches."""
+        master = masters[design["components"][instance]["master"]]
+        inputs, outputs = signal_pins(master, "INPUT"), signal_pins(master, "OUTPUT")
+        if not master["class"].startswith("CORE") or len(outputs) != 1:
+            return None
+        if len(inputs) == 1 or ({"GATE", "GATE_N"} & set(inputs) and pin == "D"):
+            return pins_of[instance].get(outputs[0])
+        return None
+
+    def following(nets):
+        """The scan flops whose scan input the nets reach, and the pins reached on the way."""
+        found, reached, queue, seen = [], set(), list(nets), set()
+        while queue:
+            net = queue.pop()
+            if net in seen or net is None:
+                continue
+            seen.add(net)
+            for instance, pin in loads[net]:
+                reached.add((instance, pin))
+                if pin == "SCD" and is_scan(instance):
+                    found.append(instance)
+                else:
+                    queue.append(passes(instance, pin))
+        return found, reached
+
+    def pad_of(port, pin):
+        net = ports.get(port)
+        for instance, name in design["nets"].get(net, []):
+            if instance != "PIN" and name == "pad":
+                return instance, pins_of[instance].get(pin)
+        return None, None
+
+    scan_flops = {name for name in design["components"] if is_scan(name)}
+    chained, lengths = set(), []
+    for index in range(CHAIN_COUNT):
+        pad, net = pad_of(f"ing_data[{index}]", "p2c")
+        out_pad, _ = pad_of(f"egr_data[{index}]", "c2p")
+        if pad is None or out_pad is None:
+            failures.append(f"chains: chain {index} has no pad on ing_data[{index}] or egr_data[{index}]")
+            continue
+        flops, nets = [], [net]
+        while True:
+            found, reached = following(nets)
+            if len(found) > 1:
+                failures.append(f"chains: chain {index} forks after {flops[-1] if flops else pad} into {', '.join(sorted(found)[:3])}")
+                break
+            if not found:
+                if not flops:
+                    failures.append(f"chains: ing_data[{index}] reaches no scan input")
+                elif (out_pad, "c2p") not in reached:
+                    failures.append(f"chains: chain {index} ends at {flops[-1]}, which is not the egr_data[{index}] output register")
+                break
+            if found[0] in chained or found[0] in flops:
+                failures.append(f"chains: chain {index} reaches {found[0]} a second time")
+                break
+            flops.append(found[0])
+            nets = [pins_of[found[0]].get(pin) for pin in ("Q", "Q_N")]
+        chained |= set(flops)
+        lengths.append(len(flops))
+    figures["chain_lengths"] = " ".join(map(str, lengths))
+    if len(lengths) == CHAIN_COUNT and min(lengths) > 0:
+        mean = sum(lengths) / len(lengths)
+        if max(abs(length - mean) for length in lengths) > max(2.0, mean * CHAIN_SPREAD_PCT / 100):
+            failures.append(f"chains: lengths {' '.join(map(str, lengths))} differ by more than {CHAIN_SPREAD_PCT:g}% from their mean")
+    others = sorted(scan_flops - chained)
+    if others:
+        failures.append(f"chains: {len(others)} scan flops are on none of the {CHAIN_COUNT} chains, such as {others[0]}")
+
+
+def check_settings(paths, failures, figures):
+    tops = []
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"settings file {path} is missing")
+        for number, line in enumerate(open(path, errors="replace"), 1):
+            line = line.split("#", 1)[0]
+            found = re.match(r"\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?+]?=\s*(\S+)", line)
+            found = found or re.search(r"\bset\s+(?:::)?env\(MAX_ROUTING_LAYER\)\s+\"?(\w+)", line)
+            ranged = re.search(r"\bset_routing_layers\b.*-signal\s+\"?(\w+)-(\w+)", line)
+            if found or ranged:
+                tops.append((found[1] if found else ranged[2], f"{path}:{number}"))
+    if not tops:
+        failures.append(f"layers: no MAX_ROUTING_LAYER or set_routing_layers -signal in {', '.join(paths)}")
+    for layer, where in tops:
+        if layer not in LAYER_ORDER:
+            failures.append(f"layers: {where} names the unknown layer {layer}")
+        elif LAYER_ORDER.index(layer) > LAYER_ORDER.index(TOP_SIGNAL_LAYER):
+            failures.append(f"layers: {where} lets signals reach {layer} (at most {TOP_SIGNAL_LAYER})")
+    figures["top_signal_layer"] = " ".join(sorted({layer for layer, _ in tops}))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan plan.")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("settings", nargs="+", metavar="SETTINGS", help="flow settings that set the routing layers")
+    parser.add_argument("--lef", action="append", default=[], help="more LEF files, beside the kit's")
+    arguments = parser.parse_args()
+    failures, figures = [], {}
+    try:
+        masters, sites = read_lefs(KIT_LEFS + arguments.lef)
+        design = read_def(arguments.def_file)
+        check_layout(design, masters, sites, failures, figures)
+        check_settings(arguments.settings, failures, figures)
+    except (Failure, OSError, ValueError, IndexError, KeyError, TypeError) as error:
+        failures.append(f"cannot check: {type(error).__name__ if not isinstance(error, Failure) else 'input'}: {error}")
+    for name, value in figures.items():
+        print(f"{name}: {value}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"floorplan check {'failed' if failures else 'passed'}: {arguments.def_file}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,107 @@
+include = "signoff/sungari.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/sungari.v"
+def = "build/flow/final/sungari.def"
+gds = "build/flow/final/sungari.gds"
+
+# the kit's views with the pad ring's, as the flow reads them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# corners, with the pad ring's Liberty
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sungari_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sungari_shift.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# output pads into the board
+[[timing.macro_pin]]
+name = ["*egr_data*/pad", "*egr_soc*/pad", "*egr_valid*/pad", "*egr_clk*/pad", "*ing_ready*/pad"]
+reason = "every output drives a 10 pF board load (design review R9), above the 2.6 pF that sg13g2_IOPadOut30mA is rated for at the slow corner but inside its delay tables, which reach 30 pF"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_*_fifo.write_gray", "u_core.u_*_fifo.read_gray"]
+reason = "Gray-coded write and read pointers of the two asynchronous FIFOs, each bit into a two-flop synchronizer on the other side's free clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_*_fifo.storage"]
+reason = "FIFO words are read only below the synchronized write pointer, so they are stable when the read side takes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.*"]
+to = ["u_core.u_*_fifo.u_read_alive.*", "u_core.u_*_fifo.u_write_alive.*"]
+reason = "each FIFO side leaves reset only after the other side's reset has been released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.core_accepting"]
+reason = "core_accepting is a registered core status that enters ing_rx through a synchronizer on the fabric free clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mgmt.fabric_reset_req"]
+reason = "the fabric reset request from mgmt is a held level, synchronized to the fabric free clock before it resets the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clk_rst.u_fab_reset_sync.*", "u_core.u_clk_rst.u_fabric_reset_sync.*"]
+to = ["u_core.u_clk_rst.u_fab_release_sync.*"]
+reason = "the fabric reset's release returns to the core through a synchronizer before the core sides of the FIFOs leave reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["egr_ready"]
+reason = "the traffic manager's ready is asynchronous and enters egr_tx through a synchronizer on the fabric free clock"
+
+# shift needs no reset entry of its own, because every scan enable is held there and the mode is not searched
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test_mode and scan_en are held by case analysis in every mode and change only between modes, with the clocks stopped"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops and chain wiring are added at layout, and compare with the RTL while shift is off"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold a chain's bit for half a cycle where the chain passes from one clock tree to the other"
