@@ -1,0 +1,117 @@
+include tools/tools.mk
+
+TOP := sungari
+B := build/flow
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC ?= constraints/sungari_func.sdc
+SDC_SOURCED ?= $(wildcard constraints/sungari_board.sdc)
+
+# kit views, the same files that sign-off reads
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export PAD_LEFS := $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
+export MACRO_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export RC_SCRIPT := $(PLATFORM)/setRC.tcl
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
+
+export DESIGN_TOP := $(TOP)
+export SDC_FILE := $(SDC_FUNC)
+export FLOW_DIR := $(B)
+
+# synthesis settings
+export SYNTH_TOP := $(TOP)
+export SYNTH_OUT := $(B)/synth
+export SYNTH_SOURCES = $(RTL_FILES)
+export SYNTH_SDC := $(SDC_FUNC) flow/synth_timing.tcl
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_TECH_LEF := $(TECH_LEF)
+export SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1
+export SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+
+# floorplan settings
+export UTILIZATION := 0.56
+export GROWTH := 1.2
+export SPINE_MIN := 300
+export CHANNEL := 110
+export HALO := 10
+
+# placement settings
+export PLACE_DENSITY := 0.55
+export SCAN_CHAINS := 4
+
+SYNTH_NETLIST := $(B)/synth/$(TOP).v
+
+# run time of each stage, appended to one file
+timed = /usr/bin/time -a -o $(B)/runtimes.txt -f '$(1): %e s, %M kB'
+
+.PHONY: synth floorplan place pictures clean FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(B)/5_pdn.odb
+place: $(B)/8_place.timing_slow.rpt $(B)/8_place.timing_fast.rpt
+pictures: $(B)/8_place.png
+
+# a stage is redone only when the hash of its inputs and settings changes
+$(B)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+INPUTS_synth = $(RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF)
+SETTINGS_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(RTL_FILES)
+
+$(B)/synth.hash: $(RTL_FILES)
+$(SYNTH_NETLIST): $(B)/synth.hash
+	rm -rf $(B)/synth && mkdir -p $(B)/synth
+	$(call timed,synth) $(call synth_run,$(B)/synth/synth)
+	python3 flow/cell_report.py $(SYNTH_NETLIST) $(SLOW_LIBS) > $(B)/synth/cells.rpt
+	cat $(B)/synth/cells.rpt
+
+# layout stages: each reads the database of the one before
+define stage
+INPUTS_$(1) = flow/$(2).tcl flow/setup.tcl $(3) $(SDC_FUNC) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+SETTINGS_$(1) = $(4) $(THREADS)
+$(B)/$(1).hash: $(3)
+$(B)/$(1).odb: $(B)/$(1).hash
+	$$(call timed,$(1)) $$(call layout_run,flow/$(2).tcl,$(B)/$(1))
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_NETLIST),$(UTILIZATION) $(GROWTH) $(SPINE_MIN)))
+$(eval $(call stage,2_pads,pads,$(B)/1_floorplan.odb))
+$(eval $(call stage,3_macros,macros,$(B)/2_pads.odb,$(CHANNEL) $(HALO)))
+$(eval $(call stage,4_scan,scan_insert,$(B)/3_macros.odb))
+$(eval $(call stage,5_pdn,pdn,$(B)/4_scan.odb,$(HALO)))
+$(eval $(call stage,6_global,place,$(B)/5_pdn.odb,$(PLACE_DENSITY)))
+$(eval $(call stage,7_stitch,scan_stitch,$(B)/6_global.odb,$(SCAN_CHAINS)))
+$(eval $(call stage,8_place,detail_place,$(B)/7_stitch.odb))
+
+# placed timing, one corner a session
+define timing
+INPUTS_$(1) = flow/timing.tcl flow/setup.tcl $(B)/8_place.odb $(SDC_FUNC) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
+SETTINGS_$(1) = $(2)
+$(B)/$(1).hash: $(B)/8_place.odb
+$(B)/$(1).rpt: $(B)/$(1).hash
+	$$(call timed,$(1)) env TIMING_CORNER=$(2) $$(call layout_run,flow/timing.tcl,$(B)/$(1))
+endef
+
+$(eval $(call timing,8_place.timing_slow,slow))
+$(eval $(call timing,8_place.timing_fast,fast))
+
+# the picture comes from the DEF, as OpenROAD does not read the layout tool's database
+INPUTS_picture = flow/picture.tcl flow/setup.tcl $(B)/8_place.def $(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) $(MACRO_LEFS)
+$(B)/picture.hash: $(B)/8_place.odb
+$(B)/8_place.png: $(B)/picture.hash
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_place openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/picture.log 2>&1
+
+clean:
+	rm -rf $(B)
