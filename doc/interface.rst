@@ -304,9 +304,9 @@ A frame is discarded in these cases:
      - ``DROP_DISCARD``
    * - A cell would make the frame longer than the frame limit
      - ``DROP_DISCARD``
-   * - A cell of an open frame finds no free slot
+   * - A cell of the frame, the first included, finds no free slot
      - ``DROP_NO_SLOT``
-   * - A cell of an open frame has a framing error
+   * - A cell of the frame, the first included, has a framing error
      - ``DROP_FRAMING``
    * - The connection's type or merge queue is changed by a management write while its frame is open
      - none (the cells already stored are freed)
@@ -315,7 +315,9 @@ A frame is discarded in these cases:
 
 In each case the cells stored so far are freed without being sent, ``FRAMES_DISCARDED`` counts the frame, and the
 connection then drops its cells up to and including the next end-of-frame cell (counted in ``DROP_DISCARD``). A cell
-that triggers the discard and is itself an end-of-frame cell ends the discard at once. After a management write that
+that triggers the discard and is itself an end-of-frame cell ends the discard at once. A framing error before the
+header (so that the end-of-frame bit is unknown) starts a discard. A frame whose first cell is dropped is discarded
+whole even though no cell of it was stored, so a frame never leaves without its first cell. After a management write that
 takes the connection out of merge type, no cells are dropped for the old frame. A connection made a merge connection
 again must be enabled at a frame boundary of its source: the chip takes the first cell it sees as the start of a frame,
 so the tail of a frame cut by the write would leave as a short frame of its own. ``FRAMES_AGED`` also counts frames
