@@ -149,7 +149,8 @@ Egress bus
 ----------
 
 The chip sends a cell as 14 words on 14 consecutive ``egr_clk`` cycles, with ``egr_valid`` high on each and
-``egr_soc`` high on the first. ``egr_valid`` is low between cells. ``egr_data``, ``egr_soc`` and ``egr_valid`` change
+``egr_soc`` high on the first. Cells may follow each other without an idle cycle. While ``egr_valid`` is low,
+``egr_data`` and ``egr_soc`` are zero. ``egr_data``, ``egr_soc`` and ``egr_valid`` change
 only after rising edges of ``egr_clk``.
 
 ``egr_ready`` high permits the chip to start a cell, and a started cell is always sent whole. The chip synchronizes
@@ -226,7 +227,9 @@ its cells go to the management unit whatever entry 511 holds, and entry 511 has 
      - age
      - Set by the age walk, cleared by every cell of the connection (read only)
 
-Bits 31:0 are the configuration. Bits 63:32 are the merge state, which only the chip writes. Every core reset writes
+Bits 31:0 are the configuration, stored as written. Bits 63:32 are the merge state, which only the chip writes. The
+age bit is set only in entries with an open frame. A management write whose new type is not merge clears
+discarding. Every core reset writes
 all 512 entries to zero.
 
 Leaves and merge queues
@@ -318,7 +321,10 @@ connection then drops its cells up to and including the next end-of-frame cell (
 that triggers the discard and is itself an end-of-frame cell ends the discard at once. A framing error before the
 header (so that the end-of-frame bit is unknown) starts a discard. A frame whose first cell is dropped is discarded
 whole even though no cell of it was stored, so a frame never leaves without its first cell. After a management write that
-takes the connection out of merge type, no cells are dropped for the old frame. A connection made a merge connection
+takes the connection out of merge type, no cells are dropped for the old frame. A ``FABRIC_RESET`` discards every open
+frame and sets discarding on every merge connection, because whole cells lost in the ingress FIFO could otherwise leave
+a frame without some of its cells; each merge connection therefore drops its cells up to its next end-of-frame cell
+after the reset. A connection made a merge connection
 again must be enabled at a frame boundary of its source: the chip takes the first cell it sees as the start of a frame,
 so the tail of a frame cut by the write would leave as a short frame of its own. ``FRAMES_AGED`` also counts frames
 discarded by the age walk.
@@ -360,7 +366,10 @@ cell's header unchanged, and each command's three words are replaced by its repl
      - Address and options, by opcode
 
 The reply keeps the opcode and argument of the command word. A reply's data words are those of the request unless the
-table says otherwise.
+table says otherwise, and a command with the error bit set returns them unchanged. Argument bits above a command's
+fields are ignored. The reply leaves on the reply port in force when the reply is sent. Counters and ``FREE_READ`` read
+by a management cell see that cell as received and stored, so ``CELLS_ACCEPTED`` and ``MGMT_CELLS`` include it, its own
+slot is in use (``FREE_READ`` returns 511 at idle), and ``CELLS_SENT`` does not yet include its reply.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -425,11 +434,11 @@ table says otherwise.
    * - 12
      - ``FREE_READ``
      -
-     - Data low: the number of free slots (0 to 512). Data high: zero.
+     - Data low: the number of free slots (0 to 511, since the management cell holds one). Data high: zero.
 
 A queue number of ``MQ_COUNT`` or more is an address out of range. A word of the cell buffer is laid out as follows:
 bank 0 holds the header in bits 63:32 and payload word 0 in bits 31:0; bank *w* (1 to 5) holds payload words
-2\ *w* - 1 and 2\ *w*; bank 6 holds payload word 11 in bits 63:32 and the connection number in bits 8:0; bank 7 holds
+2\ *w* - 1 and 2\ *w*; bank 6 holds payload word 11 in bits 63:32, zero in bits 31:9 and the connection number in bits 8:0; bank 7 holds
 the cell's descriptor, whose content is internal.
 
 Control register
@@ -571,8 +580,10 @@ Resets
        that was being received is dropped as a framing error, with its slot freed and its merge frame discarded. Cells
        in the egress FIFO are lost and counted in ``EGRESS_LOST``, and a cell that was being sent is cut short (the
        traffic manager drops it). A copy that was being written into the egress FIFO is written again in full after the
-       reset. The connection table, the buffer, the queues, the counters and the control register are kept. The reply
-       leaves after the domain has left reset.
+       reset. Every open merge frame is discarded and every merge connection drops its cells up to its next
+       end-of-frame cell. The connection table's configuration, the buffer, the queues, the counters and the control
+       register are kept. ``ing_ready`` stays low until the table has been walked (512 entries), and the reply leaves
+       after the domain has left reset and the walk has ended.
 
 While either domain is in reset, ``ing_ready`` and ``egr_valid`` are low. The fabric domain enters and leaves reset on
 ``ing_clk`` edges, so the egress bus never changes between ``egr_clk`` edges.
