@@ -1,0 +1,81 @@
+module egr_tx (
+  input  logic        clk,
+  input  logic        clk_free,
+  input  logic        rst_n,
+  output logic        active,
+
+  input  logic        egr_ready,
+  output logic        egr_clk,
+  output logic [31:0] egr_data,
+  output logic        egr_soc,
+  output logic        egr_valid,
+
+  input  logic        fifo_rvalid,
+  input  logic [32:0] fifo_rdata,
+  input  logic [5:0]  fifo_rcount,
+  output logic        fifo_pop
+);
+
+  localparam int CELL_WORDS = 14;
+
+  assign egr_clk = clk_free;
+
+  logic ready;
+
+  sync_bit u_ready_sync (
+    .clk   (clk_free),
+    .rst_n (rst_n),
+    .d     (egr_ready),
+    .q     (ready)
+  );
+
+  // cell start and word pops
+  logic       sending;
+  logic [3:0] word_index;
+  logic       head_soc;
+  logic       start;
+  logic       drop;
+  logic       send;
+
+  assign head_soc = fifo_rdata[32];
+  assign start = !sending && ready && fifo_rvalid && head_soc && (fifo_rcount >= 6'(CELL_WORDS));
+  assign drop = !sending && fifo_rvalid && !head_soc;
+  assign send = start || (sending && fifo_rvalid);
+  assign fifo_pop = send || drop;
+
+  // the fifo empties under a cell only while its write side enters reset, and the cell is then cut short
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      word_index <= '0;
+    end else if (start) begin
+      sending <= 1'b1;
+      word_index <= 4'd1;
+    end else if (sending) begin
+      sending <= fifo_rvalid && (word_index != 4'(CELL_WORDS - 1));
+      word_index <= word_index + 4'd1;
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egr_valid <= 1'b0;
+      egr_soc <= 1'b0;
+    end else begin
+      egr_valid <= send;
+      egr_soc <= start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egr_data <= '0;
+    end else if (send) begin
+      egr_data <= fifo_rdata[31:0];
+    end
+  end
+
+  assign active = fifo_rvalid || sending || egr_valid;
+
+endmodule
