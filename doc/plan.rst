@@ -470,6 +470,47 @@ The count is the synthesized netlist's logic cells, buffers and tie cells aside.
 estimates, and ``MQ_COUNT`` is then set within 32 to 96 to come nearest 30,000 cells. The routed totals (clock buffers,
 repeaters, hold cells and ties) are reported beside it.
 
+Protocol decisions
+------------------
+
+The two Murphi models (see the model folder's README) decided the following rules, each of which a broken variant of
+the model shows to be needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Rule
+   * - M1
+     - The walker takes a waiting replication cell only once no link write to that slot is queued, so a late link write
+       never lands on a slot that has been freed and reused.
+   * - M2
+     - A take that needs the head's next slot reads the head's descriptor, and that read follows every earlier link
+       write of the wait list.
+   * - M3
+     - A merge connection is enabled at a frame boundary of its source (a rule for the host, in the interface document).
+   * - M4
+     - The linker changes a list's tail and count in the cycle in which it registers the link write, and never links
+       behind a tail that the egress scheduler is reading.
+   * - M5
+     - A dropped cell of a merge connection starts a discard whether or not a frame is open, so a frame never leaves
+       without its first cell.
+   * - P1
+     - The forwarding of merge state between two cells of one connection is decided at the table read, from the
+       write-back still pending then.
+   * - P2
+     - A management write locks its entry from its read to its write.
+
+The models also fixed the order of the ingress processor's work on a merge cell: the new cell's descriptor, then the
+link write of the old tail, then the frame hand-over, then the table write-back. The connection table serves, in
+priority order, the write-back, the lookup and management. Discard frames go to the linker without a pending register.
+
+The message model leaves out management cells (so one slot is kept, not two), counters, the fabric reset and all
+timing. The cycle model leaves out the age walk, the discard list and the wait list's link requests. The message model
+runs as three cuts (two connections on one queue, one connection on two queues, one merge connection with replication),
+because the whole model did not finish in 15 minutes.
+
 Verification
 ------------
 
