@@ -8,7 +8,7 @@ of its merge queue without interleaving with other frames of that queue. The chi
 a reserved connection number, and it answers each of them with a reply cell on the egress bus.
 
 This document gives everything that can be seen at the pins. Sizes that follow from the parameter ``MQ_COUNT`` (the
-number of merge queues) are given for the built value, 64.
+number of merge queues) are given for the built value, 32.
 
 Ports
 -----

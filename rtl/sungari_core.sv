@@ -1,5 +1,5 @@
 module sungari_core #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 32
 ) (
   input  logic        ing_clk,
   input  logic [31:0] ing_data,
