@@ -40,7 +40,9 @@
       "+test=exhaust",
       "+test=reset",
       "+test=fabric",
-      "+test=age"
+      "+test=age",
+      "+test=links",
+      "+test=lookup"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,7 @@
 
 package sungari_ref_pkg;
 
-  localparam int MQ_COUNT = 64;
+  localparam int MQ_COUNT = 32;
   localparam int MGMT_CONN = 511;
   localparam int SLOTS = 512;
 
@@ -88,6 +88,8 @@ package sungari_ref_pkg;
     int gap[15];
     int orphans;
     int fate;
+    int lead;
+    int alt_queue = -1;
 
     function int conn();
       return int'(w[0][8:0]);
@@ -107,6 +109,8 @@ package sungari_ref_pkg;
     bit quiet;
     bit optional;
     bit loose[4];
+    bit sure[4];
+    bit deferred[4];
     bit done;
     int mq_version[4];
 
@@ -164,12 +168,17 @@ package sungari_ref_pkg;
     bit dead;
     bit started;
     bit [31:0] route;
+    int seen;
+    int alt_queue = -1;
+    bit judged;
   endclass
 
   class sungari_model;
     bit [31:0] conn_config[SLOTS];
     bit conn_open[SLOTS];
     bit conn_discarding[SLOTS];
+    bit conn_window[SLOTS];
+    bit conn_unsure[SLOTS];
     int conn_cells[SLOTS];
     frame_record open_frame[SLOTS];
 
@@ -214,6 +223,8 @@ package sungari_ref_pkg;
         conn_config[c] = 0;
         conn_open[c] = 0;
         conn_discarding[c] = 0;
+        conn_window[c] = 0;
+        conn_unsure[c] = 0;
         conn_cells[c] = 0;
         open_frame[c] = null;
       end
@@ -270,7 +281,7 @@ package sungari_ref_pkg;
       int c;
       c = item.conn();
       if (item.words < 14) begin
-        framing(c);
+        framing(item);
         return;
       end
       if (c == MGMT_CONN) return;
@@ -281,12 +292,19 @@ package sungari_ref_pkg;
       endcase
     endfunction
 
-    function void framing(int c);
+    // a dropped cell discards its frame even when it would have been the first, and only a known
+    // end-of-frame header ends the discard at once
+    function void framing(ingress_cell item);
+      int c;
+      bit eof;
+      c = item.conn();
       count(CNT_DROP_FRAMING);
-      if (c != MGMT_CONN && kind_of(c) == TYPE_MERGE && conn_open[c]) begin
-        discard_open(c);
-        conn_discarding[c] = 1;
-      end
+      if (c == MGMT_CONN || kind_of(c) != TYPE_MERGE) return;
+      if (lossy_window) conn_window[c] = 1;
+      eof = item.words >= 2 && is_eof(item.w[1]);
+      if (conn_open[c]) discard_open(c);
+      else if (!conn_discarding[c]) count(CNT_FRAMES_DISCARDED);
+      conn_discarding[c] = !eof;
     endfunction
 
     function void orphan_run();
@@ -348,6 +366,14 @@ package sungari_ref_pkg;
       queue = int'(conn_config[c][29:23]);
       eof = is_eof(item.w[1]);
       limit = {21'b0, ctrl[20:10]};
+      if (lossy_window) conn_window[c] = 1;
+
+      // first frame after a fabric reset on a connection whose last cells raced the table walk
+      if (conn_unsure[c]) begin
+        item.fate = FATE_MAYBE;
+        if (eof) conn_unsure[c] = 0;
+      end
+
       if (conn_discarding[c]) begin
         count(CNT_DROP_DISCARD);
         if (eof) conn_discarding[c] = 0;
@@ -355,10 +381,9 @@ package sungari_ref_pkg;
       end
       if (item.fate == FATE_NO_SLOT) begin
         count(CNT_DROP_NO_SLOT);
-        if (conn_open[c]) begin
-          discard_open(c);
-          conn_discarding[c] = !eof;
-        end
+        if (conn_open[c]) discard_open(c);
+        else count(CNT_FRAMES_DISCARDED);
+        conn_discarding[c] = !eof;
         return;
       end
       if (item.fate == FATE_EARLY_DISCARD && !conn_open[c]) begin
@@ -385,6 +410,7 @@ package sungari_ref_pkg;
       end
       frame = open_frame[c];
       if (item.fate == FATE_MAYBE) frame.maybe = 1;
+      if (item.alt_queue >= 0) frame.alt_queue = item.alt_queue;
       if (lossy_window) frame.lossy = 1;
       frame.cells.push_back(item);
       tag_kind[item.w[2]] = 2;
@@ -396,7 +422,7 @@ package sungari_ref_pkg;
         conn_open[c] = 0;
         conn_cells[c] = 0;
         open_frame[c] = null;
-        mq_expect[frame.queue].push_back(frame);
+        if (frame.alt_queue < 0) mq_expect[frame.queue].push_back(frame);
         if (!frame.maybe) count(CNT_FRAMES_MERGED);
       end
     endfunction
@@ -407,6 +433,32 @@ package sungari_ref_pkg;
       discard_open(c);
       conn_discarding[c] = 1;
       count(CNT_FRAMES_AGED);
+    endfunction
+
+    // the fabric reset's table walk, applied before the first cell that follows it
+    function void fabric_walk();
+      for (int c = 0; c < MGMT_CONN; c++) begin
+        if (kind_of(c) != TYPE_MERGE) continue;
+        if (conn_open[c]) discard_open(c);
+        conn_discarding[c] = 1;
+
+        // a cell still in the pipeline may meet the walk, so the next frame can go either way
+        if (conn_window[c]) begin
+          conn_discarding[c] = 0;
+          conn_unsure[c] = 1;
+        end
+      end
+      foreach (conn_window[c]) conn_window[c] = 0;
+      lossy_window = 0;
+    endfunction
+
+    // a configuration write whose moment among the cells is unknown, once traffic has stopped
+    function void conn_write_settled(int c, bit [31:0] value);
+      conn_config[c] = value;
+      conn_open[c] = 0;
+      conn_cells[c] = 0;
+      open_frame[c] = null;
+      conn_discarding[c] = 0;
     endfunction
 
     // expectations in flight may now be lost
@@ -449,14 +501,19 @@ package sungari_ref_pkg;
             int c;
             c = int'(argument[8:0]);
             low = conn_config[c];
-            high = merge_state(c, m.quiet, mask_high);
+            high = merge_state(c, m.quiet || m.sure[k], mask_high);
           end
           OP_CONN_WRITE: begin
             int c;
             c = int'(argument[8:0]);
-            conn_write(c, m.lo[k]);
-            low = conn_config[c];
-            high = merge_state(c, m.quiet, mask_high);
+            if (m.deferred[k]) begin
+              low = m.lo[k];
+              mask_high = 0;
+            end else begin
+              conn_write(c, m.lo[k]);
+              low = conn_config[c];
+              high = merge_state(c, m.quiet || m.sure[k], mask_high);
+            end
           end
           OP_LEAF_READ: begin
             int number;
@@ -477,8 +534,6 @@ package sungari_ref_pkg;
             queue = int'(argument[6:0]);
             if (queue >= MQ_COUNT) begin
               error = 1;
-              mask_high = 0;
-              mask_low = 0;
             end else begin
               low = mq_history[queue][$];
               high = 32'h0002_0000;
@@ -490,8 +545,6 @@ package sungari_ref_pkg;
             queue = int'(argument[6:0]);
             if (queue >= MQ_COUNT) begin
               error = 1;
-              mask_high = 0;
-              mask_low = 0;
             end else begin
               mq_history[queue].push_back(m.lo[k]);
               m.mq_version[k] = mq_history[queue].size() - 1;
@@ -520,7 +573,7 @@ package sungari_ref_pkg;
             if (argument[12]) begin
               case (bank)
                 0: begin high = own[1]; low = own[2]; end
-                6: begin high = own[13]; low = 32'(MGMT_CONN); mask_low = 32'h1FF; end
+                6: begin high = own[13]; low = 32'(MGMT_CONN); end
                 7: begin mask_high = 0; mask_low = 0; end
                 default: begin high = own[2 * bank + 1]; low = own[2 * bank + 2]; end
               endcase
@@ -576,6 +629,7 @@ package sungari_ref_pkg;
         discard_open(c);
         conn_discarding[c] = value[1:0] == TYPE_MERGE;
       end
+      if (value[1:0] != TYPE_MERGE) conn_discarding[c] = 0;
     endfunction
 
     // egress
@@ -694,6 +748,10 @@ package sungari_ref_pkg;
         fail($sformatf("merged cell of a discarded or lost frame (connection %0d, cell %0d): %s", frame.conn, index, show_cell(w)));
         return;
       end
+      if (frame.alt_queue >= 0) begin
+        either_queue_out(w, frame, index, route);
+        return;
+      end
       while (mq_expect[queue].size() > 0 && mq_expect[queue][0] != frame) begin
         frame_record ahead;
         ahead = mq_expect[queue][0];
@@ -735,7 +793,28 @@ package sungari_ref_pkg;
       end
       check_body(w, frame.cells[index].w, route, "merged cell");
       frame.next = index + 1;
+      frame.seen++;
       if (frame.next >= frame.cells.size()) void'(mq_expect[queue].pop_front());
+    endfunction
+
+    // a frame that may leave on its connection's old or new queue, whole, or not at all
+    function void either_queue_out(bit [31:0] w[14], frame_record frame, int index, bit [31:0] route);
+      if (!frame.started) begin
+        if (route != mq_history[frame.queue][$] && route != mq_history[frame.alt_queue][$])
+          fail($sformatf("frame of connection %0d sent to %08h, expected %08h or %08h", frame.conn, route,
+                         mq_history[frame.queue][$], mq_history[frame.alt_queue][$]));
+        frame.route = route;
+        frame.started = 1;
+      end else if (route != frame.route) begin
+        fail($sformatf("frame of connection %0d changed VC within the frame: %08h then %08h", frame.conn, frame.route, route));
+      end
+      if (index != frame.next) begin
+        fail($sformatf("frame of connection %0d: cell %0d left where cell %0d was due", frame.conn, index, frame.next));
+        if (index < frame.next) return;
+      end
+      check_body(w, frame.cells[index].w, route, "merged cell");
+      frame.next = index + 1;
+      frame.seen++;
     endfunction
 
     // bookkeeping
@@ -774,9 +853,22 @@ package sungari_ref_pkg;
                                            mq_expect[q][i].conn, q, mq_expect[q][i].next, mq_expect[q][i].cells.size()));
     endfunction
 
+    // frames that could be lost must have left whole or not at all, unless egress cells were lost
+    function void judge_frames(bit egress_loss);
+      foreach (frames[id]) begin
+        frame_record frame;
+        frame = frames[id];
+        if (frame.judged || !(frame.maybe || frame.lossy) || frame.seen == 0) continue;
+        if (frame.seen < frame.cells.size() && !(frame.lossy && egress_loss))
+          fail($sformatf("frame of connection %0d left in part: %0d of %0d cells", frame.conn, frame.seen, frame.cells.size()));
+        frame.judged = 1;
+      end
+    endfunction
+
     // drop what has been delivered or may never come
-    function void settle();
+    function void settle(bit egress_loss = 0);
       int done_ids[$];
+      judge_frames(egress_loss);
       foreach (copies[id])
         if (copies[id].dead || copies[id].lossy || copies[id].next >= copies[id].leaves.size()) done_ids.push_back(id);
       foreach (done_ids[i]) begin

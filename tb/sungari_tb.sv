@@ -37,6 +37,8 @@ class bench_env;
     int latency_max = -1;
     int mgmt_sequence = 0;
     mgmt_cell batch;
+    bit walk_pending = 0;
+    int runts = 0;
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -52,6 +54,11 @@ class bench_env;
 
     function int random_below(int limit);
       return int'(random_word() % 32'(limit));
+    endfunction
+
+    // random argument bits above a command's field, which the chip ignores
+    function bit [21:0] above(int width);
+      return 22'(random_word() << width);
     endfunction
 
     task pulse_reset(real low_ns);
@@ -226,7 +233,7 @@ class bench_env;
     endtask
 
     task write_conn(int conn, bit [31:0] value);
-      batch_add(OP_CONN_WRITE, 22'(conn), random_word(), value);
+      batch_add(OP_CONN_WRITE, 22'(conn) | above(9), random_word(), value);
     endtask
 
     function bit [31:0] leaf_value(int number);
@@ -237,12 +244,12 @@ class bench_env;
       for (int i = 0; i < count; i++) begin
         int number;
         number = (first + i) % 1024;
-        batch_add(OP_LEAF_WRITE, 22'(number), random_word(), leaf_value(number));
+        batch_add(OP_LEAF_WRITE, 22'(number) | above(10), random_word(), leaf_value(number));
       end
     endtask
 
     task write_queue(int queue, bit [31:0] header);
-      batch_add(OP_MQ_WRITE, 22'(queue), random_word(), header);
+      batch_add(OP_MQ_WRITE, 22'(queue) | above(7), random_word(), header);
     endtask
 
     function bit [31:0] queue_header(int queue);
@@ -250,7 +257,7 @@ class bench_env;
     endfunction
 
     task write_ctrl(bit [31:0] value);
-      batch_add(OP_CTRL_WRITE, 0, random_word(), value);
+      batch_add(OP_CTRL_WRITE, above(0), random_word(), value);
     endtask
 
     // every counter, checked against the model when it is exact
@@ -258,7 +265,7 @@ class bench_env;
       for (int group = 0; group < 4; group++) begin
         mgmt_cell m;
         m = new_mgmt();
-        for (int k = 0; k < 4; k++) m.add(OP_CNT_READ, 22'(group * 4 + k), random_word(), random_word());
+        for (int k = 0; k < 4; k++) m.add(OP_CNT_READ, 22'(group * 4 + k) | above(4), random_word(), random_word());
         mgmt_quiet(m);
       end
     endtask
@@ -279,7 +286,7 @@ class bench_env;
     task check_free_idle();
       mgmt_cell m;
       m = new_mgmt();
-      m.add(OP_FREE_READ, 0, random_word(), random_word());
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
       mgmt_quiet(m);
     endtask
 
@@ -469,7 +476,7 @@ class bench_env;
       m.add(OP_CONN_WRITE, 22'(20), random_word(), config_word(TYPE_REPLICATE, 3, 2, 0));
       m.add(OP_CONN_WRITE, 22'(21), random_word(), config_word(TYPE_MERGE, 1023, 2047, 12));
       m.add(OP_CONN_WRITE, 22'(22), random_word(), config_word(3, 10, 1, 3));
-      m.add(OP_CONN_WRITE, 22'(23), random_word(), config_word(TYPE_MERGE, 0, 0, 64 + random_below(64)));
+      m.add(OP_CONN_WRITE, 22'(23), random_word(), config_word(TYPE_MERGE, 0, 0, MQ_COUNT + random_below(128 - MQ_COUNT)));
       mgmt_quiet(m);
       m = new_mgmt();
       m.add(OP_CONN_WRITE, 22'(24), random_word(), config_word(TYPE_REPLICATE, 7, 0, 0));
@@ -492,13 +499,13 @@ class bench_env;
       m.add(OP_MQ_READ, 22'(12), random_word(), random_word());
       m.add(OP_MQ_WRITE, 22'(12), random_word(), queue_header(12));
       m.add(OP_MQ_READ, 22'(12), random_word(), random_word());
-      m.add(OP_MQ_READ, 22'(63), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(MQ_COUNT - 1), random_word(), random_word());
       mgmt_quiet(m);
       m = new_mgmt();
-      m.add(OP_MQ_WRITE, 22'(64), random_word(), random_word());
-      m.add(OP_MQ_READ, 22'(64 + random_below(64)), random_word(), random_word());
+      m.add(OP_MQ_WRITE, 22'(MQ_COUNT), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(MQ_COUNT + random_below(128 - MQ_COUNT)), random_word(), random_word());
       m.add(OP_MQ_WRITE, 22'(127), random_word(), random_word());
-      m.add(OP_MQ_WRITE, 22'(63), random_word(), queue_header(63));
+      m.add(OP_MQ_WRITE, 22'(MQ_COUNT - 1), random_word(), queue_header(MQ_COUNT - 1));
       mgmt_quiet(m);
 
       // unknown opcodes
@@ -509,10 +516,24 @@ class bench_env;
       m.add(OP_FREE_READ, 0, random_word(), random_word());
       mgmt_quiet(m);
 
+      // argument bits above every field
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(21) | above(9), random_word(), random_word());
+      m.add(OP_LEAF_READ, 22'(1023) | above(10), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(0) | above(7), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_MGMT_CELLS) | above(4), random_word(), random_word());
+      mgmt_quiet(m);
+      m = new_mgmt();
+      m.add(OP_MQ_WRITE, 22'(12) | above(7), random_word(), queue_header(13));
+      m.add(OP_MQ_READ, 22'(12) | above(7), random_word(), random_word());
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      m.add(OP_NOP, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+
       // buffer words of its own slot
       for (int half = 0; half < 2; half++) begin
         m = new_mgmt();
-        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, 22'((1 << 12) | ((half * 4 + k) << 9)), random_word(), random_word());
+        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, 22'((1 << 12) | ((half * 4 + k) << 9)) | above(13), random_word(), random_word());
         mgmt_quiet(m);
       end
 
@@ -576,9 +597,12 @@ class bench_env;
       for (int i = 0; i < 40; i++) send_user(small_conn(), random_below(2));
       wait_idle();
 
-      // a cell with 1,024 leaves, then other traffic that must not wait for it
+      // a cell with 1,024 leaves and two more right behind it on an empty wait list, then other
+      // traffic that must not wait for it
       wide = data_cell(1);
       push(wide);
+      send_user(4, 0);
+      send_user(6, 1);
       drain_ingress();
       ready_dropped = 0;
       for (int i = 0; i < 60; i++) send_user(4 + random_below(7), random_below(2));
@@ -784,6 +808,20 @@ class bench_env;
         send_user(31, 0);
         send_user(31, 1);
         send_frame(31, 3);
+
+        // first cell of a frame cut after its header, and before it
+        item = data_cell(32, 3'b000);
+        item.words = 6;
+        push(item);
+        send_user(32, 0);
+        send_user(32, 1);
+        send_frame(32, 3);
+        item = data_cell(33);
+        item.words = 1;
+        push(item);
+        send_user(33, 0);
+        send_user(33, 1);
+        send_frame(33, 2);
         begin
           mgmt_cell m;
           m = new_mgmt();
@@ -826,6 +864,7 @@ class bench_env;
       mgmt_quiet(m);
       if (free_of(m, 0) != 1) fail($sformatf("free slots with 510 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
       send_user(75, 1, FATE_NO_SLOT);
+      send_user(74, 0, FATE_NO_SLOT);
       wait_idle();
       for (int i = 170; i < 192; i++)
         for (int c = 70; c < 73; c++) send_user(c, i == 191, c == 70 ? (i == 170 ? FATE_NO_SLOT : FATE_AUTO) : FATE_MAYBE);
@@ -837,6 +876,11 @@ class bench_env;
       model.uncertain_counters(16'hFFFF);
       check_free_idle();
       resync_counters();
+
+      // the rest of the frame whose first cell found no slot
+      send_user(74, 0);
+      send_user(74, 1);
+      wait_idle();
 
       // a 1,366-cell frame, and a frame that meets the early-discard threshold
       for (int i = 0; i < 505; i++) send_user(73, 0);
@@ -938,13 +982,14 @@ class bench_env;
     endtask
 
     task test_fabric();
-      mgmt_cell m;
       write_leaves(700, 8);
       for (int c = 90; c < 94; c++) setup_replicate(c, 700 + (c - 90) * 2, 1);
-      for (int q = 30; q < 33; q++) write_queue(q, queue_header(q));
-      setup_merge(94, 30);
-      setup_merge(95, 31);
-      setup_merge(96, 32);
+      for (int q = 24; q < 29; q++) write_queue(q, queue_header(q));
+      setup_merge(94, 24);
+      setup_merge(95, 25);
+      setup_merge(96, 26);
+      setup_merge(3, 27);
+      setup_merge(508, 28);
       batch_flush();
       wait_idle();
 
@@ -953,31 +998,35 @@ class bench_env;
         mgmt_cell first;
         int ahead;
         int low;
+        int runts_before;
+        bit [31:0] lost;
+
+        // a frame left open across the reset
+        for (int i = 0; i < 2; i++) send_user(96, 0);
+        wait_idle();
 
         // several fill levels: idle, egress held full, streams with gaps
         egr_mode = round == 1 ? 3 : (round < 2 ? 2 : 1);
         ing_gap_max = round < 2 ? 0 : round % 4;
-        if (round == 7) for (int i = 0; i < 3; i++) send_user(96, 0);
-        if (round == 7) wait_idle();
         if (round >= 1) begin
           for (int i = 0; i < 8; i++) send_user(90 + random_below(4), random_below(2));
           drain_ingress();
           if (round == 1) wait_ing(400);
         end
         runt_allowed = 1;
+        runts_before = runts;
         model.make_lossy();
         model.lossy_window = 1;
         model.uncertain_counters(16'hFFFF);
         reset_cell = new_mgmt();
-        reset_cell.add(OP_FABRIC_RESET, 0, random_word(), random_word());
+        reset_cell.add(OP_CNT_READ, 22'(CNT_EGRESS_LOST), 0, 0);
+        reset_cell.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
         mgmt_send(reset_cell);
         ahead = round < 2 ? 0 : 10 + round * 3;
         for (int i = 0; i < ahead; i++) begin
-          if (random_below(3) == 0) send_user(94 + random_below(2), 1);
+          if (random_below(3) == 0) send_frame(94 + random_below(2), 1 + random_below(4));
           else send_user(90 + random_below(4), random_below(2));
         end
-        if (round == 7) send_user(96, 0);
-        if (round == 7) send_user(96, 1);
 
         // the reset is seen as ing_ready low for many cycles
         low = 0;
@@ -986,38 +1035,166 @@ class bench_env;
           low = pins.ing_ready ? 0 : low + 1;
         end
         if (round == 1) egr_mode = 2;
+
+        // the first cells after the table walk read the merge state back, then send the open frame's
+        // tail and one-cell frames at both ends of the table, which are all dropped
+        walk_pending = 1;
         first = new_mgmt();
-        first.add(OP_CTRL_READ, 0, 0, 0);
+        first.add(OP_CONN_READ, 22'(96), 0, 0);
+        first.add(OP_CONN_READ, 22'(3), 0, 0);
+        first.add(OP_CONN_READ, 22'(508), 0, 0);
         first.add(OP_CONN_READ, 22'(90), 0, 0);
-        first.add(OP_MQ_READ, 22'(30), 0, 0);
+        for (int k = 0; k < 4; k++) first.sure[k] = 1;
         mgmt_send(first);
-        ing_queue.push_front(ing_queue.pop_back());
-        while (pins.ing_ready !== 1'b1) @(posedge pins.ing_clk);
+        send_user(508, 1);
+        send_user(3, 1);
+        send_user(96, 1);
+        repeat (4) ing_queue.push_front(ing_queue.pop_back());
+        while (pins.ing_ready !== 1'b1) begin
+          @(posedge pins.ing_clk);
+          low++;
+        end
+        if (low < 16) fail($sformatf("ing_ready low for %0d ing_clk cycles around a fabric reset, expected at least 16", low));
         mgmt_wait(reset_cell, 500_000);
         mgmt_wait(first, 500_000);
         drain_ingress();
         wait_ing(300);
-        model.lossy_window = 0;
         runt_allowed = 0;
         wait_idle();
-        model.settle();
         egr_mode = 2;
         ing_gap_max = 0;
 
-        // after the reset everything must arrive
+        // the first frame of a connection with cells in the window may go either way, later ones are whole
         for (int i = 0; i < 6; i++) send_user(90 + random_below(4), random_below(2));
         send_frame(94, 3);
+        send_frame(95, 2);
+        send_frame(94, 2);
         send_frame(96, 2);
+        send_frame(3, 2);
+        send_frame(508, 3);
         wait_idle();
-        check_free_idle();
         resync_counters();
+        lost = model.counter[CNT_EGRESS_LOST] - reset_cell.reply_low(0);
+        model.settle(lost != 0 || runts != runts_before);
+        check_free_idle();
       end
+    endtask
+
+    task test_links();
+      write_leaves(0, 8);
+      setup_replicate(10, 1, 1);
+      setup_replicate(11, 2, 1);
+      for (int q = 0; q < 5; q++) write_queue(q, queue_header(q));
+      for (int c = 20; c < 24; c++) setup_merge(c, c - 20);
+      setup_merge(24, 0);
+      setup_merge(25, 4);
+      setup_merge(26, 4);
+      batch_flush();
+      wait_idle();
+
+      // two replicate cells on an empty wait list while merge frames close every cell, then frames
+      // that reuse the freed slots
+      for (int round = 0; round < 8; round++) begin
+        for (int c = 20; c < 20 + round % 4; c++) send_user(c, 1);
+        send_user(10, 0);
+        send_user(10, 1);
+        ing_queue[$].lead = round / 4;
+        for (int c = 20; c < 24; c++) send_user(c, 1);
+        for (int c = 20; c < 24; c++) send_frame(c, 3);
+        wait_idle();
+      end
+
+      // queue appends against the head read of one queue, swept over 21 cycles, for merged frames
+      // and for discard frames
+      for (int shift = 0; shift <= 20; shift++) begin
+        ingress_cell item;
+        send_user(24, 0);
+        send_user(25, 0);
+        send_user(26, 0);
+        drain_ingress();
+        wait_ing(30);
+        send_user(20, 1);
+        send_user(24, 1);
+        ing_queue[$].lead = shift;
+        send_user(10, 1);
+        send_user(11, 1);
+        send_user(20, 1);
+        send_user(20, 1);
+        item = data_cell(25, 3'b000);
+        item.words = 5;
+        push(item);
+        item = data_cell(26, 3'b000);
+        item.words = 5;
+        item.lead = shift;
+        push(item);
+        send_user(10, 1);
+        send_user(20, 1);
+        send_user(25, 1);
+        send_user(26, 1);
+        wait_idle();
+      end
+      check_counters();
+    endtask
+
+    task test_lookup();
+      for (int q = 5; q < 9; q++) write_queue(q, queue_header(q));
+      setup_merge(30, 5);
+      setup_merge(31, 6);
+      setup_merge(32, 7);
+      batch_flush();
+      wait_idle();
+
+      // cells of one frame 0 to 4 idle words apart, so that the earlier cell completes in every phase
+      for (int gap = 0; gap <= 4; gap++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int k = 0; k < 2 + i % 2; k++) begin
+            send_user(30 + i % 2, k == 1 + i % 2);
+            if (k > 0) ing_queue[$].lead = gap;
+          end
+        end
+        wait_idle();
+      end
+      check_counters();
+
+      // connection 32 moved between queues 7 and 8 while its frames arrive back to back, with the
+      // management cell swept over the cell period
+      model.uncertain_counters(16'hFFFF);
+      for (int shift = 0; shift < 14; shift++) begin
+        mgmt_cell m;
+        int target;
+        bit [31:0] value;
+        target = 8 - shift % 2;
+        value = config_word(TYPE_MERGE, random_below(1024), random_below(2048), target);
+        send_frame(32, 3);
+        for (int k = 0; k < 9; k++) begin
+          ingress_cell item;
+          if (k == 1) begin
+            m = new_mgmt();
+            m.add(OP_CONN_WRITE, 22'(32) | above(9), random_word(), value);
+            m.deferred[0] = 1;
+            mgmt_send(m);
+            ing_queue[$].lead = shift;
+          end
+          item = data_cell(32, {2'b00, 1'(k % 3 == 2)});
+          item.fate = FATE_MAYBE;
+          item.alt_queue = target;
+          push(item);
+        end
+        mgmt_wait(m);
+        wait_idle();
+        model.conn_write_settled(32, value);
+        send_frame(32, 2);
+        wait_idle();
+      end
+      resync_counters();
+      model.settle();
+      check_free_idle();
     endtask
 
     task test_age();
       mgmt_cell m;
-      for (int q = 40; q < 44; q++) write_queue(q, queue_header(q));
-      for (int c = 110; c < 114; c++) setup_merge(c, c - 70);
+      for (int q = 12; q < 16; q++) write_queue(q, queue_header(q));
+      for (int c = 110; c < 114; c++) setup_merge(c, c - 98);
       write_ctrl(CTRL_RESET & ~(32'hF << 25) | (32'd1 << 25));
       batch_flush();
       wait_idle();
@@ -1078,6 +1255,8 @@ class bench_env;
         "reset": test_reset();
         "fabric": test_fabric();
         "age": test_age();
+        "links": test_links();
+        "lookup": test_lookup();
         default: fail({"unknown test ", name});
       endcase
     endtask
@@ -1194,6 +1373,10 @@ module sungari_tb;
   task automatic send_cell(ingress_cell item);
     int epoch;
     epoch = env.reset_epoch;
+    if (env.walk_pending) begin
+      env.model.fabric_walk();
+      env.walk_pending = 0;
+    end
     for (int i = 0; i < item.words; i++) begin
       if (i > 0) begin
         for (int g = 0; g < item.gap[i]; g++) begin
@@ -1222,7 +1405,10 @@ module sungari_tb;
     wait (started);
     forever begin
       next_cycle();
-      if (env.ing_queue.size() > 0 && may_start() && pins.rst_n) begin
+      if (env.ing_queue.size() > 0 && env.ing_queue[0].lead > 0) begin
+        env.ing_queue[0].lead--;
+        drive_idle();
+      end else if (env.ing_queue.size() > 0 && may_start() && pins.rst_n) begin
         ingress_cell item;
         env.ing_busy = 1;
         item = env.ing_queue.pop_front();
@@ -1276,6 +1462,11 @@ module sungari_tb;
   // egress monitor
   bit [31:0] monitor_words[14];
 
+  // idle egress words, checked from the first release of rst_n on
+  always @(negedge egr_clk)
+    if (started && env.armed && (pins.rst_n || env.reset_epoch > 1) && !egr_valid && (egr_data !== 0 || egr_soc !== 0))
+      fail($sformatf("egress data %08h, soc %b while egr_valid is low", egr_data, egr_soc));
+
   always @(negedge egr_clk) begin
     if (!started || !pins.rst_n) begin
       if (started) env.monitor_count = 0;
@@ -1309,6 +1500,7 @@ module sungari_tb;
 
   function automatic void runt(string cause);
     if (!env.runt_allowed) fail($sformatf("egress cell cut after %0d words by %s", env.monitor_count, cause));
+    env.runts++;
     env.monitor_count = 0;
   endfunction
 
