@@ -557,7 +557,12 @@ class bench_env;
       runt_allowed = 1;
       mgmt_quiet(m);
       runt_allowed = 0;
+
+      // the walk sets discarding on every merge connection, so the first frame on 21 is dropped and the
+      // next one leaves
+      walk_pending = 1;
       for (int i = 0; i < 4; i++) send_user(20, random_below(2));
+      send_frame(21, 2);
       send_frame(21, 2);
       wait_idle();
 
@@ -990,6 +995,8 @@ class bench_env;
       setup_merge(96, 26);
       setup_merge(3, 27);
       setup_merge(508, 28);
+      setup_merge(0, 27);
+      setup_merge(510, 28);
       batch_flush();
       wait_idle();
 
@@ -1036,8 +1043,8 @@ class bench_env;
         end
         if (round == 1) egr_mode = 2;
 
-        // the first cells after the table walk read the merge state back, then send the open frame's
-        // tail and one-cell frames at both ends of the table, which are all dropped
+        // the first cell after the table walk reads the merge state back, and one-cell frames at both
+        // ends of the table follow at once and are dropped
         walk_pending = 1;
         first = new_mgmt();
         first.add(OP_CONN_READ, 22'(96), 0, 0);
@@ -1046,10 +1053,9 @@ class bench_env;
         first.add(OP_CONN_READ, 22'(90), 0, 0);
         for (int k = 0; k < 4; k++) first.sure[k] = 1;
         mgmt_send(first);
-        send_user(508, 1);
-        send_user(3, 1);
-        send_user(96, 1);
-        repeat (4) ing_queue.push_front(ing_queue.pop_back());
+        send_user(0, 1);
+        send_user(510, 1);
+        repeat (3) ing_queue.push_front(ing_queue.pop_back());
         while (pins.ing_ready !== 1'b1) begin
           @(posedge pins.ing_clk);
           low++;
@@ -1057,6 +1063,12 @@ class bench_env;
         if (low < 16) fail($sformatf("ing_ready low for %0d ing_clk cycles around a fabric reset, expected at least 16", low));
         mgmt_wait(reset_cell, 500_000);
         mgmt_wait(first, 500_000);
+
+        // a read may return the entry after a cell that follows its management cell, so the cells of
+        // the connections read wait for the reply, and the open frame's tail is dropped too
+        send_user(508, 1);
+        send_user(3, 1);
+        send_user(96, 1);
         drain_ingress();
         wait_ing(300);
         runt_allowed = 0;
@@ -1072,6 +1084,8 @@ class bench_env;
         send_frame(96, 2);
         send_frame(3, 2);
         send_frame(508, 3);
+        send_frame(0, 2);
+        send_frame(510, 2);
         wait_idle();
         resync_counters();
         lost = model.counter[CNT_EGRESS_LOST] - reset_cell.reply_low(0);
