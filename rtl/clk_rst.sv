@@ -46,59 +46,67 @@ module clk_rst (
     .clk_out (fab_clk_free)
   );
 
+  // every gate is open while its domain is held in reset, because a reset that is low from power-up has no falling
+  // edge, and a register behind a closed gate is then never reset in simulation
+  logic core_in_reset;
+  logic fab_in_reset;
+
+  assign core_in_reset = !core_rst_n;
+  assign fab_in_reset = !fab_rst_n;
+
   // core unit gates
   clock_gate u_ing_proc_gate (
     .clk         (core_clk_free),
-    .enable      (ing_proc_active),
+    .enable      (ing_proc_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (ing_proc_clk)
   );
 
   clock_gate u_conn_table_gate (
     .clk         (core_clk_free),
-    .enable      (conn_table_active),
+    .enable      (conn_table_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (conn_table_clk)
   );
 
   clock_gate u_slot_pool_gate (
     .clk         (core_clk_free),
-    .enable      (slot_pool_active),
+    .enable      (slot_pool_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (slot_pool_clk)
   );
 
   clock_gate u_cell_xbar_gate (
     .clk         (core_clk_free),
-    .enable      (cell_xbar_active),
+    .enable      (cell_xbar_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (cell_xbar_clk)
   );
 
   clock_gate u_repl_gate (
     .clk         (core_clk_free),
-    .enable      (repl_active),
+    .enable      (repl_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (repl_clk)
   );
 
   clock_gate u_merge_gate (
     .clk         (core_clk_free),
-    .enable      (merge_active),
+    .enable      (merge_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
 
   clock_gate u_egr_sched_gate (
     .clk         (core_clk_free),
-    .enable      (egr_sched_active),
+    .enable      (egr_sched_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (egr_sched_clk)
   );
 
   clock_gate u_mgmt_gate (
     .clk         (core_clk_free),
-    .enable      (mgmt_active),
+    .enable      (mgmt_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (mgmt_clk)
   );
@@ -106,14 +114,14 @@ module clk_rst (
   // fabric unit gates
   clock_gate u_ing_rx_gate (
     .clk         (fab_clk_free),
-    .enable      (ing_rx_active),
+    .enable      (ing_rx_active || fab_in_reset),
     .test_enable (scan_en),
     .gated_clk   (ing_rx_clk)
   );
 
   clock_gate u_egr_tx_gate (
     .clk         (fab_clk_free),
-    .enable      (egr_tx_active),
+    .enable      (egr_tx_active || fab_in_reset),
     .test_enable (scan_en),
     .gated_clk   (egr_tx_clk)
   );

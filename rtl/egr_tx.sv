@@ -57,25 +57,21 @@ module egr_tx (
     end
   end
 
-  // output registers
+  // output registers, data zero between cells
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egr_valid <= 1'b0;
       egr_soc <= 1'b0;
+      egr_data <= '0;
     end else begin
       egr_valid <= send;
       egr_soc <= start;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      egr_data <= '0;
-    end else if (send) begin
-      egr_data <= fifo_rdata[31:0];
+      egr_data <= send ? fifo_rdata[31:0] : '0;
     end
   end
 
   assign active = fifo_rvalid || sending || egr_valid;
+
+  assert property (@(posedge clk_free) disable iff (!rst_n) !egr_valid |-> (egr_data == '0) && !egr_soc);
 
 endmodule

@@ -50,6 +50,7 @@ module mgmt #(
 
   input  logic [9:0]  free_count,
   input  logic        fifo_reset,
+  input  logic        table_ready,
   output logic        fabric_reset_req,
 
   output logic [9:0]  ctrl_threshold,
@@ -342,12 +343,13 @@ module mgmt #(
         fabric_reset_req <= 1'b0;
         fabric_waiting <= 1'b1;
       end
-    end else if (fabric_waiting && !fifo_reset) begin
+    end else if (fabric_done) begin
       fabric_waiting <= 1'b0;
     end
   end
 
-  assign fabric_done = fabric_waiting && !fifo_reset;
+  // the reply also waits for the table walk that the reset starts in conn_table
+  assign fabric_done = fabric_waiting && !fifo_reset && table_ready;
 
   // buffer reads and writes through crossbar port 3
   logic [7:0] fetch_todo;

@@ -625,6 +625,7 @@ module sungari_core #(
     .mq_rsp_state               (mq_rsp_state),
     .free_count                 (free_count),
     .fifo_reset                 (fifo_reset),
+    .table_ready                (table_ready),
     .fabric_reset_req           (fabric_reset_req),
     .ctrl_threshold             (ctrl_threshold),
     .ctrl_frame_limit           (ctrl_frame_limit),
