@@ -1,8 +1,11 @@
-module conn_table (
+module conn_table #(
+  parameter int MQ_COUNT = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   output logic        active,
   output logic        table_ready,
+  input  logic        fifo_reset,
 
   input  logic        lookup_valid,
   output logic        lookup_ready,
@@ -48,6 +51,7 @@ module conn_table (
 
   engine_state_t engine_state;
   logic          engine_mgmt;
+  logic          engine_fabric;
   logic          engine_write;
   logic          engine_hold;
   logic [8:0]    engine_conn;
@@ -56,14 +60,53 @@ module conn_table (
 
   // reset walk
   logic [8:0] walk_addr;
+  logic       reset_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_addr <= '0;
-      table_ready <= 1'b0;
-    end else if (!table_ready) begin
+      reset_done <= 1'b0;
+    end else if (!reset_done) begin
       walk_addr <= walk_addr + 9'd1;
-      table_ready <= (walk_addr == 9'd511);
+      reset_done <= (walk_addr == 9'd511);
+    end
+  end
+
+  // fabric reset walk, started when the ingress FIFO enters reset
+  logic       fifo_reset_seen;
+  logic       fabric_start;
+  logic       fabric_issue;
+  logic [8:0] fabric_conn;
+  logic       fabric_take;
+
+  assign fabric_start = fifo_reset && !fifo_reset_seen && reset_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_reset_seen <= 1'b1;
+    end else begin
+      fifo_reset_seen <= fifo_reset;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fabric_issue <= 1'b0;
+      fabric_conn <= '0;
+    end else if (fabric_start) begin
+      fabric_issue <= 1'b1;
+      fabric_conn <= '0;
+    end else if (fabric_take) begin
+      fabric_issue <= (fabric_conn != 9'd511);
+      fabric_conn <= fabric_conn + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_ready <= 1'b0;
+    end else begin
+      table_ready <= reset_done && !fabric_start && !fabric_issue && !(engine_fabric && (engine_state != ENGINE_IDLE));
     end
   end
 
@@ -75,14 +118,14 @@ module conn_table (
   logic            lookup_blocked;
   logic            engine_conn_locked;
 
-  assign release_ready = table_ready;
+  assign release_ready = reset_done;
   assign release_fire = release_valid && release_ready;
   // a lookup also waits while a write waits for this entry's lock, or a stream of cells would hold it for ever
   logic engine_locking;
 
   assign engine_locking = engine_hold || ((engine_state == ENGINE_READ) && engine_mgmt && engine_write);
   assign lookup_blocked = engine_locking && (engine_conn == lookup_conn);
-  assign lookup_ready = table_ready && !(release_valid && release_write) && !lookup_blocked;
+  assign lookup_ready = reset_done && !(release_valid && release_write) && !lookup_blocked;
   assign lookup_fire = lookup_valid && lookup_ready;
 
   assign engine_conn_locked = (lock_valid[0] && (lock_conn[0] == engine_conn))
@@ -127,7 +170,7 @@ module conn_table (
   logic engine_write_fire;
   logic port_free;
 
-  assign port_free = table_ready && !(release_valid && release_write) && !lookup_fire;
+  assign port_free = reset_done && !(release_valid && release_write) && !lookup_fire;
   // a plain management read takes no lock and also runs while a cell holds the entry
   logic engine_plain;
 
@@ -149,7 +192,7 @@ module conn_table (
     ram_addr = engine_conn;
     ram_wdata = engine_entry;
     ram_mask = '1;
-    if (!table_ready) begin
+    if (!reset_done) begin
       ram_addr = walk_addr;
       ram_wdata = '0;
     end else if (release_valid && release_write) begin
@@ -233,7 +276,7 @@ module conn_table (
       age_timer <= '0;
     end else if (ctrl_age_period == 4'd0) begin
       age_timer <= '0;
-    end else if (table_ready) begin
+    end else if (reset_done) begin
       age_timer <= age_timer + 17'd1;
     end
   end
@@ -251,9 +294,10 @@ module conn_table (
   // management requests and age visits share one read-modify-write engine
   logic mgmt_take;
 
-  assign tbl_req_ready = table_ready && (engine_state == ENGINE_IDLE);
+  assign tbl_req_ready = reset_done && (engine_state == ENGINE_IDLE);
   assign mgmt_take = tbl_req_valid && tbl_req_ready;
-  assign age_take = !mgmt_take && table_ready && (engine_state == ENGINE_IDLE) && (age_credit != 2'd0);
+  assign fabric_take = !mgmt_take && reset_done && (engine_state == ENGINE_IDLE) && fabric_issue;
+  assign age_take = !mgmt_take && !fabric_issue && reset_done && (engine_state == ENGINE_IDLE) && (age_credit != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,6 +339,14 @@ module conn_table (
       if (new_config[1:0] != TYPE_MERGE) begin
         new_state[1] = 1'b0;
       end
+    end else if (engine_fabric) begin
+      if ((old_config[1:0] == TYPE_MERGE) && (int'(old_config[29:23]) < MQ_COUNT)) begin
+        needs_write = 1'b1;
+        close_chain = old_open;
+        new_state[0] = 1'b0;
+        new_state[1] = 1'b1;
+        new_state[31] = 1'b0;
+      end
     end else if (old_open) begin
       needs_write = 1'b1;
       if (old_age) begin
@@ -312,6 +364,7 @@ module conn_table (
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
       engine_mgmt <= 1'b0;
+      engine_fabric <= 1'b0;
       engine_write <= 1'b0;
       engine_hold <= 1'b0;
       engine_conn <= '0;
@@ -322,19 +375,27 @@ module conn_table (
           if (mgmt_take) begin
             engine_state <= ENGINE_READ;
             engine_mgmt <= 1'b1;
+            engine_fabric <= 1'b0;
             engine_write <= tbl_req_write;
             engine_conn <= tbl_req_conn;
             engine_config <= tbl_req_config;
+          end else if (fabric_take) begin
+            engine_state <= ENGINE_READ;
+            engine_mgmt <= 1'b0;
+            engine_fabric <= 1'b1;
+            engine_write <= 1'b0;
+            engine_conn <= fabric_conn;
           end else if (age_take) begin
             engine_state <= ENGINE_READ;
             engine_mgmt <= 1'b0;
+            engine_fabric <= 1'b0;
             engine_write <= 1'b0;
             engine_conn <= age_conn;
           end
         end
         ENGINE_READ: begin
           // an entry that a cell holds is skipped by the walk, because that cell's write-back clears age anyway
-          if (!engine_mgmt && engine_conn_locked) begin
+          if (!engine_mgmt && !engine_fabric && engine_conn_locked) begin
             engine_state <= ENGINE_IDLE;
           end else if (engine_read_fire) begin
             engine_state <= ENGINE_WAIT;
@@ -427,11 +488,11 @@ module conn_table (
       cnt_frames_aged <= 1'b0;
     end else begin
       cnt_table_frames_discarded <= chain_closed;
-      cnt_frames_aged <= chain_closed && !engine_mgmt;
+      cnt_frames_aged <= chain_closed && !engine_mgmt && !engine_fabric;
     end
   end
 
-  assign active = !table_ready || lookup_valid || release_valid || tbl_req_valid || (engine_state != ENGINE_IDLE)
+  assign active = !table_ready || fabric_issue || (fifo_reset != fifo_reset_seen) || lookup_valid || release_valid || tbl_req_valid || (engine_state != ENGINE_IDLE)
                || lookup_tag || engine_tag || entry_valid || engine_data_valid || tbl_rsp_valid
                || table_discard_valid || cnt_table_frames_discarded || (ctrl_age_period != 4'd0)
                || (age_credit != 2'd0);

@@ -343,9 +343,12 @@ module sungari_core #(
     .cnt_mgmt_cells       (cnt_mgmt_cells)
   );
 
-  conn_table u_conn (
+  conn_table #(
+    .MQ_COUNT (MQ_COUNT)
+  ) u_conn (
     .clk                        (conn_table_clk),
     .rst_n                      (core_rst_n),
+    .fifo_reset                 (fifo_reset),
     .active                     (conn_table_active),
     .table_ready                (table_ready),
     .lookup_valid               (lookup_valid),
