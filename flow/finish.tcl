@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/11_route.odb
+set block [ord::get_db_block]
+set final $build/final
+file mkdir $final
+
+# final database, DEF and netlist, fill cells left out of the netlist
+write_db $final/$top.odb
+write_def $final/$top.def
+write_verilog -remove_cells $::env(FILL_CELLS) $final/$top.v
+
+# the die, for the seal ring around it
+set die [$block getDieArea]
+set width [to_um [$die dx]]
+set height [to_um [$die dy]]
+
+# GDS by KLayout: cells and bond pads from their drawn layouts, then the kit's seal ring, then metal fill inside it
+set ::env(PDK) ihp-sg13g2
+set ::env(KLAYOUT_PATH) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+set scripts $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+set lefs [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(PAD_LEFS) $::env(MACRO_LEFS)]
+exec klayout -zz -r [file join [file dirname [info script]] stream_gds.py] -rd def_file=$final/$top.def \
+    -rd lefs=$lefs -rd layer_map=$::env(LAYER_MAP) -rd cells=$::env(GDS_FILES) -rd output=$final/$top.cells.gds \
+    >@ stdout 2>@ stderr
+exec klayout -n sg13g2 -zz -r $scripts/sealring.py -rd width=$width -rd height=$height -rd input=$final/$top.cells.gds \
+    -rd output=$final/$top.sealed.gds >@ stdout 2>@ stderr
+
+# Activ and poly fill is left out, because on a die of this size it does not end in a useful time
+exec klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=$final/$top.gds -rd no_activ $final/$top.sealed.gds \
+    >@ stdout 2>@ stderr
+file delete $final/$top.cells.gds $final/$top.sealed.gds
+
+set report [open $build/12_finish.rpt w]
+puts $report [format "die %.2f x %.2f um" $width $height]
+foreach file [list $top.def $top.v $top.gds] {
+    puts $report [format "%-14s %10d bytes" $file [file size $final/$file]]
+}
+close $report
+puts [exec cat $build/12_finish.rpt]
