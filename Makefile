@@ -1,4 +1,4 @@
-include tools/tools.mk
+include tools/tools.mk tools/equiv.mk
 
 TOP := sungari
 B := build/flow
@@ -47,18 +47,22 @@ export HALO := 10
 export PLACE_DENSITY := 0.55
 export SCAN_CHAINS := 4
 
+# equivalence settings, with scan and the test clocks held off
+export EQUIV_CLOCKS := core_clk ing_clk
+export EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
+
 SYNTH_NETLIST := $(B)/synth/$(TOP).v
 
 # run time of each stage, appended to one file
 timed = /usr/bin/time -a -o $(B)/runtimes.txt -f '$(1): %e s, %M kB'
 
-.PHONY: synth floorplan place pictures clean FORCE
+.PHONY: synth floorplan place pictures equiv early check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(B)/5_pdn.odb
-place: $(B)/8_place.timing_slow.rpt $(B)/8_place.timing_fast.rpt
+place: $(B)/8_place.timing_slow.rpt $(B)/8_place.timing_fast.rpt $(B)/8_place.v
 pictures: $(B)/8_place.png
 
 # a stage is redone only when the hash of its inputs and settings changes
@@ -107,6 +111,12 @@ endef
 $(eval $(call timing,8_place.timing_slow,slow))
 $(eval $(call timing,8_place.timing_fast,fast))
 
+# netlist of the placed stage
+INPUTS_8_place.netlist = flow/netlist.tcl flow/setup.tcl $(B)/8_place.odb $(KIT_VIEWS) tools/tools.mk
+$(B)/8_place.netlist.hash: $(B)/8_place.odb
+$(B)/8_place.v: $(B)/8_place.netlist.hash
+	$(call timed,8_place.netlist) $(call layout_run,flow/netlist.tcl,$(B)/8_place.netlist)
+
 # the picture comes from the DEF, as OpenROAD does not read the layout tool's database
 INPUTS_picture = flow/picture.tcl flow/setup.tcl $(B)/8_place.def $(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) $(MACRO_LEFS)
 $(B)/picture.hash: $(B)/8_place.odb
@@ -115,3 +125,44 @@ $(B)/8_place.png: $(B)/picture.hash
 
 clean:
 	rm -rf $(B)
+
+# equivalence of the placed netlist with the rtl
+INPUTS_equiv = $(B)/8_place.v $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_MODELS)
+SETTINGS_equiv = $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(EQUIV_BUDGET_S) $(RTL_FILES)
+$(B)/equiv.hash: $(B)/8_place.v $(SYNTH_NETLIST)
+$(B)/equiv/passed: $(B)/equiv.hash
+	$(call timed,equiv) $(call equiv_run,$(B)/8_place.v,$(B)/synth/stages,$(B)/equiv)
+	touch $@
+
+equiv: $(B)/equiv/passed
+
+# sign-off checks
+SIGNOFF_CORES ?= $(THREADS)
+
+early: $(B)/8_place.odb
+	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early
+
+check-floorplan: $(B)/8_place.odb
+	python3 flow/check_floorplan.py $(B)/8_place.def flow/setup.tcl
+
+bench:
+	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+# cheap steps first, and the layout checks only on a placement that was made
+CI_STEPS := bench place check-floorplan early equiv
+ci:
+	@passed=0; failed=0; placed=yes; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if [ $$step != bench ] && [ $$step != place ] && [ $$placed = no ]; then \
+	    echo "$$step not run, as place failed"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "$$step failed"; \
+	    [ $$step = place ] && placed=no; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
