@@ -56,7 +56,7 @@ SYNTH_NETLIST := $(B)/synth/$(TOP).v
 # run time of each stage, appended to one file
 timed = /usr/bin/time -a -o $(B)/runtimes.txt -f '$(1): %e s, %M kB'
 
-.PHONY: synth floorplan place pictures equiv early check-floorplan bench ci clean FORCE
+.PHONY: synth floorplan place pictures cts route gds equiv early check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -122,6 +122,54 @@ INPUTS_picture = flow/picture.tcl flow/setup.tcl $(B)/8_place.def $(TECH_LEF) $(
 $(B)/picture.hash: $(B)/8_place.odb
 $(B)/8_place.png: $(B)/picture.hash
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=8_place openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/picture.log 2>&1
+
+# clock tree, routing and GDS settings
+export SDC_SHIFT := constraints/sungari_shift.sdc
+export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export MACRO_CLOCK_EARLY := 0.8
+export FORWARD_CLOCK_EARLY := 1.5
+export EARLY_SINK_BUFFER := sg13g2_buf_8
+export HOLD_MARGIN := 0.1
+export DIODE_CELL := sg13g2_antennanp
+export ANTENNA_MARGIN := 30
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+export LAYER_MAP := $(PLATFORM)/sg13g2.map
+export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+  $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export PICTURE_RESOLUTION := 5.0
+
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(FORWARD_CLOCK_EARLY) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
+$(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
+
+# final DEF, netlist and GDS (seal ring, bond pads, metal fill)
+INPUTS_12_finish = flow/finish.tcl flow/setup.tcl flow/stream_gds.py $(B)/11_route.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk
+SETTINGS_12_finish = $(FILL_CELLS)
+$(B)/12_finish.hash: $(B)/11_route.odb
+$(B)/final/$(TOP).gds: $(B)/12_finish.hash
+	$(call timed,12_finish) $(call layout_run,flow/finish.tcl,$(B)/12_finish)
+$(B)/11_route.png: $(B)/11_route.odb flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_route openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(B)/11_route.picture.log 2>&1
+
+# timing of the later stages, one corner a session; clock arrivals one corner and one mode a session
+define late_timing
+$(B)/$(1).timing_$(2).rpt: $(B)/$(1).odb flow/stage_timing.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	env TIMING_STAGE=$(1) TIMING_CORNER=$(2) TIMING_PARASITICS=$(3) $$(call layout_run,flow/stage_timing.tcl,$(B)/$(1).timing_$(2))
+endef
+define clock_arrivals
+$(B)/$(1).clocks_$(2)_$(3).rpt: $(B)/$(1).odb flow/clock_report.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	env TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_PARASITICS=$(4) $$(call layout_run,flow/clock_report.tcl,$(B)/$(1).clocks_$(2)_$(3))
+endef
+$(foreach corner,slow fast,$(eval $(call late_timing,9_cts,$(corner),placement)) $(eval $(call late_timing,10_grt,$(corner),global_route)) \
+  $(eval $(call late_timing,11_route,$(corner),extracted)))
+$(foreach corner,slow fast typ,$(foreach mode,func shift,$(eval $(call clock_arrivals,9_cts,$(mode),$(corner),placement)) \
+  $(eval $(call clock_arrivals,11_route,$(mode),$(corner),extracted))))
+
+cts: $(B)/9_cts.timing_slow.rpt $(B)/9_cts.timing_fast.rpt
+route: $(B)/11_route.timing_slow.rpt $(B)/11_route.timing_fast.rpt
+gds: $(B)/final/$(TOP).gds $(B)/11_route.png
 
 clean:
 	rm -rf $(B)
