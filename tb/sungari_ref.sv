@@ -209,6 +209,12 @@ package sungari_ref_pkg;
     int replies_seen;
     bit lossy_window;
 
+    // copies and merged cells still due while the bench knows both kinds wait
+    bit turns_checked;
+    int turns_due[2];
+    int turns_last;
+    bit turns_mixed;
+
     function new();
       for (int i = 0; i < 1024; i++) begin
         leaf[i] = 0;
@@ -640,12 +646,39 @@ package sungari_ref_pkg;
       count(CNT_CELLS_SENT);
       if (w[0][31:6] != 0) fail($sformatf("egress prefix %08h has bits 31:6 set", w[0]));
       source = w[0][5:4];
+      if (turns_checked && source < 2) take_turn(int'(source));
       case (source)
         2'd0: copy_out(w);
         2'd1: merged_out(w);
         2'd2: reply_out(w);
         default: fail($sformatf("egress prefix %08h has source 3", w[0]));
       endcase
+    endfunction
+
+    function void start_turns(int copies, int merged);
+      turns_checked = 1;
+      turns_due[0] = copies;
+      turns_due[1] = merged;
+      turns_last = -1;
+      turns_mixed = 0;
+    endfunction
+
+    // the first cells may come from the egress FIFO filled before the other kind waited, so the
+    // check starts at the first change of kind
+    function void take_turn(int source);
+      string kind[2];
+      kind = '{"copies", "merged cells"};
+      if (turns_mixed && source == turns_last && turns_due[1 - source] > 0)
+        fail($sformatf("two %s in a row while %0d %s waited", kind[source], turns_due[1 - source], kind[1 - source]));
+      if (turns_last >= 0 && source != turns_last) turns_mixed = 1;
+      turns_last = source;
+      turns_due[source]--;
+    endfunction
+
+    function void end_turns();
+      if (turns_due[0] != 0 || turns_due[1] != 0)
+        fail($sformatf("%0d copies and %0d merged cells of the alternation phase not seen", turns_due[0], turns_due[1]));
+      turns_checked = 0;
     endfunction
 
     function void reply_out(bit [31:0] w[14]);

@@ -6,7 +6,11 @@ interface sungari_pins;
   wire ing_ready;
   wire rst_n;
   logic reset_request = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  real core_period = 8.5734;
   longint core_cycles = 0;
+  longint egr_cycles = 0;
 
   always @(posedge core_clk) core_cycles++;
 endinterface
@@ -81,6 +85,41 @@ class bench_env;
         $display("BENCH PASS");
       end
       $finish;
+    endtask
+
+    // shift mode, where the fabric registers and so egr_clk run on core_clk, at the scan rate
+    task check_shift_clock();
+      real period;
+      longint core_start;
+      longint egr_start;
+      longint core_count;
+      longint egr_count;
+      armed = 0;
+      period = pins.core_period;
+      pins.core_period = 40.0;
+      wait_ing(4);
+      pins.test_mode = 1;
+      pins.scan_en = 1;
+      wait_ing(10);
+      core_start = pins.core_cycles;
+      egr_start = pins.egr_cycles;
+      wait_ing(200);
+      core_count = pins.core_cycles - core_start;
+      egr_count = pins.egr_cycles - egr_start;
+      if (egr_count < core_count - 1 || egr_count > core_count + 1)
+        fail($sformatf("egr_clk rose %0d times in shift mode against %0d core_clk cycles", egr_count, core_count));
+      pins.scan_en = 0;
+      pins.test_mode = 0;
+      pins.core_period = period;
+      wait_ing(4);
+
+      // the scan shift leaves every register unknown, so the monitors wait for the reset
+      pins.reset_request = 1;
+      while (pins.rst_n !== 1'b0) @(posedge pins.ing_clk);
+      armed = 1;
+      pulse_reset(40);
+      while (pins.ing_ready !== 1'b1) @(posedge pins.ing_clk);
+      wait_cycles(4);
     endtask
 
     // cells
@@ -753,10 +792,13 @@ class bench_env;
     endtask
 
     task test_backpressure();
-      write_leaves(0, 16);
+      write_leaves(0, 56);
       for (int c = 1; c < 9; c++) setup_replicate(c, c, 1 + c % 2);
+      setup_replicate(9, 16, 40);
       for (int q = 0; q < 4; q++) write_queue(q, queue_header(q));
       for (int c = 30; c < 34; c++) setup_merge(c, c - 30);
+      setup_merge(34, 0);
+      setup_merge(35, 1);
       batch_flush();
       wait_idle();
 
@@ -778,6 +820,35 @@ class bench_env;
         mgmt_wait(m);
         wait_idle();
       end
+
+      // copies and merged cells alternate after a hold, also while frames cut by a framing error are
+      // drained from the same queues
+      egr_mode = 3;
+      wait_cycles(50);
+      send_user(9, 1);
+      drain_ingress();
+      wait_ing(100);
+      for (int i = 0; i < 8; i++) send_frame(30 + i % 2, 2);
+      drain_ingress();
+      wait_ing(500);
+      model.start_turns(40, 16);
+      egr_mode = 2;
+      for (int round = 0; round < 3; round++) begin
+        ingress_cell item;
+        send_user(34, 0);
+        send_user(34, 0);
+        item = data_cell(34, 3'b000);
+        item.words = 5;
+        push(item);
+        send_user(34, 1);
+        send_user(35, 0);
+        item = data_cell(35, 3'b000);
+        item.words = 5;
+        push(item);
+        send_user(35, 1);
+      end
+      wait_idle();
+      model.end_turns();
 
       // both ready protocols at their limits, ingress words with gaps
       egr_mode = 1;
@@ -929,12 +1000,20 @@ class bench_env;
 
     task test_reset();
       mgmt_cell m;
+      check_shift_clock();
       write_leaves(600, 4);
       setup_replicate(84, 600, 2);
+      setup_replicate(85, 600, 0);
       for (int q = 20; q < 24; q++) write_queue(q, queue_header(q));
       for (int c = 80; c < 84; c++) setup_merge(c, c - 60);
       batch_flush();
       wait_idle();
+
+      // counts that the first reset must clear
+      for (int i = 0; i < 3; i++) send_user(85, random_below(2));
+      send_user(300, 0);
+      wait_idle();
+      check_counters();
 
       for (int round = 0; round < 3; round++) begin
         // open frames on every merge connection, copies in flight
@@ -942,8 +1021,10 @@ class bench_env;
         for (int c = 80; c < 84; c++) for (int i = 0; i < 3; i++) send_user(c, 0);
         for (int i = 0; i < 6; i++) send_user(84, 0);
         for (int c = 80; c < 84; c++) send_user(c, 0);
+        send_user(85, 0);
         drain_ingress();
         wait_cycles(20 + round * 37);
+        send_user(85, 0);
         for (int c = 80; c < 84; c++) send_user(c, 0);
         while (!ing_busy) @(posedge pins.ing_clk);
         repeat (3 + round * 4) @(posedge pins.ing_clk);
@@ -978,6 +1059,7 @@ class bench_env;
         for (int q = 20; q < 24; q++) write_queue(q, queue_header(q + round));
         for (int c = 80; c < 84; c++) setup_merge(c, c - 60);
         setup_replicate(84, 600, 2);
+        setup_replicate(85, 600, 0);
         batch_flush();
         for (int c = 80; c < 84; c++) send_frame(c, 2 + c % 3);
         for (int i = 0; i < 4; i++) send_user(84, 1);
@@ -1292,8 +1374,6 @@ module sungari_tb;
   wire egr_valid;
   logic egr_ready = 0;
   logic rst_n = 0;
-  logic scan_en = 0;
-  logic test_mode = 0;
 
   sungari dut (
     .ing_clk(pins.ing_clk),
@@ -1308,21 +1388,21 @@ module sungari_tb;
     .egr_ready(egr_ready),
     .core_clk(pins.core_clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
-    .test_mode(test_mode)
+    .scan_en(pins.scan_en),
+    .test_mode(pins.test_mode)
   );
 
   bench_env env;
   bit started = 0;
 
   // clocks
-  real core_period = 8.5734;
-
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("period_ns=%f", pins.core_period));
     #1.3;
-    forever #(core_period / 2.0) pins.core_clk = ~pins.core_clk;
+    forever #(pins.core_period / 2.0) pins.core_clk = ~pins.core_clk;
   end
+
+  always @(posedge egr_clk) pins.egr_cycles++;
 
   initial forever #5.0 pins.ing_clk = ~pins.ing_clk;
 
