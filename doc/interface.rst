@@ -604,6 +604,6 @@ Modes
    * - shift
      - ``test_mode`` 1, ``scan_en`` 1
      - Four scan chains shift on ``core_clk`` at up to 25 MHz. Chain *k* (0 to 3) enters on ``ing_data[k]`` and
-       leaves on ``egr_data[k]``. The fabric registers are clocked by ``core_clk``.
+       leaves on ``egr_data[k]``. The fabric registers are clocked by ``core_clk``, so ``egr_clk`` follows ``core_clk``.
 
 ``test_mode`` and ``scan_en`` are static in each mode.
