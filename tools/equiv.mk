@@ -5,5 +5,5 @@ export EQUIV_TOP = $(TOP)
 export EQUIV_SOURCES = $(RTL_FILES)
 export EQUIV_LIBS = $(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
 export EQUIV_THREADS := 4
-export EQUIV_BUDGET_S := 900
+export EQUIV_BUDGET_S := 300
 equiv_run = tools/equiv/run.sh $(1) $(2) $(3)
