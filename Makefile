@@ -175,11 +175,11 @@ clean:
 	rm -rf $(B)
 
 # equivalence of the placed netlist with the rtl
-INPUTS_equiv = $(B)/8_place.v $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_MODELS)
+INPUTS_equiv = $(B)/8_place.v $(SYNTH_NETLIST) $(B)/synth/hints/hints.lec $(RTL_FILES) $(EQUIV_MODELS)
 SETTINGS_equiv = $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(EQUIV_BUDGET_S) $(RTL_FILES)
 $(B)/equiv.hash: $(B)/8_place.v $(SYNTH_NETLIST)
 $(B)/equiv/passed: $(B)/equiv.hash
-	$(call timed,equiv) $(call equiv_run,$(B)/8_place.v,$(B)/synth/stages,$(B)/equiv)
+	$(call timed,equiv) $(call equiv_run,$(B)/8_place.v,$(B)/synth/hints,$(B)/equiv)
 	touch $@
 
 equiv: $(B)/equiv/passed

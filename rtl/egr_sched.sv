@@ -117,6 +117,8 @@ module egr_sched #(
   // reads
   logic [6:0]                 entry_full;
   logic [6:0]                 entry_pending;
+  logic [7:0]                 full_padded;
+  logic [7:0]                 pending_padded;
   logic [63:0]                entry_data [6];
   logic [31:0]                entry_last;
   logic [3:0]                 tag_valid;
@@ -286,10 +288,14 @@ module egr_sched #(
   assign mq_reading_queue = mq_select;
   assign mq_dequeue_queue = mq_select;
 
+  // bank 7 has no entry and reads as empty, so that no read passes the end
+  assign full_padded = {1'b0, entry_full};
+  assign pending_padded = {1'b0, entry_pending};
+
   // read issue: the cell being written first, then a descriptor, then the next cell
-  assign issue_a = a_valid && a_bank != 3'd7 && a_bank[1:0] == owned_bank && !entry_full[a_bank] && !entry_pending[a_bank] && !fifo_reset;
+  assign issue_a = a_valid && a_bank != 3'd7 && a_bank[1:0] == owned_bank && !full_padded[a_bank] && !pending_padded[a_bank] && !fifo_reset;
   assign issue_desc = !issue_a && b_valid && b_desc && owned_bank == 2'd3 && !fifo_reset;
-  assign issue_b = !issue_a && !issue_desc && b_valid && !b_desc && b_bank != 3'd7 && (!a_valid || a_bank == 3'd7) && b_bank[1:0] == owned_bank && !entry_full[b_bank] && !entry_pending[b_bank] && !fifo_reset;
+  assign issue_b = !issue_a && !issue_desc && b_valid && !b_desc && b_bank != 3'd7 && (!a_valid || a_bank == 3'd7) && b_bank[1:0] == owned_bank && !full_padded[b_bank] && !pending_padded[b_bank] && !fifo_reset;
   assign b_bank_after = b_bank + 3'(issue_b);
 
   // the next cell moves up once its descriptor read is out and the writer is free
@@ -520,7 +526,7 @@ module egr_sched #(
   end
 
   // a cell starts only when all its words fit, so the later words need no room check
-  assign word_ready = a_word == '0 ? fifo_free >= CELL_WORDS : entry_full[word_entry];
+  assign word_ready = a_word == '0 ? fifo_free >= CELL_WORDS : full_padded[word_entry];
   assign fifo_push = a_valid && word_ready && !fifo_reset;
   assign fifo_data = {a_word == '0, word_value};
   assign a_done = fifo_push && a_word == 4'd13;
