@@ -467,7 +467,7 @@ Size
      - 29,300
 
 The count is the synthesized netlist's logic cells, buffers and tie cells aside. The first synthesis of the full RTL
-gave 38,477 such cells at ``MQ_COUNT`` 64 (14,239 flops) and 31,676 at 32 (11,311 flops), so ``MQ_COUNT`` is set to 32,
+gave 38,652 such cells at ``MQ_COUNT`` 64 (14,252 flops) and 31,624 at 32 (11,324 flops), so ``MQ_COUNT`` is set to 32,
 the value in the accepted range of 32 to 96 that comes nearest 30,000 cells. The run records give the split of both
 counts. The routed totals (clock buffers,
 repeaters, hold cells and ties) are reported beside it.
