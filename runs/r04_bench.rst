@@ -16,7 +16,9 @@ because a fabric reset did not yet discard the open merge frames, which the inte
 two bench readings of a read racing a cell were corrected to follow the interface. With the connection table's
 fabric-reset walk, all twelve pass.
 
-The mutant check (``--only mutants``, same commit plus the bench changes of ``bench-4``'s commit) catches 30 of 30
-general mutants and 15 of 20 control mutants. The survivors: a copy that leaves 3 to 4 cycles later with its words and
-order unchanged (99), two conditions that no run reaches (102, 103), a strobe that is low before the counters leave
-reset (100), and bit 30 of ``EGRESS_LOST`` (106), which needs 2\ :sup:`30` lost cells.
+The mutant check (``--only lock,design,bench,mutants`` at commit ``b64dc03``, after the bench caught two earlier
+survivors) catches 30 of 30 general mutants (27 failing a run, 3 hanging one) and 15 of 20 control mutants, against
+bars of 26 and 14. Three general mutants were replaced as proved equivalent and one set aside by rule. The survivors:
+a copy that leaves 3 to 4 cycles later with its words and order unchanged (99), two conditions that no run reaches
+(102, 103), a strobe that is low before the counters leave reset (100), and bit 30 of ``EGRESS_LOST`` (106), which
+needs 2\ :sup:`30` lost cells.
