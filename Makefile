@@ -194,7 +194,7 @@ check-floorplan: $(B)/8_place.odb
 	python3 flow/check_floorplan.py $(B)/8_place.def flow/setup.tcl
 
 bench:
-	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # cheap steps first, and the layout checks only on a placement that was made
 CI_STEPS := bench place check-floorplan early equiv
