@@ -128,7 +128,7 @@ export SDC_SHIFT := constraints/sungari_shift.sdc
 export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 export MACRO_CLOCK_EARLY := 0.8
-export FORWARD_CLOCK_EARLY := 1.5
+export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
 export HOLD_MARGIN := 0.1
 export DIODE_CELL := sg13g2_antennanp
@@ -140,7 +140,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(FORWARD_CLOCK_EARLY) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 

@@ -13,7 +13,9 @@ set_clock_uncertainty -setup 0.30 [get_clocks fab_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks fab_clk]
 
 # forwarded egress clock
-create_generated_clock -name egr_clk -source [get_ports ing_clk] -master_clock fab_clk -divide_by 1 [get_ports egr_clk]
+# egr_clk leaves through an inverter, so it rises at the falling edge of fab_clk and the data lands inside the window
+# without per-bit delay. Each bit's setup is then checked at the egr_clk rise half a period after its launch.
+create_generated_clock -name egr_clk -source [get_ports ing_clk] -master_clock fab_clk -divide_by 1 -invert [get_ports egr_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks egr_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks egr_clk]
 

@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 0.26 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # forwarded egress clock
-# egr_clk carries the scan clock through the clock mux, and is declared so that its pin is timed
-create_generated_clock -name egr_clk -source [get_ports core_clk] -master_clock scan_clk -divide_by 1 [get_ports egr_clk]
+# egr_clk carries the scan clock through the clock mux and the forwarding inverter, and is declared so that its pin is timed
+create_generated_clock -name egr_clk -source [get_ports core_clk] -master_clock scan_clk -divide_by 1 -invert [get_ports egr_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks egr_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks egr_clk]
 

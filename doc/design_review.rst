@@ -66,8 +66,10 @@ First review
    * - R9
      - 10 pF exceeds every output pad's rating, and the egress window is narrow.
      - high
-     - 30 mA pads, outside pins listed as board loads, window reported at placement.
-     - placed timing report, egress window at slow and fast
+     - 30 mA pads, outside pins listed as board loads, window reported at placement. The routed trial showed no
+       window left with the clock forwarded on the launching edge, so ``egr_clk`` is forwarded inverted and its one
+       net is delayed to centre the window.
+     - placed timing report and routing trial (run 3); routed egress window with the inverted clock (run 5)
    * - R10
      - SRAM input hold fails at both corners with balanced clocks.
      - medium

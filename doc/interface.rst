@@ -44,7 +44,7 @@ Ports
    * - ``egr_clk``
      - out
      -
-     - ``fab_clk`` forwarded with the egress bus.
+     - ``fab_clk`` forwarded inverted with the egress bus: ``egr_clk`` rises at the falling edge of ``fab_clk``.
    * - ``egr_data[31:0]``
      - out
      - ``egr_clk``
@@ -150,8 +150,8 @@ Egress bus
 
 The chip sends a cell as 14 words on 14 consecutive ``egr_clk`` cycles, with ``egr_valid`` high on each and
 ``egr_soc`` high on the first. Cells may follow each other without an idle cycle. While ``egr_valid`` is low,
-``egr_data`` and ``egr_soc`` are zero. ``egr_data``, ``egr_soc`` and ``egr_valid`` change
-only after rising edges of ``egr_clk``.
+``egr_data`` and ``egr_soc`` are zero. ``egr_data``, ``egr_soc`` and ``egr_valid`` change once in each ``egr_clk``
+cycle, between 1.0 and 5.0 ns after a rising edge at the pins, and are sampled on the next rising edge.
 
 ``egr_ready`` high permits the chip to start a cell, and a started cell is always sent whole. The chip synchronizes
 ``egr_ready`` in two ``fab_clk`` stages and then decides, so it may start one more cell up to three ``egr_clk`` cycles
@@ -586,7 +586,7 @@ Resets
        after the domain has left reset and the walk has ended.
 
 While either domain is in reset, ``ing_ready`` and ``egr_valid`` are low. The fabric domain enters and leaves reset on
-``ing_clk`` edges, so the egress bus never changes between ``egr_clk`` edges.
+``ing_clk`` edges, so the egress bus changes at most once in each ``egr_clk`` cycle.
 
 Modes
 -----

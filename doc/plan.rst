@@ -177,7 +177,7 @@ Units
      - pad ring and ``sungari_core``
 
 SRAMs, clock gates, the test clock multiplexer, synchronizers and reset synchronizers sit behind wrappers
-(``ram_512x64``, ``ram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync``).
+(``ram_512x64``, ``ram_512x32``, ``clock_gate``, ``clock_mux``, ``clock_invert``, ``sync_bit``, ``reset_sync``).
 
 Crossbar
 ~~~~~~~~
@@ -229,7 +229,7 @@ Clocks, resets and modes
      - 10.0 ns
      - 0.30 ns, 0.05 ns
    * - ``egr_clk``
-     - generated on port ``egr_clk`` from ``fab_clk``
+     - generated on port ``egr_clk`` from ``fab_clk``, inverted
      - 10.0 ns
      - 0.30 ns, 0.05 ns
    * - ``scan_clk``
@@ -427,12 +427,22 @@ leaves 10.0 - 4.5 - 0.3 = 5.2 ns plus the capture flop's clock insertion for the
 needs the clock insertion at the capture flops to stay under 1.0 ns less their hold and 0.05 ns, so the capture flops
 sit on a short branch of the fabric tree beside the pads.
 
-Egress data must reach its pins between 1.0 ns and 5.0 ns after ``egr_clk``. Data and the forwarded clock leave through
-the same pad type into the same 10 pF, launched by the same ``fab_clk`` edge, so without added delay the data would
-lead by only its clock-to-output and wire (about 0.4 ns at the fast corner). The pad's fall is also about 0.35 ns faster
-than its rise at the fast corner. Hold repair therefore adds about 1.4 ns of data delay at the fast corner, which grows
-to about 3 ns at the slow corner and leaves about 0.3 ns of the 5.0 ns setup side. This window is reported at the first
-placed timing.
+Egress data must reach its pins between 1.0 ns and 5.0 ns after a rising edge of ``egr_clk``. Data and the forwarded
+clock leave through the same 30 mA pad into the same 10 pF. At the slow corner the pad rises in 4.11 to 4.24 ns and
+falls in 3.91 to 3.93 ns, at the fast corner in 1.83 to 1.95 and 1.46 to 1.48 ns, and the 5% derates add 0.4 ns
+(slow) and 0.18 ns (fast) between a late data pad and an early clock pad. With the clock forwarded on the launching
+edge, the data would have to trail the clock by 1.05 to 4.7 ns after uncertainty at every corner. Delay cells grow 2.5
+to 2.7 times from fast to slow, so the 1.4 ns of hold delay needed per bit at the fast corner becomes about 3.5 ns at
+the slow one: a routed trial missed the setup side by 0.47 ns at slow and the hold side by 0.09 ns at fast.
+
+``egr_clk`` is therefore the inverted fabric clock (one kit inverter in the ``clock_invert`` wrapper), while every data
+register stays on the rising edge. The data then changes 5.0 ns + (D - C) after the preceding ``egr_clk`` rise, where
+D and C are the data and clock paths from ``ing_clk``, and the window needs C - D between 0.30 and 3.95 ns at every
+corner. With L the lateness of the inverter's input behind the launching registers' clock, the fast setup side needs
+L at least 0.85 ns and the slow hold side at most 3.5 ns. Delay cells on that one clock net are 2.2 to 2.4 times slower
+at slow, so the two sides balance at 1.3 ns (fast) and 3.0 ns (slow), with about 0.45 ns to spare on each. The clock
+tree stage takes the forwarded clock from the branch nearest the launching registers and adds delay cells ahead of the
+inverter until the window is centred, so no delay is added to the 34 data bits.
 
 Size
 ----

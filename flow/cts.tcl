@@ -89,13 +89,49 @@ proc launchers_of {pins} {
     return $launchers
 }
 
+# output ports timed against the clock forwarded on the given port
+proc forwarded_ports {outputs clock_port} {
+    set ports {}
+    foreach path [find_timing_paths -scenes func_slow -path_delay max -to $outputs -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock ne "" && [get_full_name [get_property $clock sources]] eq $clock_port} {
+            lappend ports [get_property $path endpoint]
+        }
+    }
+    if {$ports eq ""} {
+        error "cts: no output is timed against the clock on $clock_port"
+    }
+    return $ports
+}
+
+# worst setup and hold slack of the given ports, in the functional mode at each corner
+proc window_slacks {ports} {
+    set slacks {}
+    foreach scene {func_slow func_fast} {
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -scenes $scene -path_delay $side -to $ports] 0]
+            if {$path eq ""} {
+                error "cts: no $side path to the forwarded clock's ports in $scene"
+            }
+            lappend slacks [get_property $path slack]
+        }
+    }
+    return $slacks
+}
+
+proc window_margin {ports} {
+    return [tcl::mathfunc::min {*}[window_slacks $ports]]
+}
+
 # repair before the tree
 estimate_parasitics -placement
 set_scene func_slow
 repair_design
 
-# Sinks taken early from the tree: each macro clock pin, ahead of the registers that launch into the macro, and
-# the input of each forwarded clock's pad, ahead of the registers that launch into the ports it times.
+# Sinks taken off the tree before it is built: each macro clock pin, to go back early, ahead of the registers that
+# launch into the macro, and the input of each forwarded clock's inverter, to go back beside the registers that
+# launch into the ports it times and then be delayed.
 set early_sinks {}
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
@@ -113,14 +149,19 @@ foreach inst [$block getInsts] {
         if {$core_side eq "NULL" || [$core_side getNet] eq "NULL" || [get_property [sta_pin $core_side] clocks] eq ""} {
             continue
         }
+        set driver [driver_of [$core_side getNet]]
+        if {$driver eq "NULL" || ![string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: the forwarded clock's pad [$inst getName] is not driven by an inverter"
+        }
+        set sink [clock_input [$driver getInst]]
         set outputs {}
         foreach port [get_ports -filter "direction == output"] {
             if {[get_full_name $port] ne [[[$inst findITerm pad] getNet] getName]} {
                 lappend outputs $port
             }
         }
-        dict set early_sinks $core_side [dict create net [$core_side getNet] launchers [launchers_of $outputs] \
-            early $::env(FORWARD_CLOCK_EARLY)]
+        dict set early_sinks $sink [dict create net [$sink getNet] launchers [launchers_of $outputs] early 0.0 \
+            ports [forwarded_ports $outputs [[[$inst findITerm pad] getNet] getName]]]
     }
 }
 if {[dict size $early_sinks] == 0} {
@@ -134,11 +175,11 @@ clock_tree_synthesis -sink_clustering_size 8
 estimate_parasitics -placement
 set_scene func_slow
 
-# Each early sink goes back on its own branch, on the net through buffers below its former driver whose arrival
-# is nearest to the given time ahead of its launching registers. That clears the hold of SRAM inputs without delay
-# cells, and most of the 1.0 ns that the egress data must trail the forwarded clock. A net with a full fanout is
-# passed over, and no clock gate is crossed.
+# Each sink goes back on its own branch, on the net through buffers below its former driver whose arrival is
+# nearest to the given time ahead of its launching registers. That clears the hold of SRAM inputs without delay
+# cells. A net with a full fanout is passed over, and no clock gate is crossed.
 set fanout_limit 8
+set forwarded {}
 puts $report "early sinks (launching registers and tap at the slow corner, earliness at slow and fast, ns)"
 puts $report [format "  %-50s %5s %8s %8s %8s %8s  %s" sink regs launch tap slow fast net]
 dict for {iterm info} $early_sinks {
@@ -201,12 +242,16 @@ dict for {iterm info} $early_sinks {
         }
     }
     $iterm connect $best
-
-    # a buffer at the sink keeps the clock edge sharp over the wire from the tap
     set bbox [$iterm getBBox]
-    insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins [list [sta_pin $iterm]] \
-        -location [list [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]] \
-        -buffer_name early_sink_buffer -net_name early_sink_net
+    set location [list [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
+
+    if {[dict exists $info ports]} {
+        lappend forwarded $iterm $location [dict get $info ports]
+    } else {
+        # a buffer at the sink keeps the clock edge sharp over the wire from the tap
+        insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins [list [sta_pin $iterm]] -location $location \
+            -buffer_name early_sink_buffer -net_name early_sink_net
+    }
     set tap [latency [driver_of $best]]
     set tap_fast [fast_latency [driver_of $best]]
     set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -214,9 +259,52 @@ dict for {iterm info} $early_sinks {
         $mean $tap [expr {$mean - $tap}] [expr {$mean_fast - $tap_fast}] [$best getName]]
 }
 
-# timing repair on the built tree, setup first, then hold with a margin
 propagate_clocks
 estimate_parasitics -placement
+
+# Delay cells go in ahead of each forwarded clock's inverter, beside it, coarse ones first, for as long as they
+# widen the narrower side of its ports' window at both corners. The one that narrows it comes out again. The
+# chain, the inverter and the nets into the ports' pads are then kept from later repairs, because hold repair
+# pads ends that meet hold narrowly and that would take the window's other side.
+puts $report "\nforwarded clocks (worst setup and hold of their ports at slow, then at fast, ns)"
+puts $report [format "  %-50s %7s %7s %7s %7s  %s" sink setup hold setup hold "delay cells"]
+foreach {iterm location ports} $forwarded {
+    set cells {}
+    set kept {}
+    set margin [window_margin $ports]
+    foreach cell $::env(FORWARD_CLOCK_DELAY_CELLS) {
+        while 1 {
+            if {[llength $cells] == 24} {
+                error "cts: 24 delay cells still widen the window of the clock forwarded from [[$iterm getInst] getName]"
+            }
+            set delay [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] -location $location \
+                -buffer_name forward_delay -net_name forward_delay_net]
+            estimate_parasitics -placement
+            set wider [window_margin $ports]
+            if {$wider <= $margin} {
+                remove_buffers [get_full_name $delay]
+                estimate_parasitics -placement
+                break
+            }
+            set margin $wider
+            lappend cells $cell
+            lappend kept $delay
+        }
+    }
+    lappend kept [get_cells [[$iterm getInst] getName]]
+    foreach port $ports {
+        lappend kept [get_nets [[[[pad_of [get_full_name $port]] findITerm c2p] getNet] getName]]
+    }
+    set_dont_touch $kept
+    set counts [dict create]
+    foreach cell $cells {
+        dict incr counts $cell
+    }
+    puts $report [format "  %-50s %7.3f %7.3f %7.3f %7.3f  %s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        {*}[window_slacks $ports] $counts]
+}
+
+# timing repair on the built tree, setup first, then hold with a margin
 puts $report "\n[slack_table {after the tree}]"
 
 repair_timing -setup -skip_last_gasp

@@ -18,7 +18,12 @@ module egr_tx (
 
   localparam int CELL_WORDS = 14;
 
-  assign egr_clk = clk_free;
+  // The forwarded clock rises at the falling edge of the fabric clock, so that the bus changes near the middle of
+  // its window at the pins. The layout delays this one net to center the bus in that window at both corners.
+  clock_invert u_egr_clk_invert (
+    .clk          (clk_free),
+    .inverted_clk (egr_clk)
+  );
 
   logic ready;
 

@@ -1426,7 +1426,7 @@ module sungari_tb;
 
   always @(negedge ing_ready) if (started && env.armed && pins.rst_n) env.ready_dropped = 1;
 
-  always @(negedge egr_clk) begin
+  always @(posedge egr_clk) begin
     if (started && env.armed && !pins.rst_n && egr_valid) fail("egr_valid high during reset");
     if (started && env.armed && !pins.rst_n && ing_ready) fail("ing_ready high during reset");
   end
@@ -1551,17 +1551,17 @@ module sungari_tb;
     end
   end
 
-  always @(posedge egr_clk) if (egr_low) egr_low_edges++;
+  always @(negedge egr_clk) if (egr_low) egr_low_edges++;
 
   // egress monitor
   bit [31:0] monitor_words[14];
 
   // idle egress words, checked from the first release of rst_n on
-  always @(negedge egr_clk)
+  always @(posedge egr_clk)
     if (started && env.armed && (pins.rst_n || env.reset_epoch > 1) && !egr_valid && (egr_data !== 0 || egr_soc !== 0))
       fail($sformatf("egress data %08h, soc %b while egr_valid is low", egr_data, egr_soc));
 
-  always @(negedge egr_clk) begin
+  always @(posedge egr_clk) begin
     if (!started || !pins.rst_n) begin
       if (started) env.monitor_count = 0;
     end else if (env.armed) begin
@@ -1598,16 +1598,16 @@ module sungari_tb;
     env.monitor_count = 0;
   endfunction
 
-  // egress outputs change only at egr_clk rising edges
-  realtime egr_rise_time = 0;
+  // egress outputs change only at egr_clk falling edges, half a period before the rising edge that samples them
+  realtime egr_fall_time = 0;
   realtime egr_change_time = 0;
 
-  always @(posedge egr_clk) egr_rise_time = $realtime;
+  always @(negedge egr_clk) egr_fall_time = $realtime;
 
   always @(egr_valid or egr_soc or egr_data) begin
     egr_change_time = $realtime;
     #0.001;
-    if (started && env.armed && pins.rst_n && egr_change_time != egr_rise_time)
+    if (started && env.armed && pins.rst_n && egr_change_time != egr_fall_time)
       fail($sformatf("egress outputs changed at %0.3f ns, between egr_clk edges", egr_change_time));
   end
 
