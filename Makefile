@@ -214,3 +214,40 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# project checks that sign-off does not make
+SCAN_NETLIST ?= $(B)/final/$(TOP).v
+SCAN_STITCH ?= $(B)/7_stitch.rpt
+BANK_STAGE ?= $(B)/11_route
+BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
+CHECKS := build/checks
+
+.PHONY: scan-shift reset-xcheck bank-table checks check-cases
+
+scan-shift:
+	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
+
+reset-xcheck:
+	python3 checks/reset_xcheck.py --work $(CHECKS)/reset_xcheck
+
+INPUTS_bank_table = checks/bank_table.py checks/bank_timing.tcl flow/scenes.tcl flow/setup.tcl $(BANK_STAGE).odb \
+  $(BANK_STAGE).timing_slow.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIBS) tools/layout.sh
+SETTINGS_bank_table = $(BANK_STAGE) $(BANK_LOG)
+$(CHECKS)/bank_table.rst: $(B)/bank_table.hash
+	python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef '$(BANK_LOG)' --out $@ \
+	  --work $(CHECKS)/bank_table
+bank-table: $(CHECKS)/bank_table.rst
+
+checks: scan-shift reset-xcheck bank-table
+
+# each check must fail on its bad input, naming the fault
+check-cases:
+	python3 tests/cases/scan_chain_broken.py $(SCAN_NETLIST) $(CHECKS)/cases/scan_cut.v
+	tests/cases/expect_fail.sh 'chain 2 FAILS' python3 checks/scan_shift.py $(CHECKS)/cases/scan_cut.v $(SCAN_STITCH) \
+	  --work $(CHECKS)/cases/scan_cut
+	python3 tests/cases/reset_removed.py $(CHECKS)/cases/rtl_reset_removed
+	tests/cases/expect_fail.sh 'ing_ready unknown' python3 checks/reset_xcheck.py --rtl $(CHECKS)/cases/rtl_reset_removed \
+	  --work $(CHECKS)/cases/reset_removed
+	tests/cases/expect_fail.sh 'no read latency for bank 5' python3 checks/bank_table.py $(BANK_STAGE).odb \
+	  $(BANK_STAGE).timing_slow.spef tests/cases/latency_bank_missing.log --out $(CHECKS)/cases/bank_table.rst \
+	  --work $(CHECKS)/cases/bank_table

@@ -39,6 +39,8 @@ class bench_env;
     realtime deadline = 3_000_000;
     int latency_min = 99;
     int latency_max = -1;
+    int bank_latency_min[8] = '{default: 99};
+    int bank_latency_max[8] = '{default: -1};
     int mgmt_sequence = 0;
     mgmt_cell batch;
     bit walk_pending = 0;
@@ -353,9 +355,13 @@ class bench_env;
       for (int k = 0; k < 4; k++) begin
         if (m.cmd[k][31:28] == 4'(OP_BUF_READ)) begin
           int latency;
+          int bank;
           latency = int'(m.reply_cmd(k)[25:22]);
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
+          bank = int'(m.cmd[k][11:9]);
+          if (latency < bank_latency_min[bank]) bank_latency_min[bank] = latency;
+          if (latency > bank_latency_max[bank]) bank_latency_max[bank] = latency;
         end
       end
     endfunction
@@ -485,6 +491,13 @@ class bench_env;
       end
       $display("FIGURE read_latency_min %0d", latency_min);
       $display("FIGURE read_latency_max %0d", latency_max);
+      for (int bank = 0; bank < 8; bank++)
+        if (bank_latency_max[bank] < 0)
+          $display("bank %0d read latency none", bank);
+        else if (bank_latency_min[bank] == bank_latency_max[bank])
+          $display("bank %0d read latency %0d", bank, bank_latency_max[bank]);
+        else
+          $display("bank %0d read latency %0d to %0d", bank, bank_latency_min[bank], bank_latency_max[bank]);
     endtask
 
     task test_commands();
