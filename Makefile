@@ -197,7 +197,7 @@ bench:
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench place check-floorplan early equiv
+CI_STEPS := bench reset-xcheck place check-floorplan scan-shift-placed early equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
@@ -222,13 +222,17 @@ BANK_STAGE ?= $(B)/11_route
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
 CHECKS := build/checks
 
-.PHONY: scan-shift reset-xcheck bank-table checks check-cases
+.PHONY: scan-shift scan-shift-placed reset-xcheck bank-table checks check-cases
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
 
 reset-xcheck:
 	python3 checks/reset_xcheck.py --work $(CHECKS)/reset_xcheck
+
+# the chains as stitched at placement, for CI
+scan-shift-placed: $(B)/8_place.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/8_place.v
 
 INPUTS_bank_table = checks/bank_table.py checks/bank_timing.tcl flow/scenes.tcl flow/setup.tcl $(BANK_STAGE).odb \
   $(BANK_STAGE).timing_slow.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIBS) tools/layout.sh
