@@ -54,8 +54,18 @@ are ideal and hold is reported only.
      -
      -
      - cell_cycles 17.08, copy_cycles 17.04, read latency 4
+   * - 5
+     - ``65bf1cd``
+     - GDS
+     - +0.247
+     - 0
+     - +0.053
+     - none
+     - 0
+     - 1.031 mm\ :sup:`2` of cells at placement, 4.41 mm\ :sup:`2` core
 
-Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``.
+Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
+``r05_inverted_clock.rst``. ``bank_table.rst`` is the per-bank table of run 5.
 
 Closed and open
 ---------------
@@ -63,10 +73,13 @@ Closed and open
 Closed:
 
 - Every unit at full size, with the eleven SRAMs and the 90 pads, placed on the planned floorplan (run 2).
-- The twelve bench runs pass, with the throughput and read-latency figures in limits (run 4).
-- Placed setup at the slow corner is met with margin (run 2).
+- The twelve bench runs pass, with the throughput and read-latency figures in limits (run 4), and the mutant and
+  coverage checks pass.
+- Placed setup at the slow corner is met with margin (runs 2 and 5).
+- The routed chip meets setup and hold in the flow's own timing at slow and fast, in both modes, egress window
+  included, with no router or antenna violation (run 5).
 
 Open:
 
-- The egress output window misses by 0.04 ns of setup at slow and 0.23 ns of hold at fast after routing (run 3).
-- The whole sign-off has not been run; its items stand in ``signoff/pending``.
+- The whole sign-off has not passed; its run and its misses are in run 6 and ``signoff/pending``.
+- Activ and poly fill are not drawn, and the density rules have not been run.
