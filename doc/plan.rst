@@ -360,6 +360,16 @@ core ring 45 um), 2,930 um. Each side then has 2,930 - 2 x 140 - 2 x 180 = 2,290
 core. The flow derives the outline from the synthesized standard-cell area, with the growth factor for scan, tree and
 repair stated in its floorplan settings.
 
+Outline from the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed chip of run 5 holds 49,371 standard cells with scan, clock tree and repair, covering 1.083 mm\ :sup:`2`,
+1.36 times the synthesized 0.799 mm\ :sup:`2`. With the macros' 1.510 mm\ :sup:`2`, 56% utilization needs a core of
+2.594 / 0.56 = 4.632 mm\ :sup:`2`, a square of 2,152 um. The die that the pad ring needs around it is 2,152 + 2 x 365 =
+2,882 um on a side, 8.31 mm\ :sup:`2`, with 2,882 - 2 x 140 - 2 x 180 = 2,242 um of pad row on each side, room for 28
+pads against at most 23. Run 5 was built with the first growth factor of 1.2, on a core of 2,100 um, where the routed
+utilization is 58.8%.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
