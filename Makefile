@@ -255,3 +255,26 @@ check-cases:
 	tests/cases/expect_fail.sh 'no read latency for bank 5' python3 checks/bank_table.py $(BANK_STAGE).odb \
 	  $(BANK_STAGE).timing_slow.spef tests/cases/latency_bank_missing.log --out $(CHECKS)/cases/bank_table.rst \
 	  --work $(CHECKS)/cases/bank_table
+
+# whole sign-off, then the project's own checks
+# any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN
+# route is made too, because the bank table reads its slow-corner SPEF
+SIGNOFF_OUT ?= build/signoff/sungari
+SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bank-table
+
+.PHONY: signoff
+signoff: gds route
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@failed=; \
+	$(call timed,signoff) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	cat $(SIGNOFF_OUT).log; \
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(SIGNOFF_OUT)/report.json \
+	  || failed=signoff; \
+	targets=$$($(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | sed -n 's/^\([A-Za-z][A-Za-z0-9_-]*\):.*/\1/p'); \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if ! echo "$$targets" | grep -qx $$check; then echo "== $$check not run, as the Makefile has no such target"; continue; fi; \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check BANK_LOG='$(SIGNOFF_OUT)/bench/run.test=latency.log' || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
+	echo "signoff passed"

@@ -34,8 +34,11 @@ name = "shift"
 sdc = ["constraints/sungari_shift.sdc"]
 
 # memories
+# the platform's copy of this memory's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which is the kit's
+# 0.064 pF written in farads, so the kit's own Liberty is read instead
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -74,9 +77,9 @@ reason = "the fabric reset request from mgmt is a held level, synchronized to th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clk_rst.u_fab_reset_sync.*", "u_core.u_clk_rst.u_fabric_reset_sync.*"]
+from = ["u_core.u_clk_rst.fab_running"]
 to = ["u_core.u_clk_rst.u_fab_release_sync.*"]
-reason = "the fabric reset's release returns to the core through a synchronizer before the core sides of the FIFOs leave reset"
+reason = "fab_running rises on the fabric free clock once the fabric reset is released, and returns to the core through a synchronizer before the core sides of the FIFOs leave reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,6 +98,12 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test_mode and scan_en are held by case analysis in every mode and change only between modes, with the clocks stopped"
 
+# registers that synthesis rewrites from states reachable after reset, which a comparison from matching start states
+# does not follow; the equivalence job proves the placed netlist equal to the RTL with registers free
+[[retimed]]
+registers = ["u_core.u_egr_sched.b_last", "u_core.u_repl.queue_last*"]
+reason = "synthesis rewrites their next state from reachable states, and the equivalence job proves the placed netlist equal to the RTL with registers free"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -105,3 +114,10 @@ reason = "scan flops and chain wiring are added at layout, and compare with the 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold a chain's bit for half a cycle where the chain passes from one clock tree to the other"
+
+# supply feeds: the pad ring's own rails, which carry VDD and VSS from the pads to the core ring's straps, are inside
+# the pad cells and unseen by the grid analysis, so each west and east pad feeds the straps beside it. The north and
+# south supply pads have no strap into the core ring and are left out.
+[power]
+sources.VDD = [["TopMetal2", 282.0, 849.0], ["TopMetal2", 282.0, 1013.0], ["TopMetal2", 2552.0, 1779.0], ["TopMetal2", 2552.0, 1969.0]]
+sources.VSS = [["TopMetal2", 302.0, 1074.655], ["TopMetal2", 2532.0, 1805.655]]
