@@ -100,6 +100,40 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $placed
 remove_io_rows
 
+# A signal port is declared on Metal5 of its bond pad, the top signal layer, where the bond pad's via stack joins
+# Metal2 to the TopMetal2 opening under one outline. Supply ports stay on TopMetal2, the top supply layer.
+set signal_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer eq "TopMetal2"} {
+                set layer_object $signal_layer
+                incr moved
+            } else {
+                set layer_object [[ord::get_db_tech] findLayer $layer]
+            }
+            odb::dbBox_create $bpin $layer_object $x0 $y0 $x1 $y1
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+puts "pads: $moved signal ports declared on Metal5 of their bond pads"
+if {$moved == 0} {
+    error "pads: no signal port was found on a bond pad's TopMetal2"
+}
+
 global_connect
 
 save_stage 2_pads
