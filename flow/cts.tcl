@@ -242,6 +242,17 @@ dict for {iterm info} $early_sinks {
         }
     }
     $iterm connect $best
+
+    # The tap's buffer was sized for the branch that it had, and now also drives the wire to the sink: a small one
+    # gave bank 0 a 1.17 ns clock slew at slow, which made its registers late and their scan inputs miss hold.
+    set tap_driver [driver_of $best]
+    if {$tap_driver ne "NULL"} {
+        set tap_inst [$tap_driver getInst]
+        if {[regexp {^sg13g2_buf_(1|2|4)$} [[$tap_inst getMaster] getName]]} {
+            puts $report "  tap buffer [$tap_inst getName] [[$tap_inst getMaster] getName] -> $::env(EARLY_SINK_BUFFER)"
+            replace_cell [get_cells [$tap_inst getName]] $::env(EARLY_SINK_BUFFER)
+        }
+    }
     set bbox [$iterm getBBox]
     set location [list [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
 
