@@ -38,7 +38,7 @@ export SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 
 # floorplan settings
 export UTILIZATION := 0.56
-export GROWTH := 1.2
+export GROWTH := 1.36
 export SPINE_MIN := 300
 export CHANNEL := 110
 export HALO := 10
@@ -278,3 +278,6 @@ signoff: gds route
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+# protocol models, outside CI
+include model/model.mk
