@@ -540,3 +540,11 @@ The merge, queue and slot protocol is model-checked in Murphi: one model of its 
 linker pipeline, cycle by cycle. The self-checking top-level testbench drives both buses at their clocks, configures the
 chip by management cells, and checks every egress cell against a reference model written from the interface
 document. Each finding of the design review has a test or run, named in the design review table.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``65bf1cd``, the RTL of the routed chip of run 5 and of the first whole sign-off (run 6).
+From then on a change to ``rtl/`` must give its reason in the commit message: a sign-off or flow report, a design
+review finding, or a failing test. A change is followed by the bench, the mutant and coverage checks, the equivalence
+proof and a new layout.
