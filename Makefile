@@ -131,6 +131,7 @@ export MACRO_CLOCK_EARLY := 0.8
 export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
 export HOLD_MARGIN := 0.1
+export ELECTRICAL_MARGIN := 15
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 30
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -141,7 +142,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
 export PICTURE_RESOLUTION := 5.0
 
 $(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
-$(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 
 # final DEF, netlist and GDS (seal ring, bond pads, metal fill)

@@ -17,6 +17,11 @@ repair_timing -setup -skip_last_gasp
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
+
+# Sign-off reads the slow corner with the maximum RC, about a tenth above the flow's, so slew and load are repaired
+# with that much margin.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/10_grt.congestion.rpt
 
