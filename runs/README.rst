@@ -63,9 +63,28 @@ are ideal and hold is reported only.
      - none
      - 0
      - 1.031 mm\ :sup:`2` of cells at placement, 4.41 mm\ :sup:`2` core
+   * - 6
+     - ``65bf1cd``
+     - whole sign-off (FAIL)
+     - +0.148
+     - 0
+     - -0.002 (slow)
+     - none
+     - 35 (density)
+     - 58.8% of 4.41 mm\ :sup:`2` core, die 8.03 mm\ :sup:`2`
+
+   * - 7
+     - ``3358910``
+     - GDS, sign-off in parts
+     - +0.762
+     - 0
+     - +0.022 (sign-off)
+     - none
+     - 34 (density, kit deck)
+     - 56.06% of 4.64 mm\ :sup:`2` core, die 8.33 mm\ :sup:`2`
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
-``r05_inverted_clock.rst``. ``bank_table.rst`` is the per-bank table of run 5.
+``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``. ``bank_table.rst`` is the per-bank table of run 5.
 
 Closed and open
 ---------------
@@ -82,4 +101,6 @@ Closed:
 Open:
 
 - The whole sign-off has not passed; its run and its misses are in run 6 and ``signoff/pending``.
-- Activ and poly fill are not drawn, and the density rules have not been run.
+- Activ and poly fill are not drawn, and metal fill is too sparse in the core (run 7).
+- One pin misses the slew limit at slow by 1 ps (run 7b), to be mended by an ECO.
+- The whole sign-off has not been run on the layout of run 7.
