@@ -75,3 +75,10 @@ max = 4
 figure = "read_latency_spread"
 value = "bench_read_latency_max - bench_read_latency_min"
 max = 0
+
+# outline at RTL freeze: a square core at 56% utilization of the routed design (standard cells with scan, clock tree
+# and repair, and the eleven SRAMs), about 2,155 um, with 366.5 um of seal ring, bond pads, pads and core ring on each
+# side, a die of at most 2,888.8 um on a side
+[[goal]]
+figure = "die_area_um2"
+max = 8345000
