@@ -256,6 +256,8 @@ check-cases:
 	tests/cases/expect_fail.sh 'no read latency for bank 5' python3 checks/bank_table.py $(BANK_STAGE).odb \
 	  $(BANK_STAGE).timing_slow.spef tests/cases/latency_bank_missing.log --out $(CHECKS)/cases/bank_table.rst \
 	  --work $(CHECKS)/cases/bank_table
+	tests/cases/expect_fail.sh 'no-such-check not run' $(MAKE) --no-print-directory signoff-checks \
+	  SIGNOFF_CHECKS=no-such-check
 
 # whole sign-off, then the project's own checks
 # any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN
@@ -263,7 +265,7 @@ check-cases:
 SIGNOFF_OUT ?= build/signoff/sungari
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bank-table
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 signoff: gds route
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
@@ -271,14 +273,22 @@ signoff: gds route
 	cat $(SIGNOFF_OUT).log; \
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(SIGNOFF_OUT)/report.json \
 	  || failed=signoff; \
-	targets=$$($(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | sed -n 's/^\([A-Za-z][A-Za-z0-9_-]*\):.*/\1/p'); \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if ! echo "$$targets" | grep -qx $$check; then echo "== $$check not run, as the Makefile has no such target"; continue; fi; \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check BANK_LOG='$(SIGNOFF_OUT)/bench/run.test=latency.log' || failed="$$failed $$check"; \
-	done; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+# a check that is not a target of this Makefile counts as failed, never as skipped
+signoff-checks:
+	@failed=; \
+	targets=$$($(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | sed -n 's/^\([A-Za-z][A-Za-z0-9_-]*\):.*/\1/p'); \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if ! echo "$$targets" | grep -qx $$check; then echo "$$check not run, as the Makefile has no such target"; \
+	    failed="$$failed $$check"; continue; fi; \
+	  $(MAKE) --no-print-directory $$check BANK_LOG='$(SIGNOFF_OUT)/bench/run.test=latency.log' || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed: $(SIGNOFF_CHECKS)"
 
 # protocol models, outside CI
 include model/model.mk
