@@ -194,6 +194,10 @@ early: $(B)/8_place.odb
 check-floorplan: $(B)/8_place.odb
 	python3 flow/check_floorplan.py $(B)/8_place.def flow/setup.tcl
 
+# package pin table from the routed DEF, which this target does not rebuild
+package-table: $(B)/final/$(TOP).def
+	python3 flow/package_table.py $< --out doc/package.rst
+
 bench:
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -221,6 +225,7 @@ SCAN_NETLIST ?= $(B)/final/$(TOP).v
 SCAN_STITCH ?= $(B)/7_stitch.rpt
 BANK_STAGE ?= $(B)/11_route
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
+BANK_RECORD ?= runs/bank_table.rst
 CHECKS := build/checks
 
 .PHONY: scan-shift scan-shift-placed reset-xcheck bank-table checks check-cases
@@ -235,18 +240,24 @@ reset-xcheck:
 scan-shift-placed: $(B)/8_place.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/8_place.v
 
-INPUTS_bank_table = checks/bank_table.py checks/bank_timing.tcl flow/scenes.tcl flow/setup.tcl $(BANK_STAGE).odb \
-  $(BANK_STAGE).timing_slow.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) $(SLOW_LIBS) tools/layout.sh
+# the table is made in the build folder and copied to the run records only once it passes
+INPUTS_bank_table = checks/bank_table.py checks/common.py checks/bank_timing.tcl flow/scenes.tcl flow/setup.tcl \
+  $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) \
+  $(SLOW_LIBS) $(FAST_LIBS) tools/layout.sh
 SETTINGS_bank_table = $(BANK_STAGE) $(BANK_LOG)
 $(CHECKS)/bank_table.rst: $(B)/bank_table.hash
-	python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef '$(BANK_LOG)' --out $@ \
-	  --work $(CHECKS)/bank_table
+	python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef \
+	  '$(BANK_LOG)' --out $@ --work $(CHECKS)/bank_table
 bank-table: $(CHECKS)/bank_table.rst
+	cp $< $(BANK_RECORD)
 
 checks: scan-shift reset-xcheck bank-table
 
 # each check must fail on its bad input, naming the fault
 check-cases:
+	python3 tests/cases/pads_swapped.py $(B)/8_place.def $(CHECKS)/cases/pads_swapped.def
+	tests/cases/expect_fail.sh 'ing_data[11] (lead 10) and ing_data[10] (lead 11) are swapped' \
+	  python3 flow/check_floorplan.py $(CHECKS)/cases/pads_swapped.def flow/setup.tcl
 	python3 tests/cases/scan_chain_broken.py $(SCAN_NETLIST) $(CHECKS)/cases/scan_cut.v
 	tests/cases/expect_fail.sh 'chain 2 FAILS' python3 checks/scan_shift.py $(CHECKS)/cases/scan_cut.v $(SCAN_STITCH) \
 	  --work $(CHECKS)/cases/scan_cut
@@ -254,8 +265,8 @@ check-cases:
 	tests/cases/expect_fail.sh 'ing_ready unknown' python3 checks/reset_xcheck.py --rtl $(CHECKS)/cases/rtl_reset_removed \
 	  --work $(CHECKS)/cases/reset_removed
 	tests/cases/expect_fail.sh 'no read latency for bank 5' python3 checks/bank_table.py $(BANK_STAGE).odb \
-	  $(BANK_STAGE).timing_slow.spef tests/cases/latency_bank_missing.log --out $(CHECKS)/cases/bank_table.rst \
-	  --work $(CHECKS)/cases/bank_table
+	  $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef tests/cases/latency_bank_missing.log \
+	  --out $(CHECKS)/cases/bank_table.rst --work $(CHECKS)/cases/bank_table
 	tests/cases/expect_fail.sh 'no-such-check not run' $(MAKE) --no-print-directory signoff-checks \
 	  SIGNOFF_CHECKS=no-such-check
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""usage: checks/bank_table.py ODB SPEF BENCH_LOG [--out RST] [--work DIR] [--timeout SECONDS]"""
+"""usage: checks/bank_table.py ODB SLOW_SPEF FAST_SPEF BENCH_LOG [--out RST] [--work DIR] [--timeout SECONDS]"""
 import argparse
+import hashlib
 import os
 import re
 from pathlib import Path
@@ -10,10 +11,13 @@ from common import ROOT, Failure, main, need, run
 BANKS = 8
 READ_LATENCY = 4
 LATENCY = re.compile(r"bank (\d+) read latency (none|(\d+)(?: to (\d+))?)")
-TIMING = re.compile(r"bank (\d) (request|return) (max|min) (none|-?\d+\.\d+) (\S+)")
-FLOW_SETTINGS = ["DESIGN_TOP", "FLOW_DIR", "SLOW_LIBS", "SDC_FILE", "SDC_SHIFT", "RC_SCRIPT"]
-COLUMNS = [("request", "max", "Request setup (ns)"), ("request", "min", "Request hold (ns)"),
-           ("return", "max", "Return setup (ns)"), ("return", "min", "Return hold (ns)")]
+TIMING = re.compile(r"bank (\d) (request|return) (max|min) (\w+) (none|-?\d+\.\d+) (\S+)")
+FLOW_SETTINGS = ["DESIGN_TOP", "FLOW_DIR", "SLOW_LIBS", "FAST_LIBS", "SDC_FILE", "SDC_SHIFT", "RC_SCRIPT"]
+
+# setup at the slow corner and hold at the fast one, each from its own SPEF
+CORNERS = [("slow", "max"), ("fast", "min")]
+COLUMNS = [("request", "max", "Request setup, slow (ns)"), ("request", "min", "Request hold, fast (ns)"),
+           ("return", "max", "Return setup, slow (ns)"), ("return", "min", "Return hold, fast (ns)")]
 
 
 # every line that starts with "bank" is the bench's own and must parse
@@ -37,17 +41,19 @@ def latencies(log):
     return found
 
 
-def slacks(report):
+def slacks(report, scene, side):
     found = {}
     for number, line in enumerate(need(report).read_text().splitlines(), 1):
         match = TIMING.fullmatch(line.strip())
         if not match:
             raise Failure(f"{report}:{number}: line not understood: {line}")
-        bank, stage, side, slack, endpoint = match.groups()
+        bank, stage, line_side, line_scene, slack, endpoint = match.groups()
+        if (line_side, line_scene) != (side, scene):
+            raise Failure(f"{report}:{number}: {line_side} slack of {line_scene}, not {side} of {scene}")
         if slack == "none":
-            raise Failure(f"bank {bank} has no {stage} path for {'setup' if side == 'max' else 'hold'}")
+            raise Failure(f"bank {bank} has no {stage} path for {'setup' if side == 'max' else 'hold'} in {scene}")
         found[int(bank), stage, side] = (float(slack), endpoint)
-    missing = [key for key in ((bank, stage, side) for bank in range(BANKS) for stage, side, _ in COLUMNS)
+    missing = [key for key in ((bank, stage, side) for bank in range(BANKS) for stage in ("request", "return"))
                if key not in found]
     if missing:
         raise Failure(f"{report} lacks {missing[0]} and {len(missing) - 1} more")
@@ -68,6 +74,14 @@ def table(timing, latency, sources):
     return "\n".join(lines) + "\n"
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def format_row(cells, widths):
     return "  ".join(text.ljust(width) for text, width in zip(cells, widths)).rstrip()
 
@@ -75,32 +89,39 @@ def format_row(cells, widths):
 def check():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
-    parser.add_argument("spef")
+    parser.add_argument("slow_spef")
+    parser.add_argument("fast_spef")
     parser.add_argument("bench_log")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/bank_table.rst")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/bank_table")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
-    # the cheap inputs first, so that a bad log fails before the timing run
+    # the cheap inputs first, so that a bad log fails before the timing runs
     latency = latencies(args.bench_log)
     unset = [name for name in FLOW_SETTINGS if not os.environ.get(name)]
     if unset:
         raise Failure(f"{', '.join(unset)} not set; run it through make bank-table")
+    database = need(args.odb).resolve()
+    spefs = {"slow": need(args.slow_spef).resolve(), "fast": need(args.fast_spef).resolve()}
     args.work.mkdir(parents=True, exist_ok=True)
-    report = args.work / "bank_timing.rpt"
-    report.unlink(missing_ok=True)
-    os.environ.update(BANK_ODB=str(need(args.odb).resolve()), BANK_SPEF=str(need(args.spef).resolve()),
-                      BANK_REPORT=str(report.resolve()))
-    log = args.work / "bank_timing.log"
-    code = run([ROOT / "tools/layout.sh", ROOT / "checks/bank_timing.tcl", log], args.work / "bank_timing.out",
-               args.timeout)
-    if code != 0:
-        raise Failure(f"the timing run ended with exit {code}, see {log}")
-    timing = slacks(report)
+    timing = {}
+    for corner, side in CORNERS:
+        report = args.work / f"bank_timing_{corner}.rpt"
+        report.unlink(missing_ok=True)
+        os.environ.update(BANK_ODB=str(database), BANK_SPEF=str(spefs[corner]), BANK_CORNER=corner, BANK_SIDE=side,
+                          BANK_REPORT=str(report.resolve()))
+        log = args.work / f"bank_timing_{corner}.log"
+        code = run([ROOT / "tools/layout.sh", ROOT / "checks/bank_timing.tcl", log],
+                   args.work / f"bank_timing_{corner}.out", args.timeout)
+        if code != 0:
+            raise Failure(f"the timing run at the {corner} corner ended with exit {code}, see {log}")
+        timing.update(slacks(report, f"func_{corner}", side))
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text(table(timing, latency, [Path(args.odb).name, Path(args.spef).name, Path(args.bench_log).name]))
+    sources = [f"{Path(args.odb).name} (sha256 {sha256(database)[:12]})", Path(args.slow_spef).name,
+               Path(args.fast_spef).name, Path(args.bench_log).name]
+    args.out.write_text(table(timing, latency, sources))
     print(args.out.read_text())
     for key in sorted(timing):
         print("bank {} {} {}: {:.3f} ns at {}".format(*key, *timing[key]))

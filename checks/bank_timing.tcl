@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] .. flow scenes.tcl]
 
+# one corner a session, with the parasitics extracted for that corner
+set corner $::env(BANK_CORNER)
+set side $::env(BANK_SIDE)
 read_db $::env(BANK_ODB)
-read_scenes slow
+read_scenes $corner
 propagate_clocks
 read_spef $::env(BANK_SPEF)
 
@@ -18,8 +21,8 @@ proc flop_data {pin} {
     return 0
 }
 
-proc worst {side args} {
-    foreach path [find_timing_paths -scenes func_slow -path_delay $side {*}$args -group_path_count 100000 \
+proc worst {scene side args} {
+    foreach path [find_timing_paths -scenes $scene -path_delay $side {*}$args -group_path_count 100000 \
                       -endpoint_path_count 1 -sort_by_slack] {
         set pin [get_property $path endpoint]
         if {[flop_data $pin]} {
@@ -29,6 +32,7 @@ proc worst {side args} {
     return "none -"
 }
 
+set scene func_$corner
 set out [open $::env(BANK_REPORT) w]
 for {set bank 0} {$bank < 8} {incr bank} {
     set inputs [get_cells [list "u_core.u_xbar.gen_bank\\\[$bank\\\].input_*" \
@@ -37,9 +41,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     if {[llength $inputs] == 0 || [llength $outputs] == 0} {
         error "bank_timing: bank $bank has [llength $inputs] input and [llength $outputs] output registers"
     }
-    foreach side {max min} {
-        puts $out "bank $bank request $side [worst $side -to $inputs]"
-        puts $out "bank $bank return $side [worst $side -from $outputs]"
-    }
+    puts $out "bank $bank request $side $scene [worst $scene $side -to $inputs]"
+    puts $out "bank $bank return $side $scene [worst $scene $side -from $outputs]"
 }
 close $out

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
@@ -29,21 +30,13 @@ KIT_LEFS = [
 ]
 
 
-def bits(name, first, last):
-    return [f"{name}[{index}]" for index in range(first, last + 1)]
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "package.csv")
+PACKAGE_COLUMNS = ["lead", "side", "instance", "signal", "master"]
+BOND_PREFIX = "IO_BOND_"
+SUPPLY_MASTERS = {"sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"}
 
-
-# planned pad order: west from the south, north from the west, east from the north, south from the east
-PAD_ORDER = {
-    "west": bits("ing_data", 0, 5) + ["pad_vdd_west", "pad_vss_west"] + bits("ing_data", 6, 11)
-    + ["rst_n", "pad_iovdd_west"] + bits("ing_data", 12, 17),
-    "north": ["ing_clk"] + bits("ing_data", 18, 24) + ["pad_vdd_north", "core_clk", "pad_vss_north"]
-    + bits("ing_data", 25, 31) + ["pad_iovss_north", "ing_soc", "ing_valid", "ing_ready"],
-    "east": bits("egr_data", 0, 5) + ["pad_vdd_east", "pad_vss_east"] + bits("egr_data", 6, 11)
-    + ["scan_en", "pad_iovdd_east", "pad_iovss_east"] + bits("egr_data", 12, 17),
-    "south": ["egr_clk"] + bits("egr_data", 18, 24) + ["pad_vdd_south", "pad_vss_south"]
-    + bits("egr_data", 25, 31) + ["pad_iovdd_south", "pad_iovss_south", "egr_soc", "egr_valid", "egr_ready", "test_mode"],
-}
+# leads run counter-clockwise seen from the top, from the die's north-west corner
+LEAD_SIDES = {"west": range(1, 26), "south": range(26, 51), "east": range(51, 76), "north": range(76, 101)}
 
 
 class Failure(Exception):
@@ -120,9 +113,10 @@ def statements(path):
 def read_def(path):
     if not os.path.isfile(path):
         raise Failure(f"DEF {path} is missing")
-    design = {"units": None, "die": None, "rows": [], "components": {}, "nets": {}, "layers": defaultdict(set)}
+    design = {"units": None, "die": None, "rows": [], "components": {}, "nets": {}, "pins": {},
+              "layers": defaultdict(set)}
     skipped = {"VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "BLOCKAGES", "PROPERTYDEFINITIONS",
-               "FILLS", "STYLES", "PINPROPERTIES", "SCANCHAINS", "SLOTS", "PINS"}
+               "FILLS", "STYLES", "PINPROPERTIES", "SCANCHAINS", "SLOTS"}
     headers = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "TRACKS", "GCELLGRID", "HISTORY",
                "COMPONENTMASKSHIFT"}
     section = None
@@ -138,12 +132,14 @@ def read_def(path):
                 raise Failure(f"{where}: unparsed line in {section}: {' '.join(words[:6])}")
             elif section == "COMPONENTS":
                 read_component(design, words, where)
+            elif section == "PINS":
+                read_pin(design, words)
             else:
                 read_net(design, words, where, section == "SPECIALNETS")
             continue
         if head == "END" and words[1:] == ["DESIGN"]:
             break
-        if head in skipped or head in ("COMPONENTS", "NETS", "SPECIALNETS"):
+        if head in skipped or head in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
             section = head
         elif head == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
             design["units"] = float(words[3])
@@ -189,6 +185,14 @@ def read_component(design, words, where):
     design["components"][name] = component
 
 
+def read_pin(design, words):
+    pin = {"net": None, "direction": None, "use": "SIGNAL"}
+    for index in range(2, len(words) - 2):
+        if words[index] == "+" and words[index + 1] in ("NET", "DIRECTION", "USE"):
+            pin[words[index + 1].lower()] = plain(words[index + 2])
+    design["pins"][plain(words[1])] = pin
+
+
 def read_net(design, words, where, special):
     name, pins, at = plain(words[1]), [], 2
     while at < len(words) and words[at] == "(":
@@ -220,7 +224,7 @@ def overlaps(one, other):
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
 
 
-def check_layout(design, masters, sites, failures, figures):
+def check_layout(design, masters, sites, package, failures, figures):
     unknown = sorted({component["master"] for component in design["components"].values()} - masters.keys())
     if unknown:
         raise Failure(f"masters with no LEF: {', '.join(unknown[:5])}")
@@ -273,7 +277,7 @@ def check_layout(design, masters, sites, failures, figures):
                 failures.append(f"halo: {one} overlaps {other}")
 
     check_macros(design, masters, core, failures)
-    check_pads(design, masters, failures)
+    check_pads(design, masters, package, failures)
     check_chains(design, masters, failures, figures)
 
     # routed layers
@@ -333,40 +337,126 @@ def check_macros(design, masters, core, failures):
             failures.append(f"macros: the leaf table {name} is {design['components'][name]['orient']} (planned {PINS_UP}, pins up)")
 
 
-def check_pads(design, masters, failures):
+def read_package(path):
+    if not os.path.isfile(path):
+        raise Failure(f"package table {path} is missing")
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != PACKAGE_COLUMNS:
+        raise Failure(f"{path}:1: the columns are not {','.join(PACKAGE_COLUMNS)}")
+    leads = {}
+    for number, row in enumerate(rows[1:], 2):
+        where = f"{path}:{number}"
+        if len(row) != len(PACKAGE_COLUMNS) or not row[0].isdigit():
+            raise Failure(f"{where}: unparsed line: {','.join(row)}")
+        lead = dict(zip(PACKAGE_COLUMNS, row), lead=int(row[0]))
+        if lead["lead"] in leads:
+            raise Failure(f"{where}: lead {lead['lead']} is listed twice")
+        if lead["lead"] not in LEAD_SIDES.get(lead["side"], ()):
+            raise Failure(f"{where}: lead {lead['lead']} is not on the {lead['side']} side")
+        unconnected = lead["signal"] == "NC"
+        if unconnected != (lead["instance"] == "") or unconnected != (lead["master"] == ""):
+            raise Failure(f"{where}: a lead needs a pad instance, a signal and a pad cell, or NC and neither")
+        leads[lead["lead"]] = lead
+    missing = [number for span in LEAD_SIDES.values() for number in span if number not in leads]
+    if missing:
+        raise Failure(f"{path}: {len(missing)} leads are missing, such as lead {missing[0]}")
+    package = [leads[number] for number in sorted(leads)]
+    instances = [lead["instance"] for lead in package if lead["instance"]]
+    signals = [lead["signal"] for lead in package if lead["instance"] and lead["master"] not in SUPPLY_MASTERS]
+    for kind, names in (("pad", instances), ("signal", signals)):
+        twice = sorted({name for name in names if names.count(name) > 1})
+        if twice:
+            raise Failure(f"{path}: the {kind} {twice[0]} is on more than one lead")
+    return package
+
+
+def shorten(failures, messages, what, shown=6):
+    failures.extend(messages[:shown])
+    if len(messages) > shown:
+        failures.append(f"pads: {len(messages) - shown} more {what}")
+
+
+def edge_side(die, box):
+    distance = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+    side = min(distance, key=distance.get)
+    return side, distance[side]
+
+
+def counter_clockwise(side, box):
+    """Position along a side in lead order: down the west, along the south, up the east, back along the north."""
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    return {"west": -y, "south": x, "east": y, "north": -x}[side]
+
+
+def check_pads(design, masters, package, failures):
     die = tuple(value / design["units"] for value in design["die"])
     pads = {name for name, component in design["components"].items()
             if masters[component["master"]]["class"].startswith("PAD") and masters[component["master"]]["class"] != "PAD SPACER"}
-    labels = {}
-    for net, pins in design["nets"].items():
-        ports = [pin for instance, pin in pins if instance == "PIN"]
-        for instance, pin in pins:
-            if instance in pads and pin == "pad" and ports:
-                labels[instance] = ports[0]
-    for name in pads:
-        found = re.search(r"(?:^|[./])(pad_(?:io)?v(?:dd|ss)_(?:west|north|east|south))$", name)
-        if name not in labels and found:
-            labels[name] = found[1]
-    unnamed = sorted(pads - labels.keys())
-    if unnamed:
-        failures.append(f"pads: {len(unnamed)} pads have neither a port on their pad pin nor a supply pad's name, such as {unnamed[0]}")
-    sides = defaultdict(list)
-    for name in pads:
+    stated = {lead["instance"]: lead for lead in package if lead["instance"]}
+    if len(pads) != len(stated):
+        failures.append(f"pads: {len(pads)} pads in the ring ({len(stated)} in the package table)")
+    extra = [f"pads: {name} is in the ring but on no lead of the package table"
+             for name in sorted(pads - stated.keys())]
+    absent = [f"pads: lead {stated[name]['lead']} ({stated[name]['signal']}) has no pad {name} in the ring"
+              for name in sorted(stated.keys() - pads, key=lambda name: stated[name]["lead"])]
+    shorten(failures, extra, "pads that no lead names")
+    shorten(failures, absent, "leads without their pad")
+    net_of = {(instance, pin): net for net, pins in design["nets"].items() for instance, pin in pins}
+    ports = {net: {pin for instance, pin in pins if instance == "PIN"} for net, pins in design["nets"].items()}
+
+    # cell, side, bond pad and signal of each lead
+    placed = defaultdict(list)
+    for name in sorted(pads & stated.keys(), key=lambda name: stated[name]["lead"]):
+        lead = stated[name]
+        label = f"lead {lead['lead']} ({lead['signal']}, {name})"
+        master = design["components"][name]["master"]
+        if master != lead["master"]:
+            failures.append(f"pads: {label} is a {master} where {lead['master']} is stated")
         box = box_of(design, masters, name)
-        distance = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
-        side = min(distance, key=distance.get)
-        along = (box[1] + box[3]) / 2 if side in ("west", "east") else (box[0] + box[2]) / 2
-        sides[side].append((along, labels.get(name, name)))
-    total = sum(len(order) for order in PAD_ORDER.values())
-    if len(pads) != total:
-        failures.append(f"pads: {len(pads)} pads in the ring ({total} planned)")
-    for side, order in PAD_ORDER.items():
-        placed = [label for _, label in sorted(sides[side], reverse=side in ("east", "south"))]
-        if placed != order:
-            wrong = next((index for index, (one, other) in enumerate(zip(placed, order)) if one != other), min(len(placed), len(order)))
-            seen = placed[wrong] if wrong < len(placed) else "nothing"
-            planned = order[wrong] if wrong < len(order) else "nothing"
-            failures.append(f"pads: the {side} side holds {len(placed)} of {len(order)} planned pads, and its pad {wrong + 1} is {seen} where {planned} is planned")
+        side, depth = edge_side(die, box)
+        if side != lead["side"]:
+            failures.append(f"pads: {label} is on the {side} side where the {lead['side']} side is stated")
+        else:
+            placed[side].append((counter_clockwise(side, box), name))
+        joined = [(name, "pad")] if "pad" in masters[master]["pins"] else []
+        bond = BOND_PREFIX + name
+        if bond not in design["components"]:
+            failures.append(f"pads: {label} has no bond pad {bond}")
+        else:
+            bond_side, bond_depth = edge_side(die, box_of(design, masters, bond))
+            if bond_side != side or bond_depth >= depth:
+                failures.append(f"pads: the bond pad of {label} is not between its pad and the {side} die edge")
+            joined.append((bond, "pad"))
+        for instance, pin in joined:
+            net = net_of.get((instance, pin))
+            if lead["signal"] not in ports.get(net, ()):
+                failures.append(f"pads: {label} has {instance}/{pin} on {net or 'no net'}, "
+                                f"not on the port {lead['signal']}")
+
+    # order along each side, among the pads that are on their stated side
+    for side in LEAD_SIDES:
+        order = [name for _, name in sorted(placed[side])]
+        plan = [lead["instance"] for lead in package if lead["side"] == side and lead["instance"] in order]
+        wrong = [index for index, (one, other) in enumerate(zip(order, plan)) if one != other]
+        messages, done = [], set()
+        for index in wrong:
+            if index in done:
+                continue
+            partner = next((other for other in wrong if other not in done and other != index
+                            and order[other] == plan[index] and order[index] == plan[other]), None)
+            first = stated[plan[index]]
+            if partner is not None:
+                second = stated[plan[partner]]
+                messages.append(f"pads: {first['signal']} (lead {first['lead']}) and {second['signal']} "
+                                f"(lead {second['lead']}) are swapped on the {side} side")
+                done |= {index, partner}
+            else:
+                found = stated[order[index]]
+                messages.append(f"pads: the place of lead {first['lead']} ({first['signal']}) on the {side} side holds "
+                                f"{found['signal']} (lead {found['lead']})")
+                done.add(index)
+        shorten(failures, messages, f"pads out of order on the {side} side")
 
 
 def check_chains(design, masters, failures, figures):
@@ -484,16 +574,19 @@ def check_settings(paths, failures, figures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan plan.")
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan, the package "
+                                     "pin table and the scan plan.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("settings", nargs="+", metavar="SETTINGS", help="flow settings that set the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, beside the kit's")
+    parser.add_argument("--package", default=PACKAGE, help="lead assignment (default: package.csv beside this script)")
     arguments = parser.parse_args()
     failures, figures = [], {}
     try:
         masters, sites = read_lefs(KIT_LEFS + arguments.lef)
+        package = read_package(arguments.package)
         design = read_def(arguments.def_file)
-        check_layout(design, masters, sites, failures, figures)
+        check_layout(design, masters, sites, package, failures, figures)
         check_settings(arguments.settings, failures, figures)
     except (Failure, OSError, ValueError, IndexError, KeyError, TypeError) as error:
         failures.append(f"cannot check: {type(error).__name__ if not isinstance(error, Failure) else 'input'}: {error}")

@@ -68,9 +68,83 @@ foreach scene $scenes {
 }
 write_lines $lines
 
+# worst endpoints, with the SRAM inputs kept apart from the registers and ports (design review R10)
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "direction == input"]
+if {[llength $sram_inputs] == 0} {
+    error "stage_timing: no SRAM input pins found"
+}
+set sram_pin [dict create]
+foreach pin $sram_inputs {
+    dict set sram_pin [get_full_name $pin] 1
+}
+
+# each group is searched past all of its SRAM pins, so that they cannot crowd the registers and ports out of the list
+proc worst_endpoints {scene side kind count} {
+    if {$kind eq "sram"} {
+        set paths [find_timing_paths -scenes $scene -path_delay $side -to $::sram_inputs -group_path_count $count \
+                       -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -scenes $scene -path_delay $side -endpoint_path_count 1 \
+                       -group_path_count [expr {$count + [llength $::sram_inputs]}]]
+    }
+    set found {}
+    foreach path $paths {
+        set on_sram [dict exists $::sram_pin [get_full_name [get_property $path endpoint]]]
+        if {$on_sram == ($kind eq "sram")} {
+            lappend found [list [get_property $path slack] $path]
+        }
+    }
+    return [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]]
+}
+
+proc clock_name {clock} {
+    if {$clock eq "" || $clock eq "NULL"} {
+        return none
+    }
+    return [get_name $clock]
+}
+
+proc path_lists {scene side} {
+    set word [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach kind {sram other} {
+        set title "$scene $word to [expr {$kind eq "sram" ? "SRAM inputs" : "registers and ports"}]"
+        set entries [worst_endpoints $scene $side $kind $::path_count]
+        set rows {}
+        foreach entry $entries {
+            set path [lindex $entry 1]
+            set clock [clock_name [get_property $path endpoint_clock]]
+            lappend rows [list [format %.3f [lindex $entry 0]] [get_full_name [get_property $path startpoint]] \
+                              [get_full_name [get_property $path endpoint]] $clock]
+        }
+        set lines [list "" "== $title: $::path_count worst endpoints"]
+        if {[llength $rows] == 0} {
+            write_lines [list {*}$lines none "" "== $title: worst path" none]
+            continue
+        }
+        set widths {5 10 8 5}
+        foreach row $rows {
+            set widths [lmap width $widths text $row {expr {max($width, [string length $text])}}]
+        }
+        set row_format "%[lindex $widths 0]s  %-[lindex $widths 1]s  %-[lindex $widths 2]s  %s"
+        lappend lines [format $row_format slack startpoint endpoint clock]
+        foreach row $rows {
+            lappend lines [format $row_format {*}$row]
+        }
+        write_lines $lines
+        set worst [get_property [lindex $entries 0 1] endpoint]
+        section "$title: worst path" \
+            [list report_checks -scenes $scene -path_delay $side -to $worst -format full_clock_expanded \
+                 -fields {slew capacitance fanout} -digits 3]
+    }
+}
+
+# setup at the slow corner, hold at every corner
+set path_count 10
 foreach scene $scenes {
-    section "$scene worst setup paths" "report_checks -scenes $scene -path_delay max -group_path_count 3 -format end"
-    section "$scene worst hold paths" "report_checks -scenes $scene -path_delay min -group_path_count 3 -format end"
+    if {$corner eq "slow"} {
+        path_lists $scene max
+    }
+    path_lists $scene min
 }
 
 # hold into the macro inputs, worst pin of each macro

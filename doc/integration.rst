@@ -1,0 +1,321 @@
+Sungari-RME integration notes
+=============================
+
+Sungari-RME sits between the switch fabric and the egress traffic manager of an OC-48 ATM line card. The board gives
+it a core clock of 116.64 MHz, a chip reset and two supplies (1.2 V core, 3.3 V I/O). The fabric sends its clock with
+the ingress bus, and the chip forwards that clock with the egress bus. The chip is configured by management cells on
+the ingress bus, so it needs no processor interface.
+
+The pins, cell formats, commands and registers are specified in the *Sungari-RME interface* document, and the lead of
+every pin is given in the *Sungari-RME package* document. Each measured figure below names the run that measured it,
+as listed in the run table of the project's run records, and a figure that rests on a typical-only or abstract SRAM
+model is marked as an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 22 56
+
+   * - Pin
+     - Dir
+     - Frequency
+     - Source and relation
+   * - ``core_clk``
+     - in
+     - 116.64 MHz (8.5734 ns)
+     - Board oscillator. Clocks the core. In shift mode it is also the scan clock.
+   * - ``ing_clk``
+     - in
+     - 100 MHz (10.0 ns)
+     - Forwarded by the fabric with the ingress bus. Clocks the fabric domain, which captures the ingress bus and
+       launches the egress bus.
+   * - ``egr_clk``
+     - out
+     - 100 MHz
+     - ``ing_clk`` forwarded inverted, so it rises at the falling edge of the chip's fabric clock. It runs whenever
+       ``ing_clk`` runs.
+
+``core_clk`` and ``ing_clk`` need no frequency or phase relation. Signals cross between the two domains only through
+the two asynchronous FIFOs and through synchronizers. The core rate is 1.5 times the OC-48 32-bit word rate.
+
+The timing allows a setup uncertainty of 0.26 ns on ``core_clk`` and 0.30 ns on ``ing_clk``, and a hold uncertainty
+of 0.05 ns on both, for jitter and margin. Every input was timed with a 1.0 ns transition at its pin.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Reset
+     - Source
+     - Effect
+   * - ``rst_n`` low
+     - pin, active low
+     - Resets both clock domains. It is asserted asynchronously and released through a two-stage reset synchronizer
+       in each domain. After the release the connection table is written to zero in 512 core cycles (4.39 us), and
+       ``ing_ready`` stays low until that walk ends. Leaf words keep their contents.
+   * - ``FABRIC_RESET``
+     - management command
+     - Resets the fabric domain alone, for at least 16 ``ing_clk`` cycles. The chip releases it by itself, and the
+       reply cell leaves after the release and the table walk. Cells in the egress FIFO are lost and counted in
+       ``EGRESS_LOST``, and a cell being sent is cut short.
+
+The order of bring-up is:
+
+1. Power both supplies, start ``core_clk`` and ``ing_clk``, and hold ``rst_n`` low.
+2. Release ``rst_n`` with both clocks running, because each domain leaves reset only on edges of its own clock.
+3. Wait for ``ing_ready`` high, then send management cells to write the leaf words, the merge queue headers, the
+   control register and the connection table. Leaf words are not initialized by any reset, so the leaves of a
+   connection are written before the connection is enabled. A merge connection is enabled at a frame boundary of its
+   source (*Sungari-RME interface*, section Merge connections).
+
+A fabric reset needs no release from the system. While it lasts, ``ing_ready`` and ``egr_valid`` are low, and the
+traffic manager must drop the egress cell that it cut short (fewer than 14 words). The full list of what each reset
+keeps and loses is in the *Sungari-RME interface*, section Resets.
+
+The bench holds ``rst_n`` low for 40 ns or more with both clocks running, and its twelve runs pass (run 4). A shorter
+pulse, a release with a clock stopped and the order in which the supplies come up were not simulated.
+
+Bus flow control
+----------------
+
+Both buses use a ready signal that is asynchronous to the bus clock, so the sender may start one more cell after ready
+falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 48 26
+
+   * - Bus
+     - Ready
+     - Rule
+     - Words after ready falls
+   * - ingress
+     - ``ing_ready`` (out)
+     - The fabric synchronizes it and may start one more cell up to three ``ing_clk`` cycles after it falls. The chip
+       accepts every word of that cell.
+     - at most 17, taken by the chip
+   * - egress
+     - ``egr_ready`` (in)
+     - The chip synchronizes it in two stages of its fabric clock and may start one more cell up to three
+       ``egr_clk`` cycles after it falls. A started cell is always sent whole.
+     - at most 17, to be taken by the traffic manager
+
+``ing_ready`` is low while either domain is in reset, during the connection table walk, and while the 32-entry
+ingress FIFO has fewer than 20 free entries. A fabric that starts a cell later than the rule allows can overflow the
+FIFO, and the cell is then dropped as a framing error.
+
+The bench checks both rules in every run: its fabric never sends more than 17 words after ``ing_ready`` falls, and its
+traffic manager fails a run on an 18th word, or on a new cell more than three ``egr_clk`` cycles after ``egr_ready``
+falls. All twelve runs pass (run 4).
+
+Egress output window
+--------------------
+
+``egr_data``, ``egr_soc`` and ``egr_valid`` change between 1.0 and 5.0 ns after a rising edge of ``egr_clk`` at the
+pins and are sampled on the next rising edge. Every output, ``egr_clk`` and ``ing_ready`` included, was timed into a
+board load of 10 pF. The output pads (``sg13g2_IOPadOut30mA``) are rated for 2.6 pF at the slow corner, but 10 pF lies
+inside the range of their delay tables, so the timing is read from the tables and not extrapolated. Other loads were
+not analysed.
+
+The window holds because the data and the forwarded clock leave through the same pad type into the same load (see the
+*Sungari-RME design plan*, section Ingress and egress windows). The board must therefore load ``egr_clk`` and the
+egress data lines alike.
+
+.. list-table:: Egress window at the pins, worst slack over the 34 outputs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Hold side (1.0 ns)
+     - Setup side (5.0 ns)
+   * - slow
+     - +0.702 ns
+     - +0.914 ns
+   * - fast
+     - +1.866 ns
+     - +0.606 ns
+
+These are the flow's own routed timing of run 5 (commit ``65bf1cd``), with extracted parasitics, one corner a session.
+The sign-off timing of run 7b (commit ``3358910``) checks the same output budgets in both modes at the slow, typical
+and fast corners and passes, with a worst slack over the whole chip of +0.762 ns for setup and +0.022 ns for hold.
+
+Scan test
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``core_clk``
+     - core clock
+     - scan clock, 25 MHz (40 ns) at most
+   * - ``ing_data[3:0]``
+     - ingress data
+     - scan inputs of chains 0 to 3
+   * - ``egr_data[3:0]``
+     - egress data
+     - scan outputs of chains 0 to 3
+   * - ``rst_n``
+     - chip reset
+     - held high
+
+``test_mode`` and ``scan_en`` are static in each mode and must be held low in functional operation. A board without a
+tester connection can tie them to ground. In test mode the clock multiplexer gives the fabric registers ``core_clk``,
+so one clock shifts every chain and ``egr_clk`` follows ``core_clk``. ``ing_clk`` is not used. ``test_mode`` also takes
+``rst_n`` around the reset synchronizers straight to the reset pin of every register that has one, so ``rst_n`` must
+stay high while the chains shift.
+
+.. list-table:: Scan chains (stitch report of the run 7b layout)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``ing_data[0]``
+     - ``egr_data[0]``
+     - 2,830
+     - 2
+   * - 1
+     - ``ing_data[1]``
+     - ``egr_data[1]``
+     - 2,831
+     - 2
+   * - 2
+     - ``ing_data[2]``
+     - ``egr_data[2]``
+     - 2,831
+     - 2
+   * - 3
+     - ``ing_data[3]``
+     - ``egr_data[3]``
+     - 2,832
+     - 2
+
+The chains hold all 11,324 flops. Each follows the data flow from the ingress registers to the egress registers, and
+its last flop is the output register of its ``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to
+4.5 ns after the rising edge of ``core_clk`` at the pin, and the scan outputs change between 1.0 and 35.0 ns after it
+(the 40 ns period less the 5.0 ns output budget).
+
+The shift simulation passes through all four chains on the final netlist (runs 5 and 6). Shift setup slack was
++1.420 ns at the slow corner in run 6, and the sign-off timing of run 7b passes shift mode at every corner. The
+capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of the constraints, so hold on its paths between
+the two clock domains, which functional mode treats as asynchronous, is not checked. No test patterns have been
+generated, and fault coverage is not known.
+
+SRAM test ports
+---------------
+
+The eleven SRAMs (nine ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and two ``RM_IHPSG13_1P_512x32_c2_bm_bist``) are not on
+the scan chains, and their built-in test ports are not brought out. The memory wrappers tie ``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0,
+and ``A_DLY`` to 1.
+
+The memories are therefore tested through management commands (*Sungari-RME interface*, section Management):
+``CONN_READ`` and ``CONN_WRITE`` reach the configuration bits of the connection table, ``LEAF_READ`` and
+``LEAF_WRITE`` every leaf word, and ``BUF_READ`` every word of the cell buffer, which only cells write. The merge
+state bits of the connection table and the cell descriptors are written by the chip alone.
+
+Supplies and power
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 56
+
+   * - Net
+     - Pads
+     - Nominal
+     - Timed range
+   * - ``VDD``
+     - 4
+     - 1.2 V
+     - 1.08 V to 1.32 V
+   * - ``VSS``
+     - 4
+     - 0 V
+     -
+   * - ``IOVDD``
+     - 3
+     - 3.3 V
+     - 3.0 V to 3.6 V
+   * - ``IOVSS``
+     - 3
+     - 0 V
+     -
+
+One ``VDD`` and ``VSS`` pair stands on each side, and the extra I/O pairs stand beside the egress outputs on the east
+and south sides. The leads of each pair are listed in the *Sungari-RME package* document, section Supply leads. Every
+pad cell joins all four nets, and the pads of one net are joined around the ring by the pad cells' own rails. The
+timing corners are slow (1.08 V and 3.0 V, 125 C), typical (1.20 V and 3.3 V, 25 C) and fast (1.32 V and 3.6 V,
+-40 C).
+
+.. list-table:: Power of the functional workload at 8.5734 ns (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Power
+     - Share
+   * - total
+     - 149.5 mW
+     -
+   * - pads
+     - 116.2 mW
+     - 78%
+   * - clock network
+     - 8.6 mW
+     - 6%
+   * - SRAMs
+     - 5.8 mW
+     - 4%
+   * - switching, all parts
+     - 89.2 mW
+     - 60%
+   * - internal, all parts
+     - 60.3 mW
+     - 40%
+
+The pad, clock and SRAM rows are parts of the total, and the switching and internal rows split the same total by kind.
+The figures come from the whole sign-off of run 6 (commit ``65bf1cd``), on the bench's workload run over the routed
+netlist of that commit with extracted parasitics and the 10 pF board loads. They are estimates, because they were taken
+at the typical corner only and the SRAMs' share rests on their Liberty model. The later layout of run 7 has not had a
+power run, and a newer figure comes with the closing sign-off run.
+
+The static drop in the same run was 3.71 mV (0.31%) on ``VDD`` and 3.44 mV (0.29%) on ``VSS`` at the typical corner,
+against the design plan's limit of 3%, and is an estimate for the same reasons. The analysis fed the core at the
+straps beside the west and east supply pads, because it does not see the rails inside the pad cells, and the north and
+south supply pads, which have no strap into the core ring, fed nothing in it. The drop on ``IOVDD`` and ``IOVSS`` and
+the current density were not analysed.
+
+Registers
+---------
+
+The chip has no register bus. Its control register, counters, connection table entries, leaf words and merge queue
+headers are read and written by management cells, as specified in the *Sungari-RME interface*, sections Connections,
+Management, Control register and Counters.
+
+Status
+------
+
+The chip is not signed off. The first whole sign-off (run 6, commit ``65bf1cd``) failed, and its configuration faults
+are mended. On the layouts of run 7 the sign-off timing, routing and LVS pass. The density rules (Activ, GatPoly and
+metal fill windows) and one pin 1 ps over the slew limit at the slow corner are still open, and the whole sign-off has
+not been run on that layout.
