@@ -301,5 +301,111 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(SIGNOFF_CHECKS)"
 
+# hand-off views of the final chip, each read back by a tool that uses it
+H := build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_COMPARED := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_OPTIMISM := 0.01
+HANDOFF_CASES := $(CHECKS)/cases/handoff
+export HANDOFF_DIR := $(H)
+export HANDOFF_UNCLOCKED := flow/handoff_unclocked.txt
+
+handoff_timed = /usr/bin/time -a -o $(H)/runtimes.txt -f 'handoff $(1): %e s, %M kB'
+handoff_run = $(call layout_run,$(1),$(2)) && tail -n 1 $(2).log || { tail -n 3 $(2).log; exit 1; }
+
+.PHONY: handoff handoff-cases
+
+# private, so that the flow stages these runs wait for keep their own thread count and hashes
+$(H)/%: private THREADS := $(HANDOFF_THREADS)
+
+$(H)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS_handoff_$*)'; sha256sum $(INPUTS_handoff_$*) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "handoff $* inputs changed"; fi
+
+# the GDS that sign-off judged, with the checksum of the original
+$(H)/$(TOP).gds: $(B)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cd $(B)/final && sha256sum $(TOP).gds > $(CURDIR)/$(H)/$(TOP).gds.sha256
+	cp $< $@
+	cd $(H) && sha256sum -c $(TOP).gds.sha256
+
+$(H)/gds.passed: $(H)/$(TOP).gds $(H)/$(TOP).lef checks/handoff_gds.py
+	klayout -zz -r checks/handoff_gds.py -rd gds=$(H)/$(TOP).gds -rd lef=$(H)/$(TOP).lef -rd top=$(TOP)
+	touch $@
+
+# abstract, netlists and constraints of both modes
+INPUTS_handoff_views = flow/handoff.tcl flow/scenes.tcl flow/setup.tcl $(B)/final/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) \
+  $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
+SETTINGS_handoff_views = $(FILL_CELLS)
+$(H)/views.hash: $(B)/final/$(TOP).gds
+$(H)/$(TOP).lef: $(H)/views.hash
+	$(call handoff_timed,views) $(call handoff_run,flow/handoff.tcl,$(H)/views)
+
+# timing model and SPEF, one corner a session
+define handoff_model
+INPUTS_handoff_model_$(1) = flow/handoff_model.tcl flow/handoff_ports.tcl flow/scenes.tcl flow/setup.tcl \
+  $(B)/final/$(TOP).odb $(H)/$(TOP)_func.sdc $(RCX_RULES) $(2) tools/tools.mk
+SETTINGS_handoff_model_$(1) = $(1)
+$(H)/model_$(1).hash: $(H)/$(TOP).lef
+$(H)/$(TOP)_$(1).lib: $(H)/model_$(1).hash
+	$$(call handoff_timed,model_$(1)) env HANDOFF_CORNER=$(1) $$(call handoff_run,flow/handoff_model.tcl,$(H)/model_$(1))
+endef
+$(eval $(call handoff_model,slow,$(SLOW_LIBS)))
+$(eval $(call handoff_model,typ,$(TYP_LIBS)))
+$(eval $(call handoff_model,fast,$(FAST_LIBS)))
+
+# each view read back by the layout tool
+$(H)/lef.passed: $(H)/$(TOP).lef flow/handoff_read.tcl
+	env HANDOFF_VIEW=$< $(call handoff_run,flow/handoff_read.tcl,$(H)/read_lef)
+	touch $@
+
+$(H)/lib_%.passed: $(H)/$(TOP)_%.lib flow/handoff_read.tcl
+	env HANDOFF_VIEW=$< $(call handoff_run,flow/handoff_read.tcl,$(H)/read_lib_$*)
+	touch $@
+
+# the model in a top of its own against the chip, port by port
+$(H)/compare_%.passed: $(H)/$(TOP)_%.lib flow/handoff_compare.tcl flow/handoff_ports.tcl checks/handoff_compare.py
+	env HANDOFF_MODEL=$< HANDOFF_PORTS=$(H)/model_ports_$*.txt $(call handoff_run,flow/handoff_compare.tcl,$(H)/compare_$*)
+	python3 checks/handoff_compare.py $(H)/chip_ports_$*.txt $(H)/model_ports_$*.txt --sdc $(H)/$(TOP)_func.sdc \
+	  --corner $* --optimism $(HANDOFF_OPTIMISM) --out $(H)/compare_$*.rpt
+	touch $@
+
+# the netlist with each mode's constraints and the slow corner's SPEF
+$(H)/constraints_%.passed: $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib flow/handoff_constraints.tcl $(HANDOFF_UNCLOCKED)
+	env HANDOFF_MODE=$* HANDOFF_SDC=$(H)/$(TOP)_$*.sdc HANDOFF_REPORT=$(H)/constraints_$*.rpt \
+	  $(call handoff_run,flow/handoff_constraints.tcl,$(H)/constraints_$*)
+	touch $@
+
+handoff: $(H)/gds.passed $(H)/lef.passed $(foreach corner,$(HANDOFF_CORNERS),$(H)/lib_$(corner).passed) \
+  $(foreach corner,$(HANDOFF_COMPARED),$(H)/compare_$(corner).passed) \
+  $(foreach mode,$(HANDOFF_MODES),$(H)/constraints_$(mode).passed)
+
+# each hand-off check on a bad copy of its input
+check-cases: handoff-cases
+handoff_case = tests/cases/expect_fail.sh '$(1)' env LAYOUT_THREADS=$(HANDOFF_THREADS) $(2) tools/layout.sh \
+  flow/$(3).tcl $(HANDOFF_CASES)/$(3).log
+handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_fast.lib
+	@mkdir -p $(HANDOFF_CASES)
+	head -c 1000000 $(H)/$(TOP).gds > $(HANDOFF_CASES)/$(TOP).gds
+	cp $(H)/$(TOP).gds.sha256 $(HANDOFF_CASES)
+	cd $(HANDOFF_CASES) && $(CURDIR)/tests/cases/expect_fail.sh 'FAILED' sha256sum -c $(TOP).gds.sha256
+	tests/cases/expect_fail.sh 'cannot be read' klayout -zz -r checks/handoff_gds.py -rd gds=$(HANDOFF_CASES)/$(TOP).gds \
+	  -rd lef=$(H)/$(TOP).lef -rd top=$(TOP)
+	head -n 300 $(H)/$(TOP).lef > $(HANDOFF_CASES)/$(TOP).lef
+	$(call handoff_case,cannot be read,HANDOFF_VIEW=$(HANDOFF_CASES)/$(TOP).lef,handoff_read)
+	head -n 400 $(H)/$(TOP)_slow.lib > $(HANDOFF_CASES)/$(TOP)_slow.lib
+	$(call handoff_case,cannot be read,HANDOFF_VIEW=$(HANDOFF_CASES)/$(TOP)_slow.lib,handoff_read)
+	grep -v 'egr_data\[3\]' $(H)/$(TOP)_func.sdc > $(HANDOFF_CASES)/$(TOP)_func.sdc
+	$(call handoff_case,egr_data[3],HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_CASES)/$(TOP)_func.sdc \
+	  HANDOFF_REPORT=$(HANDOFF_CASES)/constraints_func.rpt,handoff_constraints)
+	env HANDOFF_MODEL=$(H)/$(TOP)_fast.lib HANDOFF_PORTS=$(HANDOFF_CASES)/model_ports_fast.txt LAYOUT_THREADS=$(HANDOFF_THREADS) \
+	  tools/layout.sh flow/handoff_compare.tcl $(HANDOFF_CASES)/handoff_compare.log > /dev/null
+	tests/cases/expect_fail.sh 'optimistic' python3 checks/handoff_compare.py $(H)/chip_ports_slow.txt \
+	  $(HANDOFF_CASES)/model_ports_fast.txt --sdc $(H)/$(TOP)_func.sdc --corner slow --optimism $(HANDOFF_OPTIMISM) \
+	  --out $(HANDOFF_CASES)/compare.rpt
+
 # protocol models, outside CI
 include model/model.mk

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] handoff_ports.tcl]
+
+# one corner a session, because with several corners loaded the fast model gets the slow clock-to-output delays
+set handoff $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set sdc $handoff/${top}_func.sdc
+
+# the model counts a driving cell into every arc, so the constraints must not set one
+set file [open $sdc]
+set constraints [read $file]
+close $file
+if {[string first set_driving_cell $constraints] >= 0} {
+    error "handoff_model: $sdc sets a driving cell"
+}
+
+read_db $build/final/$top.odb
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+read_sdc $sdc
+
+# the flow has one set of extraction rules, at nominal RC, so every corner gets the same wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $handoff/${top}_$corner.spef
+read_spef $handoff/${top}_$corner.spef
+
+port_table $handoff/chip_ports_$corner.txt
+write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+puts "handoff_model: model, SPEF and port slacks of the $corner corner written to $handoff"
