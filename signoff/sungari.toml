@@ -115,9 +115,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold a chain's bit for half a cycle where the chain passes from one clock tree to the other"
 
-# supply feeds: the pad ring's own rails, which carry VDD and VSS from the pads to the core ring's straps, are inside
-# the pad cells and unseen by the grid analysis, so each west and east pad feeds the straps beside it. The north and
-# south supply pads have no strap into the core ring and are left out.
+# supply feeds: each of the eight core supply pads has straps of its own into the core ring (flow/pdn.tcl, which
+# prints these points in its report); each strap is fed where it lies over its pad's supply pin
 [power]
-sources.VDD = [["TopMetal2", 282.0, 849.0], ["TopMetal2", 282.0, 1013.0], ["TopMetal2", 2552.0, 1779.0], ["TopMetal2", 2552.0, 1969.0]]
-sources.VSS = [["TopMetal2", 302.0, 1074.655], ["TopMetal2", 2532.0, 1805.655]]
+sources.VDD = [["TopMetal2", 289.000, 993.165], ["TopMetal2", 1161.500, 2598.000], ["TopMetal2", 1182.500, 2598.000], ["TopMetal2", 1200.500, 2598.000], ["TopMetal2", 2598.000, 1944.665], ["TopMetal2", 1711.500, 289.000], ["TopMetal2", 1729.500, 289.000], ["TopMetal2", 1747.500, 289.000]]
+sources.VSS = [["TopMetal2", 309.000, 1112.165], ["TopMetal1", 1371.500, 2578.000], ["TopMetal1", 1389.500, 2578.000], ["TopMetal1", 1409.500, 2578.000], ["TopMetal2", 2578.000, 1866.665], ["TopMetal1", 1605.000, 309.000], ["TopMetal1", 1636.000, 309.000], ["TopMetal1", 1654.000, 309.000]]
