@@ -157,11 +157,28 @@ proc lockup {from chain} {
     return $latch
 }
 
+# A piece's last flop feeds a lockup latch's D, a functional input, so no synchronizer stage may end a piece: its
+# first stage must feed only the next stage.
+proc settle_end {insts} {
+    for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp {\.stage\\?\[} [[lindex $insts $index] getName]]} {
+            break
+        }
+    }
+    if {$index < 0 || $index == [llength $insts] - 1} {
+        return $insts
+    }
+    set last [lindex $insts end]
+    lset insts end [lindex $insts $index]
+    lset insts $index $last
+    return $insts
+}
+
 set report [open $build/7_stitch.rpt w]
 puts $report [format "%-6s %7s %7s %7s %7s %8s %10s %8s  %s" chain ingress core egress latches flops wire_um inverted "first and last"]
-set ingress [pieces [serpentine [dict get $groups ingress]] $chains]
-set core [pieces [serpentine [dict get $groups core]] $chains]
-set egress [pieces [serpentine [dict get $groups egress]] $chains]
+set ingress [lmap piece [pieces [serpentine [dict get $groups ingress]] $chains] { settle_end $piece }]
+set core [lmap piece [pieces [serpentine [dict get $groups core]] $chains] { settle_end $piece }]
+set egress [lmap piece [pieces [serpentine [dict get $groups egress]] $chains] { settle_end $piece }]
 set total 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
