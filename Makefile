@@ -56,7 +56,7 @@ SYNTH_NETLIST := $(B)/synth/$(TOP).v
 # run time of each stage, appended to one file
 timed = /usr/bin/time -a -o $(B)/runtimes.txt -f '$(1): %e s, %M kB'
 
-.PHONY: synth floorplan place pictures cts route gds equiv early check-floorplan bench ci clean FORCE
+.PHONY: synth floorplan place pictures cts route eco gds equiv early check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -131,7 +131,9 @@ export MACRO_CLOCK_EARLY := 0.8
 export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
 export HOLD_MARGIN := 0.1
-export ELECTRICAL_MARGIN := 15
+export ELECTRICAL_MARGIN := 25
+export ECO_ELECTRICAL_MARGIN := 15
+export ECO_HOLD_MARGIN := 0.05
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 30
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -144,15 +146,16 @@ export PICTURE_RESOLUTION := 5.0
 $(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
+$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 
 # final DEF, netlist and GDS (seal ring, bond pads, metal fill)
-INPUTS_12_finish = flow/finish.tcl flow/setup.tcl flow/stream_gds.py $(B)/11_route.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk
+INPUTS_12_finish = flow/finish.tcl flow/setup.tcl flow/stream_gds.py $(B)/11_eco.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk
 SETTINGS_12_finish = $(FILL_CELLS)
-$(B)/12_finish.hash: $(B)/11_route.odb
+$(B)/12_finish.hash: $(B)/11_eco.odb
 $(B)/final/$(TOP).gds: $(B)/12_finish.hash
 	$(call timed,12_finish) $(call layout_run,flow/finish.tcl,$(B)/12_finish)
-$(B)/11_route.png: $(B)/11_route.odb flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_route openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(B)/11_route.picture.log 2>&1
+$(B)/11_eco.png: $(B)/11_eco.odb flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_eco openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(B)/11_eco.picture.log 2>&1
 
 # timing of the later stages, one corner a session; clock arrivals one corner and one mode a session
 define late_timing
@@ -164,13 +167,14 @@ $(B)/$(1).clocks_$(2)_$(3).rpt: $(B)/$(1).odb flow/clock_report.tcl flow/scenes.
 	env TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_PARASITICS=$(4) $$(call layout_run,flow/clock_report.tcl,$(B)/$(1).clocks_$(2)_$(3))
 endef
 $(foreach corner,slow fast,$(eval $(call late_timing,9_cts,$(corner),placement)) $(eval $(call late_timing,10_grt,$(corner),global_route)) \
-  $(eval $(call late_timing,11_route,$(corner),extracted)))
+  $(eval $(call late_timing,11_route,$(corner),extracted)) $(eval $(call late_timing,11_eco,$(corner),extracted)))
 $(foreach corner,slow fast typ,$(foreach mode,func shift,$(eval $(call clock_arrivals,9_cts,$(mode),$(corner),placement)) \
-  $(eval $(call clock_arrivals,11_route,$(mode),$(corner),extracted))))
+  $(eval $(call clock_arrivals,11_eco,$(mode),$(corner),extracted))))
 
 cts: $(B)/9_cts.timing_slow.rpt $(B)/9_cts.timing_fast.rpt
 route: $(B)/11_route.timing_slow.rpt $(B)/11_route.timing_fast.rpt
-gds: $(B)/final/$(TOP).gds $(B)/11_route.png
+eco: $(B)/11_eco.timing_slow.rpt $(B)/11_eco.timing_fast.rpt
+gds: $(B)/final/$(TOP).gds $(B)/11_eco.png
 
 clean:
 	rm -rf $(B)
@@ -223,7 +227,7 @@ ci:
 # project checks that sign-off does not make
 SCAN_NETLIST ?= $(B)/final/$(TOP).v
 SCAN_STITCH ?= $(B)/7_stitch.rpt
-BANK_STAGE ?= $(B)/11_route
+BANK_STAGE ?= $(B)/11_eco
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
 BANK_RECORD ?= runs/bank_table.rst
 CHECKS := build/checks
@@ -272,12 +276,12 @@ check-cases:
 
 # whole sign-off, then the project's own checks
 # any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN
-# route is made too, because the bank table reads its slow-corner SPEF
+# eco is made too, because the bank table reads its SPEF at slow and fast
 SIGNOFF_OUT ?= build/signoff/sungari
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bank-table
 
 .PHONY: signoff signoff-checks
-signoff: gds route
+signoff: gds eco
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	$(call timed,signoff) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/11_route.odb
+read_db $build/11_eco.odb
 set block [ord::get_db_block]
 set final $build/final
 file mkdir $final

@@ -18,8 +18,9 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 
-# Sign-off reads the slow corner with the maximum RC, about a tenth above the flow's, so slew and load are repaired
-# with that much margin.
+# Slew and load are repaired with a margin for two steps: the routed wires extract about a tenth above the global
+# routes' estimate, and sign-off's maximum RC at slow reads about a tenth above the flow's extraction. A long
+# detoured net missed the slew limit at sign-off by 1 ps with a 15% margin (run 7b).
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 detailed_placement
