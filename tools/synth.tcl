@@ -31,7 +31,9 @@ set_keep_registers
 
 set_clock_gating -min_bits 8 -cells [need SYNTH_CLOCK_GATE]
 
-read_rtl -top $top {*}[need SYNTH_SOURCES]
+# unpacked arrays are named by bit over the whole array, as the rtl check's reader (slang) names them; named by
+# element, the 1-bit array queue_last paired in reverse there (slang's queue_last[0] is element 7)
+read_rtl -top $top -arrays bits {*}[need SYNTH_SOURCES]
 foreach sdc [need SYNTH_SDC] {
     read_sdc $sdc
 }

@@ -34,7 +34,7 @@ lib_options=()
 for lib in $EQUIV_LIBS; do
   lib_options+=(--lib "$lib")
 done
-if ! gatesyn ref --top "$EQUIV_TOP" "${lib_options[@]}" --threads "$EQUIV_THREADS" \
+if ! gatesyn ref --top "$EQUIV_TOP" --names slang "${lib_options[@]}" --threads "$EQUIV_THREADS" \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" \
     $EQUIV_SOURCES "$models/pads.v" "$models/supply.v" > "$work/reference.log" 2>&1; then
   tail -20 "$work/reference.log"
