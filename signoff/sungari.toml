@@ -98,12 +98,6 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test_mode and scan_en are held by case analysis in every mode and change only between modes, with the clocks stopped"
 
-# registers that synthesis rewrites from states reachable after reset, which a comparison from matching start states
-# does not follow; the equivalence job proves the placed netlist equal to the RTL with registers free
-[[retimed]]
-registers = ["u_core.u_egr_sched.b_last", "u_core.u_repl.queue_last*"]
-reason = "synthesis rewrites their next state from reachable states, and the equivalence job proves the placed netlist equal to the RTL with registers free"
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
