@@ -398,6 +398,14 @@ straps cross the whole core, Metal1 rails feed the rows, and Metal5 straps over 
 ring at four points at most 1,100 um from any spot of the core along the ring, and the straps carry it inward over at
 most 1,100 um on TopMetal2.
 
+Each core supply pad has straps of its own from its pin to its ring, 12 um wide on the north and south sides and
+13.33 um on the west and east sides, up to three a pad, 5 um from any wide parallel line. VDD leaves a VDD pad on the
+pad's TopMetal2 pin, because its TopMetal1 rail lies behind the VSS rail, and VSS leaves a VSS pad on its TopMetal1
+rail, which is nearest the core (on TopMetal2 with vias on the west and east sides, where the ring's upright sides
+are TopMetal1). The drop analysis feeds each rail at these straps over all eight pads. The pad ring's own rails, which
+the analysis reads from the pads' pin shapes, join the pads of one rail, so the current that each side sends into the
+ring (``flow/supply_share.py``) is reported by side.
+
 Timing budgets
 --------------
 
@@ -453,6 +461,20 @@ L at least 0.85 ns and the slow hold side at most 3.5 ns. Delay cells on that on
 at slow, so the two sides balance at 1.3 ns (fast) and 3.0 ns (slow), with about 0.45 ns to spare on each. The clock
 tree stage takes the forwarded clock from the branch nearest the launching registers and adds delay cells ahead of the
 inverter until the window is centred, so no delay is added to the 34 data bits.
+
+Repair margins and the routing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slew and load are repaired at global route with a 25% margin. Two steps lie between that estimate and sign-off: the
+routed wires extract about a tenth above the global routes, and sign-off's maximum RC at slow reads about a tenth
+above the flow's extraction (its capacitance times 1.12). A 340 um net routed 919 um around the SRAMs showed both:
+2.061 ns at global route, 2.269 ns extracted and 2.508 ns at sign-off against a limit of 2.507 ns (run 7b, repaired
+with 15%). Hold is repaired at global route with 0.1 ns of margin.
+
+The routed database then passes an ECO stage (``flow/eco.tcl``) that extracts the wires and repairs slew and load
+with a 15% margin and hold with 0.05 ns at slow and fast. New and resized cells are legalized in place of fill cells,
+only the nets whose pins changed are routed again, and the stage writes the database that the GDS is streamed from.
+Where nothing needs repair, the database passes unchanged.
 
 Size
 ----
