@@ -278,13 +278,15 @@ check-cases:
 # any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN
 # eco is made too, because the bank table reads its SPEF at slow and fast
 SIGNOFF_OUT ?= build/signoff/sungari
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bank-table
 
 .PHONY: signoff signoff-checks
 signoff: gds eco
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
-	$(call timed,signoff) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	$(call timed,signoff) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_OUT).log 2>&1; \
 	cat $(SIGNOFF_OUT).log; \
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(SIGNOFF_OUT)/report.json \
 	  || failed=signoff; \
