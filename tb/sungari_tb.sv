@@ -812,6 +812,7 @@ class bench_env;
       for (int c = 30; c < 34; c++) setup_merge(c, c - 30);
       setup_merge(34, 0);
       setup_merge(35, 1);
+      setup_merge(36, 2);
       batch_flush();
       wait_idle();
 
@@ -833,6 +834,29 @@ class bench_env;
         mgmt_wait(m);
         wait_idle();
       end
+
+      // frames over a frame limit of one cell, discarded while the egress is held
+      // the held egress keeps the discard list from draining, so every later discard is linked behind its tail,
+      // and ingress must not wait for those link writes
+      write_ctrl(CTRL_RESET | (32'd1 << 10));
+      batch_flush();
+      egr_mode = 3;
+      wait_cycles(50);
+      send_user(9, 1);
+      drain_ingress();
+      wait_ing(300);
+      ready_dropped = 0;
+      for (int i = 0; i < 12; i++) begin
+        send_user(36, 0);
+        send_user(36, 1);
+      end
+      while ((ing_queue.size() > 0 || ing_busy) && !ready_dropped) @(posedge pins.ing_clk);
+      wait_ing(200);
+      if (ready_dropped) fail("ing_ready fell while frames were discarded behind a held egress");
+      egr_mode = 2;
+      wait_idle();
+      write_ctrl(CTRL_RESET);
+      batch_flush();
 
       // copies and merged cells alternate after a hold, also while frames cut by a framing error are
       // drained from the same queues
