@@ -193,7 +193,14 @@ def metal_fill(tile, inner, near):
         if not errors.is_empty():
             chosen = chosen.not_interacting(errors.polygons(1))
 
-        result[number] = [shape_tuple(polygon) for polygon in chosen.merged().each() if not polygon.holes()]
+        # the opening leaves slanted ends and joined corners that can still be narrower than the fill's minimum
+        # width (run 10: 1,631 such pieces), so those pieces are left out
+        chosen = chosen.merged()
+        thin = chosen.width_check(metal_width, False, db.Metrics.Euclidian)
+        if not thin.is_empty():
+            chosen = chosen.not_interacting(thin.polygons(1))
+
+        result[number] = [shape_tuple(polygon) for polygon in chosen.each() if not polygon.holes()]
         if not (db.Region([to_polygon(item) for item in result[number]]) & keep).is_empty():
             raise RuntimeError(f"fill.py: fill on layer {number} comes within {metal_space * dbu} um of drawn shapes "
                                f"in the tile at {tile.left * dbu}, {tile.bottom * dbu}")
