@@ -134,15 +134,16 @@ egress data lines alike.
      - Hold side (1.0 ns)
      - Setup side (5.0 ns)
    * - slow
-     - +0.702 ns
-     - +0.914 ns
+     - +0.681 ns
+     - +1.127 ns
    * - fast
-     - +1.866 ns
-     - +0.606 ns
+     - +1.849 ns
+     - +0.687 ns
 
-These are the flow's own routed timing of run 5 (commit ``65bf1cd``), with extracted parasitics, one corner a session.
-The sign-off timing of run 7b (commit ``3358910``) checks the same output budgets in both modes at the slow, typical
-and fast corners and passes, with a worst slack over the whole chip of +0.762 ns for setup and +0.022 ns for hold.
+These are the flow's own timing of the release 1.0 layout after its routing ECO (run 10, commit ``f3618ba``), with
+extracted parasitics, one corner a session. The sign-off timing of the same run checks the same output budgets in both
+modes at the slow, typical and fast corners and passes, with a worst slack over the whole chip of +0.688 ns for setup
+and +0.089 ns for hold.
 
 Scan test
 ---------
@@ -179,7 +180,7 @@ so one clock shifts every chain and ``egr_clk`` follows ``core_clk``. ``ing_clk`
 ``rst_n`` around the reset synchronizers straight to the reset pin of every register that has one, so ``rst_n`` must
 stay high while the chains shift.
 
-.. list-table:: Scan chains (stitch report of the run 7b layout)
+.. list-table:: Scan chains (stitch report of run 10)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -214,8 +215,8 @@ its last flop is the output register of its ``egr_data`` bit. In shift mode the 
 4.5 ns after the rising edge of ``core_clk`` at the pin, and the scan outputs change between 1.0 and 35.0 ns after it
 (the 40 ns period less the 5.0 ns output budget).
 
-The shift simulation passes through all four chains on the final netlist (runs 5 and 6). Shift setup slack was
-+1.420 ns at the slow corner in run 6, and the sign-off timing of run 7b passes shift mode at every corner. The
+The shift simulation passes through all four chains on the final netlist (run 10). Shift setup slack is +1.546 ns at
+the slow corner and shift hold +0.089 ns at the fast corner in the sign-off of run 10. The
 capture cycle (``test_mode`` 1, ``scan_en`` 0) is not a timed mode of the constraints, so hold on its paths between
 the two clock domains, which functional mode treats as asynchronous, is not checked. No test patterns have been
 generated, and fault coverage is not known.
@@ -275,34 +276,34 @@ timing corners are slow (1.08 V and 3.0 V, 125 C), typical (1.20 V and 3.3 V, 25
      - Power
      - Share
    * - total
-     - 149.5 mW
+     - 149.9 mW
      -
    * - pads
-     - 116.2 mW
+     - 116.3 mW
      - 78%
    * - clock network
-     - 8.6 mW
+     - 8.8 mW
      - 6%
    * - SRAMs
      - 5.8 mW
      - 4%
    * - switching, all parts
-     - 89.2 mW
-     - 60%
+     - 89.0 mW
+     - 59%
    * - internal, all parts
-     - 60.3 mW
-     - 40%
+     - 60.8 mW
+     - 41%
 
 The pad, clock and SRAM rows are parts of the total, and the switching and internal rows split the same total by kind.
-The figures come from the whole sign-off of run 6 (commit ``65bf1cd``), on the bench's workload run over the routed
-netlist of that commit with extracted parasitics and the 10 pF board loads. They are estimates, because they were taken
-at the typical corner only and the SRAMs' share rests on their Liberty model. The later layout of run 7 has not had a
-power run, and a newer figure comes with the closing sign-off run.
+The figures come from the whole sign-off of release 1.0 (run 10, commit ``f3618ba``), on the bench's workload run
+over the routed netlist with extracted parasitics and the 10 pF board loads. They are estimates, because they were
+taken at the typical corner only and the SRAMs' share rests on their Liberty model.
 
-The static drop in the same run was 3.71 mV (0.31%) on ``VDD`` and 3.44 mV (0.29%) on ``VSS`` at the typical corner,
-against the design plan's limit of 3%, and is an estimate for the same reasons. The analysis fed the core at the
-straps beside the west and east supply pads, because it does not see the rails inside the pad cells, and the north and
-south supply pads, which have no strap into the core ring, fed nothing in it. The drop on ``IOVDD`` and ``IOVSS`` and
+The static drop in the same run was 3.02 mV (0.25%) on ``VDD`` and 3.23 mV (0.27%) on ``VSS`` at the typical corner,
+against the design plan's limit of 3%, and is an estimate for the same reasons. Every core supply pad has straps of
+its own into the core ring, and the analysis fed each rail at all eight of them. The pads of one rail are joined by the
+pad cells' rails, so the current is given by side: ``VDD`` west 7.89 mA, south 4.56 mA, east 10.96 mA and north
+4.74 mA (28.14 mA in all), ``VSS`` 9.07, 4.04, 10.92 and 4.28 mA (28.31 mA). The drop on ``IOVDD`` and ``IOVSS`` and
 the current density were not analysed.
 
 Registers
@@ -315,7 +316,7 @@ Management, Control register and Counters.
 Status
 ------
 
-The chip is not signed off. The first whole sign-off (run 6, commit ``65bf1cd``) failed, and its configuration faults
-are mended. On the layouts of run 7 the sign-off timing, routing and LVS pass. The density rules (Activ, GatPoly and
-metal fill windows) and one pin 1 ps over the slew limit at the slow corner are still open, and the whole sign-off has
-not been run on that layout.
+Release 1.0 (commit ``f3618ba``, run 10) is not signed off. Every check of the sign-off command passes but DRC, which
+finds 1,631 metal fill pieces narrower than the 1 um minimum width of fill. Timing, slew, LVS, the power grid, the
+static drop and density pass. The fill has been corrected since. The corrected fill has no piece under 1 um and passes the
+kit's filler rule tables and density deck outside sign-off (run 11), but the whole sign-off has not been run on it.

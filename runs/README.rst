@@ -82,25 +82,64 @@ are ideal and hold is reported only.
      - none
      - 34 (density, kit deck)
      - 56.06% of 4.64 mm\ :sup:`2` core, die 8.33 mm\ :sup:`2`
+   * - 8
+     - ``15b60bf``
+     - whole sign-off (FAIL)
+     - +0.762 (fast, func)
+     - 0
+     - +0.022 (slow, shift)
+     - none
+     - 36 (density)
+     - 56.06% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`
+   * - 9
+     - ``d784bde``
+     - whole sign-off, stopped in DRC (LVS short by trial fill)
+     - +0.688 (fast, func)
+     - 0
+     - +0.089
+     - none
+     - not finished
+     - closure layout, fill of its own
+   * - 10
+     - ``f3618ba``
+     - whole sign-off, release 1.0 (FAIL)
+     - +0.688 (fast, func)
+     - 0
+     - +0.089
+     - none
+     - 1,631 (fill width)
+     - 55.87% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`
+   * - 11
+     - fill fix after ``f3618ba``
+     - GDS of run 10's database with the new fill; kit deck's fill tables and density outside sign-off
+     -
+     -
+     -
+     -
+     - see run 10 record
+     - same as run 10
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
-``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``. ``bank_table.rst`` is the per-bank table of run 5.
+``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
+``r10_release.rst`` (runs 10 and 11). ``bank_table.rst`` is the per-bank table of run 10, and ``signoff.csv`` the
+figures that run 10 recorded.
 
 Closed and open
 ---------------
 
 Closed:
 
-- Every unit at full size, with the eleven SRAMs and the 90 pads, placed on the planned floorplan (run 2).
-- The twelve bench runs pass, with the throughput and read-latency figures in limits (run 4), and the mutant and
-  coverage checks pass.
-- Placed setup at the slow corner is met with margin (runs 2 and 5).
-- The routed chip meets setup and hold in the flow's own timing at slow and fast, in both modes, egress window
-  included, with no router or antenna violation (run 5).
+- Every unit at full size, with the eleven SRAMs and the 90 pads, on the planned floorplan, routed with no router or
+  antenna violation.
+- Bench, coverage, mutants, equivalence, crossings, timing in both modes at three corners, slew, load and fanout,
+  the power grid with all eight core supply pads feeding, static drop, power, routing and LVS pass in sign-off
+  (run 10).
+- Activ, GatPoly and metal density are met (run 10).
+- The project's scan shift, reset, floorplan and package, and per-bank checks pass (run 10).
 
 Open:
 
-- The whole sign-off has not passed; its run and its misses are in run 6 and ``signoff/pending``.
-- Activ and poly fill are not drawn, and metal fill is too sparse in the core (run 7).
-- One pin misses the slew limit at slow by 1 ps (run 7b), to be mended by an ECO.
-- The whole sign-off has not been run on the layout of run 7.
+- DRC: 1,631 metal fill pieces under 1 um in release 1.0 (run 10). The corrected fill has no piece under 1 um by a
+  width count of the fill layers, and passes the kit's filler rule tables and density deck outside sign-off (run 11);
+  the whole sign-off has not been run on it.
+- Four control mutants survive, with reasons (run 9 record).
