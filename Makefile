@@ -206,7 +206,7 @@ bench:
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench reset-xcheck place check-floorplan scan-shift-placed early equiv
+CI_STEPS := bench reset-xcheck bench-xstate place check-floorplan scan-shift-placed early equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
@@ -232,13 +232,17 @@ BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
 BANK_RECORD ?= runs/bank_table.rst
 CHECKS := build/checks
 
-.PHONY: scan-shift scan-shift-placed reset-xcheck bank-table checks check-cases
+.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate bank-table checks check-cases
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
 
 reset-xcheck:
 	python3 checks/reset_xcheck.py --work $(CHECKS)/reset_xcheck
+
+# every bench test in four states, where the flops start unknown
+bench-xstate:
+	python3 checks/bench_xstate.py --work $(CHECKS)/bench_xstate
 
 # the chains as stitched at placement, for CI
 scan-shift-placed: $(B)/8_place.v
@@ -255,7 +259,7 @@ $(CHECKS)/bank_table.rst: $(B)/bank_table.hash
 bank-table: $(CHECKS)/bank_table.rst
 	cp $< $(BANK_RECORD)
 
-checks: scan-shift reset-xcheck bank-table
+checks: scan-shift reset-xcheck bench-xstate bank-table
 
 # each check must fail on its bad input, naming the fault
 check-cases:
@@ -268,6 +272,9 @@ check-cases:
 	python3 tests/cases/reset_removed.py $(CHECKS)/cases/rtl_reset_removed
 	tests/cases/expect_fail.sh 'ing_ready unknown' python3 checks/reset_xcheck.py --rtl $(CHECKS)/cases/rtl_reset_removed \
 	  --work $(CHECKS)/cases/reset_removed
+	python3 tests/cases/bench_start_low.py $(CHECKS)/cases/tb_start_low
+	tests/cases/expect_fail.sh 'assertion failed' python3 checks/bench_xstate.py --tb $(CHECKS)/cases/tb_start_low \
+	  --work $(CHECKS)/cases/bench_start_low
 	tests/cases/expect_fail.sh 'no read latency for bank 5' python3 checks/bank_table.py $(BANK_STAGE).odb \
 	  $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef tests/cases/latency_bank_missing.log \
 	  --out $(CHECKS)/cases/bank_table.rst --work $(CHECKS)/cases/bank_table
@@ -279,7 +286,7 @@ check-cases:
 # eco is made too, because the bank table reads its SPEF at slow and fast
 SIGNOFF_OUT ?= build/signoff/sungari
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bank-table
+SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bench-xstate bank-table
 
 .PHONY: signoff signoff-checks
 signoff: gds eco

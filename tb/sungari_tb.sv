@@ -1410,7 +1410,11 @@ module sungari_tb;
   wire egr_soc;
   wire egr_valid;
   logic egr_ready = 0;
-  logic rst_n = 0;
+  // the pin powers up high and falls at 0.5 ns, before the first clock edge: a flop's asynchronous reset acts on the
+  // falling edge, so a pin that starts low would leave every flop behind a reset synchronizer unknown until its
+  // first clock edge
+  logic rst_n = 1;
+  initial #0.5 rst_n = 0;
 
   sungari dut (
     .ing_clk(pins.ing_clk),
