@@ -232,7 +232,7 @@ BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
 BANK_RECORD ?= runs/bank_table.rst
 CHECKS := build/checks
 
-.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate bank-table checks check-cases
+.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
@@ -243,6 +243,10 @@ reset-xcheck:
 # every bench test in four states, where the flops start unknown
 bench-xstate:
 	python3 checks/bench_xstate.py --work $(CHECKS)/bench_xstate
+
+# the kit's antenna deck made stricter, on the filled GDS (about half an hour on one core)
+antenna-strict: $(B)/final/$(TOP).gds
+	python3 checks/antenna_strict.py $< $(TOP) --work $(CHECKS)/antenna_strict
 
 # the chains as stitched at placement, for CI
 scan-shift-placed: $(B)/8_place.v
@@ -275,6 +279,9 @@ check-cases:
 	python3 tests/cases/bench_start_low.py $(CHECKS)/cases/tb_start_low
 	tests/cases/expect_fail.sh 'assertion failed' python3 checks/bench_xstate.py --tb $(CHECKS)/cases/tb_start_low \
 	  --work $(CHECKS)/cases/bench_start_low
+	klayout -zz -r tests/cases/antenna_clip.py -rd gds=$(B)/final/$(TOP).gds -rd out=$(CHECKS)/cases/antenna_clip.gds
+	tests/cases/expect_fail.sh 'antenna markers' python3 checks/antenna_strict.py $(CHECKS)/cases/antenna_clip.gds clip \
+	  --work $(CHECKS)/cases/antenna_clip
 	tests/cases/expect_fail.sh 'no read latency for bank 5' python3 checks/bank_table.py $(BANK_STAGE).odb \
 	  $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef tests/cases/latency_bank_missing.log \
 	  --out $(CHECKS)/cases/bank_table.rst --work $(CHECKS)/cases/bank_table
