@@ -406,6 +406,35 @@ are TopMetal1). The drop analysis feeds each rail at these straps over all eight
 the analysis reads from the pads' pin shapes, join the pads of one rail, so the current that each side sends into the
 ring (``flow/supply_share.py``) is reported by side.
 
+Fill
+~~~~
+
+The finish stage fills the die inside the seal ring once the GDS is streamed and the seal ring is added. The kit's
+filler draws the TopMetal1 and TopMetal2 fill. Its Metal1 to Metal5 fill is not used, because it left 800 um windows
+under 25% in the central spine and the SRAM channels, where the gaps between routes are narrower than its fill
+squares, and its Activ and GatPoly fill does not end in a useful time on this die. The flow's own fill step
+(``flow/fill.py``) draws Activ, GatPoly and Metal1 to Metal5 in tiles of 100 um, every fill shape in the top cell.
+
+Before fill the routed layout holds about 31% Activ and 14% GatPoly, under the global minimums of 35% and 15%. Front-end
+fill is not allowed over a cell, and the standard-cell rows are full of cells and fill cells, which carry their own
+Activ and GatPoly, so this fill goes into the band between the seal ring and the bond pads, the band between the pads
+and the core rows, and the macro halos. It is drawn as units on a 6.0 x 4.02 um lattice, each a 3.6 um Activ square
+with a 1.4 x 3.2 um GatPoly bar 0.5 um beside it; a unit covers 54% of its lattice cell with Activ and 19% with
+GatPoly, close to the ratio of the two shortfalls. Units keep 1.2 um from every cell with device layers, the pads and
+the bond pads, and 2 um inside the seal ring's opening, which covers the 1.1 um that GatPoly fill keeps from Activ,
+GatPoly and Cont and the 1.0 um that Activ fill keeps from NWell.
+
+Metal fill is cut from the free area of each layer, 0.42 um from every drawn shape of that layer. The free area is cut
+every 5.42 um across the layer's routing direction, and along it only where it is wider than 5 um, so the gaps between
+parallel routes take long strips. Every piece is 1 to 5 um on each side and at least 0.42 um from the next piece; a
+piece with any part narrower than the 1 um minimum width of fill is left out, as is a piece that encloses a lone via
+or pin. The SRAMs keep fill off Metal1 to Metal4, which they use, and the pads and bond pads keep it off every metal.
+Metal5 is filled over the SRAMs between the straps. Each tile is filled to 40% where there is room, with the pieces
+spread over the tile, so that every 800 um window reaches the 25% minimum while the fill's coupling, which the
+extraction from the database does not see, stays near the middle of the allowed range rather than at the most that
+fits. Fill shapes use datatype 22 on each layer (Activ 1/22, GatPoly 5/22, Metal1 to Metal5 8, 10, 30, 50 and
+67/22). The density figures of each release are in its run record.
+
 Timing budgets
 --------------
 
