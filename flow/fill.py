@@ -276,7 +276,10 @@ for number in names:
             area += polygon.area()
     added[number] = (count, area)
 
-layout.write(output_path)
+# no dates in the library and cell headers, so that the same layout gives the same bytes and checksum
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output_path, options)
 
 for number, (count, area) in added.items():
     print(f"fill {names[number]}: {count} shapes, {area * dbu * dbu:.0f} um2, {100 * area / die.area():.2f}% of the die")
