@@ -364,14 +364,18 @@ $(H)/views.hash: $(B)/final/$(TOP).gds
 $(H)/$(TOP).lef: $(H)/views.hash
 	$(call handoff_timed,views) $(call handoff_run,flow/handoff.tcl,$(H)/views)
 
-# timing model and SPEF, one corner a session
+# timing model and SPEF, one corner a session. The kit's extraction rules are nominal only, so the slow and fast
+# views take the nominal wire capacitance times 1.12 and 0.88, as the sign-off command's corners do.
+HANDOFF_CAP_SCALE_slow := 1.12
+HANDOFF_CAP_SCALE_typ := 1
+HANDOFF_CAP_SCALE_fast := 0.88
 define handoff_model
 INPUTS_handoff_model_$(1) = flow/handoff_model.tcl flow/handoff_ports.tcl flow/scenes.tcl flow/setup.tcl \
   $(B)/final/$(TOP).odb $(H)/$(TOP)_func.sdc $(RCX_RULES) $(2) tools/tools.mk
-SETTINGS_handoff_model_$(1) = $(1)
+SETTINGS_handoff_model_$(1) = $(1) $(HANDOFF_CAP_SCALE_$(1))
 $(H)/model_$(1).hash: $(H)/$(TOP).lef
 $(H)/$(TOP)_$(1).lib: $(H)/model_$(1).hash
-	$$(call handoff_timed,model_$(1)) env HANDOFF_CORNER=$(1) $$(call handoff_run,flow/handoff_model.tcl,$(H)/model_$(1))
+	$$(call handoff_timed,model_$(1)) env HANDOFF_CORNER=$(1) HANDOFF_CAP_SCALE=$(HANDOFF_CAP_SCALE_$(1)) $$(call handoff_run,flow/handoff_model.tcl,$(H)/model_$(1))
 endef
 $(eval $(call handoff_model,slow,$(SLOW_LIBS)))
 $(eval $(call handoff_model,typ,$(TYP_LIBS)))

@@ -20,10 +20,25 @@ foreach lib [corner_libs $corner] {
 }
 read_sdc $sdc
 
-# the flow has one set of extraction rules, at nominal RC, so every corner gets the same wires
+# the kit's extraction rules are nominal only: the corner's wire capacitance is the nominal times HANDOFF_CAP_SCALE,
+# written as the SPEF's capacitance unit, and its resistance is the nominal
+set scale $::env(HANDOFF_CAP_SCALE)
+if {![string is double -strict $scale] || $scale <= 0} {
+    error "handoff_model: HANDOFF_CAP_SCALE '$scale' is not a positive number"
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $handoff/${top}_$corner.spef
-read_spef $handoff/${top}_$corner.spef
+set spef $handoff/${top}_$corner.spef
+write_spef $spef
+set file [open $spef]
+set text [read $file]
+close $file
+if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "handoff_model: $spef has no line '*C_UNIT 1 PF'"
+}
+set file [open $spef w]
+puts -nonewline $file $text
+close $file
+read_spef $spef
 
 port_table $handoff/chip_ports_$corner.txt
 write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
