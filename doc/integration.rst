@@ -316,7 +316,12 @@ Management, Control register and Counters.
 Status
 ------
 
-Release 1.0 (commit ``f3618ba``, run 10) is not signed off. Every check of the sign-off command passes but DRC, which
-finds 1,631 metal fill pieces narrower than the 1 um minimum width of fill. Timing, slew, LVS, the power grid, the
-static drop and density pass. The fill has been corrected since. The corrected fill has no piece under 1 um and passes the
-kit's filler rule tables and density deck outside sign-off (run 11), but the whole sign-off has not been run on it.
+Release 1.1 (commit ``aeed747``) is signed off: the sign-off command gave SIGNOFF PASS with its release bars (run 14)
+and, whole with the kit's extra DRC rules, without them (run 15), each on a clean checkout, with the project's checks
+passing beside them. Release 1.1 has the routed database of release 1.0 (final DEF sha256 ``591bebd1d3cf``) with the
+corrected metal fill, so the figures of run 10 given in this document are those of release 1.1, and runs 12 to 15 gave
+the same sign-off figures. The GDS of release 1.1 has sha256 ``b16cf4dc9d95052c95a92ac085706f91a30e52eb92a46f034ddd31795e74f83d``;
+it is written without dates, so a rebuild from the same commit gives the same bytes.
+
+Release 1.0 (commit ``f3618ba``, run 10) was not signed off: DRC found 1,631 metal fill pieces narrower than the 1 um
+minimum width of fill.

@@ -118,11 +118,57 @@ are ideal and hold is reported only.
      -
      - see run 10 record
      - same as run 10
+   * - 12
+     - ``6ed7928``
+     - whole sign-off, ``--record`` (PASS)
+     - +0.688 (fast, func)
+     - 0
+     - +0.089
+     - none
+     - 0 (863 rules, extra rules included)
+     - same as run 10
+   * - 13
+     - ``c515772``
+     - whole sign-off, ``--release`` (PASS)
+     - +0.688 (fast, func)
+     - 0
+     - +0.089
+     - none
+     - 0 (591 rules, extra rules left out by the command)
+     - same as run 10
+   * - 14
+     - ``aeed747``
+     - whole sign-off, ``--release``, release 1.1 (PASS)
+     - +0.688 (fast, func)
+     - 0
+     - +0.089
+     - none
+     - 0 (591 rules, extra rules left out by the command)
+     - 55.87% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`
+   * - 15
+     - ``aeed747``
+     - whole sign-off, release 1.1 with the extra rules (PASS)
+     - +0.688 (fast, func)
+     - 0
+     - +0.089
+     - none
+     - 0 (863 rules)
+     - same as run 14
+   * - 16
+     - ``516e403``
+     - hand-off views of run 14's build, corners with scaled wire capacitance
+     -
+     -
+     -
+     -
+     -
+     - same as run 14
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
-``r10_release.rst`` (runs 10 and 11). ``bank_table.rst`` is the per-bank table of run 10, and ``signoff.csv`` the
-figures that run 10 recorded.
+``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16). ``bank_table.rst`` is the per-bank table
+of run 14 (the same as runs 10, 12 and 13, on the same routed database), and ``signoff.csv`` the figures that run 10
+recorded and run 12 wrote again unchanged.
 
 Closed and open
 ---------------
@@ -131,15 +177,16 @@ Closed:
 
 - Every unit at full size, with the eleven SRAMs and the 90 pads, on the planned floorplan, routed with no router or
   antenna violation.
-- Bench, coverage, mutants, equivalence, crossings, timing in both modes at three corners, slew, load and fanout,
-  the power grid with all eight core supply pads feeding, static drop, power, routing and LVS pass in sign-off
-  (run 10).
-- Activ, GatPoly and metal density are met (run 10).
-- The project's scan shift, reset, floorplan and package, and per-bank checks pass (run 10).
+- SIGNOFF PASS on release 1.1 (commit ``aeed747``): with the release bars (run 14) and whole with the kit's extra DRC
+  rules (run 15), each from a clean checkout. Bench, coverage, mutants, equivalence, crossings, timing in both modes
+  at three corners, slew, load and fanout, the power grid with all eight core supply pads feeding, static drop,
+  power, routing, DRC with density and LVS pass.
+- The metal fill width (1,631 markers in run 10) passes since run 12.
+- The project's scan shift, reset, four-state bench, floorplan and package, and per-bank checks pass (runs 13 to 15),
+  and the stricter antenna deck gives no marker on the GDS of runs 12, 13 and 14.
 
 Open:
 
-- DRC: 1,631 metal fill pieces under 1 um in release 1.0 (run 10). The corrected fill has no piece under 1 um by a
-  width count of the fill layers, and passes the kit's filler rule tables and density deck outside sign-off (run 11);
-  the whole sign-off has not been run on it.
 - Four control mutants survive, with reasons (run 9 record).
+- The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's, and its 76 port
+  nets carry the pad pins' shapes; the cause was not established (run 16 in the record of runs 12 to 16).
