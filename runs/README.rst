@@ -189,4 +189,5 @@ Open:
 
 - Four control mutants survive, with reasons (run 9 record).
 - The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's, and its 76 port
-  nets carry the pad pins' shapes; the cause was not established (run 16 in the record of runs 12 to 16).
+  nets carry the pad pins' shapes; the flow's extractor and OpenROAD's differ by that much on the same DEF (run 16 in
+  the record of runs 12 to 16).

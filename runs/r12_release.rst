@@ -160,8 +160,10 @@ A comparison of the hand-off SPEF with the sign-off command's, on run 14's build
 that both hold have 704.1 pF against 688.5 pF (a median of 4.8% more a net), from the same rules file. The hand-off
 SPEF also holds the 76 port nets, from each pad cell to its bond pad, at 1.62 pF each (0.93 pF of it on the pad cell's
 pad pin, 0.31 pF on the bond pad), which the sign-off command's SPEF leaves out; extracted in a session without the
-Liberty views, the same nets come to 0.39 pF. The cause of the 4.8%, and whether the pad cell's Liberty already counts
-its pad pin, were not established.
+Liberty views, the same nets come to 0.39 pF. The 4.8% lies in the extractors: the final DEF read with the LEF views
+and extracted with the same rules and process corner gives 688.5 pF on those nets in OpenROAD, the sign-off command's
+figure, and 704.1 pF in the layout tool that the flow uses. Whether the pad cell's Liberty already counts its pad pin
+was not established.
 
 What is open
 ------------
@@ -169,7 +171,8 @@ What is open
 - Four control mutants survive (100, 102, 103, 106), each with the reason that no functional test reaches it (run 9
   record).
 - The hand-off model's arcs on ``rst_n``, ``egr_ready`` and ``ing_ready`` must not be used.
-- The hand-off SPEF's port nets, and its median of 4.8% more wire capacitance a net than the sign-off command's, above.
+- The hand-off SPEF's port nets, and its median of 4.8% more wire capacitance a net than the sign-off command's (the
+  flow's extractor against OpenROAD's), above.
 - The sign-off command's release run leaves the kit's extra DRC rules out for a design of this size; run 15 ran them
   on the same GDS.
 
