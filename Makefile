@@ -433,3 +433,113 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 
 # protocol models, outside CI
 include model/model.mk
+
+# release 1.2: EFCI marking as an ECO on the release 1.1 final database. The frozen design above is rebuilt
+# unchanged; the RTL and bench changes are patches applied to a copy, which is synthesized, compared with the
+# routed netlist and patched into the routed database.
+E := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(sort $(wildcard $(E)/src/rtl/*.sv))
+ECO_START := $(B)/final/$(TOP).odb
+ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-src eco-synth eco-patch eco-route eco-gds eco-equiv eco-chains
+
+# the patched copy of rtl/ and tb/
+INPUTS_eco_src = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)
+$(E)/src.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(ECO_PATCHES)'; sha256sum $(INPUTS_eco_src) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco src inputs changed"; fi
+$(E)/src/patched: $(E)/src.hash
+	rm -rf $(E)/src && mkdir -p $(E)/src
+	cp -r rtl tb $(E)/src/
+	for patch in $(ECO_PATCHES); do (cd $(E)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; done
+	touch $@
+eco-src: $(E)/src/patched
+
+# synthesis of the patched copy, with the release's script and settings
+INPUTS_eco_synth = $(E)/src/patched $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF)
+$(E)/synth.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS)'; sha256sum $(INPUTS_eco_synth) $(E)/src/rtl/*.sv | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco synth inputs changed"; fi
+$(E)/synth.hash: $(E)/src/patched
+$(E)/synth/$(TOP).v: $(E)/synth.hash
+	rm -rf $(E)/synth && mkdir -p $(E)/synth
+	env SYNTH_OUT=$(E)/synth SYNTH_SOURCES="$(ECO_RTL)" $(call synth_run,$(E)/synth/synth)
+	python3 flow/cell_report.py $@ $(SLOW_LIBS) > $(E)/synth/cells.rpt
+	cat $(E)/synth/cells.rpt
+eco-synth: $(E)/synth/$(TOP).v
+
+# the netlist patch: the release's routed netlist against the new one. Each step is redone when the hash of its
+# inputs changes.
+$(E)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS_eco_$*)'; sha256sum $(INPUTS_eco_$*) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco $* inputs changed"; fi
+
+eco_layout = env FLOW_DIR=$(E) ECO_DIR=$(E) $(call layout_run,$(1),$(2))
+RELEASE_GDS := $(B)/final/$(TOP).gds
+
+INPUTS_eco_release_dump = eco/dump_netlist.tcl $(ECO_START) tools/tools.mk
+$(E)/release_dump.hash: $(RELEASE_GDS)
+$(E)/release.dump: $(E)/release_dump.hash
+	env DUMP_SOURCE=$(ECO_START) DUMP_OUTPUT=$@ $(call layout_run,eco/dump_netlist.tcl,$(E)/release.dump)
+
+INPUTS_eco_synth_dump = eco/dump_netlist.tcl $(E)/synth/$(TOP).v $(KIT_VIEWS) tools/tools.mk
+$(E)/synth_dump.hash: $(E)/synth/$(TOP).v
+$(E)/synth.dump: $(E)/synth_dump.hash
+	env DUMP_SOURCE=$(E)/synth/$(TOP).v DUMP_OUTPUT=$@ $(call layout_run,eco/dump_netlist.tcl,$(E)/synth.dump)
+
+INPUTS_eco_patch = eco/patch_netlist.py $(E)/release.dump $(E)/synth.dump $(ECO_LIBERTY)
+$(E)/patch.hash: $(E)/release.dump $(E)/synth.dump
+$(E)/patch.tcl: $(E)/patch.hash
+	python3 eco/patch_netlist.py $(E)/release.dump $(E)/synth.dump $(ECO_LIBERTY) --out $@ --report $(E)/patch.rpt
+eco-patch: $(E)/patch.tcl
+
+# the patch in the routed database, then slew, load and hold on its extracted wires; finish and GDS are the
+# release's own stage
+ECO_SCRIPTS := eco/common.tcl flow/scenes.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
+INPUTS_eco_route = eco/patch.tcl $(E)/patch.tcl $(ECO_START) $(ECO_SCRIPTS)
+SETTINGS_eco_route = $(FILL_CELLS) $(ELECTRICAL_MARGIN) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(THREADS)
+$(E)/route.hash: $(E)/patch.tcl
+$(E)/1_patch.odb: $(E)/route.hash
+	env ECO_START=$(ECO_START) ECO_PATCH=$(E)/patch.tcl $(call eco_layout,eco/patch.tcl,$(E)/1_patch)
+
+INPUTS_eco_repair = eco/repair.tcl $(E)/1_patch.odb $(ECO_SCRIPTS)
+SETTINGS_eco_repair = $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(THREADS)
+$(E)/repair.hash: $(E)/1_patch.odb
+$(E)/11_eco.odb: $(E)/repair.hash
+	$(call eco_layout,eco/repair.tcl,$(E)/2_repair)
+
+INPUTS_eco_finish = $(INPUTS_12_finish:$(B)/11_eco.odb=$(E)/11_eco.odb)
+SETTINGS_eco_finish = $(FILL_CELLS)
+$(E)/finish.hash: $(E)/11_eco.odb
+$(E)/final/$(TOP).gds: $(E)/finish.hash
+	$(call eco_layout,flow/finish.tcl,$(E)/12_finish)
+
+eco-route: $(E)/11_eco.odb
+eco-gds: $(E)/final/$(TOP).gds
+
+# the chains of the patched chip, traced again, for the scan shift check
+INPUTS_eco_chains = eco/chains.tcl flow/setup.tcl $(E)/11_eco.odb tools/tools.mk
+SETTINGS_eco_chains = $(SCAN_CHAINS)
+$(E)/chains.hash: $(E)/11_eco.odb
+$(E)/chains.rpt: $(E)/chains.hash
+	env CHAINS_DB=$(E)/11_eco.odb CHAINS_REPORT=$@ $(call eco_layout,eco/chains.tcl,$(E)/chains)
+eco-chains: $(E)/chains.rpt
+
+# the patched chip's netlist proved equal to the patched RTL
+INPUTS_eco_netlist = eco/netlist.tcl flow/setup.tcl $(E)/11_eco.odb tools/tools.mk
+$(E)/netlist.hash: $(E)/11_eco.odb
+$(E)/11_eco.v: $(E)/netlist.hash
+	$(call eco_layout,eco/netlist.tcl,$(E)/netlist)
+
+INPUTS_eco_equiv = $(E)/11_eco.v $(E)/synth/$(TOP).v $(E)/synth/hints/hints.lec $(E)/src/patched $(EQUIV_MODELS)
+SETTINGS_eco_equiv = $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(EQUIV_BUDGET_S)
+$(E)/equiv.hash: $(E)/11_eco.v $(E)/synth/$(TOP).v
+$(E)/equiv/passed: $(E)/equiv.hash
+	env EQUIV_SOURCES="$(ECO_RTL)" $(call equiv_run,$(E)/11_eco.v,$(E)/synth/hints,$(E)/equiv)
+	touch $@
+eco-equiv: $(E)/equiv/passed

@@ -111,7 +111,8 @@ first payload byte is in bits 31:24 of the first payload word.
        2 for a management reply. Bits 31:6 are zero.
    * - 1
      - Header. For a copy or a merged cell, bits 31:4 are the VPI and VCI of the leaf or of the merge queue, and bits
-       3:0 (PTI and CLP) are those of the ingress cell. For a reply, the header of the management cell unchanged.
+       3:0 (PTI and CLP) are those of the ingress cell, except that bit 2 (PTI bit 1, EFCI) is set when the cell is
+       marked (see `Congestion marking`_). For a reply, the header of the management cell unchanged.
    * - 2 to 13
      - Payload words 0 to 11, unchanged (for a reply, the reply payload).
 
@@ -468,7 +469,12 @@ Control register
      - age period
      - 8
      - The age walk visits every connection once in every 2\ :sup:`n+10` core cycles. 0 turns it off.
-   * - 31:29
+   * - 29
+     - EFCI marking enable
+     - 0
+     - Copies and merged cells that leave while the buffer is congested leave with PTI bit 1 set (see
+       `Congestion marking`_). From release 1.2 on; in release 1.1 the bit is reserved.
+   * - 31:30
      - reserved
      - 0
      - Written as zero.
@@ -521,9 +527,61 @@ All counters are 32 bits, wrap around, are not cleared by reading, and are clear
    * - 11
      - ``EGRESS_LOST``
      - Cells lost from the egress FIFO by a fabric reset
-   * - 12 to 15
+   * - 12
+     - ``CELLS_MARKED``
+     - Copies and merged cells written into the egress FIFO whose PTI bit 1 the chip set (release 1.2 on)
+   * - 13 to 15
      - reserved
      - Read as zero
+
+Congestion marking
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, the chip can mark user cells with the EFCI bit (PTI bit 1, header bit 2) while its buffer is
+filling, so that the traffic manager and the end systems can slow down before frames are discarded. The buffer is
+congested while it has fewer free slots than twice the early-discard threshold (control register bits 9:0), that is
+while the free-slot count *F* and the threshold *T* give *F* < 2\ *T*. Marking therefore starts before early discard
+does. A threshold of 0 never marks. A leaving cell holds its own slot, so *F* is at most 511 at the decision, and a
+threshold of 256 or more marks every user cell while marking is enabled.
+
+*F* is the free-slot count of the buffer, the same count that ``FREE_READ`` returns. Each copy and each merged cell is
+decided once, from *F*, *T* and the enable bit as they stand at the core clock edge on which the egress scheduler
+starts to write the cell into the egress FIFO. A cell does not start before the last word of the cell ahead of it has
+entered the egress FIFO, and it may start on that same edge. At the decision, the following hold slots in *F*:
+
+- the cell being decided (a copy holds the slot of its cell until its cell's last copy has been written);
+- the cell ahead of it, when that cell's last word entered the egress FIFO on the decision edge or on the edge before;
+- every stored cell that has not yet been written, every open merge frame and every management cell until its reply
+  has been written.
+
+A cell whose last word entered the egress FIFO two or more edges before the decision holds no slot, and cells waiting
+in the egress FIFO or on the egress bus hold none. *F* is exact at the decision only while no cell is being received
+and no frame is being discarded or aged, because those take and free slots at times that the pins do not show. A copy
+written again after a ``FABRIC_RESET`` keeps its decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cell leaving
+     - Header bit 2 (PTI bit 1)
+   * - Copy or merged cell, user cell (PTI bit 2 = 0), marking enabled and buffer congested at the decision
+     - 1
+   * - Copy or merged cell that arrived with PTI bit 1 set
+     - 1, kept
+   * - Copy or merged cell with PTI bit 2 set (OAM and resource management cells)
+     - as it arrived
+   * - Reply
+     - as in the management cell, never changed
+   * - Any cell decided while marking is disabled
+     - as it arrived, exactly as in release 1.1
+
+Only bit 2 can change, and only from 0 to 1. ``CELLS_MARKED`` counts a cell when its last word enters the egress
+FIFO and the chip set its bit 2, so a cell that arrived with the bit set is not counted. A cell lost from the egress
+FIFO by a ``FABRIC_RESET`` is counted in ``CELLS_MARKED`` as it is in ``CELLS_SENT``. Writing the enable or the
+threshold takes effect at a cell boundary. Every cell that starts on the egress bus after the ``CTRL_WRITE`` reply
+was decided with the new values, every cell that left before the management cell arrived with the old values, and
+cells in between may have either, as for every command.
 
 Order and contention
 --------------------

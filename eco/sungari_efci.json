@@ -1,0 +1,69 @@
+{
+  "top": "sungari",
+  "files": [
+    "build/eco/src/rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.5734,
+      "target_ns": 8.5734
+    },
+    {
+      "port": "ing_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sungari_tb",
+    "files": [
+      "build/eco/src/tb/sungari_ref.sv",
+      "build/eco/src/tb/sungari_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=commands",
+      "+test=replicate",
+      "+test=merge",
+      "+test=backpressure",
+      "+test=exhaust",
+      "+test=reset",
+      "+test=fabric",
+      "+test=age",
+      "+test=links",
+      "+test=lookup"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/sungari_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cell_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
