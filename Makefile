@@ -56,7 +56,7 @@ SYNTH_NETLIST := $(B)/synth/$(TOP).v
 # run time of each stage, appended to one file
 timed = /usr/bin/time -a -o $(B)/runtimes.txt -f '$(1): %e s, %M kB'
 
-.PHONY: synth floorplan place pictures cts route eco gds equiv early check-floorplan bench ci clean FORCE
+.PHONY: synth floorplan place pictures cts route eco gds equiv early check-floorplan bench eco-bench ci clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -195,8 +195,9 @@ SIGNOFF_CORES ?= $(THREADS)
 early: $(B)/8_place.odb
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early
 
+FLOORPLAN_DEF ?= $(B)/8_place.def
 check-floorplan: $(B)/8_place.odb
-	python3 flow/check_floorplan.py $(B)/8_place.def flow/setup.tcl
+	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl
 
 # package pin table from the routed DEF, which this target does not rebuild
 package-table: $(B)/final/$(TOP).def
@@ -205,13 +206,17 @@ package-table: $(B)/final/$(TOP).def
 bench:
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# the same on the patched copy of release 1.2
+eco-bench: $(E)/src/patched
+	signoff run signoff/sungari_efci.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
+
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench reset-xcheck bench-xstate place check-floorplan scan-shift-placed early equiv
+CI_STEPS := bench eco-bench reset-xcheck bench-xstate place check-floorplan scan-shift-placed early equiv eco-equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if [ $$step != bench ] && [ $$step != place ] && [ $$placed = no ]; then \
+	  if [ $$step != bench ] && [ $$step != eco-bench ] && [ $$step != place ] && [ $$placed = no ]; then \
 	    echo "$$step not run, as place failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -229,20 +234,22 @@ SCAN_NETLIST ?= $(B)/final/$(TOP).v
 SCAN_STITCH ?= $(B)/7_stitch.rpt
 BANK_STAGE ?= $(B)/11_eco
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
-BANK_RECORD ?= runs/bank_table.rst
-CHECKS := build/checks
+BANK_RECORD ?= runs/bank_table_1.1.rst
+CHECKS ?= build/checks
 
 .PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
 
+RESET_RTL ?= rtl
 reset-xcheck:
-	python3 checks/reset_xcheck.py --work $(CHECKS)/reset_xcheck
+	python3 checks/reset_xcheck.py --rtl $(RESET_RTL) --work $(CHECKS)/reset_xcheck
 
 # every bench test in four states, where the flops start unknown
+XSTATE_DESIGN ?= design.json
 bench-xstate:
-	python3 checks/bench_xstate.py --work $(CHECKS)/bench_xstate
+	python3 checks/bench_xstate.py --design $(XSTATE_DESIGN) --work $(CHECKS)/bench_xstate
 
 # the kit's antenna deck made stricter, on the filled GDS (about half an hour on one core)
 antenna-strict: $(B)/final/$(TOP).gds
@@ -257,7 +264,11 @@ INPUTS_bank_table = checks/bank_table.py checks/common.py checks/bank_timing.tcl
   $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) \
   $(SLOW_LIBS) $(FAST_LIBS) tools/layout.sh
 SETTINGS_bank_table = $(BANK_STAGE) $(BANK_LOG)
-$(CHECKS)/bank_table.rst: $(B)/bank_table.hash
+$(CHECKS)/bank_table.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS_bank_table)'; sha256sum $(INPUTS_bank_table) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "bank_table inputs changed"; fi
+$(CHECKS)/bank_table.rst: $(CHECKS)/bank_table.hash
 	python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef \
 	  '$(BANK_LOG)' --out $@ --work $(CHECKS)/bank_table
 bank-table: $(CHECKS)/bank_table.rst
@@ -288,25 +299,43 @@ check-cases:
 	tests/cases/expect_fail.sh 'no-such-check not run' $(MAKE) --no-print-directory signoff-checks \
 	  SIGNOFF_CHECKS=no-such-check
 
-# whole sign-off, then the project's own checks
-# any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN
-# eco is made too, because the bank table reads its SPEF at slow and fast
+# whole sign-off of both levels side by side, release 1.1 and the release 1.2 ECO, then the project's own checks on
+# each. Any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN. The eco targets are
+# made too, because the bank tables read the SPEF at slow and fast.
 SIGNOFF_OUT ?= build/signoff/sungari
+ECO_SIGNOFF_OUT ?= build/signoff/sungari_efci
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bench-xstate bank-table
+ECO_LATENCY_RUN ?= test=latency
+ECO_CHECK_VARS = CHECKS=build/checks/eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLOORPLAN_DEF=$(E)/final/$(TOP).def \
+  SCAN_NETLIST=$(E)/final/$(TOP).v SCAN_STITCH=$(E)/chains.rpt RESET_RTL=$(E)/src/rtl XSTATE_DESIGN=eco/sungari_efci.json \
+  BANK_STAGE=$(E)/11_eco BANK_RECORD=runs/bank_table.rst LATENCY_RUN=$(ECO_LATENCY_RUN)
+LATENCY_RUN ?= test=latency
 
-.PHONY: signoff signoff-checks
-signoff: gds eco
-	@mkdir -p $(dir $(SIGNOFF_OUT))
+verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
+
+.PHONY: signoff signoff-checks eco-signoff-checks
+signoff: gds eco eco-gds eco-timing eco-chains eco-frozen-check
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
 	@failed=; \
 	$(call timed,signoff) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_OUT).log 2>&1; \
-	cat $(SIGNOFF_OUT).log; \
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(SIGNOFF_OUT)/report.json \
-	  || failed=signoff; \
+	  > $(SIGNOFF_OUT).log 2>&1 & \
+	$(call timed,signoff_efci) signoff run signoff/sungari_efci.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 & \
+	wait; \
+	echo "== release 1.1"; cat $(SIGNOFF_OUT).log; \
+	echo "== release 1.2"; cat $(ECO_SIGNOFF_OUT).log; \
+	$(call verdict,$(SIGNOFF_OUT)) || failed=signoff; \
+	$(call verdict,$(ECO_SIGNOFF_OUT)) || failed="$$failed signoff_efci"; \
+	echo "== release 1.1 checks"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks"; \
+	echo "== release 1.2 checks"; \
+	$(MAKE) --no-print-directory eco-signoff-checks || failed="$$failed eco_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+eco-signoff-checks:
+	@$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_VARS)
 
 # a check that is not a target of this Makefile counts as failed, never as skipped
 signoff-checks:
@@ -316,7 +345,7 @@ signoff-checks:
 	  echo "== $$check"; \
 	  if ! echo "$$targets" | grep -qx $$check; then echo "$$check not run, as the Makefile has no such target"; \
 	    failed="$$failed $$check"; continue; fi; \
-	  $(MAKE) --no-print-directory $$check BANK_LOG='$(SIGNOFF_OUT)/bench/run.test=latency.log' || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check BANK_LOG='$(SIGNOFF_OUT)/bench/run.$(LATENCY_RUN).log' || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(SIGNOFF_CHECKS)"
@@ -440,8 +469,9 @@ include model/model.mk
 E := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(sort $(wildcard $(E)/src/rtl/*.sv))
-ECO_START := $(B)/final/$(TOP).odb
+ECO_START := $(B)/11_eco.odb
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export ECO_SETUP_MARGIN := 0.5
 
 .PHONY: eco-src eco-synth eco-patch eco-route eco-gds eco-equiv eco-chains
 
@@ -480,10 +510,8 @@ $(E)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco $* inputs changed"; fi
 
 eco_layout = env FLOW_DIR=$(E) ECO_DIR=$(E) $(call layout_run,$(1),$(2))
-RELEASE_GDS := $(B)/final/$(TOP).gds
-
 INPUTS_eco_release_dump = eco/dump_netlist.tcl $(ECO_START) tools/tools.mk
-$(E)/release_dump.hash: $(RELEASE_GDS)
+$(E)/release_dump.hash: $(ECO_START)
 $(E)/release.dump: $(E)/release_dump.hash
 	env DUMP_SOURCE=$(ECO_START) DUMP_OUTPUT=$@ $(call layout_run,eco/dump_netlist.tcl,$(E)/release.dump)
 
@@ -502,7 +530,7 @@ eco-patch: $(E)/patch.tcl
 # release's own stage
 ECO_SCRIPTS := eco/common.tcl flow/scenes.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
 INPUTS_eco_route = eco/patch.tcl $(E)/patch.tcl $(ECO_START) $(ECO_SCRIPTS)
-SETTINGS_eco_route = $(FILL_CELLS) $(ELECTRICAL_MARGIN) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(THREADS)
+SETTINGS_eco_route = $(FILL_CELLS) $(ELECTRICAL_MARGIN) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(THREADS)
 $(E)/route.hash: $(E)/patch.tcl
 $(E)/1_patch.odb: $(E)/route.hash
 	env ECO_START=$(ECO_START) ECO_PATCH=$(E)/patch.tcl $(call eco_layout,eco/patch.tcl,$(E)/1_patch)
@@ -543,3 +571,17 @@ $(E)/equiv/passed: $(E)/equiv.hash
 	env EQUIV_SOURCES="$(ECO_RTL)" $(call equiv_run,$(E)/11_eco.v,$(E)/synth/hints,$(E)/equiv)
 	touch $@
 eco-equiv: $(E)/equiv/passed
+
+# timing of the patched chip, one corner a session, with the SPEF that the bank table reads
+$(foreach corner,slow fast,$(eval $(E)/11_eco.timing_$(corner).rpt: $(E)/11_eco.odb flow/stage_timing.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) ; \
+  env TIMING_STAGE=11_eco TIMING_CORNER=$(corner) TIMING_PARASITICS=extracted $$(call eco_layout,flow/stage_timing.tcl,$(E)/11_eco.timing_$(corner))))
+$(E)/11_eco.timing_%.spef: $(E)/11_eco.timing_%.rpt ;
+eco-timing: $(E)/11_eco.timing_slow.rpt $(E)/11_eco.timing_fast.rpt
+
+# the committed [frozen] table must be the one that the patch gives
+eco-frozen-table: $(E)/patch.tcl
+	python3 eco/frozen_table.py $< --out signoff/sungari_efci.frozen.toml
+eco-frozen-check: $(E)/patch.tcl
+	python3 eco/frozen_table.py $< --out $(E)/frozen.toml
+	cmp $(E)/frozen.toml signoff/sungari_efci.frozen.toml || { echo "signoff/sungari_efci.frozen.toml is not the patch's: make eco-frozen-table"; exit 1; }
+.PHONY: eco-timing eco-frozen-table eco-frozen-check

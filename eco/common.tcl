@@ -133,8 +133,8 @@ proc put_back_fillers {fillers prefix} {
     return [list $kept [llength $dropped] [expr {[llength [$block getInsts]] - $before}]]
 }
 
-# the cells named stay where they are while the others are legalized
-proc legalize_around {keep} {
+# the cells named stay where they are while a command places the others
+proc lock_cells {keep} {
     set statuses {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $keep [$inst getName]] && [$inst isPlaced] && [$inst getPlacementStatus] ne "LOCKED"} {
@@ -142,11 +142,20 @@ proc legalize_around {keep} {
             $inst setPlacementStatus LOCKED
         }
     }
-    detailed_placement
+    return $statuses
+}
+
+proc unlock_cells {statuses} {
     foreach entry $statuses {
         lassign $entry inst status
         $inst setPlacementStatus $status
     }
+}
+
+proc legalize_around {keep} {
+    set statuses [lock_cells $keep]
+    detailed_placement
+    unlock_cells $statuses
 }
 
 # nets whose cells changed, and signal nets that a repair left without wires

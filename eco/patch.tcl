@@ -379,8 +379,10 @@ foreach name $scan_flops {
     lappend scan_report [format "%-60s after %s" $name [$best getName]]
 }
 
-# setup, slew, load and hold of the new logic on placement estimates; the start's cells are not touched, and the
-# margins are the release's for its global route stage
+# setup, slew, load and hold of the new logic on placement estimates; the start's cells are not touched. Slew, load
+# and hold take the margins of the release's global route stage. The new counter's carry chain is the longest new
+# path, and sign-off's maximum RC and derates read it about 0.4 ns worse than placement estimates do, so setup is
+# repaired with a margin of its own.
 set frozen_cells {}
 foreach name [dict keys $keep] {
     if {[$block findInst $name] ne "NULL"} {
@@ -388,14 +390,16 @@ foreach name [dict keys $keep] {
     }
 }
 set_dont_touch [get_cells $frozen_cells]
+set statuses [lock_cells $keep]
 estimate_parasitics -placement
 set repair_report [list [slack_table {patched, placement estimates}]]
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_cell_moves -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 estimate_parasitics -placement
 lappend repair_report [slack_table {after repair, placement estimates}]
 unset_dont_touch [get_cells $frozen_cells]
+unlock_cells $statuses
 
 set repaired 0
 foreach inst [$block getInsts] {
@@ -432,7 +436,10 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $eco/1_patch.congestion.rpt
 set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] $::env(DIODE_CELL)]]
+set statuses [lock_cells $keep]
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+unlock_cells $statuses
+legalize_around $keep
 set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] $::env(DIODE_CELL)]] - $diodes_before}]
 lassign [put_back_fillers $fillers EFCI_FILL_] kept dropped refilled
 detailed_route -output_drc $eco/1_patch.drc.rpt

@@ -22,6 +22,7 @@ PASSIVE = re.compile(r"sg13g2_(fill|decap|antenna|Filler|Corner|IOPad(Vdd|Vss|IO
 SCAN_TWINS = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
               "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 HELD = {"scan_en": 0, "test_mode": 0}
+CLOCK_BUFFER = "sg13g2_buf_4"
 
 
 class Failure(Exception):
@@ -847,6 +848,9 @@ def main():
             out = inst["pins"].get("GCLK") or inst["pins"].get("X")
             if out is None:
                 continue
+            # a gate's own output drives one tree buffer, and takes no register of the patch
+            if CLOCK_GATES.match(inst["master"]):
+                continue
             leaf = any(FLOPS.match(old.insts[load[0]]["master"]) for load in old.loads.get(out, []) if load[0] != "PORT")
             old_clock_nets.append((out, gate_chain(old, out), leaf))
 
@@ -864,13 +868,22 @@ def main():
         gate = new.insts[driver[0]] if driver and driver[0] != "PORT" else None
         if not leaves and not others and gate is not None and CLOCK_GATES.match(gate["master"]):
             if new_clock_net not in gate_nets:
+                # a clock buffer after the gate, as the tree has after every gate, so that the gate's weak output
+                # drives one pin
                 gate_name = fresh("clockgate")
+                gated = fresh("clock")
+                buffer_name = fresh("clkbuf")
                 net = fresh("clock")
                 gate_nets[new_clock_net] = net
+                ops.append(("net", gated))
                 ops.append(("net", net))
                 ops.append(("inst", gate_name, gate["master"]))
                 new_insts[gate_name] = {"master": gate["master"], "source": driver[0], "gate": True}
-                ops.append(("connect", gate_name, "GCLK", net))
+                ops.append(("inst", buffer_name, CLOCK_BUFFER))
+                new_insts[buffer_name] = {"master": CLOCK_BUFFER, "source": driver[0], "gate": True}
+                ops.append(("connect", gate_name, "GCLK", gated))
+                ops.append(("connect", buffer_name, "A", gated))
+                ops.append(("connect", buffer_name, "X", net))
                 ops.append(("scan_enable", gate_name, "SCE"))
                 ops.append(("connect", gate_name, "GATE", need(gate["pins"]["GATE"])))
                 clock(gate_name, gate["pins"]["CLK"])
