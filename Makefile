@@ -351,13 +351,23 @@ signoff-checks:
 	echo "checks passed: $(SIGNOFF_CHECKS)"
 
 # hand-off views of the final chip, each read back by a tool that uses it
-H := build/handoff
+# release 1.2, an ECO of release 1.1, leaves its final files in build/eco/final, and release 1.1 in the flow's own
+HANDOFF_FINAL ?= build/eco/final
+override HANDOFF_FINAL := $(patsubst %/,%,$(HANDOFF_FINAL))
+handoff_folder_build/eco/final := build/handoff
+handoff_folder_build/flow/final := build/handoff-1.1
+H := $(handoff_folder_$(HANDOFF_FINAL))
+ifeq ($(H),)
+$(error HANDOFF_FINAL is $(HANDOFF_FINAL), not build/eco/final (release 1.2) or build/flow/final (release 1.1))
+endif
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_COMPARED := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_OPTIMISM := 0.01
-HANDOFF_CASES := $(CHECKS)/cases/handoff
+HANDOFF_CASES := $(CHECKS)/cases/$(notdir $(H))
+HANDOFF_BOND_PAD := bondpad_70x70
+export HANDOFF_FINAL
 export HANDOFF_DIR := $(H)
 export HANDOFF_UNCLOCKED := flow/handoff_unclocked.txt
 
@@ -375,9 +385,9 @@ $(H)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "handoff $* inputs changed"; fi
 
 # the GDS that sign-off judged, with the checksum of the original
-$(H)/$(TOP).gds: $(B)/final/$(TOP).gds
+$(H)/$(TOP).gds: $(HANDOFF_FINAL)/$(TOP).gds
 	@mkdir -p $(@D)
-	cd $(B)/final && sha256sum $(TOP).gds > $(CURDIR)/$(H)/$(TOP).gds.sha256
+	cd $(HANDOFF_FINAL) && sha256sum $(TOP).gds > $(CURDIR)/$(H)/$(TOP).gds.sha256
 	cp $< $@
 	cd $(H) && sha256sum -c $(TOP).gds.sha256
 
@@ -386,10 +396,10 @@ $(H)/gds.passed: $(H)/$(TOP).gds $(H)/$(TOP).lef checks/handoff_gds.py
 	touch $@
 
 # abstract, netlists and constraints of both modes
-INPUTS_handoff_views = flow/handoff.tcl flow/scenes.tcl flow/setup.tcl $(B)/final/$(TOP).odb $(SDC_FUNC) $(SDC_SHIFT) \
-  $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
-SETTINGS_handoff_views = $(FILL_CELLS)
-$(H)/views.hash: $(B)/final/$(TOP).gds
+INPUTS_handoff_views = flow/handoff.tcl flow/scenes.tcl flow/setup.tcl $(HANDOFF_FINAL)/$(TOP).odb $(SDC_FUNC) \
+  $(SDC_SHIFT) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
+SETTINGS_handoff_views = $(FILL_CELLS) $(HANDOFF_FINAL)
+$(H)/views.hash: $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_FINAL)/$(TOP).odb
 $(H)/$(TOP).lef: $(H)/views.hash
 	$(call handoff_timed,views) $(call handoff_run,flow/handoff.tcl,$(H)/views)
 
@@ -398,10 +408,14 @@ $(H)/$(TOP).lef: $(H)/views.hash
 HANDOFF_CAP_SCALE_slow := 1.12
 HANDOFF_CAP_SCALE_typ := 1
 HANDOFF_CAP_SCALE_fast := 0.88
+# the pins that the chip bounds by set_max_delay alone, left without an arc in the model
+export HANDOFF_ASYNC_INPUTS := rst_n egr_ready
+export HANDOFF_ASYNC_OUTPUTS := ing_ready
 define handoff_model
 INPUTS_handoff_model_$(1) = flow/handoff_model.tcl flow/handoff_ports.tcl flow/scenes.tcl flow/setup.tcl \
-  $(B)/final/$(TOP).odb $(H)/$(TOP)_func.sdc $(RCX_RULES) $(2) tools/tools.mk
-SETTINGS_handoff_model_$(1) = $(1) $(HANDOFF_CAP_SCALE_$(1))
+  $(HANDOFF_FINAL)/$(TOP).odb $(H)/$(TOP)_func.sdc $(RCX_RULES) $(2) tools/tools.mk
+SETTINGS_handoff_model_$(1) = $(1) $(HANDOFF_CAP_SCALE_$(1)) $(HANDOFF_ASYNC_INPUTS) / $(HANDOFF_ASYNC_OUTPUTS)
+HANDOFF_PAD_LIB_$(1) := $(strip $(foreach lib,$(2),$(if $(findstring sg13g2_io_,$(notdir $(lib))),$(lib))))
 $(H)/model_$(1).hash: $(H)/$(TOP).lef
 $(H)/$(TOP)_$(1).lib: $(H)/model_$(1).hash
 	$$(call handoff_timed,model_$(1)) env HANDOFF_CORNER=$(1) HANDOFF_CAP_SCALE=$(HANDOFF_CAP_SCALE_$(1)) $$(call handoff_run,flow/handoff_model.tcl,$(H)/model_$(1))
@@ -419,11 +433,22 @@ $(H)/lib_%.passed: $(H)/$(TOP)_%.lib flow/handoff_read.tcl
 	env HANDOFF_VIEW=$< $(call handoff_run,flow/handoff_read.tcl,$(H)/read_lib_$*)
 	touch $@
 
+# every arc of the model on a path that the func constraints bound, and none on the asynchronous pins
+$(H)/arcs_%.passed: $(H)/$(TOP)_%.lib checks/handoff_arcs.py checks/liberty.py
+	python3 checks/handoff_arcs.py $< --sdc $(H)/$(TOP)_func.sdc --out $(H)/arcs_$*.rpt
+	touch $@
+
 # the model in a top of its own against the chip, port by port
 $(H)/compare_%.passed: $(H)/$(TOP)_%.lib flow/handoff_compare.tcl flow/handoff_ports.tcl checks/handoff_compare.py
 	env HANDOFF_MODEL=$< HANDOFF_PORTS=$(H)/model_ports_$*.txt $(call handoff_run,flow/handoff_compare.tcl,$(H)/compare_$*)
 	python3 checks/handoff_compare.py $(H)/chip_ports_$*.txt $(H)/model_ports_$*.txt --sdc $(H)/$(TOP)_func.sdc \
 	  --corner $* --optimism $(HANDOFF_OPTIMISM) --out $(H)/compare_$*.rpt
+	touch $@
+
+# the port nets of each corner's SPEF, whose pad pin metal the pad Liberty does not count
+$(H)/spef_%.passed: $(H)/$(TOP)_%.lib checks/handoff_spef.py checks/liberty.py
+	python3 checks/handoff_spef.py $(H)/$(TOP)_$*.spef --netlist $(H)/$(TOP).v --liberty $(HANDOFF_PAD_LIB_$*) \
+	  --bond-pad $(HANDOFF_BOND_PAD) --c-unit $(HANDOFF_CAP_SCALE_$*) --out $(H)/spef_$*.rpt
 	touch $@
 
 # the netlist with each mode's constraints and the slow corner's SPEF
@@ -432,7 +457,8 @@ $(H)/constraints_%.passed: $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib flow/handoff_con
 	  $(call handoff_run,flow/handoff_constraints.tcl,$(H)/constraints_$*)
 	touch $@
 
-handoff: $(H)/gds.passed $(H)/lef.passed $(foreach corner,$(HANDOFF_CORNERS),$(H)/lib_$(corner).passed) \
+handoff: $(H)/gds.passed $(H)/lef.passed \
+  $(foreach corner,$(HANDOFF_CORNERS),$(H)/lib_$(corner).passed $(H)/arcs_$(corner).passed $(H)/spef_$(corner).passed) \
   $(foreach corner,$(HANDOFF_COMPARED),$(H)/compare_$(corner).passed) \
   $(foreach mode,$(HANDOFF_MODES),$(H)/constraints_$(mode).passed)
 
@@ -440,7 +466,7 @@ handoff: $(H)/gds.passed $(H)/lef.passed $(foreach corner,$(HANDOFF_CORNERS),$(H
 check-cases: handoff-cases
 handoff_case = tests/cases/expect_fail.sh '$(1)' env LAYOUT_THREADS=$(HANDOFF_THREADS) $(2) tools/layout.sh \
   flow/$(3).tcl $(HANDOFF_CASES)/$(3).log
-handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_fast.lib
+handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_typ.lib $(H)/$(TOP)_fast.lib
 	@mkdir -p $(HANDOFF_CASES)
 	head -c 1000000 $(H)/$(TOP).gds > $(HANDOFF_CASES)/$(TOP).gds
 	cp $(H)/$(TOP).gds.sha256 $(HANDOFF_CASES)
@@ -451,6 +477,9 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 	$(call handoff_case,cannot be read,HANDOFF_VIEW=$(HANDOFF_CASES)/$(TOP).lef,handoff_read)
 	head -n 400 $(H)/$(TOP)_slow.lib > $(HANDOFF_CASES)/$(TOP)_slow.lib
 	$(call handoff_case,cannot be read,HANDOFF_VIEW=$(HANDOFF_CASES)/$(TOP)_slow.lib,handoff_read)
+	python3 tests/cases/model_async_arc.py $(H)/$(TOP)_slow.lib $(HANDOFF_CASES)/$(TOP)_slow_reset_arc.lib
+	tests/cases/expect_fail.sh 'setup_rising of rst_n from core_clk' python3 checks/handoff_arcs.py \
+	  $(HANDOFF_CASES)/$(TOP)_slow_reset_arc.lib --sdc $(H)/$(TOP)_func.sdc --out $(HANDOFF_CASES)/arcs.rpt
 	grep -v 'egr_data\[3\]' $(H)/$(TOP)_func.sdc > $(HANDOFF_CASES)/$(TOP)_func.sdc
 	$(call handoff_case,egr_data[3],HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_CASES)/$(TOP)_func.sdc \
 	  HANDOFF_REPORT=$(HANDOFF_CASES)/constraints_func.rpt,handoff_constraints)
@@ -459,6 +488,10 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 	tests/cases/expect_fail.sh 'optimistic' python3 checks/handoff_compare.py $(H)/chip_ports_slow.txt \
 	  $(HANDOFF_CASES)/model_ports_fast.txt --sdc $(H)/$(TOP)_func.sdc --corner slow --optimism $(HANDOFF_OPTIMISM) \
 	  --out $(HANDOFF_CASES)/compare.rpt
+	python3 tests/cases/spef_pad_dropped.py $(H)/$(TOP)_typ.spef $(HANDOFF_CASES)/$(TOP)_typ.spef
+	tests/cases/expect_fail.sh "no capacitance on the pad cell's pad pin" python3 checks/handoff_spef.py \
+	  $(HANDOFF_CASES)/$(TOP)_typ.spef --netlist $(H)/$(TOP).v --liberty $(HANDOFF_PAD_LIB_typ) \
+	  --bond-pad $(HANDOFF_BOND_PAD) --c-unit $(HANDOFF_CAP_SCALE_typ) --out $(HANDOFF_CASES)/spef.rpt
 
 # protocol models, outside CI
 include model/model.mk
@@ -585,3 +618,13 @@ eco-frozen-check: $(E)/patch.tcl
 	python3 eco/frozen_table.py $< --out $(E)/frozen.toml
 	cmp $(E)/frozen.toml signoff/sungari_efci.frozen.toml || { echo "signoff/sungari_efci.frozen.toml is not the patch's: make eco-frozen-table"; exit 1; }
 .PHONY: eco-timing eco-frozen-table eco-frozen-check
+
+# pictures of the patched chip: the routed layout, and a window round the ECO's cells
+$(E)/11_eco.png: $(E)/11_eco.odb flow/layout_picture.tcl
+	env FLOW_DIR=$(E) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_eco openroad -no_init -no_splash -exit flow/layout_picture.tcl \
+	  > $(E)/11_eco.picture.log 2>&1
+$(E)/eco_cells.png: $(E)/11_eco.odb $(B)/11_eco.odb eco/picture.tcl
+	env FLOW_DIR=$(E) ECO_DIR=$(E) PICTURE_START=$(B)/11_eco.def QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  eco/picture.tcl > $(E)/eco_cells.picture.log 2>&1
+eco-pictures: $(E)/11_eco.png $(E)/eco_cells.png
+.PHONY: eco-pictures

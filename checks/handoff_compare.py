@@ -25,7 +25,7 @@ def slacks(path):
     return rows
 
 
-# a model's arcs hold the clock insertion delay, which a bound with -ignore_clock_latency leaves out
+# ports bounded by set_max_delay -ignore_clock_latency, which the model leaves without an arc
 def bound_ports(sdc):
     found = set()
     for statement in need(sdc).read_text().replace("\\\n", " ").splitlines():
@@ -57,6 +57,14 @@ def group_rows(keys, chip, model):
     return lines
 
 
+def format_bound(keys, chip):
+    lines = [["port", "clock", "check", "chip"]]
+    for port, clock, check in sorted(keys):
+        lines.append([port, clock, check, f"{chip[port, clock, check]:.3f}"])
+    widths = [max(len(row[column]) for row in lines) for column in range(4)]
+    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in lines]
+
+
 def format_table(lines):
     widths = [max(len(str(row[column])) for row in [COLUMNS] + lines) for column in range(len(COLUMNS))]
     return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [COLUMNS] + lines]
@@ -83,29 +91,31 @@ def check():
     if not bound:
         raise Failure(f"{args.sdc} bounds no port with set_max_delay -ignore_clock_latency, which the chip's "
                       "constraints do")
-    missing = sorted(set(chip) - set(model))
-    extra = sorted(set(model) - set(chip))
-    if missing or extra:
-        first = (missing or extra)[0]
-        raise Failure(f"{len(missing)} checks of the chip are missing in the model and {len(extra)} are the model's "
-                      f"alone, the first being {first[2]} of {first[0]} ({first[1]})")
-
     clocked = [key for key in chip if key[0] not in bound]
     bounded = [key for key in chip if key[0] in bound]
     if not clocked:
         raise Failure(f"{args.chip_ports} has no port that is timed against a clock")
+    timed_bound = sorted(key for key in model if key[0] in bound)
+    if timed_bound:
+        key = timed_bound[0]
+        raise Failure(f"the model times {len(timed_bound)} checks on ports that the chip bounds by set_max_delay "
+                      f"alone, the first being {key[2]} of {key[0]} ({key[1]})")
+    missing = sorted(set(clocked) - set(model))
+    extra = sorted(set(model) - set(clocked))
+    if missing or extra:
+        first = (missing or extra)[0]
+        raise Failure(f"{len(missing)} checks of the chip are missing in the model and {len(extra)} are the model's "
+                      f"alone, the first being {first[2]} of {first[0]} ({first[1]})")
     lines = [f"Timing model against the chip at the {args.corner} corner", "",
              "Slack in ns at each port under the hand-off constraints of the func mode, from the chip's database and "
              "SPEF and from", "the model in a top of its own. The difference is the model's slack less the chip's, "
              "so it is positive where the", "model is optimistic. A bus shows the worst bit of each slack and the bit "
              "of the largest difference.", ""]
     lines += format_table(group_rows(clocked, chip, model))
-    lines += ["", "Ports under set_max_delay -ignore_clock_latency, not judged, because the model's arcs hold the "
-              "clock insertion delay", "that the bound leaves out:", ""]
-    lines += format_table(group_rows(bounded, chip, model)) if bounded else ["none"]
+    lines += ["", "Asynchronous ports, bounded by set_max_delay -ignore_clock_latency in the chip and without an arc "
+              "in the model:", ""]
+    lines += format_bound(bounded, chip) if bounded else ["none"]
     lines += ["", f"largest difference, clocked ports: {largest(clocked, chip, model)}"]
-    if bounded:
-        lines.append(f"largest difference, bound ports: {largest(bounded, chip, model)}")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -116,8 +126,9 @@ def check():
         key = optimistic[0]
         raise Failure(f"the model is optimistic by up to {model[key] - chip[key]:.3f} ns ({key[2]} of {key[0]}, "
                       f"{key[1]}) at {len(optimistic)} checks, over the {args.optimism:.3f} ns allowed")
-    print(f"handoff_compare: PASS, {len(chip)} checks compared at the {args.corner} corner, the model nowhere "
-          f"optimistic by over {args.optimism:.3f} ns")
+    print(f"handoff_compare: PASS, {len(clocked)} checks compared at the {args.corner} corner, the model nowhere "
+          f"optimistic by over {args.optimism:.3f} ns, and {len(bounded)} checks on asynchronous ports left to the "
+          "chip's bounds")
 
 
 if __name__ == "__main__":

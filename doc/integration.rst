@@ -313,6 +313,106 @@ The chip has no register bus. Its control register, counters, connection table e
 headers are read and written by management cells, as specified in the *Sungari-RME interface*, sections Connections,
 Management, Control register and Counters.
 
+Hand-off views
+--------------
+
+The chip is delivered to integration as the views below, each read back by the tool that uses it before delivery.
+Each corner's Liberty model and SPEF come from the same extraction, with the wire capacitance of the slow and fast
+corners at 1.12 and 0.88 times the nominal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Content
+   * - ``sungari.gds`` and its SHA-256
+     - the filled layout that sign-off judged
+   * - ``sungari.lef``
+     - abstract, 2,887 by 2,887 um, with the 76 signal and 4 supply pins
+   * - ``sungari.v``, ``sungari_pwr.v``
+     - netlist without and with supply pins
+   * - ``sungari_func.sdc``, ``sungari_shift.sdc``
+     - constraints of each mode, with the clocks propagated through the tree
+   * - ``sungari_slow.lib``, ``sungari_typ.lib``, ``sungari_fast.lib``
+     - timing model of the functional mode at each corner
+   * - ``sungari_slow.spef``, ``sungari_typ.spef``, ``sungari_fast.spef``
+     - parasitics of every net at each corner
+
+The timing model times each bus pin against the clock pin that its constraints name. The egress outputs and
+``egr_clk`` are timed from ``ing_clk``, because ``egr_clk`` is the fabric clock forwarded. At the egress outputs the
+model's slack is up to 0.136 ns below the chip's (run 16).
+
+``rst_n``, ``egr_ready`` and ``ing_ready`` have no timing arc in the model. They are asynchronous to both clocks, and
+the chip bounds each of them by a delay limit of 8.0 ns that leaves out the clock insertion delay: from ``rst_n`` to
+the reset synchronizers of both domains, from ``egr_ready`` to its synchronizer in the fabric domain, and from the
+register behind ``ing_ready`` to its pin. An arc against a clock would hold that insertion delay, so these pins carry
+only their capacitance and electrical limits. The limits are met in the chip's own timing. At the top the three pins
+need no timing constraint, because each is synchronized where it is received (sections Resets and Bus flow control).
+``test_mode`` and ``scan_en`` have no arc either, because they are held at 0 in the functional mode.
+
+Each signal port is a net from the pad cell's ``pad`` pin to its bond pad, and the port itself lies on the bond pad.
+The SPEF gives each of these 76 nets 1.62 pF at the typical corner (run 16), which the sign-off command's extraction
+leaves out.
+
+.. list-table:: Port nets in the typical SPEF (run 16)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pad cell
+     - Pad pin
+     - Bond pad
+     - Port
+     - Total
+   * - ``sg13g2_IOPadIn`` (40)
+     - 0.933 pF
+     - 0.308 pF
+     - 0.379 pF
+     - 1.620 pF
+   * - ``sg13g2_IOPadOut30mA`` (36)
+     - 1.121 pF
+     - 0.493 pF
+     - 0.006 pF
+     - 1.620 pF
+
+No view of the kit gives the metal of the pad pin a capacitance, so the SPEF keeps it. The kit's pad Liberty gives the
+input pad's pin 0.22 pF and the output pad's pin none. The output pad's delay tables are indexed by the total
+capacitance of the net on the pad pin, from 2 pF up, so they take the net's metal as a load from outside the cell.
+The kit's LEF gives the pad pin no capacitance and no antenna data, and its SPICE and CDL netlists of the pad cells
+hold the ESD diodes, the clamps and the input stage, with no capacitor or wire. The kit does not say from which
+netlist the Liberty was characterized. No view gives the bond pad a capacitance either, and the kit's SPICE model of
+the bond pad is an empty subcircuit.
+
+.. list-table:: Pad pin and bond pad in the kit's views, paths under ``$PDK_ROOT/ihp-sg13g2``
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File, attribute
+     - Value
+   * - ``libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib``, ``capacitance`` of pin ``pad``
+     - ``sg13g2_IOPadIn`` 0.2209 pF, ``sg13g2_IOPadOut30mA`` none
+   * - ``libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``, ``capacitance`` of pin ``pad``
+     - ``sg13g2_IOPadIn`` 0.2207 pF, ``sg13g2_IOPadOut30mA`` none
+   * - ``libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib``, ``capacitance`` of pin ``pad``
+     - ``sg13g2_IOPadIn`` 0.2205 pF, ``sg13g2_IOPadOut30mA`` none
+   * - the same three files, ``default_output_pin_cap``
+     - 0 pF
+   * - the same three files, ``index_2`` of the ``c2p`` to ``pad`` tables of ``sg13g2_IOPadOut30mA``
+     - 2, 6, 14, 18, 24 and 30 pF (``total_output_net_capacitance``)
+   * - ``libs.ref/sg13g2_io/lef/sg13g2_io.lef``, ``PIN pad``
+     - 70 by 3 um on each of Metal2 to TopMetal2 at the outer edge, no antenna or capacitance statement
+   * - ``libs.ref/sg13g2_io/spice/sg13g2_io.spi``, ``libs.ref/sg13g2_io/cdl/sg13g2_io.cdl``
+     - devices only, no capacitor
+   * - ``libs.tech/ngspice/models/sg13g2_bondpad.lib``, subcircuit ``bondpad``
+     - no element
+
+The flow platform's copies of the slow and fast Liberty give the same figures. The SPEF takes the metal of the pad pin
+and of the bond pad from their LEF views, in which blockages cover every metal layer of both cells, and it was not
+compared with an extraction of the pad cell's own layout. If the characterization did count part of that metal, an
+output's delay is overstated by 0.07 to 0.11 ns for each pF counted twice, the slope of the typical and slow tables
+at the 10 pF board load. The hand-off build checks that every port net in each corner's SPEF holds capacitance on
+both the pad pin and the bond pad.
+
 Status
 ------
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
 set handoff $::env(HANDOFF_DIR)
-read_db $build/final/$top.odb
+read_db $::env(HANDOFF_FINAL)/$top.odb
 
 write_abstract_lef $handoff/$top.lef
 

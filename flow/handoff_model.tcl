@@ -14,7 +14,7 @@ if {[string first set_driving_cell $constraints] >= 0} {
     error "handoff_model: $sdc sets a driving cell"
 }
 
-read_db $build/final/$top.odb
+read_db $::env(HANDOFF_FINAL)/$top.odb
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
@@ -41,5 +41,12 @@ close $file
 read_spef $spef
 
 port_table $handoff/chip_ports_$corner.txt
+
+# asynchronous pins get no arc in the model, as their arcs would hold the clock insertion that the chip's
+# set_max_delay bounds leave out. The model leaves out exceptions given with -to, so an output's pad arc is cut instead.
+set_false_path -from [get_ports $::env(HANDOFF_ASYNC_INPUTS)]
+foreach port $::env(HANDOFF_ASYNC_OUTPUTS) {
+    set_disable_timing -from c2p -to pad [get_cells [[pad_of $port] getName]]
+}
 write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
 puts "handoff_model: model, SPEF and port slacks of the $corner corner written to $handoff"

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # a view read back as its user reads it, then held against the ports of the final database
 set view $::env(HANDOFF_VIEW)
-read_db $build/final/$top.odb
+read_db $::env(HANDOFF_FINAL)/$top.odb
 set block [ord::get_db_block]
 
 set signals {}
