@@ -388,6 +388,12 @@ whole edge.
   ``egr_sched``, the egress FIFO and ``egr_tx`` between them and the band.
 - Macros keep a 10 um halo, and soft blockages keep the placer out of the narrow gaps between macros.
 
+The units have no fences, and the placer put some of them elsewhere than the list above. In the routed chip of
+release 1.1 (the median place of each unit's registers) the merge queue registers and the ingress FIFO lie north of
+the band, ``ing_proc`` in the spine north of the band's middle, ``mgmt`` in the spine at the band's middle,
+``slot_pool`` south-west of the spine below the band, ``egr_sched`` south of the band's middle, and the egress FIFO and
+``repl`` south-east.
+
 Power grid
 ~~~~~~~~~~
 
@@ -583,6 +589,89 @@ The message model leaves out management cells (so one slot is kept, not two), co
 timing. The cycle model leaves out the age walk, the discard list and the wait list's link requests. The message model
 runs as three cuts (two connections on one queue, one connection on two queues, one merge connection with replication),
 because the whole model did not finish in 15 minutes.
+
+Release 1.2: EFCI marking
+-------------------------
+
+Release 1.2 marks user cells with the EFCI bit while the buffer is filling (*Sungari-RME interface*, section
+Congestion marking). It is made as an ECO on the signed-off release 1.1 layout. The release 1.1 RTL, scripts and
+constraints are kept as they are, and make still rebuilds release 1.1 from them with the same GDS. The change to the
+RTL and to the bench is held as patches in ``eco/``, which make applies to a copy under ``build/eco/src``.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``mgmt``
+     - The control register gains bit 29, the marking enable, loaded with the other fields by ``CTRL_WRITE``. Counter
+       12 is a thirteenth counter of ``mgmt_counters``, stepped by a pulse from ``egr_sched``.
+   * - ``egr_sched``
+     - The buffer is congested while ``free_count`` (``slot_pool``'s register, the count that ``FREE_READ`` returns)
+       is below twice the early-discard threshold, an 11-bit compare. A register ``a_mark`` is loaded when a cell moves
+       from the read-ahead stage into the writer, with the enable, the congestion and whether the cell is a copy or a
+       merged cell. Header bit 2 of the written word is the cell's own bit or ``a_mark`` where PTI bit 2 is clear.
+       ``a_mark_set`` records, at the header word, whether the chip set the bit, and the counter pulse is taken with
+       ``cnt_cells_sent`` when the cell's last word is written.
+
+A copy that a fabric reset restarts is written again from its first word with ``a_mark`` kept, so it is decided once
+and counted once. ``cnt_cells_marked`` is never high without ``cnt_cells_sent``, which ``mgmt``'s unit gate already
+counts as work, so the counter never steps behind a closed gate (an assertion in ``egr_sched``). The new path from
+``free_count`` and the threshold to ``a_mark`` is one cycle; in the routed chip ``slot_pool``, ``mgmt`` and
+``egr_sched`` lie within about 0.6 mm of each other.
+
+Synthesis of the patched copy gates the new counter's 32 registers with four inferred clock gates of eight registers
+each, like the other counters, and puts ``ctrl_efci_enable`` and ``a_mark`` under the existing gates of their register
+groups (enables ``ctrl_load`` and the move into the writer).
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the release 1.1 final database and ends in a database that the release's own finish stage fills
+and streams. Each step is a script of ``eco/`` run by make.
+
+1. The patched RTL copy is synthesized with the release's synthesis script and settings.
+2. ``eco/patch_netlist.py`` compares the new netlist with the routed release netlist (``eco/dump_netlist.tcl`` writes
+   both as lists of pins). Registers keep their names, so the logic between registers, ports and macros can be
+   compared by function. Every register whose next state changed (under its clock enables) and every new register
+   gets the new netlist's logic. Each new cone reuses every release net that already carries one of its functions,
+   and only the gates whose functions the release lacks are copied. Changed registers are found by z3 proofs over the
+   two cones under the register's clock enable, and every reused net is proved equal too, because random simulation
+   misses changes under rare enables (it found 16 of the 32 changed bits of the reply register). Gates of the release
+   that then drive nothing are removed. The script writes the patch as a list of netlist edits.
+3. ``eco/patch.tcl`` applies the edits to the database. A new register on an existing clock takes a net of its own
+   chain of clock gates (the unit gate by name, an inferred gate by a proved-equal enable) with room under the
+   fanout limit of 8, a leaf before a trunk net, and goes beside that net's registers. A new clock gate gets a clock
+   buffer after it, as the tree has after every gate. The other new cells go to the mean of their nets. New cells are
+   legalized in free sites with every cell of the release locked; fill cells are taken out and put back under their
+   own names wherever no new cell lies.
+4. New registers are scan twins with their scan enable on the ``scan_en`` tree, and each is spliced into the chain
+   after the nearest core-domain register, so the chains grow by the 36 new registers. New clock gates get
+   ``scan_en`` on their test enable, so the shift clock passes them.
+5. Setup, slew, load and hold of the new logic are repaired on placement estimates, with the release's margins for
+   slew, load and hold and a setup margin of 0.5 ns (below), while the release's cells are locked and kept from
+   resizing. Only the touched nets are routed again: global routing is incremental, antenna diodes go on the new
+   routes, and the detailed router wires the nets that have no wires.
+6. ``eco/repair.tcl`` repairs slew, load and hold on the extracted wires with the margins of the release's own routing
+   ECO stage, and routes what it changes. The release's finish stage then writes the final files, fills and streams
+   the GDS.
+
+The new counter's 31-stage carry chain is the longest new path. After setup repair on placement estimates without a
+margin it read +0.42 ns in the flow's extraction, against +1.08 ns worst at sign-off in release 1.1, so the repair
+aims 0.5 ns beyond zero.
+
+The ECO is judged by its own sign-off configuration, ``signoff/sungari_efci.toml``, which includes the same locked
+limits and the part shared with release 1.1. Its ``[frozen]`` table starts from the release 1.1 final DEF and keeps
+ports, pin shapes, pin order, outline, placement, the clock tree and TopMetal1 and TopMetal2. The cells that the patch
+removes and the new clock sinks and tree cells are excepted by name; the table is generated from the patch
+(``eco/frozen_table.py``), and make fails when the committed table is not the patch's. The goals bound the ECO from
+the patch: it adds 652 cells and removes 546 and touches about 2,200 nets, so the ECO may add at most 1,300 cells
+(repair may add as many again), remove at most 600, resize at most 100, and move the wires of at most 4,500 nets (the
+router moves some neighbours of the touched nets).
 
 Verification
 ------------

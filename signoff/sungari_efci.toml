@@ -8,7 +8,7 @@ def = "build/eco/final/sungari.def"
 gds = "build/eco/final/sungari.gds"
 
 
-# bounds on the ECO, from the netlist patch: it adds 648 cells and removes 546, and touches about 2,200 nets. Repair
+# bounds on the ECO, from the netlist patch: it adds 652 cells and removes 546, and touches about 2,200 nets. Repair
 # may add as many cells again, the router moves some neighbours of the touched nets, and the start's cells are not
 # resized.
 [[goal]]
