@@ -2,6 +2,7 @@ include tools/tools.mk tools/equiv.mk
 
 TOP := sungari
 B := build/flow
+E := build/eco
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -200,7 +201,9 @@ check-floorplan: $(B)/8_place.odb
 	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl
 
 # package pin table from the routed DEF, which this target does not rebuild
-package-table: $(B)/final/$(TOP).def
+# from release 1.2's DEF; PACKAGE_DEF=build/flow/final/sungari.def gives release 1.1's, whose pads are the same
+PACKAGE_DEF ?= build/eco/final/$(TOP).def
+package-table: $(PACKAGE_DEF)
 	python3 flow/package_table.py $< --out doc/package.rst
 
 bench:
@@ -306,7 +309,7 @@ SIGNOFF_OUT ?= build/signoff/sungari
 ECO_SIGNOFF_OUT ?= build/signoff/sungari_efci
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bench-xstate bank-table
-ECO_LATENCY_RUN ?= test=latency
+ECO_LATENCY_RUN ?= test=latency,workload:marking
 ECO_CHECK_VARS = CHECKS=build/checks/eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLOORPLAN_DEF=$(E)/final/$(TOP).def \
   SCAN_NETLIST=$(E)/final/$(TOP).v SCAN_STITCH=$(E)/chains.rpt RESET_RTL=$(E)/src/rtl XSTATE_DESIGN=eco/sungari_efci.json \
   BANK_STAGE=$(E)/11_eco BANK_RECORD=runs/bank_table.rst LATENCY_RUN=$(ECO_LATENCY_RUN)
@@ -499,7 +502,6 @@ include model/model.mk
 # release 1.2: EFCI marking as an ECO on the release 1.1 final database. The frozen design above is rebuilt
 # unchanged; the RTL and bench changes are patches applied to a copy, which is synthesized, compared with the
 # routed netlist and patched into the routed database.
-E := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(sort $(wildcard $(E)/src/rtl/*.sv))
 ECO_START := $(B)/11_eco.odb

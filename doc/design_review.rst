@@ -173,3 +173,90 @@ Protocol models
      - high
      - The entry is locked for the whole read-modify-write of a management write.
      - ``ingress_pipeline`` model
+
+Review of the EFCI marking change
+---------------------------------
+
+The change of release 1.2 (*Sungari-RME interface*, section Congestion marking) and its plan (*Sungari-RME design
+plan*, section Release 1.2) were reviewed against the requirements and the change as asked before the bench patch was
+written, independently of the change's design. The review worked concrete cases through the RTL patch and through a
+first trial of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Threshold 4, 507 single-leaf copies queued behind a held egress: the third cell's last word enters the egress
+       FIFO on the edge where the fourth cell is decided, and its slot is freed only two edges later. The first
+       wording of the decision point gave three different readings of *F* at 2\ *T* - 1 and 2\ *T*.
+     - medium
+     - The interface document says which slots *F* holds at the decision, cell by cell, that *F* is exact only while no
+       cell arrives and no frame is discarded or aged, and which cells around a ``CTRL_WRITE`` may take either value.
+     - ``marking_edge``: *F* held at 2\ *T* - 1 and 2\ *T* by open frames, the edge at two thresholds
+   * - E2
+     - The result register of ``CNT_READ`` changes in all 32 bits (index 12 read 0, now counter 12), but comparing
+       the netlists by random simulation flagged 16 of them, so a patch built from it would read a wrong count.
+     - high
+     - Every changed register and every reused net is proved with z3 under the register's clock enable; the patched
+       chip is proved equal to the patched RTL.
+     - ``make eco-equiv``; sign-off ``equiv`` and ``rtl`` on the ECO (run 18); ``commands:marking`` reads counter 12
+   * - E3
+     - A new register hung on the nearest clock leaf with room: ``a_mark_set`` landed under the gate of the move into
+       the writer, and in a trial under ``ing_proc``'s unit gate, so it missed the header word and counter 12 read 0.
+     - high
+     - A new register takes a net of its own chain of clock gates: the unit gate by name, an inferred gate by an enable
+       proved equal to the new netlist's.
+     - sign-off ``equiv`` (each register's clock) on the ECO (run 18); ``commands:marking`` and ``marking_edge`` read
+       ``CELLS_MARKED`` after replication traffic
+   * - E4
+     - The new counter's 31-stage carry chain missed setup by 4.6 ns in the first trial, because the routing ECO stage
+       of release 1.1 repairs only slew, load and hold.
+     - high
+     - The ECO repairs setup of the new logic on placement estimates with a 0.5 ns margin, with the release's cells
+       locked; each new clock gate drives a clock buffer.
+     - ECO layout and sign-off ``slack`` and ``clocks`` (runs 17 and 18)
+   * - E5
+     - The release bench has no marking test, so every mutant in the new logic survives.
+     - medium
+     - The bench patch adds the marking runs and model below.
+     - sign-off ``bench`` and ``mutants`` on the patched copy (run 18)
+   * - E6
+     - The plan placed ``slot_pool`` and ``mgmt`` in the north-west; the routed chip has them in and beside the spine
+       south of the band's middle, so the new path is about 0.4 mm long, not across the die.
+     - low
+     - The plan's macro placement section gives where the placer put the units.
+     - ECO layout (run 17)
+   * - E7
+     - The plan did not say how the new clock gates' test enable is wired; tied low, counter 12's registers would be
+       clocked in shift only when the shifted data happened to enable them.
+     - low
+     - New clock gates get ``scan_en`` on their test enable, as the scan swap does for the release's gates.
+     - scan shift simulation of the ECO netlist with the traced chains (run 18)
+   * - E8
+     - The table row "any cell, marking disabled" contradicted "a copy written again keeps its decision" for a copy
+       decided marked and restarted by a ``FABRIC_RESET`` after marking was turned off.
+     - low
+     - The row reads "decided while marking is disabled".
+     - ``marking_fabric``
+   * - E9
+     - The first trial left two antenna violations on rerouted nets.
+     - low
+     - The ECO inserts antenna diodes on the new global routes before detailed routing, with the release's cells
+       locked.
+     - sign-off ``antenna`` on the ECO (run 18)
+
+The review also worked these cases without finding a fault: what *F* holds (the leaving cell's own slot, a management cell
+until two edges after its reply, the prefetched slot counted free); threshold 0, 255, 256 and 1023 (the 11-bit compare
+cannot overflow); a ``CTRL_WRITE`` in mid-traffic; ``rst_n`` and ``FABRIC_RESET`` in mid-cell (a restarted copy is
+decided and counted once, cells lost from the egress FIFO were counted when written); counting only the bits the chip
+set; the counter's wrap, which is plain 32-bit addition and is not reached in simulation; the unit clock gates, which
+are open for every load of the new registers; the new path's timing (+3.6 ns on ``a_mark``, +2.3 ns on the egress
+FIFO's header bit in the review's timing of the first trial); the chains, all new registers beside core-domain
+registers; the existing counters, whose resynthesized gating differs but whose logic the patch keeps, proved equal;
+``CTRL_READ``, the ``CTRL_WRITE`` reply and ``CNT_READ`` 13 to 15; and early discard, unchanged.

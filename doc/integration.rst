@@ -180,37 +180,43 @@ so one clock shifts every chain and ``egr_clk`` follows ``core_clk``. ``ing_clk`
 ``rst_n`` around the reset synchronizers straight to the reset pin of every register that has one, so ``rst_n`` must
 stay high while the chains shift.
 
-.. list-table:: Scan chains (stitch report of run 10)
+.. list-table:: Scan chains (release 1.2 traced from the patched chip, run 17; release 1.1 from the stitch report of run 10)
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 10 18 18 18 18 18
 
    * - Chain
      - Scan in
      - Scan out
-     - Flops
+     - Flops, release 1.2
+     - Flops, release 1.1
      - Lockup latches
    * - 0
      - ``ing_data[0]``
      - ``egr_data[0]``
+     - 2,830
      - 2,830
      - 2
    * - 1
      - ``ing_data[1]``
      - ``egr_data[1]``
      - 2,831
+     - 2,831
      - 2
    * - 2
      - ``ing_data[2]``
      - ``egr_data[2]``
+     - 2,867
      - 2,831
      - 2
    * - 3
      - ``ing_data[3]``
      - ``egr_data[3]``
      - 2,832
+     - 2,832
      - 2
 
-The chains hold all 11,324 flops. Each follows the data flow from the ingress registers to the egress registers, and
+The chains hold all 11,360 flops of release 1.2 (11,324 in release 1.1). The ECO splices each of its 36 new
+registers in after the nearest core-domain register, and all of them lie in chain 2's part of the core. Each chain follows the data flow from the ingress registers to the egress registers, and
 its last flop is the output register of its ``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to
 4.5 ns after the rising edge of ``core_clk`` at the pin, and the scan outputs change between 1.0 and 35.0 ns after it
 (the 40 ns period less the 5.0 ns output budget).
@@ -312,6 +318,23 @@ Registers
 The chip has no register bus. Its control register, counters, connection table entries, leaf words and merge queue
 headers are read and written by management cells, as specified in the *Sungari-RME interface*, sections Connections,
 Management, Control register and Counters.
+
+Congestion marking
+------------------
+
+From release 1.2 on, the chip can set the EFCI bit of user cells that it sends while its buffer is filling. Marking is
+off after every chip reset. It is turned on by bit 29 of the control register, written with ``CTRL_WRITE`` together
+with the other fields, so a host that writes the control register of release 1.1 with bit 29 at zero keeps release
+1.1's behaviour. The buffer counts as congested while fewer slots are free than twice the early-discard threshold
+(control register bits 9:0), so with the reset threshold of 32 cells are marked while fewer than 64 of the 512 slots
+are free, before early discard starts at 32. A threshold of 0 turns both off; a threshold of 256 or more marks every
+user cell while marking is on. Counter 12 (``CELLS_MARKED``) counts the cells that the chip marked. The exact rule,
+and which cells may take the old or the new setting around a ``CTRL_WRITE``, are in the *Sungari-RME interface*,
+section Congestion marking.
+
+Release 1.2 is an ECO of the release 1.1 layout: the pins, pads, package, clocks, power and timing at the pins are
+those of release 1.1, and the scan chains grow by the 36 new registers (chains of 2,830, 2,831, 2,867 and 2,832
+flops, run 17).
 
 Hand-off views
 --------------

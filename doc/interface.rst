@@ -472,12 +472,12 @@ Control register
    * - 29
      - EFCI marking enable
      - 0
-     - Copies and merged cells that leave while the buffer is congested leave with PTI bit 1 set (see
-       `Congestion marking`_). From release 1.2 on; in release 1.1 the bit is reserved.
+     - User cells that leave as copies or merged cells are marked with PTI bit 1 while the buffer is congested, each
+       decided as `Congestion marking`_ gives. From release 1.2 on; in release 1.1 the bit is reserved.
    * - 31:30
      - reserved
      - 0
-     - Written as zero.
+     - Written as zero. Read as zero, in ``CTRL_READ`` and in the ``CTRL_WRITE`` reply, whatever was written.
 
 Counters
 ~~~~~~~~

@@ -1,3 +1,6 @@
+Release 1.2, EFCI marking: control register bit 29 (mgmt), counter 12 CELLS_MARKED (mgmt_counters), the
+marking decision and header bit 2 (egr_sched), and their wiring (sungari_core). Applied by make to a copy of rtl/.
+
 diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
 --- a/rtl/egr_sched.sv
 +++ b/rtl/egr_sched.sv
