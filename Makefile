@@ -301,6 +301,19 @@ check-cases:
 	  --out $(CHECKS)/cases/bank_table.rst --work $(CHECKS)/cases/bank_table
 	tests/cases/expect_fail.sh 'no-such-check not run' $(MAKE) --no-print-directory signoff-checks \
 	  SIGNOFF_CHECKS=no-such-check
+	$(MAKE) --no-print-directory eco-cases
+
+# the ECO's own checks on bad inputs: a [frozen] table that is not the patch's, and a cut chain
+eco-cases: $(E)/patch.tcl $(E)/11_eco.odb
+	@mkdir -p $(CHECKS)/cases
+	grep -v '"_38897_",' signoff/sungari_efci.frozen.toml > $(CHECKS)/cases/frozen.toml
+	tests/cases/expect_fail.sh "is not the patch's" $(MAKE) --no-print-directory eco-frozen-check \
+	  FROZEN_TABLE=$(CHECKS)/cases/frozen.toml
+	env CASE_INPUT=$(E)/11_eco.odb CASE_OUTPUT=$(CHECKS)/cases/chain_cut.odb LAYOUT_THREADS=4 tools/layout.sh \
+	  tests/cases/chain_cut.tcl $(CHECKS)/cases/chain_cut.log > /dev/null
+	tests/cases/expect_fail.sh 'not on the register of egr_data[2]' env CHAINS_DB=$(CHECKS)/cases/chain_cut.odb \
+	  CHAINS_REPORT=$(CHECKS)/cases/chains.rpt LAYOUT_THREADS=4 tools/layout.sh eco/chains.tcl $(CHECKS)/cases/chains.log
+.PHONY: eco-cases
 
 # whole sign-off of both levels side by side, release 1.1 and the release 1.2 ECO, then the project's own checks on
 # each. Any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN. The eco targets are
@@ -309,7 +322,7 @@ SIGNOFF_OUT ?= build/signoff/sungari
 ECO_SIGNOFF_OUT ?= build/signoff/sungari_efci
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bench-xstate bank-table
-ECO_LATENCY_RUN ?= test=latency,workload:marking
+ECO_LATENCY_RUN ?= test=latency,workload_marking
 ECO_CHECK_VARS = CHECKS=build/checks/eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLOORPLAN_DEF=$(E)/final/$(TOP).def \
   SCAN_NETLIST=$(E)/final/$(TOP).v SCAN_STITCH=$(E)/chains.rpt RESET_RTL=$(E)/src/rtl XSTATE_DESIGN=eco/sungari_efci.json \
   BANK_STAGE=$(E)/11_eco BANK_RECORD=runs/bank_table.rst LATENCY_RUN=$(ECO_LATENCY_RUN)
@@ -616,9 +629,10 @@ eco-timing: $(E)/11_eco.timing_slow.rpt $(E)/11_eco.timing_fast.rpt
 # the committed [frozen] table must be the one that the patch gives
 eco-frozen-table: $(E)/patch.tcl
 	python3 eco/frozen_table.py $< --out signoff/sungari_efci.frozen.toml
+FROZEN_TABLE ?= signoff/sungari_efci.frozen.toml
 eco-frozen-check: $(E)/patch.tcl
 	python3 eco/frozen_table.py $< --out $(E)/frozen.toml
-	cmp $(E)/frozen.toml signoff/sungari_efci.frozen.toml || { echo "signoff/sungari_efci.frozen.toml is not the patch's: make eco-frozen-table"; exit 1; }
+	cmp $(E)/frozen.toml $(FROZEN_TABLE) || { echo "$(FROZEN_TABLE) is not the patch's: make eco-frozen-table"; exit 1; }
 .PHONY: eco-timing eco-frozen-table eco-frozen-check
 
 # pictures of the patched chip: the routed layout, and a window round the ECO's cells

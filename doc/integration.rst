@@ -205,18 +205,18 @@ stay high while the chains shift.
    * - 2
      - ``ing_data[2]``
      - ``egr_data[2]``
-     - 2,867
+     - 2,860
      - 2,831
      - 2
    * - 3
      - ``ing_data[3]``
      - ``egr_data[3]``
-     - 2,832
+     - 2,839
      - 2,832
      - 2
 
 The chains hold all 11,360 flops of release 1.2 (11,324 in release 1.1). The ECO splices each of its 36 new
-registers in after the nearest core-domain register, and all of them lie in chain 2's part of the core. Each chain follows the data flow from the ingress registers to the egress registers, and
+registers in after the nearest core-domain register; 29 of them went into chain 2 and 7 into chain 3. Each chain follows the data flow from the ingress registers to the egress registers, and
 its last flop is the output register of its ``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to
 4.5 ns after the rising edge of ``core_clk`` at the pin, and the scan outputs change between 1.0 and 35.0 ns after it
 (the 40 ns period less the 5.0 ns output budget).
@@ -333,7 +333,7 @@ and which cells may take the old or the new setting around a ``CTRL_WRITE``, are
 section Congestion marking.
 
 Release 1.2 is an ECO of the release 1.1 layout: the pins, pads, package, clocks, power and timing at the pins are
-those of release 1.1, and the scan chains grow by the 36 new registers (chains of 2,830, 2,831, 2,867 and 2,832
+those of release 1.1, and the scan chains grow by the 36 new registers (chains of 2,830, 2,831, 2,860 and 2,839
 flops, run 17).
 
 Hand-off views
