@@ -251,12 +251,12 @@ first trial of the ECO.
        locked.
      - sign-off ``antenna`` on the ECO (run 18)
 
-The review also worked these cases without finding a fault: what *F* holds (the leaving cell's own slot, a management cell
-until two edges after its reply, the prefetched slot counted free); threshold 0, 255, 256 and 1023 (the 11-bit compare
-cannot overflow); a ``CTRL_WRITE`` in mid-traffic; ``rst_n`` and ``FABRIC_RESET`` in mid-cell (a restarted copy is
-decided and counted once, cells lost from the egress FIFO were counted when written); counting only the bits the chip
-set; the counter's wrap, which is plain 32-bit addition and is not reached in simulation; the unit clock gates, which
-are open for every load of the new registers; the new path's timing (+3.6 ns on ``a_mark``, +2.3 ns on the egress
-FIFO's header bit in the review's timing of the first trial); the chains, all new registers beside core-domain
-registers; the existing counters, whose resynthesized gating differs but whose logic the patch keeps, proved equal;
-``CTRL_READ``, the ``CTRL_WRITE`` reply and ``CNT_READ`` 13 to 15; and early discard, unchanged.
+The review also worked these cases without finding a fault: what *F* holds (the leaving cell's own slot, a management
+cell until two edges after its reply, the prefetched slot counted free); threshold 0, 255, 256 and 1023 (the 11-bit
+compare cannot overflow); a ``CTRL_WRITE`` in mid-traffic; ``rst_n`` and ``FABRIC_RESET`` in mid-cell (a restarted
+copy is decided and counted once, cells lost from the egress FIFO were counted when written); counting only the bits
+the chip set; the counter's wrap, which is plain 32-bit addition and is not reached in simulation; the unit clock
+gates, which are open for every load of the new registers; the new path's timing (+3.6 ns on ``a_mark``, +2.3 ns on
+the egress FIFO's header bit in the review's timing of the first trial); the chains, all new registers beside
+core-domain registers; the existing counters, whose resynthesized gating differs but whose logic the patch keeps,
+proved equal; ``CTRL_READ``, the ``CTRL_WRITE`` reply and ``CNT_READ`` 13 to 15; and early discard, unchanged.

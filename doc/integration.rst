@@ -215,11 +215,12 @@ stay high while the chains shift.
      - 2,832
      - 2
 
-The chains hold all 11,360 flops of release 1.2 (11,324 in release 1.1). The ECO splices each of its 36 new
-registers in after the nearest core-domain register; 29 of them went into chain 2 and 7 into chain 3. Each chain follows the data flow from the ingress registers to the egress registers, and
-its last flop is the output register of its ``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to
-4.5 ns after the rising edge of ``core_clk`` at the pin, and the scan outputs change between 1.0 and 35.0 ns after it
-(the 40 ns period less the 5.0 ns output budget).
+The chains hold all 11,360 flops of release 1.2 (11,324 in release 1.1). The ECO splices each of its 36 new registers
+in after the nearest core-domain register; 29 of them went into chain 2 and 7 into chain 3. Each chain follows the
+data flow from the ingress registers to the egress registers, and its last flop is the output register of its
+``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to 4.5 ns after the rising edge of ``core_clk`` at
+the pin, and the scan outputs change between 1.0 and 35.0 ns after it (the 40 ns period less the 5.0 ns output
+budget).
 
 The shift simulation passes through all four chains on the final netlist (run 10). Shift setup slack is +1.546 ns at
 the slow corner and shift hold +0.089 ns at the fast corner in the sign-off of run 10. The
@@ -438,6 +439,13 @@ both the pad pin and the bond pad.
 
 Status
 ------
+
+Release 1.2 (commit ``ed7f747``) is release 1.1 with congestion marking, made as an ECO on its layout. The sign-off
+command gave SIGNOFF PASS whole, with the kit's extra DRC rules, from a clean checkout of ``277fe5f``, the same design
+(run 18), and with the release bars from a clean checkout of ``ed7f747`` (run 19), with the project's checks passing
+beside them. Its GDS has sha256 ``37162e18094a28c5aeda30c394f91dd8cc99eeee8f2f1c92898feba3514f460c``, and its pins,
+pads, outline and supply grid are those of release 1.1. Its mean clock arrivals differ from release 1.1's by at most 3
+ps, its power by 0.05 mW and its static drop by 0.01 mV (run 18).
 
 Release 1.1 (commit ``aeed747``) is signed off: the sign-off command gave SIGNOFF PASS with its release bars (run 14)
 and, whole with the kit's extra DRC rules, without them (run 15), each on a clean checkout, with the project's checks

@@ -668,10 +668,10 @@ The ECO is judged by its own sign-off configuration, ``signoff/sungari_efci.toml
 limits and the part shared with release 1.1. Its ``[frozen]`` table starts from the release 1.1 final DEF and keeps
 ports, pin shapes, pin order, outline, placement, the clock tree and TopMetal1 and TopMetal2. The cells that the patch
 removes and the new clock sinks and tree cells are excepted by name; the table is generated from the patch
-(``eco/frozen_table.py``), and make fails when the committed table is not the patch's. The goals bound the ECO from
-the patch: it adds 652 cells and removes 546 and touches about 2,200 nets, so the ECO may add at most 1,300 cells
-(repair may add as many again), remove at most 600, resize at most 100, and move the wires of at most 4,500 nets (the
-router moves some neighbours of the touched nets).
+(``eco/frozen_table.py``), and make fails when the committed table is not the patch's. The goals, written after the
+first trials of run 17, bound the ECO from the patch's own figures: it adds 652 cells and removes 546 and touches about
+2,200 nets, so the ECO may add at most 1,300 cells (repair may add as many again), remove at most 600, resize at most
+100, and move the wires of at most 4,500 nets (the router moves some neighbours of the touched nets).
 
 Verification
 ------------

@@ -163,12 +163,40 @@ are ideal and hold is reported only.
      -
      -
      - same as run 14
+   * - 17
+     - ``84c5d9d`` to ``277fe5f``
+     - release 1.2 ECO trials to GDS; sign-off in parts
+     - +0.795 (trial 5; trial 1: -4.591)
+     - 0
+     - +0.089
+     - none
+     - LVS 24 of 24; DRC in run 18
+     - ECO: 929 cells added, 546 removed, 2,986 nets rerouted
+   * - 18
+     - ``277fe5f``
+     - whole sign-off of both levels, ``--record`` (PASS, PASS)
+     - 1.1: +0.688; 1.2: +0.584 (fast, func)
+     - 0
+     - +0.089 (both)
+     - none
+     - 0 (863 rules, both)
+     - 1.1: 55.87%; 1.2: 56.00% of 4.64 mm\ :sup:`2`, die 8.335 mm\ :sup:`2`
+   * - 19
+     - ``ed7f747``
+     - whole sign-off of both levels, ``--release`` (PASS, PASS)
+     - 1.1: +0.688; 1.2: +0.584 (fast, func)
+     - 0
+     - +0.089 (both)
+     - none
+     - 0 (591 rules, extra rules left out by the command)
+     - same as run 18
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
-``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16). ``bank_table.rst`` is the per-bank table
-of run 14 (the same as runs 10, 12 and 13, on the same routed database), and ``signoff.csv`` the figures that run 10
-recorded and run 12 wrote again unchanged.
+``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
+``r18_signoff.rst`` (runs 18 and 19). ``bank_table.rst`` is the per-bank table of release 1.2 (run 18) and
+``bank_table_1.1.rst`` that of release 1.1 (run 14, the same in runs 10, 12, 13 and 18), and ``signoff.csv`` the
+figures that run 18 recorded for both levels (release 1.1's unchanged since run 10).
 
 Closed and open
 ---------------
@@ -178,16 +206,21 @@ Closed:
 - Every unit at full size, with the eleven SRAMs and the 90 pads, on the planned floorplan, routed with no router or
   antenna violation.
 - SIGNOFF PASS on release 1.1 (commit ``aeed747``): with the release bars (run 14) and whole with the kit's extra DRC
-  rules (run 15), each from a clean checkout. Bench, coverage, mutants, equivalence, crossings, timing in both modes
-  at three corners, slew, load and fanout, the power grid with all eight core supply pads feeding, static drop,
-  power, routing, DRC with density and LVS pass.
+  rules (run 15), each from a clean checkout, and whole again rebuilt from ``277fe5f`` to the same GDS (run 18).
+- SIGNOFF PASS on release 1.2, the EFCI marking ECO: whole with the kit's extra DRC rules (run 18) and with the
+  release bars (run 19), from clean checkouts, with the frozen check, the ECO's goals and the project's checks
+  passing.
 - The metal fill width (1,631 markers in run 10) passes since run 12.
-- The project's scan shift, reset, four-state bench, floorplan and package, and per-bank checks pass (runs 13 to 15),
-  and the stricter antenna deck gives no marker on the GDS of runs 12, 13 and 14.
+- The hand-off model has no arcs on the asynchronous pins, and its SPEF's port nets follow from the kit's pad views
+  (``make handoff``, both releases).
 
 Open:
 
-- Four control mutants survive, with reasons (run 9 record).
-- The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's, and its 76 port
-  nets carry the pad pins' shapes; the flow's extractor and OpenROAD's differ by that much on the same DEF (run 16 in
-  the record of runs 12 to 16).
+- Four control mutants survive in each release, with reasons (run 9 record, and run 18 for mutant 106).
+- The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's; the flow's
+  extractor and OpenROAD's differ by that much on the same DEF (run 16 in the record of runs 12 to 16). The pad pin's
+  metal in the port nets is kept, as no view of the kit says that its Liberty counts it.
+- Two new registers of release 1.2 hang on the trunk of their unit's clock tree, and the command's clock skew figure
+  rose from 1.54 to 2.19 ns (run 18).
+- The release's routing ECO stage does not route nets whose wires its repair took off without changing a cell
+  (run 17); neither release meets the case.
