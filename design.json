@@ -32,17 +32,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=commands",
-      "+test=replicate",
-      "+test=merge",
-      "+test=backpressure",
-      "+test=exhaust",
-      "+test=reset",
-      "+test=fabric",
-      "+test=age",
-      "+test=links",
-      "+test=lookup"
+      "+test=latency,workload:marking",
+      "+test=commands,commands:marking,latency:marking",
+      "+test=replicate,age:marking",
+      "+test=merge,merge:marking,marking_edge",
+      "+test=backpressure,backpressure:marking",
+      "+test=exhaust,replicate:marking",
+      "+test=reset,marking_reset",
+      "+test=fabric,fabric:marking",
+      "+test=age,marking_fabric",
+      "+test=links,links:marking,marking_write",
+      "+test=lookup,lookup:marking"
     ]
   },
   "spec": "doc/plan.rst",

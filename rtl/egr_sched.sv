@@ -50,8 +50,12 @@ module egr_sched #(
   output logic [8:0]          free0_slot,
 
   input  logic [3:0]          ctrl_reply_port,
+  input  logic                ctrl_efci_enable,
+  input  logic [9:0]          ctrl_threshold,
+  input  logic [9:0]          free_count,
   output logic                cnt_cells_sent,
-  output logic                cnt_egress_lost
+  output logic                cnt_egress_lost,
+  output logic                cnt_cells_marked
 );
 
   localparam logic [1:0] REQUESTER = 2'd1;
@@ -145,6 +149,13 @@ module egr_sched #(
   logic                       fifo_reset_seen;
   logic [1:0]                 lost_left;
   logic [5:0]                 lost_words;
+
+  // congestion marking
+  logic                       congested;
+  logic                       a_mark;
+  logic                       a_mark_set;
+  logic                       header_pti_oam;
+  logic                       header_pti_efci;
 
   // phase copy, identical to the crossbar's
   always_ff @(posedge clk_free or negedge rst_n) begin
@@ -509,7 +520,7 @@ module egr_sched #(
   always_comb begin
     case (a_word)
       4'd0: word_value = {26'd0, a_kind, a_header[31:28]};
-      4'd1: word_value = a_kind == KIND_REPLY ? entry_data[0][63:32] : {a_header[27:0], entry_data[0][35:32]};
+      4'd1: word_value = a_kind == KIND_REPLY ? entry_data[0][63:32] : {a_header[27:0], header_pti_oam, header_pti_efci || (a_mark && !header_pti_oam), entry_data[0][33:32]};
       4'd2: word_value = entry_data[0][31:0];
       4'd3: word_value = entry_data[1][63:32];
       4'd4: word_value = entry_data[1][31:0];
@@ -523,6 +534,24 @@ module egr_sched #(
       4'd12: word_value = entry_data[5][31:0];
       default: word_value = entry_last;
     endcase
+  end
+
+  // congestion marking, decided once per cell as it moves into the writer; a copy written again after a fabric
+  // reset keeps its decision
+  assign congested = {1'b0, free_count} < {ctrl_threshold, 1'b0};
+  assign header_pti_oam = entry_data[0][35];
+  assign header_pti_efci = entry_data[0][34];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_mark <= 1'b0;
+      a_mark_set <= 1'b0;
+    end else if (transfer) begin
+      a_mark <= ctrl_efci_enable && congested && b_kind != KIND_REPLY;
+      a_mark_set <= 1'b0;
+    end else if (fifo_push && a_word == 4'd1) begin
+      a_mark_set <= a_mark && !header_pti_oam && !header_pti_efci;
+    end
   end
 
   // a cell starts only when all its words fit, so the later words need no room check
@@ -540,6 +569,7 @@ module egr_sched #(
       free0_valid <= 1'b0;
       free0_slot <= '0;
       cnt_cells_sent <= 1'b0;
+      cnt_cells_marked <= 1'b0;
     end else begin
       free0_valid <= free_now || drain_finish;
       if (free_now) begin
@@ -548,6 +578,7 @@ module egr_sched #(
         free0_slot <= b_slot;
       end
       cnt_cells_sent <= a_done;
+      cnt_cells_marked <= a_done && a_mark_set;
     end
   end
 
@@ -581,5 +612,7 @@ module egr_sched #(
   assert property (@(posedge clk) fifo_push |-> !(a_kind == KIND_DRAIN));
   assert property (@(posedge clk) select_state == SELECT_TAKE |-> mq_reading_valid);
   assert property (@(posedge clk) mq_reading_valid |-> mq_select < 7'(MQ_COUNT));
+  assert property (@(posedge clk) a_mark |-> a_kind != KIND_REPLY);
+  assert property (@(posedge clk) cnt_cells_marked |-> cnt_cells_sent);
 
 endmodule

@@ -57,6 +57,7 @@ module mgmt #(
   output logic [10:0] ctrl_frame_limit,
   output logic [3:0]  ctrl_reply_port,
   output logic [3:0]  ctrl_age_period,
+  output logic        ctrl_efci_enable,
 
   input  logic        cnt_accepted,
   input  logic        cnt_drop_disabled,
@@ -70,7 +71,8 @@ module mgmt #(
   input  logic        cnt_frames_merged,
   input  logic        cnt_cells_sent,
   input  logic        cnt_mgmt_cells,
-  input  logic        cnt_egress_lost
+  input  logic        cnt_egress_lost,
+  input  logic        cnt_cells_marked
 );
 
   localparam logic [3:0] OP_NOP = 4'd0;
@@ -180,7 +182,7 @@ module mgmt #(
   logic [31:0] ctrl_word;
   logic        ctrl_load;
 
-  assign ctrl_word = {3'd0, ctrl_age_period, ctrl_reply_port, ctrl_frame_limit, ctrl_threshold};
+  assign ctrl_word = {2'd0, ctrl_efci_enable, ctrl_age_period, ctrl_reply_port, ctrl_frame_limit, ctrl_threshold};
   assign ctrl_load = (step == STEP_EXEC) && (opcode == OP_CTRL_WRITE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,11 +191,13 @@ module mgmt #(
       ctrl_frame_limit <= 11'd0;
       ctrl_reply_port <= 4'd0;
       ctrl_age_period <= 4'd8;
+      ctrl_efci_enable <= 1'b0;
     end else if (ctrl_load) begin
       ctrl_threshold <= data_low[9:0];
       ctrl_frame_limit <= data_low[20:10];
       ctrl_reply_port <= data_low[24:21];
       ctrl_age_period <= data_low[28:25];
+      ctrl_efci_enable <= data_low[29];
     end
   end
 
@@ -216,6 +220,7 @@ module mgmt #(
     .cnt_cells_sent             (cnt_cells_sent),
     .cnt_mgmt_cells             (cnt_mgmt_cells),
     .cnt_egress_lost            (cnt_egress_lost),
+    .cnt_cells_marked           (cnt_cells_marked),
     .read_index                 (argument[3:0]),
     .read_data                  (counter_value)
   );
@@ -245,7 +250,7 @@ module mgmt #(
         immediate_low = ctrl_word;
       end
       OP_CTRL_WRITE: begin
-        immediate_low = {3'd0, data_low[28:0]};
+        immediate_low = {2'd0, data_low[29:0]};
       end
       OP_FREE_READ: begin
         immediate_low = {22'd0, free_count};

@@ -15,12 +15,13 @@ module mgmt_counters (
   input  logic        cnt_cells_sent,
   input  logic        cnt_mgmt_cells,
   input  logic        cnt_egress_lost,
+  input  logic        cnt_cells_marked,
 
   input  logic [3:0]  read_index,
   output logic [31:0] read_data
 );
 
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
 
   logic [COUNTERS-1:0][1:0]  step;
   logic [COUNTERS-1:0][31:0] count;
@@ -38,6 +39,7 @@ module mgmt_counters (
   assign step[9] = {1'b0, cnt_cells_sent};
   assign step[10] = {1'b0, cnt_mgmt_cells};
   assign step[11] = {1'b0, cnt_egress_lost};
+  assign step[12] = {1'b0, cnt_cells_marked};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
     always_ff @(posedge clk or negedge rst_n) begin

@@ -185,6 +185,7 @@ module sungari_core #(
   logic [10:0]         ctrl_frame_limit;
   logic [3:0]          ctrl_reply_port;
   logic [3:0]          ctrl_age_period;
+  logic                ctrl_efci_enable;
 
   // counter events
   logic                cnt_accepted;
@@ -200,6 +201,7 @@ module sungari_core #(
   logic                cnt_frames_aged;
   logic                cnt_cells_sent;
   logic                cnt_egress_lost;
+  logic                cnt_cells_marked;
 
   clk_rst u_clk_rst (
     .core_clk          (core_clk),
@@ -546,8 +548,12 @@ module sungari_core #(
     .free0_valid           (free0_valid),
     .free0_slot            (free0_slot),
     .ctrl_reply_port       (ctrl_reply_port),
+    .ctrl_efci_enable      (ctrl_efci_enable),
+    .ctrl_threshold        (ctrl_threshold),
+    .free_count            (free_count),
     .cnt_cells_sent        (cnt_cells_sent),
-    .cnt_egress_lost       (cnt_egress_lost)
+    .cnt_egress_lost       (cnt_egress_lost),
+    .cnt_cells_marked      (cnt_cells_marked)
   );
 
   cdc_fifo #(
@@ -634,6 +640,7 @@ module sungari_core #(
     .ctrl_frame_limit           (ctrl_frame_limit),
     .ctrl_reply_port            (ctrl_reply_port),
     .ctrl_age_period            (ctrl_age_period),
+    .ctrl_efci_enable           (ctrl_efci_enable),
     .cnt_accepted               (cnt_accepted),
     .cnt_drop_disabled          (cnt_drop_disabled),
     .cnt_drop_framing           (cnt_drop_framing),
@@ -646,7 +653,8 @@ module sungari_core #(
     .cnt_frames_merged          (cnt_frames_merged),
     .cnt_cells_sent             (cnt_cells_sent),
     .cnt_mgmt_cells             (cnt_mgmt_cells),
-    .cnt_egress_lost            (cnt_egress_lost)
+    .cnt_egress_lost            (cnt_egress_lost),
+    .cnt_cells_marked           (cnt_cells_marked)
   );
 
 endmodule

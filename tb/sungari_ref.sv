@@ -34,6 +34,8 @@ package sungari_ref_pkg;
   localparam int CNT_CELLS_SENT = 9;
   localparam int CNT_MGMT_CELLS = 10;
   localparam int CNT_EGRESS_LOST = 11;
+  localparam int CNT_CELLS_MARKED = 12;
+  localparam int COUNTERS = 13;
 
   // connection types
   localparam int TYPE_DISABLED = 0;
@@ -41,6 +43,8 @@ package sungari_ref_pkg;
   localparam int TYPE_MERGE = 2;
 
   localparam bit [31:0] CTRL_RESET = (32'd8 << 25) | 32'd32;
+  localparam bit [31:0] CTRL_MARKING = 32'h2000_0000;
+  localparam bit [31:0] CTRL_STORED = 32'h3FFF_FFFF;
   localparam int BUF_LATENCY = 4;
 
   // a management cell holds its own slot while it runs, so an idle chip reports one slot fewer
@@ -80,6 +84,7 @@ package sungari_ref_pkg;
   endfunction
 
   typedef class mgmt_cell;
+  typedef class slot_hold;
 
   class ingress_cell;
     bit [31:0] w[14];
@@ -90,6 +95,7 @@ package sungari_ref_pkg;
     int fate;
     int lead;
     int alt_queue = -1;
+    slot_hold hold;
 
     function int conn();
       return int'(w[0][8:0]);
@@ -113,6 +119,7 @@ package sungari_ref_pkg;
     bit deferred[4];
     bit done;
     int mq_version[4];
+    slot_hold hold;
 
     function void add(int op, bit [21:0] argument, bit [31:0] data_high, bit [31:0] data_low);
       if (count >= 4) begin
@@ -155,6 +162,7 @@ package sungari_ref_pkg;
     int next;
     bit lossy;
     bit dead;
+    slot_hold hold;
   endclass
 
   class frame_record;
@@ -171,6 +179,34 @@ package sungari_ref_pkg;
     int seen;
     int alt_queue = -1;
     bit judged;
+  endclass
+
+  // a buffer slot, with the times at the pins that bound when it was held
+  class slot_hold;
+    realtime start_time;
+    realtime end_time;
+    bit stored;
+    bit gone;
+    int freed_seq = -1;
+    realtime freed_time;
+    copy_record copy;
+    frame_record frame;
+    mgmt_cell request;
+
+    function bit unsure();
+      if (copy != null) return copy.lossy;
+      if (frame != null) return frame.maybe || frame.lossy;
+      if (request != null) return request.optional;
+      return 1;
+    endfunction
+  endclass
+
+  // a control register value, and when it was surely in force
+  class ctrl_version;
+    bit [31:0] value;
+    mgmt_cell request;
+    int sure_seq = -1;
+    realtime sure_time = -1;
   endclass
 
   class sungari_model;
@@ -208,6 +244,15 @@ package sungari_ref_pkg;
     int merged_seen;
     int replies_seen;
     bit lossy_window;
+
+    // slots and control values that a marking decision may have seen
+    slot_hold holds[$];
+    ctrl_version versions[$];
+    realtime cell_start;
+    bit receiving;
+    int marks_set;
+    int marks_exact;
+    int marks_free;
 
     // copies and merged cells still due while the bench knows both kinds wait
     bit turns_checked;
@@ -251,6 +296,15 @@ package sungari_ref_pkg;
       leaf_queue.delete();
       active.delete();
       reply_expect.delete();
+      holds.delete();
+      versions.delete();
+      begin
+        ctrl_version version;
+        version = new();
+        version.value = CTRL_RESET;
+        version.sure_time = $realtime;
+        versions.push_back(version);
+      end
     endfunction
 
     function bit [31:0] unique_tag();
@@ -294,7 +348,10 @@ package sungari_ref_pkg;
       case (kind_of(c))
         TYPE_REPLICATE: replicate(item);
         TYPE_MERGE: merge(item);
-        default: count(CNT_DROP_DISABLED);
+        default: begin
+          count(CNT_DROP_DISABLED);
+          dropped();
+        end
       endcase
     endfunction
 
@@ -305,6 +362,7 @@ package sungari_ref_pkg;
       bit eof;
       c = item.conn();
       count(CNT_DROP_FRAMING);
+      dropped();
       if (c == MGMT_CONN || kind_of(c) != TYPE_MERGE) return;
       if (lossy_window) conn_window[c] = 1;
       eof = item.words >= 2 && is_eof(item.w[1]);
@@ -318,7 +376,10 @@ package sungari_ref_pkg;
     endfunction
 
     function void discard_open(int c);
-      if (open_frame[c] != null) open_frame[c].dead = 1;
+      if (open_frame[c] != null) begin
+        open_frame[c].dead = 1;
+        foreach (open_frame[c].cells[i]) if (open_frame[c].cells[i].hold != null) open_frame[c].cells[i].hold.gone = 1;
+      end
       open_frame[c] = null;
       conn_open[c] = 0;
       conn_cells[c] = 0;
@@ -336,10 +397,12 @@ package sungari_ref_pkg;
       if (n > 1024) n = 1024;
       if (n == 0) begin
         count(CNT_DROP_NO_LEAF);
+        dropped();
         return;
       end
       if (item.fate == FATE_NO_SLOT) begin
         count(CNT_DROP_NO_SLOT);
+        dropped();
         return;
       end
       record = new();
@@ -355,6 +418,8 @@ package sungari_ref_pkg;
         record.words.push_back(leaf[number]);
         leaf_queue[record.conn * 1024 + number].push_back(record.id);
       end
+      record.hold = new_hold(1);
+      record.hold.copy = record;
       copies[record.id] = record;
       active.push_back(record);
       tag_kind[item.w[2]] = 1;
@@ -382,11 +447,13 @@ package sungari_ref_pkg;
 
       if (conn_discarding[c]) begin
         count(CNT_DROP_DISCARD);
+        dropped();
         if (eof) conn_discarding[c] = 0;
         return;
       end
       if (item.fate == FATE_NO_SLOT) begin
         count(CNT_DROP_NO_SLOT);
+        dropped();
         if (conn_open[c]) discard_open(c);
         else count(CNT_FRAMES_DISCARDED);
         conn_discarding[c] = !eof;
@@ -394,12 +461,14 @@ package sungari_ref_pkg;
       end
       if (item.fate == FATE_EARLY_DISCARD && !conn_open[c]) begin
         count(CNT_DROP_DISCARD);
+        dropped();
         count(CNT_FRAMES_DISCARDED);
         conn_discarding[c] = !eof;
         return;
       end
       if (conn_open[c] && limit != 0 && conn_cells[c] + 1 > int'(limit)) begin
         count(CNT_DROP_DISCARD);
+        dropped();
         discard_open(c);
         conn_discarding[c] = !eof;
         return;
@@ -419,6 +488,8 @@ package sungari_ref_pkg;
       if (item.alt_queue >= 0) frame.alt_queue = item.alt_queue;
       if (lossy_window) frame.lossy = 1;
       frame.cells.push_back(item);
+      item.hold = new_hold(1);
+      item.hold.frame = frame;
       tag_kind[item.w[2]] = 2;
       tag_ref[item.w[2]] = frame.id;
       tag_index[item.w[2]] = frame.cells.size() - 1;
@@ -479,6 +550,8 @@ package sungari_ref_pkg;
     function void predict(mgmt_cell m, bit [31:0] own[14]);
       bit [31:0] request[12];
       m.payload(request);
+      m.hold = new_hold(1);
+      m.hold.request = m;
       count(CNT_CELLS_ACCEPTED);
       count(CNT_MGMT_CELLS);
       for (int k = 0; k < 4; k++) begin
@@ -560,17 +633,18 @@ package sungari_ref_pkg;
             int index;
             index = int'(argument[3:0]);
             high = 0;
-            low = index < 12 ? counter[index] : 32'h0;
-            if (index < 12 && !(m.quiet && counter_exact[index])) mask_low = 0;
+            low = index < COUNTERS ? counter[index] : 32'h0;
+            if (index < COUNTERS && !(m.quiet && counter_exact[index])) mask_low = 0;
           end
           OP_CTRL_READ: begin
             high = 0;
             low = ctrl;
           end
           OP_CTRL_WRITE: begin
-            ctrl = m.lo[k];
+            ctrl = m.lo[k] & CTRL_STORED;
             high = 0;
             low = ctrl;
+            ctrl_written(m, ctrl);
           end
           OP_BUF_READ: begin
             int bank;
@@ -590,9 +664,10 @@ package sungari_ref_pkg;
           end
           OP_FABRIC_RESET: ;
           OP_FREE_READ: begin
+            bit exact;
             high = 0;
-            low = IDLE_FREE_SEEN;
-            if (!m.quiet) mask_low = 0;
+            low = IDLE_FREE_SEEN - open_cells(exact);
+            if (!m.quiet || !exact) mask_low = 0;
           end
           default: error = 1;
         endcase
@@ -710,6 +785,11 @@ package sungari_ref_pkg;
       end
       m.got = w;
       m.done = 1;
+      freed(m.hold);
+      foreach (versions[i]) if (versions[i].request == m) begin
+        versions[i].sure_seq = cells_seen;
+        versions[i].sure_time = $realtime;
+      end
     endfunction
 
     function void copy_out(bit [31:0] w[14]);
@@ -750,13 +830,16 @@ package sungari_ref_pkg;
         void'(leaf_queue[key].pop_front());
       end
       if (leaf_queue[key].size() > 0 && leaf_queue[key][0] == id) void'(leaf_queue[key].pop_front());
-      check_body(w, record.w, {w[0][3:0], w[1][31:4]}, "copy");
+      check_body(w, record.w, {w[0][3:0], w[1][31:4]}, "copy", record.hold, record.hold);
+      if (record.next >= record.leaves.size()) freed(record.hold);
     endfunction
 
-    function void check_body(bit [31:0] w[14], bit [31:0] source[14], bit [31:0] route, string what);
+    function void check_body(bit [31:0] w[14], bit [31:0] source[14], bit [31:0] route, string what,
+                             slot_hold own, slot_hold ready);
       bit [31:0] header;
       header = {route[27:0], source[1][3:0]};
-      if (w[1] != header) fail($sformatf("%s header %08h, expected %08h", what, w[1], header));
+      if (((w[1] ^ header) & ~32'h4) != 0) fail($sformatf("%s header %08h, expected %08h", what, w[1], header));
+      else judge_mark(w[1], source[1][3:0], own, ready, what);
       for (int i = 2; i < 14; i++)
         if (w[i] != source[i]) fail($sformatf("%s payload word %0d: %08h, expected %08h", what, i - 2, w[i], source[i]));
     endfunction
@@ -824,7 +907,8 @@ package sungari_ref_pkg;
       end else if (route != frame.route) begin
         fail($sformatf("frame of connection %0d changed VC within the frame: %08h then %08h", frame.conn, frame.route, route));
       end
-      check_body(w, frame.cells[index].w, route, "merged cell");
+      check_body(w, frame.cells[index].w, route, "merged cell", frame.cells[index].hold, frame.cells[$].hold);
+      freed(frame.cells[index].hold);
       frame.next = index + 1;
       frame.seen++;
       if (frame.next >= frame.cells.size()) void'(mq_expect[queue].pop_front());
@@ -845,9 +929,156 @@ package sungari_ref_pkg;
         fail($sformatf("frame of connection %0d: cell %0d left where cell %0d was due", frame.conn, index, frame.next));
         if (index < frame.next) return;
       end
-      check_body(w, frame.cells[index].w, route, "merged cell");
+      check_body(w, frame.cells[index].w, route, "merged cell", frame.cells[index].hold, frame.cells[$].hold);
+      freed(frame.cells[index].hold);
       frame.next = index + 1;
       frame.seen++;
+    endfunction
+
+    // congestion marking
+
+    function slot_hold new_hold(bit stored);
+      slot_hold hold;
+      hold = new();
+      hold.start_time = cell_start;
+      hold.end_time = $realtime;
+      hold.stored = stored;
+      hold.gone = !stored;
+      holds.push_back(hold);
+      return hold;
+    endfunction
+
+    // a cell that was not stored may still have held a slot while it was received
+    function void dropped();
+      void'(new_hold(0));
+    endfunction
+
+    function void freed(slot_hold hold);
+      if (hold == null || hold.freed_seq >= 0) return;
+      hold.freed_seq = cells_seen;
+      hold.freed_time = $realtime;
+      if (cells_seen % 16 == 0 && holds.size() > 64) prune();
+    endfunction
+
+    function void prune();
+      slot_hold keep[$];
+      foreach (holds[i]) if (holds[i].freed_seq < 0 || holds[i].freed_seq >= cells_seen - 1) keep.push_back(holds[i]);
+      holds = keep;
+    endfunction
+
+    // nothing is in flight, so the slots of dropped, discarded and lost cells are free and every control
+    // write has taken effect
+    function void idle_point();
+      slot_hold keep[$];
+      foreach (holds[i]) begin
+        slot_hold hold;
+        hold = holds[i];
+        if (hold.freed_seq >= 0 || hold.gone) continue;
+        if (hold.unsure() && !(hold.frame != null && open_frame[hold.frame.conn] == hold.frame)) continue;
+        keep.push_back(hold);
+      end
+      holds = keep;
+      foreach (versions[i]) if (versions[i].sure_time < 0) versions[i].sure_time = $realtime;
+      while (versions.size() > 1) void'(versions.pop_front());
+    endfunction
+
+    function int open_cells(output bit exact);
+      int total;
+      total = 0;
+      exact = 1;
+      for (int c = 0; c < SLOTS; c++) begin
+        if (open_frame[c] == null) continue;
+        total += open_frame[c].cells.size();
+        if (open_frame[c].maybe || open_frame[c].lossy) exact = 0;
+      end
+      return total;
+    endfunction
+
+    function void ctrl_written(mgmt_cell m, bit [31:0] value);
+      ctrl_version version;
+      version = new();
+      version.value = value;
+      version.request = m;
+      versions.push_back(version);
+    endfunction
+
+    // slots in use at the decision of a leaving cell: the low count takes the stored cells that arrived before
+    // the cell could be decided and had not left before it, the high count every cell that may still have held
+    // a slot; the cell just ahead of it on the egress bus may not have freed its slot yet
+    function void slots_used(slot_hold own, slot_hold ready, output int low, output int high);
+      low = 1;
+      high = 1 + int'(receiving);
+      foreach (holds[i]) begin
+        slot_hold hold;
+        hold = holds[i];
+        if (hold == own) continue;
+        if (hold.stored && !hold.gone && hold.freed_seq < 0 && !hold.unsure() && hold.end_time <= ready.end_time) low++;
+        if (hold.freed_seq < 0 || (hold.freed_seq >= cells_seen - 1 && hold.freed_time >= ready.start_time)) high++;
+      end
+    endfunction
+
+    // a control value may be in force unless the next one was surely written before the cell was decided
+    function bit version_possible(int i, slot_hold ready);
+      ctrl_version next;
+      if (i + 1 >= versions.size()) return 1;
+      next = versions[i + 1];
+      if (next.sure_seq >= 0 && next.sure_seq < cells_seen) return 0;
+      if (next.sure_time >= 0 && next.sure_time < ready.start_time) return 0;
+      return 1;
+    endfunction
+
+    function void judge_mark(bit [31:0] header, bit [3:0] arrived, slot_hold own, slot_hold ready, string what);
+      bit may_set;
+      bit may_clear;
+      bit bounded;
+      int low;
+      int high;
+      if (arrived[3] || arrived[2]) begin
+        if (header[2] != arrived[2]) fail($sformatf("%s header %08h: EFCI changed on a cell that arrived with PTI %03b",
+                                                    what, header, arrived[3:1]));
+        return;
+      end
+      if (own == null || ready == null) begin
+        fail($sformatf("%s header %08h has no slot on record", what, header));
+        return;
+      end
+      low = 0;
+      high = 0;
+      foreach (versions[i]) begin
+        bit [31:0] value;
+        int threshold;
+        if (!version_possible(i, ready)) continue;
+        value = versions[i].value;
+        threshold = int'(value[9:0]);
+        if (!value[29] || threshold == 0) begin
+          may_clear = 1;
+        end else if (threshold >= 256) begin
+          may_set = 1;
+        end else begin
+          if (!bounded) slots_used(own, ready, low, high);
+          bounded = 1;
+          if (SLOTS - high < 2 * threshold) may_set = 1;
+          if (SLOTS - low >= 2 * threshold) may_clear = 1;
+        end
+      end
+      if (may_set && may_clear) marks_free++;
+      else marks_exact++;
+      if (header[2]) begin
+        marks_set++;
+        count(CNT_CELLS_MARKED);
+        if (!may_set) fail($sformatf("%s header %08h marked; free slots %0d to %0d, control %s", what, header,
+                                     SLOTS - high, SLOTS - low, show_versions(ready)));
+      end else if (!may_clear) begin
+        fail($sformatf("%s header %08h not marked; free slots %0d to %0d, control %s", what, header,
+                       SLOTS - high, SLOTS - low, show_versions(ready)));
+      end
+    endfunction
+
+    function string show_versions(slot_hold ready);
+      string text;
+      text = "";
+      foreach (versions[i]) if (version_possible(i, ready)) text = {text, $sformatf(" %08h", versions[i].value)};
+      return text;
     endfunction
 
     // bookkeeping

@@ -45,6 +45,8 @@ class bench_env;
     mgmt_cell batch;
     bit walk_pending = 0;
     int runts = 0;
+    bit [31:0] ctrl_force = 0;
+    bit figures = 1;
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -191,6 +193,7 @@ class bench_env;
         wait_ing(150);
         if (model.outstanding() == 0 && seen == model.cells_seen && monitor_count == 0) break;
       end
+      model.idle_point();
     endtask
 
     task wait_ing(int cycles);
@@ -217,6 +220,7 @@ class bench_env;
       ingress_cell item;
       bit [31:0] words[12];
       while (m.count < 4) m.add(OP_NOP, 22'(random_word()), random_word(), random_word());
+      for (int k = 0; k < 4; k++) if (m.cmd[k][31:28] == 4'(OP_CTRL_WRITE)) m.lo[k] |= ctrl_force;
       mgmt_sequence++;
       m.header = (random_word() & 32'hFFF0_000F) | {12'b0, 16'(mgmt_sequence), 4'b0};
       item = new();
@@ -313,14 +317,15 @@ class bench_env;
 
     // take the counters as they stand after a step whose counts the model cannot know
     task resync_counters();
-      for (int group = 0; group < 3; group++) begin
+      for (int group = 0; group < 4; group++) begin
         mgmt_cell m;
         m = new_mgmt();
         for (int k = 0; k < 4; k++) m.add(OP_CNT_READ, 22'(group * 4 + k), random_word(), random_word());
-        for (int k = 0; k < 4; k++) m.loose[k] = 1;
+        for (int k = 0; k < 4; k++) m.loose[k] = group * 4 + k < COUNTERS;
         mgmt_quiet(m);
         // the reply that carried the count has been counted as sent since
-        for (int k = 0; k < 4; k++) model.set_counter(group * 4 + k, m.reply_low(k) + 32'(group * 4 + k == CNT_CELLS_SENT));
+        for (int k = 0; k < 4; k++)
+          if (group * 4 + k < COUNTERS) model.set_counter(group * 4 + k, m.reply_low(k) + 32'(group * 4 + k == CNT_CELLS_SENT));
       end
     endtask
 
@@ -428,7 +433,7 @@ class bench_env;
       accepted = model.counter[CNT_CELLS_ACCEPTED] - start_accepted;
       egress = model.copies_seen + model.merged_seen - start_egress;
       if (accepted == 0 || egress == 0) fail("no traffic in the sustained window");
-      else begin
+      else if (figures) begin
         $display("FIGURE cell_cycles %0.2f", real'(cycles) / real'(accepted));
         $display("FIGURE copy_cycles %0.2f", real'(cycles) / real'(egress));
       end
@@ -489,6 +494,7 @@ class bench_env;
           note_latency(m);
         end
       end
+      if (!figures) return;
       $display("FIGURE read_latency_min %0d", latency_min);
       $display("FIGURE read_latency_max %0d", latency_max);
       for (int bank = 0; bank < 8; bank++)
@@ -1376,7 +1382,405 @@ class bench_env;
       check_counters();
     endtask
 
-    task run_test(string name);
+    // congestion marking
+
+    task setup_marking();
+      write_leaves(800, 48);
+      setup_replicate(120, 800, 1);
+      setup_replicate(121, 801, 2);
+      setup_replicate(122, 803, 3);
+      setup_replicate(123, 806, 40);
+      for (int q = 16; q < 20; q++) write_queue(q, queue_header(q));
+      setup_merge(130, 16);
+      setup_merge(131, 17);
+      setup_merge(140, 18);
+      setup_merge(141, 19);
+      batch_flush();
+      wait_idle();
+    endtask
+
+    // age walk off, so that open frames hold their slots
+    function bit [31:0] marking_ctrl(int threshold, bit enable);
+      return (enable ? CTRL_MARKING : 32'h0) | 32'(threshold);
+    endfunction
+
+    task set_marking(int threshold, bit enable);
+      mgmt_cell m;
+      m = new_mgmt();
+      m.add(OP_CTRL_WRITE, above(0), random_word(), marking_ctrl(threshold, enable));
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+    endtask
+
+    function int held_slots();
+      bit exact;
+      return model.open_cells(exact);
+    endfunction
+
+    // the first 208 held cells go to connection 130, the rest to 131, with OAM cells among them
+    task hold_slots(int target);
+      int held;
+      for (int c = 130; c < 132; c++)
+        if (model.conn_discarding[c] || model.conn_unsure[c]) send_user(c, 1);
+      held = held_slots();
+      for (int i = held; i < target; i++) begin
+        int conn;
+        conn = i < 208 ? 130 : 131;
+        if (i % 8 == 5) push(data_cell(conn, {1'b1, 2'(random_below(4))}, 1'(random_below(2))));
+        else send_user(conn, 0);
+      end
+      wait_idle();
+      if (held_slots() != target) fail($sformatf("%0d slots held by open frames, expected %0d", held_slots(), target));
+    endtask
+
+    function ingress_cell probe_cell(int conn, bit [2:0] pti);
+      ingress_cell item;
+      item = data_cell(conn, pti, 1'(random_below(2)));
+      return item;
+    endfunction
+
+    // cells sent one at a time onto a steady fill level, each judged exactly: copies of two and three
+    // leaves and a one-cell frame, then OAM, RM and EFCI cells that must leave as they came
+    task probe(bit marked, bit merged, int discard_conn = -1);
+      bit [2:0] side[5] = '{3'b100, 3'b101, 3'b110, 3'b010, 3'b011};
+      mgmt_cell m;
+      int exact_before;
+      int free_before;
+      int set_before;
+      int expected;
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+      exact_before = model.marks_exact;
+      free_before = model.marks_free;
+      set_before = model.marks_set;
+      push(probe_cell(121, 3'b000));
+      wait_idle();
+      push(probe_cell(122, 3'b001));
+      wait_idle();
+      expected = 5;
+      if (merged) begin
+        push(probe_cell(140, 3'b001));
+        wait_idle();
+        expected++;
+      end
+
+      // with the buffer nearly full these go one at a time, so that none finds too few free slots
+      foreach (side[i]) begin
+        push(probe_cell(120, side[i]));
+        if (held_slots() > 500) wait_idle();
+      end
+      if (discard_conn >= 0) begin
+        send_user(discard_conn, 0, FATE_EARLY_DISCARD);
+        send_user(discard_conn, 0);
+        send_user(discard_conn, 1);
+      end
+      wait_idle();
+      if (model.marks_free != free_before)
+        fail($sformatf("%0d probe cells at %0d free slots not judged exactly", model.marks_free - free_before, free_of(m, 0)));
+      if (model.marks_exact - exact_before != expected)
+        fail($sformatf("%0d probe cells judged, expected %0d", model.marks_exact - exact_before, expected));
+      if (model.marks_set - set_before != (marked ? expected : 0))
+        fail($sformatf("%0d probe cells marked at %0d free slots, expected %0d", model.marks_set - set_before,
+                       free_of(m, 0), marked ? expected : 0));
+    endtask
+
+    // a held frame closed and sent whole while its own slots free up, so the free-slot count rises
+    // through twice the threshold; only the cell right after the crossing may go either way
+    task release_frame(int conn, int threshold);
+      int free_before;
+      int set_before;
+      int cells;
+      int low;
+      cells = model.conn_cells[conn] + 1;
+      low = SLOTS - held_slots() - 1;
+      set_marking(threshold, 1);
+      free_before = model.marks_free;
+      set_before = model.marks_set;
+      send_user(conn, 1);
+      wait_idle();
+      if (model.marks_free - free_before > 1)
+        fail($sformatf("%0d cells of a draining frame judged either way", model.marks_free - free_before));
+      $display("frame of %0d cells drained from %0d free slots at threshold %0d: %0d marked", cells, low, threshold,
+               model.marks_set - set_before);
+    endtask
+
+    // control writes and reads among other commands, one cell at a time and back to back, with the reply
+    // port left at 0 so that every reply's port is known
+    task mix_ctrl_commands();
+      for (int n = 0; n < 32; n++) begin
+        mgmt_cell m;
+        m = new_mgmt();
+        for (int k = 0; k < 4; k++) begin
+          case (random_below(7))
+            0, 1: m.add(OP_CTRL_WRITE, above(0), random_word(), random_word() & 32'h3E1F_FFFF);
+            2: m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+            3: m.add(OP_LEAF_WRITE, 22'(900 + random_below(20)) | above(10), random_word(), random_word());
+            4: m.add(OP_CONN_WRITE, 22'(200 + random_below(10)) | above(9), random_word(), random_word() & 32'h3FFF_FFFC);
+            5: m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED + random_below(4)) | above(4), random_word(), random_word());
+            default: m.add(OP_NOP, 22'(random_word()), random_word(), random_word());
+          endcase
+        end
+        if (n < 16) mgmt_quiet(m);
+        else mgmt_send(m);
+      end
+      wait_idle();
+    endtask
+
+    task test_marking_edge();
+      mgmt_cell m;
+      setup_marking();
+      mix_ctrl_commands();
+
+      // bit 29 reads back, bits 31:30 read zero
+      m = new_mgmt();
+      m.add(OP_CTRL_WRITE, above(0), random_word(), marking_ctrl(32, 1) | 32'hC000_0000);
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      m.add(OP_CTRL_WRITE, above(0), random_word(), marking_ctrl(256, 0) | 32'h8000_0000);
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+
+      // disabled, nothing is marked or counted
+      probe(0, 1);
+      check_counters();
+
+      // thresholds whose double is above every free-slot count
+      set_marking(256, 1);
+      probe(1, 1);
+      set_marking(512, 1);
+      probe(1, 0);
+      set_marking(600, 1);
+      probe(1, 0, 141);
+      set_marking(1023, 1);
+      probe(1, 0, 141);
+      check_counters();
+
+      // free slots 2T and 2T - 1 at the decision
+      set_marking(200, 1);
+      hold_slots(111);
+      probe(0, 1);
+      hold_slots(112);
+      probe(1, 1);
+      set_marking(100, 1);
+      hold_slots(311);
+      probe(0, 1);
+      hold_slots(312);
+      probe(1, 1);
+      set_marking(2, 1);
+      hold_slots(507);
+      probe(0, 1);
+      hold_slots(508);
+      probe(1, 1);
+
+      // threshold 0 never marks, with the buffer nearly full
+      set_marking(0, 1);
+      probe(0, 1);
+      check_counters();
+
+      release_frame(131, 150);
+      release_frame(130, 200);
+      check_counters();
+      set_marking(32, 0);
+    endtask
+
+    // the enable and the threshold rewritten while copies and frames leave
+    task test_marking_write();
+      int from_threshold[6] = '{300, 300, 0, 300, 150, 200};
+      bit from_enable[6] = '{0, 1, 1, 1, 1, 1};
+      int to_threshold[6] = '{300, 300, 300, 0, 200, 150};
+      bit to_enable[6] = '{1, 0, 1, 1, 1, 1};
+      setup_marking();
+      for (int round = 0; round < 12; round++) begin
+        int pick;
+        int exact_before;
+        int free_before;
+        int set_before;
+        mgmt_cell m;
+        pick = round % 6;
+        if (pick == 4 && held_slots() == 0) hold_slots(112);
+        set_marking(from_threshold[pick], from_enable[pick]);
+        exact_before = model.marks_exact;
+        free_before = model.marks_free;
+        set_before = model.marks_set;
+        push(probe_cell(123, 3'b000));
+        send_frame(140, 6);
+        m = new_mgmt();
+        m.add(OP_CTRL_WRITE, above(0), random_word(), marking_ctrl(to_threshold[pick], to_enable[pick]));
+        mgmt_send(m);
+        ing_queue[$].lead = 5 + round * 23;
+        send_frame(141, 8);
+        for (int i = 0; i < 4; i++) send_user(121 + i % 2, random_below(2));
+        mgmt_wait(m);
+        wait_idle();
+        if (model.marks_free - free_before > 12)
+          fail($sformatf("%0d cells judged either way around one control write", model.marks_free - free_before));
+        $display("write %08h to %08h: %0d cells exact, %0d either way, %0d marked", marking_ctrl(from_threshold[pick],
+                 from_enable[pick]), marking_ctrl(to_threshold[pick], to_enable[pick]), model.marks_exact - exact_before,
+                 model.marks_free - free_before, model.marks_set - set_before);
+        if (pick == 5) check_counters();
+      end
+      send_user(130, 1);
+      wait_idle();
+      check_counters();
+      set_marking(32, 0);
+    endtask
+
+    // rst_n in mid-traffic while every cell is marked; the enable and the count are cleared, and a management
+    // cell and a user cell go in the first cycle that ing_ready allows
+    task test_marking_reset();
+      for (int round = 0; round < 3; round++) begin
+        mgmt_cell m;
+        int set_before;
+        setup_marking();
+        set_marking(round == 1 ? 300 : 150, 1);
+        hold_slots(300);
+        egr_mode = round == 2 ? 2 : 1;
+        set_before = model.marks_set;
+        push(probe_cell(123, 3'b000));
+        send_frame(140, 5);
+        for (int i = 0; i < 6; i++) send_user(121 + i % 2, random_below(2));
+        send_frame(141, 4);
+        while (model.marks_set - set_before < 10 + round * 7) @(posedge pins.ing_clk);
+        send_user(122, 0);
+        while (!ing_busy) @(posedge pins.ing_clk);
+        repeat (2 + round * 5) @(posedge pins.ing_clk);
+        #(1.1 + round);
+        runt_allowed = 1;
+        pulse_reset(60 + round * 17);
+        ing_queue.delete();
+        model.uncertain_counters(16'(1 << CNT_DROP_FRAMING));
+        egr_mode = 2;
+
+        m = new_mgmt();
+        m.add(OP_CTRL_READ, 0, 0, 0);
+        m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+        m.add(OP_CNT_READ, 22'(CNT_CELLS_SENT), 0, 0);
+        m.add(OP_CONN_READ, 22'(121), 0, 0);
+        mgmt_send(m);
+        send_user(121, 0);
+        mgmt_wait(m, 500_000);
+        runt_allowed = 0;
+        if (m.reply_low(0) != CTRL_RESET) fail($sformatf("control register %08h after reset", m.reply_low(0)));
+        if (m.reply_low(1) != 0) fail($sformatf("CELLS_MARKED %0d after reset", m.reply_low(1)));
+        if (m.reply_low(2) != 0) fail($sformatf("CELLS_SENT %0d after reset", m.reply_low(2)));
+        check_counters();
+        resync_counters();
+
+        // the enable stays off until written, whatever the threshold
+        setup_marking();
+        set_marking(300, 0);
+        hold_slots(round * 100);
+        probe(0, 1);
+        set_marking(300, 1);
+        probe(1, 1);
+        send_user(130, 1);
+        wait_idle();
+        check_counters();
+      end
+      set_marking(32, 0);
+    endtask
+
+    // FABRIC_RESET keeps the enable and the count: at idle exactly, in mid-traffic from what the pins saw
+    task test_marking_fabric();
+      mgmt_cell m;
+      setup_marking();
+      set_marking(300, 1);
+      probe(1, 1);
+      m = new_mgmt();
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+      m.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+      m.add(OP_CTRL_READ, 0, 0, 0);
+      runt_allowed = 1;
+      mgmt_quiet(m);
+      runt_allowed = 0;
+      walk_pending = 1;
+      if (m.reply_low(0) == 0) fail("no cell marked before the fabric reset at idle");
+      for (int c = 130; c < 142; c += c == 131 ? 9 : 1) send_user(c, 1);
+      wait_idle();
+      probe(1, 1);
+
+      for (int round = 0; round < 3; round++) begin
+        mgmt_cell reset_cell;
+        mgmt_cell first;
+        int low;
+        int runts_before;
+        int seen_before;
+        bit [31:0] count_before;
+        bit [31:0] lost_before;
+        bit [31:0] lost;
+        bit [31:0] least;
+        set_marking(150, 1);
+        hold_slots(300);
+        probe(1, 1);
+
+        egr_mode = round == 0 ? 2 : 1;
+        push(probe_cell(123, 3'b000));
+        send_frame(140, 5);
+        for (int i = 0; i < 5; i++) send_user(121 + i % 2, random_below(2));
+        drain_ingress();
+        wait_ing(40 + round * 60);
+        runt_allowed = 1;
+        runts_before = runts;
+        seen_before = model.marks_set;
+        count_before = model.counter[CNT_CELLS_MARKED];
+        lost_before = model.counter[CNT_EGRESS_LOST];
+        model.make_lossy();
+        model.lossy_window = 1;
+        model.uncertain_counters(16'hFFFF);
+        reset_cell = new_mgmt();
+        reset_cell.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+        reset_cell.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
+        reset_cell.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+        mgmt_send(reset_cell);
+        low = 0;
+        while (low < 12) begin
+          @(posedge pins.ing_clk);
+          low = pins.ing_ready ? 0 : low + 1;
+        end
+        walk_pending = 1;
+        first = new_mgmt();
+        first.add(OP_CTRL_READ, 0, 0, 0);
+        first.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+        first.add(OP_CNT_READ, 22'(CNT_EGRESS_LOST), 0, 0);
+        first.add(OP_CONN_READ, 22'(130), 0, 0);
+        for (int k = 0; k < 4; k++) first.sure[k] = 1;
+        mgmt_send(first);
+        send_user(121, 0);
+        mgmt_wait(reset_cell, 500_000);
+        mgmt_wait(first, 500_000);
+        egr_mode = 2;
+        wait_idle();
+        runt_allowed = 0;
+        if (!first.reply_low(0)[29]) fail($sformatf("control register %08h after a fabric reset", first.reply_low(0)));
+        if (reset_cell.reply_low(2) < reset_cell.reply_low(0) || first.reply_low(1) < reset_cell.reply_low(2))
+          fail($sformatf("CELLS_MARKED %0d, %0d, %0d across a fabric reset", reset_cell.reply_low(0),
+                         reset_cell.reply_low(2), first.reply_low(1)));
+
+        // the count holds every marked cell seen, and may hold marked cells lost from the egress FIFO
+        m = new_mgmt();
+        m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
+        m.add(OP_CNT_READ, 22'(CNT_EGRESS_LOST), 0, 0);
+        m.loose[0] = 1;
+        m.loose[1] = 1;
+        mgmt_quiet(m);
+        least = count_before + 32'(model.marks_set - seen_before);
+        lost = m.reply_low(1) - lost_before + 32'(runts - runts_before);
+        if (m.reply_low(0) < least || m.reply_low(0) > least + lost)
+          fail($sformatf("CELLS_MARKED %0d after a fabric reset, expected %0d to %0d", m.reply_low(0), least, least + lost));
+        for (int c = 130; c < 142; c += c == 131 ? 9 : 1) send_user(c, 1);
+        wait_idle();
+        resync_counters();
+        model.settle(lost != 0 || runts != runts_before);
+
+        // the held frames were discarded, so the buffer is no longer congested
+        probe(0, 1);
+      end
+      set_marking(32, 0);
+    endtask
+
+    task run_one(string name);
       case (name)
         "workload": test_workload();
         "latency": test_latency();
@@ -1390,8 +1794,63 @@ class bench_env;
         "age": test_age();
         "links": test_links();
         "lookup": test_lookup();
+        "marking_edge": test_marking_edge();
+        "marking_write": test_marking_write();
+        "marking_reset": test_marking_reset();
+        "marking_fabric": test_marking_fabric();
         default: fail({"unknown test ", name});
       endcase
+    endtask
+
+    // the end of every test: all expected cells out, free slots and counters as the model has them
+    task close_test();
+      wait_idle();
+      check_free_idle();
+      check_counters();
+      model.settle();
+      if (model.outstanding() != 0) model.report_missing();
+      $display("marking: %0d cells judged exactly, %0d either way, %0d marked", model.marks_exact, model.marks_free,
+               model.marks_set);
+    endtask
+
+    // tests named in a list run in turn, each from a chip reset; NAME:marking runs a test with the enable
+    // forced into every control write
+    task run_test(string list);
+      string names[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i < list.len() && list[i] != ",") continue;
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+      foreach (names[i]) begin
+        string name;
+        bit marking;
+        name = names[i];
+        marking = name.len() > 8 && name.substr(name.len() - 8, name.len() - 1) == ":marking";
+        if (marking) name = name.substr(0, name.len() - 9);
+        if (i > 0) begin
+          pulse_reset(40);
+          egr_mode = 2;
+          ing_gap_max = 0;
+          ing_late = 0;
+          walk_pending = 0;
+          while (pins.ing_ready !== 1'b1) @(posedge pins.ing_clk);
+          wait_cycles(4);
+        end
+        if (marking) $display("test %s with marking enabled", name);
+        else $display("test %s", name);
+        deadline = $realtime + 3_000_000;
+        ctrl_force = marking ? CTRL_MARKING : 32'h0;
+        figures = !marking;
+        if (marking) begin
+          write_ctrl(CTRL_RESET);
+          batch_flush();
+        end
+        run_one(name);
+        close_test();
+      end
     endtask
 
 
@@ -1512,6 +1971,8 @@ module sungari_tb;
       env.model.fabric_walk();
       env.walk_pending = 0;
     end
+    env.model.cell_start = $realtime;
+    env.model.receiving = 1;
     for (int i = 0; i < item.words; i++) begin
       if (i > 0) begin
         for (int g = 0; g < item.gap[i]; g++) begin
@@ -1527,6 +1988,7 @@ module sungari_tb;
       drive_word(0, env.random_word());
     end
     env.cells_driven++;
+    env.model.receiving = 0;
     if (epoch != env.reset_epoch || !pins.rst_n) return;
     if (item.request != null && item.words == 14) begin
       env.model.predict(item.request, item.w);
@@ -1673,11 +2135,6 @@ module sungari_tb;
     started = 1;
     env.start_chip();
     env.run_test(env.test_name);
-    env.wait_idle();
-    env.check_free_idle();
-    env.check_counters();
-    env.model.settle();
-    if (env.model.outstanding() != 0) env.model.report_missing();
     env.finish_run();
   end
 
