@@ -2,7 +2,6 @@ include tools/tools.mk tools/equiv.mk
 
 TOP := sungari
 B := build/flow
-E := build/eco
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -10,6 +9,9 @@ SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC ?= constraints/sungari_func.sdc
 SDC_SOURCED ?= $(wildcard constraints/sungari_board.sdc)
+
+# the layout is built for the 155.52 MHz grade, and signed off at both grades
+export CORE_PERIOD ?= 6.4300
 
 # kit views, the same files that sign-off reads
 export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
@@ -57,7 +59,7 @@ SYNTH_NETLIST := $(B)/synth/$(TOP).v
 # run time of each stage, appended to one file
 timed = /usr/bin/time -a -o $(B)/runtimes.txt -f '$(1): %e s, %M kB'
 
-.PHONY: synth floorplan place pictures cts route eco gds equiv early check-floorplan bench eco-bench ci clean FORCE
+.PHONY: synth floorplan place pictures cts route eco gds equiv early check-floorplan bench bench-116 ci clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -73,7 +75,7 @@ $(B)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 INPUTS_synth = $(RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF)
-SETTINGS_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(RTL_FILES)
+SETTINGS_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(RTL_FILES) $(CORE_PERIOD)
 
 $(B)/synth.hash: $(RTL_FILES)
 $(SYNTH_NETLIST): $(B)/synth.hash
@@ -85,7 +87,7 @@ $(SYNTH_NETLIST): $(B)/synth.hash
 # layout stages: each reads the database of the one before
 define stage
 INPUTS_$(1) = flow/$(2).tcl flow/setup.tcl $(3) $(SDC_FUNC) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
-SETTINGS_$(1) = $(4) $(THREADS)
+SETTINGS_$(1) = $(4) $(THREADS) $(CORE_PERIOD)
 $(B)/$(1).hash: $(3)
 $(B)/$(1).odb: $(B)/$(1).hash
 	$$(call timed,$(1)) $$(call layout_run,flow/$(2).tcl,$(B)/$(1))
@@ -194,32 +196,34 @@ equiv: $(B)/equiv/passed
 SIGNOFF_CORES ?= $(THREADS)
 
 early: $(B)/8_place.odb
-	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early
+	signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early
+
+early-116: $(B)/8_place.odb
+	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early_116
 
 FLOORPLAN_DEF ?= $(B)/8_place.def
 check-floorplan: $(B)/8_place.odb
 	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl
 
 # package pin table from the routed DEF, which this target does not rebuild
-# from release 1.2's DEF; PACKAGE_DEF=build/flow/final/sungari.def gives release 1.1's, whose pads are the same
-PACKAGE_DEF ?= build/eco/final/$(TOP).def
+PACKAGE_DEF ?= $(B)/final/$(TOP).def
 package-table: $(PACKAGE_DEF)
 	python3 flow/package_table.py $< --out doc/package.rst
 
 bench:
-	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# the same on the patched copy of release 1.2
-eco-bench: $(E)/src/patched
-	signoff run signoff/sungari_efci.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
+# the bench again at the 116.64 MHz grade's period
+bench-116:
+	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench eco-bench reset-xcheck bench-xstate place check-floorplan scan-shift-placed early equiv eco-equiv
+CI_STEPS := bench bench-116 reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if [ $$step != bench ] && [ $$step != eco-bench ] && [ $$step != place ] && [ $$placed = no ]; then \
+	  if [ $$step != bench ] && [ $$step != bench-116 ] && [ $$step != place ] && [ $$placed = no ]; then \
 	    echo "$$step not run, as place failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -237,7 +241,8 @@ SCAN_NETLIST ?= $(B)/final/$(TOP).v
 SCAN_STITCH ?= $(B)/7_stitch.rpt
 BANK_STAGE ?= $(B)/11_eco
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
-BANK_RECORD ?= runs/bank_table_1.1.rst
+BANK_RECORD ?= runs/bank_table_155.rst
+BANK_PERIOD ?= $(CORE_PERIOD)
 CHECKS ?= build/checks
 
 .PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases
@@ -250,7 +255,7 @@ reset-xcheck:
 	python3 checks/reset_xcheck.py --rtl $(RESET_RTL) --work $(CHECKS)/reset_xcheck
 
 # every bench test in four states, where the flops start unknown
-XSTATE_DESIGN ?= design.json
+XSTATE_DESIGN ?= design_155.json
 bench-xstate:
 	python3 checks/bench_xstate.py --design $(XSTATE_DESIGN) --work $(CHECKS)/bench_xstate
 
@@ -266,14 +271,14 @@ scan-shift-placed: $(B)/8_place.v
 INPUTS_bank_table = checks/bank_table.py checks/common.py checks/bank_timing.tcl flow/scenes.tcl flow/setup.tcl \
   $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) \
   $(SLOW_LIBS) $(FAST_LIBS) tools/layout.sh
-SETTINGS_bank_table = $(BANK_STAGE) $(BANK_LOG)
+SETTINGS_bank_table = $(BANK_STAGE) $(BANK_LOG) $(BANK_PERIOD)
 $(CHECKS)/bank_table.hash: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(SETTINGS_bank_table)'; sha256sum $(INPUTS_bank_table) | cut -d' ' -f1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "bank_table inputs changed"; fi
 $(CHECKS)/bank_table.rst: $(CHECKS)/bank_table.hash
-	python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef \
-	  '$(BANK_LOG)' --out $@ --work $(CHECKS)/bank_table
+	env CORE_PERIOD=$(BANK_PERIOD) python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef \
+	  $(BANK_STAGE).timing_fast.spef '$(BANK_LOG)' --out $@ --work $(CHECKS)/bank_table
 bank-table: $(CHECKS)/bank_table.rst
 	cp $< $(BANK_RECORD)
 
@@ -301,57 +306,38 @@ check-cases:
 	  --out $(CHECKS)/cases/bank_table.rst --work $(CHECKS)/cases/bank_table
 	tests/cases/expect_fail.sh 'no-such-check not run' $(MAKE) --no-print-directory signoff-checks \
 	  SIGNOFF_CHECKS=no-such-check
-	$(MAKE) --no-print-directory eco-cases
 
-# the ECO's own checks on bad inputs: a [frozen] table that is not the patch's, and a cut chain
-eco-cases: $(E)/patch.tcl $(E)/11_eco.odb
-	@mkdir -p $(CHECKS)/cases
-	grep -v '"_38897_",' signoff/sungari_efci.frozen.toml > $(CHECKS)/cases/frozen.toml
-	tests/cases/expect_fail.sh "is not the patch's" $(MAKE) --no-print-directory eco-frozen-check \
-	  FROZEN_TABLE=$(CHECKS)/cases/frozen.toml
-	env CASE_INPUT=$(E)/11_eco.odb CASE_OUTPUT=$(CHECKS)/cases/chain_cut.odb LAYOUT_THREADS=4 tools/layout.sh \
-	  tests/cases/chain_cut.tcl $(CHECKS)/cases/chain_cut.log > /dev/null
-	tests/cases/expect_fail.sh 'not on the register of egr_data[2]' env CHAINS_DB=$(CHECKS)/cases/chain_cut.odb \
-	  CHAINS_REPORT=$(CHECKS)/cases/chains.rpt LAYOUT_THREADS=4 tools/layout.sh eco/chains.tcl $(CHECKS)/cases/chains.log
-.PHONY: eco-cases
-
-# whole sign-off of both levels side by side, release 1.1 and the release 1.2 ECO, then the project's own checks on
-# each. Any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN. The eco targets are
-# made too, because the bank tables read the SPEF at slow and fast.
-SIGNOFF_OUT ?= build/signoff/sungari
-ECO_SIGNOFF_OUT ?= build/signoff/sungari_efci
+# whole sign-off of the one layout at both grades side by side, then the project's own checks at each grade. Any
+# verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN.
+SIGNOFF_OUT ?= build/signoff/sungari_155
+SIGNOFF_OUT_116 ?= build/signoff/sungari
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan scan-shift reset-xcheck bench-xstate bank-table
-ECO_LATENCY_RUN ?= test=latency,workload_marking
-ECO_CHECK_VARS = CHECKS=build/checks/eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLOORPLAN_DEF=$(E)/final/$(TOP).def \
-  SCAN_NETLIST=$(E)/final/$(TOP).v SCAN_STITCH=$(E)/chains.rpt RESET_RTL=$(E)/src/rtl XSTATE_DESIGN=eco/sungari_efci.json \
-  BANK_STAGE=$(E)/11_eco BANK_RECORD=runs/bank_table.rst LATENCY_RUN=$(ECO_LATENCY_RUN)
-LATENCY_RUN ?= test=latency
+GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design.json \
+  BANK_RECORD=runs/bank_table_116.rst
+LATENCY_RUN ?= test=latency,workload:marking
 
 verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 
-.PHONY: signoff signoff-checks eco-signoff-checks
-signoff: gds eco eco-gds eco-timing eco-chains eco-frozen-check
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+.PHONY: signoff signoff-checks
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_OUT_116))
 	@failed=; \
-	$(call timed,signoff) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	$(call timed,signoff_155) signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	  > $(SIGNOFF_OUT).log 2>&1 & \
-	$(call timed,signoff_efci) signoff run signoff/sungari_efci.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 & \
+	$(call timed,signoff_116) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT_116) > $(SIGNOFF_OUT_116).log 2>&1 & \
 	wait; \
-	echo "== release 1.1"; cat $(SIGNOFF_OUT).log; \
-	echo "== release 1.2"; cat $(ECO_SIGNOFF_OUT).log; \
-	$(call verdict,$(SIGNOFF_OUT)) || failed=signoff; \
-	$(call verdict,$(ECO_SIGNOFF_OUT)) || failed="$$failed signoff_efci"; \
-	echo "== release 1.1 checks"; \
-	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks"; \
-	echo "== release 1.2 checks"; \
-	$(MAKE) --no-print-directory eco-signoff-checks || failed="$$failed eco_checks"; \
+	echo "== 155.52 MHz grade"; cat $(SIGNOFF_OUT).log; \
+	echo "== 116.64 MHz grade"; cat $(SIGNOFF_OUT_116).log; \
+	$(call verdict,$(SIGNOFF_OUT)) || failed=signoff_155; \
+	$(call verdict,$(SIGNOFF_OUT_116)) || failed="$$failed signoff_116"; \
+	echo "== 155.52 MHz grade checks"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks_155"; \
+	echo "== 116.64 MHz grade checks"; \
+	$(MAKE) --no-print-directory signoff-checks $(GRADE_116) || failed="$$failed checks_116"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
-
-eco-signoff-checks:
-	@$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_VARS)
 
 # a check that is not a target of this Makefile counts as failed, never as skipped
 signoff-checks:
@@ -367,15 +353,8 @@ signoff-checks:
 	echo "checks passed: $(SIGNOFF_CHECKS)"
 
 # hand-off views of the final chip, each read back by a tool that uses it
-# release 1.2, an ECO of release 1.1, leaves its final files in build/eco/final, and release 1.1 in the flow's own
-HANDOFF_FINAL ?= build/eco/final
-override HANDOFF_FINAL := $(patsubst %/,%,$(HANDOFF_FINAL))
-handoff_folder_build/eco/final := build/handoff
-handoff_folder_build/flow/final := build/handoff-1.1
-H := $(handoff_folder_$(HANDOFF_FINAL))
-ifeq ($(H),)
-$(error HANDOFF_FINAL is $(HANDOFF_FINAL), not build/eco/final (release 1.2) or build/flow/final (release 1.1))
-endif
+HANDOFF_FINAL ?= $(B)/final
+H := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_COMPARED := slow fast
@@ -511,136 +490,3 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 
 # protocol models, outside CI
 include model/model.mk
-
-# release 1.2: EFCI marking as an ECO on the release 1.1 final database. The frozen design above is rebuilt
-# unchanged; the RTL and bench changes are patches applied to a copy, which is synthesized, compared with the
-# routed netlist and patched into the routed database.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(sort $(wildcard $(E)/src/rtl/*.sv))
-ECO_START := $(B)/11_eco.odb
-ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export ECO_SETUP_MARGIN := 0.5
-
-.PHONY: eco-src eco-synth eco-patch eco-route eco-gds eco-equiv eco-chains
-
-# the patched copy of rtl/ and tb/
-INPUTS_eco_src = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)
-$(E)/src.hash: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(ECO_PATCHES)'; sha256sum $(INPUTS_eco_src) | cut -d' ' -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco src inputs changed"; fi
-$(E)/src/patched: $(E)/src.hash
-	rm -rf $(E)/src && mkdir -p $(E)/src
-	cp -r rtl tb $(E)/src/
-	for patch in $(ECO_PATCHES); do (cd $(E)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; done
-	touch $@
-eco-src: $(E)/src/patched
-
-# synthesis of the patched copy, with the release's script and settings
-INPUTS_eco_synth = $(E)/src/patched $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF)
-$(E)/synth.hash: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS)'; sha256sum $(INPUTS_eco_synth) $(E)/src/rtl/*.sv | cut -d' ' -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco synth inputs changed"; fi
-$(E)/synth.hash: $(E)/src/patched
-$(E)/synth/$(TOP).v: $(E)/synth.hash
-	rm -rf $(E)/synth && mkdir -p $(E)/synth
-	env SYNTH_OUT=$(E)/synth SYNTH_SOURCES="$(ECO_RTL)" $(call synth_run,$(E)/synth/synth)
-	python3 flow/cell_report.py $@ $(SLOW_LIBS) > $(E)/synth/cells.rpt
-	cat $(E)/synth/cells.rpt
-eco-synth: $(E)/synth/$(TOP).v
-
-# the netlist patch: the release's routed netlist against the new one. Each step is redone when the hash of its
-# inputs changes.
-$(E)/%.hash: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(SETTINGS_eco_$*)'; sha256sum $(INPUTS_eco_$*) | cut -d' ' -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco $* inputs changed"; fi
-
-eco_layout = env FLOW_DIR=$(E) ECO_DIR=$(E) $(call layout_run,$(1),$(2))
-INPUTS_eco_release_dump = eco/dump_netlist.tcl $(ECO_START) tools/tools.mk
-$(E)/release_dump.hash: $(ECO_START)
-$(E)/release.dump: $(E)/release_dump.hash
-	env DUMP_SOURCE=$(ECO_START) DUMP_OUTPUT=$@ $(call layout_run,eco/dump_netlist.tcl,$(E)/release.dump)
-
-INPUTS_eco_synth_dump = eco/dump_netlist.tcl $(E)/synth/$(TOP).v $(KIT_VIEWS) tools/tools.mk
-$(E)/synth_dump.hash: $(E)/synth/$(TOP).v
-$(E)/synth.dump: $(E)/synth_dump.hash
-	env DUMP_SOURCE=$(E)/synth/$(TOP).v DUMP_OUTPUT=$@ $(call layout_run,eco/dump_netlist.tcl,$(E)/synth.dump)
-
-INPUTS_eco_patch = eco/patch_netlist.py $(E)/release.dump $(E)/synth.dump $(ECO_LIBERTY)
-$(E)/patch.hash: $(E)/release.dump $(E)/synth.dump
-$(E)/patch.tcl: $(E)/patch.hash
-	python3 eco/patch_netlist.py $(E)/release.dump $(E)/synth.dump $(ECO_LIBERTY) --out $@ --report $(E)/patch.rpt
-eco-patch: $(E)/patch.tcl
-
-# the patch in the routed database, then slew, load and hold on its extracted wires; finish and GDS are the
-# release's own stage
-ECO_SCRIPTS := eco/common.tcl flow/scenes.tcl flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
-INPUTS_eco_route = eco/patch.tcl $(E)/patch.tcl $(ECO_START) $(ECO_SCRIPTS)
-SETTINGS_eco_route = $(FILL_CELLS) $(ELECTRICAL_MARGIN) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(THREADS)
-$(E)/route.hash: $(E)/patch.tcl
-$(E)/1_patch.odb: $(E)/route.hash
-	env ECO_START=$(ECO_START) ECO_PATCH=$(E)/patch.tcl $(call eco_layout,eco/patch.tcl,$(E)/1_patch)
-
-INPUTS_eco_repair = eco/repair.tcl $(E)/1_patch.odb $(ECO_SCRIPTS)
-SETTINGS_eco_repair = $(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(THREADS)
-$(E)/repair.hash: $(E)/1_patch.odb
-$(E)/11_eco.odb: $(E)/repair.hash
-	$(call eco_layout,eco/repair.tcl,$(E)/2_repair)
-
-INPUTS_eco_finish = $(INPUTS_12_finish:$(B)/11_eco.odb=$(E)/11_eco.odb)
-SETTINGS_eco_finish = $(FILL_CELLS)
-$(E)/finish.hash: $(E)/11_eco.odb
-$(E)/final/$(TOP).gds: $(E)/finish.hash
-	$(call eco_layout,flow/finish.tcl,$(E)/12_finish)
-
-eco-route: $(E)/11_eco.odb
-eco-gds: $(E)/final/$(TOP).gds
-
-# the chains of the patched chip, traced again, for the scan shift check
-INPUTS_eco_chains = eco/chains.tcl flow/setup.tcl $(E)/11_eco.odb tools/tools.mk
-SETTINGS_eco_chains = $(SCAN_CHAINS)
-$(E)/chains.hash: $(E)/11_eco.odb
-$(E)/chains.rpt: $(E)/chains.hash
-	env CHAINS_DB=$(E)/11_eco.odb CHAINS_REPORT=$@ $(call eco_layout,eco/chains.tcl,$(E)/chains)
-eco-chains: $(E)/chains.rpt
-
-# the patched chip's netlist proved equal to the patched RTL
-INPUTS_eco_netlist = eco/netlist.tcl flow/setup.tcl $(E)/11_eco.odb tools/tools.mk
-$(E)/netlist.hash: $(E)/11_eco.odb
-$(E)/11_eco.v: $(E)/netlist.hash
-	$(call eco_layout,eco/netlist.tcl,$(E)/netlist)
-
-INPUTS_eco_equiv = $(E)/11_eco.v $(E)/synth/$(TOP).v $(E)/synth/hints/hints.lec $(E)/src/patched $(EQUIV_MODELS)
-SETTINGS_eco_equiv = $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(EQUIV_BUDGET_S)
-$(E)/equiv.hash: $(E)/11_eco.v $(E)/synth/$(TOP).v
-$(E)/equiv/passed: $(E)/equiv.hash
-	env EQUIV_SOURCES="$(ECO_RTL)" $(call equiv_run,$(E)/11_eco.v,$(E)/synth/hints,$(E)/equiv)
-	touch $@
-eco-equiv: $(E)/equiv/passed
-
-# timing of the patched chip, one corner a session, with the SPEF that the bank table reads
-$(foreach corner,slow fast,$(eval $(E)/11_eco.timing_$(corner).rpt: $(E)/11_eco.odb flow/stage_timing.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) ; \
-  env TIMING_STAGE=11_eco TIMING_CORNER=$(corner) TIMING_PARASITICS=extracted $$(call eco_layout,flow/stage_timing.tcl,$(E)/11_eco.timing_$(corner))))
-$(E)/11_eco.timing_%.spef: $(E)/11_eco.timing_%.rpt ;
-eco-timing: $(E)/11_eco.timing_slow.rpt $(E)/11_eco.timing_fast.rpt
-
-# the committed [frozen] table must be the one that the patch gives
-eco-frozen-table: $(E)/patch.tcl
-	python3 eco/frozen_table.py $< --out signoff/sungari_efci.frozen.toml
-FROZEN_TABLE ?= signoff/sungari_efci.frozen.toml
-eco-frozen-check: $(E)/patch.tcl
-	python3 eco/frozen_table.py $< --out $(E)/frozen.toml
-	cmp $(E)/frozen.toml $(FROZEN_TABLE) || { echo "$(FROZEN_TABLE) is not the patch's: make eco-frozen-table"; exit 1; }
-.PHONY: eco-timing eco-frozen-table eco-frozen-check
-
-# pictures of the patched chip: the routed layout, and a window round the ECO's cells
-$(E)/11_eco.png: $(E)/11_eco.odb flow/layout_picture.tcl
-	env FLOW_DIR=$(E) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_eco openroad -no_init -no_splash -exit flow/layout_picture.tcl \
-	  > $(E)/11_eco.picture.log 2>&1
-$(E)/eco_cells.png: $(E)/11_eco.odb $(B)/11_eco.odb eco/picture.tcl
-	env FLOW_DIR=$(E) ECO_DIR=$(E) PICTURE_START=$(B)/11_eco.def QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
-	  eco/picture.tcl > $(E)/eco_cells.picture.log 2>&1
-eco-pictures: $(E)/11_eco.png $(E)/eco_cells.png
-.PHONY: eco-pictures

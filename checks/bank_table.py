@@ -12,7 +12,7 @@ BANKS = 8
 READ_LATENCY = 4
 LATENCY = re.compile(r"bank (\d+) read latency (none|(\d+)(?: to (\d+))?)")
 TIMING = re.compile(r"bank (\d) (request|return) (max|min) (\w+) (none|-?\d+\.\d+) (\S+)")
-FLOW_SETTINGS = ["DESIGN_TOP", "FLOW_DIR", "SLOW_LIBS", "FAST_LIBS", "SDC_FILE", "SDC_SHIFT", "RC_SCRIPT"]
+FLOW_SETTINGS = ["DESIGN_TOP", "FLOW_DIR", "CORE_PERIOD", "SLOW_LIBS", "FAST_LIBS", "SDC_FILE", "SDC_SHIFT", "RC_SCRIPT"]
 
 # setup at the slow corner and hold at the fast one, each from its own SPEF
 CORNERS = [("slow", "max"), ("fast", "min")]

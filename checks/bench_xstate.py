@@ -35,7 +35,9 @@ def check():
     if args.tb is not None:
         bench_files = [args.tb / path.name for path in bench_files]
     files = KIT_MODELS + sources + bench_files
-    tests = [" ".join(run.split()) for run in runs]
+    # each run at the first clock's period, as the sign-off bench runs it
+    period = design["clocks"][0]["period_ns"]
+    tests = [" ".join(run.split() + [f"+period_ns={period}"]) for run in runs]
 
     failed = []
     for test in tests:

@@ -3,7 +3,8 @@ set_case_analysis 0 [get_ports test_mode] ;# the clock mux passes ing_clk and th
 set_case_analysis 0 [get_ports scan_en]   ;# scan shift is off and the clock gates follow their enables
 
 # core clock
-create_clock -name core_clk -period 8.5734 [get_ports core_clk]
+# the speed grade's period: 6.4300 ns at 155.52 MHz, 8.5734 ns at 116.64 MHz
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -20,10 +21,10 @@ set_clock_uncertainty -setup 0.30 [get_clocks egr_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks egr_clk]
 
 # clock domain crossings
-# core_clk and fab_clk are asynchronous. Every path between them is held under 8.0 ns, less than one core period,
-# so that the bits of a Gray pointer never arrive a whole cycle apart. Hold between the two has no meaning.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# core_clk and fab_clk are asynchronous. Every path between them is held under 6.0 ns, less than one core period of
+# either grade, so that the bits of a Gray pointer never arrive a whole cycle apart. Hold between the two has no meaning.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 

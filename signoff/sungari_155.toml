@@ -1,0 +1,17 @@
+include = ["signoff/sungari_155.limits.toml", "signoff/sungari.common.toml"]
+design = "design_155.json"
+
+# the 155.52 MHz grade, which the layout is built for
+[[mode]]
+name = "func"
+sdc = ["constraints/sungari_func.sdc"]
+vars = { CORE_PERIOD = "6.4300" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sungari_shift.sdc"]
+
+[files]
+synth = "build/flow/synth/sungari.v"
+def = "build/flow/final/sungari.def"
+gds = "build/flow/final/sungari.gds"
