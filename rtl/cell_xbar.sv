@@ -90,10 +90,19 @@ module cell_xbar (
     end
 
     // bank memory
+    // the memory's gate sits on the free clock, so that its clock can be taken early enough for the read
+    logic        ram_clk;
     logic [63:0] ram_rdata;
 
+    clock_gate u_ram_gate (
+      .clk         (clk_free),
+      .enable      (input_valid[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (ram_clk)
+    );
+
     ram_512x64 u_ram (
-      .clk    (clk),
+      .clk    (ram_clk),
       .enable (input_valid[bank]),
       .write  (input_write),
       .read   (!input_write),

@@ -29,6 +29,8 @@ module clk_rst (
   output logic mgmt_clk,
   output logic ing_rx_clk,
   output logic egr_tx_clk,
+  output logic conn_table_ram_clk,
+  output logic repl_ram_clk,
 
   output logic core_rst_n,
   output logic fab_rst_n,
@@ -109,6 +111,23 @@ module clk_rst (
     .enable      (mgmt_active || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (mgmt_clk)
+  );
+
+  // memory gates
+  // each memory has a gate of its own with its unit's enable, so that the tree can take the memory's clock from
+  // above the unit's gate and give it the lead that its read needs
+  clock_gate u_conn_table_ram_gate (
+    .clk         (core_clk_free),
+    .enable      (conn_table_active || core_in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (conn_table_ram_clk)
+  );
+
+  clock_gate u_repl_ram_gate (
+    .clk         (core_clk_free),
+    .enable      (repl_active || core_in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (repl_ram_clk)
   );
 
   // fabric unit gates

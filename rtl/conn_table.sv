@@ -2,6 +2,7 @@ module conn_table #(
   parameter int MQ_COUNT = 64
 ) (
   input  logic        clk,
+  input  logic        ram_clk,
   input  logic        rst_n,
   output logic        active,
   output logic        table_ready,
@@ -211,7 +212,7 @@ module conn_table #(
   end
 
   ram_512x64 u_ram (
-    .clk    (clk),
+    .clk    (ram_clk),
     .enable (ram_enable),
     .write  (ram_write),
     .read   (ram_enable && !ram_write),

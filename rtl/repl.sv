@@ -1,5 +1,6 @@
 module repl (
   input  logic        clk,
+  input  logic        ram_clk,
   input  logic        rst_n,
   output logic        active,
 
@@ -267,7 +268,7 @@ module repl (
   assign sram_index = leaf_pending ? leaf_index : walk_index;
 
   ram_512x32 u_leaf0 (
-    .clk    (clk),
+    .clk    (ram_clk),
     .enable (sram_access && !sram_index[0]),
     .write  (sram_write),
     .read   (!sram_write),
@@ -278,7 +279,7 @@ module repl (
   );
 
   ram_512x32 u_leaf1 (
-    .clk    (clk),
+    .clk    (ram_clk),
     .enable (sram_access && sram_index[0]),
     .write  (sram_write),
     .read   (!sram_write),

@@ -30,6 +30,8 @@ module sungari_core #(
   logic                mgmt_clk;
   logic                ing_rx_clk;
   logic                egr_tx_clk;
+  logic                conn_table_ram_clk;
+  logic                repl_ram_clk;
   logic                core_rst_n;
   logic                fab_rst_n;
   logic                core_fifo_rst_n;
@@ -232,6 +234,8 @@ module sungari_core #(
     .mgmt_clk          (mgmt_clk),
     .ing_rx_clk        (ing_rx_clk),
     .egr_tx_clk        (egr_tx_clk),
+    .conn_table_ram_clk (conn_table_ram_clk),
+    .repl_ram_clk      (repl_ram_clk),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
     .core_fifo_rst_n   (core_fifo_rst_n)
@@ -349,6 +353,7 @@ module sungari_core #(
     .MQ_COUNT (MQ_COUNT)
   ) u_conn (
     .clk                        (conn_table_clk),
+    .ram_clk                    (conn_table_ram_clk),
     .rst_n                      (core_rst_n),
     .fifo_reset                 (fifo_reset),
     .active                     (conn_table_active),
@@ -413,6 +418,7 @@ module sungari_core #(
 
   repl u_repl (
     .clk             (repl_clk),
+    .ram_clk         (repl_ram_clk),
     .rst_n           (core_rst_n),
     .active          (repl_active),
     .repl_push_valid (repl_push_valid),
