@@ -130,7 +130,10 @@ $(B)/8_place.png: $(B)/picture.hash
 export SDC_SHIFT := constraints/sungari_shift.sdc
 export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-export MACRO_CLOCK_EARLY := 0.8
+# planned lead of each memory's clock at the slow corner, by instance (design plan, section Memory clock lead)
+export MACRO_CLOCK_EARLY := *u_xbar.* 1.6 *u_conn.* 1.55 *u_repl.* 1.45
+export MACRO_CLOCK_GATE := sg13g2_slgcp_1
+export ROOT_DELAY_CELL := sg13g2_dlygate4sd1_1
 export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
 export HOLD_MARGIN := 0.1
@@ -146,7 +149,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 $(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))

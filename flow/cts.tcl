@@ -28,6 +28,19 @@ proc fast_latency {iterm} {
     return [get_property [sta_pin $iterm] arrival_min_rise]
 }
 
+# The tap's buffer was sized for the branch that it had, and now also drives the wire to the sink: a small one
+# gave bank 0 a 1.17 ns clock slew at slow, which made its registers late and their scan inputs miss hold.
+proc upsize_tap {net} {
+    set tap_driver [driver_of $net]
+    if {$tap_driver ne "NULL"} {
+        set tap_inst [$tap_driver getInst]
+        if {[regexp {^sg13g2_buf_(1|2|4)$} [[$tap_inst getMaster] getName]]} {
+            puts $::report "  tap buffer [$tap_inst getName] [[$tap_inst getMaster] getName] -> $::env(EARLY_SINK_BUFFER)"
+            replace_cell [get_cells [$tap_inst getName]] $::env(EARLY_SINK_BUFFER)
+        }
+    }
+}
+
 proc tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
@@ -89,6 +102,44 @@ proc launchers_of {pins} {
     return $launchers
 }
 
+# registers that capture paths from the given pins, by their clock pins
+proc capturers_of {pins} {
+    set capturers {}
+    foreach path [find_timing_paths -scenes func_slow -path_delay max -from $pins -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set end [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$end eq "NULL"} {
+            continue
+        }
+        set clock [clock_input [$end getInst]]
+        if {$clock ne "NULL" && [lsearch -exact $capturers $clock] < 0} {
+            lappend capturers $clock
+        }
+    }
+    return $capturers
+}
+
+# the lead that a memory's clock pin is given, by the first pattern of MACRO_CLOCK_EARLY that matches its instance
+proc planned_lead {inst_name} {
+    foreach {pattern lead} $::env(MACRO_CLOCK_EARLY) {
+        if {[string match $pattern $inst_name]} {
+            return $lead
+        }
+    }
+    error "cts: MACRO_CLOCK_EARLY gives no lead for $inst_name"
+}
+
+# mean clock arrival at the given pins at the slow and the fast corner
+proc mean_arrival {iterms} {
+    set slow 0.0
+    set fast 0.0
+    foreach iterm $iterms {
+        set slow [expr {$slow + [latency $iterm]}]
+        set fast [expr {$fast + [fast_latency $iterm]}]
+    }
+    return [list [expr {$slow / [llength $iterms]}] [expr {$fast / [llength $iterms]}]]
+}
+
 # output ports timed against the clock forwarded on the given port
 proc forwarded_ports {outputs clock_port} {
     set ports {}
@@ -129,20 +180,29 @@ estimate_parasitics -placement
 set_scene func_slow
 repair_design
 
-# Sinks taken off the tree before it is built: each macro clock pin, to go back early, ahead of the registers that
-# launch into the macro, and the input of each forwarded clock's inverter, to go back beside the registers that
-# launch into the ports it times and then be delayed.
+# Sinks taken off the tree before it is built: the clock input of each memory's own gate, to go back early,
+# ahead of the registers that launch into the memory and capture its read, and the input of each forwarded
+# clock's inverter, to go back beside the registers that launch into the ports it times and then be delayed.
 set early_sinks {}
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type eq "BLOCK"} {
-        set launchers [launchers_of [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [sta_pin $iterm] is_clock] \
-                    && [get_property [sta_pin $iterm] clocks] ne ""} {
-                dict set early_sinks $iterm [dict create net [$iterm getNet] launchers $launchers \
-                    early $::env(MACRO_CLOCK_EARLY)]
+        set clock_pin [$inst findITerm A_CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            error "cts: memory [$inst getName] has no clock net"
+        }
+        set gate [driver_of [$clock_pin getNet]]
+        if {$gate eq "NULL" || [[[$gate getInst] getMaster] getName] ne $::env(MACRO_CLOCK_GATE)} {
+            error "cts: the clock of memory [$inst getName] does not come straight from a $::env(MACRO_CLOCK_GATE)"
+        }
+        set sink [[$gate getInst] findITerm CLK]
+        if {[dict exists $early_sinks $sink]} {
+            dict with early_sinks $sink {
+                lappend macros $clock_pin
             }
+        } else {
+            dict set early_sinks $sink [dict create net [$sink getNet] macros [list $clock_pin] \
+                early [planned_lead [$inst getName]]]
         }
     } elseif {[string match PAD* $type]} {
         set core_side [$inst findITerm c2p]
@@ -164,6 +224,26 @@ foreach inst [$block getInsts] {
             ports [forwarded_ports $outputs [[[$inst findITerm pad] getNet] getName]]]
     }
 }
+
+# a memory's lead counts from the mean of the registers around it, on both sides of the read
+dict for {sink info} $early_sinks {
+    if {[dict exists $info macros]} {
+        set inputs {}
+        set outputs {}
+        foreach clock_pin [dict get $info macros] {
+            set cell [get_cells [[$clock_pin getInst] getName]]
+            lappend inputs {*}[get_pins -of_objects $cell -filter "direction == input"]
+            lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+        set registers [launchers_of $inputs]
+        foreach capturer [capturers_of $outputs] {
+            if {[lsearch -exact $registers $capturer] < 0} {
+                lappend registers $capturer
+            }
+        }
+        dict set early_sinks $sink launchers $registers
+    }
+}
 if {[dict size $early_sinks] == 0} {
     error "cts: no macro clock pin or forwarded clock found"
 }
@@ -175,14 +255,119 @@ clock_tree_synthesis -sink_clustering_size 8
 estimate_parasitics -placement
 set_scene func_slow
 
-# Each sink goes back on its own branch, on the net through buffers below its former driver whose arrival is
-# nearest to the given time ahead of its launching registers. That clears the hold of SRAM inputs without delay
-# cells. A net with a full fanout is passed over, and no clock gate is crossed.
+# The memories' gates get a tree of their own, from a buffer at the clock's root, so that each memory's clock
+# reaches it well ahead of the registers round it, whose tree lies below a unit gate. Each gate first goes beside
+# its memories' clock pins, so that it drives no long wire.
+set memory_gates {}
+dict for {iterm info} $early_sinks {
+    if {![dict exists $info macros]} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach clock_pin [dict get $info macros] {
+        set pin_box [$clock_pin getBBox]
+        incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    set count [llength [dict get $info macros]]
+    [$iterm getInst] setLocation [expr {$x / $count}] [expr {$y / $count}]
+    [$iterm getInst] setPlacementStatus PLACED
+    $iterm connect [dict get $info net]
+    lappend memory_gates [sta_pin $iterm]
+    set root_net [dict get $info net]
+}
+set root_driver [driver_of $root_net]
+set root_box [$root_driver getBBox]
+insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins $memory_gates \
+    -location [list [to_um [$root_box xMin]] [to_um [$root_box yMin]]] \
+    -buffer_name memory_clock_root -net_name memory_clock
+clock_tree_synthesis -clk_nets [get_full_name [get_nets memory_clock*]] -sink_clustering_size 8
+estimate_parasitics -placement
+
+# a gate that clocks two memories gets a buffer at each pin
+dict for {iterm info} $early_sinks {
+    if {[dict exists $info macros] && [llength [dict get $info macros]] > 1} {
+        foreach clock_pin [dict get $info macros] {
+            set pin_box [$clock_pin getBBox]
+            insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins [list [sta_pin $clock_pin]] \
+                -location [list [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                    [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]] \
+                -buffer_name memory_pin_buffer -net_name memory_pin_clock
+        }
+    }
+}
+estimate_parasitics -placement
+
+# The memory tree is shallower than the register tree below the unit gates, but not by the lead that the reads
+# need. Delay cells therefore go in at the root of the register tree, ahead of everything but the memory tree,
+# until every memory has its planned lead at the slow corner. No port of the core clock is timed against it.
+proc lead_margin {sinks} {
+    set margin inf
+    dict for {iterm info} $sinks {
+        if {[dict exists $info macros]} {
+            set mean [lindex [mean_arrival [dict get $info launchers]] 0]
+            foreach clock_pin [dict get $info macros] {
+                set margin [expr {min($margin, $mean - [latency $clock_pin] - [dict get $info early])}]
+            }
+        }
+    }
+    return $margin
+}
+
+set register_root {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match memory_clock_root* [[$iterm getInst] getName]]} {
+        lappend register_root [sta_pin $iterm]
+    }
+}
+set root_delays {}
+set margin [lead_margin $early_sinks]
+while {$margin < 0} {
+    if {[llength $root_delays] == 16} {
+        error "cts: 16 delay cells at the register tree's root still leave a memory [format %.3f $margin] ns short of its lead"
+    }
+    set delay [insert_buffer -buffer_cell $::env(ROOT_DELAY_CELL) -load_pins $register_root \
+        -location [list [to_um [$root_box xMin]] [to_um [$root_box yMin]]] -buffer_name register_root_delay \
+        -net_name register_root_clock]
+    estimate_parasitics -placement
+    set wider [lead_margin $early_sinks]
+    if {$wider <= $margin} {
+        error "cts: a delay cell at the register tree's root did not add to the memories' lead"
+    }
+    set margin $wider
+    lappend root_delays $delay
+    set register_root [list [get_pins -of_objects $delay -filter "direction == input"]]
+}
+puts $report "delay cells at the register tree's root: [llength $root_delays] $::env(ROOT_DELAY_CELL)\n"
+
+puts $report "memory clock lead (mean arrival at the registers round each memory, arrival at its pin, lead at slow and fast, ns)"
+puts $report [format "  %-50s %5s %8s %8s %8s %8s  %s" memory regs around pin slow fast planned]
+dict for {iterm info} $early_sinks {
+    if {![dict exists $info macros]} {
+        continue
+    }
+    lassign [mean_arrival [dict get $info launchers]] mean mean_fast
+    foreach clock_pin [dict get $info macros] {
+        puts $report [format "  %-50s %5d %8.3f %8.3f %8.3f %8.3f  %s" \
+            "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]" [llength [dict get $info launchers]] \
+            $mean [latency $clock_pin] [expr {$mean - [latency $clock_pin]}] \
+            [expr {$mean_fast - [fast_latency $clock_pin]}] [dict get $info early]]
+    }
+}
+puts $report ""
+
+# Each forwarded clock goes back on its own branch, on the net through buffers below its former driver whose
+# arrival is nearest to the given time ahead of its launching registers. A net with a full fanout is passed over,
+# and no clock gate is crossed.
 set fanout_limit 8
 set forwarded {}
-puts $report "early sinks (launching registers and tap at the slow corner, earliness at slow and fast, ns)"
+puts $report "forwarded clock taps (launching registers and tap at the slow corner, earliness at slow and fast, ns)"
 puts $report [format "  %-50s %5s %8s %8s %8s %8s  %s" sink regs launch tap slow fast net]
 dict for {iterm info} $early_sinks {
+    if {[dict exists $info macros]} {
+        continue
+    }
     set early [dict get $info early]
     set top [dict get $info net]
     set chains {}
@@ -231,6 +416,10 @@ dict for {iterm info} $early_sinks {
             incr depth
         }
     }
+    set bbox [$iterm getBBox]
+    set location [list [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
+    set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
     set best $top
     set best_error inf
     foreach net $candidates {
@@ -242,30 +431,10 @@ dict for {iterm info} $early_sinks {
         }
     }
     $iterm connect $best
-
-    # The tap's buffer was sized for the branch that it had, and now also drives the wire to the sink: a small one
-    # gave bank 0 a 1.17 ns clock slew at slow, which made its registers late and their scan inputs miss hold.
-    set tap_driver [driver_of $best]
-    if {$tap_driver ne "NULL"} {
-        set tap_inst [$tap_driver getInst]
-        if {[regexp {^sg13g2_buf_(1|2|4)$} [[$tap_inst getMaster] getName]]} {
-            puts $report "  tap buffer [$tap_inst getName] [[$tap_inst getMaster] getName] -> $::env(EARLY_SINK_BUFFER)"
-            replace_cell [get_cells [$tap_inst getName]] $::env(EARLY_SINK_BUFFER)
-        }
-    }
-    set bbox [$iterm getBBox]
-    set location [list [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
-
-    if {[dict exists $info ports]} {
-        lappend forwarded $iterm $location [dict get $info ports]
-    } else {
-        # a buffer at the sink keeps the clock edge sharp over the wire from the tap
-        insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins [list [sta_pin $iterm]] -location $location \
-            -buffer_name early_sink_buffer -net_name early_sink_net
-    }
+    upsize_tap $best
+    lappend forwarded $iterm $location [dict get $info ports]
     set tap [latency [driver_of $best]]
     set tap_fast [fast_latency [driver_of $best]]
-    set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts $report [format "  %-50s %5d %8.3f %8.3f %8.3f %8.3f  %s" $sink [llength $chains] \
         $mean $tap [expr {$mean - $tap}] [expr {$mean_fast - $tap_fast}] [$best getName]]
 }
