@@ -43,6 +43,9 @@ export SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 export UTILIZATION := 0.56
 export GROWTH := 1.36
 export SPINE_MIN := 300
+# the part's core, that of release 1.1 (design plan, section Outline)
+export CORE_WIDTH := 2153.76
+export CORE_HEIGHT := 2154.60
 export CHANNEL := 110
 export HALO := 10
 
@@ -93,7 +96,7 @@ $(B)/$(1).odb: $(B)/$(1).hash
 	$$(call timed,$(1)) $$(call layout_run,flow/$(2).tcl,$(B)/$(1))
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_NETLIST),$(UTILIZATION) $(GROWTH) $(SPINE_MIN)))
+$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_NETLIST),$(UTILIZATION) $(GROWTH) $(SPINE_MIN) $(CORE_WIDTH) $(CORE_HEIGHT)))
 $(eval $(call stage,2_pads,pads,$(B)/1_floorplan.odb))
 $(eval $(call stage,3_macros,macros,$(B)/2_pads.odb,$(CHANNEL) $(HALO)))
 $(eval $(call stage,4_scan,scan_insert,$(B)/3_macros.odb))

@@ -21,16 +21,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# square core at the target utilization, with room for scan, clock tree and repair
+# The part's outline is kept from release 1.1 in both grades, since die and package set its cost. The side that
+# the synthesized area would need at the planned utilization is reported beside it.
 set utilization $::env(UTILIZATION)
 set growth $::env(GROWTH)
 set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 # the two bank columns and the spine between them set a floor
 set least [expr {2 * $macro_width + $::env(SPINE_MIN)}]
-if {$side < $least} {
-    puts "floorplan: core widened from [format %.1f $side] to [format %.1f $least] um for the spine"
-    set side $least
+if {$core_width < $least} {
+    error "floorplan: the core is [format %.1f $core_width] um wide, and the bank columns and spine need [format %.1f $least] um"
 }
 
 # die margin: seal ring and bond pads 140 um, pads 180 um, core ring 45 um
@@ -41,8 +43,10 @@ set site_width 0.48
 set row_height 3.78
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: the core of $core_width x $core_height um is off the site and row grid"
+}
 set die_width [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
 set die_height $die_width
 
@@ -63,6 +67,7 @@ puts $report [format "standard cells   %10.0f um2 synthesized, %10.0f um2 with g
 puts $report [format "macros           %10.0f um2" $macro_area]
 puts $report [format "core             %8.2f x %8.2f um, %10.0f um2" [to_um [$core dx]] [to_um [$core dy]] $core_area]
 puts $report [format "die              %8.2f x %8.2f um" $die_width $die_height]
+puts $report [format "core side that %.0f %% with growth would need: %.1f um" [expr {100 * $utilization}] $side]
 puts $report [format "utilization      %6.1f %% synthesized, %6.1f %% with growth" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * ($cell_area * $growth + $macro_area) / $core_area}]]
 close $report
