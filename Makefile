@@ -155,7 +155,7 @@ export PICTURE_RESOLUTION := 5.0
 $(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
-$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 
 # final DEF, netlist and GDS (seal ring, bond pads, metal fill)
 INPUTS_12_finish = flow/finish.tcl flow/setup.tcl flow/stream_gds.py flow/fill.py $(B)/11_eco.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk
@@ -251,7 +251,7 @@ BANK_RECORD ?= runs/bank_table_155.rst
 BANK_PERIOD ?= $(CORE_PERIOD)
 CHECKS ?= build/checks
 
-.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases
+.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases route-cases
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
@@ -312,6 +312,14 @@ check-cases:
 	  --out $(CHECKS)/cases/bank_table.rst --work $(CHECKS)/cases/bank_table
 	tests/cases/expect_fail.sh 'no-such-check not run' $(MAKE) --no-print-directory signoff-checks \
 	  SIGNOFF_CHECKS=no-such-check
+
+# the routing ECO's unrouted-net check on its database, less the wires of one register's net
+check-cases: route-cases
+route-cases: $(B)/11_eco.odb
+	@mkdir -p $(CHECKS)/cases
+	tests/cases/expect_fail.sh 'unrouted signal nets (1): u_core.u_egr_sched.a_valid' env CASE_DB=$(B)/11_eco.odb \
+	  CASE_NET=u_core.u_egr_sched.a_valid LAYOUT_THREADS=$(THREADS) tools/layout.sh tests/cases/net_unwired.tcl \
+	  $(CHECKS)/cases/net_unwired.log
 
 # whole sign-off of the one layout at both grades side by side, then the project's own checks at each grade. Any
 # verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN.

@@ -1,4 +1,40 @@
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] unrouted.tcl]
+
+# master, place and signal nets of a cell
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+
+# cells changed since the record, fill left out
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        if {![dict exists $before $name]} {
+            dict set changed $name [list {} $state]
+        } else {
+            if {[dict get $before $name] ne $state} {
+                dict set changed $name [list [dict get $before $name] $state]
+            }
+            dict unset before $name
+        }
+    }
+    dict for {name state} $before {
+        dict set changed $name [list $state {}]
+    }
+    return [dict filter $changed script {name states} {
+        expr {[lindex $states 0 0] ni $::env(FILL_CELLS) && [lindex $states 1 0] ni $::env(FILL_CELLS)}
+    }]
+}
 
 read_db $build/11_route.odb
 read_scenes {slow fast}
@@ -18,62 +54,106 @@ set report [open $report_file w]
 puts $report "slew and load margin: $margin %, hold margin: $::env(ECO_HOLD_MARGIN) ns"
 puts $report "[slack_table {routed, extracted}]"
 
-# the cells as routed, so that only nets whose pins changed are routed again
+# cells and wired nets as routed
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [cell_state $inst]
+}
+set wired {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        lappend wired [$net getName]
+    }
 }
 
 report_check_types -max_slew -max_capacitance -violators > $build/11_eco.electrical_before.rpt
 global_route -start_incremental
 repair_design -slew_margin $margin -cap_margin $margin -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        lappend changed $inst
-    }
-}
-puts $report "cells added or resized by repair: [llength $changed]"
+set repaired [dict size [changed_cells $before]]
+puts $report "cells changed by repair: $repaired"
 
-if {[llength $changed] > 0} {
-    # the new cells take the place of fill cells, then only the touched nets are routed again
+# new cells take the place of fill cells
+if {$repaired > 0} {
     remove_fillers
     detailed_placement
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] ||
-            [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-            if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
-                lappend moved $inst
+}
+
+# Repair can take a net's wires off without changing a cell on it, so the nets that lost wires are routed again
+# with those of every changed cell, before and after the change; a cell that only changed nets touches those alone.
+set changed [changed_cells $before]
+set touched {}
+set counts {added 0 removed 0 changed 0 reconnected 0}
+dict for {name states} $changed {
+    lassign $states old new
+    if {$old ne "" && $new ne "" && [lrange $old 0 3] eq [lrange $new 0 3]} {
+        dict incr counts reconnected
+        foreach {from to} [list [lindex $old 4] [lindex $new 4] [lindex $new 4] [lindex $old 4]] {
+            dict for {pin net} $from {
+                if {![dict exists $to $pin] || [dict get $to $pin] ne $net} {
+                    dict set touched $net 1
+                }
             }
         }
+        continue
     }
-    set nets {}
-    foreach inst $moved {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
-                lappend nets $net
-            }
+    dict incr counts [expr {$old eq "" ? "added" : $new eq "" ? "removed" : "changed"}]
+    foreach state $states {
+        foreach {pin net} [lindex $state 4] {
+            dict set touched $net 1
         }
     }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+}
+set stripped 0
+foreach name $wired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+        dict set touched $name 1
+        incr stripped
     }
-    puts $report "cells placed again: [llength $moved], nets routed again: [llength $nets]"
+}
+set nets {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [routable $net]} {
+        lappend nets $net
+    }
+}
+puts $report "cells added: [dict get $counts added], removed: [dict get $counts removed],\
+    resized or moved: [dict get $counts changed], reconnected: [dict get $counts reconnected]"
+puts $report "nets whose wires repair took off: $stripped"
+puts $report "nets touched: [llength $nets]"
+
+# touched nets routed afresh
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+if {$repaired > 0} {
     filler_placement $::env(FILL_CELLS)
-    global_route -end_incremental -congestion_report_file $build/11_eco.congestion.rpt
+}
+global_route -end_incremental -congestion_report_file $build/11_eco.congestion.rpt
+if {[llength $nets] > 0} {
     global_connect
     detailed_route -output_drc $build/11_eco.drc.rpt
-} else {
-    global_route -end_incremental
 }
+set guided 0
+set rerouted 0
+foreach net $nets {
+    if {[llength [$net getGuides]] > 0} {
+        incr guided
+    }
+    if {[$net getWire] ne "NULL"} {
+        incr rerouted
+    }
+}
+puts $report "nets rerouted: $rerouted, with guides: $guided, of [llength $nets] touched"
+puts $report "unrouted signal nets: [llength [unrouted_nets]]"
+
+# extraction stops at the first net without wires (RCX-0577), so they are named here
+flush $report
+check_routed eco
 
 # slack on the wires as they now are
 extract_parasitics -ext_model_file $::env(RCX_RULES)
