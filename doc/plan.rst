@@ -5,8 +5,9 @@ Sungari-RME is a cell replication and VC-merge engine for OC-48 ATM line cards. 
 the egress traffic manager, in a 100-lead LQFP with 90 pads, and is built in IHP SG13G2 as one flat chip with its pad
 ring. Cells arrive on a 32-bit source-synchronous ingress bus at 100 MHz, are stored once in a shared buffer of eight
 SRAM banks, and leave on a matching egress bus, either once for every leaf of a point-to-multipoint connection or as
-whole AAL5 frames merged onto an outgoing VC. The core runs at 116.64 MHz, 1.5 times the OC-48 32-bit word rate. The
-chip is configured by management cells on connection 511.
+whole AAL5 frames merged onto an outgoing VC. The chip is configured by management cells on connection 511. One die is
+sold in two speed grades: the core runs at 155.52 MHz, twice the OC-48 32-bit word rate, or at 116.64 MHz, 1.5 times
+that rate.
 
 This document is the specification. What is seen at the pins (ports, formats, commands, registers, counters and the
 order rules) is given in the *Sungari-RME interface* document, and is not repeated here.
@@ -222,7 +223,7 @@ Clocks, resets and modes
      - Uncertainty (setup, hold)
    * - ``core_clk``
      - pad ``core_clk``
-     - 8.5734 ns
+     - 6.4300 ns (155.52 MHz grade) or 8.5734 ns (116.64 MHz grade)
      - 0.26 ns, 0.05 ns
    * - ``fab_clk``
      - pad ``ing_clk``
@@ -447,21 +448,50 @@ Timing budgets
 SRAM read stage
 ~~~~~~~~~~~~~~~
 
-Clock to ``A_DOUT`` is 6.42 to 6.56 ns at the slow corner (6.74 to 6.89 ns with the 5% derate). With the 0.26 ns
-uncertainty and a scan flop's setup of about 0.31 ns, the stage uses about 7.46 ns of the 8.573 ns period. The
-remaining 1.1 ns covers clock skew and the ``A_DOUT`` wire, so each bank output register sits within about 50 um of its
-pin and has no logic in front of it. The same holds for the connection table and the leaf tables.
+Clock to ``A_DOUT`` is 6.38 to 6.56 ns at the slow corner (6.70 to 6.89 ns with the 5% derate) and 2.30 to 2.41 ns at
+the fast corner, for both memory sizes. With the 0.26 ns uncertainty and a scan flop's setup of about 0.32 ns, the read
+stage needs 7.47 ns at slow, more than the 6.43 ns period of the 155.52 MHz grade and 1.1 ns short of the 8.5734 ns
+of the 116.64 MHz grade. The read is still one cycle, from the memory's clock edge to the output register, so that
+every bank reads in four cycles: the memory's clock leads the registers round it (below), and each output register
+sits beside its ``A_DOUT`` pin with no logic in front of it. This holds for the connection table and the leaf tables
+too.
 
-SRAM input hold and the early SRAM clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Memory clock lead
+~~~~~~~~~~~~~~~~~
 
-SRAM inputs have long hold times: about 1.05 ns for ``A_DIN`` and 0.85 ns for ``A_ADDR`` at the slow corner with sharp
-edges, and about 0.45 ns at the fast corner, against 0.2 to 0.4 ns of clock-to-output and wire from the bank input
-registers. Each SRAM's ``A_CLK`` is therefore taken from one tree level above its bank registers, so that it arrives
-about 0.8 ns early at the slow corner and 0.35 ns early at the fast corner. This clears most of the input hold
-(slow: 1.05 - 0.8 = 0.25 ns needed against 0.2 to 0.4 ns available) and adds the same 0.8 ns to the read stage. The
-input stage, whose SRAM setup is under 0.5 ns, keeps ample slack. Hold repair covers what is left, and its cells are
-counted.
+Each memory has a clock gate of its own on the free core clock (``u_ram_gate`` of each bank, enabled by the bank's
+request valid one stage ahead, and ``u_conn_table_ram_gate`` and ``u_repl_ram_gate`` in ``clk_rst``, with the enables
+of their units' gates). The gates stand beside their memories' clock pins and are fed by a tree of their own, which
+leaves the clock's root through one buffer, while delay cells at the root of the register tree hold every register
+back. The lead of a memory is the mean clock arrival of the registers that launch into it and capture its read, less
+the arrival at its ``A_CLK`` pin. The clock tree stage adds delay cells until every memory has its planned lead at
+slow, and reports each memory's lead at slow and fast. The delay cells come in steps of about 0.4 ns at slow, so the
+leads come out up to that much above the plan.
+
+The read needs a lead L at slow of at least 6.89 + 0.32 + 0.26 - 6.43 = 1.04 ns for the bank and connection table
+macros, plus the derate on the two clock paths after they part: 5% of about 1.4 ns to the memory and 3.3 ns to the
+registers, 0.23 ns, so 1.27 ns. The planned leads (``MACRO_CLOCK_EARLY``) are 1.6 ns for the banks, 1.55 ns for the
+connection table and 1.45 ns for the leaf tables, whose smaller macro reads 0.1 ns sooner, which leaves about 0.3 ns
+for wire and skew within a memory's registers. The same lead is taken from the input stage. The bank input registers
+sit at the pins, with a budget of 6.43 - 1.6 - 0.26 - 0.39 = 4.18 ns (0.39 ns the worst memory input setup), of which
+they use about 0.6 ns. The connection table's inputs come through its port's choice between write-back, lookup and
+management (``ram_enable``, ``ram_addr``), with 4.23 ns, and the leaf tables' through ``repl``'s choice between walker
+and management, with 4.33 ns.
+
+The lead comes to about 0.65 ns at fast for 1.8 ns at slow, since the delay cells at the register tree's root slow
+down more from fast to slow than the memory tree's buffers. At fast it helps the memory inputs, whose hold is about 0.45 ns against
+0.2 to 0.4 ns from the bank input registers, and it costs the output registers' hold, which has 0.95 x 2.30 - 0.7 -
+0.05 = 1.4 ns. The gate of each memory is checked like any clock gate: its enable comes from a register of the unit and
+has the period less the lead and the gate's own delay, about 4 ns.
+
+Holding the registers back costs no data path, because every register of the core clock is behind the same delay
+cells. The return stage, from a bank output register through the requester's 8-to-1 multiplexer to its return
+register, has both ends on the register tree, so it keeps the slack that it had without the lead. The ports of the
+core clock are asynchronous (``rst_n``), and the fabric clock has a tree of its own, so no port budget moves. In shift
+mode the same tree carries the scan clock, and the chains are timed and repaired on it.
+
+No multicycle path is used. A four-cycle read is registered at each edge, so the bench's read latency figure (4 on
+every bank) stands for the pipeline, and the per-bank table gives each stage's slack from the routed design.
 
 Crossbar stages
 ~~~~~~~~~~~~~~~
@@ -469,8 +499,8 @@ Crossbar stages
 The request stage (edge 0 to 1) runs from a requester's register through the bank's 4-to-1 multiplexer to the bank
 input register, and the return stage (edge 3 to 4) from a bank output register through the requester's 8-to-1
 multiplexer to its return register. Each crosses at most about 2.6 mm of wire, buffered and with no pipeline register
-on the way, in a cycle of 8.31 ns after uncertainty. Such a path needs about 3.3 ns. Long paths found at placement are
-fixed in the RTL.
+on the way, in a cycle of 6.17 ns after uncertainty at 155.52 MHz. Such a path needs about 3.3 ns. Long paths found at
+placement are fixed in the RTL.
 
 Ingress and egress windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,50 +658,75 @@ Synthesis of the patched copy gates the new counter's 32 registers with four inf
 each, like the other counters, and puts ``ctrl_efci_enable`` and ``a_mark`` under the existing gates of their register
 groups (enables ``ctrl_load`` and the move into the writer).
 
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
 
-The ECO starts from the release 1.1 final database and ends in a database that the release's own finish stage fills
-and streams. Each step is a script of ``eco/`` run by make.
+Release 1.2 was made as an ECO on the signed-off release 1.1 database, with its own scripts, a netlist patch proved by
+z3 and a sign-off configuration with a ``[frozen]`` table; that release rebuilds at its own commit (``ed7f747``). From
+release 2.0 the marking logic is part of the RTL and the bench, and the flow builds it from synthesis.
 
-1. The patched RTL copy is synthesized with the release's synthesis script and settings.
-2. ``eco/patch_netlist.py`` compares the new netlist with the routed release netlist (``eco/dump_netlist.tcl`` writes
-   both as lists of pins). Registers keep their names, so the logic between registers, ports and macros can be
-   compared by function. Every register whose next state changed (under its clock enables) and every new register
-   gets the new netlist's logic. Each new cone reuses every release net that already carries one of its functions,
-   and only the gates whose functions the release lacks are copied. Changed registers are found by z3 proofs over the
-   two cones under the register's clock enable, and every reused net is proved equal too, because random simulation
-   misses changes under rare enables (it found 16 of the 32 changed bits of the reply register). Gates of the release
-   that then drive nothing are removed. The script writes the patch as a list of netlist edits.
-3. ``eco/patch.tcl`` applies the edits to the database. A new register on an existing clock takes a net of its own
-   chain of clock gates (the unit gate by name, an inferred gate by a proved-equal enable) with room under the
-   fanout limit of 8, a leaf before a trunk net, and goes beside that net's registers. A new clock gate gets a clock
-   buffer after it, as the tree has after every gate. The other new cells go to the mean of their nets. New cells are
-   legalized in free sites with every cell of the release locked; fill cells are taken out and put back under their
-   own names wherever no new cell lies.
-4. New registers are scan twins with their scan enable on the ``scan_en`` tree, and each is spliced into the chain
-   after the nearest core-domain register, so the chains grow by the 36 new registers. New clock gates get
-   ``scan_en`` on their test enable, so the shift clock passes them.
-5. Setup, slew, load and hold of the new logic are repaired on placement estimates, with the release's margins for
-   slew, load and hold and a setup margin of 0.5 ns (below), while the release's cells are locked and kept from
-   resizing. Only the touched nets are routed again: global routing is incremental, antenna diodes go on the new
-   routes, and the detailed router wires the nets that have no wires.
-6. ``eco/repair.tcl`` repairs slew, load and hold on the extracted wires with the margins of the release's own routing
-   ECO stage, and routes what it changes. The release's finish stage then writes the final files, fills and streams
-   the GDS.
+Release 2.0: the 155.52 MHz grade
+---------------------------------
 
-The new counter's 31-stage carry chain is the longest new path. After setup repair on placement estimates without a
-margin it read +0.42 ns in the flow's extraction, against +1.08 ns worst at sign-off in release 1.1, so the repair
-aims 0.5 ns beyond zero.
+Line cards carry a 155.52 MHz SONET reference, twice the OC-48 32-bit word rate, and the 155.52 MHz grade takes its core
+clock straight from it. Release 2.0 is one layout signed off as both grades (``signoff/sungari_155.toml`` and
+``signoff/sungari.toml``), with the ports, pads, pad ring, bond pads, package pin table and die of release 1.1. Every
+target of the specification holds at both periods. The functional constraints take the core period from
+``CORE_PERIOD``, which the flow sets to the faster grade's 6.4300 ns.
 
-The ECO is judged by its own sign-off configuration, ``signoff/sungari_efci.toml``, which includes the same locked
-limits and the part shared with release 1.1. Its ``[frozen]`` table starts from the release 1.1 final DEF and keeps
-ports, pin shapes, pin order, outline, placement, the clock tree and TopMetal1 and TopMetal2. The cells that the patch
-removes and the new clock sinks and tree cells are excepted by name; the table is generated from the patch
-(``eco/frozen_table.py``), and make fails when the committed table is not the patch's. The goals, written after the
-first trials of run 17, bound the ECO from the patch's own figures: it adds 652 cells and removes 546 and touches about
-2,200 nets, so the ECO may add at most 1,300 cells (repair may add as many again), remove at most 600, resize at most
-100, and move the wires of at most 4,500 nets (the router moves some neighbours of the touched nets).
+Throughput
+~~~~~~~~~~
+
+The bench moves 14-word cells over the 100 MHz buses, 140 ns a cell, and is bus-bound at both periods: 22.68 core
+cycles a cell and 22.56 a copy at 6.43 ns (145.8 and 145.1 ns), against 17.08 and 17.04 at 8.5734 ns (146.4 and
+146.1 ns). The 155.52 MHz grade's limit is therefore in time, at most 171.46 ns a cell and a copy (20 cycles of the
+116.64 MHz clock, 5.83 Mcells/s), while the 116.64 MHz grade keeps its 20 cycles. The four-cycle read stays equal for
+every bank at both periods, because egress schedules its reads on it.
+
+Timing at 6.43 ns
+~~~~~~~~~~~~~~~~~
+
+The memory reads are the only stages that the faster clock breaks by construction (section Memory clock lead). With
+ideal clocks at placement the read stages missed by 1.24 ns (banks), 1.13 ns (connection table) and 0.95 ns (leaf
+tables), and every other path met 6.43 ns within 0.15 ns before repair (run 20). The other budgets at 6.43 ns, from
+the routed trial of run 20 at slow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Budget and figure
+   * - Crossbar request and return
+     - 6.17 ns after uncertainty for up to 2.6 mm and a 4-to-1 or 8-to-1 multiplexer; both ends sit on the register
+       tree. Each bank's worst request and return slack is in the per-bank table of the grade.
+   * - Frame arbiter
+     - The priority pointer moves every cycle and the grant is registered, so the arbiter's 32-queue round robin is one
+       stage of its own; it is not among the paths within 0.25 ns of the period.
+   * - Counters
+     - The thirteen 32-bit counters of ``mgmt_counters`` step through a 31-stage carry chain, the longest of them
+       ``cnt_cells_marked``'s. After clock tree and repair the worst counter path had +0.25 ns at slow.
+   * - Clock-domain FIFOs
+     - The core reads the ingress FIFO and writes the egress FIFO at up to one word a cycle, 155.52 M words/s against
+       the buses' 100 M words/s. The write side of the egress FIFO sees the read pointer two fabric cycles late through
+       its synchronizer, so it stops early and never overruns, and egress backpressure reaches the scheduler through
+       the same full flag. Every path between the two clocks is held under 6.0 ns, below both core periods, so a Gray
+       pointer's bits never arrive a core cycle apart.
+   * - Egress window
+     - On the fabric clock alone, and unchanged from release 1.1.
+
+The connection table read does not gain a cycle, so the ingress pipeline and its protocol model are unchanged.
+
+Utilization on the kept outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die stays at 2,887 um (8,334,769 um\ :sup:`2`) and the core at 2,153.76 x 2,154.60 um, 4.6405 mm\ :sup:`2`, as
+release 1.1 and the locked die area require. At 56% that core holds 1.0884 mm\ :sup:`2` of cells with the macros'
+1.5104 mm\ :sup:`2`. Cells added for speed (the memory tree and its delay cells, repair at the faster clock) and the
+marking logic raise utilization above the 56% that sized the die, up to the floorplan check's bound of 59%
+(1.2276 mm\ :sup:`2` of cells). This is a stated departure from the specification's 56%, and its figure is given in
+the run records and the README. Area is recovered where the paths allow: the repair after the clock tree and at global
+route sizes cells only on paths that miss.
 
 Verification
 ------------
@@ -684,7 +739,7 @@ document. Each finding of the design review has a test or run, named in the desi
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``65bf1cd``, the RTL of the routed chip of run 5 and of the first whole sign-off (run 6).
+Release 1.1's RTL was frozen at commit ``65bf1cd``, the RTL of the routed chip of run 5 and of the first whole sign-off (run 6).
 From then on a change to ``rtl/`` must give its reason in the commit message: a sign-off or flow report, a design
 review finding, or a failing test. A change is followed by the bench, the mutant and coverage checks, the equivalence
 proof and a new layout.
