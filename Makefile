@@ -334,7 +334,7 @@ LATENCY_RUN ?= test=latency,workload:marking
 verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 
 .PHONY: signoff signoff-checks
-signoff: gds
+signoff: gds eco
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_OUT_116))
 	@failed=; \
 	$(call timed,signoff_155) signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
