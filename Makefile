@@ -372,7 +372,8 @@ H := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_COMPARED := slow fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_116 shift
+export HANDOFF_SLOW_GRADE_PERIOD := 8.5734
 HANDOFF_OPTIMISM := 0.01
 HANDOFF_CASES := $(CHECKS)/cases/$(notdir $(H))
 HANDOFF_BOND_PAD := bondpad_70x70
@@ -407,7 +408,7 @@ $(H)/gds.passed: $(H)/$(TOP).gds $(H)/$(TOP).lef checks/handoff_gds.py
 # abstract, netlists and constraints of both modes
 INPUTS_handoff_views = flow/handoff.tcl flow/scenes.tcl flow/setup.tcl $(HANDOFF_FINAL)/$(TOP).odb $(SDC_FUNC) \
   $(SDC_SHIFT) $(SDC_SOURCED) $(KIT_VIEWS) tools/tools.mk
-SETTINGS_handoff_views = $(FILL_CELLS) $(HANDOFF_FINAL)
+SETTINGS_handoff_views = $(FILL_CELLS) $(HANDOFF_FINAL) $(HANDOFF_SLOW_GRADE_PERIOD)
 $(H)/views.hash: $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_FINAL)/$(TOP).odb
 $(H)/$(TOP).lef: $(H)/views.hash
 	$(call handoff_timed,views) $(call handoff_run,flow/handoff.tcl,$(H)/views)

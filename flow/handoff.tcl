@@ -15,4 +15,11 @@ propagate_clocks
 foreach mode {func shift} {
     write_sdc -mode $mode $handoff/${top}_$mode.sdc
 }
-puts "handoff: abstract, netlists and the constraints of both modes written to $handoff"
+
+# the 116.64 MHz grade's functional constraints, the same file at that grade's period
+set ::env(CORE_PERIOD) $::env(HANDOFF_SLOW_GRADE_PERIOD)
+read_sdc -mode func $::env(SDC_FILE)
+set_mode func
+set_propagated_clock [all_clocks]
+write_sdc -mode func $handoff/${top}_func_116.sdc
+puts "handoff: abstract, netlists and the constraints of both modes and both grades written to $handoff"
