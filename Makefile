@@ -139,10 +139,12 @@ export MACRO_CLOCK_GATE := sg13g2_slgcp_1
 export ROOT_DELAY_CELL := sg13g2_dlygate4sd1_1
 export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
+export PORT_SKEW_AIM := 0.3
 export HOLD_MARGIN := 0.1
 export ELECTRICAL_MARGIN := 25
 export ECO_ELECTRICAL_MARGIN := 15
 export ECO_HOLD_MARGIN := 0.05
+export ECO_SETUP_MARGIN := 0.05
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 30
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -152,10 +154,10 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(HOLD_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(PORT_SKEW_AIM) $(HOLD_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
-$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 
 # final DEF, netlist and GDS (seal ring, bond pads, metal fill)
 INPUTS_12_finish = flow/finish.tcl flow/setup.tcl flow/stream_gds.py flow/fill.py $(B)/11_eco.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk

@@ -42,16 +42,36 @@ propagate_clocks
 place_settings
 set block [ord::get_db_block]
 
-# slew, load and hold on the extracted wires: sign-off's maximum RC at slow reads about a tenth above this
-# extraction, and its hold checks take 5% OCV
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/11_eco.before.spef
-read_spef $build/11_eco.before.spef
+# The kit's extraction rules are nominal only, and sign-off takes the wire capacitance times 1.12 at slow and 0.88
+# at fast. Each corner's scenes read the extracted wires so scaled, written as the SPEF's capacitance unit. On
+# nominal wires a return path read +0.33 ns here and -0.13 ns at sign-off, through weak cells on long wires (run 21).
+proc read_corner_wires {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::build/$name.spef
+    set file [open $::build/$name.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+            error "eco: $name.spef has no line '*C_UNIT 1 PF'"
+        }
+        set file [open $::build/${name}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        foreach mode {func shift} {
+            read_spef -corner ${mode}_$corner $::build/${name}_$corner.spef
+        }
+    }
+}
+
+# setup, slew, load and hold on the extracted wires
+read_corner_wires 11_eco.before
 
 set margin $::env(ECO_ELECTRICAL_MARGIN)
 set report_file $build/11_eco.rpt
 set report [open $report_file w]
-puts $report "slew and load margin: $margin %, hold margin: $::env(ECO_HOLD_MARGIN) ns"
+puts $report "slew and load margin: $margin %, setup margin: $::env(ECO_SETUP_MARGIN) ns, hold margin: $::env(ECO_HOLD_MARGIN) ns"
 puts $report "[slack_table {routed, extracted}]"
 
 # cells and wired nets as routed
@@ -69,6 +89,7 @@ foreach net [$block getNets] {
 report_check_types -max_slew -max_capacitance -violators > $build/11_eco.electrical_before.rpt
 global_route -start_incremental
 repair_design -slew_margin $margin -cap_margin $margin -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set repaired [dict size [changed_cells $before]]
 puts $report "cells changed by repair: $repaired"
@@ -156,10 +177,8 @@ flush $report
 check_routed eco
 
 # slack on the wires as they now are
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/11_eco.after.spef
-read_spef $build/11_eco.after.spef
-puts $report "[slack_table {after the ECO, extracted}]"
+read_corner_wires 11_eco.after
+puts $report "[slack_table {after the ECO, extracted, capacitance scaled by corner}]"
 
 # the router's own checker and antennas on the result, whether or not anything changed
 drt::check_drc -output_file $build/11_eco.check.rpt
