@@ -357,6 +357,74 @@ dict for {iterm info} $early_sinks {
 }
 puts $report ""
 
+# Port registers of the fabric clock must lie within 0.5 ns of their mean arrival. The tree builder left the egress
+# output registers 0.53 ns late at sign-off (run 21), behind small tree cells on long wires, so the weak cells on
+# the clock path of every port register more than PORT_SKEW_AIM late are made larger, before the forwarded clock
+# is taken from beside them.
+proc port_registers {clock_name} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![get_property $port is_clock]} {
+            lappend inputs $port
+        }
+    }
+    set registers {}
+    foreach path [concat [find_timing_paths -scenes func_slow -from $inputs -group_path_count 100000 -endpoint_path_count 1] \
+                      [find_timing_paths -scenes func_slow -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1]] {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL"} {
+                continue
+            }
+            set clock [clock_input [$db_pin getInst]]
+            if {$clock ne "NULL" && [lsearch -exact $registers $clock] < 0
+                    && $clock_name in [lmap clock_object [get_property [sta_pin $clock] clocks] {get_property $clock_object name}]} {
+                lappend registers $clock
+            }
+        }
+    }
+    return $registers
+}
+
+set registers [port_registers fab_clk]
+if {[llength $registers] == 0} {
+    error "cts: no port register of fab_clk found"
+}
+set mean [lindex [mean_arrival $registers] 0]
+set worst_before [expr {[tcl::mathfunc::max {*}[lmap register $registers {latency $register}]] - $mean}]
+set upsized {}
+foreach register $registers {
+    if {[latency $register] - $mean <= $::env(PORT_SKEW_AIM)} {
+        continue
+    }
+    set net [$register getNet]
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
+            replace_cell [get_cells [$inst getName]] sg13g2_${kind}_8
+            lappend upsized "[$inst getName] $master"
+        } elseif {![tree_cell $inst] && [$inst findITerm GCLK] eq "NULL"} {
+            break
+        }
+        set input [clock_input $inst]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+}
+estimate_parasitics -placement
+set arrivals [lmap register $registers {latency $register}]
+set mean_after [lindex [mean_arrival $registers] 0]
+puts $report [format "fabric port registers: %d, worst beyond the mean %.3f ns before, %.3f ns after %d cells were made larger" \
+    [llength $registers] $worst_before \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - $mean_after}] [llength [lsort -unique $upsized]]]
+
 # Each forwarded clock goes back on its own branch, on the net through buffers below its former driver whose
 # arrival is nearest to the given time ahead of its launching registers. A net with a full fanout is passed over,
 # and no clock gate is crossed.
