@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] clock_paths.tcl]
 
 read_db $build/8_place.odb
 read_scenes {slow fast}
@@ -6,27 +7,6 @@ place_settings
 set block [ord::get_db_block]
 set report_file $build/9_cts.rpt
 set report [open $report_file w]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc sta_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc latency {iterm} {
-    return [get_property [sta_pin $iterm] arrival_max_rise]
-}
-
-proc fast_latency {iterm} {
-    return [get_property [sta_pin $iterm] arrival_min_rise]
-}
 
 # The tap's buffer was sized for the branch that it had, and now also drives the wire to the sink: a small one
 # gave bank 0 a 1.17 ns clock slew at slow, which made its registers late and their scan inputs miss hold.
@@ -39,29 +19,6 @@ proc upsize_tap {net} {
             replace_cell [get_cells [$tap_inst getName]] $::env(EARLY_SINK_BUFFER)
         }
     }
-}
-
-proc tree_cell {inst} {
-    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
-}
-
-# clock input of a buffer, inverter or clock gate
-proc clock_input {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs $iterm
-        }
-    }
-    if {[llength $inputs] == 1} {
-        return [lindex $inputs 0]
-    }
-    foreach iterm $inputs {
-        if {[get_property [sta_pin $iterm] is_clock]} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 # nets from a register's clock pin up to the given net, top first; empty if the register is not under it
@@ -127,17 +84,6 @@ proc planned_lead {inst_name} {
         }
     }
     error "cts: MACRO_CLOCK_EARLY gives no lead for $inst_name"
-}
-
-# mean clock arrival at the given pins at the slow and the fast corner
-proc mean_arrival {iterms} {
-    set slow 0.0
-    set fast 0.0
-    foreach iterm $iterms {
-        set slow [expr {$slow + [latency $iterm]}]
-        set fast [expr {$fast + [fast_latency $iterm]}]
-    }
-    return [list [expr {$slow / [llength $iterms]}] [expr {$fast / [llength $iterms]}]]
 }
 
 # output ports timed against the clock forwarded on the given port
@@ -357,73 +303,9 @@ dict for {iterm info} $early_sinks {
 }
 puts $report ""
 
-# Port registers of the fabric clock must lie within 0.5 ns of their mean arrival. The tree builder left the egress
-# output registers 0.53 ns late at sign-off (run 21), behind small tree cells on long wires, so the weak cells on
-# the clock path of every port register more than PORT_SKEW_AIM late are made larger, before the forwarded clock
-# is taken from beside them.
-proc port_registers {clock_name} {
-    set inputs {}
-    foreach port [all_inputs] {
-        if {![get_property $port is_clock]} {
-            lappend inputs $port
-        }
-    }
-    set registers {}
-    foreach path [concat [find_timing_paths -scenes func_slow -from $inputs -group_path_count 100000 -endpoint_path_count 1] \
-                      [find_timing_paths -scenes func_slow -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1]] {
-        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-            set db_pin [sta::sta_to_db_pin $pin]
-            if {$db_pin eq "NULL"} {
-                continue
-            }
-            set clock [clock_input [$db_pin getInst]]
-            if {$clock ne "NULL" && [lsearch -exact $registers $clock] < 0
-                    && $clock_name in [lmap clock_object [get_property [sta_pin $clock] clocks] {get_property $clock_object name}]} {
-                lappend registers $clock
-            }
-        }
-    }
-    return $registers
-}
-
-set registers [port_registers fab_clk]
-if {[llength $registers] == 0} {
-    error "cts: no port register of fab_clk found"
-}
-set mean [lindex [mean_arrival $registers] 0]
-set worst_before [expr {[tcl::mathfunc::max {*}[lmap register $registers {latency $register}]] - $mean}]
-set upsized {}
-foreach register $registers {
-    if {[latency $register] - $mean <= $::env(PORT_SKEW_AIM)} {
-        continue
-    }
-    set net [$register getNet]
-    while 1 {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
-            replace_cell [get_cells [$inst getName]] sg13g2_${kind}_8
-            lappend upsized "[$inst getName] $master"
-        } elseif {![tree_cell $inst] && [$inst findITerm GCLK] eq "NULL"} {
-            break
-        }
-        set input [clock_input $inst]
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-}
+# fabric port registers within the port skew bound
+puts $report [balance_port_registers fab_clk $::env(PORT_SKEW_AIM)]
 estimate_parasitics -placement
-set arrivals [lmap register $registers {latency $register}]
-set mean_after [lindex [mean_arrival $registers] 0]
-puts $report [format "fabric port registers: %d, worst beyond the mean %.3f ns before, %.3f ns after %d cells were made larger" \
-    [llength $registers] $worst_before \
-    [expr {[tcl::mathfunc::max {*}$arrivals] - $mean_after}] [llength [lsort -unique $upsized]]]
 
 # Each forwarded clock goes back on its own branch, on the net through buffers below its former driver whose
 # arrival is nearest to the given time ahead of its launching registers. A net with a full fanout is passed over,

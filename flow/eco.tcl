@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] unrouted.tcl]
+source [file join [file dirname [info script]] clock_paths.tcl]
 
 # master, place and signal nets of a cell
 proc cell_state {inst} {
@@ -88,6 +89,10 @@ foreach net [$block getNets] {
 
 report_check_types -max_slew -max_capacitance -violators > $build/11_eco.electrical_before.rpt
 global_route -start_incremental
+
+# fabric port registers within the port skew bound, on the extracted wires
+set_scene func_slow
+puts $report [balance_port_registers fab_clk $::env(PORT_SKEW_AIM)]
 repair_design -slew_margin $margin -cap_margin $margin -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
