@@ -260,3 +260,103 @@ gates, which are open for every load of the new registers; the new path's timing
 the egress FIFO's header bit in the review's timing of the first trial); the chains, all new registers beside
 core-domain registers; the existing counters, whose resynthesized gating differs but whose logic the patch keeps,
 proved equal; ``CTRL_READ``, the ``CTRL_WRITE`` reply and ``CNT_READ`` 13 to 15; and early discard, unchanged.
+
+Release 2.0: the 155.52 MHz grade
+---------------------------------
+
+The job's targets were reviewed against the requirements and the run records before the plan's change, and the change
+(*Sungari-RME design plan*, sections Memory clock lead and Release 2.0) was reviewed again, with concrete cases at
+6.43 ns worked at slow and fast on the routed trial of run 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The bench drives 14-word cells on the 100 MHz buses, 140 ns a cell; at 6.43 ns it gives about 22.7 cycles a
+       cell against a bound of 20 cycles, whatever the design.
+     - high
+     - The 155.52 MHz grade's bound is in time: at most 171.46 ns a cell and a copy. The 116.64 MHz grade keeps 20
+       cycles.
+     - bench at both periods: 22.68 and 22.56 cycles at 6.43 ns (145.8 and 145.1 ns), 17.08 and 17.04 at 8.5734 ns
+   * - G2
+     - With ideal clocks every read stage at slow is 6.43 - 0.26 - 6.89 - 0.31 = -1.03 ns before wire, which no
+       four-cycle RTL can clear, so the placement gate could not be judged.
+     - high
+     - The trial modelled the lead as clock latency on the memory pins, then ran through the clock tree.
+     - run 20, trials b to g
+   * - G3
+     - The flow aimed the memory clocks 0.8 ns early, never across a clock gate; the connection table got 0.38 ns in
+       release 1.1, and at 6.43 ns its read would miss by 0.65 ns and a bank's by 0.31 ns.
+     - high
+     - Each memory has its own gate on the free clock, a tree of its own, and delay cells at the register tree's root
+       until each has its planned lead (1.6, 1.55 and 1.45 ns at slow); the connection table read gains no cycle.
+     - the clock tree stage's lead table and the routed read slack (runs 20 to 23)
+   * - G4
+     - At 56.00% of the kept core, any cell added for speed lifts utilization above the 56% that sized the die.
+     - medium
+     - The die and core stay; utilization is reported against 56% up to the floorplan check's 59%, as a stated
+       departure.
+     - ``check-floorplan`` and the routed utilization (run 23)
+   * - G5
+     - With the mutant draw's seed 6 the reset run fails with no mutant on; 200 ``egr_clk`` rises in 200 ``ing_clk``
+       cycles mean the shift-mode clock multiplexer passed ``ing_clk``.
+     - low
+     - Diagnosed at the multiplexer's select in the check's reading: the fault is in the simulation of the check's
+       mutant netlist, not in the RTL (run 23 record). No pending row, since the default draw passes.
+     - the mutant check with seeds 6, 2 and 13 on the release 2.0 RTL (run 23)
+   * - G6
+     - The lock check fails every landing until the fold of release 1.2 and the new limits file are in.
+     - low
+     - The first landing holds both; releases 1.1 and 1.2 keep their records (runs 14, 15, 18 and 19).
+     - ``signoff lock`` in CI
+   * - S1
+     - In shift mode the clock multiplexer's core clock input sits behind the delay cells at the register tree's
+       root, so the scan clock reaches the ingress capture registers 1.15 ns later at slow (0.48 ns at fast); the plan
+       said no port budget moves. Shift hold at slow binds on every ingress pin, and hold repair puts two to seven
+       delay cells on each.
+     - medium
+     - The plan states the move and its cost; every path still meets, the worst functional setup through those cells
+       being +0.58 ns.
+     - shift and func timing of the ingress pins in the routed trial (run 20) and at sign-off (run 23)
+   * - S2
+     - The farthest banks' return stage is far tighter than the plan's 3.3 ns: bank 4's path to ``egr_sched`` takes
+       4.85 ns through an ``a22oi_1`` and a ``nand4_1`` on long wires, +0.57 ns on nominal wires; at sign-off, with
+       the wires scaled by 1.12, it failed by 0.13 ns (run 21).
+     - medium
+     - The routing ECO stage times each corner on sign-off's scaled wires and repairs setup there; the plan gives the
+       figure.
+     - sign-off slack (run 23) and the per-bank table at 6.43 ns
+   * - S3
+     - The leaf tables' lead was planned on a read 0.1 ns faster than the 512x64's, where the kit gives 0.035 ns; the
+       derate on a lead measured from late arrivals takes about 0.32 ns, not 0.23 ns; and the shared leaf gate drives
+       two buffers over 420 um, so the leaf reads are the tightest of the chip (+0.335 ns).
+     - medium
+     - The plan's figures are corrected. The leaf tables keep one gate: their reads meet at sign-off, and a gate for
+       each is left for a later change.
+     - routed leaf read slack and the lead table (runs 20 and 23)
+   * - S4
+     - The plan's input budgets used a setup of 0.39 ns for every memory pin (``A_ADDR`` has -0.58 ns) and said the
+       bank inputs use about 0.6 ns, where ``input_valid`` reaches ``A_MEN`` in 2.34 ns.
+     - low
+     - The plan gives the kit's setups and the routed path delays.
+     - routed input-stage slack, +0.71 ns or more (run 20)
+   * - S5
+     - Wording: both macros read in 6.38 to 6.56 ns; the delay cells step 0.4 ns; the bank gate is enabled one stage
+       ahead; the worst counter is ``cnt_cells_marked``'s at +0.25 ns; the egress FIFO sees the read pointer two
+       fabric cycles late.
+     - low
+     - Corrected: 6.42 to 6.56 and 6.38 to 6.52 ns; 0.19 to 0.30 ns; enabled by ``input_valid``; +0.39 ns after the
+       tree and +0.64 ns routed (``cnt_cells_sent``); synchronized on the core clock.
+     - the plan
+
+The second review also worked these cases without finding a fault: every memory's read at slow (+0.33 to +0.67 ns)
+and hold at fast (+1.36 to +1.51 ns); memory input hold at fast (+0.40 to +0.67 ns); the memory gates' enables (+0.93
+ns or more at slow, hold +1.06 ns or more at fast, latch-based gates so no glitch); ``rst_n`` and the clock-domain
+crossings, whose bounds ignore clock latency; the request stage (+1.16 to +1.48 ns); the frame arbiter (+3.17 ns);
+the scan chains through the new gates; the FIFOs with the faster core; throughput in time; die and core.

@@ -448,8 +448,8 @@ Timing budgets
 SRAM read stage
 ~~~~~~~~~~~~~~~
 
-Clock to ``A_DOUT`` is 6.38 to 6.56 ns at the slow corner (6.70 to 6.89 ns with the 5% derate) and 2.30 to 2.41 ns at
-the fast corner, for both memory sizes. With the 0.26 ns uncertainty and a scan flop's setup of about 0.32 ns, the read
+Clock to ``A_DOUT`` is 6.42 to 6.56 ns at the slow corner for the 512x64 macro and 6.38 to 6.52 ns for the 512x32
+macro (6.70 to 6.89 ns with the 5% derate), and 2.30 to 2.41 ns at the fast corner. With the 0.26 ns uncertainty and a scan flop's setup of about 0.32 ns, the read
 stage needs 7.47 ns at slow, more than the 6.43 ns period of the 155.52 MHz grade and 1.1 ns short of the 8.5734 ns
 of the 116.64 MHz grade. The read is still one cycle, from the memory's clock edge to the output register, so that
 every bank reads in four cycles: the memory's clock leads the registers round it (below), and each output register
@@ -459,36 +459,50 @@ too.
 Memory clock lead
 ~~~~~~~~~~~~~~~~~
 
-Each memory has a clock gate of its own on the free core clock (``u_ram_gate`` of each bank, enabled by the bank's
-request valid one stage ahead, and ``u_conn_table_ram_gate`` and ``u_repl_ram_gate`` in ``clk_rst``, with the enables
-of their units' gates). The gates stand beside their memories' clock pins and are fed by a tree of their own, which
-leaves the clock's root through one buffer, while delay cells at the root of the register tree hold every register
-back. The lead of a memory is the mean clock arrival of the registers that launch into it and capture its read, less
+Each memory has a clock gate on the free core clock: ``u_ram_gate`` of each bank, enabled by ``input_valid`` of the
+bank (the registered request valid that also drives ``A_MEN``), and ``u_conn_table_ram_gate`` and ``u_repl_ram_gate``
+in ``clk_rst``, with the enables of their units' gates. The two leaf tables share ``u_repl_ram_gate``, which stands
+between them and drives a buffer at each clock pin; the other gates stand beside their memories' clock pins. The gates
+are fed by a tree of their own, which leaves the clock's root through one buffer, while delay cells at the root of the
+register tree hold every register back. The lead of a memory is the mean clock arrival of the registers that launch into it and capture its read, less
 the arrival at its ``A_CLK`` pin. The clock tree stage adds delay cells until every memory has its planned lead at
-slow, and reports each memory's lead at slow and fast. The delay cells come in steps of about 0.4 ns at slow, so the
-leads come out up to that much above the plan.
+slow, and reports each memory's lead at slow and fast. The delay cells come in steps of 0.19 to 0.30 ns at slow, so
+the leads come out up to that much above the plan.
 
-The read needs a lead L at slow of at least 6.89 + 0.32 + 0.26 - 6.43 = 1.04 ns for the bank and connection table
-macros, plus the derate on the two clock paths after they part: 5% of about 1.4 ns to the memory and 3.3 ns to the
-registers, 0.23 ns, so 1.27 ns. The planned leads (``MACRO_CLOCK_EARLY``) are 1.6 ns for the banks, 1.55 ns for the
-connection table and 1.45 ns for the leaf tables, whose smaller macro reads 0.1 ns sooner, which leaves about 0.3 ns
-for wire and skew within a memory's registers. The same lead is taken from the input stage. The bank input registers
-sit at the pins, with a budget of 6.43 - 1.6 - 0.26 - 0.39 = 4.18 ns (0.39 ns the worst memory input setup), of which
-they use about 0.6 ns. The connection table's inputs come through its port's choice between write-back, lookup and
-management (``ram_enable``, ``ram_addr``), with 4.23 ns, and the leaf tables' through ``repl``'s choice between walker
-and management, with 4.33 ns.
+The read needs a lead L at slow of at least 6.89 + 0.32 + 0.26 - 6.43 = 1.04 ns for the 512x64 macros, plus the
+derate on the two clock paths after they part. The lead is measured from late arrivals on both sides, so the 5% on
+both paths (about 1.5 ns to the memory and 3.3 ns to the registers) takes about 0.32 ns of it, and the read needs
+about 1.36 ns as measured. The planned leads (``MACRO_CLOCK_EARLY``) are 1.6 ns for the banks, 1.55 ns for the
+connection table and 1.45 ns for the leaf tables, whose macro reads only 0.035 ns sooner; with the leads as built
+(1.59 to 1.85 ns, run 20) about 0.24 ns (banks), 0.19 ns (connection table) and 0.12 ns (leaf tables) are left for
+the output wire and the skew among a memory's registers. The leaf tables are the tightest reads of the chip, because
+their shared gate drives two buffers over about 420 um and their pins arrive 0.25 ns after the banks'.
+
+The same lead is taken from the input stage, whose budget is the period less the lead, the uncertainty and the
+memory's setup, which is 0.39 ns for ``A_MEN`` and negative for ``A_ADDR`` (-0.58 ns) in the kit. The bank inputs come
+from the bank input registers beside the pins; ``input_valid`` also drives the gate, the read tag and the crossbar's
+activity, and reaches ``A_MEN`` in up to 2.3 ns. The connection table's inputs come through its port's choice between
+write-back, lookup and management (``ram_enable``, ``ram_addr``), about 4.0 ns from ``engine_conn`` to ``A_ADDR``, and
+the leaf tables' through ``repl``'s choice between walker and management. The routed trial met each input stage
+with +0.71 ns or more (run 20).
 
 The lead comes to about 0.65 ns at fast for 1.8 ns at slow, since the delay cells at the register tree's root slow
-down more from fast to slow than the memory tree's buffers. At fast it helps the memory inputs, whose hold is about 0.45 ns against
+down more from fast to slow than the memory tree's buffers (each cell 0.19 to 0.30 ns at slow, 0.08 to 0.13 ns at
+fast). At fast it helps the memory inputs, whose hold is about 0.45 ns against
 0.2 to 0.4 ns from the bank input registers, and it costs the output registers' hold, which has 0.95 x 2.30 - 0.7 -
 0.05 = 1.4 ns. The gate of each memory is checked like any clock gate: its enable comes from a register of the unit and
 has the period less the lead and the gate's own delay, about 4 ns.
 
-Holding the registers back costs no data path, because every register of the core clock is behind the same delay
-cells. The return stage, from a bank output register through the requester's 8-to-1 multiplexer to its return
-register, has both ends on the register tree, so it keeps the slack that it had without the lead. The ports of the
-core clock are asynchronous (``rst_n``), and the fabric clock has a tree of its own, so no port budget moves. In shift
-mode the same tree carries the scan clock, and the chains are timed and repaired on it.
+Holding the registers back costs no data path in the functional mode, because every register of the core clock is
+behind the same delay cells. The return stage, from a bank output register through the requester's 8-to-1 multiplexer
+to its return register, has both ends on the register tree, so it keeps the slack that it had without the lead; a
+bank's read and return stages still trade one for one through its output register's clock. The functional ports of
+the core clock are asynchronous (``rst_n``, bounded with ``-ignore_clock_latency``), and the fabric clock has a tree
+of its own, so no functional port budget moves. In shift mode the clock multiplexer gives the fabric registers the
+core clock from behind the delay cells, so the scan clock reaches the ingress capture registers about 1.15 ns later at
+slow and 0.48 ns later at fast than the fabric clock does in the functional mode. Shift-mode hold at slow then binds
+on every ingress pin, and hold repair adds two to seven delay cells on each; the longest such pin,
+``ing_data[0]`` into ``ing_ready``'s scan input, keeps +0.58 ns of functional setup at slow (run 20).
 
 No multicycle path is used. A four-cycle read is registered at each edge, so the bench's read latency figure (4 on
 every bank) stands for the pipeline, and the per-bank table gives each stage's slack from the routed design.
@@ -526,6 +540,12 @@ L at least 0.85 ns and the slow hold side at most 3.5 ns. Delay cells on that on
 at slow, so the two sides balance at 1.3 ns (fast) and 3.0 ns (slow), with about 0.45 ns to spare on each. The clock
 tree stage takes the forwarded clock from the branch nearest the launching registers and adds delay cells ahead of the
 inverter until the window is centred, so no delay is added to the 34 data bits.
+
+The port registers of the fabric clock (the ingress capture and egress output registers) must lie within 0.5 ns of
+their mean clock arrival. The egress output registers sit behind ``egr_tx``'s gate, six tree levels deep, and on the
+extracted wires came 0.52 to 0.55 ns after the mean (runs 21 and 22). The clock tree stage and the routing ECO stage
+therefore make the weak tree cells on the clock path of each port register more than 0.15 ns after the mean larger,
+and keep them from later repair.
 
 Repair margins and the routing ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,17 +719,21 @@ the routed trial of run 20 at slow:
      - Budget and figure
    * - Crossbar request and return
      - 6.17 ns after uncertainty for up to 2.6 mm and a 4-to-1 or 8-to-1 multiplexer; both ends sit on the register
-       tree. Each bank's worst request and return slack is in the per-bank table of the grade.
+       tree. The request stage has +1.16 to +1.48 ns. The return stage of the banks farthest from the egress
+       scheduler is tighter than the 3.3 ns estimate: bank 4's data path to ``egr_sched`` takes 4.85 ns through the
+       first level of the return multiplexer on long wires, +0.57 ns on nominal wires (run 20), and it failed
+       sign-off at slow by 0.13 ns until the routing ECO stage repaired setup on sign-off's wire scaling (run 21).
+       Each bank's worst request and return slack is in the per-bank table of the grade.
    * - Frame arbiter
      - The priority pointer moves every cycle and the grant is registered, so the arbiter's 32-queue round robin is one
-       stage of its own; it is not among the paths within 0.25 ns of the period.
+       stage of its own, with +3.17 ns at slow.
    * - Counters
-     - The thirteen 32-bit counters of ``mgmt_counters`` step through a 31-stage carry chain, the longest of them
-       ``cnt_cells_marked``'s. After clock tree and repair the worst counter path had +0.25 ns at slow.
+     - The thirteen 32-bit counters of ``mgmt_counters`` step through a 31-stage carry chain. After the clock tree and
+       repair the worst counter path had +0.39 ns at slow, and routed +0.64 ns (``cnt_cells_sent``'s counter).
    * - Clock-domain FIFOs
      - The core reads the ingress FIFO and writes the egress FIFO at up to one word a cycle, 155.52 M words/s against
-       the buses' 100 M words/s. The write side of the egress FIFO sees the read pointer two fabric cycles late through
-       its synchronizer, so it stops early and never overruns, and egress backpressure reaches the scheduler through
+       the buses' 100 M words/s. The write side of the egress FIFO sees the read pointer late through its synchronizer on
+       the core clock, so it stops early and never overruns, and egress backpressure reaches the scheduler through
        the same full flag. Every path between the two clocks is held under 6.0 ns, below both core periods, so a Gray
        pointer's bits never arrive a core cycle apart.
    * - Egress window
