@@ -544,7 +544,7 @@ inverter until the window is centred, so no delay is added to the 34 data bits.
 The port registers of the fabric clock (the ingress capture and egress output registers) must lie within 0.5 ns of
 their mean clock arrival. The egress output registers sit behind ``egr_tx``'s gate, six tree levels deep, and on the
 extracted wires came 0.52 to 0.55 ns after the mean (runs 21 and 22). The clock tree stage and the routing ECO stage
-therefore make the weak tree cells on the clock path of each port register more than 0.15 ns after the mean larger,
+therefore make the weak tree cells on the clock path of each port register more than 0.1 ns after the mean larger,
 and keep them from later repair.
 
 Repair margins and the routing ECO

@@ -56,8 +56,8 @@ proc mean_arrival {iterms} {
 # Port registers of the fabric clock must lie within 0.5 ns of their mean arrival. The tree builder left the egress
 # output registers 0.53 ns late at sign-off (run 21), behind small tree cells on long wires, so the weak cells on
 # the clock path of every port register more than PORT_SKEW_AIM late are made larger, in the clock
-# tree stage and again in the routing ECO stage on the extracted wires. The mean is that of every register of the
-# clock, as sign-off takes it. The caller times the design again afterwards.
+# tree stage and again in the routing ECO stage on the extracted wires. The mean is that of the port registers, as
+# sign-off takes it. The caller times the design again afterwards.
 proc port_registers {clock_name} {
     set inputs {}
     foreach port [all_inputs] {
@@ -88,19 +88,16 @@ proc balance_port_registers {clock_name aim} {
     if {[llength $registers] == 0} {
         error "no port register of $clock_name found"
     }
-    set sinks {}
-    foreach pin [all_registers -clock_pins] {
-        if {$clock_name in [lmap clock_object [get_property $pin clocks] {get_property $clock_object name}]} {
-            lappend sinks [sta::sta_to_db_pin $pin]
+    set mean [lindex [mean_arrival $registers] 0]
+    set worst_before [expr {[tcl::mathfunc::max {*}[lmap register $registers {latency $register}]] - $mean}]
+    set late {}
+    foreach register $registers {
+        if {[latency $register] - $mean > $aim} {
+            lappend late $register
         }
     }
-    set mean [lindex [mean_arrival $sinks] 0]
-    set worst_before [expr {[tcl::mathfunc::max {*}[lmap register $registers {latency $register}]] - $mean}]
     set upsized {}
-    foreach register $registers {
-        if {[latency $register] - $mean <= $aim} {
-            continue
-        }
+    foreach register $late {
         set net [$register getNet]
         while 1 {
             set driver [driver_of $net]
@@ -108,23 +105,30 @@ proc balance_port_registers {clock_name aim} {
                 break
             }
             set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
-                replace_cell [get_cells [$inst getName]] sg13g2_${kind}_8
-                lappend upsized "[$inst getName] $master"
-            } elseif {![tree_cell $inst] && [$inst findITerm GCLK] eq "NULL"} {
-                break
-            }
             set input [clock_input $inst]
             if {$input eq "NULL"} {
+                break
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+                # the cell behind a clock gate keeps its size, since a larger one slows the gate more than itself
+                set feeder [driver_of [$input getNet]]
+                set behind_gate [expr {$feeder ne "NULL" && [[$feeder getInst] findITerm GCLK] ne "NULL"}]
+                if {$size <= 4 && !$behind_gate} {
+                    replace_cell [get_cells [$inst getName]] sg13g2_${kind}_8
+                    lappend upsized [$inst getName]
+                }
+                # later repair sized such cells back down
+                set_dont_touch [get_cells [$inst getName]]
+            } elseif {[$inst findITerm GCLK] eq "NULL"} {
                 break
             }
             set net [$input getNet]
         }
     }
     set arrivals [lmap register $registers {latency $register}]
-    set mean_after [lindex [mean_arrival $sinks] 0]
-    return [format "$clock_name port registers: %d, worst beyond the mean %.3f ns before, %.3f ns after %d cells were made larger" \
-        [llength $registers] $worst_before \
+    set mean_after [lindex [mean_arrival $registers] 0]
+    return [format "$clock_name port registers: %d, %d more than %.2f ns after the mean, the worst %.3f ns before and %.3f ns after %d cells were made larger" \
+        [llength $registers] [llength $late] $aim $worst_before \
         [expr {[tcl::mathfunc::max {*}$arrivals] - $mean_after}] [llength [lsort -unique $upsized]]]
 }
