@@ -2,7 +2,8 @@ Sungari-RME integration notes
 =============================
 
 Sungari-RME sits between the switch fabric and the egress traffic manager of an OC-48 ATM line card. The board gives
-it a core clock of 116.64 MHz, a chip reset and two supplies (1.2 V core, 3.3 V I/O). The fabric sends its clock with
+it a core clock of 155.52 MHz or 116.64 MHz, by speed grade, a chip reset and two supplies (1.2 V core, 3.3 V
+I/O). The fabric sends its clock with
 the ingress bus, and the chip forwards that clock with the egress bus. The chip is configured by management cells on
 the ingress bus, so it needs no processor interface.
 
@@ -24,8 +25,9 @@ Clocks
      - Source and relation
    * - ``core_clk``
      - in
-     - 116.64 MHz (8.5734 ns)
-     - Board oscillator. Clocks the core. In shift mode it is also the scan clock.
+     - 155.52 MHz (6.4300 ns) or 116.64 MHz (8.5734 ns), by grade
+     - The line card's 155.52 MHz SONET reference, or a board oscillator for the 116.64 MHz grade. Clocks the core.
+       In shift mode it is also the scan clock.
    * - ``ing_clk``
      - in
      - 100 MHz (10.0 ns)
@@ -38,7 +40,9 @@ Clocks
        ``ing_clk`` runs.
 
 ``core_clk`` and ``ing_clk`` need no frequency or phase relation. Signals cross between the two domains only through
-the two asynchronous FIFOs and through synchronizers. The core rate is 1.5 times the OC-48 32-bit word rate.
+the two asynchronous FIFOs and through synchronizers. The core rate is twice the OC-48 32-bit word rate in the
+155.52 MHz grade and 1.5 times it in the 116.64 MHz grade. Both grades are the same die, pads and package, and a part
+of the faster grade also runs at the slower clock.
 
 The timing allows a setup uncertainty of 0.26 ns on ``core_clk`` and 0.30 ns on ``ing_clk``, and a hold uncertainty
 of 0.05 ns on both, for jitter and margin. Every input was timed with a 1.0 ns transition at its pin.
@@ -56,7 +60,8 @@ Resets
    * - ``rst_n`` low
      - pin, active low
      - Resets both clock domains. It is asserted asynchronously and released through a two-stage reset synchronizer
-       in each domain. After the release the connection table is written to zero in 512 core cycles (4.39 us), and
+       in each domain. After the release the connection table is written to zero in 512 core cycles (3.29 us at
+155.52 MHz, 4.39 us at 116.64 MHz), and
        ``ing_ready`` stays low until that walk ends. Leaf words keep their contents.
    * - ``FABRIC_RESET``
      - management command
@@ -180,45 +185,39 @@ so one clock shifts every chain and ``egr_clk`` follows ``core_clk``. ``ing_clk`
 ``rst_n`` around the reset synchronizers straight to the reset pin of every register that has one, so ``rst_n`` must
 stay high while the chains shift.
 
-.. list-table:: Scan chains (release 1.2 traced from the patched chip, run 17; release 1.1 from the stitch report of run 10)
+.. list-table:: Scan chains (release 2.0, stitch report of run 23)
    :header-rows: 1
-   :widths: 10 18 18 18 18 18
+   :widths: 16 24 24 18 18
 
    * - Chain
      - Scan in
      - Scan out
-     - Flops, release 1.2
-     - Flops, release 1.1
+     - Flops
      - Lockup latches
    * - 0
      - ``ing_data[0]``
      - ``egr_data[0]``
-     - 2,830
-     - 2,830
+     - 2,839
      - 2
    * - 1
      - ``ing_data[1]``
      - ``egr_data[1]``
-     - 2,831
-     - 2,831
+     - 2,840
      - 2
    * - 2
      - ``ing_data[2]``
      - ``egr_data[2]``
-     - 2,860
-     - 2,831
+     - 2,840
      - 2
    * - 3
      - ``ing_data[3]``
      - ``egr_data[3]``
-     - 2,839
-     - 2,832
+     - 2,841
      - 2
 
-The chains hold all 11,360 flops of release 1.2 (11,324 in release 1.1). The ECO splices each of its 36 new registers
-in after the nearest core-domain register; 29 of them went into chain 2 and 7 into chain 3. Each chain follows the
-data flow from the ingress registers to the egress registers, and its last flop is the output register of its
-``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to 4.5 ns after the rising edge of ``core_clk`` at
+The chains hold all 11,360 flops of release 2.0, the same registers as release 1.2, stitched by location afresh.
+Each chain follows the data flow from the ingress registers to the egress registers, and its last flop is the output
+register of its ``egr_data`` bit. In shift mode the scan inputs are timed at 1.0 to 4.5 ns after the rising edge of ``core_clk`` at
 the pin, and the scan outputs change between 1.0 and 35.0 ns after it (the 40 ns period less the 5.0 ns output
 budget).
 
@@ -333,9 +332,8 @@ user cell while marking is on. Counter 12 (``CELLS_MARKED``) counts the cells th
 and which cells may take the old or the new setting around a ``CTRL_WRITE``, are in the *Sungari-RME interface*,
 section Congestion marking.
 
-Release 1.2 is an ECO of the release 1.1 layout: the pins, pads, package, clocks, power and timing at the pins are
-those of release 1.1, and the scan chains grow by the 36 new registers (chains of 2,830, 2,831, 2,860 and 2,839
-flops, run 17).
+Release 1.2 was an ECO of the release 1.1 layout. From release 2.0 the marking logic is built with the rest of the
+chip, whose pins, pads and package are those of release 1.1.
 
 Hand-off views
 --------------
@@ -356,8 +354,9 @@ corners at 1.12 and 0.88 times the nominal.
      - abstract, 2,887 by 2,887 um, with the 76 signal and 4 supply pins
    * - ``sungari.v``, ``sungari_pwr.v``
      - netlist without and with supply pins
-   * - ``sungari_func.sdc``, ``sungari_shift.sdc``
-     - constraints of each mode, with the clocks propagated through the tree
+   * - ``sungari_func.sdc``, ``sungari_func_116.sdc``, ``sungari_shift.sdc``
+     - constraints of the functional mode at 155.52 MHz and at 116.64 MHz, and of the shift mode, with the clocks
+       propagated through the tree
    * - ``sungari_slow.lib``, ``sungari_typ.lib``, ``sungari_fast.lib``
      - timing model of the functional mode at each corner
    * - ``sungari_slow.spef``, ``sungari_typ.spef``, ``sungari_fast.spef``

@@ -190,11 +190,39 @@ are ideal and hold is reported only.
      - none
      - 0 (591 rules, extra rules left out by the command)
      - same as run 18
+   * - 20
+     - ``aea95a1`` to ``acb9b00``
+     - 155.52 MHz trial, placement to routed (trials a to g)
+     - +0.312 (routed, trial g; placed with ideal clocks -1.242)
+     - 0
+     - +0.071 (fast)
+     - none
+     - 0 (router)
+     - 55.0% placed of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`
+   * - 21
+     - ``ccfd668``
+     - whole sign-off of both grades, stopped (FAIL)
+     - 155.52: -0.131; 116.64: met
+     - -0.422 (155.52)
+     - met
+     - none
+     - not finished
+     - same as run 20
+   * - 22
+     - ``625af17``
+     - whole sign-off of both grades, stopped (FAIL)
+     - met in both grades
+     - 0
+     - met
+     - none
+     - not finished; LVS 24 of 24
+     - same core and die
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
-``r18_signoff.rst`` (runs 18 and 19). ``bank_table.rst`` is the per-bank table of release 1.2 (run 18) and
+``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
+``r23_signoff.rst`` (run 23). ``bank_table.rst`` is the per-bank table of release 1.2 (run 18) and
 ``bank_table_1.1.rst`` that of release 1.1 (run 14, the same in runs 10, 12, 13 and 18), and ``signoff.csv`` the
 figures that run 18 recorded for both levels (release 1.1's unchanged since run 10).
 

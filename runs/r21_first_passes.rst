@@ -1,5 +1,5 @@
-Run 21: first whole sign-off of the 155.52 MHz layout, stopped after two failures
-=================================================================================
+Runs 21 and 22: first whole sign-offs of the 155.52 MHz layout, each stopped after a failure
+=========================================================================================
 
 Commit ``ccfd668``, ``make signoff SIGNOFF_CORES=6`` in the working folder of run 20, on the layout of its trial g:
 both grades side by side on the same database. The run was stopped after 45 minutes, once slack and clocks had failed,
@@ -66,3 +66,24 @@ the worst came to 0.224 ns.
    * - Worst fabric port register beyond the mean
      - 0.549 ns
      - 0.224 ns
+
+Run 22: the fixes of run 21, stopped on the port skew
+-----------------------------------------------------
+
+Commit ``625af17``, ``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` in a clean worktree with the placed stages
+of run 20 copied in (the stages are content-hashed, so only the clock tree onwards was redone). Setup now passed in
+both grades, and LVS (24 of 24), the IR drop and power passed where they had finished, with every other finished check
+passing, but the fabric port skew failed again in both grades:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 253 s
+         fail port_skew/func/slow_1p08V_125C/fab_clk: 0.51729 ns (at most 0.5), u_core.u_egr_tx.egr_soc$_DFF_PN0_/CLK
+         at 2.866, mean 2.349; 4 of 72 port registers over
+
+The ECO stage had chosen the late registers against the mean of all 1,245 fabric registers (2.50 ns), where sign-off
+takes the mean of the port registers (2.35 ns), and the one cell that it made larger on ``egr_soc``'s path, the first
+behind ``egr_tx``'s gate, loaded the gate more than it gained. The run was stopped after 55 minutes, with DRC, gate
+simulation, the RTL check and mutants unfinished. The next layout (``3f6bd5f``) takes the port registers' mean, makes
+every weak cell on a late register's path larger but for the one behind a gate, and keeps them from repair; its
+``signoff run --only clocks,slack`` at 155.52 MHz passed, with setup +0.130 ns and hold +0.066 ns, and went to run 23.
