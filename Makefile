@@ -352,7 +352,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xstate bank-table
 GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design.json \
   BANK_RECORD=runs/bank_table_116.rst
-LATENCY_RUN ?= test=latency,workload:marking
+# the sign-off command names a run by its plusargs, with ':' written as '_'
+LATENCY_RUN ?= test=latency,workload_marking
 
 verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 
@@ -370,9 +371,9 @@ signoff: gds eco
 	$(call verdict,$(SIGNOFF_OUT)) || failed=signoff_155; \
 	$(call verdict,$(SIGNOFF_OUT_116)) || failed="$$failed signoff_116"; \
 	echo "== 155.52 MHz grade checks"; \
-	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks_155"; \
+	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def || failed="$$failed checks_155"; \
 	echo "== 116.64 MHz grade checks"; \
-	$(MAKE) --no-print-directory signoff-checks $(GRADE_116) || failed="$$failed checks_116"; \
+	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def $(GRADE_116) || failed="$$failed checks_116"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
 
