@@ -439,6 +439,16 @@ both the pad pin and the bond pad.
 Status
 ------
 
+Release 2.0 (the 155.52 MHz grade, and the 116.64 MHz grade on the same layout) is signed off: the sign-off command gave
+SIGNOFF PASS at both grades, whole with the kit's extra DRC rules, on one database built from commit ``3f6bd5f``
+(run 23), with the project's checks passing at both grades on the same build. Its GDS has sha256 ``2f38331b0e4f``.
+Its pins, pads, package and die are those of release 1.1. At 155.52 MHz the worst setup slack is +0.130 ns and the
+worst hold slack +0.066 ns; at 116.64 MHz +0.354 ns and +0.066 ns. Power of the functional workload at the typical
+corner is 151.2 mW at 155.52 MHz (118.5 mW in the pads) and 145.0 mW at 116.64 MHz, and the static drop 2.88 mV
+(0.24%) and 2.33 mV (0.19%), all estimates for the reasons below. The sections above that name runs 4 to 18 give the
+figures of releases 1.1 and 1.2, whose pins and board interface release 2.0 keeps.
+
+
 Release 1.2 (commit ``ed7f747``) is release 1.1 with congestion marking, made as an ECO on its layout. The sign-off
 command gave SIGNOFF PASS whole, with the kit's extra DRC rules, from a clean checkout of ``277fe5f``, the same design
 (run 18), and with the release bars from a clean checkout of ``ed7f747`` (run 19), with the project's checks passing

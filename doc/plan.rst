@@ -750,7 +750,8 @@ release 1.1 and the locked die area require. At 56% that core holds 1.0884 mm\ :
 marking logic raise utilization above the 56% that sized the die, up to the floorplan check's bound of 59%
 (1.2276 mm\ :sup:`2` of cells). This is a stated departure from the specification's 56%, and its figure is given in
 the run records and the README. Area is recovered where the paths allow: the repair after the clock tree and at global
-route sizes cells only on paths that miss.
+route sizes cells only on paths that miss. The routed chip of run 23 holds 1.0848 mm\ :sup:`2` of cells, 55.92%, so the
+allowance was not used.
 
 Verification
 ------------
@@ -763,7 +764,8 @@ document. Each finding of the design review has a test or run, named in the desi
 RTL freeze
 ----------
 
-Release 1.1's RTL was frozen at commit ``65bf1cd``, the RTL of the routed chip of run 5 and of the first whole sign-off (run 6).
+Release 2.0's RTL is frozen at commit ``ec8fd48``, the RTL of the layout signed off in run 23: release 1.2's RTL with
+a clock gate of its own for each memory. Release 1.1's RTL was frozen at commit ``65bf1cd``, the RTL of the routed chip of run 5 and of the first whole sign-off (run 6).
 From then on a change to ``rtl/`` must give its reason in the commit message: a sign-off or flow report, a design
 review finding, or a failing test. A change is followed by the bench, the mutant and coverage checks, the equivalence
 proof and a new layout.

@@ -217,38 +217,44 @@ are ideal and hold is reported only.
      - none
      - not finished; LVS 24 of 24
      - same core and die
+   * - 23
+     - ``3f6bd5f``
+     - whole sign-off of both grades, ``--record`` (PASS, PASS)
+     - 155.52: +0.130; 116.64: +0.354 (slow, func)
+     - 0
+     - +0.066 (fast, both)
+     - none
+     - 0 (extra rules and density, both)
+     - 55.92% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
-``r23_signoff.rst`` (run 23). ``bank_table.rst`` is the per-bank table of release 1.2 (run 18) and
-``bank_table_1.1.rst`` that of release 1.1 (run 14, the same in runs 10, 12, 13 and 18), and ``signoff.csv`` the
-figures that run 18 recorded for both levels (release 1.1's unchanged since run 10).
+``r23_signoff.rst`` (run 23). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+2.0 at each grade (run 23), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
+1.1 (run 14), and ``signoff.csv`` the figures that run 23 recorded for both grades.
 
 Closed and open
 ---------------
 
 Closed:
 
-- Every unit at full size, with the eleven SRAMs and the 90 pads, on the planned floorplan, routed with no router or
-  antenna violation.
-- SIGNOFF PASS on release 1.1 (commit ``aeed747``): with the release bars (run 14) and whole with the kit's extra DRC
-  rules (run 15), each from a clean checkout, and whole again rebuilt from ``277fe5f`` to the same GDS (run 18).
-- SIGNOFF PASS on release 1.2, the EFCI marking ECO: whole with the kit's extra DRC rules (run 18) and with the
-  release bars (run 19), from clean checkouts, with the frozen check, the ECO's goals and the project's checks
-  passing.
-- The metal fill width (1,631 markers in run 10) passes since run 12.
-- The hand-off model has no arcs on the asynchronous pins, and its SPEF's port nets follow from the kit's pad views
-  (``make handoff``, both releases).
+- SIGNOFF PASS on release 2.0 at both grades, 155.52 MHz and 116.64 MHz, on one layout, whole with the kit's extra
+  DRC rules and with the record (run 23), and the project's checks passing at both grades on the same build.
+- The memory reads fit one cycle at 6.43 ns through each memory's own gate, tree and lead (runs 20 to 23).
+- The fabric port skew (0.528 ns in run 21) is 0.142 ns; no register hangs on a clock trunk, and the command's skew
+  figure is 1.361 ns, against 1.542 ns in release 1.1 and 2.192 ns in release 1.2 (run 23).
+- The routing ECO stage routes every net that it touches and stops on an unrouted signal net (run 20, trial g; seen
+  failing in ``make route-cases``).
+- SIGNOFF PASS on release 1.2 (runs 18 and 19) and on release 1.1 (runs 14, 15 and 18), at their own commits.
 
 Open:
 
-- Four control mutants survive in each release, with reasons (run 9 record, and run 18 for mutant 106).
-- The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's; the flow's
-  extractor and OpenROAD's differ by that much on the same DEF (run 16 in the record of runs 12 to 16). The pad pin's
-  metal in the port nets is kept, as no view of the kit says that its Liberty counts it.
-- Two new registers of release 1.2 hang on the trunk of their unit's clock tree, and the command's clock skew figure
-  rose from 1.54 to 2.19 ns (run 18).
-- The release's routing ECO stage does not route nets whose wires its repair took off without changing a cell
-  (run 17); neither release meets the case.
+- Four control mutants survive the default draw, with reasons (run 9 record, and run 18 for mutant 106). The draw of
+  seed 13 catches 11 of 20 control mutants, under the 70% bar; seed 6 and seed 9 stop on the check's simulation of
+  ``test_mode`` (run 23 record).
+- The ``--release`` bars were not run on release 2.0 in this session.
+- The leaf tables share one memory gate and are the tightest reads of the chip (design review S3).
+- The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's (run 16), and the
+  pad pin's metal in the port nets is kept, as no view of the kit says that its Liberty counts it.
