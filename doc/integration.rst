@@ -61,8 +61,8 @@ Resets
      - pin, active low
      - Resets both clock domains. It is asserted asynchronously and released through a two-stage reset synchronizer
        in each domain. After the release the connection table is written to zero in 512 core cycles (3.29 us at
-155.52 MHz, 4.39 us at 116.64 MHz), and
-       ``ing_ready`` stays low until that walk ends. Leaf words keep their contents.
+       155.52 MHz, 4.39 us at 116.64 MHz), and ``ing_ready`` stays low until that walk ends. Leaf words keep their
+       contents.
    * - ``FABRIC_RESET``
      - management command
      - Resets the fabric domain alone, for at least 16 ``ing_clk`` cycles. The chip releases it by itself, and the

@@ -1,5 +1,5 @@
 Runs 21 and 22: first whole sign-offs of the 155.52 MHz layout, each stopped after a failure
-=========================================================================================
+============================================================================================
 
 Commit ``ccfd668``, ``make signoff SIGNOFF_CORES=6`` in the working folder of run 20, on the layout of its trial g:
 both grades side by side on the same database. The run was stopped after 45 minutes, once slack and clocks had failed,
