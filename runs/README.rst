@@ -226,12 +226,21 @@ are ideal and hold is reported only.
      - none
      - 0 (extra rules and density, both)
      - 55.92% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`
+   * - 24
+     - ``3f6bd5f``
+     - ``signoff run --release`` of both grades on run 23's build (PASS, PASS)
+     - as run 23
+     - 0
+     - as run 23
+     - none
+     - 0 (extra rules left out by the command)
+     - as run 23
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
-``r23_signoff.rst`` (run 23). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+``r23_signoff.rst`` (runs 23 and 24). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
 2.0 at each grade (run 23), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
 1.1 (run 14), and ``signoff.csv`` the figures that run 23 recorded for both grades.
 
@@ -241,7 +250,8 @@ Closed and open
 Closed:
 
 - SIGNOFF PASS on release 2.0 at both grades, 155.52 MHz and 116.64 MHz, on one layout, whole with the kit's extra
-  DRC rules and with the record (run 23), and the project's checks passing at both grades on the same build.
+  DRC rules and with the record (run 23), and with the release bars and the record compared (run 24), with the
+  project's checks passing at both grades on the same build.
 - The memory reads fit one cycle at 6.43 ns through each memory's own gate, tree and lead (runs 20 to 23).
 - The fabric port skew (0.528 ns in run 21) is 0.142 ns; no register hangs on a clock trunk, and the command's skew
   figure is 1.361 ns, against 1.542 ns in release 1.1 and 2.192 ns in release 1.2 (run 23).
@@ -254,7 +264,6 @@ Open:
 - Four control mutants survive the default draw, with reasons (run 9 record, and run 18 for mutant 106). The draw of
   seed 13 catches 11 of 20 control mutants, under the 70% bar; seed 6 and seed 9 stop on the check's simulation of
   ``test_mode`` (run 23 record).
-- The ``--release`` bars were not run on release 2.0 in this session.
 - The leaf tables share one memory gate and are the tightest reads of the chip (design review S3).
 - The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's (run 16), and the
   pad pin's metal in the port nets is kept, as no view of the kit says that its Liberty counts it.

@@ -1,5 +1,5 @@
-Run 23: release 2.0 signed off at both grades
-=============================================
+Runs 23 and 24: release 2.0 signed off at both grades
+=====================================================
 
 Commit ``3f6bd5f``, ``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` in a clean worktree at 8 threads, with
 the placed stages of run 20 copied in (the stages are content-hashed; the clock tree onwards was rebuilt from the
@@ -21,6 +21,19 @@ build: floorplan and package, the pin table equal to release 1.1's lead for lead
 2,840, 2,840 and 2,841 flops, the four-state reset, the twelve bench runs in four states at each period, and both bank
 tables with every bank read in 4 cycles. ``make handoff`` built and read back every view, the constraints of both
 grades included.
+
+Run 24: the release bars
+------------------------
+
+On run 23's build, ``signoff run signoff/sungari_155.toml --release`` and ``signoff run signoff/sungari.toml
+--release``, side by side at 7 threads each, gave SIGNOFF PASS at both grades, 30 checks each, with the record check
+comparing every figure with ``runs/signoff.csv`` (22 and 20 items). The release run leaves the kit's extra DRC rules
+out; run 23 ran them on the same GDS.
+
+.. code-block:: text
+
+   SIGNOFF PASS sungari_155: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sungari: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Figures
 -------
