@@ -753,6 +753,170 @@ the run records and the README. Area is recovered where the paths allow: the rep
 route sizes cells only on paths that miss. The routed chip of run 23 holds 1.0848 mm\ :sup:`2` of cells, 55.92%, so the
 allowance was not used.
 
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is the production stepping of release 2.0: the same ports, pads, pad ring, bond pads, package pin table
+and die, one new layout signed off as both grades, with spare cells spread over the core so that the next functional
+change can be made in the metal layers alone. It also gives each leaf table a clock gate of its own.
+
+Spare group
+~~~~~~~~~~~
+
+The changes that a line card asks for after release are small: a condition added to an enable or inverted, a bit
+added to a compare, a register added to a pipeline, a multiplexer on a data bit, a counter's clear. Each takes a few
+two-input gates, sometimes an XOR, and now and then a register. One spare group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Cell
+     - Count
+     - Area (um\ :sup:`2`)
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.9
+     - an inverted condition, or a buffer as two in series
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 29.0
+     - a term added to an enable or a clear
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.1
+     - an enable with a priority term, a set or clear on a bit
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+     - a bit added to a compare, a parity or a toggle
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 36.3
+     - a multiplexer on a data bit, or the hold path of a spare register
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - 105.2
+     - a register added to a pipeline
+   * - ``sg13g2_antennanp``
+     - 2
+     - 10.9
+     - antenna repair of a changed net
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 14.5
+     - the group's tied inputs, and a constant for a change
+   * - group
+     - 17
+     - 239.5
+     - 63.4 um of row
+
+The spare registers are plain flip-flops on the free clock trees, because a flip-flop under one unit's gate cannot
+serve a register of another. A register that a change adds under a gated clock is built from a spare flip-flop and its
+multiplexer: the multiplexer holds the register's output unless the unit's gate enable and the register's own enable
+are both high, which is the function that the gate gives, and the equivalence proof takes a clock gate as an enable.
+
+How the groups are held
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate, multiplexer and flip-flop data pin is tied to the group's ``sg13g2_tielo``, and every
+output is left open. The flip-flops' reset inputs are tied low too, so an unused spare register is held at 0 from
+power-up. The ``sg13g2_tiehi`` and the diodes are left unconnected. The gates, multiplexers, diodes, tie cells and the
+tie net are kept from repair and resizing (dont_touch). The flip-flops are not, because the tree builder must be free to
+connect their clock pins.
+
+Core spare flip-flops are connected to the free core clock net before the tree is built, so they join the register
+tree behind its root delay cells and the memory leads stay as they are. Fabric spare flip-flops go on the free fabric
+clock, the clock multiplexer's output, and the port registers' skew is balanced as before, since only port registers
+count for it. Spare flip-flops join no scan chain: the chains keep their lengths and order, and a spare register that
+a change uses will not be scanned. About 160 spare flip-flops add 1.4% to the 11,360 registers' clock sinks; their
+clock pins switch every cycle, which the sign-off power figure includes (estimate about 0.5 mW at 155.52 MHz).
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+Every register must lie within 200 um (Manhattan, centre to centre) of a spare flip-flop of its own clock. A group's
+cells stand within 15 um of the group's point and legalization moves them a few microns, so groups are placed for a
+bound of 185 um and checked at 200 um.
+
+The core points come from a lattice turned 45 degrees. A Manhattan circle of radius r is a square turned 45 degrees of
+area 2r\ :sup:`2`, and such squares tile the plane with centres at (x\ :sub:`0` + r(i + j), y\ :sub:`0` + r(i - j)),
+so one point covers 2r\ :sup:`2`, against r\ :sup:`2` for a square grid of pitch r. With r = 180 um, one point serves
+64,800 um\ :sup:`2`, and the 3.13 mm\ :sup:`2` of rows outside the macros take about 48 points. Points that fall on a
+macro or its halo are dropped. Registers left without a core spare flip-flop within 185 um, beside macro edges, get
+further groups at the place that covers most of them, until none is left.
+
+The eight bank output registers at the core-edge ends of the SRAM channels lie about 211 um from any row outside
+their channel, and the channels carry the banks' 64-bit buses. Each of the four channels therefore holds three groups
+of its own, placed and fixed before global placement, in the middle of the channel at 160, 560 and 700 um from the
+core edge. The middle stretch of each bank edge (359 to 425 um from the core edge) holds the address and control pins
+and is kept clear. Registers in a channel lie at most about 45 um above or below its middle, so each group reaches
+about 140 um each way along it, and the spine's groups cover its mouth. A group adds 40 pins and one short tie net to
+its channel, against about 280 signal pins of the two banks.
+
+The fabric registers (1,245 in run 23) lie in the north-west quarter (``ing_rx`` and the ingress FIFO) and south of
+the band (the egress FIFO and ``egr_tx``). A core group with a fabric register within 185 um gets one flip-flop on
+each clock, and fabric registers still uncovered get groups with both flip-flops on the fabric clock.
+
+The script inserts these groups after global placement, from queries on the placed registers, macros and clock nets,
+and reports each group's point, cells and clocks. On run 23's placement this gave 52 lattice groups on rows, 12 channel
+groups, 12 groups beside macro edges, 26 groups with a fabric flip-flop and 6 fabric groups: about 82 groups, 1,394
+cells and 19,600 um\ :sup:`2`.
+
+Area
+~~~~
+
+Run 23 left 3,480 um\ :sup:`2` under 56% of the kept core (1.0884 against 1.0848 mm\ :sup:`2` of cells), and the
+spares need about 19,600 um\ :sup:`2`. The area is recovered first:
+
+- Tie cells. Repair at the scan stitching stage gives each tied pin a tie cell of its own, so run 23 holds 1,999 tie
+  cells (14,508 um\ :sup:`2`) for the SRAMs' BIST and delay pins and the reset pins of registers without a reset.
+  Loads within 50 um of each other share one tie cell, up to the kit's fanout of 8, which leaves about 300 and
+  recovers about 12,000 um\ :sup:`2`. The shared tie nets are kept from later repair.
+- Shift-mode hold cells (design review S1). The clock multiplexer's core clock input is taken from ahead of the
+  delay cells at the register tree's root, so in shift mode the scan clock reaches the fabric registers as early as
+  the fabric clock does, and hold repair no longer pads the ingress pins (about 2,500 um\ :sup:`2` of delay cells in
+  run 23). A scan chain that passes from a fabric register to a core register then has 1.15 ns more hold need at slow,
+  which its lockup latch covers, since the latch passes the bit half a 40 ns shift cycle later.
+
+Together with the margin this gives about 18,000 um\ :sup:`2`. The floorplan check holds utilization at 56.00% of the
+kept core, spares included. If the routed figure is still over, it stands in ``signoff/pending`` with its figure and
+cause.
+
+Leaf table clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each leaf table gets a memory clock gate of its own in ``clk_rst`` (``u_leaf0_ram_gate`` and ``u_leaf1_ram_gate``),
+with ``repl``'s enable as before. The clock tree stage places each gate beside its memory's clock pin, so no gate drives
+the 420 um between the two tables, and reports each table's lead at slow and fast. The planned lead stays 1.45 ns.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later functional change is made on the routed database of this release, with no cell added, removed or moved. It
+may change Metal1 to Metal5 and Via1 to Via4, with their fill. Every other layer stays as it is: the wells, implants,
+Activ, GatPoly and Cont of every cell, the project's own Activ and GatPoly fill, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 (the power grid and pads).
+
+1. The change is a list of reconnections of existing pins: spare cell pins move off the tie net onto design nets, and
+   design pins move onto the spares' output nets.
+2. The router moves wires of neighbouring nets and clock trunks, whether they are fixed or dont_touch. The changed
+   nets are therefore routed in a scratch session read from the DEF, in which every other net is made special and its
+   wires become special wiring, which the router keeps and routes around. Only the changed nets' wiring is then
+   spliced into the database.
+3. A changed net that breaks an antenna rule gets a spare diode of a near group connected to it, or its long wire is
+   moved up a layer. No cell is added for it.
+4. Timing is extracted again. Setup and hold of every path outside the changed nets' cones must equal release 2.1's,
+   and the changed paths must meet at both grades.
+5. The sign-off command's ``[frozen]`` check compares the new database with the release's (``base_layers``, ports,
+   pins and outline, with ``layers`` naming Metal1 to Metal5 and Via1 to Via4), and goals hold the counts: no cell
+   added, removed or moved, and as many nets rerouted as the change names. Because that check reads the database, the
+   base layers of both GDS files, fill included, are compared by an XOR as well.
+
+A trial that keeps the function checks the stage on this release: two spare inverters in series on one non-critical
+net in each of three units far apart. The trial does not ship.
+
 Verification
 ------------
 
