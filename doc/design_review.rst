@@ -360,3 +360,100 @@ and hold at fast (+1.36 to +1.51 ns); memory input hold at fast (+0.40 to +0.67 
 ns or more at slow, hold +1.06 ns or more at fast, latch-based gates so no glitch); ``rst_n`` and the clock-domain
 crossings, whose bounds ignore clock latency; the request stage (+1.16 to +1.48 ns); the frame arbiter (+3.17 ns);
 the scan chains through the new gates; the FIFOs with the faster core; throughput in time; die and core.
+
+Release 2.1: spare cells
+------------------------
+
+The plan's section Release 2.1 (spare groups, their places and clocks, the area for them, the leaf table gates and
+the metal-only change) was reviewed against the requirements and the release's targets by a reviewer with no part in
+it, who worked the cases on run 23's routed database. H1 to H5 were known before the review; R1 to R8 are the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The spares (about 19,500 um\ :sup:`2`) cannot fit the 3,507 um\ :sup:`2` that run 23 left under 56%.
+     - medium
+     - Tie cells are shared before the spares go in; 56.00% is held by the floorplan check, or the routed figure
+       stands in the pending list with its cause.
+     - floorplan check at placement (CI) and on the final DEF; routed utilization with and without spares
+   * - H2
+     - The 200 um bound cannot be met in the SRAM channels from outside them: the bank registers at a channel's
+       core-edge end lie about 211 um from any outside row.
+     - medium
+     - Fixed groups in each channel, placed before global placement, counted in the channel's pins.
+     - floorplan check's bound at the channel ends; global route overflow
+   * - H3
+     - A metal-only change cannot add antenna diodes.
+     - high
+     - Two diodes in every group, wired to a changed net, or a layer change.
+     - antenna checks of the metal-only trial, the stricter deck included
+   * - H4
+     - The router moves other nets' wires, fixed or dont_touch, and the base layers cannot then be repaired.
+     - high
+     - Changed nets are routed in a scratch session with every other net held as special wiring, and spliced back;
+       the base layers of both GDS files are compared by XOR.
+     - the trial's rerouted nets, slack against release 2.1, and the XOR
+   * - H5
+     - A spare flip-flop on a fixed branch cannot serve a register under another gate.
+     - medium
+     - Spare flip-flops on the free trees, each with a multiplexer to build the enable; the bound is per clock.
+     - floorplan check; the trial's equivalence
+   * - R1
+     - The recovery named (ties 12,229 um\ :sup:`2`, S1's hold cells 2,654 um\ :sup:`2`, the 3,507 um\ :sup:`2` left)
+       is 1,740 um\ :sup:`2` short of 82 groups of 239.5 um\ :sup:`2`, 56.04% routed, before the tree's buffers for
+       the new sinks.
+     - high
+     - The plan gives the figures: smaller spare flip-flops (``sg13g2_dfrbpq_1``), a lattice of 190 um, shared ties,
+       power recovery in the clock tree stage's repair, and the rest as a pending row if the routed figure is over.
+     - routed utilization with spares (floorplan check on the final DEF)
+   * - R2
+     - A spare register on the free tree that feeds a register behind a unit gate misses hold: its clock arrives at
+       about 1.78 ns at slow against 3.3 ns, about -0.9 ns at slow and -0.5 ns at fast, and no delay cell may be
+       added.
+     - high
+     - The plan gives the hold budget: a change takes the delay from spare gates on the way, or moves the spare's clock
+       pin onto a leaf net of the target unit's tree with room under the fanout limit. No spare delay cell is added.
+     - not exercised by the trial, which uses inverters only; open
+   * - R3
+     - Channel groups at 160, 560 and 700 um leave 53 channel registers 201 to 237 um from a group, at 325 to 396 um
+       from the core edge, and the edge-end registers at 194 um, over the placement bound.
+     - high
+     - Four groups a channel, at 150, 330, 560 and 700 um, clear of the address and control pins.
+     - floorplan check's bound on every register
+   * - R4
+     - Taking the clock multiplexer's core input ahead of the root delay cells (S1) moves shift-mode hold onto 42
+       paths from fabric registers into core registers' data pins at slow (13.5 ns in all) and 35 at fast, among them
+       the Gray pointer synchronizers' first stages.
+     - medium
+     - The multiplexer stays where it is; S1's hold cells are not counted as recovered area.
+     - shift-mode hold at sign-off
+   * - R5
+     - The ``[frozen]`` table named Metal1 to Metal5 and Via1 to Via4 under ``layers``, which lists what must not
+       change, so the trial's first rerouted net would fail it and the top layers would go unchecked.
+     - medium
+     - ``layers`` names TopVia1, TopMetal1, TopVia2 and TopMetal2; the Metal5 straps are compared as special wiring.
+     - the trial's frozen check
+   * - R6
+     - Channel groups placed at the floorplan stage pass through scan insertion, which swaps their flip-flops for scan
+       flip-flops with no place or status, and scan stitching then chains them.
+     - medium
+     - Channel groups go in at the placement stage, after scan insertion and before global placement.
+     - floorplan check: spare flip-flops are not scan flip-flops and on no chain
+   * - R7
+     - Slack elsewhere cannot equal release 2.1's exactly after a reroute, since coupling to neighbours changes; the
+       rerouted net count leaves out the tie nets (four nets a unit in the trial, twelve in all).
+     - low
+     - A tolerance of 5 ps, never below zero; the tie nets are counted.
+     - the trial's slack comparison and its goals
+   * - R8
+     - One ``sg13g2_tielo`` drives all 28 tied inputs of a group, against the kit's fanout of 8.
+     - low
+     - Four tie cells a group, at most eight inputs each.
+     - floorplan check: tied inputs and tie fanout

@@ -795,22 +795,22 @@ two-input gates, sometimes an XOR, and now and then a register. One spare group 
      - 2
      - 36.3
      - a multiplexer on a data bit, or the hold path of a spare register
-   * - ``sg13g2_dfrbp_1``
+   * - ``sg13g2_dfrbpq_1``
      - 2
-     - 105.2
+     - 98.0
      - a register added to a pipeline
    * - ``sg13g2_antennanp``
      - 2
      - 10.9
      - antenna repair of a changed net
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 1 each
-     - 14.5
-     - the group's tied inputs, and a constant for a change
+     - 2 each
+     - 29.0
+     - the group's 28 tied inputs, at most 8 on each, and constants for a change
    * - group
-     - 17
-     - 239.5
-     - 63.4 um of row
+     - 19
+     - 246.8
+     - two rows of 32.2 um
 
 The spare registers are plain flip-flops on the free clock trees, because a flip-flop under one unit's gate cannot
 serve a register of another. A register that a change adds under a gated clock is built from a spare flip-flop and its
@@ -820,16 +820,22 @@ are both high, which is the function that the gate gives, and the equivalence pr
 How the groups are held
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every input of a spare gate, multiplexer and flip-flop data pin is tied to the group's ``sg13g2_tielo``, and every
-output is left open. The flip-flops' reset inputs are tied low too, so an unused spare register is held at 0 from
-power-up. The ``sg13g2_tiehi`` and the diodes are left unconnected. The gates, multiplexers, diodes, tie cells and the
+Every input of a spare gate, multiplexer and flip-flop is tied to one of the group's four tie cells, at most eight
+inputs on each, since the kit's fanout limit is 8. Every output is left open. The flip-flops' reset inputs are tied
+low, so an unused spare register is held at 0 from power-up, and their data inputs are tied high. The diodes are left
+unconnected. The gates, multiplexers, diodes, tie cells and the
 tie net are kept from repair and resizing (dont_touch). The flip-flops are not, because the tree builder must be free to
 connect their clock pins.
 
 Core spare flip-flops are connected to the free core clock net before the tree is built, so they join the register
 tree behind its root delay cells and the memory leads stay as they are. Fabric spare flip-flops go on the free fabric
 clock, the clock multiplexer's output, and the port registers' skew is balanced as before, since only port registers
-count for it. Spare flip-flops join no scan chain: the chains keep their lengths and order, and a spare register that
+count for it. The tree builder balances a spare flip-flop with the unit gates' clock pins, so a spare register's
+clock arrives like that of the chip's other free registers (the crossbar phase counters and the synchronizers), about
+1.5 ns at slow and 0.6 ns at fast ahead of the registers behind the unit gates. A spare register that feeds a gated
+register therefore needs that much more data delay for hold. A change takes it from spare gates on the way, or
+moves the spare's clock pin onto a leaf net of the target unit's tree that drives fewer than eight sinks. Spare
+flip-flops join no scan chain: the chains keep their lengths and order, and a spare register that
 a change uses will not be scanned. About 160 spare flip-flops add 1.4% to the 11,360 registers' clock sinks; their
 clock pins switch every cycle, which the sign-off power figure includes (estimate about 0.5 mW at 155.52 MHz).
 
@@ -838,51 +844,50 @@ Where the groups go
 
 Every register must lie within 200 um (Manhattan, centre to centre) of a spare flip-flop of its own clock. A group's
 cells stand within 15 um of the group's point and legalization moves them a few microns, so groups are placed for a
-bound of 185 um and checked at 200 um.
+bound of 192 um and checked at 200 um. Each row of a group has its flip-flop in the middle, so the flip-flops lie within
+about 5 um of the group's point before legalization.
 
 The core points come from a lattice turned 45 degrees. A Manhattan circle of radius r is a square turned 45 degrees of
 area 2r\ :sup:`2`, and such squares tile the plane with centres at (x\ :sub:`0` + r(i + j), y\ :sub:`0` + r(i - j)),
-so one point covers 2r\ :sup:`2`, against r\ :sup:`2` for a square grid of pitch r. With r = 180 um, one point serves
-64,800 um\ :sup:`2`, and the 3.13 mm\ :sup:`2` of rows outside the macros take about 48 points. Points that fall on a
-macro or its halo are dropped. Registers left without a core spare flip-flop within 185 um, beside macro edges, get
+so one point covers 2r\ :sup:`2`, against r\ :sup:`2` for a square grid of pitch r. With r = 190 um, one point serves
+72,200 um\ :sup:`2`, and the 3.13 mm\ :sup:`2` of rows outside the macros take about 43 points. Points that fall on a
+macro or its halo are dropped. Registers left without a core spare flip-flop within 192 um, beside macro edges, get
 further groups at the place that covers most of them, until none is left.
 
 The eight bank output registers at the core-edge ends of the SRAM channels lie about 211 um from any row outside
-their channel, and the channels carry the banks' 64-bit buses. Each of the four channels therefore holds three groups
-of its own, placed and fixed before global placement, in the middle of the channel at 160, 560 and 700 um from the
-core edge. The middle stretch of each bank edge (359 to 425 um from the core edge) holds the address and control pins
-and is kept clear. Registers in a channel lie at most about 45 um above or below its middle, so each group reaches
-about 140 um each way along it, and the spine's groups cover its mouth. A group adds 40 pins and one short tie net to
-its channel, against about 280 signal pins of the two banks.
+their channel, and the channels carry the banks' 64-bit buses. Each of the four channels therefore holds four groups
+of its own, placed and fixed after scan insertion and before global placement, in the middle of the channel at 150,
+330, 560 and 700 um from the core edge. The middle stretch of each bank edge (359 to 425 um from the core edge) holds
+the address and control pins and is kept clear: the group at 330 um ends by 347 um. Registers in a channel lie at most
+about 45 um above or below its middle, so each group reaches about 145 um each way along it, and the spine's groups
+cover its mouth. On run 23's placement the farthest channel register lies 184 um from a group. A group adds 40 pins
+and four short tie nets to its channel, against about 280 signal pins of the two banks.
 
 The fabric registers (1,245 in run 23) lie in the north-west quarter (``ing_rx`` and the ingress FIFO) and south of
 the band (the egress FIFO and ``egr_tx``). A core group with a fabric register within 185 um gets one flip-flop on
 each clock, and fabric registers still uncovered get groups with both flip-flops on the fabric clock.
 
 The script inserts these groups after global placement, from queries on the placed registers, macros and clock nets,
-and reports each group's point, cells and clocks. On run 23's placement this gave 52 lattice groups on rows, 12 channel
-groups, 12 groups beside macro edges, 26 groups with a fabric flip-flop and 6 fabric groups: about 82 groups, 1,394
-cells and 19,600 um\ :sup:`2`.
+and reports each group's point, cells and clocks. On run 23's placement this gives 41 lattice groups on rows, 16
+channel groups, 15 groups beside macro edges and 7 fabric groups: about 79 groups, 1,500 cells and
+19,500 um\ :sup:`2`.
 
 Area
 ~~~~
 
-Run 23 left 3,480 um\ :sup:`2` under 56% of the kept core (1.0884 against 1.0848 mm\ :sup:`2` of cells), and the
-spares need about 19,600 um\ :sup:`2`. The area is recovered first:
+Run 23 left 3,507 um\ :sup:`2` under 56% of the kept core (1,084,806 against 1,088,313 um\ :sup:`2` of cells), and
+the spares need about 19,500 um\ :sup:`2`. The area is recovered first from the tie cells. Repair at the scan
+stitching stage gives each tied pin a tie cell of its own, so run 23 holds 1,999 tie cells (14,508 um\ :sup:`2`), all
+but ten of them on the SRAMs' BIST, bit mask and delay pins along the channels. Loads within 50 um of each other share
+one tie cell, up to the kit's fanout of 8, which leaves about 314 and recovers about 12,200 um\ :sup:`2`. The shared tie
+nets are kept from later repair.
 
-- Tie cells. Repair at the scan stitching stage gives each tied pin a tie cell of its own, so run 23 holds 1,999 tie
-  cells (14,508 um\ :sup:`2`) for the SRAMs' BIST and delay pins and the reset pins of registers without a reset.
-  Loads within 50 um of each other share one tie cell, up to the kit's fanout of 8, which leaves about 300 and
-  recovers about 12,000 um\ :sup:`2`. The shared tie nets are kept from later repair.
-- Shift-mode hold cells (design review S1). The clock multiplexer's core clock input is taken from ahead of the
-  delay cells at the register tree's root, so in shift mode the scan clock reaches the fabric registers as early as
-  the fabric clock does, and hold repair no longer pads the ingress pins (about 2,500 um\ :sup:`2` of delay cells in
-  run 23). A scan chain that passes from a fabric register to a core register then has 1.15 ns more hold need at slow,
-  which its lockup latch covers, since the latch passes the bit half a 40 ns shift cycle later.
-
-Together with the margin this gives about 18,000 um\ :sup:`2`. The floorplan check holds utilization at 56.00% of the
-kept core, spares included. If the routed figure is still over, it stands in ``signoff/pending`` with its figure and
-cause.
+That leaves about 3,800 um\ :sup:`2` (0.08% of the core) to find. The clock tree stage's repair runs with the power
+recovery of the repair tool on paths with slack, which sizes cells down, and the routed figure is measured. The
+shift-mode hold cells of design review S1 are not a source: taking the clock multiplexer's core input from ahead of the
+root delay cells would move the same hold need onto 42 paths from fabric registers into core registers at slow
+(design review R4). The floorplan check holds utilization at 56.00% of the kept core, spares included. If the routed
+figure is still over, it stands in ``signoff/pending`` with its figure and cause.
 
 Leaf table clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -907,12 +912,14 @@ TopMetal2 (the power grid and pads).
    spliced into the database.
 3. A changed net that breaks an antenna rule gets a spare diode of a near group connected to it, or its long wire is
    moved up a layer. No cell is added for it.
-4. Timing is extracted again. Setup and hold of every path outside the changed nets' cones must equal release 2.1's,
-   and the changed paths must meet at both grades.
-5. The sign-off command's ``[frozen]`` check compares the new database with the release's (``base_layers``, ports,
-   pins and outline, with ``layers`` naming Metal1 to Metal5 and Via1 to Via4), and goals hold the counts: no cell
-   added, removed or moved, and as many nets rerouted as the change names. Because that check reads the database, the
-   base layers of both GDS files, fill included, are compared by an XOR as well.
+4. Timing is extracted again. A rerouted wire changes its neighbours' coupling, so slack elsewhere may move by a few
+   picoseconds: every endpoint outside the changed nets' cones must stay within 5 ps of release 2.1's and never fall
+   below zero, and the changed paths must meet at both grades.
+5. The sign-off command's ``[frozen]`` check compares the new database with the release's: ``base_layers``, ports,
+   pins and outline, with ``layers`` naming the layers that must not change (TopVia1, TopMetal1, TopVia2 and
+   TopMetal2). Goals hold the counts: no cell added, removed or moved, and as many nets rerouted as the change names,
+   tie nets included. Because that check reads the database, the base layers of both GDS files, fill included, are
+   compared by an XOR as well, and the Metal5 straps over the SRAMs are compared as special wiring.
 
 A trial that keeps the function checks the stage on this release: two spare inverters in series on one non-critical
 net in each of three units far apart. The trial does not ship.
