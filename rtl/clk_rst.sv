@@ -30,7 +30,8 @@ module clk_rst (
   output logic ing_rx_clk,
   output logic egr_tx_clk,
   output logic conn_table_ram_clk,
-  output logic repl_ram_clk,
+  output logic leaf0_ram_clk,
+  output logic leaf1_ram_clk,
 
   output logic core_rst_n,
   output logic fab_rst_n,
@@ -123,11 +124,19 @@ module clk_rst (
     .gated_clk   (conn_table_ram_clk)
   );
 
-  clock_gate u_repl_ram_gate (
+  // each leaf table has its own gate beside its clock pin, so no gate drives the wire between the two tables
+  clock_gate u_leaf0_ram_gate (
     .clk         (core_clk_free),
     .enable      (repl_active || core_in_reset),
     .test_enable (scan_en),
-    .gated_clk   (repl_ram_clk)
+    .gated_clk   (leaf0_ram_clk)
+  );
+
+  clock_gate u_leaf1_ram_gate (
+    .clk         (core_clk_free),
+    .enable      (repl_active || core_in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (leaf1_ram_clk)
   );
 
   // fabric unit gates

@@ -1,6 +1,7 @@
 module repl (
   input  logic        clk,
-  input  logic        ram_clk,
+  input  logic        leaf0_ram_clk,
+  input  logic        leaf1_ram_clk,
   input  logic        rst_n,
   output logic        active,
 
@@ -268,7 +269,7 @@ module repl (
   assign sram_index = leaf_pending ? leaf_index : walk_index;
 
   ram_512x32 u_leaf0 (
-    .clk    (ram_clk),
+    .clk    (leaf0_ram_clk),
     .enable (sram_access && !sram_index[0]),
     .write  (sram_write),
     .read   (!sram_write),
@@ -279,7 +280,7 @@ module repl (
   );
 
   ram_512x32 u_leaf1 (
-    .clk    (ram_clk),
+    .clk    (leaf1_ram_clk),
     .enable (sram_access && sram_index[0]),
     .write  (sram_write),
     .read   (!sram_write),

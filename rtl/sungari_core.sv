@@ -31,7 +31,8 @@ module sungari_core #(
   logic                ing_rx_clk;
   logic                egr_tx_clk;
   logic                conn_table_ram_clk;
-  logic                repl_ram_clk;
+  logic                leaf0_ram_clk;
+  logic                leaf1_ram_clk;
   logic                core_rst_n;
   logic                fab_rst_n;
   logic                core_fifo_rst_n;
@@ -235,7 +236,8 @@ module sungari_core #(
     .ing_rx_clk        (ing_rx_clk),
     .egr_tx_clk        (egr_tx_clk),
     .conn_table_ram_clk (conn_table_ram_clk),
-    .repl_ram_clk      (repl_ram_clk),
+    .leaf0_ram_clk     (leaf0_ram_clk),
+    .leaf1_ram_clk     (leaf1_ram_clk),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
     .core_fifo_rst_n   (core_fifo_rst_n)
@@ -418,7 +420,8 @@ module sungari_core #(
 
   repl u_repl (
     .clk             (repl_clk),
-    .ram_clk         (repl_ram_clk),
+    .leaf0_ram_clk   (leaf0_ram_clk),
+    .leaf1_ram_clk   (leaf1_ram_clk),
     .rst_n           (core_rst_n),
     .active          (repl_active),
     .repl_push_valid (repl_push_valid),
