@@ -51,6 +51,10 @@ export HALO := 10
 
 # placement settings
 export PLACE_DENSITY := 0.55
+# spare groups: lattice radius and the reach aimed at, both in um, and the channel groups' distances from the core edge
+export SPARE_RADIUS := 190
+export SPARE_BOUND := 192
+export SPARE_CHANNEL_OFFSETS := 150 330 560 700
 export SCAN_CHAINS := 4
 
 # equivalence settings, with scan and the test clocks held off
@@ -101,7 +105,7 @@ $(eval $(call stage,2_pads,pads,$(B)/1_floorplan.odb))
 $(eval $(call stage,3_macros,macros,$(B)/2_pads.odb,$(CHANNEL) $(HALO)))
 $(eval $(call stage,4_scan,scan_insert,$(B)/3_macros.odb))
 $(eval $(call stage,5_pdn,pdn,$(B)/4_scan.odb,$(HALO)))
-$(eval $(call stage,6_global,place,$(B)/5_pdn.odb,$(PLACE_DENSITY)))
+$(eval $(call stage,6_global,place,$(B)/5_pdn.odb flow/spares.tcl,$(PLACE_DENSITY) $(SPARE_RADIUS) $(SPARE_BOUND) $(SPARE_CHANNEL_OFFSETS) $(HALO)))
 $(eval $(call stage,7_stitch,scan_stitch,$(B)/6_global.odb,$(SCAN_CHAINS)))
 $(eval $(call stage,8_place,detail_place,$(B)/7_stitch.odb))
 
@@ -141,6 +145,7 @@ export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
 export PORT_SKEW_AIM := 0.1
 export HOLD_MARGIN := 0.1
+export RECOVER_SETUP_MARGIN := 0.15
 export ELECTRICAL_MARGIN := 25
 export ECO_ELECTRICAL_MARGIN := 15
 export ECO_HOLD_MARGIN := 0.05
@@ -154,7 +159,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(PORT_SKEW_AIM) $(HOLD_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 $(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PORT_SKEW_AIM) $(FILL_CELLS)))
@@ -211,7 +216,7 @@ early-116: $(B)/8_place.odb
 
 FLOORPLAN_DEF ?= $(B)/8_place.def
 check-floorplan: $(B)/8_place.odb
-	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl
+	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl --pending signoff/pending
 
 # package pin table from the routed DEF, which this target does not rebuild
 PACKAGE_DEF ?= $(B)/final/$(TOP).def

@@ -16,6 +16,21 @@ CHAIN_SPREAD_PCT = 5.0
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_SIGNAL_LAYER = "Metal5"
 
+# spare groups: cell by role, and the reach of every register to a spare flip-flop of its own clock
+SPARE_GROUP = {
+    "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1", "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1",
+    "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1", "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1",
+    "xor2": "sg13g2_xor2_1", "mux2_0": "sg13g2_mux2_1", "mux2_1": "sg13g2_mux2_1", "flop_0": "sg13g2_dfrbpq_1",
+    "flop_1": "sg13g2_dfrbpq_1", "diode_0": "sg13g2_antennanp", "diode_1": "sg13g2_antennanp",
+    "tie_low0": "sg13g2_tielo", "tie_low1": "sg13g2_tielo", "tie_high0": "sg13g2_tiehi", "tie_high1": "sg13g2_tiehi",
+}
+SPARE_REACH_UM = 200.0
+TIE_FANOUT = 8
+ROOT_DELAY_PREFIX = "register_root_delay"
+
+# a utilization over the plan may stand open under this key of the pending list, with its figure and cause
+UTILIZATION_KEY = "floorplan_utilization"
+
 BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 LEAF_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 PINS_DOWN = "N"
@@ -224,7 +239,7 @@ def overlaps(one, other):
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
 
 
-def check_layout(design, masters, sites, package, failures, figures):
+def check_layout(design, masters, sites, package, pending, failures, figures):
     unknown = sorted({component["master"] for component in design["components"].values()} - masters.keys())
     if unknown:
         raise Failure(f"masters with no LEF: {', '.join(unknown[:5])}")
@@ -255,9 +270,17 @@ def check_layout(design, masters, sites, package, failures, figures):
                for name in counted)
     utilization = 100.0 * area / (core_width * core_height)
     figures["utilization_pct"] = f"{utilization:.2f}"
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        failures.append(f"utilization: {utilization:.2f}% of the core (standard cells and macros), "
-                        f"planned {UTILIZATION_PCT:g}% within {UTILIZATION_TOLERANCE_PCT:g} points")
+    if utilization > UTILIZATION_PCT + 0.005 or utilization < UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT:
+        if UTILIZATION_KEY in pending and utilization > UTILIZATION_PCT:
+            figures["utilization_open"] = f"{utilization:.2f}%, pending: {pending[UTILIZATION_KEY]}"
+            pending[UTILIZATION_KEY] = None
+        else:
+            failures.append(f"utilization: {utilization:.2f}% of the core (standard cells and macros, spares included), "
+                            f"planned at most {UTILIZATION_PCT:.2f}% and at least {UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT:g}%")
+    spare_area = sum(masters[design["components"][name]["master"]]["size"][0] * masters[design["components"][name]["master"]]["size"][1]
+                     for name in counted if name.startswith("spare_"))
+    figures["spare_area_um2"] = f"{spare_area:.0f}"
+    figures["utilization_without_spares_pct"] = f"{100.0 * (area - spare_area) / (core_width * core_height):.2f}"
 
     # macro halos
     macros = sorted(name for name, kind in kinds.items() if kind.startswith("BLOCK"))
@@ -279,12 +302,174 @@ def check_layout(design, masters, sites, package, failures, figures):
     check_macros(design, masters, core, failures)
     check_pads(design, masters, package, failures)
     check_chains(design, masters, failures, figures)
+    check_spares(design, masters, halos, failures, figures)
 
     # routed layers
     above = LAYER_ORDER[LAYER_ORDER.index(TOP_SIGNAL_LAYER) + 1:]
     for layer in above:
         if design["layers"].get(layer):
             failures.append(f"layers: {len(design['layers'][layer])} signal nets are routed on {layer}")
+
+
+def check_spares(design, masters, halos, failures, figures):
+    components, units = design["components"], design["units"]
+    drivers, loads, pins_of = {}, defaultdict(list), defaultdict(dict)
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance == "PIN" or instance not in components:
+                continue
+            pins_of[instance][pin] = net
+            if masters[components[instance]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+    ports = {pin: net for net, pins in design["nets"].items() for instance, pin in pins if instance == "PIN"}
+
+    def pad_net(port):
+        for instance, pin in design["nets"].get(ports.get(port), []):
+            if pin == "pad":
+                return pins_of[instance].get("p2c")
+        raise Failure(f"no pad for port {port}")
+
+    # the fabric clock multiplexer, found from ing_clk's pad through the tree's buffers
+    core_root = pad_net("core_clk")
+    fabric_root, nets = None, [pad_net("ing_clk")]
+    for _ in range(16):
+        following = []
+        for net in nets:
+            for instance, pin in loads[net]:
+                master = components[instance]["master"]
+                if master.startswith("sg13g2_mux2"):
+                    fabric_root = pins_of[instance].get("X")
+                elif re.match(r"sg13g2_(buf|inv)", master):
+                    following.append(pins_of[instance].get("X", pins_of[instance].get("Y")))
+        nets = following
+    if fabric_root is None:
+        raise Failure("ing_clk reaches no clock multiplexer")
+
+    def clock_path(net):
+        """The clock of a clock pin's net, and the cells passed on the way to its root."""
+        passed = []
+        for _ in range(64):
+            if net == core_root:
+                return "core", passed
+            if net == fabric_root:
+                return "fabric", passed
+            if net not in drivers:
+                return None, passed
+            instance, _ = drivers[net]
+            master = components[instance]["master"]
+            passed.append(instance)
+            if "gcp" in master:
+                net = pins_of[instance].get("CLK")
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                net = pins_of[instance].get("A")
+            else:
+                return None, passed
+        return None, passed
+
+    def centre(name):
+        box = box_of(design, masters, name)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    # groups and their mix
+    groups = defaultdict(dict)
+    for name, component in components.items():
+        found = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if found:
+            groups[int(found[1])][found[2]] = name
+    figures["spare_groups"] = str(len(groups))
+    if not groups:
+        failures.append("spares: the layout holds no spare group")
+        return
+    roots_planned = any(name.startswith(ROOT_DELAY_PREFIX) for name in components)
+    flops = defaultdict(list)
+    problems = defaultdict(list)
+    for number, cells in sorted(groups.items()):
+        group = f"spare_{number}"
+        if set(cells) != set(SPARE_GROUP):
+            missing, extra = sorted(set(SPARE_GROUP) - set(cells)), sorted(set(cells) - set(SPARE_GROUP))
+            problems["mix"].append(f"{group} lacks {' '.join(missing) or 'nothing'} and has {' '.join(extra) or 'nothing more'}")
+            continue
+        wrong = [role for role, master in SPARE_GROUP.items() if components[cells[role]]["master"] != master]
+        if wrong:
+            problems["mix"].append(f"{group}: {', '.join(wrong)} of the wrong cell")
+        ties = {pins_of[cells[role]].get(pin): cells[role] for role, pin in
+                (("tie_low0", "L_LO"), ("tie_low1", "L_LO"), ("tie_high0", "L_HI"), ("tie_high1", "L_HI"))}
+        for net, tie in ties.items():
+            if net is None:
+                problems["tied"].append(f"{tie} drives no net")
+            elif len(loads[net]) > TIE_FANOUT:
+                problems["tied"].append(f"{tie} drives {len(loads[net])} pins, more than {TIE_FANOUT}")
+        for role, name in cells.items():
+            master = masters[components[name]["master"]]
+            for pin, about in master["pins"].items():
+                if about["use"] not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = pins_of[name].get(pin)
+                if role.startswith("tie"):
+                    continue
+                if role.startswith("diode"):
+                    if net is not None and len(design["nets"][net]) > 1:
+                        problems["open"].append(f"{name}/{pin} is on {net}")
+                elif about["direction"] == "OUTPUT":
+                    if net is not None and len(design["nets"][net]) > 1:
+                        problems["open"].append(f"{name}/{pin} drives {net}")
+                elif pin == "CLK":
+                    clock, passed = clock_path(net)
+                    gated = [cell for cell in passed if "gcp" in components[cell]["master"]]
+                    behind = any(cell.startswith(ROOT_DELAY_PREFIX) for cell in passed)
+                    if clock is None or gated:
+                        problems["clock"].append(f"{name} is clocked from {net}, not from a free clock tree")
+                    elif clock == "core" and roots_planned and not behind:
+                        problems["clock"].append(f"{name} is not behind the register tree's root delay cells")
+                    else:
+                        flops[clock].append((centre(name), name))
+                elif net not in ties:
+                    problems["tied"].append(f"{name}/{pin} is on {net}, not on a tie cell of {group}")
+            if {"SCD", "SCE"} & master["pins"].keys():
+                problems["scan"].append(f"{name} is a scan flip-flop")
+
+    # every register within reach of a spare flip-flop of its own clock
+    channels = []
+    banks = sorted(name for name, component in components.items() if component["master"] == BANK_MASTER and name in halos)
+    for upper in banks:
+        for lower in banks:
+            top, bottom = box_of(design, masters, upper), box_of(design, masters, lower)
+            if (components[upper]["orient"], components[lower]["orient"]) == (PINS_DOWN, PINS_UP) and top[0] == bottom[0] \
+                    and 0 < top[1] - bottom[3] < 150:
+                channels.append((top[0], bottom[3], top[2], top[1]))
+    worst = {}
+    far = defaultdict(list)
+    channel_worst = 0.0
+    for name, component in components.items():
+        if name.startswith("spare_") or "CLK" not in pins_of[name] or not masters[component["master"]]["class"].startswith("CORE"):
+            continue
+        if "gcp" in component["master"]:
+            continue
+        clock, _ = clock_path(pins_of[name]["CLK"])
+        if clock is None:
+            problems["clock"].append(f"register {name} has no traced clock")
+            continue
+        x, y = centre(name)
+        distance = min((abs(x - fx) + abs(y - fy) for (fx, fy), _ in flops[clock]), default=float("inf"))
+        if distance > worst.get(clock, (0.0, ""))[0]:
+            worst[clock] = (distance, name)
+        if distance > SPARE_REACH_UM:
+            far[clock].append(name)
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels):
+            channel_worst = max(channel_worst, distance)
+    for clock, (distance, name) in sorted(worst.items()):
+        figures[f"spare_reach_{clock}_um"] = f"{distance:.1f} ({name})"
+    figures["spare_reach_channels_um"] = f"{channel_worst:.1f} over {len(channels)} channels"
+    figures["spare_flops"] = " ".join(f"{clock} {len(found)}" for clock, found in sorted(flops.items()))
+    for clock, names in sorted(far.items()):
+        problems["reach"].append(f"{len(names)} {clock} registers lie over {SPARE_REACH_UM:g} um from a {clock} spare "
+                                 f"flip-flop, such as {names[0]}")
+    if len(channels) != 4:
+        problems["reach"].append(f"{len(channels)} SRAM channels found, not 4")
+    for kind, messages in sorted(problems.items()):
+        shorten(failures, [f"spares ({kind}): {message}" for message in messages], f"spares ({kind})")
 
 
 def check_macros(design, masters, core, failures):
@@ -374,7 +559,7 @@ def read_package(path):
 def shorten(failures, messages, what, shown=6):
     failures.extend(messages[:shown])
     if len(messages) > shown:
-        failures.append(f"pads: {len(messages) - shown} more {what}")
+        failures.append(f"{what}: {len(messages) - shown} more")
 
 
 def edge_side(die, box):
@@ -573,12 +758,26 @@ def check_settings(paths, failures, figures):
     figures["top_signal_layer"] = " ".join(sorted({layer for layer, _ in tops}))
 
 
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    if not os.path.isfile(path):
+        raise Failure(f"pending list {path} is missing")
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#"):
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan, the package "
                                      "pin table and the scan plan.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("settings", nargs="+", metavar="SETTINGS", help="flow settings that set the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, beside the kit's")
+    parser.add_argument("--pending", help="the pending list, whose own rows may hold a miss open")
     parser.add_argument("--package", default=PACKAGE, help="lead assignment (default: package.csv beside this script)")
     arguments = parser.parse_args()
     failures, figures = [], {}
@@ -586,7 +785,10 @@ def main():
         masters, sites = read_lefs(KIT_LEFS + arguments.lef)
         package = read_package(arguments.package)
         design = read_def(arguments.def_file)
-        check_layout(design, masters, sites, package, failures, figures)
+        pending = read_pending(arguments.pending)
+        check_layout(design, masters, sites, package, pending, failures, figures)
+        if pending.get(UTILIZATION_KEY):
+            failures.append(f"pending: {arguments.pending} lists {UTILIZATION_KEY}, but utilization meets the plan; remove the row")
         check_settings(arguments.settings, failures, figures)
     except (Failure, OSError, ValueError, IndexError, KeyError, TypeError) as error:
         failures.append(f"cannot check: {type(error).__name__ if not isinstance(error, Failure) else 'input'}: {error}")

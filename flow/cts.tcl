@@ -438,6 +438,9 @@ foreach {iterm location ports} $forwarded {
 puts $report "\n[slack_table {after the tree}]"
 
 repair_timing -setup -skip_last_gasp
+
+# cells on paths with slack are sized down, which gives back part of the area that the spare groups take
+repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_cells [expr {[llength [$block getInsts]] - $before}]

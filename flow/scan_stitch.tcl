@@ -269,6 +269,65 @@ estimate_parasitics -placement
 repair_design
 set scan_en [[[pad_of scan_en] findITerm p2c] getNet]
 puts $report "scan_en pad drives [expr {[llength [$scan_en getITerms]] - 1}] pins after buffering"
+
+# Repair gives every tied pin a tie cell of its own, nearly all of them on the SRAMs' BIST, mask and delay pins.
+# Loads within 50 um of each other share one tie cell, up to the fanout limit of 8, and the shared nets are kept
+# from later repair, which would split them again.
+set reach [um 50]
+set tie_fanout 8
+foreach master {sg13g2_tielo sg13g2_tiehi} {
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[output_of $inst] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                set box [$iterm getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    $inst $net $iterm]
+            }
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set shared [dict create]
+    set before [llength $loads]
+    set kept 0
+    for {set first 0} {$first < [llength $loads]} {incr first} {
+        lassign [lindex $loads $first] x y tie net
+        if {[dict exists $shared $tie]} {
+            continue
+        }
+        set near {}
+        for {set next [expr {$first + 1}]} {$next < [llength $loads]} {incr next} {
+            lassign [lindex $loads $next] other_x other_y other_tie
+            if {$other_x - $x > $reach} {
+                break
+            }
+            set distance [expr {$other_x - $x + abs($other_y - $y)}]
+            if {$distance <= $reach && ![dict exists $shared $other_tie]} {
+                lappend near [list $distance $next]
+            }
+        }
+        foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$tie_fanout - 2}]] {
+            lassign [lindex $loads [lindex $entry 1]] other_x other_y other_tie other_net other_iterm
+            $other_iterm disconnect
+            $other_iterm connect $net
+            dict set shared $other_tie 1
+            odb::dbInst_destroy $other_tie
+            odb::dbNet_destroy $other_net
+        }
+        dict set shared $tie 1
+        $net setDoNotTouch 1
+        $tie setDoNotTouch 1
+        incr kept
+    }
+    puts $report "$master: $before tied pins on $kept tie cells"
+}
 close $report
 puts [exec cat $build/7_stitch.rpt]
 
