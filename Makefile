@@ -149,7 +149,7 @@ export RECOVER_SETUP_MARGIN := 0.15
 export ELECTRICAL_MARGIN := 25
 export ECO_ELECTRICAL_MARGIN := 15
 export ECO_HOLD_MARGIN := 0.05
-export ECO_SETUP_MARGIN := 0.05
+export ECO_SETUP_MARGIN := 0.15
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 30
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -314,6 +314,11 @@ check-cases:
 	python3 tests/cases/pads_swapped.py $(B)/8_place.def $(CHECKS)/cases/pads_swapped.def
 	tests/cases/expect_fail.sh 'ing_data[11] (lead 10) and ing_data[10] (lead 11) are swapped' \
 	  python3 flow/check_floorplan.py $(CHECKS)/cases/pads_swapped.def flow/setup.tcl
+	python3 tests/cases/spares_broken.py $(B)/8_place.def $(CHECKS)/cases/spares_broken.def
+	tests/cases/expect_fail.sh 'spare_0_nand2_0/A is on rst_n' python3 flow/check_floorplan.py \
+	  $(CHECKS)/cases/spares_broken.def flow/setup.tcl
+	tests/cases/expect_fail.sh 'spare_1 lacks flop_0' python3 flow/check_floorplan.py $(CHECKS)/cases/spares_broken.def \
+	  flow/setup.tcl
 	python3 tests/cases/scan_chain_broken.py $(SCAN_NETLIST) $(CHECKS)/cases/scan_cut.v
 	tests/cases/expect_fail.sh 'chain 2 FAILS' python3 checks/scan_shift.py $(CHECKS)/cases/scan_cut.v $(SCAN_STITCH) \
 	  --work $(CHECKS)/cases/scan_cut

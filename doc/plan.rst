@@ -557,7 +557,9 @@ above the flow's extraction (its capacitance times 1.12). A 340 um net routed 91
 with 15%). Hold is repaired at global route with 0.1 ns of margin.
 
 The routed database then passes an ECO stage (``flow/eco.tcl``) that extracts the wires and repairs slew and load
-with a 15% margin and hold with 0.05 ns at slow and fast. New and resized cells are legalized in place of fill cells,
+with a 15% margin, setup with 0.15 ns on sign-off's scaled wires, and hold with 0.05 ns at slow and fast. The setup
+margin was 0.05 ns until release 2.1, whose routed trial read +0.063 ns at slow before the stage and kept it (run 25);
+with 0.15 ns the stage gave +0.163 ns. New and resized cells are legalized in place of fill cells,
 only the nets whose pins changed are routed again, and the stage writes the database that the GDS is streamed from.
 Where nothing needs repair, the database passes unchanged.
 
