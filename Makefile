@@ -173,6 +173,14 @@ $(B)/final/$(TOP).gds: $(B)/12_finish.hash
 $(B)/11_eco.png: $(B)/11_eco.odb flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_eco openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(B)/11_eco.picture.log 2>&1
 
+# the spare groups: a picture and the table of the integration notes, from the final DEF
+$(B)/spares.png: $(B)/final/$(TOP).gds flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(B)/spares.picture.log 2>&1
+spare-table: $(B)/final/$(TOP).gds
+	python3 flow/check_floorplan.py $(B)/final/$(TOP).def flow/setup.tcl --pending signoff/pending \
+	  --spare-table doc/spare_table.rst
+.PHONY: spare-table
+
 # timing of the later stages, one corner a session; clock arrivals one corner and one mode a session
 define late_timing
 $(B)/$(1).timing_$(2).rpt: $(B)/$(1).odb flow/stage_timing.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -190,7 +198,7 @@ $(foreach corner,slow fast typ,$(foreach mode,func shift,$(eval $(call clock_arr
 cts: $(B)/9_cts.timing_slow.rpt $(B)/9_cts.timing_fast.rpt
 route: $(B)/11_route.timing_slow.rpt $(B)/11_route.timing_fast.rpt
 eco: $(B)/11_eco.timing_slow.rpt $(B)/11_eco.timing_fast.rpt
-gds: $(B)/final/$(TOP).gds $(B)/11_eco.png
+gds: $(B)/final/$(TOP).gds $(B)/11_eco.png $(B)/spares.png
 
 clean:
 	rm -rf $(B)
