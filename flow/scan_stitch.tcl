@@ -275,6 +275,7 @@ puts $report "scan_en pad drives [expr {[llength [$scan_en getITerms]] - 1}] pin
 # from later repair, which would split them again.
 set reach [um 50]
 set tie_fanout 8
+set tie_report [open $build/7_stitch.ties.rpt w]
 foreach master {sg13g2_tielo sg13g2_tiehi} {
     set loads {}
     foreach inst [$block getInsts] {
@@ -326,8 +327,9 @@ foreach master {sg13g2_tielo sg13g2_tiehi} {
         $tie setDoNotTouch 1
         incr kept
     }
-    puts $report "$master: $before tied pins on $kept tie cells"
+    puts $tie_report "$master: $before tied pins on $kept tie cells"
 }
+close $tie_report
 close $report
 puts [exec cat $build/7_stitch.rpt]
 
