@@ -6,8 +6,7 @@ interface sungari_pins;
   wire ing_ready;
   wire rst_n;
   logic reset_request = 1;
-  logic test_mode = 0;
-  logic scan_en = 0;
+  logic shift_request = 0;
   real core_period = 8.5734;
   longint core_cycles = 0;
   longint egr_cycles = 0;
@@ -102,8 +101,7 @@ class bench_env;
       period = pins.core_period;
       pins.core_period = 40.0;
       wait_ing(4);
-      pins.test_mode = 1;
-      pins.scan_en = 1;
+      pins.shift_request = 1;
       wait_ing(10);
       core_start = pins.core_cycles;
       egr_start = pins.egr_cycles;
@@ -112,8 +110,8 @@ class bench_env;
       egr_count = pins.egr_cycles - egr_start;
       if (egr_count < core_count - 1 || egr_count > core_count + 1)
         fail($sformatf("egr_clk rose %0d times in shift mode against %0d core_clk cycles", egr_count, core_count));
-      pins.scan_en = 0;
-      pins.test_mode = 0;
+      pins.shift_request = 0;
+      wait_ing(2);
       pins.core_period = period;
       wait_ing(4);
 
@@ -1874,6 +1872,8 @@ module sungari_tb;
   // first clock edge
   logic rst_n = 1;
   initial #0.5 rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
 
   sungari dut (
     .ing_clk(pins.ing_clk),
@@ -1888,8 +1888,8 @@ module sungari_tb;
     .egr_ready(egr_ready),
     .core_clk(pins.core_clk),
     .rst_n(rst_n),
-    .scan_en(pins.scan_en),
-    .test_mode(pins.test_mode)
+    .scan_en(scan_en),
+    .test_mode(test_mode)
   );
 
   bench_env env;
@@ -1906,13 +1906,18 @@ module sungari_tb;
 
   initial forever #5.0 pins.ing_clk = ~pins.ing_clk;
 
-  // rst_n is driven here, off the clock edges, because a class cannot wake the design's processes through an interface
+  // rst_n and the mode pins are driven here, off the clock edges, because a class cannot wake the design's processes
+  // through an interface
   assign pins.rst_n = rst_n;
 
   initial forever begin
     @(posedge ing_clk);
     #1.7;
     if (rst_n == pins.reset_request) rst_n = !pins.reset_request;
+    if (test_mode != pins.shift_request) begin
+      test_mode = pins.shift_request;
+      scan_en = pins.shift_request;
+    end
   end
 
   // reset checks
