@@ -616,7 +616,7 @@ package sungari_ref_pkg;
             end else begin
               low = mq_history[queue][$];
               high = 32'h0002_0000;
-              if (!m.quiet) mask_high = 0;
+              if (!m.quiet && !m.sure[k]) mask_high = 0;
             end
           end
           OP_MQ_WRITE: begin

@@ -1778,6 +1778,41 @@ class bench_env;
       set_marking(32, 0);
     endtask
 
+    // reads of an idle queue straight after reads of a queue whose one-cell frames keep arriving; the idle
+    // queue's state is exact, so nothing of the busy queue may show in its reply
+    task test_queue_reads();
+      write_queue(9, queue_header(9));
+      write_queue(29, queue_header(29));
+      write_queue(30, queue_header(30));
+      setup_merge(150, 9);
+      batch_flush();
+      wait_idle();
+
+      for (int shift = 0; shift < 48; shift++) begin
+        mgmt_cell slow;
+        mgmt_cell m;
+        send_user(150, 1);
+        slow = new_mgmt();
+        for (int k = 0; k < shift / 12; k++) slow.add(OP_BUF_READ, 22'(random_below(4096)), random_word(), random_word());
+        mgmt_send(slow);
+        m = new_mgmt();
+        m.add(OP_MQ_READ, 22'(9) | above(7), random_word(), random_word());
+        m.add(OP_MQ_READ, 22'(29) | above(7), random_word(), random_word());
+        m.add(OP_MQ_READ, 22'(9) | above(7), random_word(), random_word());
+        m.add(OP_MQ_READ, 22'(30) | above(7), random_word(), random_word());
+        m.sure[1] = 1;
+        m.sure[3] = 1;
+        mgmt_send(m);
+        for (int i = 0; i < 4; i++) begin
+          send_user(150, 1);
+          if (i == 0) ing_queue[$].lead = shift % 12;
+        end
+        mgmt_wait(m);
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1796,6 +1831,7 @@ class bench_env;
         "marking_write": test_marking_write();
         "marking_reset": test_marking_reset();
         "marking_fabric": test_marking_fabric();
+        "queue_reads": test_queue_reads();
         default: fail({"unknown test ", name});
       endcase
     endtask
