@@ -36,7 +36,7 @@
       "+test=commands,commands:marking,latency:marking",
       "+test=replicate,age:marking",
       "+test=merge,merge:marking,marking_edge",
-      "+test=backpressure,backpressure:marking",
+      "+test=backpressure,backpressure:marking,backlog",
       "+test=exhaust,replicate:marking",
       "+test=reset,marking_reset",
       "+test=fabric,fabric:marking",

@@ -1813,6 +1813,59 @@ class bench_env;
       check_counters();
     endtask
 
+    // words held in the ingress FIFO behind a full management queue and then taken at the core's rate: a stored
+    // cell, then a whole cell with or without a one-word cell cut short between them, and the cell count before
+    // them odd or even
+    task test_backlog();
+      write_leaves(950, 2);
+      setup_replicate(160, 950, 1);
+      setup_replicate(161, 951, 1);
+      write_queue(14, queue_header(14));
+      setup_merge(162, 14);
+      batch_flush();
+      wait_idle();
+
+      for (int round = 0; round < 24; round++) begin
+        mgmt_cell stalled[$];
+        ingress_cell item;
+
+        // queue 14 held mid-frame, so a header write waits and the management cells behind it fill the queue
+        egr_mode = 3;
+        wait_cycles(20);
+        send_frame(162, 8);
+        drain_ingress();
+        wait_ing(300);
+        if (round % 2 == 1) begin
+          item = data_cell(161);
+          item.words = 1;
+          push(item);
+        end
+        for (int i = 0; i < 6; i++) begin
+          mgmt_cell m;
+          m = new_mgmt();
+          if (i == 0) m.add(OP_MQ_WRITE, 22'(14) | above(7), random_word(), queue_header(14 + round));
+          mgmt_send(m);
+          stalled.push_back(m);
+        end
+        ing_late = 1;
+        send_user(160, random_below(2));
+        if (round % 4 < 2) begin
+          item = data_cell(161);
+          item.words = 1;
+          push(item);
+        end
+        send_user(161, random_below(2));
+        drain_ingress();
+        wait_ing(100);
+        if (pins.ing_ready) $display("note: ing_ready high with the ingress held");
+        egr_mode = 2;
+        foreach (stalled[i]) mgmt_wait(stalled[i]);
+        wait_idle();
+        ing_late = 0;
+      end
+      check_counters();
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1832,6 +1885,7 @@ class bench_env;
         "marking_reset": test_marking_reset();
         "marking_fabric": test_marking_fabric();
         "queue_reads": test_queue_reads();
+        "backlog": test_backlog();
         default: fail({"unknown test ", name});
       endcase
     endtask
