@@ -33,7 +33,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,workload:marking",
-      "+test=commands,commands:marking,latency:marking",
+      "+test=commands,commands:marking,latency:marking,headers,counts",
       "+test=replicate,age:marking",
       "+test=merge,merge:marking,marking_edge",
       "+test=backpressure,backpressure:marking,backlog",

@@ -46,6 +46,7 @@ class bench_env;
     int runts = 0;
     bit [31:0] ctrl_force = 0;
     bit figures = 1;
+    bit [31:0] header_flip = 0;
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -220,7 +221,7 @@ class bench_env;
       while (m.count < 4) m.add(OP_NOP, 22'(random_word()), random_word(), random_word());
       for (int k = 0; k < 4; k++) if (m.cmd[k][31:28] == 4'(OP_CTRL_WRITE)) m.lo[k] |= ctrl_force;
       mgmt_sequence++;
-      m.header = (random_word() & 32'hFFF0_000F) | {12'b0, 16'(mgmt_sequence), 4'b0};
+      m.header = ((random_word() & 32'hFFF0_000F) | {12'b0, 16'(mgmt_sequence), 4'b0}) ^ header_flip;
       item = new();
       item.request = m;
       item.w[0] = (random_word() & 32'hFFFF_FE00) | 32'(MGMT_CONN);
@@ -1866,6 +1867,40 @@ class bench_env;
       check_counters();
     endtask
 
+    // management cells with random VCI bits in their headers, each header read back from its own slot and
+    // returned in the reply
+    task test_headers();
+      for (int i = 0; i < 24; i++) begin
+        mgmt_cell m;
+        m = new_mgmt();
+        m.add(OP_BUF_READ, 22'(1 << 12) | above(13), random_word(), random_word());
+        m.add(OP_CNT_READ, 22'(CNT_MGMT_CELLS), random_word(), random_word());
+        header_flip = random_word() & 32'h000F_FFF0;
+        mgmt_send(m);
+        header_flip = 0;
+        if (i % 6 == 5) mgmt_wait(m);
+      end
+      wait_idle();
+    endtask
+
+    // enough drops of each small kind that every counter carries past bit 7
+    task test_counts();
+      write_leaves(970, 1);
+      write_conn(180, 0);
+      setup_replicate(181, 970, 0);
+      batch_flush();
+      wait_idle();
+      for (int i = 0; i < 260; i++) send_user(180 + i % 2, random_below(2));
+      for (int i = 0; i < 140; i++) begin
+        ingress_cell item;
+        item = data_cell(181);
+        item.words = 1 + i % 3;
+        push(item);
+      end
+      send_user(180, 1);
+      wait_idle();
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1886,6 +1921,8 @@ class bench_env;
         "marking_fabric": test_marking_fabric();
         "queue_reads": test_queue_reads();
         "backlog": test_backlog();
+        "headers": test_headers();
+        "counts": test_counts();
         default: fail({"unknown test ", name});
       endcase
     endtask
