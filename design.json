@@ -38,7 +38,7 @@
       "+test=merge,merge:marking,marking_edge",
       "+test=backpressure,backpressure:marking,backlog",
       "+test=exhaust,replicate:marking",
-      "+test=reset,marking_reset",
+      "+test=reset,marking_reset,shift_phase",
       "+test=fabric,fabric:marking",
       "+test=age,marking_fabric",
       "+test=links,links:marking,marking_write",

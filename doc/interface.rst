@@ -662,6 +662,7 @@ Modes
    * - shift
      - ``test_mode`` 1, ``scan_en`` 1
      - Four scan chains shift on ``core_clk`` at up to 25 MHz. Chain *k* (0 to 3) enters on ``ing_data[k]`` and
-       leaves on ``egr_data[k]``. The fabric registers are clocked by ``core_clk``, so ``egr_clk`` follows ``core_clk``.
+       leaves on ``egr_data[k]``. The fabric registers are clocked by ``core_clk``, so ``egr_clk`` follows ``core_clk``
+       and, as in func mode, rises at the falling edge of the clock that it forwards.
 
 ``test_mode`` and ``scan_en`` are static in each mode.

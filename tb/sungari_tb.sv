@@ -47,6 +47,8 @@ class bench_env;
     bit [31:0] ctrl_force = 0;
     bit figures = 1;
     bit [31:0] header_flip = 0;
+    bit shift_phase = 0;
+    bit shift_steady = 0;
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -106,7 +108,9 @@ class bench_env;
       wait_ing(10);
       core_start = pins.core_cycles;
       egr_start = pins.egr_cycles;
+      shift_steady = 1;
       wait_ing(200);
+      shift_steady = 0;
       core_count = pins.core_cycles - core_start;
       egr_count = pins.egr_cycles - egr_start;
       if (egr_count < core_count - 1 || egr_count > core_count + 1)
@@ -1901,6 +1905,13 @@ class bench_env;
       wait_idle();
     endtask
 
+    // shift mode again, with egr_clk's phase to core_clk checked
+    task test_shift_phase();
+      shift_phase = 1;
+      check_shift_clock();
+      shift_phase = 0;
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1923,6 +1934,7 @@ class bench_env;
         "backlog": test_backlog();
         "headers": test_headers();
         "counts": test_counts();
+        "shift_phase": test_shift_phase();
         default: fail({"unknown test ", name});
       endcase
     endtask
@@ -2187,6 +2199,11 @@ module sungari_tb;
   end
 
   always @(negedge egr_clk) if (egr_low) egr_low_edges++;
+
+  // in shift mode egr_clk is core_clk inverted, as it is fab_clk inverted in func mode
+  always @(posedge egr_clk)
+    if (started && env.shift_phase && env.shift_steady && core_clk !== 1'b0)
+      fail("egr_clk rose in shift mode while core_clk was high");
 
   // egress monitor
   bit [31:0] monitor_words[14];
