@@ -36,7 +36,7 @@
       "+test=commands,commands:marking,latency:marking,headers,counts",
       "+test=replicate,age:marking",
       "+test=merge,merge:marking,marking_edge",
-      "+test=backpressure,backpressure:marking,backlog",
+      "+test=backpressure,backpressure:marking,backlog,overflow",
       "+test=exhaust,replicate:marking",
       "+test=reset,marking_reset,shift_phase",
       "+test=fabric,fabric:marking",

@@ -129,8 +129,8 @@ come between the words of a cell and between cells. ``ing_soc`` is ignored in a 
 ``ing_ready`` does. ``ing_ready`` is not related to ``ing_clk``, and the fabric sees it two or three cycles late, so it
 may start one more cell up to three ``ing_clk`` cycles after ``ing_ready`` falls. The chip accepts every word of such a
 cell: at most 17 words arrive after ``ing_ready`` falls, and none is lost. A fabric that starts a cell later than that,
-with ``ing_ready`` low, can overflow the ingress FIFO. A word that finds the FIFO full is lost, and the cell is then
-dropped as a framing error.
+with ``ing_ready`` low, can overflow the ingress FIFO, which holds 32 words. A word that finds the FIFO full is lost,
+and the cell is then dropped as a framing error.
 
 ``ing_ready`` is low while either clock domain is in reset, for the 512 core cycles of the connection table's
 initialization after every core reset, and while the ingress FIFO has fewer than 20 free entries.

@@ -47,6 +47,7 @@ class bench_env;
     bit [31:0] ctrl_force = 0;
     bit figures = 1;
     bit [31:0] header_flip = 0;
+    bit ing_force = 0;
     bit shift_phase = 0;
     bit shift_steady = 0;
 
@@ -1912,6 +1913,52 @@ class bench_env;
       shift_phase = 0;
     endtask
 
+    // with ingress processing held as in backlog, the fabric fills the 32-word ingress FIFO to the last entry
+    // whatever ing_ready says, with a cell ending on that entry; no word may be lost
+    task test_overflow();
+      write_leaves(950, 2);
+      setup_replicate(160, 950, 1);
+      setup_replicate(161, 951, 1);
+      write_queue(14, queue_header(14));
+      setup_merge(162, 14);
+      batch_flush();
+      wait_idle();
+
+      for (int round = 0; round < 4; round++) begin
+        mgmt_cell stalled[$];
+        ingress_cell item;
+        egr_mode = 3;
+        wait_cycles(20);
+        send_frame(162, 8);
+        drain_ingress();
+        wait_ing(300);
+        for (int i = 0; i < 6; i++) begin
+          mgmt_cell m;
+          m = new_mgmt();
+          if (i == 0) m.add(OP_MQ_WRITE, 22'(14) | above(7), random_word(), queue_header(14 + round));
+          mgmt_send(m);
+          stalled.push_back(m);
+        end
+        send_user(160, random_below(2));
+        drain_ingress();
+        wait_ing(40);
+
+        // 4 + 14 + 14 words, the first cell cut short by the next
+        ing_force = 1;
+        item = data_cell(161);
+        item.words = 4;
+        push(item);
+        send_user(160, random_below(2));
+        send_user(161, random_below(2));
+        drain_ingress();
+        ing_force = 0;
+        wait_ing(100);
+        egr_mode = 2;
+        foreach (stalled[i]) mgmt_wait(stalled[i]);
+        wait_idle();
+      end
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1935,6 +1982,7 @@ class bench_env;
         "headers": test_headers();
         "counts": test_counts();
         "shift_phase": test_shift_phase();
+        "overflow": test_overflow();
         default: fail({"unknown test ", name});
       endcase
     endtask
@@ -2080,6 +2128,7 @@ module sungari_tb;
   int words_after_fall = 0;
 
   function automatic bit may_start();
+    if (env.ing_force) return 1;
     if (env.ing_late) return |ready_history;
     return ready_history[0];
   endfunction
@@ -2104,7 +2153,7 @@ module sungari_tb;
       words_after_fall = 0;
     end else begin
       words_after_fall++;
-      if (words_after_fall > 17) fail("bench fabric sent more than 17 words after ing_ready fell");
+      if (words_after_fall > 17 && !env.ing_force) fail("bench fabric sent more than 17 words after ing_ready fell");
     end
   endtask
 
