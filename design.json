@@ -42,7 +42,7 @@
       "+test=fabric,fabric:marking",
       "+test=age,marking_fabric",
       "+test=links,links:marking,marking_write",
-      "+test=lookup,lookup:marking,queue_reads"
+      "+test=lookup,lookup:marking,queue_reads,header_writes"
     ]
   },
   "spec": "doc/plan.rst",

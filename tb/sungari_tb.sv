@@ -1888,7 +1888,7 @@ class bench_env;
       wait_idle();
     endtask
 
-    // enough drops of each small kind that every counter carries past bit 7
+    // enough drops of each small kind that every counter carries past bit 7, and an odd number of framing errors
     task test_counts();
       write_leaves(970, 1);
       write_conn(180, 0);
@@ -1896,7 +1896,7 @@ class bench_env;
       batch_flush();
       wait_idle();
       for (int i = 0; i < 260; i++) send_user(180 + i % 2, random_below(2));
-      for (int i = 0; i < 140; i++) begin
+      for (int i = 0; i < 141; i++) begin
         ingress_cell item;
         item = data_cell(181);
         item.words = 1 + i % 3;
@@ -1959,6 +1959,35 @@ class bench_env;
       end
     endtask
 
+    // a header write to every queue while that queue is held in mid-frame: the frame keeps its old header
+    task test_header_writes();
+      for (int q = 0; q < MQ_COUNT; q++) write_queue(q, queue_header(q));
+      setup_merge(190, 0);
+      batch_flush();
+      wait_idle();
+
+      for (int q = 0; q < MQ_COUNT; q++) begin
+        mgmt_cell m;
+        if (q > 0) begin
+          write_conn(190, config_word(TYPE_MERGE, 0, 0, q));
+          batch_flush();
+        end
+        egr_mode = 3;
+        wait_cycles(20);
+        send_frame(190, 6);
+        drain_ingress();
+        wait_ing(200);
+        m = new_mgmt();
+        m.add(OP_MQ_WRITE, 22'(q) | above(7), random_word(), queue_header(q + 40));
+        mgmt_send(m);
+        wait_ing(200);
+        egr_mode = 2;
+        mgmt_wait(m);
+        send_frame(190, 2);
+        wait_idle();
+      end
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1983,6 +2012,7 @@ class bench_env;
         "counts": test_counts();
         "shift_phase": test_shift_phase();
         "overflow": test_overflow();
+        "header_writes": test_header_writes();
         default: fail({"unknown test ", name});
       endcase
     endtask
