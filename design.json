@@ -33,16 +33,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,workload:marking",
-      "+test=commands,commands:marking,latency:marking",
+      "+test=commands,commands:marking,latency:marking,headers,counts",
       "+test=replicate,age:marking",
       "+test=merge,merge:marking,marking_edge",
-      "+test=backpressure,backpressure:marking",
+      "+test=backpressure,backpressure:marking,backlog,overflow",
       "+test=exhaust,replicate:marking",
-      "+test=reset,marking_reset",
+      "+test=reset,marking_reset,shift_phase",
       "+test=fabric,fabric:marking",
       "+test=age,marking_fabric",
       "+test=links,links:marking,marking_write",
-      "+test=lookup,lookup:marking"
+      "+test=lookup,lookup:marking,queue_reads,header_writes"
     ]
   },
   "spec": "doc/plan.rst",

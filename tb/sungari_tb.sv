@@ -6,8 +6,7 @@ interface sungari_pins;
   wire ing_ready;
   wire rst_n;
   logic reset_request = 1;
-  logic test_mode = 0;
-  logic scan_en = 0;
+  logic shift_request = 0;
   real core_period = 8.5734;
   longint core_cycles = 0;
   longint egr_cycles = 0;
@@ -47,6 +46,10 @@ class bench_env;
     int runts = 0;
     bit [31:0] ctrl_force = 0;
     bit figures = 1;
+    bit [31:0] header_flip = 0;
+    bit ing_force = 0;
+    bit shift_phase = 0;
+    bit shift_steady = 0;
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -102,18 +105,19 @@ class bench_env;
       period = pins.core_period;
       pins.core_period = 40.0;
       wait_ing(4);
-      pins.test_mode = 1;
-      pins.scan_en = 1;
+      pins.shift_request = 1;
       wait_ing(10);
       core_start = pins.core_cycles;
       egr_start = pins.egr_cycles;
+      shift_steady = 1;
       wait_ing(200);
+      shift_steady = 0;
       core_count = pins.core_cycles - core_start;
       egr_count = pins.egr_cycles - egr_start;
       if (egr_count < core_count - 1 || egr_count > core_count + 1)
         fail($sformatf("egr_clk rose %0d times in shift mode against %0d core_clk cycles", egr_count, core_count));
-      pins.scan_en = 0;
-      pins.test_mode = 0;
+      pins.shift_request = 0;
+      wait_ing(2);
       pins.core_period = period;
       wait_ing(4);
 
@@ -222,7 +226,7 @@ class bench_env;
       while (m.count < 4) m.add(OP_NOP, 22'(random_word()), random_word(), random_word());
       for (int k = 0; k < 4; k++) if (m.cmd[k][31:28] == 4'(OP_CTRL_WRITE)) m.lo[k] |= ctrl_force;
       mgmt_sequence++;
-      m.header = (random_word() & 32'hFFF0_000F) | {12'b0, 16'(mgmt_sequence), 4'b0};
+      m.header = ((random_word() & 32'hFFF0_000F) | {12'b0, 16'(mgmt_sequence), 4'b0}) ^ header_flip;
       item = new();
       item.request = m;
       item.w[0] = (random_word() & 32'hFFFF_FE00) | 32'(MGMT_CONN);
@@ -1780,6 +1784,210 @@ class bench_env;
       set_marking(32, 0);
     endtask
 
+    // reads of an idle queue straight after reads of a queue whose one-cell frames keep arriving; the idle
+    // queue's state is exact, so nothing of the busy queue may show in its reply
+    task test_queue_reads();
+      write_queue(9, queue_header(9));
+      write_queue(29, queue_header(29));
+      write_queue(30, queue_header(30));
+      setup_merge(150, 9);
+      batch_flush();
+      wait_idle();
+
+      for (int shift = 0; shift < 48; shift++) begin
+        mgmt_cell slow;
+        mgmt_cell m;
+        send_user(150, 1);
+        slow = new_mgmt();
+        for (int k = 0; k < shift / 12; k++) slow.add(OP_BUF_READ, 22'(random_below(4096)), random_word(), random_word());
+        mgmt_send(slow);
+        m = new_mgmt();
+        m.add(OP_MQ_READ, 22'(9) | above(7), random_word(), random_word());
+        m.add(OP_MQ_READ, 22'(29) | above(7), random_word(), random_word());
+        m.add(OP_MQ_READ, 22'(9) | above(7), random_word(), random_word());
+        m.add(OP_MQ_READ, 22'(30) | above(7), random_word(), random_word());
+        m.sure[1] = 1;
+        m.sure[3] = 1;
+        mgmt_send(m);
+        for (int i = 0; i < 4; i++) begin
+          send_user(150, 1);
+          if (i == 0) ing_queue[$].lead = shift % 12;
+        end
+        mgmt_wait(m);
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
+    // words held in the ingress FIFO behind a full management queue and then taken at the core's rate: a stored
+    // cell, then a whole cell with or without a one-word cell cut short between them, and the cell count before
+    // them odd or even
+    task test_backlog();
+      write_leaves(950, 2);
+      setup_replicate(160, 950, 1);
+      setup_replicate(161, 951, 1);
+      write_queue(14, queue_header(14));
+      setup_merge(162, 14);
+      batch_flush();
+      wait_idle();
+
+      for (int round = 0; round < 24; round++) begin
+        mgmt_cell stalled[$];
+        ingress_cell item;
+
+        // queue 14 held mid-frame, so a header write waits and the management cells behind it fill the queue
+        egr_mode = 3;
+        wait_cycles(20);
+        send_frame(162, 8);
+        drain_ingress();
+        wait_ing(300);
+        if (round % 2 == 1) begin
+          item = data_cell(161);
+          item.words = 1;
+          push(item);
+        end
+        for (int i = 0; i < 6; i++) begin
+          mgmt_cell m;
+          m = new_mgmt();
+          if (i == 0) m.add(OP_MQ_WRITE, 22'(14) | above(7), random_word(), queue_header(14 + round));
+          mgmt_send(m);
+          stalled.push_back(m);
+        end
+        ing_late = 1;
+        send_user(160, random_below(2));
+        if (round % 4 < 2) begin
+          item = data_cell(161);
+          item.words = 1;
+          push(item);
+        end
+        send_user(161, random_below(2));
+        drain_ingress();
+        wait_ing(100);
+        if (pins.ing_ready) $display("note: ing_ready high with the ingress held");
+        egr_mode = 2;
+        foreach (stalled[i]) mgmt_wait(stalled[i]);
+        wait_idle();
+        ing_late = 0;
+      end
+      check_counters();
+    endtask
+
+    // management cells with random VCI bits in their headers, each header read back from its own slot and
+    // returned in the reply
+    task test_headers();
+      for (int i = 0; i < 24; i++) begin
+        mgmt_cell m;
+        m = new_mgmt();
+        m.add(OP_BUF_READ, 22'(1 << 12) | above(13), random_word(), random_word());
+        m.add(OP_CNT_READ, 22'(CNT_MGMT_CELLS), random_word(), random_word());
+        header_flip = random_word() & 32'h000F_FFF0;
+        mgmt_send(m);
+        header_flip = 0;
+        if (i % 6 == 5) mgmt_wait(m);
+      end
+      wait_idle();
+    endtask
+
+    // enough drops of each small kind that every counter carries past bit 7, and an odd number of framing errors
+    task test_counts();
+      write_leaves(970, 1);
+      write_conn(180, 0);
+      setup_replicate(181, 970, 0);
+      batch_flush();
+      wait_idle();
+      for (int i = 0; i < 260; i++) send_user(180 + i % 2, random_below(2));
+      for (int i = 0; i < 141; i++) begin
+        ingress_cell item;
+        item = data_cell(181);
+        item.words = 1 + i % 3;
+        push(item);
+      end
+      send_user(180, 1);
+      wait_idle();
+    endtask
+
+    // shift mode again, with egr_clk's phase to core_clk checked
+    task test_shift_phase();
+      shift_phase = 1;
+      check_shift_clock();
+      shift_phase = 0;
+    endtask
+
+    // with ingress processing held as in backlog, the fabric fills the 32-word ingress FIFO to the last entry
+    // whatever ing_ready says, with a cell ending on that entry; no word may be lost
+    task test_overflow();
+      write_leaves(950, 2);
+      setup_replicate(160, 950, 1);
+      setup_replicate(161, 951, 1);
+      write_queue(14, queue_header(14));
+      setup_merge(162, 14);
+      batch_flush();
+      wait_idle();
+
+      for (int round = 0; round < 4; round++) begin
+        mgmt_cell stalled[$];
+        ingress_cell item;
+        egr_mode = 3;
+        wait_cycles(20);
+        send_frame(162, 8);
+        drain_ingress();
+        wait_ing(300);
+        for (int i = 0; i < 6; i++) begin
+          mgmt_cell m;
+          m = new_mgmt();
+          if (i == 0) m.add(OP_MQ_WRITE, 22'(14) | above(7), random_word(), queue_header(14 + round));
+          mgmt_send(m);
+          stalled.push_back(m);
+        end
+        send_user(160, random_below(2));
+        drain_ingress();
+        wait_ing(40);
+
+        // 4 + 14 + 14 words, the first cell cut short by the next
+        ing_force = 1;
+        item = data_cell(161);
+        item.words = 4;
+        push(item);
+        send_user(160, random_below(2));
+        send_user(161, random_below(2));
+        drain_ingress();
+        ing_force = 0;
+        wait_ing(100);
+        egr_mode = 2;
+        foreach (stalled[i]) mgmt_wait(stalled[i]);
+        wait_idle();
+      end
+    endtask
+
+    // a header write to every queue while that queue is held in mid-frame: the frame keeps its old header
+    task test_header_writes();
+      for (int q = 0; q < MQ_COUNT; q++) write_queue(q, queue_header(q));
+      setup_merge(190, 0);
+      batch_flush();
+      wait_idle();
+
+      for (int q = 0; q < MQ_COUNT; q++) begin
+        mgmt_cell m;
+        if (q > 0) begin
+          write_conn(190, config_word(TYPE_MERGE, 0, 0, q));
+          batch_flush();
+        end
+        egr_mode = 3;
+        wait_cycles(20);
+        send_frame(190, 6);
+        drain_ingress();
+        wait_ing(200);
+        m = new_mgmt();
+        m.add(OP_MQ_WRITE, 22'(q) | above(7), random_word(), queue_header(q + 40));
+        mgmt_send(m);
+        wait_ing(200);
+        egr_mode = 2;
+        mgmt_wait(m);
+        send_frame(190, 2);
+        wait_idle();
+      end
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -1798,6 +2006,13 @@ class bench_env;
         "marking_write": test_marking_write();
         "marking_reset": test_marking_reset();
         "marking_fabric": test_marking_fabric();
+        "queue_reads": test_queue_reads();
+        "backlog": test_backlog();
+        "headers": test_headers();
+        "counts": test_counts();
+        "shift_phase": test_shift_phase();
+        "overflow": test_overflow();
+        "header_writes": test_header_writes();
         default: fail({"unknown test ", name});
       endcase
     endtask
@@ -1874,6 +2089,8 @@ module sungari_tb;
   // first clock edge
   logic rst_n = 1;
   initial #0.5 rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
 
   sungari dut (
     .ing_clk(pins.ing_clk),
@@ -1888,8 +2105,8 @@ module sungari_tb;
     .egr_ready(egr_ready),
     .core_clk(pins.core_clk),
     .rst_n(rst_n),
-    .scan_en(pins.scan_en),
-    .test_mode(pins.test_mode)
+    .scan_en(scan_en),
+    .test_mode(test_mode)
   );
 
   bench_env env;
@@ -1906,13 +2123,18 @@ module sungari_tb;
 
   initial forever #5.0 pins.ing_clk = ~pins.ing_clk;
 
-  // rst_n is driven here, off the clock edges, because a class cannot wake the design's processes through an interface
+  // rst_n and the mode pins are driven here, off the clock edges, because a class cannot wake the design's processes
+  // through an interface
   assign pins.rst_n = rst_n;
 
   initial forever begin
     @(posedge ing_clk);
     #1.7;
     if (rst_n == pins.reset_request) rst_n = !pins.reset_request;
+    if (test_mode != pins.shift_request) begin
+      test_mode = pins.shift_request;
+      scan_en = pins.shift_request;
+    end
   end
 
   // reset checks
@@ -1936,6 +2158,7 @@ module sungari_tb;
   int words_after_fall = 0;
 
   function automatic bit may_start();
+    if (env.ing_force) return 1;
     if (env.ing_late) return |ready_history;
     return ready_history[0];
   endfunction
@@ -1960,7 +2183,7 @@ module sungari_tb;
       words_after_fall = 0;
     end else begin
       words_after_fall++;
-      if (words_after_fall > 17) fail("bench fabric sent more than 17 words after ing_ready fell");
+      if (words_after_fall > 17 && !env.ing_force) fail("bench fabric sent more than 17 words after ing_ready fell");
     end
   endtask
 
@@ -2055,6 +2278,11 @@ module sungari_tb;
   end
 
   always @(negedge egr_clk) if (egr_low) egr_low_edges++;
+
+  // in shift mode egr_clk is core_clk inverted, as it is fab_clk inverted in func mode
+  always @(posedge egr_clk)
+    if (started && env.shift_phase && env.shift_steady && core_clk !== 1'b0)
+      fail("egr_clk rose in shift mode while core_clk was high");
 
   // egress monitor
   bit [31:0] monitor_words[14];
