@@ -872,7 +872,9 @@ each clock, and fabric registers still uncovered get groups with both flip-flops
 The script inserts these groups after global placement, from queries on the placed registers, macros and clock nets,
 and reports each group's point, cells and clocks. On run 23's placement this gives 41 lattice groups on rows, 16
 channel groups, 15 groups beside macro edges and 7 fabric groups: about 79 groups, 1,500 cells and
-19,500 um\ :sup:`2`.
+19,500 um\ :sup:`2`. The release layout holds 84 groups (16 in the channels, 37 on the lattice, 17 beside macro edges
+and 14 for the fabric clock), 1,596 cells and 20,728 um\ :sup:`2`, with 122 core and 46 fabric spare flip-flops
+(runs 25 and 26).
 
 Area
 ~~~~
@@ -937,7 +939,8 @@ document. Each finding of the design review has a test or run, named in the desi
 RTL freeze
 ----------
 
-Release 2.0's RTL is frozen at commit ``ec8fd48``, the RTL of the layout signed off in run 23: release 1.2's RTL with
+Release 2.1's RTL is frozen at commit ``f36409e``, release 2.0's RTL with a memory clock gate for each leaf table.
+Release 2.0's RTL was frozen at commit ``ec8fd48``, the RTL of the layout signed off in run 23: release 1.2's RTL with
 a clock gate of its own for each memory. Release 1.1's RTL was frozen at commit ``65bf1cd``, the RTL of the routed chip of run 5 and of the first whole sign-off (run 6).
 From then on a change to ``rtl/`` must give its reason in the commit message: a sign-off or flow report, a design
 review finding, or a failing test. A change is followed by the bench, the mutant and coverage checks, the equivalence
