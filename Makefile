@@ -223,8 +223,10 @@ early-116: $(B)/8_place.odb
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early_116
 
 FLOORPLAN_DEF ?= $(B)/8_place.def
+# the pending list may hold open a miss of the routed layout, and a row with nothing under it fails there
+FLOORPLAN_PENDING ?=
 check-floorplan: $(B)/8_place.odb
-	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl --pending signoff/pending
+	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl $(FLOORPLAN_PENDING)
 
 # package pin table from the routed DEF, which this target does not rebuild
 PACKAGE_DEF ?= $(B)/final/$(TOP).def
@@ -389,9 +391,11 @@ signoff: gds eco
 	$(call verdict,$(SIGNOFF_OUT)) || failed=signoff_155; \
 	$(call verdict,$(SIGNOFF_OUT_116)) || failed="$$failed signoff_116"; \
 	echo "== 155.52 MHz grade checks"; \
-	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def || failed="$$failed checks_155"; \
+	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def \
+	  FLOORPLAN_PENDING='--pending signoff/pending' || failed="$$failed checks_155"; \
 	echo "== 116.64 MHz grade checks"; \
-	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def $(GRADE_116) || failed="$$failed checks_116"; \
+	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def \
+	  FLOORPLAN_PENDING='--pending signoff/pending' $(GRADE_116) || failed="$$failed checks_116"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
 
