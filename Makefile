@@ -165,7 +165,7 @@ $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),
 $(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PORT_SKEW_AIM) $(FILL_CELLS)))
 
 # final DEF, netlist and GDS (seal ring, bond pads, metal fill)
-INPUTS_12_finish = flow/finish.tcl flow/setup.tcl flow/stream_gds.py flow/fill.py $(B)/11_eco.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk
+INPUTS_12_finish = flow/finish.tcl flow/gds.tcl flow/setup.tcl flow/stream_gds.py flow/fill.py $(B)/11_eco.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk
 SETTINGS_12_finish = $(FILL_CELLS)
 $(B)/12_finish.hash: $(B)/11_eco.odb
 $(B)/final/$(TOP).gds: $(B)/12_finish.hash
