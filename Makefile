@@ -532,5 +532,37 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 	  $(HANDOFF_CASES)/$(TOP)_typ.spef --netlist $(H)/$(TOP).v --liberty $(HANDOFF_PAD_LIB_typ) \
 	  --bond-pad $(HANDOFF_BOND_PAD) --c-unit $(HANDOFF_CAP_SCALE_typ) --out $(HANDOFF_CASES)/spef.rpt
 
+# metal-only change on the release database: the change list's nets routed in a scratch session with every other
+# net held, spliced into the release DEF, and written out as the finish stage does. The release's files are read by
+# the recipes, never made, so that no flow stage runs again here.
+export METAL_DIR ?= build/metal
+export METAL_START ?= $(B)/final/$(TOP).def
+METAL_TRIAL := $(METAL_DIR)/trial.txt
+export METAL_CHANGE ?= $(METAL_TRIAL)
+export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_xbar
+METAL_FINAL := $(METAL_DIR)/final/$(TOP).gds
+
+.PHONY: metal metal-trial
+
+# the trial's change: a register's net in each of three units far apart, cut by two spare inverters in series
+$(METAL_TRIAL): $(METAL_START) flow/metal_pick.tcl flow/metal_common.tcl flow/scenes.tcl
+	@mkdir -p $(@D)
+	env METAL_CHANGE=$@ $(call layout_run,flow/metal_pick.tcl,$(METAL_DIR)/pick)
+
+$(METAL_DIR)/patched.def: $(METAL_CHANGE) $(METAL_START) flow/metal_change.tcl flow/metal_common.tcl
+	@mkdir -p $(@D)
+	$(call layout_run,flow/metal_change.tcl,$(METAL_DIR)/change)
+$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def flow/metal_route.tcl flow/unrouted.tcl
+	$(call layout_run,flow/metal_route.tcl,$(METAL_DIR)/route)
+$(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def flow/metal_splice.py
+	python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt $@
+$(METAL_FINAL): $(METAL_DIR)/spliced.def flow/metal_finish.tcl flow/gds.tcl flow/stream_gds.py flow/fill.py
+	$(call layout_run,flow/metal_finish.tcl,$(METAL_DIR)/finish)
+
+metal: $(METAL_FINAL)
+
+metal-trial:
+	$(MAKE) --no-print-directory metal METAL_CHANGE=$(METAL_TRIAL)
+
 # protocol models, outside CI
 include model/model.mk
