@@ -539,7 +539,7 @@ export METAL_DIR ?= build/metal
 export METAL_START ?= $(B)/final/$(TOP).def
 METAL_TRIAL := $(METAL_DIR)/trial.txt
 export METAL_CHANGE ?= $(METAL_TRIAL)
-export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_xbar
+export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_mgmt
 METAL_FINAL := $(METAL_DIR)/final/$(TOP).gds
 
 .PHONY: metal metal-trial

@@ -15,7 +15,12 @@ foreach name $changed {
     }
 }
 
-# Wire type ROUTED, because the router stalls on FIXED wires. A via keeps its origin, found from its box.
+# Wire type ROUTED, because the router stalls on FIXED wires. A via keeps its origin, found from its box. Wires on
+# Metal4 and Metal5, where the long runs lie, are held one track wider on each side, so that no changed wire runs on
+# the track next to them: on the first trial, 1.5 fF of coupling onto a weakly driven neighbour moved 338 setup
+# endpoints by up to 18 ps. Widened on Metal3 as well, the router left shorts at the vias. The held wires are never
+# written back, so the widening stays in this session.
+set widened {Metal4 Metal5}
 proc hold_net {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -34,8 +39,17 @@ proc hold_net {net} {
                 odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
                     [expr {[$shape yMin] - [$box yMin]}] NONE
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
-                    [$shape yMax] NONE
+                set layer [$shape getTechLayer]
+                lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+                if {[$layer getName] in $::widened} {
+                    set pitch [$layer getPitch]
+                    if {$x1 - $x0 >= $y1 - $y0} {
+                        lassign [list [expr {$y0 - $pitch}] [expr {$y1 + $pitch}]] y0 y1
+                    } else {
+                        lassign [list [expr {$x0 - $pitch}] [expr {$x1 + $pitch}]] x0 x1
+                    }
+                }
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
             }
         }
         odb::dbWire_destroy $wire
@@ -119,9 +133,24 @@ set failing [antenna_failures $nets]
 
 set unrouted [lmap net $nets {expr {[$net getWire] eq "NULL" ? [$net getName] : ""}}]
 set unrouted [lsearch -all -inline -not -exact $unrouted ""]
+# The widened held wires overlap each other, so only violations that name a changed net count here. The final DEF
+# is checked whole at sign-off.
 drt::check_drc -output_file $work/route.check.rpt
 set checked [open $work/route.check.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $checked]]
+set violations 0
+set entry ""
+foreach line [concat [split [read $checked] \n] {{violation type: end}}] {
+    if {[regexp {^\s*violation type:} $line]} {
+        foreach source [regexp -all -inline {net:\S+} $entry] {
+            if {[string range $source 4 end] in $changed} {
+                incr violations
+                break
+            }
+        }
+        set entry ""
+    }
+    append entry $line \n
+}
 close $checked
 
 # diodes joined by the router go into the change, so that the splice and the count of nets see them
