@@ -268,6 +268,7 @@ BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
 BANK_RECORD ?= runs/bank_table_155.rst
 BANK_PERIOD ?= $(CORE_PERIOD)
 CHECKS ?= build/checks
+ANTENNA_GDS ?= $(B)/final/$(TOP).gds
 
 .PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases route-cases \
   package-check
@@ -285,7 +286,7 @@ bench-xstate:
 	python3 checks/bench_xstate.py --design $(XSTATE_DESIGN) --work $(CHECKS)/bench_xstate
 
 # the kit's antenna deck made stricter, on the filled GDS (about half an hour on one core)
-antenna-strict: $(B)/final/$(TOP).gds
+antenna-strict: $(ANTENNA_GDS)
 	python3 checks/antenna_strict.py $< $(TOP) --work $(CHECKS)/antenna_strict
 
 # the chains as stitched at placement, for CI
@@ -537,12 +538,15 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 # the recipes, never made, so that no flow stage runs again here.
 export METAL_DIR ?= build/metal
 export METAL_START ?= $(B)/final/$(TOP).def
+METAL_RELEASE ?= $(B)/final
 METAL_TRIAL := $(METAL_DIR)/trial.txt
 export METAL_CHANGE ?= $(METAL_TRIAL)
 export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_mgmt
 METAL_FINAL := $(METAL_DIR)/final/$(TOP).gds
+METAL_SIGNOFF ?= build/signoff/metal
+METAL_CHECKS := metal-signoff metal-xor metal-slack metal-antenna
 
-.PHONY: metal metal-trial
+.PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases
 
 # the trial's change: a register's net in each of three units far apart, cut by two spare inverters in series
 $(METAL_TRIAL): $(METAL_START) flow/metal_pick.tcl flow/metal_common.tcl flow/scenes.tcl
@@ -563,6 +567,63 @@ metal: $(METAL_FINAL)
 
 metal-trial:
 	$(MAKE) --no-print-directory metal METAL_CHANGE=$(METAL_TRIAL)
+
+# sign-off of the changed layout against the release. The grade's goals also read the bench's figures and the die
+# area, which only the bench and placement checks measure, so those two run as well.
+METAL_SIGNOFF_ONLY := frozen,equiv,routing,antenna,slack,goals,placement,bench
+metal-signoff: $(METAL_FINAL)
+	@mkdir -p $(dir $(METAL_SIGNOFF))
+	signoff run signoff/sungari_metal.toml --only $(METAL_SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(METAL_SIGNOFF) \
+	  > $(METAL_SIGNOFF).log 2>&1 || { tail -n 30 $(METAL_SIGNOFF).log; exit 1; }
+	tail -n 30 $(METAL_SIGNOFF).log
+
+metal-xor: $(METAL_FINAL)
+	python3 checks/base_layers_xor.py $(METAL_RELEASE)/$(TOP).gds $(METAL_FINAL) --threads $(SIGNOFF_CORES) \
+	  --out $(METAL_DIR)/checks/xor.rpt
+
+# every endpoint's slack, release against change, one corner and one grade a session, both modes in each
+METAL_GRADES := 155:6.4300 116:8.5734
+METAL_TABLES := $(foreach grade,$(METAL_GRADES),$(foreach corner,slow fast,$(foreach side,release changed,\
+  $(METAL_DIR)/timing/$(side)_$(corner)_$(word 1,$(subst :, ,$(grade))).tsv)))
+define metal_timing
+$(METAL_DIR)/timing/$(1)_$(2)_$(3).tsv: $(5) checks/metal_timing.tcl flow/metal_common.tcl flow/scenes.tcl
+	@mkdir -p $$(@D)
+	env TIMING_CORNER=$(2) CORE_PERIOD=$(4) METAL_TIMING_DB=$(5) METAL_TIMING_TABLE=$$@ METAL_NETS=$(6) \
+	  $$(call layout_run,checks/metal_timing.tcl,$(METAL_DIR)/timing/$(1)_$(2)_$(3))
+endef
+$(foreach grade,$(METAL_GRADES),$(foreach corner,slow fast,\
+  $(eval $(call metal_timing,release,$(corner),$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))),$(METAL_RELEASE)/$(TOP).odb,)) \
+  $(eval $(call metal_timing,changed,$(corner),$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))),$(METAL_DIR)/final/$(TOP).odb,$(METAL_DIR)/nets.txt))))
+$(METAL_DIR)/final/$(TOP).odb: $(METAL_FINAL)
+
+metal-slack: $(METAL_TABLES)
+	python3 checks/metal_slack.py $(METAL_DIR)/timing --out $(METAL_DIR)/checks/slack.rpt
+
+metal-antenna: $(METAL_FINAL)
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(METAL_FINAL) CHECKS=$(METAL_DIR)/checks
+
+metal-trial-checks: $(METAL_FINAL)
+	@failed=; \
+	for check in $(METAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal checks failed:$$failed"; exit 1; fi; \
+	echo "metal checks passed: $(METAL_CHECKS)"
+
+# each metal check on a bad input: one Activ fill square moved, a missing GDS, one endpoint's slack lowered by 10 ps
+METAL_CASES := $(CHECKS)/cases/metal
+check-cases: metal-cases
+metal-cases: $(METAL_FINAL) $(METAL_TABLES)
+	@mkdir -p $(METAL_CASES)
+	python3 tests/cases/base_layer_moved.py $(METAL_FINAL) $(METAL_CASES)/moved.gds
+	tests/cases/expect_fail.sh 'layer 1/22 differs' python3 checks/base_layers_xor.py $(METAL_RELEASE)/$(TOP).gds \
+	  $(METAL_CASES)/moved.gds --threads $(SIGNOFF_CORES)
+	tests/cases/expect_fail.sh 'cannot be read' python3 checks/base_layers_xor.py $(METAL_RELEASE)/$(TOP).gds \
+	  $(METAL_CASES)/missing.gds
+	python3 tests/cases/slack_shifted.py $(METAL_DIR)/timing $(METAL_CASES)/timing
+	tests/cases/expect_fail.sh 'moved more than 5 ps' python3 checks/metal_slack.py $(METAL_CASES)/timing
+
 
 # protocol models, outside CI
 include model/model.mk

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""usage: checks/metal_slack.py TIMING_DIR [--out REPORT] [--tolerance NS]
+
+Compares every endpoint's slack of the changed database with the release's, setup at slow and hold at fast, func and
+shift, at each grade, from the tables that checks/metal_timing.tcl writes. Endpoints outside the changed nets' fan-out
+cones must stay within the tolerance of the release and never fall below zero; those inside must meet."""
+import argparse
+import sys
+from pathlib import Path
+
+GRADES = {"155": "155.52 MHz (6.4300 ns)", "116": "116.64 MHz (8.5734 ns)"}
+CHECKS = {"slow": "setup", "fast": "hold"}
+
+
+def fail(message):
+    print(f"metal_slack: FAIL: {message}")
+    sys.exit(1)
+
+
+def read_table(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    slacks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        mode, endpoint, slack = fields
+        try:
+            slacks[(mode, endpoint)] = float(slack)
+        except ValueError:
+            fail(f"{path}:{number}: slack '{slack}' is not a number")
+    if not slacks:
+        fail(f"{path} holds no endpoint")
+    return slacks
+
+
+def read_cone(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    cone = set(path.read_text().split())
+    if not cone:
+        fail(f"{path} holds no endpoint: the changed nets reach none")
+    return cone
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("timing", type=Path)
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--tolerance", type=float, default=0.005)
+    args = parser.parse_args()
+
+    rows = []
+    failures = []
+    worst = None
+    for grade, grade_name in GRADES.items():
+        for corner, check in CHECKS.items():
+            release = read_table(args.timing / f"release_{corner}_{grade}.tsv")
+            changed = read_table(args.timing / f"changed_{corner}_{grade}.tsv")
+            cone = read_cone(args.timing / f"changed_{corner}_{grade}.cone")
+            only = set(release) ^ set(changed)
+            if only:
+                mode, endpoint = sorted(only)[0]
+                fail(f"{len(only)} endpoints are timed in one database only, among them {endpoint} ({mode}), "
+                     f"{grade}, {corner}")
+            for mode in ("func", "shift"):
+                keys = [key for key in release if key[0] == mode]
+                outside = [key for key in keys if key[1] not in cone]
+                inside = [key for key in keys if key[1] in cone]
+                moves = sorted(((changed[key] - release[key], key) for key in outside), key=lambda item: -abs(item[0]))
+                largest, largest_key = moves[0] if moves else (0.0, None)
+                moved = [(delta, key) for delta, key in moves if abs(delta) > args.tolerance + 5e-5]
+                negative = sorted((changed[key], key) for key in outside if changed[key] < 0)
+                cone_slack = min((changed[key] for key in inside), default=None)
+                cone_release = min((release[key] for key in inside), default=None)
+                rows.append((grade, mode, corner, check, len(keys), len(inside), largest, largest_key, cone_release,
+                             cone_slack))
+                if worst is None or abs(largest) > abs(worst[0]):
+                    worst = (largest, largest_key, grade, corner)
+                label = f"{grade_name}, {mode} {check} at {corner}"
+                if moved:
+                    delta, key = moved[0]
+                    failures.append(f"{label}: {len(moved)} endpoints outside the changed cones moved more than "
+                                    f"{args.tolerance * 1000:.0f} ps, the largest {key[1]} by {delta * 1000:+.1f} ps")
+                if negative:
+                    slack, key = negative[0]
+                    failures.append(f"{label}: {len(negative)} endpoints outside the changed cones below zero, "
+                                    f"the worst {key[1]} at {slack:.3f} ns")
+                if cone_slack is not None and cone_slack < 0:
+                    failures.append(f"{label}: a changed path fails at {cone_slack:.3f} ns")
+            if not any(key[1] in cone for key in release):
+                failures.append(f"{grade_name} at {corner}: no endpoint of the changed cones is timed")
+
+    lines = ["slack of the changed database against the release, extracted wires, capacitance times 1.12 at slow and "
+             "0.88 at fast", f"tolerance outside the changed nets' fan-out cones: {args.tolerance * 1000:.0f} ps", "",
+             f"{'grade':>5} {'mode':<5} {'check':<5} {'endpoints':>9} {'in cones':>8} {'largest move ps':>15} "
+             f"{'cones release ns':>16} {'cones changed ns':>16}  endpoint moved most"]
+    for grade, mode, corner, check, count, inside, largest, key, cone_release, cone_slack in rows:
+        shown = "none" if cone_slack is None else f"{cone_slack:.3f}"
+        shown_release = "none" if cone_release is None else f"{cone_release:.3f}"
+        lines.append(f"{grade:>5} {mode:<5} {check:<5} {count:>9} {inside:>8} {largest * 1000:>+15.1f} "
+                     f"{shown_release:>16} {shown:>16}  {key[1] if key else '-'}")
+    lines.append("")
+    if worst and worst[1]:
+        lines.append(f"worst change outside the cones: {worst[0] * 1000:+.1f} ps at {worst[1][1]} ({worst[1][0]}, "
+                     f"{worst[2]}, {worst[3]})")
+    lines += [f"FAIL: {failure}" for failure in failures] or ["PASS"]
+    report = "\n".join(lines) + "\n"
+    if args.out:
+        args.out.parent.mkdir(parents=True, exist_ok=True)
+        args.out.write_text(report)
+    print(report, end="")
+    if failures:
+        fail(failures[0])
+
+
+if __name__ == "__main__":
+    main()
