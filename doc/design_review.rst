@@ -382,29 +382,31 @@ it, who worked the cases on run 23's routed database. H1 to H5 were known before
      - medium
      - Tie cells are shared before the spares go in; 56.00% is held by the floorplan check, or the routed figure
        stands in the pending list with its cause.
-     - floorplan check at placement (CI) and on the final DEF; routed utilization with and without spares
+     - floorplan check at placement (CI) and on the final DEF: 56.11% routed, 55.66% without spares (runs 25 and 26),
+       held open in the pending list
    * - H2
      - The 200 um bound cannot be met in the SRAM channels from outside them: the bank registers at a channel's
        core-edge end lie about 211 um from any outside row.
      - medium
      - Fixed groups in each channel, placed before global placement, counted in the channel's pins.
-     - floorplan check's bound at the channel ends; global route overflow
+     - floorplan check's bound in the channels, 177.0 um at most; no global route overflow (run 26)
    * - H3
      - A metal-only change cannot add antenna diodes.
      - high
      - Two diodes in every group, wired to a changed net, or a layer change.
-     - antenna checks of the metal-only trial, the stricter deck included
+     - antenna checks of the metal-only trial, the stricter deck included (run 28); no changed net failed, so the
+       diode path has not run
    * - H4
      - The router moves other nets' wires, fixed or dont_touch, and the base layers cannot then be repaired.
      - high
      - Changed nets are routed in a scratch session with every other net held as special wiring, and spliced back;
        the base layers of both GDS files are compared by XOR.
-     - the trial's rerouted nets, slack against release 2.1, and the XOR
+     - the trial's 12 rerouted nets, slack against release 2.1, and the XOR (run 28)
    * - H5
      - A spare flip-flop on a fixed branch cannot serve a register under another gate.
      - medium
      - Spare flip-flops on the free trees, each with a multiplexer to build the enable; the bound is per clock.
-     - floorplan check; the trial's equivalence
+     - floorplan check; the trial's equivalence (runs 26 and 28)
    * - R1
      - The recovery named (ties 12,229 um\ :sup:`2`, S1's hold cells 2,654 um\ :sup:`2`, the 3,507 um\ :sup:`2` left)
        is 1,740 um\ :sup:`2` short of 82 groups of 239.5 um\ :sup:`2`, 56.04% routed, before the tree's buffers for
@@ -412,7 +414,7 @@ it, who worked the cases on run 23's routed database. H1 to H5 were known before
      - high
      - The plan gives the figures: smaller spare flip-flops (``sg13g2_dfrbpq_1``), a lattice of 190 um, shared ties,
        power recovery in the clock tree stage's repair, and the rest as a pending row if the routed figure is over.
-     - routed utilization with spares (floorplan check on the final DEF)
+     - routed utilization with spares, 56.11% (runs 25 and 26), in the pending list
    * - R2
      - A spare register on the free tree that feeds a register behind a unit gate misses hold: its clock arrives at
        about 1.78 ns at slow against 3.3 ns, about -0.9 ns at slow and -0.5 ns at fast, and no delay cell may be
@@ -426,34 +428,40 @@ it, who worked the cases on run 23's routed database. H1 to H5 were known before
        from the core edge, and the edge-end registers at 194 um, over the placement bound.
      - high
      - Four groups a channel, at 150, 330, 560 and 700 um, clear of the address and control pins.
-     - floorplan check's bound on every register
+     - floorplan check's bound on every register: 192.7 um core, 191.1 um fabric (run 26)
    * - R4
      - Taking the clock multiplexer's core input ahead of the root delay cells (S1) moves shift-mode hold onto 42
        paths from fabric registers into core registers' data pins at slow (13.5 ns in all) and 35 at fast, among them
        the Gray pointer synchronizers' first stages.
      - medium
      - The multiplexer stays where it is; S1's hold cells are not counted as recovered area.
-     - shift-mode hold at sign-off
+     - shift-mode hold at sign-off (run 26)
    * - R5
      - The ``[frozen]`` table named Metal1 to Metal5 and Via1 to Via4 under ``layers``, which lists what must not
        change, so the trial's first rerouted net would fail it and the top layers would go unchecked.
      - medium
      - ``layers`` names TopVia1, TopMetal1, TopVia2 and TopMetal2; the Metal5 straps are compared as special wiring.
-     - the trial's frozen check
+     - the trial's frozen check (run 28)
    * - R6
      - Channel groups placed at the floorplan stage pass through scan insertion, which swaps their flip-flops for scan
        flip-flops with no place or status, and scan stitching then chains them.
      - medium
      - Channel groups go in at the placement stage, after scan insertion and before global placement.
-     - floorplan check: spare flip-flops are not scan flip-flops and on no chain
+     - floorplan check: no spare scan flip-flop, chains of 2,839 to 2,841 flops (run 26)
    * - R7
      - Slack elsewhere cannot equal release 2.1's exactly after a reroute, since coupling to neighbours changes; the
        rerouted net count leaves out the tie nets (four nets a unit in the trial, twelve in all).
      - low
      - A tolerance of 5 ps, never below zero; the tie nets are counted.
-     - the trial's slack comparison and its goals
+     - the trial's slack comparison and its goals (run 28)
    * - R8
      - One ``sg13g2_tielo`` drives all 28 tied inputs of a group, against the kit's fanout of 8.
      - low
      - Four tie cells a group, at most eight inputs each.
-     - floorplan check: tied inputs and tie fanout
+     - floorplan check: tied inputs and tie fanout (run 26)
+
+The metal-only trial then showed two weaknesses of the stage that the review had not named. In 52 of the 84 groups the
+release's Metal1 or Metal2 wiring runs within 0.2 um of a spare inverter's output pin, so a change may find its
+nearest group unusable; the trial's picker takes only groups whose outputs are clear. And nets in the crossbar that
+are weakly driven and heavily loaded moved by up to 18.4 ps when a changed net was routed beside them, until the held
+Metal4 and Metal5 wires were widened by one track in the scratch session; Metal2 and Metal3 are not guarded (run 28).

@@ -335,6 +335,30 @@ section Congestion marking.
 Release 1.2 was an ECO of the release 1.1 layout. From release 2.0 the marking logic is built with the rest of the
 chip, whose pins, pads and package are those of release 1.1.
 
+Spare cells
+-----------
+
+Release 2.1 holds 84 spare groups for metal-only changes (1,596 cells, 20,728 um\ :sup:`2`), so that a
+later functional change can be made by a new set of metal and via masks on the same base layers. Each group has two
+inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, two multiplexers, two reset flip-flops, two antenna diodes
+and two tie cells of each level. Every input is tied and every output is open; the flip-flops are held in reset. The
+gates, diodes, tie cells and tie nets are marked dont_touch in the database, and a change must clear the mark on the
+cells that it uses.
+
+Every register of the chip lies within 200 um (Manhattan) of a spare flip-flop of its own clock. Core-clock spare
+flip-flops hang on the free register tree behind the root delay cells, and fabric-clock ones on the free fabric tree,
+so a spare register's clock arrives like that of the other free registers, ahead of the registers behind the unit
+gates. A spare register that feeds a gated register needs that difference as data delay for hold (*Sungari-RME design
+plan*, section Release 2.1: spare cells). Spare flip-flops are on no scan chain.
+
+The table lists every group by the centre of its cells, from the final DEF of run 26 (``make spare-table``).
+
+.. image:: images/spares.png
+   :width: 320
+   :alt: spare groups of release 2.1 over the core
+
+.. include:: spare_table.rst
+
 Hand-off views
 --------------
 
