@@ -464,4 +464,5 @@ The metal-only trial then showed two weaknesses of the stage that the review had
 release's Metal1 or Metal2 wiring runs within 0.2 um of a spare inverter's output pin, so a change may find its
 nearest group unusable; the trial's picker takes only groups whose outputs are clear. And nets in the crossbar that
 are weakly driven and heavily loaded moved by up to 18.4 ps when a changed net was routed beside them, until the held
-Metal4 and Metal5 wires were widened by one track in the scratch session; Metal2 and Metal3 are not guarded (run 28).
+Metal4 and Metal5 wires were widened by one track in the scratch session; Metal2 and Metal3 are not guarded (a trial
+on run 25's layout, in the record of run 28).
