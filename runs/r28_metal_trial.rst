@@ -51,6 +51,9 @@ Results
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=12
             setup_slack_ns=0.21501 hold_slack_ns=0.068008
 
+   antenna_strict: PASS, no antenna marker in build/metal/final/sungari.gds
+   metal checks failed: metal-slack
+
    base-layer XOR, 31 layers flat with fill (all but Metal1 to Metal5 and Via1 to Via4): PASS, no difference
 
    slack against release 2.1, extracted wires scaled 1.12 (slow) and 0.88 (fast), 5 ps allowed outside the cones
@@ -60,7 +63,7 @@ Results
      116 func  setup     34012       37            +5.4             3.190             3.190
    worst change outside the cones: +5.4 ps at u_core.u_repl.queue_leaf[211]$_DFFE_PN0P_/SCD (setup, both grades)
 
-The stricter antenna deck is given below with the run's end.
+The kit's antenna deck made stricter (``make antenna-strict`` on the changed GDS) found no marker.
 
 The slack comparison failed. One endpoint outside the changed cones, the scan input of ``queue_leaf[211]`` in
 ``repl``, gained 5.4 ps of setup at both grades, because the cut net's old wire, which ran beside its input net, was
