@@ -463,6 +463,15 @@ both the pad pin and the bond pad.
 Status
 ------
 
+Release 2.1 is signed off at both grades: the sign-off command gave SIGNOFF PASS, whole with the kit's extra DRC
+rules, on one database built from an empty build folder at commit ``9335f5b`` (run 26), with the project's checks
+passing at both grades on the same build. Its GDS has sha256 ``d505b2732b0a``. Its pins, pads, package and die are
+those of releases 2.0 and 1.1, and it holds the 84 spare groups of section Spare cells. At 155.52 MHz the worst setup
+slack is +0.215 ns and the worst hold slack +0.068 ns; at 116.64 MHz +0.493 ns and +0.068 ns. Power of the functional
+workload at the typical corner is 155.0 mW at 155.52 MHz (118.5 mW in the pads) and 148.0 mW at 116.64 MHz, and the
+static drop 3.69 mV (0.31%) and 3.01 mV (0.25%), all estimates for the reasons below. Utilization is 56.11% of the
+core, over the planned 56.00% because of the spares.
+
 Release 2.0 (the 155.52 MHz grade, and the 116.64 MHz grade on the same layout) is signed off: the sign-off command gave
 SIGNOFF PASS at both grades, whole with the kit's extra DRC rules, on one database built from commit ``3f6bd5f``
 (run 23), with the project's checks passing at both grades on the same build. Its GDS has sha256 ``2f38331b0e4f``.
