@@ -235,35 +235,72 @@ are ideal and hold is reported only.
      - none
      - 0 (extra rules left out by the command)
      - as run 23
+   * - 25
+     - ``d73d169``, ``f317f75``
+     - release 2.1 trial layouts, sign-off in parts
+     - +0.214 (sign-off, trial a); +0.163 (flow, trial c)
+     - 0
+     - +0.089 (sign-off, trial a)
+     - none
+     - not run
+     - 56.11% of 4.64 mm\ :sup:`2` core with 84 spare groups
+   * - 26
+     - ``9335f5b``
+     - whole sign-off of both grades from an empty build, ``--record`` (PASS, PASS)
+     - 155.52: +0.215 (slow); 116.64: +0.493 (fast)
+     - 0
+     - +0.068 (fast, both)
+     - none
+     - 0 (extra rules and density, both)
+     - 56.11% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`, spares 20,728 um\ :sup:`2`
+   * - 27
+     - ``9335f5b``
+     - ``signoff run --release`` of both grades on run 26's build (PASS, PASS)
+     - as run 26
+     - 0
+     - as run 26
+     - none
+     - 0 (extra rules left out by the command)
+     - as run 26
+   * - 28
+     - ``e2b0cb6``
+     - metal-only trial on run 26's database, checks in parts
+     - +0.215 (slow); one endpoint moved +5.4 ps
+     - 0
+     - +0.068 (fast)
+     - none
+     - not run; routing and antennas pass, XOR clean
+     - no cell added, removed or moved; 12 nets rerouted
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
-``r23_signoff.rst`` (runs 23 and 24). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
-2.0 at each grade (run 23), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
-1.1 (run 14), and ``signoff.csv`` the figures that run 23 recorded for both grades.
+``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27) and
+``r28_metal_trial.rst`` (run 28). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+2.1 at each grade (run 26), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
+1.1 (run 14), and ``signoff.csv`` the figures that run 26 recorded for both grades.
 
 Closed and open
 ---------------
 
 Closed:
 
-- SIGNOFF PASS on release 2.0 at both grades, 155.52 MHz and 116.64 MHz, on one layout, whole with the kit's extra
-  DRC rules and with the record (run 23), and with the release bars and the record compared (run 24), with the
-  project's checks passing at both grades on the same build.
-- The memory reads fit one cycle at 6.43 ns through each memory's own gate, tree and lead (runs 20 to 23).
-- The fabric port skew (0.528 ns in run 21) is 0.142 ns; no register hangs on a clock trunk, and the command's skew
-  figure is 1.361 ns, against 1.542 ns in release 1.1 and 2.192 ns in release 1.2 (run 23).
-- The routing ECO stage routes every net that it touches and stops on an unrouted signal net (run 20, trial g; seen
-  failing in ``make route-cases``).
-- SIGNOFF PASS on release 1.2 (runs 18 and 19) and on release 1.1 (runs 14, 15 and 18), at their own commits.
+- SIGNOFF PASS on release 2.1 at both grades on one layout built from an empty build folder, whole with the kit's
+  extra DRC rules and with the record, with the project's checks passing at both grades (run 26).
+- Spare groups for metal-only changes: 84 groups, every register within 200 um of a spare flip-flop of its clock, the
+  channel ends included (runs 25 and 26), and a metal-only stage whose trial changed no cell and no base layer (run 28).
+- Each leaf table has its own memory gate and lead (design review S3; run 26).
+- Seeds 6 and 9 of the mutant draw run, and the draws of seeds 2, 6, 9, 21 and 34 pass at both grades (run 26 record).
+- SIGNOFF PASS on release 2.0 at both grades (runs 23 and 24), and on releases 1.2 and 1.1 at their own commits.
 
 Open:
 
-- Four control mutants survive the default draw, with reasons (run 9 record, and run 18 for mutant 106). The draw of
-  seed 13 catches 11 of 20 control mutants, under the 70% bar; seed 6 and seed 9 stop on the check's simulation of
-  ``test_mode`` (run 23 record).
-- The leaf tables share one memory gate and are the tightest reads of the chip (design review S3).
+- Utilization is 56.11% with the spares, over the planned 56.00% (runs 25 and 26, ``signoff/pending``).
+- The draw of seed 13 catches 13 of 20 control mutants, under the bar of 14; ``pending_cells[10]`` of ``merge`` is a
+  miss that no test reaches (run 26 record). The default draw's survivors 100, 102, 103 and 106 remain.
+- The metal-only trial's slack comparison failed on one endpoint 5.4 ps better, against a 5 ps bound both ways; spare
+  inverter outputs in 52 of 84 groups lie under release wiring; a spare register feeding a gated register needs hold
+  delay that no trial has exercised (run 28 record, design review R2).
 - The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's (run 16), and the
   pad pin's metal in the port nets is kept, as no view of the kit says that its Liberty counts it.
