@@ -928,6 +928,262 @@ TopMetal2 (the power grid and pads).
 A trial that keeps the function checks the stage on this release: two spare inverters in series on one non-critical
 net in each of three units far apart. The trial does not ship.
 
+Release 2.2: area recovery and spare reach
+------------------------------------------
+
+Release 2.2 is release 2.1's RTL (frozen at ``f36409e``), ports, pads, pad ring, bond pads, package pin table, die,
+memories and spare mix on one new layout signed off as both grades. It brings routed utilization to 56.00% of the kept
+core or less, spares included, without buying it with function, spares or margin, and it keeps every spare pin free
+for a metal-only change.
+
+Area account
+~~~~~~~~~~~~
+
+Run 29 rebuilt release 2.1 from its commit on an empty build folder; its GDS has run 26's sha256 (``d505b2732b0a``),
+so its stage databases are run 26's. ``flow/area_account.py`` sorts the cells of each stage's DEF into classes by name,
+master and connection (``make area-account``). Synthesis cells take the unit of the registers they drive, by their
+nets, so the logic by unit is an estimate.
+
+.. list-table:: Cell area of run 29 by class and stage (um\ :sup:`2`, cells in parentheses)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Class
+     - Synthesis
+     - Scan flops
+     - Placement
+     - Clock tree
+     - Global route
+     - Routing ECO
+   * - SRAMs
+     - 1,510,361 (11)
+     - 1,510,361
+     - 1,510,361
+     - 1,510,361
+     - 1,510,361
+     - 1,510,361
+   * - Registers
+     - 556,524 plain
+     - 721,416 scan
+     - 721,561
+     - 721,834
+     - 721,845
+     - 721,845 (11,360; 242 of size 2)
+   * - Synthesis logic
+     - 208,778 (22,063)
+     - 208,778
+     - 185,677 (19,176)
+     - 182,884
+     - 182,982
+     - 182,982 (18,811)
+   * - Clock gates
+     - 36,150 (1,172)
+     - 36,150
+     - 36,150
+     - 36,150
+     - 36,150
+     - 36,150
+   * - Placement buffering
+     - 0
+     - 0
+     - 77,254 (10,663)
+     - 69,473
+     - 70,553
+     - 70,593 (10,031)
+   * - Repair: fanout, slew, load
+     - 0
+     - 0
+     - 8,370 (848)
+     - 5,565
+     - 7,483
+     - 7,668 (902)
+   * - Repair: logic rebuilt for setup
+     - 0
+     - 0
+     - 0
+     - 3,397 (352)
+     - 3,351
+     - 3,351 (352)
+   * - Clock tree
+     - 249 (34)
+     - 249
+     - 102
+     - 40,212 (3,865)
+     - 40,227
+     - 40,227 (3,866)
+   * - Hold cells
+     - 0
+     - 0
+     - 0
+     - 3,877 (330)
+     - 7,331 (642)
+     - 7,331 (642)
+   * - Tie cells, lockup latches
+     - 15
+     - 15
+     - 2,504 (321)
+     - 2,504
+     - 2,504
+     - 2,504 (321)
+   * - Spare groups
+     - 0
+     - 0
+     - 20,728 (1,596)
+     - 20,728
+     - 20,728
+     - 20,728 (1,596)
+   * - Utilization
+     - 49.82%
+     - 53.38%
+     - 55.22%
+     - 55.96%
+     - 56.10%
+     - 56.11%
+
+The 49,057 placed cells of release 2.1 are 11,360 registers, 1,172 clock gates and 18,811 of the 19,464 other synthesis
+cells of its 31,996 logic cells (placement dropped the netlist's 2,633 buffers, and setup repair rebuilt 653 cells
+into 352), with 10,031 placement buffers, 902 repair buffers, 352 rebuilt cells, 3,866 clock tree cells, 642 hold cells, 313 tie cells, 8 lockup
+latches, 4 antenna diodes and 1,596 spare cells. The placement buffers are the timing-driven placement's own: it drops
+the netlist's buffers and buffers every net again for the kit's fanout limit of 8, slew and load, and then for timing.
+Scan flip-flops add 164,892 um\ :sup:`2` (14.5 um\ :sup:`2` a register) and are not a source, since every register is
+on a chain.
+
+The clock tree of run 29 is built of inverter pairs: 3,866 cells and 40,227 um\ :sup:`2`, 35,909
+um\ :sup:`2` of it on the core clock and 4,182 on the fabric clock. Below the spare flip-flops alone it holds 110 cells
+(1,858 um\ :sup:`2`), and 117 more (2,689 um\ :sup:`2`) on branches shared with other sinks. The hold cells
+repair shift mode at 378 scan data pins (3,856 um\ :sup:`2`; 162 of them in ``xbar``) and the functional mode at 264
+(3,475 um\ :sup:`2`; 133 in ``ing_rx``, the source-synchronous capture). The repair's power recovery in the clock tree
+stage changed nothing in run 29: every one of its moves was taken back.
+
+Sources
+~~~~~~~
+
+Each source was first tried on the flow up to global route (run 30) and then in whole layouts (runs 31 to 40),
+against run 29's 55.22% at placement, 55.96% after the clock tree, 56.10% at global route and 56.11% routed. The flow
+varies by about 0.1 point from one placement to the next, mostly in the placement buffers (67,900 to 77,600
+um\ :sup:`2`) and in a clock tree of inverter pairs (36,000 to 43,000 um\ :sup:`2`), so only sources with a cause
+that holds are taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 16 30
+
+   * - Source
+     - Cause
+     - Figure (run)
+     - Result
+   * - Spare flip-flop clocks tied high
+     - No tree for 168 scattered sinks and no clock power in them; no fabric groups, since a tied flip-flop serves
+       either clock
+     - 81 groups against 84 (30b); tree below the spares 4,259 um\ :sup:`2` with one buffer family (30h)
+     - Taken
+   * - One family of clock buffers
+     - Left to choose, the tree builder built inverter pairs or plain buffers from one placement to the next; buffers
+       take about half the cells, and every way from the root passes alike cells
+     - 2,247 cells, 32,926 um\ :sup:`2` (35), against 3,866 and 40,227 (29)
+     - Taken, ``-buf_list`` of the register tree
+   * - Lattice origin chosen
+     - Of nine origins, the one that needs the fewest groups to reach every register
+     - 59 against 63 groups beside the channels' 16 (30i)
+     - Taken
+   * - Placement density 0.75, from 0.55
+     - Shorter wires, so fewer placement buffers
+     - 55.88% routed against 55.95% at 0.65 (39, 38); placement buffers 67,931 against 71,623 um\ :sup:`2`
+     - Taken
+   * - Slack beyond the target given to area
+     - Placement buffering and every later setup repair size down where slack is left
+     - 55.84% at global route, but the routing ECO added 750 cells, 55.98% routed (34); in placement alone, no gain
+       (36, 37)
+     - Not taken. Paths left at their targets missed on the routed wires
+   * - Placement buffering left out
+     - Fewer buffers on nets with slack
+     - 55.47% at placement (30a)
+     - Not taken. Electrical repair then buffered the same nets (71,500 um\ :sup:`2`)
+   * - Synthesis at high effort
+     - Smaller logic for the same clock
+     - the same netlist (30c)
+     - Not taken. The medium build stands
+   * - Lattice radius 194 um, bound 196 um
+     - Fewer groups for the same 200 um reach
+     - 73 groups against 74, 56.03% at global route (40)
+     - Not taken. One group, within the flow's variation, for a smaller margin of reach
+   * - Power recovery in the clock tree stage
+     - Cells on paths with slack sized down
+     - no move kept (29)
+     - Stays as in release 2.1; it recovers nothing
+   * - Leaves of at most 7 sinks (a cost)
+     - Room on every leaf for a spare flip-flop's clock (design review K1)
+     - +3,975 um\ :sup:`2` of tree, 55.95% routed against 55.86% (37, 35)
+     - Taken
+   * - No ``sg13g2_buf_1`` in the tree (a cost)
+     - Leaves strong enough for a spare's clock connection (design review K2)
+     - +271 um\ :sup:`2` (38 against 37)
+     - Taken
+
+The recovery aims at 7,700 um\ :sup:`2` or more against run 29 (55.94% at global route or less), since a placement
+moves the routed figure by 0.05 points. Detailed routing starts only at 55.94% or less at global route. Run 39, with
+every source taken, came to 55.86% at global route and 55.88% routed, 10,500 um\ :sup:`2` under release 2.1.
+
+Legalization moves a few registers by up to about 240 um from crowded rows at the pads, and one of run 32's registers
+ended 259 um from any spare flip-flop. Registers so left out of reach get a group of their own after legalization.
+
+The tied clocks also answer design review R2. A change that uses a spare flip-flop moves its clock pin off the high tie
+onto a leaf net of the target register's innermost clock gate, so the spare is clocked like the register it serves.
+The connection budget is a leaf with fewer than 8 loads and a pin within 200 um of the spare flip-flop, since the
+change taps the leaf's wire where it passes nearest. 200 um of wire adds about 29 fF and the pin 2.6 fF, which delays
+the leaf's other sinks by 19 ps at slow on a ``sg13g2_buf_8``, 40 ps on a ``sg13g2_buf_4``, 76 ps on a
+``sg13g2_buf_2`` (33 ps at fast) and 145 ps on a ``sg13g2_buf_1`` (61 ps at fast). The register tree is built without
+``sg13g2_buf_1``, so the budget is at most 76 ps at slow and 33 ps at fast. Its leaves take at most 7 sinks, so that
+each keeps room under the fanout limit; with 8, 787 of run 31's 1,660 leaves were full and 5,358 registers had no
+leaf with room. A change's slack comparison counts every endpoint launched or captured by a sink of a changed clock
+net as changed, held to the routing ECO's hold margin of 0.05 ns, so a ``sg13g2_buf_2`` leaf whose sinks hold under
+0.083 ns at fast cannot take a spare 200 um away.
+
+Synthesis gives banks of 8 or more enabled bits a gate of their own below the unit gate, so the leaf is traced through
+every gate: a copy on a leaf of another gate would load while the original holds. Where no leaf of the innermost gate
+is within the budget, a leaf of a gate further up on the register's clock path serves, and the spare multiplexer
+holds the copy unless the inner gates' enables are high.
+
+Spare reach
+~~~~~~~~~~~
+
+Every spare pin must stay reachable by a new Via1 from Metal2. No net other than the pin's own and its group's four
+tie nets may have wiring on Metal1 or Metal2 within the kit's spacing (0.18 and 0.21 um) of a spare pin, in plan view.
+The group's tie nets are left out because they join the group's pins by design (an input of ``sg13g2_nor2_1`` lies
+0.205 um from its output), and a change that uses a group routes all four of them again, so they never stop its vias.
+Signal wires use Metal2 and up, so other nets come near a pin on Metal1 only at their own pins.
+
+1. The spare cells are fixed after detailed placement.
+2. Detailed routing runs as before. Obstructions on Metal2 over the output pins from global routing on were tried:
+   grown by the spacing they kept the tie nets off their own inputs (run 31, 4,625 router violations), and as the pin
+   shapes alone they left one tie net's Metal2 under its minimum area beside an output, so that the route did not
+   close and its antenna repair did not run (run 32, 267 antenna violations).
+3. At the routing ECO, an obstruction on Metal2 goes over each Metal1 shape of every spare pin, grown by the spacing,
+   less the wiring of the group's tie nets and of the supplies grown by the spacing. The router keeps its spacing from
+   the obstruction and from the tie wiring, so no other net can come within the spacing of any part of the pin. Every
+   other net whose wires lie within twice the spacing of a spare pin is routed again with the ECO's nets
+   (``flow/spare_clearance.py`` writes both lists from the routed DEF). Boxes of the pin shapes alone let wires pass
+   0.1 um from a pin's end beside its tie via (run 39).
+4. The obstructions are removed in the finish stage, so that a metal-only change can reach the pins.
+
+In run 29, 1,138 of the 3,780 spare pins had a net's wiring within the spacing, 652 of the pin and net pairs from nets
+outside the groups and 48 from clock nets. The obstructions come after global routing, so the global routes do not
+see them, and about 400 nets are routed again around them; each group's boxes take part of about 45 of the 67
+Metal2 tracks over its two rows, for 1 to 3 um each.
+
+Checks
+~~~~~~
+
+The floorplan check holds utilization at 56.00% with no pending row, each spare flip-flop's clock pin on a high tie
+of its group, and every register within 200 um of a spare flip-flop, at placement and on the final DEF. On the final
+DEF (``--routed``) it also holds, for every register, a leaf of a gate on its clock path within the budget of a spare
+flip-flop in reach, and the spare pins clear. In release 2.2 the spare flip-flops are on no clock tree, in place of the
+free trees of section Release 2.1.
+
+The metal-only trial on release 2.2 takes its groups from anywhere in the core, a channel group among them, and uses
+one spare flip-flop as a copy of a register behind a unit gate on a leaf of the register's innermost gate, taking some
+of its loads, so that hold for R2 is exercised and equivalence tried.
+
 Verification
 ------------
 
