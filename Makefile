@@ -107,7 +107,7 @@ $(eval $(call stage,4_scan,scan_insert,$(B)/3_macros.odb))
 $(eval $(call stage,5_pdn,pdn,$(B)/4_scan.odb,$(HALO)))
 $(eval $(call stage,6_global,place,$(B)/5_pdn.odb flow/spares.tcl,$(PLACE_DENSITY) $(SPARE_RADIUS) $(SPARE_BOUND) $(SPARE_CHANNEL_OFFSETS) $(HALO)))
 $(eval $(call stage,7_stitch,scan_stitch,$(B)/6_global.odb,$(SCAN_CHAINS)))
-$(eval $(call stage,8_place,detail_place,$(B)/7_stitch.odb))
+$(eval $(call stage,8_place,detail_place,$(B)/7_stitch.odb flow/spares.tcl,$(SPARE_BOUND)))
 
 # placed timing, one corner a session
 define timing

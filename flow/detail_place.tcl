@@ -1,11 +1,42 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 open_stage 7_stitch
 place_settings
 set block [ord::get_db_block]
 
 detailed_placement
+
+# Legalization moves a few registers by up to about 240 um, from crowded rows at the pads, so a register may leave
+# the reach of every spare flip-flop that placement gave it. Such registers get groups of their own.
+set flops {}
+set groups 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_flop_\d$} [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend flops [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    if {[regexp {^spare_\d+_tie_low0$} [$inst getName]]} {
+        incr groups
+    }
+}
+set registers [concat {*}[dict values [spare_registers [spare_clock_nets]]]]
+set added [spare_cover $registers $flops $::env(SPARE_BOUND)]
+foreach point $added {
+    spare_insert $groups {*}$point PLACED
+    incr groups
+}
+if {[llength $added] > 0} {
+    detailed_placement
+}
 check_placement -verbose -report_file_name $build/8_place.placement.rpt
+
+# spare cells stay where they now are, under the obstructions that global routing puts over their pins
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # the grid now reaches every placed cell
 global_connect
@@ -33,6 +64,7 @@ set report [open $build/8_place.rpt w]
 puts $report [format "standard cells %d, area %.0f um2" $cells $cell_area]
 puts $report [format "macros area %.0f um2" $macro_area]
 puts $report [format "utilization %.1f %% of the core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $report "spare groups added after legalization: [llength $added] ([join $added {, }]), $groups in all"
 close $report
 puts [exec cat $build/8_place.rpt]
 

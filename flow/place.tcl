@@ -34,7 +34,7 @@ foreach upper $banks {
             } else {
                 set x [expr {[to_um [$core xMax]] - $offset}]
             }
-            lappend groups [list channel $x $y {core core}]
+            lappend groups [list channel $x $y]
         }
     }
 }
@@ -43,7 +43,7 @@ if {[llength $groups] != 4 * [llength $::env(SPARE_CHANNEL_OFFSETS)]} {
 }
 set index 0
 foreach group $groups {
-    spare_insert $index {*}[lrange $group 1 3] FIRM $roots
+    spare_insert $index {*}[lrange $group 1 2] FIRM
     incr index
 }
 
@@ -56,7 +56,7 @@ source $::env(ROUTABILITY_HOOK)
 # Core groups on a lattice turned 45 degrees, one point for every 2 r^2 of rows, then groups where registers are
 # still out of reach. Points on a macro, in its halo or too near the core edge for a group are dropped.
 set radius $::env(SPARE_RADIUS)
-set registers [spare_registers $roots]
+set registers [concat {*}[dict values [spare_registers $roots]]]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -69,51 +69,61 @@ set bottom [to_um [$core yMin]]
 set right [to_um [$core xMax]]
 set top [to_um [$core yMax]]
 set clearance [expr {$::env(HALO) + 20}]
-set lattice {}
-set steps [expr {int(($right - $left + $top - $bottom) / $radius) + 2}]
-for {set i -$steps} {$i <= $steps} {incr i} {
-    for {set j -$steps} {$j <= $steps} {incr j} {
-        set x [expr {$left + $radius / 2.0 + $radius * ($i + $j)}]
-        set y [expr {$bottom + $radius / 2.0 + $radius * ($i - $j)}]
-        if {$x < $left + 20 || $x > $right - 20 || $y < $bottom + 10 || $y > $top - 10} {
-            continue
-        }
-        set free 1
-        foreach box $macros {
-            lassign $box x0 y0 x1 y1
-            if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
-                set free 0
+
+# lattice points clear of the macros and the core edge, from an origin shifted by dx and dy
+proc spare_lattice {dx dy} {
+    global left bottom right top radius macros clearance
+    set lattice {}
+    set steps [expr {int(($right - $left + $top - $bottom) / $radius) + 2}]
+    for {set i -$steps} {$i <= $steps} {incr i} {
+        for {set j -$steps} {$j <= $steps} {incr j} {
+            set x [expr {$left + $radius / 2.0 + $dx + $radius * ($i + $j)}]
+            set y [expr {$bottom + $radius / 2.0 + $dy + $radius * ($i - $j)}]
+            if {$x < $left + 20 || $x > $right - 20 || $y < $bottom + 10 || $y > $top - 10} {
+                continue
+            }
+            set free 1
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                lappend lattice [list $x $y]
             }
         }
-        if {$free} {
-            lappend lattice [list $x $y]
+    }
+    return $lattice
+}
+
+# The lattice repeats every 2r along x and r along y. Of nine origins spread over that cell, the one that needs the
+# fewest groups, lattice and edge groups together, is taken.
+set points [lmap group $groups {lrange $group 1 2}]
+set best {}
+set tried {}
+foreach dx {0 1 2} {
+    foreach dy {0 1 2} {
+        set lattice [spare_lattice [expr {2.0 * $radius * $dx / 3}] [expr {$radius * $dy / 3.0}]]
+        set edge [spare_cover $registers [concat $points $lattice] $bound]
+        set count [expr {[llength $lattice] + [llength $edge]}]
+        lappend tried [format "(%.0f, %.0f) %d+%d" [expr {2.0 * $radius * $dx / 3}] [expr {$radius * $dy / 3.0}] \
+            [llength $lattice] [llength $edge]]
+        if {$best eq "" || $count < [lindex $best 0]} {
+            set best [list $count $lattice $edge]
         }
     }
 }
-set points [lmap group $groups {lrange $group 1 2}]
+lassign $best count lattice edge
 foreach point $lattice {
-    lappend groups [list lattice {*}$point {core core}]
+    lappend groups [list lattice {*}$point]
 }
-foreach point [spare_cover [dict get $registers core] [concat $points $lattice] $bound] {
-    lappend groups [list edge {*}$point {core core}]
-}
-
-# a group placed now within reach of a fabric register gets one flip-flop on the fabric clock, and fabric
-# registers still out of reach get groups of their own
-set mixed {}
-for {set number 0} {$number < [llength $groups]} {incr number} {
-    set point [lrange [lindex $groups $number] 1 2]
-    if {[lindex $groups $number 0] ne "channel" && [llength [spare_uncovered [list $point] [dict get $registers fabric] $bound]] == 0} {
-        lset groups $number 3 {core fabric}
-        lappend mixed $point
-    }
-}
-foreach point [spare_cover [dict get $registers fabric] $mixed $bound] {
-    lappend groups [list fabric {*}$point {fabric fabric}]
+foreach point $edge {
+    lappend groups [list edge {*}$point]
 }
 
 foreach group [lrange $groups $index end] {
-    spare_insert $index {*}[lrange $group 1 3] PLACED $roots
+    spare_insert $index {*}[lrange $group 1 2] PLACED
     incr index
 }
 
@@ -124,10 +134,11 @@ foreach group $groups {
     dict incr counts [lindex $group 0]
 }
 puts $report "spare groups: [llength $groups] ($counts), lattice radius $radius um, bound $bound um"
-puts $report [format "  %-9s %-8s %9s %9s  %s" group kind x y clocks]
+puts $report "lattice origins tried (shift in um, lattice and edge groups): [join $tried {, }]"
+puts $report [format "  %-9s %-8s %9s %9s" group kind x y]
 foreach group $groups number [lsearch -all $groups *] {
-    lassign $group kind x y clocks
-    puts $report [format "  %-9s %-8s %9.1f %9.1f  %s" spare_$number $kind $x $y $clocks]
+    lassign $group kind x y
+    puts $report [format "  %-9s %-8s %9.1f %9.1f" spare_$number $kind $x $y]
 }
 close $report
 puts [exec head -n 2 $build/6_global.rpt]

@@ -7,8 +7,8 @@ set spare_group {
     xor2      sg13g2_xor2_1    {A low0 B low0}
     mux2_0    sg13g2_mux2_1    {A0 low1 A1 low1 S low1}
     mux2_1    sg13g2_mux2_1    {A0 low1 A1 low1 S low1}
-    flop_0    sg13g2_dfrbpq_1  {D high0 RESET_B low1}
-    flop_1    sg13g2_dfrbpq_1  {D high0 RESET_B low1}
+    flop_0    sg13g2_dfrbpq_1  {D high0 CLK high0 RESET_B low1}
+    flop_1    sg13g2_dfrbpq_1  {D high0 CLK high0 RESET_B low1}
     nand2_0   sg13g2_nand2_1   {A high0 B high0}
     nand2_1   sg13g2_nand2_1   {A high1 B high1}
     a21oi     sg13g2_a21oi_1   {A1 high1 A2 high1 B1 high1}
@@ -103,7 +103,7 @@ proc spare_registers {roots} {
 
 # The group's cells go on the two rows nearest its point, abutted from the left, on the site grid. A fixed group
 # stands where it is put; a placed one is legalized with the other cells.
-proc spare_insert {index x y clocks status roots} {
+proc spare_insert {index x y status} {
     global spare_group spare_ties spare_rows
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -138,15 +138,10 @@ proc spare_insert {index x y clocks status roots} {
     foreach {tie role pin} $spare_ties {
         [[$block findInst "${name}_$role"] findITerm $pin] connect [dict get $nets $tie]
     }
-    foreach flop {flop_0 flop_1} clock $clocks {
-        [[$block findInst "${name}_$flop"] findITerm CLK] connect [dict get $roots $clock]
-    }
 
-    # gates, diodes, ties and tie nets are kept from repair; the flip-flops stay free for the tree builder
+    # every cell and tie net of the group is kept from repair
     foreach {role master pins} $spare_group {
-        if {$master ne "sg13g2_dfrbpq_1"} {
-            [$block findInst "${name}_$role"] setDoNotTouch 1
-        }
+        [$block findInst "${name}_$role"] setDoNotTouch 1
     }
     dict for {tie net} $nets {
         $net setDoNotTouch 1
