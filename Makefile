@@ -143,6 +143,7 @@ export MACRO_CLOCK_GATE := sg13g2_slgcp_1
 export ROOT_DELAY_CELL := sg13g2_dlygate4sd1_1
 export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
+export CLOCK_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PORT_SKEW_AIM := 0.1
 export HOLD_MARGIN := 0.1
 export RECOVER_SETUP_MARGIN := 0.15
@@ -159,7 +160,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(CLOCK_TREE_BUFFERS) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 $(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PORT_SKEW_AIM) $(FILL_CELLS)))

@@ -197,7 +197,9 @@ dict for {iterm info} $early_sinks {
     $iterm disconnect
 }
 
-clock_tree_synthesis -sink_clustering_size 8
+# One family of buffers, so that every way from the root to a register passes alike cells; left to choose, the tree
+# builder also paired inverters, which took about twice the cells and a fifth more wire.
+clock_tree_synthesis -sink_clustering_size 7 -buf_list $::env(CLOCK_TREE_BUFFERS)
 estimate_parasitics -placement
 set_scene func_slow
 
