@@ -50,7 +50,7 @@ export CHANNEL := 110
 export HALO := 10
 
 # placement settings
-export PLACE_DENSITY := 0.55
+export PLACE_DENSITY := 0.75
 # spare groups: lattice radius and the reach aimed at, both in um, and the channel groups' distances from the core edge
 export SPARE_RADIUS := 190
 export SPARE_BOUND := 192
