@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] unrouted.tcl]
 source [file join [file dirname [info script]] clock_paths.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # master, place and signal nets of a cell
 proc cell_state {inst} {
@@ -90,6 +91,13 @@ foreach net [$block getNets] {
 report_check_types -max_slew -max_capacitance -violators > $build/11_eco.electrical_before.rpt
 global_route -start_incremental
 
+# Spare pins are cleared once the groups' tie nets are routed: an obstruction over each pin, less the wires of its
+# group's tie nets, and every other net whose wires run too close to a spare pin is routed again below with the rest.
+# Obstructions from global routing on were tried: they stopped the tie nets' own access to some inputs (run 31).
+source $::env(SPARE_CLEARANCE)
+puts $report "obstructions over spare pins: [create_obstructions $spare_obstructions],\
+    nets too close to spare pins: [llength $spare_offenders]"
+
 # fabric port registers within the port skew bound, on the extracted wires
 set_scene func_slow
 puts $report [balance_port_registers fab_clk $::env(PORT_SKEW_AIM)]
@@ -129,6 +137,9 @@ dict for {name states} $changed {
             dict set touched $net 1
         }
     }
+}
+foreach name $spare_offenders {
+    dict set touched $name 1
 }
 set stripped 0
 foreach name $wired {

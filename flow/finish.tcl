@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] gds.tcl]
 
 read_db $build/11_eco.odb
+
+# the obstructions over spare pins end with routing, so that a metal-only change can reach the pins
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 set final $build/final
 file mkdir $final
 

@@ -212,3 +212,18 @@ proc spare_cover {registers points bound} {
     }
     return $added
 }
+
+# obstructions from a list of {layer x0 y0 x1 y1} in database units
+proc create_obstructions {boxes} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    foreach box $boxes {
+        lassign $box name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "spares: no layer $name for an obstruction"
+        }
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+    return [llength $boxes]
+}
