@@ -231,8 +231,16 @@ early-116: $(B)/8_place.odb
 FLOORPLAN_DEF ?= $(B)/8_place.def
 # the pending list may hold open a miss of the routed layout, and a row with nothing under it fails there
 FLOORPLAN_PENDING ?=
+# on the final DEF the check also holds the spare pins clear and a clock leaf in reach of each register's spare
+FLOORPLAN_ROUTED ?=
 check-floorplan: $(B)/8_place.odb
-	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl $(FLOORPLAN_PENDING)
+	python3 flow/check_floorplan.py $(FLOORPLAN_DEF) flow/setup.tcl $(FLOORPLAN_PENDING) $(FLOORPLAN_ROUTED)
+
+# area of each class of cell at each stage
+AREA_STAGES := 1_floorplan 5_pdn 7_stitch 9_cts 10_grt 11_eco
+area-account: $(B)/11_eco.odb
+	python3 flow/area_account.py $(foreach stage,$(AREA_STAGES),$(B)/$(stage).def)
+.PHONY: area-account
 
 # package pin table from the routed DEF, which this target does not rebuild
 PACKAGE_DEF ?= $(B)/final/$(TOP).def
@@ -336,6 +344,18 @@ check-cases:
 	  $(CHECKS)/cases/spares_broken.def flow/setup.tcl
 	tests/cases/expect_fail.sh 'spare_1 lacks flop_0' python3 flow/check_floorplan.py $(CHECKS)/cases/spares_broken.def \
 	  flow/setup.tcl
+	python3 tests/cases/spare_clock_broken.py $(B)/final/$(TOP).def $(CHECKS)/cases/spare_clock_broken.def
+	tests/cases/expect_fail.sh 'spare_2_flop_0/CLK is on' python3 flow/check_floorplan.py \
+	  $(CHECKS)/cases/spare_clock_broken.def flow/setup.tcl --routed
+	tests/cases/expect_fail.sh 'registers have no leaf of a gate on their clock path' python3 flow/check_floorplan.py \
+	  $(CHECKS)/cases/spare_clock_broken.def flow/setup.tcl --routed
+	python3 tests/cases/spare_clearance_broken.py $(B)/final/$(TOP).def $(CHECKS)/cases/spare_clearance_broken.def
+	tests/cases/expect_fail.sh 'spare_1_nand2_0/A: Metal2 _00001_' python3 flow/spare_clearance.py check --all \
+	  $(CHECKS)/cases/spare_clearance_broken.def
+	tests/cases/expect_fail.sh 'spare_0_inv_0/Y: Metal2 _00001_' python3 flow/check_floorplan.py \
+	  $(CHECKS)/cases/spare_clearance_broken.def flow/setup.tcl --routed
+	tests/cases/expect_fail.sh 'cannot check, the DEF has no routed wiring' python3 flow/spare_clearance.py check \
+	  $(B)/8_place.def
 	python3 tests/cases/scan_chain_broken.py $(SCAN_NETLIST) $(CHECKS)/cases/scan_cut.v
 	tests/cases/expect_fail.sh 'chain 2 FAILS' python3 checks/scan_shift.py $(CHECKS)/cases/scan_cut.v $(SCAN_STITCH) \
 	  --work $(CHECKS)/cases/scan_cut
@@ -399,10 +419,10 @@ signoff: gds eco
 	$(call verdict,$(SIGNOFF_OUT_116)) || failed="$$failed signoff_116"; \
 	echo "== 155.52 MHz grade checks"; \
 	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def \
-	  FLOORPLAN_PENDING='--pending signoff/pending' || failed="$$failed checks_155"; \
+	  FLOORPLAN_PENDING='--pending signoff/pending' FLOORPLAN_ROUTED=--routed || failed="$$failed checks_155"; \
 	echo "== 116.64 MHz grade checks"; \
 	$(MAKE) --no-print-directory signoff-checks FLOORPLAN_DEF=$(B)/final/$(TOP).def \
-	  FLOORPLAN_PENDING='--pending signoff/pending' $(GRADE_116) || failed="$$failed checks_116"; \
+	  FLOORPLAN_PENDING='--pending signoff/pending' FLOORPLAN_ROUTED=--routed $(GRADE_116) || failed="$$failed checks_116"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
 

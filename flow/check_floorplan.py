@@ -26,7 +26,11 @@ SPARE_GROUP = {
 }
 SPARE_REACH_UM = 200.0
 TIE_FANOUT = 8
-ROOT_DELAY_PREFIX = "register_root_delay"
+# A change clocks a spare flip-flop from a leaf net of the target register's innermost clock gate: a leaf with room
+# under the kit's fanout limit, with a pin within this wire length of the spare, by the leaf's driver. The lengths keep
+# the delay that the connection adds to the leaf's other sinks to about 80 ps at slow and 35 ps at fast.
+CLOCK_FANOUT = 8
+CLOCK_WIRE_UM = {"sg13g2_buf_2": 200.0, "sg13g2_buf_4": 200.0, "sg13g2_buf_8": 200.0, "sg13g2_buf_16": 200.0}
 
 # a utilization over the plan may stand open under this key of the pending list, with its figure and cause
 UTILIZATION_KEY = "floorplan_utilization"
@@ -239,7 +243,7 @@ def overlaps(one, other):
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
 
 
-def check_layout(design, masters, sites, package, pending, failures, figures):
+def check_layout(design, masters, sites, package, pending, failures, figures, routed=False):
     unknown = sorted({component["master"] for component in design["components"].values()} - masters.keys())
     if unknown:
         raise Failure(f"masters with no LEF: {', '.join(unknown[:5])}")
@@ -302,7 +306,7 @@ def check_layout(design, masters, sites, package, pending, failures, figures):
     check_macros(design, masters, core, failures)
     check_pads(design, masters, package, failures)
     check_chains(design, masters, failures, figures)
-    check_spares(design, masters, halos, failures, figures)
+    check_spares(design, masters, halos, failures, figures, routed)
 
     # routed layers
     above = LAYER_ORDER[LAYER_ORDER.index(TOP_SIGNAL_LAYER) + 1:]
@@ -311,7 +315,7 @@ def check_layout(design, masters, sites, package, pending, failures, figures):
             failures.append(f"layers: {len(design['layers'][layer])} signal nets are routed on {layer}")
 
 
-def check_spares(design, masters, halos, failures, figures):
+def check_spares(design, masters, halos, failures, figures, routed=False):
     components, units = design["components"], design["units"]
     drivers, loads, pins_of = {}, defaultdict(list), defaultdict(dict)
     for net, pins in design["nets"].items():
@@ -382,9 +386,8 @@ def check_spares(design, masters, halos, failures, figures):
     if not groups:
         failures.append("spares: the layout holds no spare group")
         return
-    roots_planned = any(name.startswith(ROOT_DELAY_PREFIX) for name in components)
     table = figures.setdefault("spare_table", [])
-    flops = defaultdict(list)
+    flops = []
     problems = defaultdict(list)
     for number, cells in sorted(groups.items()):
         group = f"spare_{number}"
@@ -397,6 +400,7 @@ def check_spares(design, masters, halos, failures, figures):
             problems["mix"].append(f"{group}: {', '.join(wrong)} of the wrong cell")
         ties = {pins_of[cells[role]].get(pin): cells[role] for role, pin in
                 (("tie_low0", "L_LO"), ("tie_low1", "L_LO"), ("tie_high0", "L_HI"), ("tie_high1", "L_HI"))}
+        highs = {pins_of[cells[role]].get("L_HI") for role in ("tie_high0", "tie_high1")} - {None}
         for net, tie in ties.items():
             if net is None:
                 problems["tied"].append(f"{tie} drives no net")
@@ -417,25 +421,21 @@ def check_spares(design, masters, halos, failures, figures):
                     if net is not None and len(design["nets"][net]) > 1:
                         problems["open"].append(f"{name}/{pin} drives {net}")
                 elif pin == "CLK":
-                    clock, passed = clock_path(net)
-                    gated = [cell for cell in passed if "gcp" in components[cell]["master"]]
-                    behind = any(cell.startswith(ROOT_DELAY_PREFIX) for cell in passed)
-                    if clock is None or gated:
-                        problems["clock"].append(f"{name} is clocked from {net}, not from a free clock tree")
-                    elif clock == "core" and roots_planned and not behind:
-                        problems["clock"].append(f"{name} is not behind the register tree's root delay cells")
+                    if net not in highs:
+                        problems["clock"].append(f"{name}/CLK is on {net}, not on a high tie cell of {group}")
                     else:
-                        flops[clock].append((centre(name), name))
+                        flops.append((centre(name), name))
                 elif net not in ties:
                     problems["tied"].append(f"{name}/{pin} is on {net}, not on a tie cell of {group}")
             if {"SCD", "SCE"} & master["pins"].keys():
                 problems["scan"].append(f"{name} is a scan flip-flop")
         centres = [centre(name) for name in cells.values()]
-        clocks = [clock_path(pins_of[cells[flop]].get("CLK"))[0] or "none" for flop in ("flop_0", "flop_1")]
+        clocks = ["tied high" if pins_of[cells[flop]].get("CLK") in highs else pins_of[cells[flop]].get("CLK") or "open"
+                  for flop in ("flop_0", "flop_1")]
         table.append((group, sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres),
                       "fixed" if components[cells["flop_0"]]["status"] == "FIXED" else "placed", len(cells), clocks))
 
-    # every register within reach of a spare flip-flop of its own clock
+    # SRAM channels
     channels = []
     banks = sorted(name for name, component in components.items() if component["master"] == BANK_MASTER and name in halos)
     for upper in banks:
@@ -444,33 +444,76 @@ def check_spares(design, masters, halos, failures, figures):
             if (components[upper]["orient"], components[lower]["orient"]) == (PINS_DOWN, PINS_UP) and top[0] == bottom[0] \
                     and 0 < top[1] - bottom[3] < 150:
                 channels.append((top[0], bottom[3], top[2], top[1]))
-    worst = {}
-    far = defaultdict(list)
-    channel_worst = 0.0
+    # innermost gate above each clock leaf, and the leaves below each gate or free root; the leaves are the clock
+    # tree's only once it is built, so their rule holds on a routed DEF
+    def gates_above(net):
+        clock, passed = clock_path(net)
+        return clock, [cell for cell in passed if "gcp" in components[cell]["master"]] + [clock]
+
+    leaves = defaultdict(list)
+    registers = []
     for name, component in components.items():
         if name.startswith("spare_") or "CLK" not in pins_of[name] or not masters[component["master"]]["class"].startswith("CORE"):
             continue
         if "gcp" in component["master"]:
             continue
-        clock, _ = clock_path(pins_of[name]["CLK"])
+        registers.append(name)
+    for net in sorted({pins_of[name]["CLK"] for name in registers}):
+        clock, gates = gates_above(net)
+        if clock is None or net not in drivers:
+            continue
+        gate = gates[0]
+        driver = drivers[net][0]
+        points = [centre(driver)] + [centre(instance) for instance, _ in loads[net] if instance in components]
+        leaves[gate].append((points, len(loads[net]), CLOCK_WIRE_UM.get(components[driver]["master"], 0.0)))
+
+    # every register within reach of a spare flip-flop, with a leaf of its own gate within reach of that flip-flop
+    worst, wire_worst, channel_worst = (0.0, ""), (0.0, ""), 0.0
+    far, unclocked, outer = [], [], 0
+    for name in registers:
+        clock, gates = gates_above(pins_of[name]["CLK"])
         if clock is None:
             problems["clock"].append(f"register {name} has no traced clock")
             continue
         x, y = centre(name)
-        distance = min((abs(x - fx) + abs(y - fy) for (fx, fy), _ in flops[clock]), default=float("inf"))
-        if distance > worst.get(clock, (0.0, ""))[0]:
-            worst[clock] = (distance, name)
+        near = sorted((abs(x - fx) + abs(y - fy), (fx, fy)) for (fx, fy), _ in flops)
+        distance = near[0][0] if near else float("inf")
+        if distance > worst[0]:
+            worst = (distance, name)
         if distance > SPARE_REACH_UM:
-            far[clock].append(name)
+            far.append(name)
         if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels):
             channel_worst = max(channel_worst, distance)
-    for clock, (distance, name) in sorted(worst.items()):
-        figures[f"spare_reach_{clock}_um"] = f"{distance:.1f} ({name})"
+        if not routed:
+            continue
+        # Where every leaf of the innermost gate is full, a leaf of a gate further up serves, with the spare
+        # multiplexer holding the copy while the inner gates' enables are low.
+        for depth, gate in enumerate(gates):
+            wires = [wire for spare_distance, (fx, fy) in near if spare_distance <= SPARE_REACH_UM
+                     for points, fanout, reach in leaves[gate] if fanout < CLOCK_FANOUT
+                     for wire in [min(abs(lx - fx) + abs(ly - fy) for lx, ly in points)] if wire <= reach]
+            if wires:
+                outer += depth > 0
+                if min(wires) > wire_worst[0]:
+                    wire_worst = (min(wires), name)
+                break
+        else:
+            unclocked.append((name, gates[0]))
+    figures["spare_reach_um"] = f"{worst[0]:.1f} ({worst[1]})"
+    figures["spare_clock_wire_um"] = f"{wire_worst[0]:.1f} ({wire_worst[1]})" if routed else "not checked before routing"
+    if routed:
+        figures["spare_clock_leaves"] = (f"{len(registers) - outer - len(unclocked)} registers at their innermost gate, "
+                                         f"{outer} at a gate further up, {len(unclocked)} with none")
     figures["spare_reach_channels_um"] = f"{channel_worst:.1f} over {len(channels)} channels"
-    figures["spare_flops"] = " ".join(f"{clock} {len(found)}" for clock, found in sorted(flops.items()))
-    for clock, names in sorted(far.items()):
-        problems["reach"].append(f"{len(names)} {clock} registers lie over {SPARE_REACH_UM:g} um from a {clock} spare "
-                                 f"flip-flop, such as {names[0]}")
+    figures["spare_flops"] = str(len(flops))
+    if far:
+        problems["reach"].append(f"{len(far)} registers lie over {SPARE_REACH_UM:g} um from a spare flip-flop, "
+                                 f"such as {far[0]}")
+    if unclocked:
+        problems["reach"].append(f"{len(unclocked)} registers have no leaf of a gate on their clock path with under "
+                                 f"{CLOCK_FANOUT} loads, a driver of sg13g2_buf_2 or larger and a pin within "
+                                 f"{max(CLOCK_WIRE_UM.values()):g} um of a spare flip-flop in reach, such as "
+                                 f"{unclocked[0][0]} under {unclocked[0][1]}")
     if len(channels) != 4:
         problems["reach"].append(f"{len(channels)} SRAM channels found, not 4")
     for kind, messages in sorted(problems.items()):
@@ -779,12 +822,25 @@ def read_pending(path):
 def write_spare_table(path, def_file, table):
     lines = [f".. generated by flow/check_floorplan.py --spare-table from {os.path.basename(def_file)}; do not edit", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 14 16 16 14 10 30", "",
-             "   * - Group", "     - x (um)", "     - y (um)", "     - Place", "     - Cells", "     - Flip-flop clocks"]
+             "   * - Group", "     - x (um)", "     - y (um)", "     - Place", "     - Cells", "     - Flip-flop clock pins"]
     for group, x, y, status, count, clocks in sorted(table, key=lambda row: int(row[0].split("_")[1])):
         lines += [f"   * - ``{group}``", f"     - {x:.1f}", f"     - {y:.1f}", f"     - {status}", f"     - {count}",
                   f"     - {' and '.join(clocks)}"]
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
+
+
+def check_clearance(def_file, failures, figures):
+    # imported here because that module imports this one; its errors are not this script's Failure class, so any
+    # error fails the rule here
+    import spare_clearance
+    try:
+        found, messages = spare_clearance.report(spare_clearance.read_layout(def_file))
+    except Exception as error:
+        failures.append(f"{spare_clearance.KIND}: cannot check: {type(error).__name__}: {error}")
+        return
+    figures["spare_pin_clearance"] = found.get("spare_pin_clearance", "not checked")
+    failures.extend(messages)
 
 
 def main():
@@ -796,6 +852,8 @@ def main():
     parser.add_argument("--spare-table", help="writes the spare groups as a reStructuredText table")
     parser.add_argument("--pending", help="the pending list, whose own rows may hold a miss open")
     parser.add_argument("--package", default=PACKAGE, help="lead assignment (default: package.csv beside this script)")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: also holds the spare pins clear of "
+                        "other nets' wiring on Metal1 and Metal2, and a clock leaf with room near each register's spare")
     arguments = parser.parse_args()
     failures, figures = [], {}
     try:
@@ -803,12 +861,14 @@ def main():
         package = read_package(arguments.package)
         design = read_def(arguments.def_file)
         pending = read_pending(arguments.pending)
-        check_layout(design, masters, sites, package, pending, failures, figures)
+        check_layout(design, masters, sites, package, pending, failures, figures, arguments.routed)
         if pending.get(UTILIZATION_KEY):
             failures.append(f"pending: {arguments.pending} lists {UTILIZATION_KEY}, but utilization meets the plan; remove the row")
         check_settings(arguments.settings, failures, figures)
     except (Failure, OSError, ValueError, IndexError, KeyError, TypeError) as error:
         failures.append(f"cannot check: {type(error).__name__ if not isinstance(error, Failure) else 'input'}: {error}")
+    if arguments.routed:
+        check_clearance(arguments.def_file, failures, figures)
     table = figures.pop("spare_table", [])
     for name, value in figures.items():
         print(f"{name}: {value}")
