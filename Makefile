@@ -582,6 +582,7 @@ handoff-cases: $(H)/$(TOP).gds $(H)/$(TOP).lef $(H)/$(TOP)_slow.lib $(H)/$(TOP)_
 export METAL_DIR ?= build/metal
 export METAL_START ?= $(B)/final/$(TOP).def
 METAL_RELEASE ?= $(B)/final
+export METAL_GROUPS ?= $(B)/6_global.rpt
 METAL_TRIAL := $(METAL_DIR)/trial.txt
 export METAL_CHANGE ?= $(METAL_TRIAL)
 export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_mgmt
@@ -591,8 +592,10 @@ METAL_CHECKS := metal-signoff metal-xor metal-slack metal-antenna
 
 .PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases
 
-# the trial's change: a register's net in each of three units far apart, cut by two spare inverters in series
-$(METAL_TRIAL): $(METAL_START) flow/metal_pick.tcl flow/metal_common.tcl flow/scenes.tcl
+# the trial's change: a register's net in each of three units far apart, cut by two spare inverters in series, and
+# a register behind a unit clock gate copied into a spare flip-flop on a leaf net of that gate
+$(METAL_TRIAL): $(METAL_START) $(METAL_GROUPS) flow/metal_pick.tcl flow/metal_common.tcl flow/clock_paths.tcl \
+  flow/scenes.tcl
 	@mkdir -p $(@D)
 	env METAL_CHANGE=$@ $(call layout_run,flow/metal_pick.tcl,$(METAL_DIR)/pick)
 
