@@ -22,7 +22,7 @@ gds = "build/metal/final/sungari.gds"
 start = "build/flow/final/sungari.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: spare pins reconnected and the changed nets routed again below TopVia1"
+reason = "a metal-only change: spare pins reconnected, a clock leaf net's and a reset net's loads among them, and the changed nets routed again below TopVia1"
 
 [[goal]]
 figure = "cells_added"
@@ -40,8 +40,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the trial's change list names twelve nets: in each of three units the cut net, both inverter outputs and the tie net
+# The trial's change list names nineteen nets. In each of three units: the cut net, both inverter outputs and the tie
+# net. For the copy register: the clock leaf net, the register's data, reset and Q nets, the copy's Q net, and the two
+# tie nets that its clock, data and reset pins leave.
 [[goal]]
 figure = "nets_rerouted"
-min = 12
-max = 12
+min = 19
+max = 19
