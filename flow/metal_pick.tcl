@@ -9,6 +9,7 @@ set change_file $::env(METAL_CHANGE)
 set min_setup 2.0
 set min_hold 0.3
 set min_apart 500.0
+set max_detour 400.0
 set copy_setup 1.0
 set copy_hold 0.3
 set copy_reach 200.0
@@ -166,7 +167,7 @@ proc plain_load {iterm} {
 # Nets from a register to one plain load. The next scan flip-flop's data pin may hang on the net as well, and stays
 # on the register's side of the cut, so that the chain is not changed.
 proc candidates {unit only_channels} {
-    global block groups
+    global block groups used max_detour
     set found {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
@@ -199,12 +200,12 @@ proc candidates {unit only_channels} {
         set to [inst_centre [$second getInst]]
         set best ""
         foreach group $groups {
-            if {$only_channels && ![channel_group [lindex $group 0]]} {
+            if {($only_channels && ![channel_group [lindex $group 0]]) || [lindex $group 0] in $used} {
                 continue
             }
             set point [lrange $group 1 2]
             set length [expr {[distance $from $point] + [distance $point $to]}]
-            if {$best eq "" || $length < [lindex $best 0]} {
+            if {$length <= $max_detour && ($best eq "" || $length < [lindex $best 0])} {
                 set best [list $length [lindex $group 0]]
             }
         }
@@ -459,76 +460,9 @@ set picked {}
 set used {}
 set lines {}
 
-# the copy first, with a spare flip-flop of an SRAM channel group if one serves, else any
-set registers [copy_registers]
-puts "registers behind a unit clock gate: [llength $registers]"
-set copy ""
-set tried 0
-set reasons {}
-foreach only_channels {1 0} {
-    set ranked {}
-    foreach register $registers {
-        set point [inst_centre $register]
-        set nearest ""
-        foreach flop $flops {
-            if {$only_channels && ![channel_group [lindex $flop 0]]} {
-                continue
-            }
-            set length [distance $point [lrange $flop 1 2]]
-            if {$nearest eq "" || $length < $nearest} {
-                set nearest $length
-            }
-        }
-        if {$nearest ne "" && $nearest <= 2 * $copy_reach} {
-            lappend ranked [list $nearest $register]
-        }
-    }
-    foreach item [lsort -real -index 0 $ranked] {
-        incr tried
-        lassign [copy_check [lindex $item 1] $only_channels] kind result
-        if {$kind eq "choice"} {
-            set copy $result
-            break
-        }
-        dict incr reasons $result
-    }
-    if {$copy ne ""} {
-        break
-    }
-}
-set summary [join [lmap {reason count} $reasons {string cat "$count $reason"}] ", "]
-puts "copy candidates tried: $tried[expr {$summary eq "" ? "" : ", failed: $summary"}]"
-if {$copy eq ""} {
-    error "metal_pick: no register behind a clock gate can be copied into a spare flip-flop"
-}
-
-dict with copy {
-    set spare_name [$spare getName]
-    set register_name [$register getName]
-    set channel [channel_group $index]
-    lassign $leaf leaf_net parity leaf_loads
-    set kind [dict get $kinds $index]
-    lappend used $index
-    lappend picked [inst_centre $register]
-    puts [format "copy: %s into %s (%s group), gate %s, leaf %s with %d loads %.1f um from the spare, %d of %d\
-        plain Q loads moved, setup %.3f ns, hold %.3f ns" $register_name $spare_name $kind [$gate getName] \
-        [$leaf_net getName] $leaf_loads $reach [llength $moved] $loads $setup $hold]
-    lappend lines [format "# copy of %s in %s (%s group), clock gate %s, leaf net %s with %d loads, its driver %.1f um\
-        away" $register_name $spare_name $kind [$gate getName] [$leaf_net getName] $leaf_loads $reach]
-    lappend lines [format "# setup %.3f ns at slow, hold %.3f ns at fast, with the leaf's clock %+.3f ns at slow and\
-        %+.3f ns at fast from the register's" $setup $hold $shift_slow $shift_fast]
-    lappend lines [format "# %d copy candidates tried%s" $tried [expr {$summary eq "" ? "" : ", failed: $summary"}]]
-    lappend lines "$spare_name CLK [$leaf_net getName]"
-    lappend lines "$spare_name D [[[$register findITerm D] getNet] getName]"
-    lappend lines "$spare_name RESET_B [[[$register findITerm RESET_B] getNet] getName]"
-    lappend lines "$spare_name Q ${spare_name}_Q"
-    foreach iterm $moved {
-        lappend lines "[[$iterm getInst] getName] [[$iterm getMTerm] getName] ${spare_name}_Q"
-    }
-}
-set need_channel [expr {!$channel}]
-
-# inverter cuts, one of them through an SRAM channel group unless the copy took one
+# Inverter cuts, one of them through an SRAM channel group. The detour is bounded, since a cut through a channel
+# group 848 um away ran beside bank read data wires and moved setup endpoints outside the cones by up to 54 ps.
+set need_channel 1
 foreach unit $units {
     set choice ""
     foreach only_channels [expr {$need_channel ? {1 0} : {0}}] {
@@ -578,6 +512,67 @@ foreach unit $units {
     lappend lines "spare_${index}_inv_1 Y spare_${index}_inv_1_Y"
     lappend lines "$load_name spare_${index}_inv_1_Y"
 }
+# The copy after the cuts, nearest its spare flip-flop. Taken first from an SRAM channel group on the first trial,
+# the copy's leaf net ran 195 um into the channel and its Q net beside a bank's read data wires, weak drivers on long
+# runs, and moved 240 setup endpoints outside the cones by up to 72 ps; so the channel is left to an inverter cut.
+set registers [copy_registers]
+puts "registers behind a unit clock gate: [llength $registers]"
+set copy ""
+set tried 0
+set reasons {}
+set ranked {}
+foreach register $registers {
+    set point [inst_centre $register]
+    set nearest ""
+    foreach flop $flops {
+        set length [distance $point [lrange $flop 1 2]]
+        if {$nearest eq "" || $length < $nearest} {
+            set nearest $length
+        }
+    }
+    if {$nearest ne "" && $nearest <= 2 * $copy_reach} {
+        lappend ranked [list $nearest $register]
+    }
+}
+foreach item [lsort -real -index 0 $ranked] {
+    incr tried
+    lassign [copy_check [lindex $item 1] 0] kind result
+    if {$kind eq "choice"} {
+        set copy $result
+        break
+    }
+    dict incr reasons $result
+}
+set summary [join [lmap {reason count} $reasons {string cat "$count $reason"}] ", "]
+puts "copy candidates tried: $tried[expr {$summary eq "" ? "" : ", failed: $summary"}]"
+if {$copy eq ""} {
+    error "metal_pick: no register behind a clock gate can be copied into a spare flip-flop"
+}
+
+dict with copy {
+    set spare_name [$spare getName]
+    set register_name [$register getName]
+    lassign $leaf leaf_net parity leaf_loads
+    set kind [dict get $kinds $index]
+    lappend used $index
+    lappend picked [inst_centre $register]
+    puts [format "copy: %s into %s (%s group), gate %s, leaf %s with %d loads %.1f um from the spare, %d of %d\
+        plain Q loads moved, setup %.3f ns, hold %.3f ns" $register_name $spare_name $kind [$gate getName] \
+        [$leaf_net getName] $leaf_loads $reach [llength $moved] $loads $setup $hold]
+    lappend lines [format "# copy of %s in %s (%s group), clock gate %s, leaf net %s with %d loads, its driver %.1f um\
+        away" $register_name $spare_name $kind [$gate getName] [$leaf_net getName] $leaf_loads $reach]
+    lappend lines [format "# setup %.3f ns at slow, hold %.3f ns at fast, with the leaf's clock %+.3f ns at slow and\
+        %+.3f ns at fast from the register's" $setup $hold $shift_slow $shift_fast]
+    lappend lines [format "# %d copy candidates tried%s" $tried [expr {$summary eq "" ? "" : ", failed: $summary"}]]
+    lappend lines "$spare_name CLK [$leaf_net getName]"
+    lappend lines "$spare_name D [[[$register findITerm D] getNet] getName]"
+    lappend lines "$spare_name RESET_B [[[$register findITerm RESET_B] getNet] getName]"
+    lappend lines "$spare_name Q ${spare_name}_Q"
+    foreach iterm $moved {
+        lappend lines "[[$iterm getInst] getName] [[$iterm getMTerm] getName] ${spare_name}_Q"
+    }
+}
+
 if {$need_channel} {
     error "metal_pick: no change of the trial could use an SRAM channel group"
 }
