@@ -643,7 +643,7 @@ $(foreach grade,$(METAL_GRADES),$(foreach corner,slow fast,\
 $(METAL_DIR)/final/$(TOP).odb: $(METAL_FINAL)
 
 metal-slack: $(METAL_TABLES)
-	python3 checks/metal_slack.py $(METAL_DIR)/timing --out $(METAL_DIR)/checks/slack.rpt
+	python3 checks/metal_slack.py $(METAL_DIR)/timing --hold-margin $(ECO_HOLD_MARGIN) --out $(METAL_DIR)/checks/slack.rpt
 
 metal-antenna: $(METAL_FINAL)
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(METAL_FINAL) CHECKS=$(METAL_DIR)/checks
@@ -657,7 +657,8 @@ metal-trial-checks: $(METAL_FINAL)
 	if [ -n "$$failed" ]; then echo "metal checks failed:$$failed"; exit 1; fi; \
 	echo "metal checks passed: $(METAL_CHECKS)"
 
-# each metal check on a bad input: one Activ fill square moved, a missing GDS, one endpoint's slack lowered by 10 ps
+# each metal check on a bad input: one Activ fill square moved, a missing GDS, one endpoint's slack lowered by 10 ps,
+# one hold of a changed clock net's sink under the hold margin
 METAL_CASES := $(CHECKS)/cases/metal
 check-cases: metal-cases
 metal-cases: $(METAL_FINAL) $(METAL_TABLES)
@@ -669,6 +670,9 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 	  $(METAL_CASES)/missing.gds
 	python3 tests/cases/slack_shifted.py $(METAL_DIR)/timing $(METAL_CASES)/timing
 	tests/cases/expect_fail.sh 'moved more than 5 ps' python3 checks/metal_slack.py $(METAL_CASES)/timing
+	python3 tests/cases/clock_hold_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/clock_timing
+	tests/cases/expect_fail.sh "changed clock nets' sinks below 0.050 ns" python3 checks/metal_slack.py \
+	  $(METAL_CASES)/clock_timing --hold-margin $(ECO_HOLD_MARGIN)
 
 
 # protocol models, outside CI

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""usage: checks/metal_slack.py TIMING_DIR [--out REPORT] [--tolerance NS]
+"""usage: checks/metal_slack.py TIMING_DIR [--out REPORT] [--tolerance NS] [--hold-margin NS]
 
 Compares every endpoint's slack of the changed database with the release's, setup at slow and hold at fast, func and
 shift, at each grade, from the tables that checks/metal_timing.tcl writes. Endpoints outside the changed nets' fan-out
-cones must stay within the tolerance of the release and never fall below zero; those inside must meet."""
+cones must stay within the tolerance of the release and never fall below zero; those inside must meet. Endpoints that
+the sinks of a changed clock net capture at or launch to must meet setup and keep the hold margin."""
 import argparse
 import sys
 from pathlib import Path
@@ -44,30 +45,48 @@ def read_cone(path):
     return cone
 
 
+def read_clocked(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    return set(path.read_text().split())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", type=Path)
     parser.add_argument("--out", type=Path)
     parser.add_argument("--tolerance", type=float, default=0.005)
+    parser.add_argument("--hold-margin", type=float, default=0.05)
     args = parser.parse_args()
 
     rows = []
+    clock_rows = []
     failures = []
     worst = None
+    bounds = {"slow": 0.0, "fast": args.hold_margin}
     for grade, grade_name in GRADES.items():
         for corner, check in CHECKS.items():
             release = read_table(args.timing / f"release_{corner}_{grade}.tsv")
             changed = read_table(args.timing / f"changed_{corner}_{grade}.tsv")
             cone = read_cone(args.timing / f"changed_{corner}_{grade}.cone")
-            only = set(release) ^ set(changed)
+            clocked = read_clocked(args.timing / f"changed_{corner}_{grade}.clock")
+            only = set(release) ^ {key for key in changed if key[1] not in clocked or key in release}
             if only:
                 mode, endpoint = sorted(only)[0]
                 fail(f"{len(only)} endpoints are timed in one database only, among them {endpoint} ({mode}), "
                      f"{grade}, {corner}")
+            clock_keys = sorted(key for key in changed if key[1] in clocked)
+            clock_worst = min(((changed[key], key) for key in clock_keys), default=None)
+            clock_rows.append((grade, corner, check, len(clock_keys), clock_worst))
+            below = sorted((changed[key], key) for key in clock_keys if changed[key] < bounds[corner] - 5e-5)
+            if below:
+                slack, key = below[0]
+                failures.append(f"{grade_name}, {check} at {corner}: {len(below)} endpoints of the changed clock nets' "
+                                f"sinks below {bounds[corner]:.3f} ns, the worst {key[1]} ({key[0]}) at {slack:.3f} ns")
             for mode in ("func", "shift"):
                 keys = [key for key in release if key[0] == mode]
-                outside = [key for key in keys if key[1] not in cone]
-                inside = [key for key in keys if key[1] in cone]
+                outside = [key for key in keys if key[1] not in cone and key[1] not in clocked]
+                inside = [key for key in keys if key[1] in cone and key[1] not in clocked]
                 moves = sorted(((changed[key] - release[key], key) for key in outside), key=lambda item: -abs(item[0]))
                 largest, largest_key = moves[0] if moves else (0.0, None)
                 moved = [(delta, key) for delta, key in moves if abs(delta) > args.tolerance + 5e-5]
@@ -96,11 +115,19 @@ def main():
              "0.88 at fast", f"tolerance outside the changed nets' fan-out cones: {args.tolerance * 1000:.0f} ps", "",
              f"{'grade':>5} {'mode':<5} {'check':<5} {'endpoints':>9} {'in cones':>8} {'largest move ps':>15} "
              f"{'cones release ns':>16} {'cones changed ns':>16}  endpoint moved most"]
+    clock_lines = ["", "endpoints that the sinks of the changed clock nets capture at or launch to, both modes, setup "
+                   f"at or above 0 and hold at or above {args.hold_margin:.3f} ns",
+                   f"{'grade':>5} {'check':<5} {'corner':<6} {'endpoints':>9} {'worst ns':>9}  worst endpoint"]
+    for grade, corner, check, count, clock_worst in clock_rows:
+        shown, name = ("none", "-") if clock_worst is None else (f"{clock_worst[0]:.3f}",
+                                                                 f"{clock_worst[1][1]} ({clock_worst[1][0]})")
+        clock_lines.append(f"{grade:>5} {check:<5} {corner:<6} {count:>9} {shown:>9}  {name}")
     for grade, mode, corner, check, count, inside, largest, key, cone_release, cone_slack in rows:
         shown = "none" if cone_slack is None else f"{cone_slack:.3f}"
         shown_release = "none" if cone_release is None else f"{cone_release:.3f}"
         lines.append(f"{grade:>5} {mode:<5} {check:<5} {count:>9} {inside:>8} {largest * 1000:>+15.1f} "
                      f"{shown_release:>16} {shown:>16}  {key[1] if key else '-'}")
+    lines += clock_lines
     lines.append("")
     if worst and worst[1]:
         lines.append(f"worst change outside the cones: {worst[0] * 1000:+.1f} ps at {worst[1][1]} ({worst[1][0]}, "

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] .. flow scenes.tcl]
 source [file join [file dirname [info script]] .. flow metal_common.tcl]
 
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # one corner a session: setup at slow, hold at fast, every endpoint of both modes
 set corner $::env(TIMING_CORNER)
 set table $::env(METAL_TIMING_TABLE)
@@ -41,7 +45,7 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
-                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                lappend loads [sta_pin $iterm]
             }
         }
     }
@@ -50,4 +54,63 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
         puts $out [get_full_name $pin]
     }
     close $out
+
+    # Sinks of the changed clock nets, found below them through buffers, inverters and clock gates. Their clock
+    # arrival moves, so every endpoint they capture at or launch from is changed as well.
+    set sinks {}
+    set queue {}
+    foreach name [read_names $::env(METAL_NETS)] {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [llength [get_property [sta_pin $iterm] clocks]] > 0} {
+                lappend queue $net
+            }
+        }
+    }
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[llength [get_property [sta_pin $iterm] clocks]] > 0} {
+                dict set sinks $inst 1
+            }
+        }
+    }
+    set clocked {}
+    set outputs {}
+    foreach inst [dict keys $sinks] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend outputs [sta_pin $iterm]
+            } else {
+                dict set clocked [get_full_name [sta_pin $iterm]] 1
+            }
+        }
+    }
+    if {[llength $outputs] > 0} {
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+            dict set clocked [get_full_name $pin] 1
+        }
+    }
+    set out [open [file rootname $table].clock w]
+    puts -nonewline $out [join [lmap name [dict keys $clocked] {string cat $name \n}] ""]
+    close $out
+    puts "metal_timing: [dict size $sinks] sinks of changed clock nets, [dict size $clocked] pins they capture at or launch to"
 }

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """usage: tests/cases/slack_shifted.py TIMING_DIR OUT_DIR
 
-Copies the slack tables and lowers one endpoint outside the changed cones by 10 ps in the changed database's setup
-table of the 155.52 MHz grade, so checks/metal_slack.py must fail on it."""
+Copies the slack tables and lowers one endpoint outside the changed cones and the changed clock nets' sinks by 10 ps
+in the changed database's setup table of the 155.52 MHz grade, so checks/metal_slack.py must fail on it."""
 import shutil
 import sys
 from pathlib import Path
@@ -11,7 +11,7 @@ source, out = Path(sys.argv[1]), Path(sys.argv[2])
 if out.exists():
     shutil.rmtree(out)
 shutil.copytree(source, out, ignore=shutil.ignore_patterns("*.spef", "*.log"))
-cone = set((out / "changed_slow_155.cone").read_text().split())
+cone = set((out / "changed_slow_155.cone").read_text().split()) | set((out / "changed_slow_155.clock").read_text().split())
 table = out / "changed_slow_155.tsv"
 lines = table.read_text().splitlines()
 for index, line in enumerate(lines):
