@@ -379,7 +379,7 @@ proc tie_driven {net} {
     return [expr {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
-proc copy_check {register only_channels} {
+proc copy_check {register} {
     global block flops used copy_reach leaf_fanout copy_setup copy_hold
     set reset [[$register findITerm RESET_B] getNet]
     set data [[$register findITerm D] getNet]
@@ -416,7 +416,7 @@ proc copy_check {register only_channels} {
         set from [inst_centre [[driver_of [lindex $leaf 0]] getInst]]
         foreach flop $flops {
             lassign $flop index x y spare
-            if {[lsearch -exact $used $index] >= 0 || ($only_channels && ![channel_group $index])} {
+            if {[lsearch -exact $used $index] >= 0} {
                 continue
             }
             set reach [distance $from [list $x $y]]
@@ -536,7 +536,7 @@ foreach register $registers {
 }
 foreach item [lsort -real -index 0 $ranked] {
     incr tried
-    lassign [copy_check [lindex $item 1] 0] kind result
+    lassign [copy_check [lindex $item 1]] kind result
     if {$kind eq "choice"} {
         set copy $result
         break
