@@ -34,7 +34,7 @@ foreach mode {func shift} {
 }
 close $out
 
-# endpoints in the fan-out of the changed nets' loads
+# endpoints among and in the fan-out of the changed nets' loads
 if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
     set block [ord::get_db_block]
     set loads {}
@@ -49,8 +49,9 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
             }
         }
     }
+    # a load that is itself an endpoint (a register's data pin, say) is in no fan-out but its own
     set out [open [file rootname $table].cone w]
-    foreach pin [get_fanout -from $loads -endpoints_only -flat] {
+    foreach pin [concat $loads [get_fanout -from $loads -endpoints_only -flat]] {
         puts $out [get_full_name $pin]
     }
     close $out

@@ -32,6 +32,16 @@ foreach change [read_change $::env(METAL_CHANGE)] {
     }
     $iterm connect $net
     dict set changed $net_name 1
+
+    # every tie net of a spare group that the change uses is routed again, because the release leaves a group's own
+    # tie wiring free to pass within the spacing of its pins
+    if {[regexp {^spare_(\d+)_} $inst_name -> group]} {
+        foreach tie {low0 low1 high0 high1} {
+            if {[$block findNet spare_${group}_$tie] ne "NULL"} {
+                dict set changed spare_${group}_$tie 1
+            }
+        }
+    }
 }
 
 # one driver on every changed net that has loads

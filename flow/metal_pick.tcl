@@ -22,7 +22,7 @@ read_scenes {slow fast}
 propagate_clocks
 read_extracted_wires [file rootname $change_file] {slow fast}
 
-# group kinds from the placement report; the channel groups were placed FIXED before global placement
+# group kinds from the placement report; groups added after legalization are in no channel
 set kinds {}
 set report [open $::env(METAL_GROUPS)]
 foreach line [split [read $report] \n] {
@@ -39,15 +39,12 @@ dict for {index kind} $kinds {
     if {$inst eq "NULL"} {
         error "metal_pick: spare_$index of $::env(METAL_GROUPS) is not in the layout"
     }
-    if {($kind eq "channel") != ([$inst getPlacementStatus] in {FIRM LOCKED})} {
-        error "metal_pick: spare_$index is a $kind group but placed [$inst getPlacementStatus]"
-    }
 }
 set channels [llength [lsearch -all [dict values $kinds] channel]]
 puts "spare groups: [dict size $kinds], $channels in the SRAM channels"
 
 proc channel_group {index} {
-    return [expr {[dict get $::kinds $index] eq "channel"}]
+    return [expr {[dict exists $::kinds $index] && [dict get $::kinds $index] eq "channel"}]
 }
 
 # free inverter pairs: both inputs still on the group's first low tie net, both outputs open
@@ -404,8 +401,11 @@ proc copy_check {register} {
         return [list reason "fewer than two plain Q loads"]
     }
     lassign [gate_above [[$register findITerm CLK] getNet]] gate parity
+    # the budget of a spare's clock connection: a leaf driver of sg13g2_buf_2 or larger
     set leaves [lmap leaf [leaf_nets $gate] {
-        expr {[lindex $leaf 1] == $parity && [lindex $leaf 2] < $leaf_fanout ? $leaf : [continue]}
+        set driver [[[driver_of [lindex $leaf 0]] getInst] getMaster]
+        expr {[lindex $leaf 1] == $parity && [lindex $leaf 2] < $leaf_fanout
+              && [regexp {^sg13g2_buf_(2|4|8|16)$} [$driver getName]] ? $leaf : [continue]}
     }]
     if {[llength $leaves] == 0} {
         return [list reason "no leaf net of its gate has room"]

@@ -40,10 +40,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The trial's change list names nineteen nets. In each of three units: the cut net, both inverter outputs and the tie
-# net. For the copy register: the clock leaf net, the register's data, reset and Q nets, the copy's Q net, and the two
-# tie nets that its clock, data and reset pins leave.
+# The trial's change list makes thirty nets change. In each of three units: the cut net and both inverter outputs.
+# For the copy register: the clock leaf net, the register's data, reset and Q nets and the copy's Q net. And the four
+# tie nets of each of the four groups used, which a change routes again whole.
 [[goal]]
 figure = "nets_rerouted"
-min = 19
-max = 19
+min = 30
+max = 30
