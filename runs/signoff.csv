@@ -3,40 +3,40 @@ sungari,bench_cell_cycles,17.08
 sungari,bench_copy_cycles,17.04
 sungari,bench_read_latency_max,4
 sungari,bench_read_latency_min,4
-sungari,cell_area_um2,1.0934e+06
+sungari,cell_area_um2,1.0829e+06
 sungari,core_area_um2,4.64049e+06
 sungari,die_area_um2,8.33477e+06
 sungari,excepted_endpoints,20496
 sungari,exceptions,14
-sungari,hold_slack_ns,0.068008
+sungari,hold_slack_ns,0.081029
 sungari,max_delays_ns,14
 sungari,period_ns,8.5734
-sungari,power_mw,148.01
+sungari,power_mw,145.019
 sungari,read_latency_spread,0
-sungari,setup_slack_ns,0.492824
+sungari,setup_slack_ns,0.549518
 sungari,synth_cells,34707
 sungari,timed_endpoints,68022
-sungari,wire_length_um,4.64682e+06
+sungari,wire_length_um,4.06126e+06
 sungari_155,bench_cell_cycles,22.68
 sungari_155,bench_cell_ns,145.832
 sungari_155,bench_copy_cycles,22.56
 sungari_155,bench_copy_ns,145.061
 sungari_155,bench_read_latency_max,4
 sungari_155,bench_read_latency_min,4
-sungari_155,cell_area_um2,1.0934e+06
+sungari_155,cell_area_um2,1.0829e+06
 sungari_155,core_area_um2,4.64049e+06
 sungari_155,die_area_um2,8.33477e+06
 sungari_155,excepted_endpoints,20496
 sungari_155,exceptions,14
-sungari_155,hold_slack_ns,0.068008
+sungari_155,hold_slack_ns,0.081029
 sungari_155,max_delays_ns,14
 sungari_155,period_ns,6.43
-sungari_155,power_mw,155.043
+sungari_155,power_mw,151.137
 sungari_155,read_latency_spread,0
-sungari_155,setup_slack_ns,0.215005
+sungari_155,setup_slack_ns,0.210408
 sungari_155,synth_cells,34707
 sungari_155,timed_endpoints,68022
-sungari_155,wire_length_um,4.64682e+06
+sungari_155,wire_length_um,4.06126e+06
 sungari_efci,bench_cell_cycles,17.08
 sungari_efci,bench_copy_cycles,17.04
 sungari_efci,bench_read_latency_max,4
