@@ -422,7 +422,8 @@ it, who worked the cases on run 23's routed database. H1 to H5 were known before
      - high
      - The plan gives the hold budget: a change takes the delay from spare gates on the way, or moves the spare's clock
        pin onto a leaf net of the target unit's tree with room under the fanout limit. No spare delay cell is added.
-     - not exercised by the trial, which uses inverters only; open
+     - not exercised by run 28's trial, which used inverters only; release 2.2 ties the spare clocks, and its trial
+       clocked a copy register from its gate's leaf with hold of +0.171 ns or more on that leaf's sinks (run 43)
    * - R3
      - Channel groups at 160, 560 and 700 um leave 53 channel registers 201 to 237 um from a group, at 325 to 396 um
        from the core edge, and the edge-end registers at 194 um, over the placement bound.
@@ -489,7 +490,7 @@ review's.
        next takes it to 56.01%. Tying the spare clocks removes at most the tree below them.
      - high
      - The plan aims at 7,700 um\ :sup:`2` or more, and detailed routing starts only at 55.94% or less at global route.
-     - the account at global route and the routed figure (run 32 and the release run)
+     - the account at global route and the routed figure (runs 39 and 41: 55.86% and 55.88%)
    * - J2
      - Obstructions over every spare pin also stop the groups' own tie nets: 28 tied inputs a group (30 with tied
        clocks) are reached from Metal2, and obstructions added only at detailed routing are missing from the global
@@ -498,7 +499,7 @@ review's.
      - Obstructions go over the pins at the routing ECO, after the tie nets are routed, less the groups' tie wiring;
        the check leaves out a pin's own net and its group's tie nets, which a change that uses the group routes again.
        Obstructions over the outputs from global routing on were tried and stopped the tie nets (runs 31 and 32).
-     - floorplan check ``--routed`` on the final DEF; global route overflow (release run)
+     - floorplan check ``--routed`` on the final DEF: no spare pin intruded (run 41)
    * - J3
      - Tied spare clocks pass the sign-off command whatever happens, since it skips constant clock pins, and they fail
        the floorplan check's free-tree rule for all 168 spare flip-flops and then its reach rule for every register;
@@ -506,7 +507,7 @@ review's.
      - medium
      - Clock pins on the first high tie (8 pins); the check's rules rewritten: the clock pin on a high tie of the group,
        a spare flip-flop within 200 um of every register, and a leaf of the register's innermost gate within the budget.
-     - ``spare_clock_broken`` in ``make check-cases``; floorplan check on the final DEF (release run)
+     - ``spare_clock_broken`` in ``make check-cases``; floorplan check on the final DEF (run 41)
    * - J4
      - A spare flip-flop's clock connection of 200 um adds about 29 fF of wire and 2.6 fF of pin to its leaf, 19 ps at
        slow and 8 ps at fast on a ``sg13g2_buf_8``, 76 and 33 ps on a ``sg13g2_buf_2``, outside the data cones that the
@@ -514,19 +515,19 @@ review's.
      - medium
      - A budget in the plan (leaf driver and wire length); the slack comparison counts the sinks of a changed clock net
        as changed, held to the routing ECO's hold margin.
-     - the metal-only trial's slack comparison (run 35)
+     - the metal-only trial's slack comparison: the leaf's sinks held setup and hold (run 43)
    * - J5
      - Synthesis gives banks of 8 or more enabled bits a gate of their own under the unit gate, with no hold
        multiplexer, so a copy on the unit gate's leaf loads every enabled cycle while the original holds.
      - medium
      - The copy goes on a leaf of the innermost gate on the original's clock path, traced through every gate.
-     - the metal-only trial's equivalence (run 35)
+     - the metal-only trial's equivalence, which passed with scan_en at 0 (run 43)
    * - K1
      - With leaves clustered at 8, the kit's fanout limit, 787 of the 1,660 leaf nets of run 31 carry 8 loads, and
        439 innermost gates (3,960 registers) have every leaf full, so 5,358 registers have no leaf with room.
      - high
      - Leaves of the register tree take at most 7 sinks.
-     - floorplan check ``--routed`` on the final DEF (release run)
+     - floorplan check ``--routed`` on the final DEF: every register has a leaf at its innermost gate (run 41)
    * - K2
      - The budget named only ``sg13g2_buf_8`` and ``sg13g2_buf_2``, while the tree uses ``sg13g2_buf_1`` as well:
        200 um on a ``sg13g2_buf_1`` leaf delays its sinks by 145 ps at slow and 61 ps at fast, more than the fast hold
@@ -534,10 +535,10 @@ review's.
      - medium
      - The register tree is built without ``sg13g2_buf_1``, so a connection of 200 um adds at most 76 ps at slow and
        33 ps at fast; the check holds the leaf's driver and the wire, and the trial's slack comparison the hold.
-     - floorplan check ``--routed`` (release run); the trial's slack comparison (run 35)
+     - floorplan check ``--routed`` (run 41); the trial's slack comparison (run 43)
    * - K3
      - On run 29's routed DEF, 270 of the 749 nets too close to spare pins are the groups' own tie nets. Routed again at
        the ECO under obstructions cut to their old wires, they could reach their inputs only where they ran before.
      - medium
      - The groups' tie nets are left out of the rule and are not routed again; the obstructions leave room round them.
-     - the routing ECO's router check and the floorplan check ``--routed`` (release run)
+     - the routing ECO's router check and the floorplan check ``--routed`` (run 41)

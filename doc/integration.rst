@@ -338,24 +338,31 @@ chip, whose pins, pads and package are those of release 1.1.
 Spare cells
 -----------
 
-Release 2.1 holds 84 spare groups for metal-only changes (1,596 cells, 20,728 um\ :sup:`2`), so that a
-later functional change can be made by a new set of metal and via masks on the same base layers. Each group has two
+Release 2.2 holds 74 spare groups for metal-only changes (1,406 cells, 18,260 um\ :sup:`2`), so that a later
+functional change can be made by a new set of metal and via masks on the same base layers. Each group has two
 inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, two multiplexers, two reset flip-flops, two antenna diodes
-and two tie cells of each level. Every input is tied and every output is open; the flip-flops are held in reset. The
-gates, diodes, tie cells and tie nets are marked dont_touch in the database, and a change must clear the mark on the
-cells that it uses.
+and two tie cells of each level. Every input is tied and every output is open. The flip-flops' clock pins are tied
+high and their resets low, so they hold 0 and draw no clock power. Every cell and tie net of a group is marked
+dont_touch in the database, and a change must clear the mark on the cells that it uses. Spare flip-flops are on no
+scan chain.
 
-Every register of the chip lies within 200 um (Manhattan) of a spare flip-flop of its own clock. Core-clock spare
-flip-flops hang on the free register tree behind the root delay cells, and fabric-clock ones on the free fabric tree,
-so a spare register's clock arrives like that of the other free registers, ahead of the registers behind the unit
-gates. A spare register that feeds a gated register needs that difference as data delay for hold (*Sungari-RME design
-plan*, section Release 2.1: spare cells). Spare flip-flops are on no scan chain.
+Every register of the chip lies within 200 um (Manhattan) of a spare flip-flop. A change that uses one moves its clock
+pin onto a leaf net of the register tree: a leaf of the innermost clock gate on the clock path of the register that the
+spare serves, which then clocks the spare as it clocks that register. Every leaf drives at most 7 sinks from a
+``sg13g2_buf_2`` or larger, so it has room under the fanout limit of 8, and a connection of up to 200 um delays the
+leaf's other sinks by at most 76 ps at slow and 33 ps at fast. Where the innermost gate's leaves are out of reach, a
+leaf of a gate further up serves, with the spare multiplexer holding the register unless the inner gates' enables are
+high (*Sungari-RME design plan*, section Release 2.2: area recovery and spare reach).
 
-The table lists every group by the centre of its cells, from the final DEF of run 26 (``make spare-table``).
+No other net's wiring lies on Metal1 or Metal2 within the kit's spacing of a spare pin, the group's own tie nets aside,
+which a change that uses the group routes again. The groups are held so by the routing ECO's obstructions, which the
+finish stage removes from the released database.
+
+The table lists every group by the centre of its cells, from the final DEF (``make spare-table``).
 
 .. image:: images/spares.png
    :width: 320
-   :alt: spare groups of release 2.1 over the core
+   :alt: spare groups of release 2.2 over the core
 
 .. include:: spare_table.rst
 
@@ -462,6 +469,15 @@ both the pad pin and the bond pad.
 
 Status
 ------
+
+Release 2.2 is signed off at both grades: the sign-off command gave SIGNOFF PASS, whole with the kit's extra DRC
+rules, on one database built from an empty build folder at commit ``eaa1777`` (run 41), with the project's checks
+passing at both grades on the same build. Its GDS has sha256 ``fe562b79eab3``. Its RTL, pins, pads, package, die and
+memories are those of release 2.1, and it holds the 74 spare groups of section Spare cells. At 155.52 MHz the worst
+setup slack is +0.210 ns and the worst hold slack +0.081 ns; at 116.64 MHz +0.550 ns and +0.081 ns. Power of the
+functional workload at the typical corner is 151.1 mW at 155.52 MHz (118.5 mW in the pads, 10.5 mW in the clock
+network) and 145.0 mW at 116.64 MHz, and the static drop 3.69 mV (0.31%) and 3.08 mV (0.26%), all estimates for the
+reasons below. Utilization is 55.88% of the core.
 
 Release 2.1 is signed off at both grades: the sign-off command gave SIGNOFF PASS, whole with the kit's extra DRC
 rules, on one database built from an empty build folder at commit ``9335f5b`` (run 26), with the project's checks

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run was made from a clean checkout of the commit named, with the thread count pinned at 8. Slacks are in ns at
+Each run was made from a clean checkout of the commit named, with the thread count pinned at 8, but for runs 30 to 40,
+which were made on the working tree before the commits that hold their changes (run 39's tree equals ``eaa1777``). Slacks are in ns at
 the slow corner for setup and at the fast corner for hold unless the row says otherwise. Until the clock tree, clocks
 are ideal and hold is reported only.
 
@@ -271,21 +272,162 @@ are ideal and hold is reported only.
      - none
      - not run; routing and antennas pass, XOR clean
      - no cell added, removed or moved; 12 nets rerouted
+   * - 29
+     - ``b1ce286``
+     - release 2.1 rebuilt to GDS on a new machine, area account
+     - as run 26
+     - 0
+     - as run 26
+     - none
+     - not run
+     - GDS equal to run 26's; 56.11%
+   * - 30
+     - working tree on ``b1ce286``
+     - sources tried to global route (30a to 30i)
+     -
+     -
+     -
+     - none
+     - not run
+     - 55.47% at placement (30a) to 56.18% (30h); 55.88% (30f)
+   * - 31
+     - working tree
+     - output pins obstructed from global route, grown; detailed route failed
+     -
+     -
+     -
+     - none
+     - 4,625 (router)
+     - 55.86% at global route, 79 groups
+   * - 32
+     - working tree
+     - pin-shaped output obstructions; route did not close
+     -
+     -
+     -
+     - none
+     - 1 (router); 267 antenna
+     - 55.92% at global route, 75 groups
+   * - 33
+     - working tree
+     - leaves of 7 with slack spent; stopped at the tree
+     -
+     -
+     -
+     -
+     -
+     - tree 39,590 um\ :sup:`2`, 55.85% after the tree
+   * - 34
+     - working tree
+     - routed, spare pins cleared at the ECO, slack spent
+     - +0.126 (flow)
+     - 0
+     - +0.078 (flow)
+     - none
+     - 0
+     - 55.84% at global route, 55.98% routed (750 cells added by the ECO)
+   * - 35
+     - working tree
+     - routed, no slack spent, leaves of 8
+     - +0.182 (flow)
+     - 0
+     - +0.070 (flow)
+     - none
+     - 0
+     - 55.86%; 150.9 mW (sign-off power)
+   * - 36
+     - working tree
+     - leaves of 7, slack spent in placement; stopped at clearance
+     -
+     -
+     -
+     - none
+     -
+     - 55.94% at global route
+   * - 37
+     - working tree
+     - routed, leaves of 7
+     - +0.217 (flow)
+     - 0
+     - +0.078 (flow)
+     - none
+     - 0
+     - 55.95%
+   * - 38
+     - working tree
+     - routed, no ``sg13g2_buf_1`` in the tree
+     - +0.169 (flow)
+     - 0
+     - +0.084 (flow)
+     - none
+     - 0
+     - 55.95%
+   * - 39
+     - working tree, equal to ``eaa1777``
+     - routed at density 0.75; clearance fixed in 39b to 39d
+     - +0.194 (flow)
+     - 0
+     - +0.096 (flow)
+     - none
+     - 0 (router, antenna)
+     - 55.88%, 74 groups, 0 spare pins intruded (39d)
+   * - 40
+     - working tree
+     - lattice radius 194 um at density 0.65, to global route
+     - +0.365 (flow)
+     - 0
+     - +0.100 (flow)
+     - none
+     - not run
+     - 56.03% at global route, 73 groups
+   * - 41
+     - ``eaa1777``
+     - whole sign-off of both grades from an empty build, ``--record`` (PASS, PASS)
+     - 155.52: +0.210 (slow); 116.64: +0.550 (fast)
+     - 0
+     - +0.081 (fast, both)
+     - none
+     - 0 (extra rules and density, both)
+     - 55.88% of 4.64 mm\ :sup:`2` core, die 8.335 mm\ :sup:`2`, spares 18,260 um\ :sup:`2`
+   * - 42
+     - ``eaa1777``
+     - ``signoff run --release`` of both grades on run 41's build (PASS, PASS)
+     - as run 41
+     - 0
+     - as run 41
+     - none
+     - 0 (extra rules left out by the command)
+     - as run 41
+   * - 43
+     - ``24aeed0``
+     - metal-only trial on run 41's database, checks in parts
+     - +0.210 (slow); five endpoints moved more than 5 ps
+     - 0
+     - +0.081 (fast)
+     - none
+     - not run; routing and antennas pass, XOR clean
+     - no cell added, removed or moved; 30 nets rerouted
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
-``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27) and
-``r28_metal_trial.rst`` (run 28). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
-2.1 at each grade (run 26), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
-1.1 (run 14), and ``signoff.csv`` the figures that run 26 recorded for both grades.
+``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27),
+``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+2.2 at each grade (run 41), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
+1.1 (run 14), and ``signoff.csv`` the figures that run 41 recorded for both grades.
 
 Closed and open
 ---------------
 
 Closed:
 
+- SIGNOFF PASS on release 2.2 at both grades on one layout built from an empty build folder, whole with the kit's
+  extra DRC rules and with the record, with the project's checks passing at both grades (run 41): utilization 55.88%
+  with the spares, under 56.00%, and the pending list empty; power 151.1 mW at 155.52 MHz against 155.0 mW.
+- Spare flip-flops with tied clocks, a clock leaf with room and within budget at every register's innermost gate, and
+  every spare pin clear of other nets' wiring (run 41); a metal-only trial that copied a gated register into a spare
+  flip-flop on its gate's leaf and held hold on that leaf's sinks (run 43, design review R2 of release 2.1).
 - SIGNOFF PASS on release 2.1 at both grades on one layout built from an empty build folder, whole with the kit's
   extra DRC rules and with the record, with the project's checks passing at both grades (run 26).
 - Spare groups for metal-only changes: 84 groups, every register within 200 um of a spare flip-flop of its clock, the
@@ -296,11 +438,10 @@ Closed:
 
 Open:
 
-- Utilization is 56.11% with the spares, over the planned 56.00% (runs 25 and 26, ``signoff/pending``).
+- The metal-only trial on release 2.2 failed its slack comparison outside the changed cones on five endpoints moved by
+  coupling, +15.8 ps at most and -6.1 ps at worst (run 43); the trial does not ship.
 - The draw of seed 13 catches 13 of 20 control mutants, under the bar of 14; ``pending_cells[10]`` of ``merge`` is a
   miss that no test reaches (run 26 record). The default draw's survivors 100, 102, 103 and 106 remain.
-- The metal-only trial's slack comparison failed on one endpoint 5.4 ps better, against a 5 ps bound both ways; spare
-  inverter outputs in 52 of 84 groups lie under release wiring; a spare register feeding a gated register needs hold
-  delay that no trial has exercised (run 28 record, design review R2).
+- The diode repair path of a metal-only change has not run.
 - The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's (run 16), and the
   pad pin's metal in the port nets is kept, as no view of the kit says that its Liberty counts it.
