@@ -36,7 +36,8 @@ proc read_extracted_wires {base corners} {
     }
 }
 
-# the change list: instance, pin and the net that the pin goes to, one reconnection a line
+# the change list: instance, pin and the net that the pin goes to, one reconnection a line, after an optional label
+# that names the cone
 proc read_change {path} {
     set file [open $path]
     set changes {}
@@ -48,8 +49,10 @@ proc read_change {path} {
             continue
         }
         set fields [regexp -all -inline {\S+} $line]
-        if {[llength $fields] != 3} {
-            error "$path:$number: expected instance, pin and net, found '$line'"
+        if {[llength $fields] == 4} {
+            set fields [lrange $fields 1 end]
+        } elseif {[llength $fields] != 3} {
+            error "$path:$number: expected an optional label, instance, pin and net, found '$line'"
         }
         lappend changes $fields
     }
