@@ -474,7 +474,12 @@ Control register
      - 0
      - User cells that leave as copies or merged cells are marked with PTI bit 1 while the buffer is congested, each
        decided as `Congestion marking`_ gives. From release 1.2 on; in release 1.1 the bit is reserved.
-   * - 31:30
+   * - 30
+     - CLP-1 discard enable
+     - 0
+     - CLP-1 cells of replicate connections are dropped while the buffer is short of slots, as `Selective cell
+       discard`_ gives. From release 2.3 on; in earlier releases the bit is reserved.
+   * - 31
      - reserved
      - 0
      - Written as zero. Read as zero, in ``CTRL_READ`` and in the ``CTRL_WRITE`` reply, whatever was written.
@@ -505,7 +510,8 @@ All counters are 32 bits, wrap around, are not cleared by reading, and are clear
      - Cells that found no free slot
    * - 4
      - ``DROP_DISCARD``
-     - Cells dropped by a frame discard, early discard included
+     - Cells dropped by a frame discard, early discard included, and from release 2.3 on CLP-1 cells of replicate
+       connections dropped by selective cell discard
    * - 5
      - ``DROP_NO_LEAF``
      - Cells on replicate connections with no leaf
@@ -582,6 +588,23 @@ FIFO by a ``FABRIC_RESET`` is counted in ``CELLS_MARKED`` as it is in ``CELLS_SE
 threshold takes effect at a cell boundary. Every cell that starts on the egress bus after the ``CTRL_WRITE`` reply
 was decided with the new values, every cell that left before the management cell arrived with the old values, and
 cells in between may have either, as for every command.
+
+Selective cell discard
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.3 on, the chip can drop cells of low loss priority on replicate connections while its buffer is short of
+slots, so that CLP-0 traffic keeps the slots. With control register bit 30 set, a cell of a replicate connection with
+one or more leaves whose header CLP bit (bit 0) is 1 is dropped when it finds fewer free slots than the early-discard
+threshold (*F* < *T*, with the free-slot count and threshold that decide a merge frame's early discard, taken at the
+same point of the cell's arrival). The dropped cell uses no slot, is not copied and is counted in ``DROP_DISCARD``.
+A replicate cell's outcome is decided in this order: no leaf (``DROP_NO_LEAF``), no slot (``DROP_NO_SLOT``), CLP-1
+discard (``DROP_DISCARD``), stored. The discard is decided in the cycle in which the cell would otherwise be stored,
+so a cell that waits there for the slot pool waits in the same way when it is dropped. A threshold of 0 drops nothing.
+
+Management cells, merge connections, disabled connections and CLP-0 cells are not affected. With the bit clear, the
+chip behaves exactly as release 2.2, cycle for cycle at the pins. A core reset clears the bit and a fabric reset leaves
+it. Writing the bit takes effect at a cell boundary, as for the threshold: every cell that arrives after the
+``CTRL_WRITE`` reply is decided with the new value.
 
 Order and contention
 --------------------
