@@ -43,5 +43,5 @@ max = 0
 # the nets that the change list reconnects, with the four tie nets of each spare group that it uses
 [[goal]]
 figure = "nets_rerouted"
-min = NETS
-max = NETS
+min = 0
+max = 0
