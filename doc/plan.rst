@@ -1184,6 +1184,217 @@ The metal-only trial on release 2.2 takes its groups from anywhere in the core, 
 one spare flip-flop as a copy of a register behind a unit gate on a leaf of the register's innermost gate, taking some
 of its loads, so that hold for R2 is exercised and equivalence tried.
 
+Release 2.3: selective CLP-1 discard
+------------------------------------
+
+Release 2.3 adds selective discard of CLP-1 cells on replicate connections (*Sungari-RME interface*, section Selective
+cell discard) to parts built from release 2.2's base masks. It is a metal-only functional change on release 2.2's
+routed database (``eaa1777``): base layers, cells, placement, fill, ports, pins, pad ring, die and TopVia1 to
+TopMetal2 stay as release 2.2, and only Metal1 to Metal5 and Via1 to Via4 may change. It is a new stepping of the same
+die, signed off as both grades on one layout.
+
+RTL change
+~~~~~~~~~~
+
+The RTL change is ``eco/rtl.patch``, which make applies to a copy of ``rtl/`` (``make eco-copy``). Release 2.2's RTL
+stays as it is, so that ``make`` rebuilds release 2.2's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``mgmt``
+     - New register ``ctrl_clp_discard``, cleared by the core reset (``core_rst_n``) and loaded with ``data_low[30]``
+       under ``ctrl_load``, in the control register's process. New output ``ctrl_clp_discard``. Bit 30 of
+       ``ctrl_word`` (the ``CTRL_READ`` reply) is the register; the ``CTRL_WRITE`` reply returns ``data_low[30:0]``.
+   * - ``ing_proc``
+     - New input ``ctrl_clp_discard``. ``cell_clp`` is header bit 0 (``bank_high[0][0]``), ``slots_short`` is
+       ``free_count < ctrl_threshold``, the compare that early discard uses, and ``clp_discard`` is their AND with the
+       enable. In the replicate branch of the decision, after no leaf and no slot, ``clp_discard`` turns the stored
+       outcome into ``OUTCOME_DISCARD``. The wait for the slot pool is kept, so a discard leaves the decision in the
+       cycle in which the cell would have been stored.
+   * - ``sungari_core``
+     - Wires ``ctrl_clp_discard`` from ``mgmt`` to ``ing_proc``.
+
+The counter needs no change: ``cnt_drop_discard`` counts every complete cell whose outcome is ``OUTCOME_DISCARD``, and
+a discarded cell takes no slot because ``alloc_take`` and the buffer writes follow the stored outcome only. The
+fabric reset does not reach ``mgmt``, so it leaves the bit.
+
+Nets in release 2.2's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change needs no new compare: each term exists as a net of release 2.2's final netlist. The nets were found by
+tracing the netlist from the registers that the RTL change touches, and the decision cone's terms were confirmed by
+simulating its gates from the kit's Liberty functions on 4,000 vectors (the equivalence proof of the changed netlist
+is the check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Term
+     - Net
+     - Driver and loads in release 2.2
+   * - ``free_count < ctrl_threshold``
+     - ``_03527_``
+     - ``sg13g2_a21oi_1`` ``_25622_``, the comparator's last gate before it is joined with ``!state_open``; one load
+   * - replicate cell that would be stored (kind 1, leaves, more than two slots free)
+     - ``_03589_``
+     - ``sg13g2_nor3_1`` ``_25684_``; one load
+   * - ``!cell_kind[1]``
+     - ``_03488_``
+     - ``sg13g2_inv_1`` ``_25583_``; four loads
+   * - CLP bit, header bit 0
+     - ``u_core.u_ing_proc.bank_high[0]``
+     - the register's Q; three loads
+   * - ``decide_outcome[2]``
+     - ``_04555_``
+     - ``sg13g2_and2_1`` ``_26650_``, into ``cell_outcome[2]``'s D (a register behind the decision's clock gate)
+       and into input C of ``sg13g2_nor4_1`` ``_35807_``, whose output is ``alloc_take``'s D
+   * - ``data_low[30]``, the write data
+     - ``_17577_``
+     - ``sg13g2_nand2_2`` ``_39672_``; three loads (the table, leaf and queue request registers)
+   * - ``ctrl_load``
+     - ``_11270_``
+     - ``sg13g2_inv_1`` ``_33365_``, the enable of the control register's clock gates ``clockgate$_132`` and
+       ``clockgate$_135``
+   * - ``CTRL_READ`` select, inverted
+     - ``net8212``
+     - ``sg13g2_inv_2`` ``rebuffer8212``; its complement ``net8211`` selects ``ctrl_word`` into the reply word
+   * - reply word bit 30 (``result_low[30]``'s D)
+     - ``_17593_``
+     - ``sg13g2_nand3_1`` ``_39688_``, into ``u_core.u_mgmt.gen_payload[11].replied[30]``, which is synthesis's name
+       of ``result_low[30]``; bit 30 is held at 0 there for ``CTRL_READ`` and ``CTRL_WRITE``
+
+Logic and spare groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decision's new outcome bit 2 is ``_04555_`` where no CLP-1 discard applies and ``_03589_`` where one does:
+``eco_outcome_2 = m ? _03589_ : _04555_`` with ``m = enable & clp & below & !cell_kind[1]``. The term ``!cell_kind[1]``
+keeps merge and management cells on ``_04555_``, and ``_03589_`` is 0 for a disabled cell and for a replicate cell
+with no leaf or no slot, whose bit 2 is 0 in release 2.2 too. ``eco_outcome_2`` replaces ``_04555_`` at both of its
+loads, so ``alloc_take`` falls with it and no slot is taken. The reply word's bit 30 becomes
+``_17593_ | (ctrl_load ? data_low[30] : (ctrl_read & enable))``, since ``ctrl_load`` and the ``CTRL_READ`` select
+are never true together. The change list is ``eco/change.txt``, one reconnection a line, labelled by cone.
+
+.. list-table:: Spare cells used (distances are Manhattan, from the group to each net's far pin, release 2.2's DEF)
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Cone
+     - Group
+     - Cells
+     - Connections
+   * - register
+     - ``spare_56`` (1646.4, 1542.2)
+     - ``flop_0``
+     - CLK on leaf ``clknet_0__00922_`` (driver 91 um away), D on ``_17577_`` (200 um), RESET_B on ``net10243``
+       (28 um)
+   * - reply
+     - ``spare_56``
+     - ``inv_0``, ``nor2_0``, ``mux2_0``, ``mux2_1``
+     - ``net8212`` (276 um), ``_11270_`` (251 um), ``_17577_``, ``_17593_`` and the register's D (156 and 164 um)
+   * - decide
+     - ``spare_42`` (1391.0, 1912.7)
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``mux2_0``
+     - enable from ``spare_56`` (626 um), CLP bit (472 um), ``_03527_`` (348 um), ``_03488_``, ``_04555_``,
+       ``_03589_``, ``cell_outcome[2]`` and ``_35807_`` (all within 150 um)
+
+Ten spare cells are used: one flip-flop, one inverter, two nand2, two nor2 and three mux2 (``spare_56`` has two
+mux2, so the reply's two mux2 fit in one group). ``spare_42`` is the nearest group to the decision cells (147 um from
+``_26650_``) and ``spare_56`` the nearest to the control register's leaf that is also on the way to ``ing_proc``. The
+change reconnects 33 pins and changes 20 signal nets, and the change stage routes the four tie nets of each of the two
+groups again, so 28 nets are rerouted.
+
+The enable's wire is the only long one (626 um Manhattan). On ``sg13g2_dfrbpq_1`` it loads the flip-flop with about
+0.13 pF of the 0.3 pF limit, for a slew of about 1 ns at slow against 2.5, and its paths have more than 3 ns of slack,
+so no repeater is needed. The enable changes only on a ``CTRL_WRITE``, and the interface lets it take effect at a cell
+boundary, so its paths are timed as any other and need no exception.
+
+The register's clock
+~~~~~~~~~~~~~~~~~~~~
+
+The new register sits on ``clknet_0__00922_``, a leaf of ``clockgate$_135``, the innermost gate on the control
+register's clock path, whose enable is ``ctrl_load`` (``_11270_``). The leaf has six sinks (``ctrl_efci_enable``,
+``ctrl_frame_limit[10]`` and ``ctrl_reply_port[3:0]``) on an ``sg13g2_buf_16`` 91 um from ``spare_56``, so with the new
+register it has seven, under the kit's fanout limit of 8 and within the clock-connection budget (a leaf of fewer than
+eight loads, driven by ``sg13g2_buf_2`` or larger, within 200 um). D is taken straight from the write data
+(``_17577_``) with no hold multiplexer: the gate loads the register in exactly the cycles in which the RTL's enable
+does. Synthesis of the patched RTL puts the register on the same gate (``_00922_``).
+
+Hold (design review R2 of release 2.1): the launch registers of ``data_low[30]`` are the payload registers behind
+``mgmt``'s own gates, so the launch and capture clocks are both gated leaves of one unit, as for
+``ctrl_efci_enable``, whose D (``data_low[29]``, the same multiplexer) holds by +0.463 ns at fast in release 2.2. The
+new register's D is 200 um farther, which only adds delay, so its hold is estimated at +0.45 ns or more at fast, against
+the change's hold margin of 0.05 ns. The reset is ``net10243``, a ``sg13g2_buf_1`` of ``mgmt``'s core reset tree with
+six sinks (seven with the register), 28 um away; its sinks meet reset recovery at slow by +2.087 ns at 6.43 ns.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.2 slack of the changed endpoints and the estimated cost (ns; setup at slow, hold at fast)
+   :header-rows: 1
+   :widths: 34 11 11 11 33
+
+   * - Endpoint
+     - Setup 6.43
+     - Setup 8.5734
+     - Hold
+     - Estimated cost
+   * - ``alloc_take`` D
+     - +1.259
+     - +3.402
+     - +0.281
+     - mux2 and 300 um through ``spare_42``: 0.5 to 0.6
+   * - ``cell_outcome[2]`` D
+     - +1.904
+     - +4.047
+     - +0.376
+     - the same: 0.5 to 0.6
+   * - ``result_low[30]`` D
+     - +1.143
+     - +3.287
+     - +0.324
+     - mux2 and 320 um through ``spare_56``: 0.4 to 0.5
+   * - new register D
+     - (``ctrl_efci_enable``: +3.085)
+     - (+5.228)
+     - (+0.463)
+     - 200 um of wire: 0.1
+
+Every changed endpoint keeps more than 0.5 ns of setup slack at slow by this estimate, above the change's setup margin
+of 0.15 ns, and hold only grows, since every changed path gains delay. The measured figures are in the run record of
+release 2.3 and replace these estimates.
+
+Slack comparison
+~~~~~~~~~~~~~~~~
+
+The comparison held every endpoint outside the changed nets' fan-out cones to 5 ps of its release slack. Both
+function-keeping trials failed it (runs 28 and 43) on endpoints whose paths the change did not touch, by up to 15.8 ps,
+and in each case the cause was the coupling capacitance between a net on the path and a rerouted wire: the extracted
+parasitics fold coupling into each net's load, so a wire moved next to a net changes that net's delay although no pin
+of it changed. Such an endpoint is changed by the change, just as one in a changed cone is, so it is held to what a
+changed endpoint must meet, and the 5 ps bound is kept for the endpoints that the change cannot reach. The rule is:
+
+- a net is coupling-changed when its coupling capacitance to a rerouted net differs between the release's and the
+  change's extraction;
+- an endpoint in the fan-out of a coupling-changed net is a changed endpoint; it passes when it meets setup with the
+  change's setup margin (0.15 ns) and hold with its hold margin (0.05 ns), or when it moved by 5 ps or less;
+- every other endpoint outside the cones and clock sinks moves by 5 ps or less and stays at or above 0, as before.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check reads the change list and the diodes that the route joins: a listed pin must be on its listed net,
+every other spare pin keeps the release rules, and the clearance rule exempts, at a used cell's pins, the nets of that
+cell's own pins. The metal route puts Metal2 obstructions over the pins of every unused group before routing. A diode
+that an antenna repair needs is taken nearest the failing input and its reconnection is written to the diode list,
+which the goal of rerouted nets counts. The sign-off configurations of release 2.3 (``signoff/sungari_23_155.toml``
+and ``signoff/sungari_23.toml``) carry the locked limits, a ``[frozen]`` table against release 2.2's final DEF and the
+goals of the change, and prove the changed netlist against the patched RTL synthesized again.
+
 Verification
 ------------
 
