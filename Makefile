@@ -288,6 +288,9 @@ ci:
 SCAN_NETLIST ?= $(B)/final/$(TOP).v
 SCAN_STITCH ?= $(B)/7_stitch.rpt
 BANK_STAGE ?= $(B)/11_eco
+BANK_ODB ?= $(BANK_STAGE).odb
+BANK_SLOW_SPEF ?= $(BANK_STAGE).timing_slow.spef
+BANK_FAST_SPEF ?= $(BANK_STAGE).timing_fast.spef
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
 BANK_RECORD ?= runs/bank_table_155.rst
 BANK_PERIOD ?= $(CORE_PERIOD)
@@ -319,16 +322,16 @@ scan-shift-placed: $(B)/8_place.v
 
 # the table is made in the build folder and copied to the run records only once it passes
 INPUTS_bank_table = checks/bank_table.py checks/common.py checks/bank_timing.tcl flow/scenes.tcl flow/setup.tcl \
-  $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef $(BANK_STAGE).timing_fast.spef $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) \
+  $(BANK_ODB) $(BANK_SLOW_SPEF) $(BANK_FAST_SPEF) $(BANK_LOG) $(SDC_FUNC) $(SDC_SHIFT) \
   $(SLOW_LIBS) $(FAST_LIBS) tools/layout.sh
-SETTINGS_bank_table = $(BANK_STAGE) $(BANK_LOG) $(BANK_PERIOD)
+SETTINGS_bank_table = $(BANK_ODB) $(BANK_SLOW_SPEF) $(BANK_FAST_SPEF) $(BANK_LOG) $(BANK_PERIOD)
 $(CHECKS)/bank_table.hash: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(SETTINGS_bank_table)'; sha256sum $(INPUTS_bank_table) | cut -d' ' -f1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "bank_table inputs changed"; fi
 $(CHECKS)/bank_table.rst: $(CHECKS)/bank_table.hash
-	env CORE_PERIOD=$(BANK_PERIOD) python3 checks/bank_table.py $(BANK_STAGE).odb $(BANK_STAGE).timing_slow.spef \
-	  $(BANK_STAGE).timing_fast.spef '$(BANK_LOG)' --out $@ --work $(CHECKS)/bank_table
+	env CORE_PERIOD=$(BANK_PERIOD) python3 checks/bank_table.py $(BANK_ODB) $(BANK_SLOW_SPEF) $(BANK_FAST_SPEF) \
+	  '$(BANK_LOG)' --out $@ --work $(CHECKS)/bank_table
 bank-table: $(CHECKS)/bank_table.rst
 	cp $< $(BANK_RECORD)
 
@@ -391,8 +394,9 @@ route-cases: $(B)/11_eco.odb
 	  CASE_NET=u_core.u_egr_sched.a_valid LAYOUT_THREADS=$(THREADS) tools/layout.sh tests/cases/net_unwired.tcl \
 	  $(CHECKS)/cases/net_unwired.log
 
-# whole sign-off of the one layout at both grades side by side, then the project's own checks at each grade. Any
-# verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN.
+# whole sign-off of release 2.2's layout at both grades side by side, then the project's own checks at each grade.
+# Any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN. make signoff signs off
+# release 2.3 (see the section of release 2.3), and make signoff-22 release 2.2.
 SIGNOFF_OUT ?= build/signoff/sungari_155
 SIGNOFF_OUT_116 ?= build/signoff/sungari
 SIGNOFF_FLAGS ?=
@@ -404,8 +408,8 @@ LATENCY_RUN ?= test=latency,workload_marking
 
 verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 
-.PHONY: signoff signoff-checks
-signoff: gds eco
+.PHONY: signoff signoff-22 signoff-checks
+signoff-22: gds eco
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_OUT_116))
 	@failed=; \
 	$(call timed,signoff_155) signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
@@ -711,3 +715,56 @@ $(R23)/synth/$(TOP).v: $(R23)/synth.hash
 	env SYNTH_OUT=$(R23)/synth SYNTH_SOURCES='$(ECO_RTL_FILES)' $(call synth_run,$(R23)/synth/synth)
 	python3 flow/cell_report.py $@ $(SLOW_LIBS) > $(R23)/synth/cells.rpt
 eco-synth: $(R23)/synth/$(TOP).v
+
+# the change on release 2.2's database, and its checks
+R23_METAL := METAL_DIR=$(R23)/metal METAL_CHANGE=eco/change.txt METAL_SIGNOFF=build/signoff/r23_metal
+R23_FINAL := $(R23)/metal/final
+.PHONY: r23-metal r23-metal-checks
+r23-metal: gds eco eco-synth
+	$(MAKE) --no-print-directory metal $(R23_METAL)
+
+# base-layer XOR against release 2.2, slack comparison and the stricter antenna deck, two threads each
+R23_METAL_CHECKS := metal-xor metal-slack metal-antenna
+r23-metal-checks: r23-metal
+	@failed=; \
+	for check in $(R23_METAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(R23_METAL) THREADS=2 SIGNOFF_CORES=2 || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 2.3 metal checks failed:$$failed"; exit 1; fi; \
+	echo "release 2.3 metal checks passed: $(R23_METAL_CHECKS)"
+
+# release 2.3's sign-off at both grades side by side, with the metal checks beside them, then the project's checks
+# of each grade on the changed layout, netlist, patched RTL and extraction
+SIGNOFF_OUT_23 ?= build/signoff/sungari_23_155
+SIGNOFF_OUT_23_116 ?= build/signoff/sungari_23
+R23_CHECKS = FLOORPLAN_DEF=$(R23_FINAL)/$(TOP).def FLOORPLAN_PENDING='--pending signoff/pending' \
+  FLOORPLAN_ROUTED='--routed --change eco/change.txt --diodes $(R23)/metal/diodes.txt' PACKAGE_DEF=$(R23_FINAL)/$(TOP).def \
+  SCAN_NETLIST=$(R23_FINAL)/$(TOP).v RESET_RTL=$(R23)/rtl BANK_ODB=$(R23_FINAL)/$(TOP).odb
+R23_GRADE_155 = CHECKS=build/checks/23_155 SIGNOFF_OUT=$(SIGNOFF_OUT_23) XSTATE_DESIGN=design_23_155.json \
+  BANK_RECORD=runs/bank_table_23_155.rst BANK_SLOW_SPEF=$(R23)/metal/timing/changed_slow_155.spef \
+  BANK_FAST_SPEF=$(R23)/metal/timing/changed_fast_155.spef
+R23_GRADE_116 = CHECKS=build/checks/23_116 SIGNOFF_OUT=$(SIGNOFF_OUT_23_116) BANK_PERIOD=8.5734 \
+  XSTATE_DESIGN=design_23.json BANK_RECORD=runs/bank_table_23_116.rst \
+  BANK_SLOW_SPEF=$(R23)/metal/timing/changed_slow_116.spef BANK_FAST_SPEF=$(R23)/metal/timing/changed_fast_116.spef
+
+signoff: r23-metal
+	@mkdir -p $(dir $(SIGNOFF_OUT_23)) $(dir $(SIGNOFF_OUT_23_116))
+	@failed=; \
+	$(call timed,signoff_23_155) signoff run signoff/sungari_23_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT_23) > $(SIGNOFF_OUT_23).log 2>&1 & \
+	$(call timed,signoff_23_116) signoff run signoff/sungari_23.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT_23_116) > $(SIGNOFF_OUT_23_116).log 2>&1 & \
+	$(MAKE) --no-print-directory r23-metal-checks > $(R23)/metal_checks.log 2>&1 || failed=metal_checks; \
+	wait; \
+	echo "== 155.52 MHz grade"; cat $(SIGNOFF_OUT_23).log; \
+	echo "== 116.64 MHz grade"; cat $(SIGNOFF_OUT_23_116).log; \
+	echo "== metal checks"; cat $(R23)/metal_checks.log; \
+	$(call verdict,$(SIGNOFF_OUT_23)) || failed="$$failed signoff_23_155"; \
+	$(call verdict,$(SIGNOFF_OUT_23_116)) || failed="$$failed signoff_23_116"; \
+	echo "== 155.52 MHz grade checks"; \
+	$(MAKE) --no-print-directory signoff-checks $(R23_CHECKS) $(R23_GRADE_155) || failed="$$failed checks_155"; \
+	echo "== 116.64 MHz grade checks"; \
+	$(MAKE) --no-print-directory signoff-checks $(R23_CHECKS) $(R23_GRADE_116) || failed="$$failed checks_116"; \
+	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
+	echo "signoff passed"
