@@ -230,6 +230,35 @@ def read_net(design, words, where, special):
     design["nets"].setdefault(name, []).extend(pins)
 
 
+def read_change(paths, diodes=()):
+    """Pins that a metal-only change reconnects, as {(instance, pin): net}, from the change lists and the diodes that
+    the change's route joined."""
+    listed, where_listed = {}, {}
+    for path, required in [(path, True) for path in paths] + [(path, False) for path in diodes]:
+        if not os.path.isfile(path):
+            raise Failure(f"change list {path} is missing")
+        count = 0
+        for number, line in enumerate(open(path), 1):
+            line = line.split("#", 1)[0]
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) == 4:
+                fields = fields[1:]
+            elif len(fields) != 3:
+                raise Failure(f"{path}:{number}: expected an optional label, instance, pin and net, found '{line.strip()}'")
+            instance, pin, net = (plain(field) for field in fields)
+            if listed.get((instance, pin), net) != net:
+                raise Failure(f"{path}:{number}: {instance}/{pin} is put on {net}, and on {listed[(instance, pin)]} "
+                              f"at {where_listed[(instance, pin)]}")
+            listed[(instance, pin)] = net
+            where_listed[(instance, pin)] = f"{path}:{number}"
+            count += 1
+        if required and count == 0:
+            raise Failure(f"change list {path} holds no reconnection")
+    return listed
+
+
 def box_of(design, masters, name):
     component = design["components"][name]
     width, height = masters[component["master"]]["size"]
@@ -243,7 +272,7 @@ def overlaps(one, other):
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
 
 
-def check_layout(design, masters, sites, package, pending, failures, figures, routed=False):
+def check_layout(design, masters, sites, package, pending, failures, figures, routed=False, listed=None):
     unknown = sorted({component["master"] for component in design["components"].values()} - masters.keys())
     if unknown:
         raise Failure(f"masters with no LEF: {', '.join(unknown[:5])}")
@@ -306,7 +335,7 @@ def check_layout(design, masters, sites, package, pending, failures, figures, ro
     check_macros(design, masters, core, failures)
     check_pads(design, masters, package, failures)
     check_chains(design, masters, failures, figures)
-    check_spares(design, masters, halos, failures, figures, routed)
+    check_spares(design, masters, halos, failures, figures, routed, listed or {})
 
     # routed layers
     above = LAYER_ORDER[LAYER_ORDER.index(TOP_SIGNAL_LAYER) + 1:]
@@ -315,7 +344,7 @@ def check_layout(design, masters, sites, package, pending, failures, figures, ro
             failures.append(f"layers: {len(design['layers'][layer])} signal nets are routed on {layer}")
 
 
-def check_spares(design, masters, halos, failures, figures, routed=False):
+def check_spares(design, masters, halos, failures, figures, routed=False, listed=None):
     components, units = design["components"], design["units"]
     drivers, loads, pins_of = {}, defaultdict(list), defaultdict(dict)
     for net, pins in design["nets"].items():
@@ -389,6 +418,19 @@ def check_spares(design, masters, halos, failures, figures, routed=False):
     table = figures.setdefault("spare_table", [])
     flops = []
     problems = defaultdict(list)
+
+    # reconnections of the change list
+    listed = listed or {}
+    for (instance, pin), net in sorted(listed.items()):
+        if instance not in components or pin not in masters[components[instance]["master"]]["pins"]:
+            problems["change"].append(f"{instance}/{pin} is listed, but the layout has no such pin")
+        elif pins_of[instance].get(pin) != net:
+            problems["change"].append(f"{instance}/{pin} is on {pins_of[instance].get(pin) or 'no net'}, "
+                                      f"where the change list puts it on {net}")
+    used = {instance for instance, _ in listed if instance.startswith("spare_")}
+    if listed:
+        figures["spare_cells_used"] = f"{len(used)} cells in {len({name.split('_')[1] for name in used})} groups, " \
+                                      f"{sum(instance in used for instance, _ in listed)} pins listed"
     for number, cells in sorted(groups.items()):
         group = f"spare_{number}"
         if set(cells) != set(SPARE_GROUP):
@@ -412,7 +454,7 @@ def check_spares(design, masters, halos, failures, figures, routed=False):
                 if about["use"] not in ("SIGNAL", "CLOCK"):
                     continue
                 net = pins_of[name].get(pin)
-                if role.startswith("tie"):
+                if role.startswith("tie") or (name, pin) in listed:
                     continue
                 if role.startswith("diode"):
                     if net is not None and len(design["nets"][net]) > 1:
@@ -423,7 +465,7 @@ def check_spares(design, masters, halos, failures, figures, routed=False):
                 elif pin == "CLK":
                     if net not in highs:
                         problems["clock"].append(f"{name}/CLK is on {net}, not on a high tie cell of {group}")
-                    else:
+                    elif name not in used:
                         flops.append((centre(name), name))
                 elif net not in ties:
                     problems["tied"].append(f"{name}/{pin} is on {net}, not on a tie cell of {group}")
@@ -830,12 +872,12 @@ def write_spare_table(path, def_file, table):
         out.write("\n".join(lines) + "\n")
 
 
-def check_clearance(def_file, failures, figures):
+def check_clearance(def_file, failures, figures, listed=None):
     # imported here because that module imports this one; its errors are not this script's Failure class, so any
     # error fails the rule here
     import spare_clearance
     try:
-        found, messages = spare_clearance.report(spare_clearance.read_layout(def_file))
+        found, messages = spare_clearance.report(spare_clearance.read_layout(def_file), listed=listed)
     except Exception as error:
         failures.append(f"{spare_clearance.KIND}: cannot check: {type(error).__name__}: {error}")
         return
@@ -854,21 +896,29 @@ def main():
     parser.add_argument("--package", default=PACKAGE, help="lead assignment (default: package.csv beside this script)")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed: also holds the spare pins clear of "
                         "other nets' wiring on Metal1 and Metal2, and a clock leaf with room near each register's spare")
+    parser.add_argument("--change", action="append", default=[], metavar="FILE",
+                        help="change list of a metal-only change: its pins must be on their listed nets, and are "
+                        "free of the spare rules")
+    parser.add_argument("--diodes", action="append", default=[], metavar="FILE",
+                        help="spare diodes that the metal route joined, as instance, pin and net")
     arguments = parser.parse_args()
-    failures, figures = [], {}
+    failures, figures, listed = [], {}, None
     try:
+        if arguments.diodes and not arguments.change:
+            raise Failure("--diodes needs the change list (--change)")
+        listed = read_change(arguments.change, arguments.diodes)
         masters, sites = read_lefs(KIT_LEFS + arguments.lef)
         package = read_package(arguments.package)
         design = read_def(arguments.def_file)
         pending = read_pending(arguments.pending)
-        check_layout(design, masters, sites, package, pending, failures, figures, arguments.routed)
+        check_layout(design, masters, sites, package, pending, failures, figures, arguments.routed, listed)
         if pending.get(UTILIZATION_KEY):
             failures.append(f"pending: {arguments.pending} lists {UTILIZATION_KEY}, but utilization meets the plan; remove the row")
         check_settings(arguments.settings, failures, figures)
     except (Failure, OSError, ValueError, IndexError, KeyError, TypeError) as error:
         failures.append(f"cannot check: {type(error).__name__ if not isinstance(error, Failure) else 'input'}: {error}")
     if arguments.routed:
-        check_clearance(arguments.def_file, failures, figures)
+        check_clearance(arguments.def_file, failures, figures, listed)
     table = figures.pop("spare_table", [])
     for name, value in figures.items():
         print(f"{name}: {value}")

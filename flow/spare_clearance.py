@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import SPARE_GROUP, Failure, plain, read_component, statements
+from check_floorplan import SPARE_GROUP, Failure, plain, read_change, read_component, statements
 
 TECH_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 CELL_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
@@ -609,16 +609,28 @@ def read_layout(path, tech_lef=TECH_LEF, cell_lef=CELL_LEF):
 TIE_NETS = ("low0", "low1", "high0", "high1")
 
 
-def clearance(layout, reach=1):
+# A cell that a change uses has its pins on several signal nets, and its own pins lie closer than the spacing (nor2
+# input A is 0.205 um from output Y), so the nets of all its pins are left out at each of its pins.
+def cell_nets(layout, used):
+    nets = defaultdict(set)
+    for (instance, _), net in layout.net_of.items():
+        if instance in used:
+            nets[instance].add(net)
+    return nets
+
+
+def clearance(layout, reach=1, used=frozenset()):
     """Intrusions of other nets' wiring within reach times the spacing of the spare pins, and the wiring of each pin's
     own net and group ties near it."""
     spacing = {layer: reach * layout.tech["layers"][layer]["spacing"] for layer in LAYERS}
     worst, own, exact = {}, defaultdict(list), defaultdict(list)
+    own_nets = cell_nets(layout, used)
     for index, net, layer, rect, distance in layout.nearby:
         pin = layout.pins[index]
         if net == pin["net"]:
             exact[index].append((layer, rect))
-        if net == pin["net"] or net in layout.supplies or net in {f"spare_{pin['group']}_{tie}" for tie in TIE_NETS}:
+        if net == pin["net"] or net in layout.supplies or net in {f"spare_{pin['group']}_{tie}" for tie in TIE_NETS} \
+                or net in own_nets.get(pin["instance"], ()):
             own[index].append((layer, rect))
             continue
         distance = min(math.hypot(*gap(rect, pin_rect)) for _, pin_rect in pin["shapes"])
@@ -632,11 +644,15 @@ def clearance(layout, reach=1):
     return worst, own, touched
 
 
-def report(layout, limit=SHOWN):
+def used_cells(listed):
+    return {instance for instance, _ in (listed or {}) if instance.startswith("spare_")}
+
+
+def report(layout, limit=SHOWN, listed=None):
     """Figures and failure messages of the clearance rule."""
     if layout.routed_nets == 0:
         return {}, [f"{KIND}: cannot check, the DEF has no routed wiring (a placed DEF cannot pass)"]
-    worst, _, touched = clearance(layout)
+    worst, _, touched = clearance(layout, used=used_cells(listed))
     spacing = {layer: layout.tech["layers"][layer]["spacing"] / layout.units for layer in LAYERS}
     pins = {index for index, _, _ in worst}
     nets = {net for _, _, net in worst}
@@ -652,6 +668,11 @@ def report(layout, limit=SHOWN):
                                                     for kind in ("output", "diode", "tied", "clock"))
     figures["spare_wiring_shapes"] = f"{layout.shapes} on {' and '.join(LAYERS)} from {layout.routed_nets} routed nets"
     messages = []
+    if listed:
+        used = used_cells(listed)
+        used_pins = {index for index in pins if layout.pins[index]["instance"] in used}
+        figures["spare_pin_clearance_used"] = (f"{len(used_pins)}/{sum(pin['instance'] in used for pin in layout.pins)} "
+                                               f"pins of used cells with an intruder")
     joined = [index for index, pin in enumerate(layout.pins)
               if pin["net"] is not None and layout.connections[pin["net"]] > 1 and index not in touched]
     if joined:
@@ -743,13 +764,15 @@ def area(rects):
 OBSTRUCTED_LAYERS = ("Metal2",)
 
 
-def obstructions(layout):
+def obstructions(layout, skipped=frozenset()):
     """Boxes that keep other nets' wiring a spacing away from the spare pins, and the slivers left out."""
     spacing = {layer: layout.tech["layers"][layer]["spacing"] for layer in LAYERS}
     grid = layout.tech["grid"]
     _, own, _ = clearance(layout)
-    boxes, dropped = [], 0
+    boxes, owners, dropped = [], [], 0
     for index, pin in enumerate(layout.pins):
+        if pin["group"] in skipped:
+            continue
         for layer in OBSTRUCTED_LAYERS:
             for pin_layer, rect in pin["shapes"]:
                 if pin_layer != PIN_LAYER:
@@ -767,7 +790,8 @@ def obstructions(layout):
                 whole = strips(box, holes)
                 dropped += area(whole) - area(list(kept))
                 boxes += [(layer, rect) for rect in sorted(kept)]
-    return boxes, dropped
+        owners += [pin["instance"]] * (len(boxes) - len(owners))
+    return boxes, owners, dropped
 
 
 def tcl_word(name):
@@ -776,11 +800,15 @@ def tcl_word(name):
     return "{" + name + "}" if re.search(r"[\s\[\]$;\"]", name) else name
 
 
-def write_tcl(path, def_file, boxes, nets):
+def write_tcl(path, def_file, boxes, nets, owners=None):
     lines = [f"# spare pin obstructions from {os.path.basename(def_file)}, written by flow/spare_clearance.py",
              "set spare_obstructions {"]
     lines += [f"    {{{layer} {int(rect[0])} {int(rect[1])} {int(rect[2])} {int(rect[3])}}}" for layer, rect in boxes]
     lines.append("}")
+    if owners is not None:
+        lines.append("set spare_obstruction_cells {")
+        lines += [f"    {tcl_word(owner)}" for owner in owners]
+        lines.append("}")
     lines.append("set spare_offenders {")
     lines += [f"    {tcl_word(net)}" for net in nets]
     lines.append("}")
@@ -800,11 +828,23 @@ def main():
     blocks = commands.add_parser("obstructions", help="writes spare_obstructions (and spare_offenders) as Tcl")
     blocks.add_argument("def_file", metavar="DEF")
     blocks.add_argument("out", metavar="OUT.tcl")
+    for command in (check, blocks):
+        command.add_argument("--change", action="append", default=[], metavar="FILE",
+                             help="change list of a metal-only change; obstructions leave out the groups it uses")
+        command.add_argument("--diodes", action="append", default=[], metavar="FILE",
+                             help="spare diodes that the metal route joined, as instance, pin and net")
     arguments = parser.parse_args()
     try:
+        if arguments.diodes and not arguments.change:
+            raise Failure("--diodes needs the change list (--change)")
+        listed = read_change(arguments.change, arguments.diodes)
         layout = read_layout(arguments.def_file, arguments.tech_lef, arguments.cell_lef)
         if arguments.command == "check":
-            figures, messages = report(layout, len(layout.pins) if arguments.all else SHOWN)
+            figures, messages = report(layout, len(layout.pins) if arguments.all else SHOWN, listed)
+            spare_pins = {(pin["instance"], pin["pin"]) for pin in layout.pins}
+            messages += [f"{KIND}: {instance}/{pin} is on {layout.net_of.get((instance, pin)) or 'no net'}, where the "
+                         f"change list puts it on {net}" for (instance, pin), net in sorted(listed.items())
+                         if (instance, pin) in spare_pins and layout.net_of.get((instance, pin)) != net]
             for name, value in figures.items():
                 print(f"{name}: {value}")
             for message in messages:
@@ -813,11 +853,17 @@ def main():
             return 1 if messages else 0
         if layout.routed_nets == 0:
             raise Failure("obstructions need a routed DEF, and this one has no routed wiring")
-        boxes, dropped = obstructions(layout)
+        skipped = {int(instance.split("_")[1]) for instance in used_cells(listed)}
+        boxes, owners, dropped = obstructions(layout, skipped)
         nets = offenders(layout)
-        write_tcl(arguments.out, arguments.def_file, boxes, nets)
+        write_tcl(arguments.out, arguments.def_file, boxes, nets, owners if arguments.change else None)
         print(f"spare_obstructions: {len(boxes)} boxes on {' and '.join(OBSTRUCTED_LAYERS)}, "
               f"{dropped / layout.units ** 2:.4f} um2 of slivers left out")
+        if arguments.change:
+            groups = sorted(skipped)
+            print(f"spare_obstructions_left_out: {len(groups)} groups that the change uses "
+                  f"({' '.join(f'spare_{group}' for group in groups) or 'none'}), "
+                  f"{len({pin['instance'] for pin in layout.pins if pin['group'] not in skipped})} cells obstructed")
         print(f"spare_offenders: {len(nets)} nets")
         print(f"wrote {arguments.out}")
         return 0
