@@ -356,6 +356,15 @@ check-cases:
 	  $(CHECKS)/cases/spare_clearance_broken.def flow/setup.tcl --routed
 	tests/cases/expect_fail.sh 'cannot check, the DEF has no routed wiring' python3 flow/spare_clearance.py check \
 	  $(B)/8_place.def
+	python3 tests/cases/spare_reconnected.py $(B)/final/$(TOP).def tests/cases/spare_change.txt \
+	  $(CHECKS)/cases/spare_unlisted.def --unlisted spare_3_nand2_0 B 'u_core.u_ing_rx.capture_data\[3\]'
+	tests/cases/expect_fail.sh 'spare_3_nand2_0/B is on u_core.u_ing_rx.capture_data[3], not on a tie cell' \
+	  python3 flow/check_floorplan.py $(CHECKS)/cases/spare_unlisted.def flow/setup.tcl --routed \
+	  --change tests/cases/spare_change.txt
+	tests/cases/expect_fail.sh 'spare_3_nand2_0/A is on spare_3_high0, where the change list puts it on' \
+	  python3 flow/check_floorplan.py $(B)/final/$(TOP).def flow/setup.tcl --change tests/cases/spare_change.txt
+	tests/cases/expect_fail.sh 'spare_3_nand2_0/A is on spare_3_high0, where the change list puts it on' \
+	  python3 flow/spare_clearance.py check --change tests/cases/spare_change.txt $(B)/final/$(TOP).def
 	python3 tests/cases/scan_chain_broken.py $(SCAN_NETLIST) $(CHECKS)/cases/scan_cut.v
 	tests/cases/expect_fail.sh 'chain 2 FAILS' python3 checks/scan_shift.py $(CHECKS)/cases/scan_cut.v $(SCAN_STITCH) \
 	  --work $(CHECKS)/cases/scan_cut
