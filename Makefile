@@ -611,7 +611,12 @@ $(METAL_TRIAL): $(METAL_START) $(METAL_GROUPS) flow/metal_pick.tcl flow/metal_co
 $(METAL_DIR)/patched.def: $(METAL_CHANGE) $(METAL_START) flow/metal_change.tcl flow/metal_common.tcl
 	@mkdir -p $(@D)
 	$(call layout_run,flow/metal_change.tcl,$(METAL_DIR)/change)
-$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def flow/metal_route.tcl flow/unrouted.tcl
+# obstructions over the pins of the spare groups that the change leaves unused, for the route
+export METAL_OBSTRUCTIONS := $(METAL_DIR)/obstructions.tcl
+$(METAL_OBSTRUCTIONS): $(METAL_START) $(METAL_CHANGE) flow/spare_clearance.py flow/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 flow/spare_clearance.py obstructions --change $(METAL_CHANGE) $(METAL_START) $@
+$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) flow/metal_route.tcl flow/unrouted.tcl flow/spares.tcl
 	$(call layout_run,flow/metal_route.tcl,$(METAL_DIR)/route)
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def flow/metal_splice.py
 	python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt $@

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metal_common.tcl]
 source [file join [file dirname [info script]] unrouted.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # Scratch session from the DEF: the router moves other nets' wires, clock trunks and fixed or dont_touch wires
 # included, so every net outside the change is held here as special wiring, which it routes around.
@@ -72,8 +73,38 @@ place_settings
 set nets [lmap name $changed {$block findNet $name}]
 set nets [lsearch -all -inline -not -exact [lmap net $nets {expr {[routable $net] ? $net : ""}}] ""]
 
+# The release removes its obstructions over the spare pins at finish, so they are made again here over every group
+# that the change leaves unused. A spare diode that the antenna repair joins loses its own before the next route.
+source $::env(METAL_OBSTRUCTIONS)
+puts "metal_route: [create_obstructions $spare_obstructions] obstructions over the pins of unused spare groups"
+set obstruction_cells [dict create]
+foreach box $spare_obstructions cell $spare_obstruction_cells {
+    dict lappend obstruction_cells $cell $box
+}
+proc free_joined_diodes {} {
+    global block obstruction_cells
+    set placed [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set placed $key $obstruction
+    }
+    dict for {cell boxes} $obstruction_cells {
+        if {![string match spare_*_diode_* $cell] || [[[$block findInst $cell] findITerm A] getNet] eq "NULL"} {
+            continue
+        }
+        foreach box $boxes {
+            if {[dict exists $placed $box]} {
+                odb::dbObstruction_destroy [dict get $placed $box]
+            }
+        }
+        dict unset obstruction_cells $cell
+    }
+}
+
 proc route_changed {round} {
     global work
+    free_joined_diodes
     global_route -congestion_report_file $work/route_$round.congestion.rpt
     detailed_route -output_drc $work/route_$round.drc.rpt
 }
@@ -170,6 +201,9 @@ puts [exec cat $work/route.rpt]
 # wiring. Only the changed nets are taken from this DEF.
 foreach swire $held_wires {
     odb::dbSWire_destroy $swire
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
 }
 write_def $work/routed.def
 
