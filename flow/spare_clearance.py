@@ -610,7 +610,7 @@ TIE_NETS = ("low0", "low1", "high0", "high1")
 
 
 # A cell that a change uses has its pins on several signal nets, and its own pins lie closer than the spacing (nor2
-# input A is 0.205 um from output Y), so the nets of all its pins are left out at each of its pins.
+# inputs A and B lie 0.19 and 0.205 um from output Y), so the nets of all its pins are left out at each of its pins.
 def cell_nets(layout, used):
     nets = defaultdict(set)
     for (instance, _), net in layout.net_of.items():
