@@ -359,6 +359,15 @@ check-cases:
 	  $(CHECKS)/cases/spare_clearance_broken.def flow/setup.tcl --routed
 	tests/cases/expect_fail.sh 'cannot check, the DEF has no routed wiring' python3 flow/spare_clearance.py check \
 	  $(B)/8_place.def
+	python3 tests/cases/spare_reconnected.py $(B)/final/$(TOP).def tests/cases/spare_change.txt \
+	  $(CHECKS)/cases/spare_unlisted.def --unlisted spare_3_nand2_0 B 'u_core.u_ing_rx.capture_data\[3\]'
+	tests/cases/expect_fail.sh 'spare_3_nand2_0/B is on u_core.u_ing_rx.capture_data[3], not on a tie cell' \
+	  python3 flow/check_floorplan.py $(CHECKS)/cases/spare_unlisted.def flow/setup.tcl --routed \
+	  --change tests/cases/spare_change.txt
+	tests/cases/expect_fail.sh 'spare_3_nand2_0/A is on spare_3_high0, where the change list puts it on' \
+	  python3 flow/check_floorplan.py $(B)/final/$(TOP).def flow/setup.tcl --change tests/cases/spare_change.txt
+	tests/cases/expect_fail.sh 'spare_3_nand2_0/A is on spare_3_high0, where the change list puts it on' \
+	  python3 flow/spare_clearance.py check --change tests/cases/spare_change.txt $(B)/final/$(TOP).def
 	python3 tests/cases/scan_chain_broken.py $(SCAN_NETLIST) $(CHECKS)/cases/scan_cut.v
 	tests/cases/expect_fail.sh 'chain 2 FAILS' python3 checks/scan_shift.py $(CHECKS)/cases/scan_cut.v $(SCAN_STITCH) \
 	  --work $(CHECKS)/cases/scan_cut
@@ -606,7 +615,12 @@ $(METAL_TRIAL): $(METAL_START) $(METAL_GROUPS) flow/metal_pick.tcl flow/metal_co
 $(METAL_DIR)/patched.def: $(METAL_CHANGE) $(METAL_START) flow/metal_change.tcl flow/metal_common.tcl
 	@mkdir -p $(@D)
 	$(call layout_run,flow/metal_change.tcl,$(METAL_DIR)/change)
-$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def flow/metal_route.tcl flow/unrouted.tcl
+# obstructions over the pins of the spare groups that the change leaves unused, for the route
+export METAL_OBSTRUCTIONS := $(METAL_DIR)/obstructions.tcl
+$(METAL_OBSTRUCTIONS): $(METAL_START) $(METAL_CHANGE) flow/spare_clearance.py flow/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 flow/spare_clearance.py obstructions --change $(METAL_CHANGE) $(METAL_START) $@
+$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) flow/metal_route.tcl flow/unrouted.tcl flow/spares.tcl
 	$(call layout_run,flow/metal_route.tcl,$(METAL_DIR)/route)
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def flow/metal_splice.py
 	python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt $@
