@@ -589,6 +589,13 @@ export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_mgmt
 METAL_FINAL := $(METAL_DIR)/final/$(TOP).gds
 METAL_SIGNOFF ?= build/signoff/metal
 METAL_CHECKS := metal-signoff metal-xor metal-slack metal-antenna
+# The route's antenna check can take the gate-only ratios a margin (percent) below the kit's, on the layers and nets
+# named or on all of them. A spare diode of a group that the change already uses is taken within METAL_DIODE_REACH
+# (um) of the failing input, before a nearer one of another group.
+export METAL_ANTENNA_MARGIN ?= 0
+export METAL_ANTENNA_LAYERS ?=
+export METAL_ANTENNA_NETS ?=
+export METAL_DIODE_REACH ?= 50
 
 .PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases
 
@@ -604,6 +611,7 @@ $(METAL_DIR)/patched.def: $(METAL_CHANGE) $(METAL_START) flow/metal_change.tcl f
 	$(call layout_run,flow/metal_change.tcl,$(METAL_DIR)/change)
 $(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def flow/metal_route.tcl flow/unrouted.tcl
 	$(call layout_run,flow/metal_route.tcl,$(METAL_DIR)/route)
+$(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt: $(METAL_DIR)/routed.def
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def flow/metal_splice.py
 	python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt $@
 $(METAL_FINAL): $(METAL_DIR)/spliced.def flow/metal_finish.tcl flow/gds.tcl flow/stream_gds.py flow/fill.py

@@ -64,14 +64,15 @@ foreach name [dict keys $changed] {
     }
 }
 
-# the changed nets lose their wires, to be routed again
+# The changed nets lose their wires, to be routed again. The route stage writes nets.txt from this list, with the
+# tie nets of any group whose spare diode it joins.
 foreach name [dict keys $changed] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-set out [open $work/nets.txt w]
+set out [open $work/change_nets.txt w]
 puts $out [join [lsort [dict keys $changed]] \n]
 close $out
 write_def $work/patched.def

@@ -8,7 +8,7 @@ set work $::env(METAL_DIR)
 read_lefs
 read_def $work/patched.def
 set block [ord::get_db_block]
-set changed [read_names $work/nets.txt]
+set changed [read_names $work/change_nets.txt]
 foreach name $changed {
     if {[$block findNet $name] eq "NULL"} {
         error "metal_route: no net $name in the patched DEF"
@@ -78,49 +78,210 @@ proc route_changed {round} {
     detailed_route -output_drc $work/route_$round.drc.rpt
 }
 
-# Antennas on the changed nets. A failing net gets the free diode of the nearest spare group, since no cell can be
-# added, and the changed nets are routed again.
-proc antenna_failures {nets} {
-    set failing {}
-    foreach net $nets {
-        if {[check_antennas -net [$net getName]] > 0} {
-            lappend failing $net
-        }
+# A margin tightens the gate-only antenna ratios of the check, on every layer or on those that METAL_ANTENNA_LAYERS
+# names, and for every changed net or those that METAL_ANTENNA_NETS names, so that the diode path can be tried on a
+# change that meets the kit's rules. The router keeps the kit's ratios, because it routes around tighter ones by
+# itself. The ratios with diffusion are kept, so that a joined diode cures a net as it would at the kit's limits.
+set margin [expr {[info exists ::env(METAL_ANTENNA_MARGIN)] ? $::env(METAL_ANTENNA_MARGIN) : 0}]
+if {![string is double -strict $margin] || $margin < 0 || $margin >= 100} {
+    error "metal_route: METAL_ANTENNA_MARGIN is '$margin', not a percent from 0 to under 100"
+}
+set margin_layers [expr {[info exists ::env(METAL_ANTENNA_LAYERS)] ? $::env(METAL_ANTENNA_LAYERS) : ""}]
+foreach name $margin_layers {
+    if {[[ord::get_db_tech] findLayer $name] eq "NULL"} {
+        error "metal_route: METAL_ANTENNA_LAYERS names $name, which is no layer"
     }
+}
+set margin_nets [expr {[info exists ::env(METAL_ANTENNA_NETS)] ? $::env(METAL_ANTENNA_NETS) : ""}]
+foreach name $margin_nets {
+    if {$name ni $changed} {
+        error "metal_route: METAL_ANTENNA_NETS names $name, which the change does not reroute"
+    }
+}
+set antenna_rules {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule] && ($margin_layers eq "" || [$layer getName] in $margin_layers)} {
+        set rule [$layer getDefaultAntennaRule]
+        lappend antenna_rules [list $rule [$rule getPAR] [$rule getCAR]]
+    }
+}
+if {$margin > 0} {
+    puts "metal_route: the antenna check takes the gate-only ratios $margin% below the kit's\
+        on [expr {$margin_layers eq "" ? "every layer" : $margin_layers}]\
+        for [expr {$margin_nets eq "" ? "every changed net" : $margin_nets}]"
+}
+
+proc check_ratios {scale} {
+    foreach entry $::antenna_rules {
+        lassign $entry rule partial cumulative
+        $rule setPAR [expr {$partial * $scale}]
+        $rule setCAR [expr {$cumulative * $scale}]
+    }
+}
+
+# failing nets, each with the gate input that exceeds its limit the most
+proc antenna_failures {nets round} {
+    global work block
+    set failing {}
+    set report [open $work/antenna_$round.rpt w]
+    foreach net $nets {
+        if {$::margin_nets eq "" || [$net getName] in $::margin_nets} {
+            check_ratios [expr {1 - $::margin / 100.0}]
+        } else {
+            check_ratios 1
+        }
+        set count [check_antennas -verbose -net [$net getName] -report_file $work/antenna_net.rpt]
+        set file [open $work/antenna_net.rpt]
+        set text [read $file]
+        close $file
+        puts -nonewline $report $text
+        if {$count == 0} {
+            continue
+        }
+        set pin [worst_pin $text]
+        if {$pin eq ""} {
+            error "metal_route: check_antennas counts $count violations on [$net getName], but its report names no\
+                violated pin"
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            error "metal_route: the antenna report of [$net getName] names $pin, which is no pin of the block"
+        }
+        lappend failing [list $net $pin $inst]
+    }
+    check_ratios 1
+    close $report
+    file delete $work/antenna_net.rpt
     return $failing
 }
 
-proc free_diode {net} {
-    global block
-    set point [inst_centre [[lindex [$net getITerms] 0] getInst]]
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![string match spare_*_diode_* [$inst getName]] || [[$inst findITerm A] getNet] ne "NULL"} {
+proc worst_pin {text} {
+    set pin ""
+    set ratio 0
+    set worst ""
+    set excess 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {^\s*(Partial|Cumulative)[a-z ]* ratio:\s+([0-9.]+)} $line -> kind ratio]} {
+            continue
+        }
+        if {[regexp {^\s*Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> limit]} {
+            set over [expr {$limit > 0 ? $ratio / $limit : 1e9}]
+            if {$worst eq "" || $over > $excess} {
+                set worst $pin
+                set excess $over
+            }
+        }
+    }
+    return $worst
+}
+
+# Spare diodes by group. A group whose tie nets the change reroutes anyway gives its diode when one lies within
+# METAL_DIODE_REACH of the failing input. Otherwise the nearest diode of any group is taken, and that group's four
+# tie nets are rerouted as well, since diode_0 sits beside tie_high0 and its held tie wiring would pass within the
+# spacing of the new connection. A diode helps only on the failing input's own wiring below the failing layer, which
+# is often short, so one that lies far from the input seldom cures it.
+set reach [expr {[info exists ::env(METAL_DIODE_REACH)] ? $::env(METAL_DIODE_REACH) : 50}]
+if {![string is double -strict $reach] || $reach < 0} {
+    error "metal_route: METAL_DIODE_REACH is '$reach', not a distance in um"
+}
+set spare_diodes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_diode_\d$} [$inst getName] -> group]} {
+        lappend spare_diodes [list $inst $group]
+    }
+}
+set rerouted_groups {}
+foreach name $changed {
+    if {[regexp {^spare_(\d+)_(low|high)[01]$} $name -> group]} {
+        dict set rerouted_groups $group 1
+    }
+}
+
+proc free_diode {point} {
+    global spare_diodes rerouted_groups reach
+    set near ""
+    set any ""
+    foreach entry $spare_diodes {
+        lassign $entry inst group
+        if {[[$inst findITerm A] getNet] ne "NULL"} {
             continue
         }
         set length [distance $point [inst_centre $inst]]
-        if {$best eq "" || $length < [lindex $best 0]} {
-            set best [list $length $inst]
+        if {$any eq "" || $length < [lindex $any 0]} {
+            set any [list $length $inst $group]
+        }
+        if {[dict exists $rerouted_groups $group] && $length <= $reach
+            && ($near eq "" || $length < [lindex $near 0])} {
+            set near [list $length $inst $group]
         }
     }
-    if {$best eq ""} {
-        error "metal_route: no free spare diode left for [$net getName]"
+    return [expr {$near ne "" ? $near : $any}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
-    return [lindex $best 1]
+    return ""
+}
+
+# the new group's tie nets lose their held wiring and are routed with the change
+proc reroute_ties {group} {
+    global block nets changed held held_wires
+    set names {}
+    foreach tie {low0 low1 high0 high1} {
+        set net [$block findNet spare_${group}_$tie]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            set held_wires [lsearch -all -inline -not -exact $held_wires $swire]
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        incr held -1
+        lappend nets $net
+        lappend changed [$net getName]
+        lappend names [$net getName]
+    }
+    return $names
 }
 
 set diodes {}
+set added_ties {}
 route_changed 0
-for {set round 1} {$round <= 3} {incr round} {
-    set failing [antenna_failures $nets]
-    if {[llength $failing] == 0} {
-        break
-    }
-    foreach net $failing {
-        set diode [free_diode $net]
+set round 1
+set failing [antenna_failures $nets $round]
+while {[llength $failing] > 0 && $round <= 3} {
+    foreach failure $failing {
+        lassign $failure net pin inst
+        set point [inst_centre $inst]
+        set choice [free_diode $point]
+        if {$choice eq ""} {
+            error "metal_route: no free spare diode left for [$net getName]"
+        }
+        lassign $choice length diode group
         [$diode findITerm A] connect $net
-        lappend diodes "[$diode getName] A [$net getName]"
-        puts "metal_route: round $round, [$net getName] fails the antenna rule, [$diode getName] joins it"
+        set driver [driver_of $net]
+        set from_driver [expr {$driver eq "" ? "no driver cell" :
+            [format "%.1f um from the driver" [distance [inst_centre $driver] [inst_centre $diode]]]}]
+        set ties "its tie nets rerouted with the change"
+        if {![dict exists $rerouted_groups $group]} {
+            dict set rerouted_groups $group 1
+            set names [reroute_ties $group]
+            lappend added_ties {*}$names
+            set ties "its [llength $names] tie nets added to the rerouted nets"
+        }
+        lappend diodes [list [$net getName] $pin [$diode getName] \
+            [format "%.1f um from that input and %s, %s" $length $from_driver $ties]]
+        puts "metal_route: round $round, [$net getName] fails the antenna rule at $pin, [$diode getName] joins it\
+            ([lindex $diodes end 3])"
     }
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -128,8 +289,10 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     route_changed $round
+    incr round
+    set failing [antenna_failures $nets $round]
 }
-set failing [antenna_failures $nets]
+set failing [lmap failure $failing {[lindex $failure 0] getName}]
 
 set unrouted [lmap net $nets {expr {[$net getWire] eq "NULL" ? [$net getName] : ""}}]
 set unrouted [lsearch -all -inline -not -exact $unrouted ""]
@@ -153,14 +316,25 @@ foreach line [concat [split [read $checked] \n] {{violation type: end}}] {
 }
 close $checked
 
-# diodes joined by the router go into the change, so that the splice and the count of nets see them
+# Diodes go into a change list of their own, and the nets rerouted into nets.txt, so that the splice takes the
+# new groups' tie nets and the goal of rerouted nets is the count of that file.
 set out [open $work/diodes.txt w]
-puts -nonewline $out [join [lmap line $diodes {string cat $line \n}] ""]
+foreach entry $diodes {
+    lassign $entry net_name pin diode note
+    puts $out "# $net_name fails at $pin, $note"
+    puts $out "diode $diode A $net_name"
+}
+close $out
+set out [open $work/nets.txt w]
+puts $out [join [lsort -unique $changed] \n]
 close $out
 set report [open $work/route.rpt w]
 puts $report "nets held as special wiring: $held"
 puts $report "changed nets routed: [expr {[llength $nets] - [llength $unrouted]}] of [llength $nets]"
 puts $report "spare diodes joined: [llength $diodes]"
+puts $report "tie nets added for diode groups: [llength $added_ties]"
+puts $report "nets rerouted: [llength [lsort -unique $changed]]"
+puts $report "antenna rounds with diodes: [expr {$round - 1}] of 3"
 puts $report "antenna violations on the changed nets: [llength $failing]"
 puts $report "router violations: $violations"
 close $report
@@ -173,7 +347,10 @@ foreach swire $held_wires {
 }
 write_def $work/routed.def
 
-if {[llength $unrouted] > 0 || [llength $failing] > 0 || $violations > 0} {
-    error "metal_route: [llength $unrouted] changed nets unrouted, [llength $failing] with antenna violations,\
-        $violations router violations"
+if {[llength $failing] > 0} {
+    error "metal_route: [llength $failing] changed nets still break the antenna rules after three rounds of spare\
+        diodes: [join $failing]"
+}
+if {[llength $unrouted] > 0 || $violations > 0} {
+    error "metal_route: [llength $unrouted] changed nets unrouted, $violations router violations"
 }

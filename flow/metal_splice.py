@@ -43,6 +43,29 @@ def read_nets(path):
     return lines, starts[0], ends[0], order, entries
 
 
+def read_text(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+# the route's diodes as change list lines, each with an optional label
+def read_diodes(path):
+    diodes = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) == 4:
+            fields = fields[1:]
+        if len(fields) != 3:
+            fail(f"{path}:{number}: expected an optional label, instance, pin and net, found '{line.strip()}'")
+        inst, pin, net = fields
+        diodes.setdefault(net, []).append((inst, pin))
+    return diodes
+
+
 def connections(entry):
     head = "".join(entry).split(" + ", 1)[0]
     return sorted(re.findall(r"\( (\S+) (\S+) \)", head))
@@ -52,13 +75,13 @@ def main():
     if len(sys.argv) != 6:
         fail(__doc__.splitlines()[0])
     patched_path, routed_path, nets_path, diodes_path, out_path = sys.argv[1:]
-    changed = open(nets_path).read().split()
+    changed = read_text(nets_path).split()
     if not changed:
         fail(f"{nets_path} names no net")
-    diodes = {}
-    for line in open(diodes_path).read().splitlines():
-        inst, pin, net = line.split()
-        diodes.setdefault(net, []).append((inst, pin))
+    diodes = read_diodes(diodes_path)
+    for net in diodes:
+        if net not in changed:
+            fail(f"{diodes_path} joins a diode to {net}, which {nets_path} does not list")
 
     lines, start, end, order, patched = read_nets(patched_path)
     _, _, _, _, routed = read_nets(routed_path)
