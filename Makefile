@@ -597,7 +597,8 @@ export METAL_ANTENNA_LAYERS ?=
 export METAL_ANTENNA_NETS ?=
 export METAL_DIODE_REACH ?= 50
 
-.PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases
+.PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases \
+  metal-diode-case
 
 # the trial's change: a register's net in each of three units far apart, cut by two spare inverters in series, and
 # a register behind a unit clock gate copied into a spare flip-flop on a leaf net of that gate
@@ -681,6 +682,28 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 	python3 tests/cases/clock_hold_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/clock_timing
 	tests/cases/expect_fail.sh "changed clock nets' sinks below 0.050 ns" python3 checks/metal_slack.py \
 	  $(METAL_CASES)/clock_timing --hold-margin $(ECO_HOLD_MARGIN)
+
+# The diode path, forced by an antenna margin on the two long nets of a change list of its own. Each net has its one
+# gate input at the far end, one beside a diode of a group that the change uses and one beside a diode of a group
+# that it does not use. The trial's change list at a margin on every changed net is the case of the three-round
+# limit, because spare diodes are too far from its short lower-layer wiring to cure it. The plain route, which
+# joined no diode, is the bad input of the diode check.
+METAL_DIODE_CASE := $(CHECKS)/cases/metal_diode
+METAL_DIODE_LIMIT := $(CHECKS)/cases/metal_diode_limit
+check-cases: metal-diode-case
+metal-diode-case: $(METAL_DIR)/spliced.def
+	$(MAKE) --no-print-directory $(METAL_DIODE_CASE)/spliced.def METAL_DIR=$(METAL_DIODE_CASE) \
+	  METAL_CHANGE=tests/cases/diode_change.txt METAL_ANTENNA_MARGIN=99 \
+	  METAL_ANTENNA_NETS="diode_detour spare_38_inv_1_Y"
+	cat $(METAL_DIODE_CASE)/route.rpt
+	python3 tests/cases/diode_joined.py $(METAL_DIODE_CASE) --def $(METAL_DIODE_CASE)/spliced.def --lef $(CELL_LEF)
+	tests/cases/expect_fail.sh 'no spare diode joined' python3 tests/cases/diode_joined.py $(METAL_DIR) \
+	  --def $(METAL_DIR)/spliced.def --lef $(CELL_LEF)
+	@mkdir -p $(METAL_DIODE_LIMIT)
+	cmp -s $(METAL_CHANGE) $(METAL_DIODE_LIMIT)/change.txt || cp $(METAL_CHANGE) $(METAL_DIODE_LIMIT)/change.txt
+	tests/cases/expect_fail.sh 'after three rounds of spare diodes' sh -c '$(MAKE) --no-print-directory \
+	  $(METAL_DIODE_LIMIT)/routed.def METAL_DIR=$(METAL_DIODE_LIMIT) METAL_CHANGE=$(METAL_DIODE_LIMIT)/change.txt \
+	  METAL_ANTENNA_MARGIN=95.5 || { tail -n 3 $(METAL_DIODE_LIMIT)/route.log; exit 1; }'
 
 
 # protocol models, outside CI
