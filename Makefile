@@ -602,8 +602,16 @@ export METAL_TRIAL_UNITS := u_core.u_ing_rx u_core.u_repl u_core.u_mgmt
 METAL_FINAL := $(METAL_DIR)/final/$(TOP).gds
 METAL_SIGNOFF ?= build/signoff/metal
 METAL_CHECKS := metal-signoff metal-xor metal-slack metal-antenna
+# The route's antenna check can take the gate-only ratios a margin (percent) below the kit's, on the layers and nets
+# named or on all of them. A spare diode of a group that the change already uses is taken within METAL_DIODE_REACH
+# (um) of the failing input, before a nearer one of another group.
+export METAL_ANTENNA_MARGIN ?= 0
+export METAL_ANTENNA_LAYERS ?=
+export METAL_ANTENNA_NETS ?=
+export METAL_DIODE_REACH ?= 50
 
-.PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases
+.PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases \
+  metal-diode-case
 
 # the trial's change: a register's net in each of three units far apart, cut by two spare inverters in series, and
 # a register behind a unit clock gate copied into a spare flip-flop on a leaf net of that gate
@@ -622,6 +630,7 @@ $(METAL_OBSTRUCTIONS): $(METAL_START) $(METAL_CHANGE) flow/spare_clearance.py fl
 	python3 flow/spare_clearance.py obstructions --change $(METAL_CHANGE) $(METAL_START) $@
 $(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) flow/metal_route.tcl flow/unrouted.tcl flow/spares.tcl
 	$(call layout_run,flow/metal_route.tcl,$(METAL_DIR)/route)
+$(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt: $(METAL_DIR)/routed.def
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def flow/metal_splice.py
 	python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt $@
 $(METAL_FINAL): $(METAL_DIR)/spliced.def flow/metal_finish.tcl flow/gds.tcl flow/stream_gds.py flow/fill.py
@@ -691,6 +700,28 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 	python3 tests/cases/clock_hold_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/clock_timing
 	tests/cases/expect_fail.sh "changed clock nets' sinks below 0.050 ns" python3 checks/metal_slack.py \
 	  $(METAL_CASES)/clock_timing --hold-margin $(ECO_HOLD_MARGIN)
+
+# The diode path, forced by an antenna margin on the two long nets of a change list of its own. Each net has its one
+# gate input at the far end, one beside a diode of a group that the change uses and one beside a diode of a group
+# that it does not use. The trial's change list at a margin on every changed net is the case of the three-round
+# limit, because spare diodes are too far from its short lower-layer wiring to cure it. The plain route, which
+# joined no diode, is the bad input of the diode check.
+METAL_DIODE_CASE := $(CHECKS)/cases/metal_diode
+METAL_DIODE_LIMIT := $(CHECKS)/cases/metal_diode_limit
+check-cases: metal-diode-case
+metal-diode-case: $(METAL_DIR)/spliced.def
+	$(MAKE) --no-print-directory $(METAL_DIODE_CASE)/spliced.def METAL_DIR=$(METAL_DIODE_CASE) \
+	  METAL_CHANGE=tests/cases/diode_change.txt METAL_ANTENNA_MARGIN=99 \
+	  METAL_ANTENNA_NETS="diode_detour spare_38_inv_1_Y"
+	cat $(METAL_DIODE_CASE)/route.rpt
+	python3 tests/cases/diode_joined.py $(METAL_DIODE_CASE) --def $(METAL_DIODE_CASE)/spliced.def --lef $(CELL_LEF)
+	tests/cases/expect_fail.sh 'no spare diode joined' python3 tests/cases/diode_joined.py $(METAL_DIR) \
+	  --def $(METAL_DIR)/spliced.def --lef $(CELL_LEF)
+	@mkdir -p $(METAL_DIODE_LIMIT)
+	cmp -s $(METAL_CHANGE) $(METAL_DIODE_LIMIT)/change.txt || cp $(METAL_CHANGE) $(METAL_DIODE_LIMIT)/change.txt
+	tests/cases/expect_fail.sh 'after three rounds of spare diodes' sh -c '$(MAKE) --no-print-directory \
+	  $(METAL_DIODE_LIMIT)/routed.def METAL_DIR=$(METAL_DIODE_LIMIT) METAL_CHANGE=$(METAL_DIODE_LIMIT)/change.txt \
+	  METAL_ANTENNA_MARGIN=95.5 || { tail -n 3 $(METAL_DIODE_LIMIT)/route.log; exit 1; }'
 
 
 # protocol models, outside CI
