@@ -642,6 +642,9 @@ $(foreach grade,$(METAL_GRADES),$(foreach corner,slow fast,\
   $(eval $(call metal_timing,changed,$(corner),$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))),$(METAL_DIR)/final/$(TOP).odb,$(METAL_DIR)/nets.txt))))
 $(METAL_DIR)/final/$(TOP).odb: $(METAL_FINAL)
 
+# each changed session compares its coupling with the release SPEF of its own corner and grade
+$(foreach table,$(filter $(METAL_DIR)/timing/changed_%,$(METAL_TABLES)),\
+  $(eval $(table): $(subst /changed_,/release_,$(table))))
 metal-slack: $(METAL_TABLES)
 	python3 checks/metal_slack.py $(METAL_DIR)/timing --hold-margin $(ECO_HOLD_MARGIN) --out $(METAL_DIR)/checks/slack.rpt
 
@@ -677,3 +680,37 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 
 # protocol models, outside CI
 include model/model.mk
+
+# release 2.3: selective CLP-1 cell discard, a metal-only change on release 2.2's database. The RTL and testbench
+# changes are patches that are applied to copies here, and the patched RTL is synthesized again for the equivalence
+# proof of the changed netlist. Release 2.2's files stay as they are.
+R23 := build/r23
+ECO_RTL_FILES = $(patsubst rtl/%,$(R23)/rtl/%,$(RTL_FILES))
+ECO_TB_FILES := $(R23)/tb/sungari_ref.sv $(R23)/tb/sungari_tb.sv
+INPUTS_r23_copy = eco/rtl.patch eco/tb.patch $(RTL_FILES) $(wildcard tb/*.sv)
+
+.PHONY: eco-copy eco-synth
+$(R23)/copy.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_r23_copy) | cut -d' ' -f1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "r23 copy inputs changed"; fi
+$(R23)/copy.done: $(R23)/copy.hash
+	rm -rf $(R23)/rtl $(R23)/tb
+	cp -r rtl tb $(R23)/
+	cd $(R23) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	cd $(R23) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
+	touch $@
+$(ECO_RTL_FILES) $(ECO_TB_FILES): $(R23)/copy.done
+eco-copy: $(R23)/copy.done
+
+INPUTS_r23_synth = $(ECO_RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk \
+  $(SLOW_LIBS) $(TECH_LEF)
+SETTINGS_r23_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(CORE_PERIOD)
+$(R23)/synth.hash: $(R23)/copy.done FORCE
+	@{ echo '$(SETTINGS_r23_synth)'; sha256sum $(INPUTS_r23_synth) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "r23 synth inputs changed"; fi
+$(R23)/synth/$(TOP).v: $(R23)/synth.hash
+	rm -rf $(R23)/synth && mkdir -p $(R23)/synth
+	env SYNTH_OUT=$(R23)/synth SYNTH_SOURCES='$(ECO_RTL_FILES)' $(call synth_run,$(R23)/synth/synth)
+	python3 flow/cell_report.py $@ $(SLOW_LIBS) > $(R23)/synth/cells.rpt
+eco-synth: $(R23)/synth/$(TOP).v
