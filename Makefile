@@ -646,7 +646,8 @@ $(METAL_DIR)/final/$(TOP).odb: $(METAL_FINAL)
 $(foreach table,$(filter $(METAL_DIR)/timing/changed_%,$(METAL_TABLES)),\
   $(eval $(table): $(subst /changed_,/release_,$(table))))
 metal-slack: $(METAL_TABLES)
-	python3 checks/metal_slack.py $(METAL_DIR)/timing --hold-margin $(ECO_HOLD_MARGIN) --out $(METAL_DIR)/checks/slack.rpt
+	python3 checks/metal_slack.py $(METAL_DIR)/timing --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) \
+	  --out $(METAL_DIR)/checks/slack.rpt
 
 metal-antenna: $(METAL_FINAL)
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(METAL_FINAL) CHECKS=$(METAL_DIR)/checks

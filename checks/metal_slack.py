@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""usage: checks/metal_slack.py TIMING_DIR [--out REPORT] [--tolerance NS] [--hold-margin NS]
+"""usage: checks/metal_slack.py TIMING_DIR [--out REPORT] [--tolerance NS] [--setup-margin NS] [--hold-margin NS]
 
 Compares every endpoint's slack of the changed database with the release's, setup at slow and hold at fast, func and
 shift, at each grade, from the tables that checks/metal_timing.tcl writes. Endpoints outside the changed nets' fan-out
 cones must stay within the tolerance of the release and never fall below zero; those inside must meet. Endpoints that
-the sinks of a changed clock net capture at or launch to must meet setup and keep the hold margin."""
+the sinks of a changed clock net capture at or launch to must meet setup and keep the hold margin. Endpoints in the
+fan-out of a net whose coupling to a rerouted net changed must stay within the tolerance or keep the repair margins."""
 import argparse
 import sys
 from pathlib import Path
@@ -51,25 +52,52 @@ def read_clocked(path):
     return set(path.read_text().split())
 
 
+def read_coupled_nets(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("# coupling to a rerouted net changed by more than "):
+        fail(f"{path} does not begin with its coupling tolerance")
+    nets = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[1] not in ("data", "clock"):
+            fail(f"{path}:{number}: cannot read '{line}'")
+        try:
+            nets[fields[0]] = (fields[1], *(float(field) for field in fields[2:5]), fields[5])
+        except ValueError:
+            fail(f"{path}:{number}: cannot read '{line}'")
+    return lines[0][2:], nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", type=Path)
     parser.add_argument("--out", type=Path)
     parser.add_argument("--tolerance", type=float, default=0.005)
+    parser.add_argument("--setup-margin", type=float, default=0.15)
     parser.add_argument("--hold-margin", type=float, default=0.05)
     args = parser.parse_args()
 
     rows = []
     clock_rows = []
+    coupled_rows = []
+    coupling_rules = set()
     failures = []
     worst = None
     bounds = {"slow": 0.0, "fast": args.hold_margin}
+    margins = {"slow": args.setup_margin, "fast": args.hold_margin}
     for grade, grade_name in GRADES.items():
         for corner, check in CHECKS.items():
             release = read_table(args.timing / f"release_{corner}_{grade}.tsv")
             changed = read_table(args.timing / f"changed_{corner}_{grade}.tsv")
             cone = read_cone(args.timing / f"changed_{corner}_{grade}.cone")
             clocked = read_clocked(args.timing / f"changed_{corner}_{grade}.clock")
+            coupled = read_clocked(args.timing / f"changed_{corner}_{grade}.coupled")
+            rule, coupled_nets = read_coupled_nets(args.timing / f"changed_{corner}_{grade}.coupled_nets")
+            coupling_rules.add(rule)
+            if coupled_nets and not coupled:
+                fail(f"{len(coupled_nets)} nets of changed coupling reach no endpoint, {grade}, {corner}")
             only = set(release) ^ {key for key in changed if key[1] not in clocked or key in release}
             if only:
                 mode, endpoint = sorted(only)[0]
@@ -85,7 +113,16 @@ def main():
                                 f"sinks below {bounds[corner]:.3f} ns, the worst {key[1]} ({key[0]}) at {slack:.3f} ns")
             for mode in ("func", "shift"):
                 keys = [key for key in release if key[0] == mode]
-                outside = [key for key in keys if key[1] not in cone and key[1] not in clocked]
+                outside = [key for key in keys if key[1] not in cone | clocked | coupled]
+                coupled_keys = [key for key in keys if key[1] in coupled - cone - clocked]
+                coupled_moves = sorted(((changed[key] - release[key], key) for key in coupled_keys),
+                                       key=lambda item: -abs(item[0]))
+                coupled_worst = min(((changed[key], key) for key in coupled_keys), default=None)
+                coupled_rows.append((grade, mode, corner, check, len(coupled_nets), len(coupled_keys), coupled_worst,
+                                     coupled_moves[0] if coupled_moves else None))
+                bar = margins[corner]
+                short = sorted((changed[key], delta, key) for delta, key in coupled_moves
+                               if changed[key] < bar - 5e-5 and abs(delta) > args.tolerance + 5e-5)
                 inside = [key for key in keys if key[1] in cone and key[1] not in clocked]
                 moves = sorted(((changed[key] - release[key], key) for key in outside), key=lambda item: -abs(item[0]))
                 largest, largest_key = moves[0] if moves else (0.0, None)
@@ -102,6 +139,11 @@ def main():
                     delta, key = moved[0]
                     failures.append(f"{label}: {len(moved)} endpoints outside the changed cones moved more than "
                                     f"{args.tolerance * 1000:.0f} ps, the largest {key[1]} by {delta * 1000:+.1f} ps")
+                if short:
+                    slack, delta, key = short[0]
+                    failures.append(f"{label}: {len(short)} coupling-changed endpoints below {bar:.3f} ns that moved "
+                                    f"more than {args.tolerance * 1000:.0f} ps, the worst {key[1]} ({key[0]}) at "
+                                    f"{slack:.3f} ns, moved by {delta * 1000:+.1f} ps")
                 if negative:
                     slack, key = negative[0]
                     failures.append(f"{label}: {len(negative)} endpoints outside the changed cones below zero, "
@@ -112,9 +154,24 @@ def main():
                 failures.append(f"{grade_name} at {corner}: no endpoint of the changed cones is timed")
 
     lines = ["slack of the changed database against the release, extracted wires, capacitance times 1.12 at slow and "
-             "0.88 at fast", f"tolerance outside the changed nets' fan-out cones: {args.tolerance * 1000:.0f} ps", "",
+             "0.88 at fast", "",
+             "Endpoints outside every changed set must stay within "
+             f"{args.tolerance * 1000:.0f} ps of the release and at or above 0 ns, as before.",
+             "An endpoint in the fan-out of a net whose " + " ".join(sorted(coupling_rules)) + ", in either mode, "
+             f"is coupling-changed. It passes at or above {args.setup_margin:.3f} ns setup and "
+             f"{args.hold_margin:.3f} ns hold, or within {args.tolerance * 1000:.0f} ps of the release.",
+             "Endpoints in the changed nets' fan-out cones must stay at or above 0 ns.", "",
              f"{'grade':>5} {'mode':<5} {'check':<5} {'endpoints':>9} {'in cones':>8} {'largest move ps':>15} "
-             f"{'cones release ns':>16} {'cones changed ns':>16}  endpoint moved most"]
+             f"{'cones release ns':>16} {'cones changed ns':>16}  endpoint moved most outside all changed sets"]
+    coupled_lines = ["", "coupling-changed endpoints, outside the cones and the changed clock nets' sinks",
+                     f"{'grade':>5} {'mode':<5} {'check':<5} {'nets':>5} {'endpoints':>9} {'worst ns':>9} "
+                     f"{'largest move ps':>15}  endpoint moved most"]
+    for grade, mode, corner, check, net_count, count, coupled_worst, coupled_move in coupled_rows:
+        shown = "none" if coupled_worst is None else f"{coupled_worst[0]:.3f}"
+        moved = "none" if coupled_move is None else f"{coupled_move[0] * 1000:+.1f}"
+        name = "-" if coupled_move is None else coupled_move[1][1]
+        coupled_lines.append(f"{grade:>5} {mode:<5} {check:<5} {net_count:>5} {count:>9} {shown:>9} {moved:>15}  "
+                             f"{name}")
     clock_lines = ["", "endpoints that the sinks of the changed clock nets capture at or launch to, both modes, setup "
                    f"at or above 0 and hold at or above {args.hold_margin:.3f} ns",
                    f"{'grade':>5} {'check':<5} {'corner':<6} {'endpoints':>9} {'worst ns':>9}  worst endpoint"]
@@ -127,11 +184,12 @@ def main():
         shown_release = "none" if cone_release is None else f"{cone_release:.3f}"
         lines.append(f"{grade:>5} {mode:<5} {check:<5} {count:>9} {inside:>8} {largest * 1000:>+15.1f} "
                      f"{shown_release:>16} {shown:>16}  {key[1] if key else '-'}")
+    lines += coupled_lines
     lines += clock_lines
     lines.append("")
     if worst and worst[1]:
-        lines.append(f"worst change outside the cones: {worst[0] * 1000:+.1f} ps at {worst[1][1]} ({worst[1][0]}, "
-                     f"{worst[2]}, {worst[3]})")
+        lines.append(f"largest move outside all changed sets: {worst[0] * 1000:+.1f} ps at {worst[1][1]} "
+                     f"({worst[1][0]}, {worst[2]}, {worst[3]})")
     lines += [f"FAIL: {failure}" for failure in failures] or ["PASS"]
     report = "\n".join(lines) + "\n"
     if args.out:
