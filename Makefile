@@ -662,7 +662,7 @@ metal-trial-checks: $(METAL_FINAL)
 	echo "metal checks passed: $(METAL_CHECKS)"
 
 # each metal check on a bad input: one Activ fill square moved, a missing GDS, one endpoint's slack lowered by 10 ps,
-# one hold of a changed clock net's sink under the hold margin
+# one hold of a changed clock net's sink under the hold margin, one coupling-changed setup 10 ps under the setup margin
 METAL_CASES := $(CHECKS)/cases/metal
 check-cases: metal-cases
 metal-cases: $(METAL_FINAL) $(METAL_TABLES)
@@ -677,41 +677,10 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 	python3 tests/cases/clock_hold_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/clock_timing
 	tests/cases/expect_fail.sh "changed clock nets' sinks below 0.050 ns" python3 checks/metal_slack.py \
 	  $(METAL_CASES)/clock_timing --hold-margin $(ECO_HOLD_MARGIN)
+	python3 tests/cases/coupled_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/coupled_timing $(ECO_SETUP_MARGIN)
+	tests/cases/expect_fail.sh 'coupling-changed endpoints below 0.150 ns' python3 checks/metal_slack.py \
+	  $(METAL_CASES)/coupled_timing --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
 
 
 # protocol models, outside CI
 include model/model.mk
-
-# release 2.3: selective CLP-1 cell discard, a metal-only change on release 2.2's database. The RTL and testbench
-# changes are patches that are applied to copies here, and the patched RTL is synthesized again for the equivalence
-# proof of the changed netlist. Release 2.2's files stay as they are.
-R23 := build/r23
-ECO_RTL_FILES = $(patsubst rtl/%,$(R23)/rtl/%,$(RTL_FILES))
-ECO_TB_FILES := $(R23)/tb/sungari_ref.sv $(R23)/tb/sungari_tb.sv
-INPUTS_r23_copy = eco/rtl.patch eco/tb.patch $(RTL_FILES) $(wildcard tb/*.sv)
-
-.PHONY: eco-copy eco-synth
-$(R23)/copy.hash: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_r23_copy) | cut -d' ' -f1 | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "r23 copy inputs changed"; fi
-$(R23)/copy.done: $(R23)/copy.hash
-	rm -rf $(R23)/rtl $(R23)/tb
-	cp -r rtl tb $(R23)/
-	cd $(R23) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
-	cd $(R23) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
-	touch $@
-$(ECO_RTL_FILES) $(ECO_TB_FILES): $(R23)/copy.done
-eco-copy: $(R23)/copy.done
-
-INPUTS_r23_synth = $(ECO_RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk \
-  $(SLOW_LIBS) $(TECH_LEF)
-SETTINGS_r23_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(CORE_PERIOD)
-$(R23)/synth.hash: $(R23)/copy.done FORCE
-	@{ echo '$(SETTINGS_r23_synth)'; sha256sum $(INPUTS_r23_synth) | cut -d' ' -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "r23 synth inputs changed"; fi
-$(R23)/synth/$(TOP).v: $(R23)/synth.hash
-	rm -rf $(R23)/synth && mkdir -p $(R23)/synth
-	env SYNTH_OUT=$(R23)/synth SYNTH_SOURCES='$(ECO_RTL_FILES)' $(call synth_run,$(R23)/synth/synth)
-	python3 flow/cell_report.py $@ $(SLOW_LIBS) > $(R23)/synth/cells.rpt
-eco-synth: $(R23)/synth/$(TOP).v
