@@ -669,8 +669,12 @@ $(foreach grade,$(METAL_GRADES),$(foreach corner,slow fast,\
   $(eval $(call metal_timing,changed,$(corner),$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))),$(METAL_DIR)/final/$(TOP).odb,$(METAL_DIR)/nets.txt))))
 $(METAL_DIR)/final/$(TOP).odb: $(METAL_FINAL)
 
+# each changed session compares its coupling with the release SPEF of its own corner and grade
+$(foreach table,$(filter $(METAL_DIR)/timing/changed_%,$(METAL_TABLES)),\
+  $(eval $(table): $(subst /changed_,/release_,$(table))))
 metal-slack: $(METAL_TABLES)
-	python3 checks/metal_slack.py $(METAL_DIR)/timing --hold-margin $(ECO_HOLD_MARGIN) --out $(METAL_DIR)/checks/slack.rpt
+	python3 checks/metal_slack.py $(METAL_DIR)/timing --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) \
+	  --out $(METAL_DIR)/checks/slack.rpt
 
 metal-antenna: $(METAL_FINAL)
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(METAL_FINAL) CHECKS=$(METAL_DIR)/checks
@@ -685,7 +689,7 @@ metal-trial-checks: $(METAL_FINAL)
 	echo "metal checks passed: $(METAL_CHECKS)"
 
 # each metal check on a bad input: one Activ fill square moved, a missing GDS, one endpoint's slack lowered by 10 ps,
-# one hold of a changed clock net's sink under the hold margin
+# one hold of a changed clock net's sink under the hold margin, one coupling-changed setup 10 ps under the setup margin
 METAL_CASES := $(CHECKS)/cases/metal
 check-cases: metal-cases
 metal-cases: $(METAL_FINAL) $(METAL_TABLES)
@@ -700,6 +704,9 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 	python3 tests/cases/clock_hold_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/clock_timing
 	tests/cases/expect_fail.sh "changed clock nets' sinks below 0.050 ns" python3 checks/metal_slack.py \
 	  $(METAL_CASES)/clock_timing --hold-margin $(ECO_HOLD_MARGIN)
+	python3 tests/cases/coupled_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/coupled_timing $(ECO_SETUP_MARGIN)
+	tests/cases/expect_fail.sh 'coupling-changed endpoints below 0.150 ns' python3 checks/metal_slack.py \
+	  $(METAL_CASES)/coupled_timing --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
 
 # The diode path, forced by an antenna margin on the two long nets of a change list of its own. Each net has its one
 # gate input at the far end, one beside a diode of a group that the change uses and one beside a diode of a group
