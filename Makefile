@@ -265,13 +265,17 @@ bench:
 bench-116:
 	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
 
+# release 2.3's bench on the patched copies, at the 155.52 MHz grade
+bench-23: eco-copy
+	signoff run signoff/sungari_23_155.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_23
+
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench bench-116 reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
+CI_STEPS := bench bench-116 bench-23 reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if [ $$step != bench ] && [ $$step != bench-116 ] && [ $$step != place ] && [ $$placed = no ]; then \
+	  if [ $$step != bench ] && [ $$step != bench-116 ] && [ $$step != bench-23 ] && [ $$step != place ] && [ $$placed = no ]; then \
 	    echo "$$step not run, as place failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -628,11 +632,35 @@ export METAL_OBSTRUCTIONS := $(METAL_DIR)/obstructions.tcl
 $(METAL_OBSTRUCTIONS): $(METAL_START) $(METAL_CHANGE) flow/spare_clearance.py flow/check_floorplan.py
 	@mkdir -p $(@D)
 	python3 flow/spare_clearance.py obstructions --change $(METAL_CHANGE) $(METAL_START) $@
-$(METAL_DIR)/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) flow/metal_route.tcl flow/unrouted.tcl flow/spares.tcl
-	$(call layout_run,flow/metal_route.tcl,$(METAL_DIR)/route)
+# The route runs twice. The tie nets of the groups that the change uses go first, alone, since a used group's unused
+# pins are on them. The changed signal nets follow on that result, with obstructions over every spare pin that the
+# change leaves unused, those of the used groups included, less the new tie wiring.
+METAL_ROUTE_DEPS := flow/metal_route.tcl flow/metal_common.tcl flow/unrouted.tcl flow/spares.tcl flow/setup.tcl
+$(METAL_DIR)/ties/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) $(METAL_ROUTE_DEPS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(METAL_DIR)/patched.def $(@D)/patched.def
+	grep -E '^spare_[0-9]+_(low|high)[01]$$' $(METAL_DIR)/change_nets.txt > $(@D)/change_nets.txt || true
+	if [ -s $(@D)/change_nets.txt ]; then env METAL_DIR=$(@D) $(call layout_run,flow/metal_route.tcl,$(@D)/route); \
+	else cp $(@D)/patched.def $@ && : > $(@D)/nets.txt && : > $(@D)/diodes.txt; fi
+$(METAL_DIR)/signal/patched.def: $(METAL_DIR)/ties/routed.def flow/metal_splice.py
+	mkdir -p $(@D)
+	if [ -s $(METAL_DIR)/ties/nets.txt ]; then python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< \
+	  $(METAL_DIR)/ties/nets.txt $(METAL_DIR)/ties/diodes.txt $@; else cp $(METAL_DIR)/patched.def $@; fi
+	grep -v -x -F -f $(METAL_DIR)/ties/nets.txt $(METAL_DIR)/change_nets.txt > $(@D)/change_nets.txt
+$(METAL_DIR)/signal/obstructions.tcl: $(METAL_DIR)/signal/patched.def flow/spare_clearance.py flow/check_floorplan.py
+	python3 flow/spare_clearance.py obstructions --cells-only --change $(METAL_CHANGE) $< $@
+$(METAL_DIR)/signal/routed.def: $(METAL_DIR)/signal/patched.def $(METAL_DIR)/signal/obstructions.tcl $(METAL_ROUTE_DEPS)
+	env METAL_DIR=$(@D) METAL_OBSTRUCTIONS=$(@D)/obstructions.tcl $(call layout_run,flow/metal_route.tcl,$(@D)/route)
+$(METAL_DIR)/routed.def: $(METAL_DIR)/signal/routed.def
+	cat $(METAL_DIR)/ties/route.rpt $(METAL_DIR)/signal/route.rpt > $(METAL_DIR)/route.rpt 2>/dev/null || \
+	  cp $(METAL_DIR)/signal/route.rpt $(METAL_DIR)/route.rpt
+	sort -u $(METAL_DIR)/ties/nets.txt $(METAL_DIR)/signal/nets.txt > $(METAL_DIR)/nets.txt
+	cat $(METAL_DIR)/ties/diodes.txt $(METAL_DIR)/signal/diodes.txt > $(METAL_DIR)/diodes.txt
+	cp $< $@
 $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt: $(METAL_DIR)/routed.def
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def flow/metal_splice.py
-	python3 flow/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/nets.txt $(METAL_DIR)/diodes.txt $@
+	python3 flow/metal_splice.py $(METAL_DIR)/signal/patched.def $(METAL_DIR)/signal/routed.def \
+	  $(METAL_DIR)/signal/nets.txt $(METAL_DIR)/signal/diodes.txt $@
 $(METAL_FINAL): $(METAL_DIR)/spliced.def flow/metal_finish.tcl flow/gds.tcl flow/stream_gds.py flow/fill.py
 	$(call layout_run,flow/metal_finish.tcl,$(METAL_DIR)/finish)
 

@@ -7,20 +7,21 @@ register spare_56_flop_0 D _17577_
 register spare_56_flop_0 RESET_B net10243
 register spare_56_flop_0 Q eco_clp_enable
 
-# reply word bit 30: the enable in the CTRL_READ reply, the write data in the CTRL_WRITE reply
-reply spare_56_inv_0 A eco_clp_enable
-reply spare_56_inv_0 Y eco_clp_enable_n
-reply spare_56_nor2_0 A net8212
-reply spare_56_nor2_0 B eco_clp_enable_n
-reply spare_56_nor2_0 Y eco_clp_read
-reply spare_56_mux2_0 S _11270_
-reply spare_56_mux2_0 A0 eco_clp_read
-reply spare_56_mux2_0 A1 _17577_
-reply spare_56_mux2_0 X eco_reply_clp
-reply spare_56_mux2_1 S eco_reply_clp
-reply spare_56_mux2_1 A0 _17593_
-reply spare_56_mux2_1 A1 eco_reply_clp
-reply spare_56_mux2_1 X eco_result_low_30
+# reply word bit 30: the enable in the CTRL_READ reply, the write data in the CTRL_WRITE reply, in the group
+# beside the reply register
+reply spare_37_inv_0 A eco_clp_enable
+reply spare_37_inv_0 Y eco_clp_enable_n
+reply spare_37_nor2_0 A net8212
+reply spare_37_nor2_0 B eco_clp_enable_n
+reply spare_37_nor2_0 Y eco_clp_read
+reply spare_37_mux2_0 S _11270_
+reply spare_37_mux2_0 A0 eco_clp_read
+reply spare_37_mux2_0 A1 _17577_
+reply spare_37_mux2_0 X eco_reply_clp
+reply spare_37_mux2_1 S eco_reply_clp
+reply spare_37_mux2_1 A0 _17593_
+reply spare_37_mux2_1 A1 eco_reply_clp
+reply spare_37_mux2_1 X eco_result_low_30
 reply u_core.u_mgmt.gen_payload\[11\].replied\[30\]$_DFFE_PN0P_ D eco_result_low_30
 
 # decision: a CLP-1 cell of a replicate connection that would be stored while slots are short is discarded

@@ -764,14 +764,14 @@ def area(rects):
 OBSTRUCTED_LAYERS = ("Metal2",)
 
 
-def obstructions(layout, skipped=frozenset()):
+def obstructions(layout, skipped=frozenset(), skipped_cells=frozenset()):
     """Boxes that keep other nets' wiring a spacing away from the spare pins, and the slivers left out."""
     spacing = {layer: layout.tech["layers"][layer]["spacing"] for layer in LAYERS}
     grid = layout.tech["grid"]
     _, own, _ = clearance(layout)
     boxes, owners, dropped = [], [], 0
     for index, pin in enumerate(layout.pins):
-        if pin["group"] in skipped:
+        if pin["group"] in skipped or pin["instance"] in skipped_cells:
             continue
         for layer in OBSTRUCTED_LAYERS:
             for pin_layer, rect in pin["shapes"]:
@@ -828,6 +828,8 @@ def main():
     blocks = commands.add_parser("obstructions", help="writes spare_obstructions (and spare_offenders) as Tcl")
     blocks.add_argument("def_file", metavar="DEF")
     blocks.add_argument("out", metavar="OUT.tcl")
+    blocks.add_argument("--cells-only", action="store_true",
+                        help="leave out only the cells that the change list uses, not their whole groups")
     for command in (check, blocks):
         command.add_argument("--change", action="append", default=[], metavar="FILE",
                              help="change list of a metal-only change; obstructions leave out the groups it uses")
@@ -854,12 +856,19 @@ def main():
         if layout.routed_nets == 0:
             raise Failure("obstructions need a routed DEF, and this one has no routed wiring")
         skipped = {int(instance.split("_")[1]) for instance in used_cells(listed)}
-        boxes, owners, dropped = obstructions(layout, skipped)
+        skipped_cells = frozenset()
+        if arguments.cells_only:
+            skipped, skipped_cells = set(), frozenset(used_cells(listed))
+        boxes, owners, dropped = obstructions(layout, skipped, skipped_cells)
         nets = offenders(layout)
         write_tcl(arguments.out, arguments.def_file, boxes, nets, owners if arguments.change else None)
         print(f"spare_obstructions: {len(boxes)} boxes on {' and '.join(OBSTRUCTED_LAYERS)}, "
               f"{dropped / layout.units ** 2:.4f} um2 of slivers left out")
-        if arguments.change:
+        if arguments.cells_only:
+            print(f"spare_obstructions_left_out: {len(skipped_cells)} cells that the change uses, "
+                  f"{len({pin['instance'] for pin in layout.pins if pin['instance'] not in skipped_cells})} cells "
+                  f"obstructed")
+        elif arguments.change:
             groups = sorted(skipped)
             print(f"spare_obstructions_left_out: {len(groups)} groups that the change uses "
                   f"({' '.join(f'spare_{group}' for group in groups) or 'none'}), "

@@ -40,8 +40,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets that the change list reconnects, with the four tie nets of each spare group that it uses
+# The change list makes twenty signal nets change, and the four tie nets of each of the three groups that it uses
+# are routed again whole. A joined diode would add its group's tie nets (the route's nets.txt).
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 32
+max = 32
