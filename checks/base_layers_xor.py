@@ -38,6 +38,11 @@ def layer_map(layout):
             for index in layout.layer_indexes()}
 
 
+MASK_NAMES = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4", 66: "Via4",
+              67: "Metal5"}
+MASK_ORDER = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+
+
 def xor_count(release, changed, release_index, changed_index, threads):
     processor = db.TilingProcessor()
     processor.dbu = release.dbu
@@ -116,6 +121,22 @@ def main():
              "", f"{'layer':>8} {'polygons':>9} {'area um2':>10} {'labels':>7}"]
     lines += [f"{name:>8} {count:>9} {area:>10.3f} {labels:>7}" for name, count, area, labels in rows]
     lines += ["", f"{len(compared)} layers compared in {time.time() - start:.0f} s"]
+
+    # the layers that the change may alter, compared for the record of the masks it needs
+    masks = {}
+    metal_rows = []
+    for key in sorted(key for key in set(release_layers) | set(changed_layers) if key[0] in CHANGEABLE):
+        difference = xor_count(release, changed, release_layers.get(key), changed_layers.get(key), args.threads)
+        metal_rows.append((f"{key[0]}/{key[1]}", difference.count(), difference.area() * release.dbu ** 2))
+        if not difference.is_empty():
+            masks.setdefault(MASK_NAMES.get(key[0], str(key[0])), 0)
+            masks[MASK_NAMES.get(key[0], str(key[0]))] += difference.count()
+    lines += ["", "layers the change may alter, for the record of its masks (not judged)",
+              f"{'layer':>8} {'polygons':>9} {'area um2':>10}"]
+    lines += [f"{name:>8} {count:>9} {area:>10.3f}" for name, count, area in metal_rows]
+    changed_masks = [name for name in MASK_ORDER if name in masks]
+    lines += [f"mask layers that differ: {', '.join(changed_masks) or 'none'} "
+              f"({len(changed_masks)} of {len(MASK_ORDER)})"]
     lines += [f"FAIL: {failure}" for failure in failures] or ["PASS: no difference"]
     report = "\n".join(lines) + "\n"
     if args.out:

@@ -542,3 +542,101 @@ review's.
      - medium
      - The groups' tie nets are left out of the rule and are not routed again; the obstructions leave room round them.
      - the routing ECO's router check and the floorplan check ``--routed`` (run 41)
+
+Release 2.3: selective CLP-1 discard
+------------------------------------
+
+The plan's section Release 2.3 (the RTL change, the nets of release 2.2's netlist, the spare groups, the new register's
+clock, the timing of the changed paths and the slack comparison) was reviewed against the requirements and the
+release's targets by a reviewer with no part in it, who traced the nets in release 2.2's netlist and worked the cases
+on the first routed layout of the change (run 44). L1 to L3 were known before the review; M1 to M8 are the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - On a changed DEF the floorplan check reports a used spare's output as driving a net, its flip-flop clock as off
+       a high tie and its inputs as off the ties, and its clearance rule lets a used gate's own input net intrude on
+       its output; the metal route puts no obstruction over unused spare pins.
+     - high
+     - The check reads the change list and the route's diodes: a listed pin must be on its listed net, every other
+       spare pin keeps the release rules, and at a used cell's pins the nets of that cell's own pins are exempt. The
+       route obstructs the pins of every group that the change leaves unused.
+     - cases ``spare_reconnected`` and ``spare_change`` in ``make check-cases``; the check with the change list on
+       the final DEF in ``make signoff``
+   * - L2
+     - The diode repair joins the nearest free diode of any group, measured from the net's first pin, and leaves that
+       group's tie wiring held beside it, or reroutes it outside the goal; the path has never run.
+     - medium
+     - The diode is taken nearest the gate input that the antenna report names, from a used group within 50 um or
+       else the nearest group, whose four tie nets are then routed with the change and counted in ``nets.txt``; the
+       diode is written to the route's diode list, which the check and the splice read.
+     - ``make metal-diode-case``: two diodes joined 5.8 and 1.7 um from their failing inputs, four tie nets added,
+       clean after one round
+   * - L3
+     - A spare register on an ungated leaf with a hold multiplexer misses hold at fast by 0.3 to 0.4 ns.
+     - medium
+     - The register sits on a leaf of the control register's innermost gate, D straight from the write data, and the
+       sinks of that changed leaf are held to 0.05 ns of hold at fast.
+     - the slack comparison's changed-clock rule and sign-off at fast (runs 46 and 47)
+   * - M1
+     - The estimated costs leave out the second multiplexer's select arc and the wire added to the tapped nets:
+       ``result_low[30]`` drops from +1.143 to +0.182 ns at slow at 6.43 ns on run 44, 0.962 ns against the plan's
+       0.4 to 0.5, and becomes the chip's worst setup endpoint.
+     - medium
+     - The reply cone moves to ``spare_37``, 100 um from the reply register and under 110 um from every net it taps
+       (276 um from ``spare_56``); the measured slacks replace the estimates in the plan.
+     - the changed layout's slack table (run 46) and sign-off (run 47)
+   * - M2
+     - Tapping ``_03527_`` adds about 0.05 pF to an ``sg13g2_a21oi_1`` in the enable cone of the six decision clock
+       gates: each gate's enable loses 0.253 ns at slow, ``clockgate$_359`` from +0.721 to +0.468 ns, outside the
+       four endpoints of the plan's table.
+     - medium
+     - The plan lists the endpoints in the fan-out of every tapped net with their release and changed slack; each
+       keeps the setup margin of 0.15 ns. No buffer is added, as the slack stays over three times the margin.
+     - the slack comparison, whose changed cones hold these endpoints to sign-off's bars (run 46)
+   * - M3
+     - On run 44, 961 nets are coupling-changed, 76 of them clock nets; ``clknet_2_0__f__00714_`` changed by 7.4 fF
+       and 10,119 of the 11,508 registers lie below it, so walking the tree from a coupled clock net marks most
+       endpoints changed and hides their moves.
+     - medium
+     - A coupled clock net makes endpoints changed only through the clock arrival measured at each register's clock
+       pin: registers whose arrival moved by more than 1 ps mark the endpoints they capture and launch.
+     - the slack comparison on runs 43 and 46, and its case in ``make metal-cases``
+   * - M4
+     - A coupling-changed endpoint at +0.003 ns that moves by -5 ps ends at -0.002 ns and passes the second clause.
+     - low
+     - Such an endpoint passes only when it moved by 5 ps or less and stays at or above 0, or meets both margins;
+       the changed-clock endpoints meet the setup margin as well.
+     - its case in ``make metal-cases``
+   * - M5
+     - Obstructions only over unused groups leave 17 unused cells of the used groups open while their tie nets and
+       the new nets are routed beside them.
+     - medium
+     - The route runs in two stages: the used groups' tie nets first, then the signal nets with obstructions over
+       every unused spare pin, those of the used groups included, less the new tie wiring. The one-stage route of
+       run 45 left 11 spare pins intruded by 6 nets; the two-stage route left none.
+     - the floorplan check with the change list on the final DEF (runs 45 and 46)
+   * - M6
+     - The sign-off configurations' goal of rerouted nets was 0, and no forced case runs the diode path.
+     - medium
+     - The goal is the route's count: 20 signal nets and the tie nets of the three groups used, 32, with a joined
+       diode's group added; the forced case is L2's.
+     - goals in sign-off (run 47); ``make metal-diode-case``
+   * - M7
+     - The new register's hold was estimated from a scan flip-flop's (+0.463 ns); run 44 gives +0.347 ns at fast.
+     - low
+     - The estimate is replaced by the measured figure of the spare ``sg13g2_dfrbpq_1``.
+     - the slack comparison's changed-clock rule (run 46)
+   * - M8
+     - The plan counted ten spare cells where the change uses nine, gave ``_17577_`` three loads where it has four, and
+       said that fill stays as release 2.2, where the metal fill of Metal1 to Metal5 is drawn again.
+     - low
+     - Corrected in the plan.
+     - the change list (9 cells) and the base-layer XOR's list of changed layers (run 46)

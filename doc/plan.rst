@@ -1191,7 +1191,8 @@ Release 2.3 adds selective discard of CLP-1 cells on replicate connections (*Sun
 cell discard) to parts built from release 2.2's base masks. It is a metal-only functional change on release 2.2's
 routed database (``eaa1777``): base layers, cells, placement, fill, ports, pins, pad ring, die and TopVia1 to
 TopMetal2 stay as release 2.2, and only Metal1 to Metal5 and Via1 to Via4 may change. It is a new stepping of the same
-die, signed off as both grades on one layout.
+die, signed off as both grades on one layout. The metal fill of Metal1 to Metal5 is drawn again around the new wires,
+as the finish stage draws it; every other layer keeps release 2.2's shapes.
 
 RTL change
 ~~~~~~~~~~
@@ -1255,7 +1256,8 @@ is the check).
        and into input C of ``sg13g2_nor4_1`` ``_35807_``, whose output is ``alloc_take``'s D
    * - ``data_low[30]``, the write data
      - ``_17577_``
-     - ``sg13g2_nand2_2`` ``_39672_``; three loads (the table, leaf and queue request registers)
+     - ``sg13g2_nand2_2`` ``_39672_``; four loads (the table, leaf and queue request registers, and ``_39683_``
+       in the reply word's bit 30)
    * - ``ctrl_load``
      - ``_11270_``
      - ``sg13g2_inv_1`` ``_33365_``, the enable of the control register's clock gates ``clockgate$_132`` and
@@ -1293,20 +1295,22 @@ are never true together. The change list is ``eco/change.txt``, one reconnection
      - CLK on leaf ``clknet_0__00922_`` (driver 91 um away), D on ``_17577_`` (200 um), RESET_B on ``net10243``
        (28 um)
    * - reply
-     - ``spare_56``
+     - ``spare_37`` (1578.7, 1345.7)
      - ``inv_0``, ``nor2_0``, ``mux2_0``, ``mux2_1``
-     - ``net8212`` (276 um), ``_11270_`` (251 um), ``_17577_``, ``_17593_`` and the register's D (156 and 164 um)
+     - the enable from ``spare_56`` (265 um), ``net8212`` (87 um), ``_11270_`` (92 um), ``_17577_`` (63 um),
+       ``_17593_`` (109 um) and the reply register's D (100 um)
    * - decide
      - ``spare_42`` (1391.0, 1912.7)
      - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``mux2_0``
      - enable from ``spare_56`` (626 um), CLP bit (472 um), ``_03527_`` (348 um), ``_03488_``, ``_04555_``,
        ``_03589_``, ``cell_outcome[2]`` and ``_35807_`` (all within 150 um)
 
-Ten spare cells are used: one flip-flop, one inverter, two nand2, two nor2 and three mux2 (``spare_56`` has two
-mux2, so the reply's two mux2 fit in one group). ``spare_42`` is the nearest group to the decision cells (147 um from
-``_26650_``) and ``spare_56`` the nearest to the control register's leaf that is also on the way to ``ing_proc``. The
-change reconnects 33 pins and changes 20 signal nets, and the change stage routes the four tie nets of each of the two
-groups again, so 28 nets are rerouted.
+Nine spare cells are used: one flip-flop, one inverter, two nand2, two nor2 and three mux2. ``spare_42`` is the
+nearest group to the decision cells (147 um from ``_26650_``), ``spare_37`` the nearest to the reply register, and
+``spare_56`` the nearest to the control register's leaf (91 um from its driver; ``spare_37`` lies 216 um from it,
+outside the clock-connection budget). The change reconnects 33 pins and changes 20 signal nets, and the four tie nets of
+each of the three groups are routed again, so 32 nets are rerouted. In the first layout (run 44) the reply cone sat in
+``spare_56``, 156 to 276 um from the nets it taps, and ``result_low[30]`` fell to +0.182 ns at slow (design review M1).
 
 The enable's wire is the only long one (626 um Manhattan). On ``sg13g2_dfrbpq_1`` it loads the flip-flop with about
 0.13 pF of the 0.3 pF limit, for a slew of about 1 ns at slow against 2.5, and its paths have more than 3 ns of slack,
@@ -1326,47 +1330,69 @@ does. Synthesis of the patched RTL puts the register on the same gate (``_00922_
 
 Hold (design review R2 of release 2.1): the launch registers of ``data_low[30]`` are the payload registers behind
 ``mgmt``'s own gates, so the launch and capture clocks are both gated leaves of one unit, as for
-``ctrl_efci_enable``, whose D (``data_low[29]``, the same multiplexer) holds by +0.463 ns at fast in release 2.2. The
-new register's D is 200 um farther, which only adds delay, so its hold is estimated at +0.45 ns or more at fast, against
-the change's hold margin of 0.05 ns. The reset is ``net10243``, a ``sg13g2_buf_1`` of ``mgmt``'s core reset tree with
+``ctrl_efci_enable``, whose D (``data_low[29]``, the same multiplexer) holds by +0.463 ns at fast in release 2.2. That
+register is a scan flip-flop, whose hold requirement differs from the spare ``sg13g2_dfrbpq_1``'s, so the figure is
+only a guide: the new register holds by +0.360 ns at fast on the changed layout, against the change's hold margin of
+0.05 ns, and the leaf's six other sinks keep their release hold (design review M7). The reset is ``net10243``, a ``sg13g2_buf_1`` of ``mgmt``'s core reset tree with
 six sinks (seven with the register), 28 um away; its sinks meet reset recovery at slow by +2.087 ns at 6.43 ns.
 
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Release 2.2 slack of the changed endpoints and the estimated cost (ns; setup at slow, hold at fast)
+.. list-table:: Slack of the changed endpoints, release 2.2 against the change (ns; setup at slow, hold at fast)
    :header-rows: 1
-   :widths: 34 11 11 11 33
+   :widths: 30 14 14 14 14 14
 
    * - Endpoint
-     - Setup 6.43
-     - Setup 8.5734
-     - Hold
-     - Estimated cost
-   * - ``alloc_take`` D
-     - +1.259
-     - +3.402
-     - +0.281
-     - mux2 and 300 um through ``spare_42``: 0.5 to 0.6
-   * - ``cell_outcome[2]`` D
-     - +1.904
-     - +4.047
-     - +0.376
-     - the same: 0.5 to 0.6
+     - Setup 6.43, 2.2
+     - Setup 6.43, 2.3
+     - Setup 8.5734, 2.3
+     - Hold, 2.2
+     - Hold, 2.3
    * - ``result_low[30]`` D
      - +1.143
-     - +3.287
+     - +0.391
+     - +2.534
      - +0.324
-     - mux2 and 320 um through ``spare_56``: 0.4 to 0.5
-   * - new register D
-     - (``ctrl_efci_enable``: +3.085)
-     - (+5.228)
-     - (+0.463)
-     - 200 um of wire: 0.1
+     - +0.479
+   * - ``clockgate$_359`` to ``$_364`` GATE (the decision's gates, through ``_03527_``)
+     - +0.721 to +0.922
+     - +0.433 to +0.634
+     - +2.576 to +2.777
+     - +0.563
+     - +0.564
+   * - ``alloc_take`` D
+     - +1.259
+     - +0.969
+     - +3.112
+     - +0.281
+     - +0.281
+   * - ``cell_outcome[2]`` D
+     - +1.904
+     - +1.122
+     - +3.265
+     - +0.376
+     - +0.484
+   * - ``clockgate$_135`` GATE (through ``_11270_``)
+     - +3.028
+     - +2.850
+     - +4.993
+     - +0.679
+     - +0.726
+   * - new register D (``spare_56_flop_0``)
+     -
+     - +3.489
+     - +5.633
+     -
+     - +0.360
 
-Every changed endpoint keeps more than 0.5 ns of setup slack at slow by this estimate, above the change's setup margin
-of 0.15 ns, and hold only grows, since every changed path gains delay. The measured figures are in the run record of
-release 2.3 and replace these estimates.
+The figures are the slack comparison's tables of the changed layout (run 46), with extracted wires. The plan first
+estimated 0.4 to 0.6 ns of cost on each endpoint from the added cell and wire; the reply path cost 0.96 ns with its
+cone in ``spare_56`` (run 44) and 0.75 ns in ``spare_37``, because the second multiplexer's select arc and the wire
+added to ``_11270_`` and ``net8212`` were left out of the estimate, and the tap on ``_03527_`` costs the six decision
+clock gates' enables 0.29 ns, which the estimate did not list (design review M1 and M2). Every changed endpoint keeps
+more than twice the change's setup margin of 0.15 ns at slow, and every hold grows or stays. The new register's hold
+is +0.360 ns at fast, against the scan flip-flop's +0.463 ns that the plan first took for it.
 
 Slack comparison
 ~~~~~~~~~~~~~~~~
