@@ -1415,7 +1415,10 @@ Checks of the change
 
 The floorplan check reads the change list and the diodes that the route joins: a listed pin must be on its listed net,
 every other spare pin keeps the release rules, and the clearance rule exempts, at a used cell's pins, the nets of that
-cell's own pins. The metal route puts Metal2 obstructions over the pins of every unused group before routing. A diode
+cell's own pins. The metal route runs in two stages: the tie nets of the groups that the change uses are routed first,
+alone, with Metal2 obstructions over the pins of every unused group, and the changed signal nets then with
+obstructions over every spare pin that the change leaves unused, those of the used groups included, less the new tie
+wiring, so that no new wire passes within the spacing of an unused pin (design review M5). A diode
 that an antenna repair needs is taken nearest the failing input and its reconnection is written to the diode list,
 which the goal of rerouted nets counts. The sign-off configurations of release 2.3 (``signoff/sungari_23_155.toml``
 and ``signoff/sungari_23.toml``) carry the locked limits, a ``[frozen]`` table against release 2.2's final DEF and the
