@@ -613,6 +613,8 @@ export METAL_ANTENNA_MARGIN ?= 0
 export METAL_ANTENNA_LAYERS ?=
 export METAL_ANTENNA_NETS ?=
 export METAL_DIODE_REACH ?= 50
+# the highest layer that the changed nets take, so that the masks above it stay as the release's
+export METAL_TOP_LAYER ?= Metal4
 
 .PHONY: metal metal-trial metal-trial-checks metal-signoff metal-xor metal-slack metal-antenna metal-cases \
   metal-diode-case
@@ -635,7 +637,12 @@ $(METAL_OBSTRUCTIONS): $(METAL_START) $(METAL_CHANGE) flow/spare_clearance.py fl
 # The route runs twice. The tie nets of the groups that the change uses go first, alone, since a used group's unused
 # pins are on them. The changed signal nets follow on that result, with obstructions over every spare pin that the
 # change leaves unused, those of the used groups included, less the new tie wiring.
-METAL_ROUTE_DEPS := flow/metal_route.tcl flow/metal_common.tcl flow/unrouted.tcl flow/spares.tcl flow/setup.tcl
+METAL_ROUTE_DEPS := flow/metal_route.tcl flow/metal_common.tcl flow/unrouted.tcl flow/spares.tcl flow/setup.tcl \
+  $(METAL_DIR)/top_layer.txt
+$(METAL_DIR)/top_layer.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(METAL_TOP_LAYER) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(METAL_DIR)/ties/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) $(METAL_ROUTE_DEPS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(METAL_DIR)/patched.def $(@D)/patched.def

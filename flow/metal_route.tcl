@@ -70,6 +70,12 @@ foreach net [$block getNets] {
 puts "metal_route: $held nets held as special wiring, [llength $changed] to route"
 
 place_settings
+# The changed nets keep below Metal5, so that a change needs no Via4 or Metal5 mask.
+set top_layer $::env(METAL_TOP_LAYER)
+if {[[ord::get_db_tech] findLayer $top_layer] eq "NULL"} {
+    error "metal_route: METAL_TOP_LAYER is '$top_layer', which is no layer"
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set nets [lmap name $changed {$block findNet $name}]
 set nets [lsearch -all -inline -not -exact [lmap net $nets {expr {[routable $net] ? $net : ""}}] ""]
 
