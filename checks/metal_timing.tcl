@@ -85,9 +85,8 @@ proc coupling_of {coupling pair} {
     return [expr {[dict exists $coupling $pair] ? [dict get $coupling $pair] : 0.0}]
 }
 
-# every pin that the sinks of the given clock nets capture at or launch to, the sinks found below the nets through
-# buffers, inverters and clock gates
-proc clock_sink_pins {queue} {
+# the sinks below the given clock nets, through buffers, inverters and clock gates, each with its clock pins
+proc clock_sinks {queue} {
     set sinks {}
     set seen {}
     while {[llength $queue] > 0} {
@@ -108,13 +107,18 @@ proc clock_sink_pins {queue} {
                     }
                 }
             } elseif {[llength [get_property [sta_pin $iterm] clocks]] > 0} {
-                dict set sinks $inst 1
+                dict lappend sinks $inst [get_full_name [sta_pin $iterm]]
             }
         }
     }
+    return $sinks
+}
+
+# every pin that the given sinks capture at or launch to
+proc sink_endpoints {insts} {
     set clocked {}
     set outputs {}
-    foreach inst [dict keys $sinks] {
+    foreach inst $insts {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
                 continue
@@ -131,7 +135,29 @@ proc clock_sink_pins {queue} {
             dict set clocked [get_full_name $pin] 1
         }
     }
-    return [list [dict size $sinks] $clocked]
+    return $clocked
+}
+
+proc read_arrivals {path} {
+    if {![file isfile $path]} {
+        error "metal_timing: $path is missing"
+    }
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set arrivals {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
+            || ![string is double -strict [lindex $fields 2]]} {
+            error "metal_timing: $path: cannot read '$line'"
+        }
+        dict set arrivals [lindex $fields 0] [lrange $fields 1 2]
+    }
+    if {[dict size $arrivals] == 0} {
+        error "metal_timing: $path holds no clock pin"
+    }
+    return $arrivals
 }
 
 proc clock_driven {net} {
@@ -172,6 +198,24 @@ foreach mode {func shift} {
 }
 close $out
 
+# func mode clock arrival, rise and fall, at every register and macro clock pin
+set_mode func
+set out [open [file rootname $table].arrival w]
+puts $out "# func mode clock arrival in ns ($side), rise and fall, at every register and macro clock pin"
+set clock_pins [all_registers -clock_pins]
+if {[llength $clock_pins] == 0} {
+    error "metal_timing: no register clock pin in func_$corner"
+}
+foreach pin $clock_pins {
+    set rise [get_property $pin arrival_${side}_rise]
+    set fall [get_property $pin arrival_${side}_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        error "metal_timing: [get_full_name $pin] has no clock arrival in func_$corner"
+    }
+    puts $out [format "%s\t%.5f\t%.5f" [get_full_name $pin] $rise $fall]
+}
+close $out
+
 # endpoints among and in the fan-out of the changed nets' loads
 if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
     set block [ord::get_db_block]
@@ -203,11 +247,13 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
             lappend queue $net
         }
     }
-    lassign [clock_sink_pins $queue] sink_count clocked
+    set sinks [clock_sinks $queue]
+    set clocked [sink_endpoints [dict keys $sinks]]
     set out [open [file rootname $table].clock w]
     puts -nonewline $out [join [lmap name [dict keys $clocked] {string cat $name \n}] ""]
     close $out
-    puts "metal_timing: $sink_count sinks of changed clock nets, [dict size $clocked] pins they capture at or launch to"
+    puts "metal_timing: [dict size $sinks] sinks of changed clock nets, [dict size $clocked] pins they capture at or\
+          launch to"
 
     # Nets whose coupling to a rerouted net differs from the release SPEF of the same corner and grade. Differences
     # of 0.01 fF and less count as equal, because two extractions of one database differ by up to 0.013 aF, and
@@ -238,6 +284,7 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
     set out [open [file rootname $table].coupled_nets w]
     puts $out [format "# coupling to a rerouted net changed by more than %.3f fF" [expr {$tolerance * 1000}]]
     set drivers {}
+    set clock_drivers {}
     set clock_nets {}
     foreach name [lsort [dict keys $coupled]] {
         set net [$block findNet $name]
@@ -260,6 +307,9 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lappend drivers [sta_pin $iterm]
+                if {$kind eq "clock"} {
+                    lappend clock_drivers [sta_pin $iterm]
+                }
             }
         }
         foreach bterm [$net getBTerms] {
@@ -272,18 +322,92 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
     }
     close $out
 
-    # the timing fan-out of each such net in either mode, and what the sinks of coupled clock nets capture or launch
+    # The timing fan-out of each such net in either mode. It must stop at register clock pins, because a coupled
+    # clock net counts only through the measured clock arrival below.
+    set register_outputs {}
+    foreach pin [all_registers -output_pins] {
+        dict set register_outputs [get_full_name $pin] 1
+    }
+    set driver_names {}
+    foreach pin $drivers {
+        dict set driver_names [get_full_name $pin] 1
+    }
     set endpoints {}
     if {[llength $drivers] > 0} {
         foreach mode {func shift} {
             set_mode $mode
+            foreach pin [get_fanout -from $drivers -flat] {
+                set name [get_full_name $pin]
+                if {[dict exists $register_outputs $name] && ![dict exists $driver_names $name]} {
+                    error "metal_timing: the fan-out of the coupled nets passes a register to $name in $mode mode"
+                }
+            }
             foreach pin [get_fanout -from $drivers -endpoints_only -flat] {
                 dict set endpoints [get_full_name $pin] 1
             }
         }
         set_mode func
     }
-    lassign [clock_sink_pins $clock_nets] coupled_sinks clock_endpoints
+    set release_arrivals [read_arrivals [file join [file dirname $table] [regsub {^changed_} $base release_].arrival]]
+    set changed_arrivals [read_arrivals [file rootname $table].arrival]
+    foreach name [dict keys $endpoints] {
+        if {[dict exists $changed_arrivals $name]} {
+            dict unset endpoints $name
+        }
+    }
+    set data_count [dict size $endpoints]
+
+    # Clock pins below the coupled clock nets whose arrival moved by more than 1 ps against the release. Below that
+    # bound the launch and the capture clock together move a path by 2 ps at most, which the 5 ps bound on every
+    # other endpoint still covers. The pins are found in the func mode fan-out rather than by the sink walk, which
+    # stops at the clock muxes. A pin that the release table lacks counts as moved.
+    set arrival_bound 0.001
+    set sinks {}
+    if {[llength $clock_drivers] > 0} {
+        foreach pin [get_fanout -from $clock_drivers -flat] {
+            set name [get_full_name $pin]
+            if {[dict exists $changed_arrivals $name]} {
+                set inst_name [get_full_name [get_cells -of_objects $pin]]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+                }
+                dict lappend sinks $inst $name
+            }
+        }
+    }
+    set moved_sinks {}
+    set out [open [file rootname $table].coupled_clock_pins w]
+    puts $out [format "# clock arrival below a coupled clock net moved by more than %.1f ps" [expr {$arrival_bound * 1000}]]
+    set moved_count 0
+    dict for {inst pins} $sinks {
+        foreach pin $pins {
+            if {[dict exists $release_arrivals $pin] && [dict exists $changed_arrivals $pin]} {
+                lassign [dict get $release_arrivals $pin] release_rise release_fall
+                lassign [dict get $changed_arrivals $pin] changed_rise changed_fall
+                set rise [expr {$changed_rise - $release_rise}]
+                set fall [expr {$changed_fall - $release_fall}]
+                set move [expr {abs($rise) >= abs($fall) ? $rise : $fall}]
+                set shown [format "%.5f\t%.5f\t%+.5f" $release_rise $changed_rise $move]
+            } else {
+                set move inf
+                set shown "none\tnone\tnone"
+            }
+            if {$move eq "inf" || abs($move) > $arrival_bound} {
+                dict set moved_sinks $inst 1
+                set kind moved
+                incr moved_count
+            } else {
+                set kind held
+            }
+            puts $out "$pin\t$kind\t$shown"
+        }
+    }
+    close $out
+    if {[dict exists $sinks NULL]} {
+        error "metal_timing: a register below a coupled clock net is not found in the database"
+    }
+    set clock_endpoints [sink_endpoints [dict keys $moved_sinks]]
     foreach name [dict keys $clock_endpoints] {
         dict set endpoints $name 1
     }
@@ -291,6 +415,7 @@ if {[info exists ::env(METAL_NETS)] && $::env(METAL_NETS) ne ""} {
     puts -nonewline $out [join [lmap name [lsort [dict keys $endpoints]] {string cat $name \n}] ""]
     close $out
     puts "metal_timing: [dict size $coupled] nets whose coupling to a rerouted net changed,\
-          [llength $clock_nets] of them clock nets with $coupled_sinks sinks,\
-          [dict size $endpoints] pins in their fan-out"
+          [llength $clock_nets] of them clock nets above [dict size $sinks] registers, $moved_count clock pins of them\
+          moved by more than [format %.1f [expr {$arrival_bound * 1000}]] ps; $data_count pins in the data fan-out,\
+          [dict size $endpoints] coupling-changed pins in all"
 }
