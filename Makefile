@@ -689,7 +689,9 @@ metal-trial-checks: $(METAL_FINAL)
 	echo "metal checks passed: $(METAL_CHECKS)"
 
 # each metal check on a bad input: one Activ fill square moved, a missing GDS, one endpoint's slack lowered by 10 ps,
-# one hold of a changed clock net's sink under the hold margin, one coupling-changed setup 10 ps under the setup margin
+# one hold of a changed clock net's sink under the hold margin, one coupling-changed setup 10 ps under the setup margin,
+# one coupling-changed setup moved by 5 ps to below zero, and one data input lowered by 6 ps below a coupled clock net
+# where its register's clock arrival held
 METAL_CASES := $(CHECKS)/cases/metal
 check-cases: metal-cases
 metal-cases: $(METAL_FINAL) $(METAL_TABLES)
@@ -707,6 +709,12 @@ metal-cases: $(METAL_FINAL) $(METAL_TABLES)
 	python3 tests/cases/coupled_lowered.py $(METAL_DIR)/timing $(METAL_CASES)/coupled_timing $(ECO_SETUP_MARGIN)
 	tests/cases/expect_fail.sh 'coupling-changed endpoints below 0.150 ns' python3 checks/metal_slack.py \
 	  $(METAL_CASES)/coupled_timing --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
+	python3 tests/cases/coupled_negative.py $(METAL_DIR)/timing $(METAL_CASES)/coupled_negative
+	tests/cases/expect_fail.sh 'coupling-changed endpoints below 0 ns within 5 ps' python3 checks/metal_slack.py \
+	  $(METAL_CASES)/coupled_negative --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
+	python3 tests/cases/clock_arrival_held.py $(METAL_DIR)/timing $(METAL_CASES)/arrival_held
+	tests/cases/expect_fail.sh 'moved more than 5 ps' python3 checks/metal_slack.py $(METAL_CASES)/arrival_held \
+	  --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN)
 
 # The diode path, forced by an antenna margin on the two long nets of a change list of its own. Each net has its one
 # gate input at the far end, one beside a diode of a group that the change uses and one beside a diode of a group
