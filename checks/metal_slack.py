@@ -143,10 +143,12 @@ def main():
                 slack, key = below[0]
                 failures.append(f"{grade_name}, {check} at {corner}: {len(below)} endpoints of the changed clock nets' "
                                 f"sinks below {margins[corner]:.3f} ns, the worst {key[1]} ({key[0]}) at {slack:.3f} ns")
+            changed_sets = cone | clocked | coupled
+            coupled_only = coupled - cone - clocked
             for mode in ("func", "shift"):
                 keys = [key for key in release if key[0] == mode]
-                outside = [key for key in keys if key[1] not in cone | clocked | coupled]
-                coupled_keys = [key for key in keys if key[1] in coupled - cone - clocked]
+                outside = [key for key in keys if key[1] not in changed_sets]
+                coupled_keys = [key for key in keys if key[1] in coupled_only]
                 coupled_moves = sorted(((changed[key] - release[key], key) for key in coupled_keys),
                                        key=lambda item: -abs(item[0]))
                 coupled_worst = min(((changed[key], key) for key in coupled_keys), default=None)
