@@ -835,7 +835,8 @@ SIGNOFF_OUT_23 ?= build/signoff/sungari_23_155
 SIGNOFF_OUT_23_116 ?= build/signoff/sungari_23
 R23_CHECKS = FLOORPLAN_DEF=$(R23_FINAL)/$(TOP).def FLOORPLAN_PENDING='--pending signoff/pending' \
   FLOORPLAN_ROUTED='--routed --change eco/change.txt --diodes $(R23)/metal/diodes.txt' PACKAGE_DEF=$(R23_FINAL)/$(TOP).def \
-  SCAN_NETLIST=$(R23_FINAL)/$(TOP).v RESET_RTL=$(R23)/rtl BANK_ODB=$(R23_FINAL)/$(TOP).odb
+  SCAN_NETLIST=$(R23_FINAL)/$(TOP).v RESET_RTL=$(R23)/rtl BANK_ODB=$(R23_FINAL)/$(TOP).odb \
+  LATENCY_RUN=test=latency,workload_marking,clp_reset
 R23_GRADE_155 = CHECKS=build/checks/23_155 SIGNOFF_OUT=$(SIGNOFF_OUT_23) XSTATE_DESIGN=design_23_155.json \
   BANK_RECORD=runs/bank_table_23_155.rst BANK_SLOW_SPEF=$(R23)/metal/timing/changed_slow_155.spef \
   BANK_FAST_SPEF=$(R23)/metal/timing/changed_fast_155.spef
