@@ -179,12 +179,13 @@ $(B)/final/$(TOP).gds: $(B)/12_finish.hash
 $(B)/11_eco.png: $(B)/11_eco.odb flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_eco openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(B)/11_eco.picture.log 2>&1
 
-# the spare groups: a picture and the table of the integration notes, from the final DEF
+# the spare groups: a picture of release 2.2's and the table of the integration notes, from release 2.3's final DEF
+# with the cells that its change uses
 $(B)/spares.png: $(B)/final/$(TOP).gds flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(B)/spares.picture.log 2>&1
-spare-table: $(B)/final/$(TOP).gds
-	python3 flow/check_floorplan.py $(B)/final/$(TOP).def flow/setup.tcl --pending signoff/pending \
-	  --spare-table doc/spare_table.rst
+spare-table:
+	python3 flow/check_floorplan.py build/r23/metal/final/$(TOP).def flow/setup.tcl --pending signoff/pending \
+	  --change eco/change.txt --diodes build/r23/metal/diodes.txt --spare-table doc/spare_table.rst
 .PHONY: spare-table
 
 # timing of the later stages, one corner a session; clock arrivals one corner and one mode a session
