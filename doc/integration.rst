@@ -335,6 +335,32 @@ section Congestion marking.
 Release 1.2 was an ECO of the release 1.1 layout. From release 2.0 the marking logic is built with the rest of the
 chip, whose pins, pads and package are those of release 1.1.
 
+Selective cell discard
+----------------------
+
+From release 2.3 on, the chip can drop CLP-1 cells of replicate connections while its buffer is short of slots
+(*Sungari-RME interface*, section Selective cell discard). The rule uses the free-slot count and the early-discard
+threshold that already decide a merge frame's early discard, so with the reset threshold of 32 a CLP-1 replicate cell
+is dropped while fewer than 32 of the 512 slots are free. It is turned on by bit 30 of the control register, written
+with ``CTRL_WRITE`` together with the other fields, so a host that writes the register with bit 30 at zero keeps
+release 2.2's behaviour, cycle for cycle. A core reset clears the bit and a fabric reset leaves it. Dropped cells are
+counted in ``DROP_DISCARD`` with the cells of discarded frames, so software that needs the two apart counts its merge
+frames' cells from ``FRAMES_DISCARDED`` and its own frame sizes.
+
+Release 2.3 is a new stepping of release 2.2's die: the base layers (wells, diffusion, poly, contacts), the cells and
+their places, the pins, pads, bond pads, package pin table, die and the top metals from TopVia1 up are those of
+release 2.2, and only the routing masks below TopVia1 are new. The masks that differ are listed in the run record of
+release 2.3 (``runs/r48_signoff23.rst``). A part of release 2.3 can be told from one of release 2.2 or earlier only by
+the package marking that assembly gives it, or by software: a ``CTRL_WRITE`` with bit 30 set returns bit 30 set in its
+reply on release 2.3 and clear on earlier releases, where the bit is reserved and reads as zero.
+
+The enable is a spare flip-flop of release 2.2 (``spare_56_flop_0``), clocked from a leaf of the control register's
+clock gate and reset by the core reset. Like every spare flip-flop it is on no scan chain, so a scan pattern can
+neither set nor read it, and the chains keep their release 2.2 lengths. In shift mode the control register's gate is
+held open by the test enable, so the register loads the write-data bit on every shift clock, a value that follows the
+payload registers' scan data; it drives only the discard decision and bit 30 of the reply word, neither of which is on
+a chain's path. After a core reset it is clear, as in functional mode.
+
 Spare cells
 -----------
 
