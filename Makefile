@@ -458,7 +458,8 @@ signoff-checks:
 	echo "checks passed: $(SIGNOFF_CHECKS)"
 
 # hand-off views of the final chip, each read back by a tool that uses it
-HANDOFF_FINAL ?= $(B)/final
+# the views of release 2.3, the current release (HANDOFF_FINAL=build/flow/final gives release 2.2's)
+HANDOFF_FINAL ?= build/r23/metal/final
 H := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
@@ -865,3 +866,9 @@ signoff: r23-metal
 	$(MAKE) --no-print-directory signoff-checks $(R23_CHECKS) $(R23_GRADE_116) || failed="$$failed checks_116"; \
 	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+# release 2.3's final files for the hand-off, made by the change stage where this make is not that stage itself
+ifneq ($(METAL_DIR),$(R23)/metal)
+$(R23_FINAL)/$(TOP).gds $(R23_FINAL)/$(TOP).odb $(R23_FINAL)/$(TOP).def:
+	$(MAKE) --no-print-directory r23-metal
+endif

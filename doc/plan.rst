@@ -1410,6 +1410,15 @@ changed endpoint must meet, and the 5 ps bound is kept for the endpoints that th
   change's setup margin (0.15 ns) and hold with its hold margin (0.05 ns), or when it moved by 5 ps or less;
 - every other endpoint outside the cones and clock sinks moves by 5 ps or less and stays at or above 0, as before.
 
+Masks
+~~~~~
+
+The router reaches the spare pins from Metal2, so Metal1 and its fill stay as release 2.2. The changed nets are held to
+Metal2 to Metal4, so that no new shape lies on Via4 or Metal5. Three nets that the change taps (``_11270_``,
+``_17577_`` and ``clknet_0__00922_``) have Metal5 runs in release 2.2, and a changed net is routed again whole, so
+Via4 and Metal5 still differ where those runs were taken away. The change therefore needs new Via1 to Via4 and
+Metal2 to Metal5 masks, eight of the nine below TopVia1 (runs 46 and 47).
+
 Checks of the change
 ~~~~~~~~~~~~~~~~~~~~
 

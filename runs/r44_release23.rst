@@ -68,8 +68,12 @@ Run 47: the change kept below Metal5
 ------------------------------------
 
 Working tree of ``7e9c778``: the route keeps the changed nets on Metal2 to Metal4 (``METAL_TOP_LAYER``). Both stages
-routed clean (12 and 20 nets), the floorplan check passed with no spare pin intruded, and the slack comparison passed
-under the coupling rule of the design plan, section Release 2.3, Slack comparison:
+routed clean (12 and 20 nets), and the floorplan check passed with no spare pin intruded. The XOR still found Via4 and
+Metal5 changed (20 and 9 polygons), because three nets that the change taps, ``_11270_``, ``_17577_`` and the
+control register's leaf ``clknet_0__00922_``, had Metal5 runs in release 2.2, and a changed net loses all its wires
+before it is routed again. No changed net has a Metal5 or Via4 shape, so the two masks differ only by what was taken
+away and by the fill drawn again there; keeping them would need the old runs kept in place, which the route does not
+do. The slack comparison passed under the coupling rule of the design plan, section Release 2.3, Slack comparison:
 
 .. code-block:: text
 
