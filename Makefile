@@ -649,7 +649,8 @@ $(METAL_DIR)/ties/routed.def: $(METAL_DIR)/patched.def $(METAL_OBSTRUCTIONS) $(M
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(METAL_DIR)/patched.def $(@D)/patched.def
 	grep -E '^spare_[0-9]+_(low|high)[01]$$' $(METAL_DIR)/change_nets.txt > $(@D)/change_nets.txt || true
-	if [ -s $(@D)/change_nets.txt ]; then env METAL_DIR=$(@D) $(call layout_run,flow/metal_route.tcl,$(@D)/route); \
+	if [ -s $(@D)/change_nets.txt ]; then env METAL_DIR=$(@D) METAL_CHANGE_NETS=$(METAL_DIR)/change_nets.txt \
+	  $(call layout_run,flow/metal_route.tcl,$(@D)/route); \
 	else cp $(@D)/patched.def $@ && : > $(@D)/nets.txt && : > $(@D)/diodes.txt; fi
 $(METAL_DIR)/signal/patched.def: $(METAL_DIR)/ties/routed.def flow/metal_splice.py
 	mkdir -p $(@D)
@@ -659,7 +660,8 @@ $(METAL_DIR)/signal/patched.def: $(METAL_DIR)/ties/routed.def flow/metal_splice.
 $(METAL_DIR)/signal/obstructions.tcl: $(METAL_DIR)/signal/patched.def flow/spare_clearance.py flow/check_floorplan.py
 	python3 flow/spare_clearance.py obstructions --cells-only --change $(METAL_CHANGE) $< $@
 $(METAL_DIR)/signal/routed.def: $(METAL_DIR)/signal/patched.def $(METAL_DIR)/signal/obstructions.tcl $(METAL_ROUTE_DEPS)
-	env METAL_DIR=$(@D) METAL_OBSTRUCTIONS=$(@D)/obstructions.tcl $(call layout_run,flow/metal_route.tcl,$(@D)/route)
+	env METAL_DIR=$(@D) METAL_OBSTRUCTIONS=$(@D)/obstructions.tcl METAL_CHANGE_NETS=$(METAL_DIR)/change_nets.txt \
+	  $(call layout_run,flow/metal_route.tcl,$(@D)/route)
 $(METAL_DIR)/routed.def: $(METAL_DIR)/signal/routed.def
 	cat $(METAL_DIR)/ties/route.rpt $(METAL_DIR)/signal/route.rpt > $(METAL_DIR)/route.rpt 2>/dev/null || \
 	  cp $(METAL_DIR)/signal/route.rpt $(METAL_DIR)/route.rpt
@@ -766,14 +768,14 @@ metal-diode-case: $(METAL_DIR)/spliced.def
 	  METAL_CHANGE=tests/cases/diode_change.txt METAL_ANTENNA_MARGIN=99 \
 	  METAL_ANTENNA_NETS="diode_detour spare_38_inv_1_Y"
 	cat $(METAL_DIODE_CASE)/route.rpt
-	python3 tests/cases/diode_joined.py $(METAL_DIODE_CASE) --def $(METAL_DIODE_CASE)/spliced.def --lef $(CELL_LEF)
-	tests/cases/expect_fail.sh 'no spare diode joined' python3 tests/cases/diode_joined.py $(METAL_DIR) \
+	python3 tests/cases/diode_joined.py $(METAL_DIODE_CASE)/signal --def $(METAL_DIODE_CASE)/spliced.def --lef $(CELL_LEF)
+	tests/cases/expect_fail.sh 'no spare diode joined' python3 tests/cases/diode_joined.py $(METAL_DIR)/signal \
 	  --def $(METAL_DIR)/spliced.def --lef $(CELL_LEF)
 	@mkdir -p $(METAL_DIODE_LIMIT)
 	cmp -s $(METAL_CHANGE) $(METAL_DIODE_LIMIT)/change.txt || cp $(METAL_CHANGE) $(METAL_DIODE_LIMIT)/change.txt
 	tests/cases/expect_fail.sh 'after three rounds of spare diodes' sh -c '$(MAKE) --no-print-directory \
 	  $(METAL_DIODE_LIMIT)/routed.def METAL_DIR=$(METAL_DIODE_LIMIT) METAL_CHANGE=$(METAL_DIODE_LIMIT)/change.txt \
-	  METAL_ANTENNA_MARGIN=95.5 || { tail -n 3 $(METAL_DIODE_LIMIT)/route.log; exit 1; }'
+	  METAL_ANTENNA_MARGIN=95.5 || { tail -q -n 3 $(METAL_DIODE_LIMIT)/*/route.log; exit 1; }'
 
 
 # protocol models, outside CI

@@ -129,9 +129,14 @@ foreach name $margin_layers {
         error "metal_route: METAL_ANTENNA_LAYERS names $name, which is no layer"
     }
 }
+# the route runs in stages, so the names are checked against the whole change's nets when the stage is given them
 set margin_nets [expr {[info exists ::env(METAL_ANTENNA_NETS)] ? $::env(METAL_ANTENNA_NETS) : ""}]
+set change_nets $changed
+if {[info exists ::env(METAL_CHANGE_NETS)]} {
+    set change_nets [read_names $::env(METAL_CHANGE_NETS)]
+}
 foreach name $margin_nets {
-    if {$name ni $changed} {
+    if {$name ni $change_nets} {
         error "metal_route: METAL_ANTENNA_NETS names $name, which the change does not reroute"
     }
 }
