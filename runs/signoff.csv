@@ -37,6 +37,24 @@ sungari_155,setup_slack_ns,0.210408
 sungari_155,synth_cells,34707
 sungari_155,timed_endpoints,68022
 sungari_155,wire_length_um,4.06126e+06
+sungari_23,bench_cell_cycles,17.08
+sungari_23,bench_copy_cycles,17.04
+sungari_23,bench_read_latency_max,4
+sungari_23,bench_read_latency_min,4
+sungari_23,cell_area_um2,1.0829e+06
+sungari_23,core_area_um2,4.64049e+06
+sungari_23,die_area_um2,8.33477e+06
+sungari_23,excepted_endpoints,20498
+sungari_23,exceptions,14
+sungari_23,hold_slack_ns,0.081069
+sungari_23,max_delays_ns,14
+sungari_23,period_ns,8.5734
+sungari_23,power_mw,145.02
+sungari_23,read_latency_spread,0
+sungari_23,setup_slack_ns,0.549491
+sungari_23,synth_cells,34640
+sungari_23,timed_endpoints,68026
+sungari_23,wire_length_um,4.06404e+06
 sungari_efci,bench_cell_cycles,17.08
 sungari_efci,bench_copy_cycles,17.04
 sungari_efci,bench_read_latency_max,4
