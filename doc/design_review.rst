@@ -584,7 +584,7 @@ on the first routed layout of the change (run 44). L1 to L3 were known before th
      - medium
      - The register sits on a leaf of the control register's innermost gate, D straight from the write data, and the
        sinks of that changed leaf are held to 0.05 ns of hold at fast.
-     - the slack comparison's changed-clock rule and sign-off at fast (runs 46 and 47)
+     - the slack comparison's changed-clock rule (run 47) and sign-off at fast (runs 48 and 49)
    * - M1
      - The estimated costs leave out the second multiplexer's select arc and the wire added to the tapped nets:
        ``result_low[30]`` drops from +1.143 to +0.182 ns at slow at 6.43 ns on run 44, 0.962 ns against the plan's
@@ -592,7 +592,7 @@ on the first routed layout of the change (run 44). L1 to L3 were known before th
      - medium
      - The reply cone moves to ``spare_37``, 100 um from the reply register and under 110 um from every net it taps
        (276 um from ``spare_56``); the measured slacks replace the estimates in the plan.
-     - the changed layout's slack table (run 46) and sign-off (run 47)
+     - the changed layout's slack tables (runs 46 and 47) and sign-off (runs 48 and 49)
    * - M2
      - Tapping ``_03527_`` adds about 0.05 pF to an ``sg13g2_a21oi_1`` in the enable cone of the six decision clock
        gates: each gate's enable loses 0.253 ns at slow, ``clockgate$_359`` from +0.721 to +0.468 ns, outside the
@@ -628,7 +628,7 @@ on the first routed layout of the change (run 44). L1 to L3 were known before th
      - medium
      - The goal is the route's count: 20 signal nets and the tie nets of the three groups used, 32, with a joined
        diode's group added; the forced case is L2's.
-     - goals in sign-off (run 47); ``make metal-diode-case``
+     - goals in sign-off (run 48); ``make metal-diode-case``
    * - M7
      - The new register's hold was estimated from a scan flip-flop's (+0.463 ns); run 44 gives +0.347 ns at fast.
      - low

@@ -408,12 +408,68 @@ are ideal and hold is reported only.
      - not run; routing and antennas pass, XOR clean
      - no cell added, removed or moved; 30 nets rerouted
 
+   * - 44
+     - ``84e018a`` (tree)
+     - release 2.3's first layout, reply cone in ``spare_56``; sign-off of both grades stopped at 30 min
+     - +0.182 at ``result_low[30]`` (slow, 6.43)
+     - 0
+     - +0.096 (fast)
+     - none
+     - not reached; routing, antenna, frozen and equiv pass
+     - no cell added, removed or moved; 28 nets rerouted
+   * - 45
+     - ``091ef83`` (tree)
+     - reply cone in ``spare_37``, one-stage route; floorplan check fails
+     - not timed
+     -
+     -
+     - none
+     - not run; 11 spare pins intruded by 6 nets
+     - 28 nets rerouted
+   * - 46
+     - ``2b0d54c`` (tree)
+     - two-stage route; floorplan check, XOR pass
+     - +0.189 (slow, 6.43)
+     - 0
+     - +0.096 (fast)
+     - none
+     - not run; 0 spare pins intruded; 8 of 9 masks changed
+     - 32 nets rerouted
+   * - 47
+     - ``7e9c778`` (tree)
+     - changed nets kept below Metal5; floorplan, XOR and slack comparison pass
+     - +0.189 (slow, 6.43)
+     - 0
+     - +0.096 (fast)
+     - none
+     - not run; XOR clean, 8 of 9 masks changed
+     - 32 nets rerouted; GDS ``312660d2223e``
+   * - 48
+     - ``77af37b``
+     - ``make signoff --record`` from an empty build: 116.64 PASS, 155.52 stopped by the out-of-memory killer; project
+       and metal checks pass at both grades
+     - 116.64: +0.549 (fast)
+     - 0
+     - +0.081 (fast)
+     - none
+     - 116.64: 0 (extra rules and density); XOR clean
+     - 55.88%, 9 spare cells used, 32 nets rerouted; GDS ``312660d2223e``
+   * - 49
+     - ``77af37b``
+     - 155.52 grade again on run 48's build, ``--record``; unfinished at landing (25 checks passed)
+     - +0.211 (slow)
+     - 0
+     - +0.081 (fast)
+     - none
+     - LVS passes; DRC unfinished
+     - as run 48
+
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
 ``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27),
-``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
 2.2 at each grade (run 41), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
 1.1 (run 14), and ``signoff.csv`` the figures that run 41 recorded for both grades.
 
