@@ -498,9 +498,8 @@ Status
 
 Release 2.3 (commit ``77af37b``) is release 2.2's layout with the metal-only change of section Selective cell
 discard. At 116.64 MHz the sign-off command gave SIGNOFF PASS, whole with the kit's extra DRC rules, on a database
-built from an empty build folder (run 48), with the project's checks passing at both grades; the 155.52 MHz grade's
-sign-off of the same layout had not finished when the release landed (runs 48 and 49), so that grade is not yet
-signed off. Its GDS has sha256 ``312660d2223e``.
+built from an empty build folder (run 48), with the project's checks passing at both grades, and at 155.52 MHz on the
+same build in a second run (run 49), since the first was stopped by the out-of-memory killer. Its GDS has sha256 ``312660d2223e``.
 
 Release 2.2 is signed off at both grades: the sign-off command gave SIGNOFF PASS, whole with the kit's extra DRC
 rules, on one database built from an empty build folder at commit ``eaa1777`` (run 41), with the project's checks

@@ -456,12 +456,12 @@ are ideal and hold is reported only.
      - 55.88%, 9 spare cells used, 32 nets rerouted; GDS ``312660d2223e``
    * - 49
      - ``77af37b``
-     - 155.52 grade again on run 48's build, ``--record``; unfinished at landing (25 checks passed)
+     - 155.52 grade again on run 48's build, ``--record`` (PASS, 30 checks)
      - +0.211 (slow)
      - 0
      - +0.081 (fast)
      - none
-     - LVS passes; DRC unfinished
+     - 0 (extra rules and density)
      - as run 48
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,

@@ -55,6 +55,26 @@ sungari_23,setup_slack_ns,0.549491
 sungari_23,synth_cells,34640
 sungari_23,timed_endpoints,68026
 sungari_23,wire_length_um,4.06404e+06
+sungari_23_155,bench_cell_cycles,22.68
+sungari_23_155,bench_cell_ns,145.832
+sungari_23_155,bench_copy_cycles,22.56
+sungari_23_155,bench_copy_ns,145.061
+sungari_23_155,bench_read_latency_max,4
+sungari_23_155,bench_read_latency_min,4
+sungari_23_155,cell_area_um2,1.0829e+06
+sungari_23_155,core_area_um2,4.64049e+06
+sungari_23_155,die_area_um2,8.33477e+06
+sungari_23_155,excepted_endpoints,20498
+sungari_23_155,exceptions,14
+sungari_23_155,hold_slack_ns,0.081069
+sungari_23_155,max_delays_ns,14
+sungari_23_155,period_ns,6.43
+sungari_23_155,power_mw,151.138
+sungari_23_155,read_latency_spread,0
+sungari_23_155,setup_slack_ns,0.210478
+sungari_23_155,synth_cells,34640
+sungari_23_155,timed_endpoints,68026
+sungari_23_155,wire_length_um,4.06404e+06
 sungari_efci,bench_cell_cycles,17.08
 sungari_efci,bench_copy_cycles,17.04
 sungari_efci,bench_read_latency_max,4
