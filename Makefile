@@ -515,7 +515,7 @@ export HANDOFF_ASYNC_INPUTS := rst_n egr_ready
 export HANDOFF_ASYNC_OUTPUTS := ing_ready
 define handoff_model
 INPUTS_handoff_model_$(1) = flow/handoff_model.tcl flow/handoff_ports.tcl flow/scenes.tcl flow/setup.tcl \
-  $(HANDOFF_FINAL)/$(TOP).odb $(H)/$(TOP)_func.sdc $(RCX_RULES) $(2) tools/tools.mk
+  $(HANDOFF_FINAL)/$(TOP).odb $(H)/$(TOP)_func.sdc $(RCX_RULES) $(RC_SCRIPT) $(2) tools/tools.mk
 SETTINGS_handoff_model_$(1) = $(1) $(HANDOFF_CAP_SCALE_$(1)) $(HANDOFF_ASYNC_INPUTS) / $(HANDOFF_ASYNC_OUTPUTS)
 HANDOFF_PAD_LIB_$(1) := $(strip $(foreach lib,$(2),$(if $(findstring sg13g2_io_,$(notdir $(lib))),$(lib))))
 $(H)/model_$(1).hash: $(H)/$(TOP).lef

@@ -20,6 +20,13 @@ foreach lib [corner_libs $corner] {
 }
 read_sdc $sdc
 
+# The extraction takes the layers' and vias' resistance from the database where its rules have none, as on a port
+# net whose only metal is the pins of the pad and its bond pad. The flow's stages store the kit's RC settings in
+# their databases, but a database read from DEF, as the metal-only change stage writes it, holds the LEF's values
+# (20 ohm a via cut against 2), which gave every port net a 60 ohm element that the model leaves out. Set them here
+# for every database alike.
+source $::env(RC_SCRIPT)
+
 # the kit's extraction rules are nominal only: the corner's wire capacitance is the nominal times HANDOFF_CAP_SCALE,
 # written as the SPEF's capacitance unit, and its resistance is the nominal
 set scale $::env(HANDOFF_CAP_SCALE)
