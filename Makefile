@@ -803,6 +803,22 @@ $(R23)/copy.done: $(R23)/copy.hash
 $(ECO_RTL_FILES) $(ECO_TB_FILES): $(R23)/copy.done
 eco-copy: $(R23)/copy.done
 
+# Proofs that two surviving control mutants of the patched bench are equivalent (run 50): the take term of repl by
+# induction, and the held slot of ing_proc's pending bank 2 write to 48 cycles from reset. Each is seen to fail once
+# with a wrong property.
+MUTANT_PROOFS := $(CHECKS)/mutants
+.PHONY: mutant-proofs
+mutant-proofs: $(R23)/copy.done
+	rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
+	python3 tests/mutants/formal_copy.py $(R23)/rtl/repl.sv tests/mutants/repl_take.svh $(MUTANT_PROOFS)/repl_formal.sv
+	python3 tests/mutants/formal_copy.py $(R23)/rtl/ing_proc.sv tests/mutants/ing_pend_slot.svh \
+	  $(MUTANT_PROOFS)/ing_proc_formal.sv
+	cp tests/mutants/ram_stub.sv tests/mutants/*.sby $(MUTANT_PROOFS)/
+	cd $(MUTANT_PROOFS) && { sby -f repl_take.sby prove > repl_take.log || { tail -n 5 repl_take.log; exit 1; }; } && tail -n 1 repl_take.log
+	cd $(MUTANT_PROOFS) && { sby -f ing_pend_slot.sby bmc > ing_pend_slot.log || { tail -n 5 ing_pend_slot.log; exit 1; }; } && tail -n 1 ing_pend_slot.log
+	cd $(MUTANT_PROOFS) && $(CURDIR)/tests/cases/expect_fail.sh 'failed assertion' sby -f repl_take.sby wrong
+	cd $(MUTANT_PROOFS) && $(CURDIR)/tests/cases/expect_fail.sh 'failed assertion' sby -f ing_pend_slot.sby wrong
+
 INPUTS_r23_synth = $(ECO_RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk \
   $(SLOW_LIBS) $(TECH_LEF)
 SETTINGS_r23_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(CORE_PERIOD)

@@ -127,6 +127,12 @@ The runs were also seen to fail. Control mutant 109 (``!pend[7]`` stuck at 1 in 
 caught, was made the same way and fails ``age,marking_fabric`` in four states (exit 1, failed assertions) and in the
 Verilator-compatible build (``BENCH FAIL``).
 
+Both proofs are rebuilt by ``make mutant-proofs``, from ``tests/mutants`` on the patched copy. It copies ``repl``
+and ``ing_proc`` without their concurrent assertions on their surroundings (the proof of mutant 102 assumes the three
+it needs), adds the properties, runs the induction of mutant 102 and the 48-cycle bounded check of mutant 103, and then
+runs each once with a wrong property (``list_count > 1``, and ``pend_tag[2]`` equal to ``cell_tag``), which must fail.
+On d7e847a's patched copy the proofs pass in 11 s and both wrong properties fail, at steps 2 and 16.
+
 Open points
 -----------
 
