@@ -99,9 +99,11 @@ proc free_joined_diodes {} {
         if {![string match spare_*_diode_* $cell] || [[[$block findInst $cell] findITerm A] getNet] eq "NULL"} {
             continue
         }
+        # one box can stand twice in a diode's list
         foreach box $boxes {
             if {[dict exists $placed $box]} {
                 odb::dbObstruction_destroy [dict get $placed $box]
+                dict unset placed $box
             }
         }
         dict unset obstruction_cells $cell
