@@ -463,13 +463,43 @@ are ideal and hold is reported only.
      - none
      - 0 (extra rules and density)
      - as run 48
+   * - 50
+     - ``c8ba04e``
+     - the patched bench's four surviving control mutants made by hand and run: each survives; 102 and 103 proved
+       equivalent (103 to 48 cycles), 100 and 106 argued
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 51
+     - ``d7e847a`` and later
+     - development build: hand-off of release 2.3 16 of 16 views; ``make check-cases`` whole, every case but the listed
+       antenna square; change stage rebuilt with the route fix
+     -
+     -
+     -
+     -
+     -
+     - GDS ``312660d2223e`` again
+   * - 52
+     - ``5eb54a3``
+     - ``make signoff --release`` from an empty build: both grades SIGNOFF PASS, 31 checks, record compared; project
+       and metal checks pass
+     - +0.211 (slow)
+     - 0
+     - +0.081 (fast)
+     - none
+     - 0 (extra rules and density)
+     - GDS ``312660d2223e``
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
 ``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27),
-``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
 2.2 at each grade (run 41), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
 1.1 (run 14), and ``signoff.csv`` the figures that run 41 recorded for both grades.
 
@@ -478,6 +508,10 @@ Closed and open
 
 Closed:
 
+- SIGNOFF PASS on release 2.3 at both grades with ``--release``, from an empty build, in one ``make signoff`` with the
+  project's checks, the base-layer XOR, the slack comparison and the stricter antenna deck (run 52); recorded figures
+  from runs 48 and 49.
+- Release 2.3's hand-off views, 16 of 16 (run 51).
 - SIGNOFF PASS on release 2.2 at both grades on one layout built from an empty build folder, whole with the kit's
   extra DRC rules and with the record, with the project's checks passing at both grades (run 41): utilization 55.88%
   with the spares, under 56.00%, and the pending list empty; power 151.1 mW at 155.52 MHz against 155.0 mW.
@@ -497,7 +531,9 @@ Open:
 - The metal-only trial on release 2.2 failed its slack comparison outside the changed cones on five endpoints moved by
   coupling, +15.8 ps at most and -6.1 ps at worst (run 43); the trial does not ship.
 - The draw of seed 13 catches 13 of 20 control mutants, under the bar of 14; ``pending_cells[10]`` of ``merge`` is a
-  miss that no test reaches (run 26 record). The default draw's survivors 100, 102, 103 and 106 remain.
-- The diode repair path of a metal-only change has not run.
+  miss that no test reaches (run 26 record). The patched copy's survivors 100, 102, 103 and 106 were traced and found
+  equivalent or out of reach (run 50); 100's argument and 103's bound are not full proofs.
+- The diode repair path of a metal-only change has run only in its forced cases (run 51).
+- The antenna check's case of a square cut out of the core gives no marker (run 51).
 - The hand-off SPEF holds a median of 4.8% more wire capacitance a net than the sign-off command's (run 16), and the
   pad pin's metal in the port nets is kept, as no view of the kit says that its Liberty counts it.
