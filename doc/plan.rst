@@ -1433,6 +1433,363 @@ which the goal of rerouted nets counts. The sign-off configurations of release 2
 and ``signoff/sungari_23.toml``) carry the locked limits, a ``[frozen]`` table against release 2.2's final DEF and the
 goals of the change, and prove the changed netlist against the patched RTL synthesized again.
 
+Release 3.0: the 1,024-cell derivative
+--------------------------------------
+
+Sungari-RME 1K is the same chip with a cell buffer of 1,024 cells, for line cards with longer bursts of replication and
+merge traffic. It is a new die, pin-compatible on the same 100-lead LQFP (the ports, pads, pad order and sides and the
+package pin table of release 2.3), sold as both grades (116.64 MHz and 155.52 MHz) from one layout, with the sign-off
+levels ``sungari_1k`` (8.5734 ns) and ``sungari_1k_155`` (6.43 ns). Every requirement of release 2.3 stands, except
+that the buffer holds 1,024 cells. The function of release 2.3 (EFCI marking, control bit 29, and CLP-1 discard,
+control bit 30) is ordinary RTL of the derivative. Release 2.3 stays buildable at its own commit (``5c96a5c``).
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 16 16 20
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Area (mm\ :sup:`2`)
+   * - Cell buffer banks
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - 8
+     - 2.1116
+   * - Connection table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 1
+     - 0.1501
+   * - Leaf tables
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 2
+     - 0.1594
+   * - total
+     -
+     -
+     - 11
+     - 2.4211
+
+Bank *w* holds word *w* of all 1,024 slots, so a slot is one address of every bank, as in release 2.3. Each memory
+stands behind a wrapper (``ram_1024x64`` for the banks), with the BIST ports tied off and ``A_DLY`` tied high. The
+1024x64 macro has the 512x64's pins, with a tenth address bit, and the same pin edge: all pins on the bottom edge in
+R0, address and control near the middle.
+
+Widened fields
+~~~~~~~~~~~~~~
+
+One parameter, ``SLOT_COUNT`` (1,024) in ``sungari_core``, sets the slot count; every slot field is
+``$clog2(SLOT_COUNT)`` = 10 bits and every count of slots ``$clog2(SLOT_COUNT) + 1`` = 11 bits. ``MQ_COUNT`` stays 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Unit
+     - Field
+     - Width, release 2.3 to the derivative
+   * - ``slot_pool``
+     - free-slot bitmap and its search; allocated slot; free-slot count
+     - 512 to 1,024 flops (64 groups of 16); slot 9 to 10 bits; count 10 to 11 bits (0 to 1,024, reset 1,024, N1)
+   * - ``cell_xbar``, bank wrappers
+     - request address, bank input address register
+     - 9 to 10 bits
+   * - ``ing_proc``
+     - cell slot, write address, merge state head and tail, compares of the free count
+     - slot 9 to 10 bits; room, early discard and CLP-1 discard compare the 11-bit count (the threshold stays 10
+       bits, zero-extended); the EFCI congestion compare ``F < 2T`` is 11 bits on both sides
+   * - ``conn_table``
+     - merge state (entry bits 63:32)
+     - packed as below, 32 bits
+   * - ``linker``
+     - descriptor next-slot field, chain head and tail
+     - 9 to 10 bits
+   * - ``merge``
+     - queue head, tail and pending frame's head and tail; cells queued
+     - slots 9 to 10 bits; the cell count stays 10 bits and reaches 1,023
+   * - ``repl``
+     - copy queue (8 entries)
+     - slot 9 to 10 bits
+   * - ``egr_sched``
+     - read slot of copies, merged cells and replies; freed slot; marking compare
+     - slot 9 to 10 bits; ``F < 2T`` at 11 bits
+   * - ``mgmt``
+     - own slot, ``BUF_READ`` slot, ``FREE_READ`` data, slot queue of replies
+     - slot 9 to 10 bits; ``BUF_READ`` takes slot bit 9 from argument bit 13; ``FREE_READ`` returns the 11-bit
+       count less the management cell's own slot (1,023 at idle)
+
+The early-discard threshold stays 10 bits (0 to 1,023), the frame limit 11 bits (0 to 2,047), and every
+configuration field, command and argument keeps its bits. A threshold of 512 or more now marks every user cell while
+marking is on (256 in release 2.3), since a leaving cell holds its slot and *F* is at most 1,023 at the decision.
+
+Merge state packing
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 packs open (1), discarding (1), head (9), tail (9), cells (11) and age (1) into the 32 bits of the merge
+state. With 10-bit slots the open frame's fields need 1 + 10 + 10 + 10 + 1 + 1 = 33 bits, one too many for the 512x64
+table. Two facts free the bit:
+
+- A frame's cells are all in the buffer until it completes, and an ordinary cell is stored only while more than two
+  slots are free, so an open frame has at most 1,022 cells: 10 bits hold the count. The frame limit compares the
+  count plus one (at most 1,023) with the 11-bit limit, zero-extended.
+- Discarding and age never hold together with their other meaning: discarding is set only as the frame is closed
+  (open cleared in the same write), and cleared when the connection opens its next frame; age is set only in entries
+  with an open frame, and cleared with open. So one bit carries age while open is 1 and discarding while open is 0.
+
+.. list-table:: Merge state of the derivative (entry bits 63:32)
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 32
+     - open
+     - A frame is being collected
+   * - 33
+     - age / discarding
+     - With open 1: age, set by the age walk and cleared by every cell of the connection. With open 0: discarding
+   * - 43:34
+     - head
+     - First slot of the open frame
+   * - 53:44
+     - tail
+     - Last slot of the open frame
+   * - 63:54
+     - cells
+     - Cells in the open frame, 1 to 1,022
+
+The reachable states and their codes: idle (open 0, bit 33 0); discarding (open 0, bit 33 1); open with *n* cells,
+1 <= *n* <= 1,022, head *h*, tail *t*, age *a* (open 1, bit 33 *a*, head *h*, tail *t*, cells *n*). Every state has
+one code. With open 0, bits 63:34 keep the last frame's head, tail and cell count as release 2.3 keeps them, and carry
+no meaning. The state is read-only, so software written for release 2.3 only sees other positions in ``CONN_READ``
+(*Sungari-RME interface*, section Differences from release 2.3). The Murphi models abstract the merge state to open,
+discarding and age as separate variables and do not model widths, so the packing does not change the protocol that
+they check; ``make model`` is run once on the derivative's commit to show that they still pass.
+
+Read and input stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock to ``A_DOUT`` of the 1024x64 macro is 7.17 to 7.58 ns at slow (0.86 ns more than the 512x64) and 2.64 to 2.80
+ns at fast; its input setups are the 512x64's (``A_MEN`` -0.21 to 0.97 ns, ``A_ADDR`` -1.27 to -0.07 ns at slow).
+
+.. list-table:: Read stage, memory clock edge to the output register, at slow (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item
+     - Banks at 6.43
+     - Banks at 8.5734
+     - Connection table at 6.43
+     - Leaf tables at 6.43
+   * - Clock to ``A_DOUT`` with the 5% derate, at the pins' load
+     - 7.78
+     - 7.78
+     - 6.89
+     - 6.85
+   * - Setup of the output register and uncertainty
+     - 0.58
+     - 0.58
+     - 0.58
+     - 0.58
+   * - Lead needed on ideal clocks
+     - 1.93
+     - none (-0.21)
+     - 1.04
+     - 1.00
+   * - Derate on both clock paths after they part (N4)
+     - 0.42
+     - 0.42
+     - 0.45
+     - 0.45
+   * - Output wire and skew among the registers
+     - 0.24
+     - 0.24
+     - 0.19
+     - 0.12
+   * - Lead needed as measured
+     - 2.59
+     - 2.59 (same layout)
+     - 1.68
+     - 1.57
+
+The bank lead is planned at 2.75 ns at slow (``MACRO_CLOCK_EARLY``), inside the range of 2.65 to 3.0 ns that the
+read and the input stage allow. The input stage allows a lead of 6.43 - 0.26 (uncertainty) - 0.39 (``A_MEN`` setup)
+- 2.30 (``input_valid`` to ``A_MEN``) - 0.15 (derate) = 3.33 ns, so 2.75 ns leaves 0.58 ns on the input side and
+0.16 ns on the read side. At 8.5734 ns both sides have 2.14 ns more. The register tree is held back by about
+2.75 ns against 1.6 ns in release 2.3, so the derate on the added 1.15 ns is about 0.12 ns on the clock paths of every
+memory. The connection table and the leaf tables keep their release read slack: their leads are planned at 1.70 and
+1.60 ns (release 2.3's 1.55 and 1.45 ns plus that derate and the delay cells' step), which needs delay ahead of their
+gates on the memory tree, because the register tree's delay is set by the banks. The clock tree stage therefore adds
+delay cells at the register tree's root until every memory has its planned lead, and then delay cells ahead of the
+gate of each memory whose lead is above its plan by more than one step, for as long as the lead stays at or above the
+plan. The connection table's input stage (about 4.0 ns from ``engine_conn`` to ``A_ADDR``) keeps its release budget
+with a lead of 1.70 ns: 6.43 - 1.70 - 0.26 - 4.0 + 0.58 = +1.05 ns.
+
+At fast the lead comes to about 1.0 ns for 2.75 ns at slow (the root delay cells are 2.2 to 2.4 times faster). The
+memory inputs' hold (about 0.45 ns) gains it, and the output registers' hold has 0.95 x 2.64 - 1.0 - 0.05 = 1.46 ns.
+Each memory's lead, read slack and input slack are reported at slow and fast after the clock tree and after routing.
+
+The clock multiplexer gives the fabric registers the core clock in shift mode. In release 2.3 its core input is taken
+behind the root delay cells, which made the scan clock 1.15 ns late at the ingress capture registers; with 2.75 ns of
+lead it would be about 2.05 ns late, and the hold repair on the 34 ingress inputs would take the tightest functional
+setup (``ing_data[0]`` into ``ing_ready``'s scan input, +0.58 ns in release 2.3) to about -0.3 ns at both grades (N2).
+The multiplexer's core input is therefore taken at the clock's root, ahead of the delay cells. In shift mode the
+fabric registers are then clocked about 2.3 ns at slow (1.0 ns at fast) before the core registers. That is harmless on
+core-to-fabric paths (the shift period is 40 ns), and makes hold on the fabric-to-core paths (the FIFOs' read sides,
+their pointers' synchronizers and the chains' crossings, which lockup latches already cover): the flow repairs shift
+hold on those paths alone, and the ingress pins keep release 2.3's functional setup. The shift-mode skew between the
+two register trees is reported after the clock tree.
+
+Request and return stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band of banks is 4 x 336.46 + 2 x 110 + 2 x 10 = 1,586 um tall (1,005 um in release 2.3). With release 2.3's
+placement a return from the upper channel to a requester south of the band grows by about 630 um, and at 1.6 ns a
+millimetre bank 0's return, +0.823 ns in release 2.3 (run 49's per-bank table), would come near -0.2 ns at 6.43 ns
+(N3). The return register of each reading requester (``egr_sched``, ``merge``'s linker and ``mgmt``) and the last
+level of its return multiplexer are therefore moved into ``cell_xbar`` and placed in the spine at the band's middle,
+by a region of the placement that holds them. The read latency is unchanged: the register that the requester had is
+the same register, in ``cell_xbar``, and the requester takes its output with no register added.
+
+Each bank's output registers sit beside its ``A_DOUT`` pins in its channel, 401 um above or below the band's middle,
+and their data bits spread over the 784 um edge, so the farthest bit of every bank is 1,264 + 401 = 1,665 um from the
+return registers (the core's centre), the same for all eight banks, against about 1,710 um for bank 0 in release 2.3.
+The request registers stay in their units: ``ing_proc`` north of the band (about 150 um above it), ``egr_sched`` and
+the linker south of it, ``mgmt`` in the spine. The farthest request wire is a data bit of ``ing_proc`` at the outer end
+of a lower-channel bank (2,608 um); read requests carry only address and control, whose pins are near the middle of
+the edge.
+
+.. list-table:: Request and return budgets at 6.43 ns, slow, from the geometry (1.6 ns/mm, 1.15 ns of register, multiplexer and setup)
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Bank
+     - Channel, middle (um)
+     - Farthest request (um), estimate
+     - Farthest return (um), estimate
+     - Request / return slack estimate (ns)
+   * - 0, 1, 4, 5
+     - upper, y = 1,666
+     - 1,805 data from north; 2,217 address from south
+     - 1,665
+     - +1.47 / +2.36
+   * - 2, 3, 6, 7
+     - lower, y = 863
+     - 2,608 data from north; 1,806 address from south
+     - 1,665
+     - +0.85 / +2.36
+
+The return budget's estimate leaves out the path from the return register to its requester's logic, which now crosses
+the spine; that path starts at a register and has a whole cycle. Release 2.3 measured 1.6 ns a millimetre on bank 0's
+return; the per-bank table of the first placed and the first routed design replaces these estimates.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Plan (um, core coordinates from its south-west corner)
+   * - Core
+     - square, side from 56% of the estimate (section Size): 2,528.6, on the site and row grid
+   * - Band
+     - 1,585.8 tall, centred: y = 471.4 to 2,057.2; banks 0 to 3 west (x = 0), 4 to 7 east (x = 1,744.1), top to
+       bottom R0, MX, R0, MX
+   * - Channels
+     - 110 between facing banks: upper y = 1,610.7 to 1,720.7, lower y = 807.8 to 917.8; the inner banks back to back
+       with two halos (20)
+   * - Spine
+     - 2,528.6 - 2 x 784.48 = 959.6 wide, x = 784.5 to 1,744.1; the return registers at its centre
+   * - Corners
+     - connection table north-west, pins down, y = 2,337.3; leaf tables south-east, pins up; 471 um of rows above
+       and below the band for ``ing_rx``, the FIFOs, ``ing_proc``, ``mgmt``, ``repl``, ``egr_sched`` and ``egr_tx``
+   * - Pad ring
+     - die 3,261 (core + 2 x 366.5: seal ring and bond pads 140, pads 180, core ring 45, grid rounding); 2,621 of pad
+       row on each side, 22 or 23 pads at a pitch of 114 to 119 (release 2.3: 97.5 to 102), in release 2.3's order
+   * - Bond lengths
+     - the die is 374 um wider than release 2.3's 2,887, so each bond pad stands 187 um nearer its lead than in release
+       2.3 (the leads' inner tips are the package's), and the corner bonds' angle to the die edge is smaller; the
+       bond pad centres are generated into the package document from the routed DEF
+
+The floorplan, macro and pin placement, power grid, clock structure and spare insertion find their objects by query
+(macros by master and instance name, pads by port) and take every figure from the outline and the macros: the band
+and channels from the bank master's height, the spine from the core width, the region of the return registers from
+the band's middle, the spare groups' channel offsets from the band's edges.
+
+Power grid and IR estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.3's, drawn on the new outline: a TopMetal1 and TopMetal2 core ring fed by the four core supply
+pairs, one on each side, TopMetal1 and TopMetal2 straps over the whole core at the same pitch, Metal1 rails, and Metal5
+straps over each SRAM crossing its Metal4 supply pins. Release 2.3 drops 3.69 mV at 151.1 mW (runs 49 and 52). With the
+same strap pitch the drop of a uniform load goes with its power and not with the core's side, and the pads' own straps
+are 187 um longer: at an estimated 160 mW (6% more flops, the larger banks' read energy) the drop is about 3.9 to
+4.6 mV, 0.4% of 1.2 V, against the 3% limit.
+
+Spares
+~~~~~~
+
+The spare groups keep release 2.2's mix (one flip-flop, inverters, NAND2, NOR2 and multiplexers, with their ties) and
+its rules: every register within 200 um of a spare flip-flop, every spare pin clear of other nets' Metal1 and Metal2,
+spare flip-flop clocks tied high. The lattice radius stays 190 um; the channel groups' offsets come from the band's
+edges and channel positions of the new floorplan. Release 2.2 has 74 groups on 3.13 mm\ :sup:`2` of core outside the
+macros; the derivative has 6.39 - 2.42 = 3.97 mm\ :sup:`2`, about 94 groups.
+
+Scan
+~~~~
+
+Four chains at 25 MHz, from ``ing_data[3:0]`` to ``egr_data[3:0]``, as release 2.3. With about 12,100 flops (section
+Size) each chain holds about 3,025, so a load takes 121 us. Lockup latches stand where a chain passes between the
+two trees.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part (estimate)
+     - Flip-flops
+     - Logic cells
+   * - release 2.3 (its patched RTL synthesized for the change's equivalence proof, run 52)
+     - 11,361
+     - 32,048
+   * - free-slot bitmap and its search (512 more slots)
+     - +512
+     - +1,200
+   * - tenth slot bit: copy queue, merge queues (32 x 3), linker, ``ing_proc``, ``egr_sched``, ``mgmt``, crossbar
+     - +190
+     - +500
+   * - eleventh count bit and wider compares
+     - +5
+     - +100
+   * - total
+     - 12,068
+     - 33,850
+
+The count is the synthesized netlist's logic cells, buffers and ties aside. The size ceiling of the limits is for
+35,000 planned logic cells; the setting of 70,000 that the locked limits give is twice that (N5, not taken). The
+first synthesis gives the count, and the run record explains any gap from 33,850.
+
+Outline estimate
+~~~~~~~~~~~~~~~~
+
+Synthesized cells of about 0.852 mm\ :sup:`2` (release 2.3's 0.802 plus the flops and logic above), times release
+2.2's growth of 1.36 for scan, clock tree, repair and spares, give 1.159 mm\ :sup:`2`. With the macros' 2.421
+mm\ :sup:`2`, 56% needs a core of 3.580 / 0.56 = 6.394 mm\ :sup:`2`, a square of 2,528.6 um, and a die of 3,261 um,
+10.64 mm\ :sup:`2`. The first placement is built on this core. The outline at RTL freeze is taken from the routed design
+at 56% and joins the locked limits at this release's RTL freeze.
+
 Verification
 ------------
 
