@@ -7,8 +7,10 @@ connection. Cells on merge connections are collected into whole AAL5 frames, and
 of its merge queue without interleaving with other frames of that queue. The chip is configured by management cells on
 a reserved connection number, and it answers each of them with a reply cell on the egress bus.
 
-This document gives everything that can be seen at the pins. Sizes that follow from the parameter ``MQ_COUNT`` (the
-number of merge queues) are given for the built value, 32.
+This document gives everything that can be seen at the pins of Sungari-RME 1K, the derivative with a buffer of 1,024
+cells. Sizes that follow from the parameters ``SLOT_COUNT`` (the number of buffer slots) and ``MQ_COUNT`` (the number
+of merge queues) are given for the built values, 1,024 and 32. Section `Differences from release 2.3`_ lists every
+change that software written for release 2.3 can see.
 
 Ports
 -----
@@ -213,23 +215,22 @@ its cells go to the management unit whatever entry 511 holds, and entry 511 has 
      - open
      - A frame is being collected (read only)
    * - 33
-     - discarding
-     - Cells are dropped up to and including the next end-of-frame cell (read only)
-   * - 42:34
+     - age or discarding
+     - With open set: age, set by the age walk and cleared by every cell of the connection. With open clear:
+       discarding, cells are dropped up to and including the next end-of-frame cell (read only)
+   * - 43:34
      - head
      - First slot of the open frame (read only)
-   * - 51:43
+   * - 53:44
      - tail
      - Last slot of the open frame (read only)
-   * - 62:52
+   * - 63:54
      - cells
-     - Cells in the open frame (read only)
-   * - 63
-     - age
-     - Set by the age walk, cleared by every cell of the connection (read only)
+     - Cells in the open frame, 1 to 1,022 (read only)
 
-Bits 31:0 are the configuration, stored as written. Bits 63:32 are the merge state, which only the chip writes. The
-age bit is set only in entries with an open frame. A management write whose new type is not merge clears
+Bits 31:0 are the configuration, stored as written. Bits 63:32 are the merge state, which only the chip writes. Age is
+held only in entries with an open frame, and discarding only in entries without one, so the two share bit 33. With
+open clear, bits 63:34 hold no meaning (they keep the last frame's values). A management write whose new type is not merge clears
 discarding. Every core reset writes
 all 512 entries to zero.
 
@@ -280,10 +281,10 @@ Each ingress cell is handled by the type of its connection.
    * - merge
      - Collected into its frame, and sent with its whole frame on the merge queue's port, VPI and VCI.
 
-The cell buffer holds 512 cells. An ordinary cell is stored only while more than two slots are free. A management cell
+The cell buffer holds 1,024 cells. An ordinary cell is stored only while more than two slots are free. A management cell
 is stored while any slot is free, so the chip can always be configured. A cell that finds no slot is dropped and counted
 in ``DROP_NO_SLOT``. A slot is freed after the cell's last copy, after a merged cell, and after a reply has been sent
-into the egress FIFO. At idle all 512 slots are free.
+into the egress FIFO. At idle all 1,024 slots are free.
 
 Replication waits for nothing at the ingress: cells of replicate connections queue in the buffer in arrival order
 while earlier cells are still being copied, so a connection with 1,024 leaves or a paused egress stalls no ingress
@@ -370,7 +371,7 @@ The reply keeps the opcode and argument of the command word. A reply's data word
 table says otherwise, and a command with the error bit set returns them unchanged. Argument bits above a command's
 fields are ignored. The reply leaves on the reply port in force when the reply is sent. Counters and ``FREE_READ`` read
 by a management cell see that cell as received and stored, so ``CELLS_ACCEPTED`` and ``MGMT_CELLS`` include it, its own
-slot is in use (``FREE_READ`` returns 511 at idle), and ``CELLS_SENT`` does not yet include its reply.
+slot is in use (``FREE_READ`` returns 1,023 at idle), and ``CELLS_SENT`` does not yet include its reply.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -403,7 +404,7 @@ slot is in use (``FREE_READ`` returns 511 at idle), and ``CELLS_SENT`` does not 
    * - 5
      - ``MQ_READ``
      - 6:0 queue
-     - Data low: the queue header. Data high: bits 9:0 the cells queued, bit 16 a pending frame, bit 17 the queue is
+     - Data low: the queue header. Data high: bits 9:0 the cells queued (up to 1,023), bit 16 a pending frame, bit 17 the queue is
        empty.
    * - 6
      - ``MQ_WRITE``
@@ -424,7 +425,7 @@ slot is in use (``FREE_READ`` returns 511 at idle), and ``CELLS_SENT`` does not 
      - Writes the control register from data low. Data low: the register after the write. Data high: zero.
    * - 10
      - ``BUF_READ``
-     - 8:0 slot, 11:9 bank, 12 own slot
+     - 8:0 slot bits 8:0, 11:9 bank, 12 own slot, 13 slot bit 9
      - Reads one 64-bit word of the cell buffer: data high is bits 63:32 and data low bits 31:0. With bit 12 set the
        slot is the management cell's own slot, and the word is the one received (the reply is written after all four
        commands). The latency field gives the read latency.
@@ -435,7 +436,7 @@ slot is in use (``FREE_READ`` returns 511 at idle), and ``CELLS_SENT`` does not 
    * - 12
      - ``FREE_READ``
      -
-     - Data low: the number of free slots (0 to 511, since the management cell holds one). Data high: zero.
+     - Data low: the number of free slots (0 to 1,023, since the management cell holds one). Data high: zero.
 
 A queue number of ``MQ_COUNT`` or more is an address out of range. A word of the cell buffer is laid out as follows:
 bank 0 holds the header in bits 63:32 and payload word 0 in bits 31:0; bank *w* (1 to 5) holds payload words
@@ -547,8 +548,8 @@ From release 1.2 on, the chip can mark user cells with the EFCI bit (PTI bit 1, 
 filling, so that the traffic manager and the end systems can slow down before frames are discarded. The buffer is
 congested while it has fewer free slots than twice the early-discard threshold (control register bits 9:0), that is
 while the free-slot count *F* and the threshold *T* give *F* < 2\ *T*. Marking therefore starts before early discard
-does. A threshold of 0 never marks. A leaving cell holds its own slot, so *F* is at most 511 at the decision, and a
-threshold of 256 or more marks every user cell while marking is enabled.
+does. A threshold of 0 never marks. A leaving cell holds its own slot, so *F* is at most 1,023 at the decision, and a
+threshold of 512 or more marks every user cell while marking is enabled.
 
 *F* is the free-slot count of the buffer, the same count that ``FREE_READ`` returns. Each copy and each merged cell is
 decided once, from *F*, *T* and the enable bit as they stand at the core clock edge on which the egress scheduler
@@ -605,6 +606,45 @@ Management cells, merge connections, disabled connections and CLP-0 cells are no
 chip behaves exactly as release 2.2, cycle for cycle at the pins. A core reset clears the bit and a fabric reset leaves
 it. Writing the bit takes effect at a cell boundary, as for the threshold: every cell that arrives after the
 ``CTRL_WRITE`` reply is decided with the new value.
+
+Differences from release 2.3
+----------------------------
+
+Every configuration field, command, argument and counter keeps its bits, and software written for release 2.3 runs
+unchanged. The slot number's tenth bit takes an argument bit that release 2.3 ignores, and counts reach values that
+release 2.3 could not return.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 2.3
+     - Sungari-RME 1K
+   * - Cell buffer
+     - 512 cells, slots 0 to 511
+     - 1,024 cells, slots 0 to 1,023
+   * - ``FREE_READ`` data low
+     - 0 to 511, 511 at idle
+     - 0 to 1,023, 1,023 at idle
+   * - ``BUF_READ`` argument
+     - 8:0 slot, 11:9 bank, 12 own slot; bit 13 ignored
+     - 8:0 slot bits 8:0, 11:9 bank, 12 own slot, 13 slot bit 9; slots below 512 are read as in release 2.3
+   * - Connection table entry, merge state (bits 63:32, read only)
+     - 32 open, 33 discarding, 42:34 head, 51:43 tail, 62:52 cells, 63 age
+     - 32 open, 33 age (open set) or discarding (open clear), 43:34 head, 53:44 tail, 63:54 cells
+   * - ``MQ_READ`` data high, cells queued (bits 9:0)
+     - up to 511
+     - up to 1,023
+   * - Early-discard threshold and CLP-1 discard (control bits 9:0)
+     - compared with a free count of at most 512, so a threshold above 512 acts as 512
+     - compared with a free count of up to 1,024, so every threshold up to 1,023 takes effect
+   * - Congestion marking
+     - *F* at most 511; a threshold of 256 or more marks every user cell
+     - *F* at most 1,023; a threshold of 512 or more marks every user cell
+   * - Longest open merge frame
+     - 510 cells
+     - 1,022 cells
 
 Order and contention
 --------------------
