@@ -17,11 +17,14 @@ export CORE_PERIOD ?= 6.4300
 export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export PAD_LEFS := $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
-export MACRO_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export MACRO_LEFS := $(SRAM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+  $(SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_SCRIPT := $(PLATFORM)/setRC.tcl
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SCRIPT)
 
@@ -136,7 +139,8 @@ $(B)/8_place.png: $(B)/picture.hash
 # clock tree, routing and GDS settings
 export SDC_SHIFT := constraints/sungari_shift.sdc
 export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+  $(SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 # planned lead of each memory's clock at the slow corner, by instance (design plan, section Memory clock lead)
 export MACRO_CLOCK_EARLY := *u_xbar.* 1.6 *u_conn.* 1.55 *u_repl.* 1.45
 export MACRO_CLOCK_GATE := sg13g2_slgcp_1
@@ -157,7 +161,8 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 export LAYER_MAP := $(PLATFORM)/sg13g2.map
 export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
-  $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+  $(SRAM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
 $(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(CLOCK_TREE_BUFFERS) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
