@@ -1,7 +1,7 @@
-include = ["signoff/sungari_155.limits.toml", "signoff/sungari.common.toml"]
-design = "design_155.json"
+include = ["signoff/sungari_1k_155.limits.toml", "signoff/sungari.common.toml"]
+design = "design_1k_155.json"
 
-# the metal-only change's trial on release 2.1, at the 155.52 MHz grade
+# a metal-only change on the derivative's routed database, at the 155.52 MHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/sungari_func.sdc"]

@@ -1,7 +1,7 @@
-include = ["signoff/sungari.limits.toml", "signoff/sungari.common.toml"]
-design = "design.json"
+include = ["signoff/sungari_1k.limits.toml", "signoff/sungari.common.toml"]
+design = "design_1k.json"
 
-# the 116.64 MHz grade, on the layout that the 155.52 MHz grade signs off
+# the 1,024-cell derivative at 116.64 MHz, on the layout that the 155.52 MHz grade signs off
 [[mode]]
 name = "func"
 sdc = ["constraints/sungari_func.sdc"]

@@ -1,7 +1,7 @@
-include = ["signoff/sungari_155.limits.toml", "signoff/sungari.common.toml"]
-design = "design_155.json"
+include = ["signoff/sungari_1k_155.limits.toml", "signoff/sungari.common.toml"]
+design = "design_1k_155.json"
 
-# the 155.52 MHz grade, which the layout is built for
+# the 1,024-cell derivative at 155.52 MHz, the grade that the layout is built for
 [[mode]]
 name = "func"
 sdc = ["constraints/sungari_func.sdc"]
