@@ -640,3 +640,114 @@ on the first routed layout of the change (run 44). L1 to L3 were known before th
      - low
      - Corrected in the plan.
      - the change list (9 cells) and the base-layer XOR's list of changed layers (run 46)
+
+Release 3.0: the 1,024-cell derivative
+--------------------------------------
+
+The plan's section Release 3.0 (memories, widened fields, merge state packing, read and input stages, request and
+return stages, floorplan, grid, spares, scan, size and outline) was reviewed against the requirements and the
+derivative's specification by a reviewer with no part in it, who worked the cases by hand from the plan, release 2.3's
+RTL, the macros' Liberty and release 2.3's routed reports. N1 to N5 were known before the review; P1 to P6 are the
+review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - A 10-bit free-slot count wraps to 0 at 1,024 free slots, so after a core reset the first management cell is
+       dropped as finding no slot and the chip can never be configured.
+     - high
+     - An 11-bit count (0 to 1,024, reset 1,024) with 11-bit compares.
+     - bench ``fill``: a management command as the first cell after a core reset and again after the chip drains
+       from more than 512 stored cells; ``FREE_READ`` at idle (1,023), one short of full (2) and full (1)
+   * - N2
+     - The larger memory lead, made by delay ahead of the register trees, reaches the fabric registers in shift mode
+       through the clock multiplexer and makes the scan clock about 2.05 ns late at the ingress capture registers
+       (1.15 ns in release 2.3); the hold repair on the 34 ingress inputs then takes the tightest functional setup
+       (``ing_data[0]`` into ``ing_ready``'s scan input, +0.58 ns in release 2.3) to about -0.3 ns at both grades.
+     - high
+     - The multiplexer's core input is taken ahead of the added delay, from the root delay chain, and the shift-mode
+       hold that this makes on fabric-to-core paths is repaired on those paths (with P4's limit on the tap).
+     - placed and routed timing of the ingress inputs in both modes; the shift-mode skew between the two register
+       trees in the clock tree stage's report
+   * - N3
+     - The far channel's return to a requester south of the band grows by about 630 um, which at release 2.3's 1.6 ns
+       a millimetre puts bank 0 near -0.2 ns at 6.43 ns.
+     - medium
+     - The reading requesters' return registers and their last multiplexer level sit in the spine at the band's
+       middle (with P1's request registers); the plan gives every bank's request and return budget from the
+       geometry.
+     - the per-bank table at 6.43 ns from the first placed and the first routed design
+   * - N4
+     - The lead is measured on late arrivals, so with about 0.8 ns added ahead of the register trees the read needs
+       1.93 + 0.42 + 0.24 = 2.59 ns of lead.
+     - medium
+     - A planned bank lead of 2.75 ns at slow, inside 2.65 to 3.0 ns (the input stage allows about 3.33 ns); the
+       connection table and leaf tables held to their release read slack (1.70 and 1.60 ns), with delay cells
+       ahead of their gates.
+     - each memory's lead, read slack and input slack at slow and fast after the clock tree and after routing
+   * - N5
+     - The size setting of 70,000 is twice the derivative's own estimate of 35,000 cells, against 60,000 for the
+       base chip.
+     - low, not taken
+     - The first synthesis gives the count, and the plan explains any gap from the estimate.
+     - the first synthesis's cell report
+   * - P1
+     - The budget's fixed part of 1.15 ns contradicts its own calibration: release 2.3's bank 0 return (+0.823 ns
+       over about 1,710 um at 1.6 ns/mm) leaves 2.61 ns, so every return at 1,665 um has about +0.90 ns, not +2.36.
+       With only the return registers moved, ``ing_proc``'s write data still runs 2,608 um to the far end of banks
+       2, 3, 6 and 7, which gives 6.17 - 2.61 - 4.17 = -0.61 ns.
+     - high
+     - ``ing_proc``'s request registers (valid, bank, address, write data, link) join the region at the band's
+       middle, so that every request is at most about 1,665 um; the budget table uses the anchored fixed part on
+       both sides.
+     - the per-bank table at 6.43 ns, slow, from the first placement and the first route, with the worst request
+       endpoint of each lower-channel bank
+   * - P2
+     - The plan widens the descriptor's next slot to 10 bits without a layout: at bits 9:0 it overlaps the
+       end-of-frame bit 9, so a next slot of 512 to 1,023 reads as the end of a frame, and the link write's mask stays
+       bits 8:0, so a link to slot 700 stores 188. Several slot fields (the discard list, the replication wait list,
+       ``ing_proc``'s pending and link slots) were not listed.
+     - medium
+     - The descriptor is next slot 9:0, end of frame 10, leaf base 20:11, leaf count 31:21; the link mask covers bits
+       9:0; every reader of the next slot takes 10 bits; every slot field of every unit widens.
+     - bench ``fill`` and ``merge_long``: chains, the discard list and the wait list through slots 512 to 1,023 with
+       more than 512 slots in use, ``BUF_READ`` of bank 7 for such a slot, and every frame leaving whole
+   * - P3
+     - Moving the return registers to the core's centre adds paths from them to their requesters' logic that the
+       plan does not budget: to ``egr_sched`` about 1.0 mm, and to ``repl`` (the linker's returned descriptor) about
+       1.8 mm, which leaves about 0.65 ns for ``repl``'s logic.
+     - medium
+     - The linker, which reads only bank 7, keeps its registers beside bank 7 and ``repl``; the paths from the
+       region's registers into ``egr_sched`` and into ``ing_proc``'s request registers are budgeted in the plan.
+     - placed and routed setup at 6.43 ns, slow, from and to the region's registers
+   * - P4
+     - With the shift clock's tap at the root, the fabric registers are clocked about 2.3 ns (slow) before the core
+       registers in shift mode, and the shift hold repair on the fabric-to-core paths (the ingress FIFO's read data,
+       the pointers' synchronizers, the fabric reset's release) adds about 2.35 ns at slow, which stays in the
+       functional mode and takes paths bounded at 6.0 ns (+1.25 ns in release 2.3) past the bound.
+     - low to medium
+     - The tap is taken from the net of the root delay chain furthest down it at which the scan clock reaches the
+       multiplexer no later than 1.15 ns after the fabric clock does in the functional mode, release 2.3's lateness.
+     - the clock tree stage's report of the tap; shift hold cells and the functional max-delay slack of each
+       fabric-to-core endpoint after the clock tree and after routing
+   * - P5
+     - The plan says that discarding is set only as a frame is closed, but ``FABRIC_RESET``, the no-slot drop and the
+       early discard of a first cell set it with no frame open; a model that follows the stated rule predicts no
+       discard after ``FABRIC_RESET`` on an idle merge entry.
+     - low
+     - The plan states the rules as used: a write with open 1 writes the shared bit as age, a write with open 0 as
+       discarding, and the bit is decoded under open only; the writes that set discarding are listed.
+     - bench ``reset_full`` (``FABRIC_RESET`` with 600 cells stored, then ``CONN_READ``) and ``age_open``
+   * - P6
+     - ``FREE_READ`` described as the count "less the management cell's own slot" can be built as a subtraction,
+       returning 1,022 at idle.
+     - low
+     - ``FREE_READ`` returns the free count as the slot pool gives it, which already leaves out the cell's own slot.
+     - bench ``fill``: ``FREE_READ`` at idle (1,023), full (1) and one short (2)

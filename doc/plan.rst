@@ -1508,21 +1508,47 @@ One parameter, ``SLOT_COUNT`` (1,024) in ``sungari_core``, sets the slot count; 
      - merge state (entry bits 63:32)
      - packed as below, 32 bits
    * - ``linker``
-     - descriptor next-slot field, chain head and tail
+     - descriptor next-slot field, chain head and tail, the returned descriptor
      - 9 to 10 bits
    * - ``merge``
-     - queue head, tail and pending frame's head and tail; cells queued
+     - queue head, tail and pending frame's head and tail; discard list head and tail; cells queued
      - slots 9 to 10 bits; the cell count stays 10 bits and reaches 1,023
    * - ``repl``
-     - copy queue (8 entries)
+     - copy queue (8 entries), wait-list head and tail, link write slots
      - slot 9 to 10 bits
    * - ``egr_sched``
      - read slot of copies, merged cells and replies; freed slot; marking compare
      - slot 9 to 10 bits; ``F < 2T`` at 11 bits
    * - ``mgmt``
      - own slot, ``BUF_READ`` slot, ``FREE_READ`` data, slot queue of replies
-     - slot 9 to 10 bits; ``BUF_READ`` takes slot bit 9 from argument bit 13; ``FREE_READ`` returns the 11-bit
-       count less the management cell's own slot (1,023 at idle)
+     - slot 9 to 10 bits; ``BUF_READ`` takes slot bit 9 from argument bit 13; ``FREE_READ`` returns the free
+       count as ``slot_pool`` gives it, which already leaves out the management cell's own slot (1,023 at idle)
+
+Every slot field of every unit widens, whether named here or not. The descriptor that bank 7 holds for each slot is
+laid out anew, since a 10-bit next slot would overlap release 2.3's end-of-frame bit:
+
+.. list-table:: Descriptor, bank 7 bits 31:0
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - Release 2.3
+     - Derivative
+   * - next slot
+     - 8:0
+     - 9:0
+   * - end of frame
+     - 9
+     - 10
+   * - leaf base
+     - 19:10
+     - 20:11
+   * - leaf count
+     - 30:20
+     - 31:21
+
+A link write changes the next slot alone, so its byte mask covers bits 9:0, and every reader of the next slot
+(``egr_sched``'s dequeue of a queue and of the discard list, ``repl``, the linker and ``ing_proc``) takes 10 bits.
 
 The early-discard threshold stays 10 bits (0 to 1,023), the frame limit 11 bits (0 to 2,047), and every
 configuration field, command and argument keeps its bits. A threshold of 512 or more now marks every user cell while
@@ -1538,9 +1564,12 @@ table. Two facts free the bit:
 - A frame's cells are all in the buffer until it completes, and an ordinary cell is stored only while more than two
   slots are free, so an open frame has at most 1,022 cells: 10 bits hold the count. The frame limit compares the
   count plus one (at most 1,023) with the 11-bit limit, zero-extended.
-- Discarding and age never hold together with their other meaning: discarding is set only as the frame is closed
-  (open cleared in the same write), and cleared when the connection opens its next frame; age is set only in entries
-  with an open frame, and cleared with open. So one bit carries age while open is 1 and discarding while open is 0.
+- Age and discarding are never both needed. Age has a meaning only while a frame is open, and discarding only while
+  none is: every state write with open 1 writes the shared bit as age, every write with open 0 writes it as
+  discarding, and the bit is decoded as age only under open and as discarding only under not open. Discarding is
+  set with open 0 by a discard that closes the frame, by the no-slot drop and the early discard of a first cell on an
+  idle entry, and by ``FABRIC_RESET`` on every merge entry with a valid queue, open or not; a management write that
+  closes an aged frame writes the bit as discarding, so its age is not kept.
 
 .. list-table:: Merge state of the derivative (entry bits 63:32)
    :header-rows: 1
@@ -1640,12 +1669,17 @@ The clock multiplexer gives the fabric registers the core clock in shift mode. I
 behind the root delay cells, which made the scan clock 1.15 ns late at the ingress capture registers; with 2.75 ns of
 lead it would be about 2.05 ns late, and the hold repair on the 34 ingress inputs would take the tightest functional
 setup (``ing_data[0]`` into ``ing_ready``'s scan input, +0.58 ns in release 2.3) to about -0.3 ns at both grades (N2).
-The multiplexer's core input is therefore taken at the clock's root, ahead of the delay cells. In shift mode the
-fabric registers are then clocked about 2.3 ns at slow (1.0 ns at fast) before the core registers. That is harmless on
-core-to-fabric paths (the shift period is 40 ns), and makes hold on the fabric-to-core paths (the FIFOs' read sides,
-their pointers' synchronizers and the chains' crossings, which lockup latches already cover): the flow repairs shift
-hold on those paths alone, and the ingress pins keep release 2.3's functional setup. The shift-mode skew between the
-two register trees is reported after the clock tree.
+The multiplexer's core input is therefore taken from the root delay chain, off the register tree. Taken at the root,
+the fabric registers would be clocked about 2.3 ns at slow (1.0 ns at fast) before the core registers in shift mode,
+and the hold that this makes on the fabric-to-core paths (the ingress FIFO's read data, the pointers' synchronizers,
+the fabric reset's release) would need about 2.35 ns of delay cells at slow on each. Those cells stay in the
+functional mode, where the same paths are bounded at 6.0 ns and had +1.25 ns in release 2.3, so they would break the
+bound. The clock tree stage therefore takes the tap from the net of the chain furthest down it at which the scan
+clock reaches the multiplexer no later than 1.15 ns after the fabric clock does in the functional mode
+(``SHIFT_TAP_LATENESS``, release 2.3's lateness), which keeps the ingress pins' functional setup and about halves the
+fabric-to-core shift hold. The stage reports the tap, its lateness and the shift-mode skew between the two register
+trees, and the number of shift hold cells and the functional max-delay slack of each fabric-to-core endpoint are
+read after the clock tree and after routing.
 
 Request and return stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1653,42 +1687,54 @@ Request and return stages
 The band of banks is 4 x 336.46 + 2 x 110 + 2 x 10 = 1,586 um tall (1,005 um in release 2.3). With release 2.3's
 placement a return from the upper channel to a requester south of the band grows by about 630 um, and at 1.6 ns a
 millimetre bank 0's return, +0.823 ns in release 2.3 (run 49's per-bank table), would come near -0.2 ns at 6.43 ns
-(N3). The return register of each reading requester (``egr_sched``, ``merge``'s linker and ``mgmt``) and the last
-level of its return multiplexer are therefore moved into ``cell_xbar`` and placed in the spine at the band's middle,
-by a region of the placement that holds them. The read latency is unchanged: the register that the requester had is
-the same register, in ``cell_xbar``, and the requester takes its output with no register added.
+(N3). The return registers of the requesters that read every bank (``egr_sched``'s entry registers and dequeue
+registers, ``mgmt``'s return register) and the request registers of ``ing_proc``, which writes every bank, are
+therefore placed in the spine at the band's middle, by a region of the placement that holds them (``SPINE_REGISTERS``,
+at a density of 0.5); the last level of each return multiplexer follows its registers. The registers stay in their
+units and no register is added, so the read latency is unchanged. The linker reads and writes only bank 7, so its
+registers stay beside bank 7 and ``repl``, which takes its returned descriptor.
 
 Each bank's output registers sit beside its ``A_DOUT`` pins in its channel, 401 um above or below the band's middle,
 and their data bits spread over the 784 um edge, so the farthest bit of every bank is 1,264 + 401 = 1,665 um from the
 return registers (the core's centre), the same for all eight banks, against about 1,710 um for bank 0 in release 2.3.
-The request registers stay in their units: ``ing_proc`` north of the band (about 150 um above it), ``egr_sched`` and
-the linker south of it, ``mgmt`` in the spine. The farthest request wire is a data bit of ``ing_proc`` at the outer end
-of a lower-channel bank (2,608 um); read requests carry only address and control, whose pins are near the middle of
-the edge.
+Without the region the farthest request wire would be a data bit of ``ing_proc``, north of the band, at the outer end
+of a lower-channel bank (2,608 um); in the region it is 1,665 um, as for the returns. Read requests carry only address
+and control, whose pins are near the middle of the edge.
 
-.. list-table:: Request and return budgets at 6.43 ns, slow, from the geometry (1.6 ns/mm, 1.15 ns of register, multiplexer and setup)
+The budgets take their fixed part from release 2.3's bank 0 return, +0.823 ns over about 1,710 um (run 49's
+per-bank table): at 1.6 ns a millimetre that leaves 6.17 - 0.823 - 2.74 = 2.61 ns for the registers, multiplexer
+and setup, which is used on both sides.
+
+.. list-table:: Request and return budgets at 6.43 ns, slow, from the geometry (1.6 ns/mm, 2.61 ns fixed)
    :header-rows: 1
-   :widths: 10 22 22 22 24
+   :widths: 14 22 20 20 24
 
    * - Bank
      - Channel, middle (um)
-     - Farthest request (um), estimate
-     - Farthest return (um), estimate
-     - Request / return slack estimate (ns)
+     - Farthest request (um)
+     - Farthest return (um)
+     - Request / return slack (ns)
    * - 0, 1, 4, 5
      - upper, y = 1,666
-     - 1,805 data from north; 2,217 address from south
      - 1,665
-     - +1.47 / +2.36
+     - 1,665
+     - +0.90 / +0.90
    * - 2, 3, 6, 7
      - lower, y = 863
-     - 2,608 data from north; 1,806 address from south
      - 1,665
-     - +0.85 / +2.36
+     - 1,665
+     - +0.90 / +0.90
+   * - 7, linker
+     - lower, y = 863
+     - about 800
+     - about 800
+     - +2.3 / +2.3
 
-The return budget's estimate leaves out the path from the return register to its requester's logic, which now crosses
-the spine; that path starts at a register and has a whole cycle. Release 2.3 measured 1.6 ns a millimetre on bank 0's
-return; the per-bank table of the first placed and the first routed design replaces these estimates.
+The region adds paths from its registers to the units' logic, which stays where connectivity puts it: from
+``egr_sched``'s entry registers to the egress FIFO's write data (about 1.0 mm, 1.6 ns of wire) and from ``ing_proc``'s
+cell words to its request registers (about 0.8 mm, 1.3 ns). Each starts at a register and has a whole cycle, about
+3.9 ns after wire, register and setup. The per-bank table of the first placed and the first routed design replaces
+these estimates, and the placed and routed setup from and to the region's registers is read at 6.43 ns.
 
 Floorplan
 ~~~~~~~~~
@@ -1740,8 +1786,10 @@ Spares
 
 The spare groups keep release 2.2's mix (one flip-flop, inverters, NAND2, NOR2 and multiplexers, with their ties) and
 its rules: every register within 200 um of a spare flip-flop, every spare pin clear of other nets' Metal1 and Metal2,
-spare flip-flop clocks tied high. The lattice radius stays 190 um; the channel groups' offsets come from the band's
-edges and channel positions of the new floorplan. Release 2.2 has 74 groups on 3.13 mm\ :sup:`2` of core outside the
+spare flip-flop clocks tied high. The lattice radius stays 190 um. The channel groups stand at 150, 330, 560 and 700 um
+from the core edge along each channel, as in release 2.2: the offsets follow the bank's width and pin edge, which the
+1024x64 macro shares with the 512x64 (784.48 um, address and control pins at 376 to 408 um), and the channels are found
+by query between facing banks. Release 2.2 has 74 groups on 3.13 mm\ :sup:`2` of core outside the
 macros; the derivative has 6.39 - 2.42 = 3.97 mm\ :sup:`2`, about 94 groups.
 
 Scan
