@@ -141,7 +141,7 @@ those of releases 1.1 and 1.2 (100, 102, 103 and 106), with the reasons of runs 
 With seed 6 (and seed 9) the reset run fails with no mutant on: ``egr_clk rose 200 times in shift mode against 50
 core_clk cycles``, at both grades. The seed draws mutants onto the path from ``test_mode`` to the shift-mode clock
 multiplexer (``test_mode | on[15]`` at the pad and ``p2c | on[12]`` at the select; for seed 9 ``p2c ^ on[24]``). The
-check's mutant netlist is correct, and Poppy passes the same netlist. In the Verilator 5.046 build of the check, those
+check's mutant netlist is correct, and the team's simulator passes the same netlist. In the Verilator 5.046 build of the check, those
 two gates are computed only when the simulation settles at time zero, because the bench drives ``test_mode`` from
 class code through a virtual interface, so the select stays 0 in shift mode and the multiplexer passes ``ing_clk``.
 The cause is the check's simulation of its netlist, not the RTL, which is unchanged; no pending row stands for it,
