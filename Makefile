@@ -46,9 +46,10 @@ export SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 export UTILIZATION := 0.56
 export GROWTH := 1.36
 export SPINE_MIN := 300
-# the part's core, that of release 1.1 (design plan, section Outline)
-export CORE_WIDTH := 2153.76
-export CORE_HEIGHT := 2154.60
+# the derivative's core from the plan's estimate at 56% (design plan, section Release 3.0, Outline estimate), on the
+# site and row grid
+export CORE_WIDTH := 2528.64
+export CORE_HEIGHT := 2528.82
 export CHANNEL := 110
 export HALO := 10
 
@@ -59,6 +60,12 @@ export SPARE_RADIUS := 190
 export SPARE_BOUND := 192
 export SPARE_CHANNEL_OFFSETS := 150 330 560 700
 export SCAN_CHAINS := 4
+# the request registers of ing_proc and the return registers of egr_sched and mgmt, held in a region at the band's
+# middle at this density
+export SPINE_REGISTERS := *u_egr_sched.entry_data* *u_egr_sched.entry_last* *u_egr_sched.mq_dequeue_* \
+  *u_egr_sched.discard_dequeue_next* *u_mgmt.return_data* *u_mgmt.return_valid* *u_ing_proc.req_valid* \
+  *u_ing_proc.req_bank* *u_ing_proc.req_addr* *u_ing_proc.req_wdata* *u_ing_proc.req_link*
+export SPINE_DENSITY := 0.5
 
 # equivalence settings, with scan and the test clocks held off
 export EQUIV_CLOCKS := core_clk ing_clk
@@ -108,7 +115,7 @@ $(eval $(call stage,2_pads,pads,$(B)/1_floorplan.odb))
 $(eval $(call stage,3_macros,macros,$(B)/2_pads.odb,$(CHANNEL) $(HALO)))
 $(eval $(call stage,4_scan,scan_insert,$(B)/3_macros.odb))
 $(eval $(call stage,5_pdn,pdn,$(B)/4_scan.odb,$(HALO)))
-$(eval $(call stage,6_global,place,$(B)/5_pdn.odb flow/spares.tcl,$(PLACE_DENSITY) $(SPARE_RADIUS) $(SPARE_BOUND) $(SPARE_CHANNEL_OFFSETS) $(HALO)))
+$(eval $(call stage,6_global,place,$(B)/5_pdn.odb flow/spares.tcl,$(PLACE_DENSITY) $(SPARE_RADIUS) $(SPARE_BOUND) $(SPARE_CHANNEL_OFFSETS) $(HALO) $(SPINE_REGISTERS) $(SPINE_DENSITY)))
 $(eval $(call stage,7_stitch,scan_stitch,$(B)/6_global.odb,$(SCAN_CHAINS)))
 $(eval $(call stage,8_place,detail_place,$(B)/7_stitch.odb flow/spares.tcl,$(SPARE_BOUND)))
 
@@ -142,11 +149,13 @@ export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PDK_ROOT)/
   $(SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 # planned lead of each memory's clock at the slow corner, by instance (design plan, section Memory clock lead)
-export MACRO_CLOCK_EARLY := *u_xbar.* 1.6 *u_conn.* 1.55 *u_repl.* 1.45
+export MACRO_CLOCK_EARLY := *u_xbar.* 2.75 *u_conn.* 1.70 *u_repl.* 1.60
 export MACRO_CLOCK_GATE := sg13g2_slgcp_1
 export ROOT_DELAY_CELL := sg13g2_dlygate4sd1_1
 export FORWARD_CLOCK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export EARLY_SINK_BUFFER := sg13g2_buf_8
+# latest arrival of the shift clock's tap after the fabric clock at the clock multiplexer, release 2.3's
+export SHIFT_TAP_LATENESS := 1.15
 export CLOCK_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PORT_SKEW_AIM := 0.1
 export HOLD_MARGIN := 0.1
@@ -165,7 +174,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(CLOCK_TREE_BUFFERS) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(SHIFT_TAP_LATENESS) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(CLOCK_TREE_BUFFERS) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 # spare pins as routed: obstructions over every spare pin and the nets too close to one, for the routing ECO
@@ -184,13 +193,12 @@ $(B)/final/$(TOP).gds: $(B)/12_finish.hash
 $(B)/11_eco.png: $(B)/11_eco.odb flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=11_eco openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(B)/11_eco.picture.log 2>&1
 
-# the spare groups: a picture of release 2.2's and the table of the integration notes, from release 2.3's final DEF
-# with the cells that its change uses
+# the spare groups: a picture and the table of the integration notes, from the final DEF
 $(B)/spares.png: $(B)/final/$(TOP).gds flow/spare_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(B)/spares.picture.log 2>&1
 spare-table:
-	python3 flow/check_floorplan.py build/r23/metal/final/$(TOP).def flow/setup.tcl --pending signoff/pending \
-	  --change eco/change.txt --diodes build/r23/metal/diodes.txt --spare-table doc/spare_table.rst
+	python3 flow/check_floorplan.py $(B)/final/$(TOP).def flow/setup.tcl --pending signoff/pending \
+	  --spare-table doc/spare_table.rst
 .PHONY: spare-table
 
 # timing of the later stages, one corner a session; clock arrivals one corner and one mode a session
@@ -229,10 +237,10 @@ equiv: $(B)/equiv/passed
 SIGNOFF_CORES ?= $(THREADS)
 
 early: $(B)/8_place.odb
-	signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early
+	signoff run signoff/sungari_1k_155.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early
 
 early-116: $(B)/8_place.odb
-	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early_116
+	signoff run signoff/sungari_1k.toml -j $(SIGNOFF_CORES) --early $(B)/8_place.def --out build/signoff/early_116
 
 FLOORPLAN_DEF ?= $(B)/8_place.def
 # the pending list may hold open a miss of the routed layout, and a row with nothing under it fails there
@@ -265,23 +273,19 @@ package-check: $(PACKAGE_DEF)
 	@echo "package-check: the pin table of $< equals $(PACKAGE_RECORD)"
 
 bench:
-	signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/sungari_1k_155.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # the bench again at the 116.64 MHz grade's period
 bench-116:
-	signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
-
-# release 2.3's bench on the patched copies, at the 155.52 MHz grade
-bench-23: eco-copy
-	signoff run signoff/sungari_23_155.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_23
+	signoff run signoff/sungari_1k.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench bench-116 bench-23 reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
+CI_STEPS := bench bench-116 reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if [ $$step != bench ] && [ $$step != bench-116 ] && [ $$step != bench-23 ] && [ $$step != place ] && [ $$placed = no ]; then \
+	  if [ $$step != bench ] && [ $$step != bench-116 ] && [ $$step != place ] && [ $$placed = no ]; then \
 	    echo "$$step not run, as place failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -302,7 +306,7 @@ BANK_ODB ?= $(BANK_STAGE).odb
 BANK_SLOW_SPEF ?= $(BANK_STAGE).timing_slow.spef
 BANK_FAST_SPEF ?= $(BANK_STAGE).timing_fast.spef
 BANK_LOG ?= build/signoff/bench/bench/run.test=latency.log
-BANK_RECORD ?= runs/bank_table_155.rst
+BANK_RECORD ?= runs/bank_table_1k_155.rst
 BANK_PERIOD ?= $(CORE_PERIOD)
 CHECKS ?= build/checks
 ANTENNA_GDS ?= $(B)/final/$(TOP).gds
@@ -318,7 +322,7 @@ reset-xcheck:
 	python3 checks/reset_xcheck.py --rtl $(RESET_RTL) --work $(CHECKS)/reset_xcheck
 
 # every bench test in four states, where the flops start unknown
-XSTATE_DESIGN ?= design_155.json
+XSTATE_DESIGN ?= design_1k_155.json
 bench-xstate:
 	python3 checks/bench_xstate.py --design $(XSTATE_DESIGN) --work $(CHECKS)/bench_xstate
 
@@ -419,27 +423,26 @@ route-cases: $(B)/11_eco.odb
 	  CASE_NET=u_core.u_egr_sched.a_valid LAYOUT_THREADS=$(THREADS) tools/layout.sh tests/cases/net_unwired.tcl \
 	  $(CHECKS)/cases/net_unwired.log
 
-# whole sign-off of release 2.2's layout at both grades side by side, then the project's own checks at each grade.
-# Any verdict but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN. make signoff signs off
-# release 2.3 (see the section of release 2.3), and make signoff-22 release 2.2.
+# whole sign-off of the layout at both grades side by side, then the project's own checks at each grade. Any verdict
+# but SIGNOFF PASS fails the target, because signoff also exits 0 on OPEN.
 SIGNOFF_OUT ?= build/signoff/sungari_155
 SIGNOFF_OUT_116 ?= build/signoff/sungari
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xstate bank-table
-GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design.json \
-  BANK_RECORD=runs/bank_table_116.rst
+GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design_1k.json \
+  BANK_RECORD=runs/bank_table_1k_116.rst
 # the sign-off command names a run by its plusargs, with ':' written as '_'
 LATENCY_RUN ?= test=latency,workload_marking
 
 verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 
-.PHONY: signoff signoff-22 signoff-checks
-signoff-22: gds eco
+.PHONY: signoff signoff-checks
+signoff: gds eco
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_OUT_116))
 	@failed=; \
-	$(call timed,signoff_155) signoff run signoff/sungari_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	$(call timed,signoff_155) signoff run signoff/sungari_1k_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	  > $(SIGNOFF_OUT).log 2>&1 & \
-	$(call timed,signoff_116) signoff run signoff/sungari.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	$(call timed,signoff_116) signoff run signoff/sungari_1k.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT_116) > $(SIGNOFF_OUT_116).log 2>&1 & \
 	wait; \
 	echo "== 155.52 MHz grade"; cat $(SIGNOFF_OUT).log; \
@@ -469,8 +472,7 @@ signoff-checks:
 	echo "checks passed: $(SIGNOFF_CHECKS)"
 
 # hand-off views of the final chip, each read back by a tool that uses it
-# the views of release 2.3, the current release (HANDOFF_FINAL=build/flow/final gives release 2.2's)
-HANDOFF_FINAL ?= build/r23/metal/final
+HANDOFF_FINAL ?= $(B)/final
 H := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
@@ -791,113 +793,3 @@ metal-diode-case: $(METAL_DIR)/spliced.def
 
 # protocol models, outside CI
 include model/model.mk
-
-# release 2.3: selective CLP-1 cell discard, a metal-only change on release 2.2's database. The RTL and testbench
-# changes are patches that are applied to copies here, and the patched RTL is synthesized again for the equivalence
-# proof of the changed netlist. Release 2.2's files stay as they are.
-R23 := build/r23
-ECO_RTL_FILES = $(patsubst rtl/%,$(R23)/rtl/%,$(RTL_FILES))
-ECO_TB_FILES := $(R23)/tb/sungari_ref.sv $(R23)/tb/sungari_tb.sv
-INPUTS_r23_copy = eco/rtl.patch eco/tb.patch $(RTL_FILES) $(wildcard tb/*.sv)
-
-.PHONY: eco-copy eco-synth
-$(R23)/copy.hash: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_r23_copy) | cut -d' ' -f1 | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "r23 copy inputs changed"; fi
-$(R23)/copy.done: $(R23)/copy.hash
-	rm -rf $(R23)/rtl $(R23)/tb
-	cp -r rtl tb $(R23)/
-	cd $(R23) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
-	cd $(R23) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
-	touch $@
-$(ECO_RTL_FILES) $(ECO_TB_FILES): $(R23)/copy.done
-eco-copy: $(R23)/copy.done
-
-# Proofs that two surviving control mutants of the patched bench are equivalent (run 50): the take term of repl by
-# induction, and the held slot of ing_proc's pending bank 2 write to 48 cycles from reset. Each is seen to fail once
-# with a wrong property.
-MUTANT_PROOFS := $(CHECKS)/mutants
-.PHONY: mutant-proofs
-mutant-proofs: $(R23)/copy.done
-	rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
-	python3 tests/mutants/formal_copy.py $(R23)/rtl/repl.sv tests/mutants/repl_take.svh $(MUTANT_PROOFS)/repl_formal.sv
-	python3 tests/mutants/formal_copy.py $(R23)/rtl/ing_proc.sv tests/mutants/ing_pend_slot.svh \
-	  $(MUTANT_PROOFS)/ing_proc_formal.sv
-	cp tests/mutants/ram_stub.sv tests/mutants/*.sby $(MUTANT_PROOFS)/
-	cd $(MUTANT_PROOFS) && { sby -f repl_take.sby prove > repl_take.log || { tail -n 5 repl_take.log; exit 1; }; } && tail -n 1 repl_take.log
-	cd $(MUTANT_PROOFS) && { sby -f ing_pend_slot.sby bmc > ing_pend_slot.log || { tail -n 5 ing_pend_slot.log; exit 1; }; } && tail -n 1 ing_pend_slot.log
-	cd $(MUTANT_PROOFS) && $(CURDIR)/tests/cases/expect_fail.sh 'failed assertion' sby -f repl_take.sby wrong
-	cd $(MUTANT_PROOFS) && $(CURDIR)/tests/cases/expect_fail.sh 'failed assertion' sby -f ing_pend_slot.sby wrong
-
-INPUTS_r23_synth = $(ECO_RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) flow/synth_timing.tcl tools/synth.tcl tools/tools.mk \
-  $(SLOW_LIBS) $(TECH_LEF)
-SETTINGS_r23_synth = $(TOP) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(THREADS) $(CORE_PERIOD)
-$(R23)/synth.hash: $(R23)/copy.done FORCE
-	@{ echo '$(SETTINGS_r23_synth)'; sha256sum $(INPUTS_r23_synth) | cut -d' ' -f1; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "r23 synth inputs changed"; fi
-$(R23)/synth/$(TOP).v: $(R23)/synth.hash
-	rm -rf $(R23)/synth && mkdir -p $(R23)/synth
-	env SYNTH_OUT=$(R23)/synth SYNTH_SOURCES='$(ECO_RTL_FILES)' $(call synth_run,$(R23)/synth/synth)
-	python3 flow/cell_report.py $@ $(SLOW_LIBS) > $(R23)/synth/cells.rpt
-eco-synth: $(R23)/synth/$(TOP).v
-
-# the change on release 2.2's database, and its checks
-R23_METAL := METAL_DIR=$(R23)/metal METAL_CHANGE=eco/change.txt METAL_SIGNOFF=build/signoff/r23_metal
-R23_FINAL := $(R23)/metal/final
-.PHONY: r23-metal r23-metal-checks
-r23-metal: gds eco eco-synth
-	$(MAKE) --no-print-directory metal $(R23_METAL)
-
-# base-layer XOR against release 2.2, slack comparison and the stricter antenna deck, two threads each
-R23_METAL_CHECKS := metal-xor metal-slack metal-antenna
-r23-metal-checks: r23-metal
-	@failed=; \
-	for check in $(R23_METAL_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check $(R23_METAL) THREADS=2 SIGNOFF_CORES=2 || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "release 2.3 metal checks failed:$$failed"; exit 1; fi; \
-	echo "release 2.3 metal checks passed: $(R23_METAL_CHECKS)"
-
-# release 2.3's sign-off at both grades side by side, with the metal checks beside them, then the project's checks
-# of each grade on the changed layout, netlist, patched RTL and extraction
-SIGNOFF_OUT_23 ?= build/signoff/sungari_23_155
-SIGNOFF_OUT_23_116 ?= build/signoff/sungari_23
-R23_CHECKS = FLOORPLAN_DEF=$(R23_FINAL)/$(TOP).def FLOORPLAN_PENDING='--pending signoff/pending' \
-  FLOORPLAN_ROUTED='--routed --change eco/change.txt --diodes $(R23)/metal/diodes.txt' PACKAGE_DEF=$(R23_FINAL)/$(TOP).def \
-  SCAN_NETLIST=$(R23_FINAL)/$(TOP).v RESET_RTL=$(R23)/rtl BANK_ODB=$(R23_FINAL)/$(TOP).odb \
-  LATENCY_RUN=test=latency,workload_marking,clp_reset
-R23_GRADE_155 = CHECKS=build/checks/23_155 SIGNOFF_OUT=$(SIGNOFF_OUT_23) XSTATE_DESIGN=design_23_155.json \
-  BANK_RECORD=runs/bank_table_23_155.rst BANK_SLOW_SPEF=$(R23)/metal/timing/changed_slow_155.spef \
-  BANK_FAST_SPEF=$(R23)/metal/timing/changed_fast_155.spef
-R23_GRADE_116 = CHECKS=build/checks/23_116 SIGNOFF_OUT=$(SIGNOFF_OUT_23_116) BANK_PERIOD=8.5734 \
-  XSTATE_DESIGN=design_23.json BANK_RECORD=runs/bank_table_23_116.rst \
-  BANK_SLOW_SPEF=$(R23)/metal/timing/changed_slow_116.spef BANK_FAST_SPEF=$(R23)/metal/timing/changed_fast_116.spef
-
-signoff: r23-metal
-	@mkdir -p $(dir $(SIGNOFF_OUT_23)) $(dir $(SIGNOFF_OUT_23_116))
-	@failed=; \
-	$(call timed,signoff_23_155) signoff run signoff/sungari_23_155.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_OUT_23) > $(SIGNOFF_OUT_23).log 2>&1 & \
-	$(call timed,signoff_23_116) signoff run signoff/sungari_23.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_OUT_23_116) > $(SIGNOFF_OUT_23_116).log 2>&1 & \
-	$(MAKE) --no-print-directory r23-metal-checks > $(R23)/metal_checks.log 2>&1 || failed=metal_checks; \
-	wait; \
-	echo "== 155.52 MHz grade"; cat $(SIGNOFF_OUT_23).log; \
-	echo "== 116.64 MHz grade"; cat $(SIGNOFF_OUT_23_116).log; \
-	echo "== metal checks"; cat $(R23)/metal_checks.log; \
-	$(call verdict,$(SIGNOFF_OUT_23)) || failed="$$failed signoff_23_155"; \
-	$(call verdict,$(SIGNOFF_OUT_23_116)) || failed="$$failed signoff_23_116"; \
-	echo "== 155.52 MHz grade checks"; \
-	$(MAKE) --no-print-directory signoff-checks $(R23_CHECKS) $(R23_GRADE_155) || failed="$$failed checks_155"; \
-	echo "== 116.64 MHz grade checks"; \
-	$(MAKE) --no-print-directory signoff-checks $(R23_CHECKS) $(R23_GRADE_116) || failed="$$failed checks_116"; \
-	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; exit 1; fi; \
-	echo "signoff passed"
-
-# release 2.3's final files for the hand-off, made by the change stage where this make is not that stage itself
-ifneq ($(METAL_DIR),$(R23)/metal)
-$(R23_FINAL)/$(TOP).gds $(R23_FINAL)/$(TOP).odb $(R23_FINAL)/$(TOP).def:
-	$(MAKE) --no-print-directory r23-metal
-endif

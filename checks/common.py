@@ -13,6 +13,7 @@ KIT_MODELS = [
     KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     KIT / "sg13g2_io/verilog/sg13g2_io.v",
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
 ]

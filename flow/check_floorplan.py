@@ -35,7 +35,8 @@ CLOCK_WIRE_UM = {"sg13g2_buf_2": 200.0, "sg13g2_buf_4": 200.0, "sg13g2_buf_8": 2
 # a utilization over the plan may stand open under this key of the pending list, with its figure and cause
 UTILIZATION_KEY = "floorplan_utilization"
 
-BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+BANK_MASTER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+TABLE_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 LEAF_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 PINS_DOWN = "N"
 PINS_UP = "FS"
@@ -43,6 +44,7 @@ PINS_UP = "FS"
 KIT_LEFS = [
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
@@ -566,18 +568,19 @@ def check_macros(design, masters, core, failures):
     by_master = defaultdict(list)
     for name, component in design["components"].items():
         by_master[component["master"]].append(name)
-    wide, narrow = sorted(by_master[BANK_MASTER]), sorted(by_master[LEAF_MASTER])
-    if len(wide) != 9 or len(narrow) != 2:
-        failures.append(f"macros: {len(wide)} of {BANK_MASTER} (9 planned) and {len(narrow)} of {LEAF_MASTER} (2 planned)")
+    wide, table, narrow = sorted(by_master[BANK_MASTER]), sorted(by_master[TABLE_MASTER]), sorted(by_master[LEAF_MASTER])
+    if len(wide) != 8 or len(table) != 1 or len(narrow) != 2:
+        failures.append(f"macros: {len(wide)} of {BANK_MASTER} (8 planned), {len(table)} of {TABLE_MASTER} (1 planned) "
+                        f"and {len(narrow)} of {LEAF_MASTER} (2 planned)")
         return
-    connection = [name for name in wide if re.search(r"(^|[./])u_conn[./]", name)]
+    connection = [name for name in table if re.search(r"(^|[./])u_conn[./]", name)]
     banks = {}
     for name in wide:
         found = re.search(r"gen_bank\[(\d+)\]", name)
         if found:
             banks[int(found[1])] = name
     if len(connection) != 1 or sorted(banks) != list(range(8)):
-        failures.append(f"macros: the connection table and banks 0 to 7 are not found among {', '.join(wide)}")
+        failures.append(f"macros: the connection table and banks 0 to 7 are not found among {', '.join(table + wide)}")
         return
     centre_x, centre_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
 

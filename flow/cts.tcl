@@ -197,6 +197,21 @@ dict for {iterm info} $early_sinks {
     $iterm disconnect
 }
 
+# The clock multiplexer's core input clocks the fabric registers in shift mode. It is taken off the tree and later
+# joined ahead of the register tree's delay cells, because behind them the scan clock would reach the ingress capture
+# registers about 2 ns late, and hold repair on the ingress pins would then take their functional setup.
+set shift_mux NULL
+foreach inst [$block getInsts] {
+    if {[string match *u_fab_clk_mux* [$inst getName]] && [$inst findITerm A1] ne "NULL"} {
+        set shift_mux $inst
+    }
+}
+if {$shift_mux eq "NULL"} {
+    error "cts: no fabric clock multiplexer found"
+}
+set shift_input [$shift_mux findITerm A1]
+$shift_input disconnect
+
 # One family of buffers, so that every way from the root to a register passes alike cells; left to choose, the tree
 # builder also paired inverters, which took about twice the cells and a fifth more wire.
 clock_tree_synthesis -sink_clustering_size 7 -buf_list $::env(CLOCK_TREE_BUFFERS)
@@ -288,6 +303,81 @@ while {$margin < 0} {
     set register_root [list [get_pins -of_objects $delay -filter "direction == input"]]
 }
 puts $report "delay cells at the register tree's root: [llength $root_delays] $::env(ROOT_DELAY_CELL)\n"
+
+# The shift clock's tap goes in at the root and then down the root delay chain, as far as it can while the scan
+# clock reaches the multiplexer no later than SHIFT_TAP_LATENESS after the fabric clock does in the functional mode:
+# late enough to halve the shift-mode hold that fabric-to-core paths need, and no later than the ingress pins' shift
+# hold allows.
+$shift_input connect $root_net
+set shift_box [$shift_mux getBBox]
+insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins [list [sta_pin $shift_input]] \
+    -location [list [to_um [$shift_box xMin]] [to_um [$shift_box yMin]]] -buffer_name shift_clock_tap \
+    -net_name shift_clock
+estimate_parasitics -placement
+set tap_inst [[driver_of [$shift_input getNet]] getInst]
+set tap_input [clock_input $tap_inst]
+set fabric_input [$shift_mux findITerm A0]
+# each delay cell went in ahead of the one before, so the chain runs from the last one inserted
+set chain [list $root_net]
+foreach delay [lreverse $root_delays] {
+    lappend chain [[[$block findInst [get_full_name $delay]] findITerm X] getNet]
+}
+set tap_net $root_net
+set tap_lateness [expr {[latency [driver_of [$shift_input getNet]]] - [latency $fabric_input]}]
+foreach net [lrange $chain 1 end] {
+    $tap_input disconnect
+    $tap_input connect $net
+    estimate_parasitics -placement
+    set lateness [expr {[latency [driver_of [$shift_input getNet]]] - [latency $fabric_input]}]
+    if {$lateness > $::env(SHIFT_TAP_LATENESS)} {
+        $tap_input disconnect
+        $tap_input connect $tap_net
+        estimate_parasitics -placement
+        break
+    }
+    set tap_net $net
+    set tap_lateness $lateness
+}
+puts $report [format "shift clock tap: %s on %s, %d of %d root delay cells ahead of it, %.3f ns after the fabric clock at the multiplexer at slow\n" \
+    [$tap_inst getName] [$tap_net getName] [lsearch -exact $chain $tap_net] [llength $root_delays] $tap_lateness]
+
+# The banks set the register tree's delay, so the other memories come out with more lead than they need, which
+# their input stages pay for. Delay cells go in ahead of such a memory's gate, beside it, for as long as it keeps
+# its planned lead.
+proc sink_margin {info} {
+    set mean [lindex [mean_arrival [dict get $info launchers]] 0]
+    set margin inf
+    foreach clock_pin [dict get $info macros] {
+        set margin [expr {min($margin, $mean - [latency $clock_pin] - [dict get $info early])}]
+    }
+    return $margin
+}
+
+puts $report "delay cells ahead of each memory's gate"
+dict for {iterm info} $early_sinks {
+    if {![dict exists $info macros]} {
+        continue
+    }
+    set gate_box [[$iterm getInst] getBBox]
+    set count 0
+    while {[sink_margin $info] > 0} {
+        if {$count == 12} {
+            error "cts: 12 delay cells ahead of [[$iterm getInst] getName] still leave it above its planned lead"
+        }
+        set delay [insert_buffer -buffer_cell $::env(ROOT_DELAY_CELL) -load_pins [list [sta_pin $iterm]] \
+            -location [list [to_um [$gate_box xMin]] [to_um [$gate_box yMin]]] -buffer_name memory_lead_delay \
+            -net_name memory_lead_clock]
+        estimate_parasitics -placement
+        if {[sink_margin $info] < 0} {
+            remove_buffers [get_full_name $delay]
+            estimate_parasitics -placement
+            break
+        }
+        incr count
+    }
+    puts $report [format "  %-50s %2d" [[$iterm getInst] getName] $count]
+}
+puts $report ""
 
 puts $report "memory clock lead (mean arrival at the registers round each memory, arrival at its pin, lead at slow and fast, ns)"
 puts $report [format "  %-50s %5s %8s %8s %8s %8s  %s" memory regs around pin slow fast planned]

@@ -21,8 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# The part's outline is kept from release 1.1 in both grades, since die and package set its cost. The side that
-# the synthesized area would need at the planned utilization is reported beside it.
+# The outline is set in the settings, one for both grades, and the side that the synthesized area would need at the
+# planned utilization is reported beside it.
 set utilization $::env(UTILIZATION)
 set growth $::env(GROWTH)
 set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]

@@ -4,21 +4,15 @@ open_stage 2_pads
 set block [ord::get_db_block]
 
 # macros by master, in instance name order
-set wide [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set banks [macros_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set table [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
 set narrow [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
-set table {}
-set banks {}
-foreach inst $wide {
-    if {[string match *u_conn* [$inst getName]]} {
-        lappend table $inst
-    } else {
-        lappend banks $inst
-    }
-}
-if {[llength $table] != 1 || [llength $banks] != 8 || [llength $narrow] != 2} {
+if {[llength $table] != 1 || ![string match *u_conn* [[lindex $table 0] getName]] || [llength $banks] != 8
+    || [llength $narrow] != 2} {
     error "macros: expected one connection table, 8 banks and 2 leaf tables"
 }
 set table [lindex $table 0]
+set wide [concat $banks [list $table]]
 
 set core [$block getCoreArea]
 set left [to_um [$core xMin]]
@@ -55,7 +49,7 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 }
 
 # connection table in the north-west corner with its pins down, leaf tables in the south-east with theirs up
-place $table $left [expr {$top - $height}] R0
+place $table $left [expr {$top - [to_um [[$table getMaster] getHeight]]}] R0
 place [lindex $narrow 1] [expr {$right - $leaf_width}] $bottom MX
 place [lindex $narrow 0] [expr {$right - 2 * $leaf_width - 2 * $halo}] $bottom MX
 

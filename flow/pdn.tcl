@@ -52,13 +52,21 @@ proc ring_side {block net side} {
     return $best
 }
 
-# wide lines side by side for more than 50 um need 5 um between them, shorter runs the plain spacing
-proc clear_of {block layer upright x1 y1 x2 y2} {
+# Wide lines side by side for more than 50 um need 5 um between them, shorter runs the plain spacing. A strap may
+# overlap a wire or via of its own net, such as the grid generator's join from the ring to the pad ring, since the
+# two merge.
+proc clear_of {block own layer upright x1 y1 x2 y2} {
     set um [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && ([[$box getTechLayer] getName] ne $layer || [$box getWireShapeType] eq "RING")} {
+                    continue
+                }
+                if {[$box isVia] && $layer ni [via_layers $box]} {
+                    continue
+                }
+                if {$net eq $own && [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
                     continue
                 }
                 if {$upright} {
@@ -77,6 +85,15 @@ proc clear_of {block layer upright x1 y1 x2 y2} {
         }
     }
     return 1
+}
+
+# the two metal layers of a via shape
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
 }
 
 proc box_via {block swire name x1 y1 x2 y2} {
@@ -130,7 +147,7 @@ foreach pad {pad_vdd_west pad_vdd_north pad_vdd_east pad_vdd_south pad_vss_west 
     while {[llength $placed] < 3 && $start + $width <= $high} {
         set end [expr {$start + $width}]
         set box [expr {$upright ? [list $start $from $end $to] : [list $from $start $to $end]}]
-        if {![clear_of $block $layer $upright {*}$box]} {
+        if {![clear_of $block $net $layer $upright {*}$box]} {
             incr start $step
             continue
         }

@@ -12,12 +12,7 @@ set groups {}
 # Spare groups in each SRAM channel, fixed before placement, because the bank registers at a channel's core-edge
 # end lie about 211 um from any row outside it. Offsets count from the core edge and keep clear of the banks'
 # address and control pins.
-set banks {}
-foreach inst [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] {
-    if {![string match *u_conn* [$inst getName]]} {
-        lappend banks $inst
-    }
-}
+set banks [macros_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
 foreach upper $banks {
     foreach lower $banks {
         set upper_box [$upper getBBox]
@@ -45,6 +40,43 @@ set index 0
 foreach group $groups {
     spare_insert $index {*}[lrange $group 1 2] FIRM
     incr index
+}
+
+# The request registers of ing_proc and the return registers of egr_sched and mgmt sit in a region at the band's
+# middle, where every bank's farthest pin is about as far from them, so that the taller band's far channel costs no
+# bank its request or return stage.
+set return_cells {}
+set return_area 0.0
+foreach inst [$block getInsts] {
+    foreach pattern $::env(SPINE_REGISTERS) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend return_cells $inst
+            set master [$inst getMaster]
+            set return_area [expr {$return_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+            break
+        }
+    }
+}
+if {[llength $return_cells] == 0} {
+    error "place: no register matches SPINE_REGISTERS"
+}
+set band_bottom inf
+set band_top -inf
+foreach bank $banks {
+    set box [$bank getBBox]
+    set band_bottom [expr {min($band_bottom, [to_um [$box yMin]])}]
+    set band_top [expr {max($band_top, [to_um [$box yMax]])}]
+}
+set return_x [expr {([to_um [$core xMin]] + [to_um [$core xMax]]) / 2}]
+set return_y [expr {($band_bottom + $band_top) / 2}]
+set return_half [expr {sqrt($return_area / $::env(SPINE_DENSITY)) / 2}]
+set region [odb::dbRegion_create $block spine_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um [expr {$return_x - $return_half}]] [um [expr {$return_y - $return_half}]] \
+    [um [expr {$return_x + $return_half}]] [um [expr {$return_y + $return_half}]]
+set group [odb::dbGroup_create $region spine_registers]
+foreach inst $return_cells {
+    $group addInst $inst
 }
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
@@ -133,6 +165,8 @@ set counts [dict create]
 foreach group $groups {
     dict incr counts [lindex $group 0]
 }
+puts $report [format "spine registers: %d cells, %.0f um2, in a region of %.1f um square centred at (%.1f, %.1f)" \
+    [llength $return_cells] $return_area [expr {2 * $return_half}] $return_x $return_y]
 puts $report "spare groups: [llength $groups] ($counts), lattice radius $radius um, bound $bound um"
 puts $report "lattice origins tried (shift in um, lattice and edge groups): [join $tried {, }]"
 puts $report [format "  %-9s %-8s %9s %9s" group kind x y]

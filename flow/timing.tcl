@@ -54,7 +54,8 @@ section "egress window" \
 # hold into the SRAM inputs, worst pin of each macro
 set out [open $timing a]
 puts $out "\n== SRAM input hold"
-foreach inst [concat [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]] {
+foreach inst [concat [macros_of RM_IHPSG13_1P_1024x64_c2_bm_bist] [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] \
+                     [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]] {
     set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
     set worst [lindex [find_timing_paths -path_delay min -to $pins -group_path_count 1] 0]
     if {$worst eq ""} {
