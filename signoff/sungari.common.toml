@@ -97,5 +97,5 @@ reason = "lockup latches hold a chain's bit for half a cycle where the chain pas
 # supply feeds: each of the eight core supply pads has straps of its own into the core ring (flow/pdn.tcl, which
 # prints these points in its report); each strap is fed where it lies over its pad's supply pin
 [power]
-sources.VDD = [["TopMetal2", 289.000, 993.165], ["TopMetal2", 1161.500, 2598.000], ["TopMetal2", 1182.500, 2598.000], ["TopMetal2", 1200.500, 2598.000], ["TopMetal2", 2598.000, 1944.665], ["TopMetal2", 1711.500, 289.000], ["TopMetal2", 1729.500, 289.000], ["TopMetal2", 1747.500, 289.000]]
-sources.VSS = [["TopMetal2", 309.000, 1112.165], ["TopMetal1", 1371.500, 2578.000], ["TopMetal1", 1389.500, 2578.000], ["TopMetal1", 1409.500, 2578.000], ["TopMetal2", 2578.000, 1866.665], ["TopMetal1", 1605.000, 309.000], ["TopMetal1", 1636.000, 309.000], ["TopMetal1", 1654.000, 309.000]]
+sources.VDD = [["TopMetal2", 289.000, 1103.165], ["TopMetal2", 1306.500, 2972.000], ["TopMetal2", 1324.500, 2972.000], ["TopMetal2", 1342.500, 2972.000], ["TopMetal2", 2972.000, 2212.665], ["TopMetal2", 1945.500, 289.000], ["TopMetal2", 1963.500, 289.000], ["TopMetal2", 1981.500, 289.000]]
+sources.VSS = [["TopMetal2", 309.000, 1210.165], ["TopMetal2", 309.000, 1229.495], ["TopMetal1", 1537.000, 2952.000], ["TopMetal1", 1560.500, 2952.000], ["TopMetal1", 1578.500, 2952.000], ["TopMetal2", 2952.000, 2085.665], ["TopMetal2", 2952.000, 2104.995], ["TopMetal1", 1825.000, 309.000], ["TopMetal1", 1843.000, 309.000], ["TopMetal1", 1863.000, 309.000]]
