@@ -61,6 +61,7 @@ module ing_proc #(
 
   input  logic [9:0]  ctrl_threshold,
   input  logic [10:0] ctrl_frame_limit,
+  input  logic        ctrl_clp_discard,
 
   output logic        cnt_accepted,
   output logic        cnt_drop_disabled,
@@ -320,10 +321,12 @@ module ing_proc #(
     end
   end
 
-  // end of frame
+  // end of frame and cell loss priority
   logic cell_eof;
+  logic cell_clp;
 
   assign cell_eof = bank_high[0][1] && !bank_high[0][3];
+  assign cell_clp = bank_high[0][0];
 
   // decision
   logic        decide_ready;
@@ -344,7 +347,9 @@ module ing_proc #(
   logic [10:0] grown_cells;
   logic        room_ordinary;
   logic        room_mgmt;
+  logic        slots_short;
   logic        early_discard;
+  logic        clp_discard;
   logic        over_limit;
 
   assign state_open = cell_state[0];
@@ -356,7 +361,9 @@ module ing_proc #(
 
   assign room_ordinary = (free_count > 10'd2);
   assign room_mgmt = (free_count != 10'd0);
-  assign early_discard = !state_open && (free_count < ctrl_threshold);
+  assign slots_short = (free_count < ctrl_threshold);
+  assign early_discard = !state_open && slots_short;
+  assign clp_discard = ctrl_clp_discard && cell_clp && slots_short;
   assign over_limit = state_open && (ctrl_frame_limit != 11'd0) && (grown_cells > ctrl_frame_limit);
 
   always_comb begin
@@ -381,7 +388,12 @@ module ing_proc #(
         end else if (!room_ordinary) begin
           decide_outcome = OUTCOME_NO_SLOT;
         end else begin
+          // a CLP-1 discard is decided in the cycle in which the cell would be stored, so it waits for the slot
+          // pool's next slot as a stored cell does
           decide_wait = !alloc_ready;
+          if (clp_discard) begin
+            decide_outcome = OUTCOME_DISCARD;
+          end
         end
       end
       KIND_MERGE: begin

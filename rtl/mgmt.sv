@@ -58,6 +58,7 @@ module mgmt #(
   output logic [3:0]  ctrl_reply_port,
   output logic [3:0]  ctrl_age_period,
   output logic        ctrl_efci_enable,
+  output logic        ctrl_clp_discard,
 
   input  logic        cnt_accepted,
   input  logic        cnt_drop_disabled,
@@ -182,7 +183,7 @@ module mgmt #(
   logic [31:0] ctrl_word;
   logic        ctrl_load;
 
-  assign ctrl_word = {2'd0, ctrl_efci_enable, ctrl_age_period, ctrl_reply_port, ctrl_frame_limit, ctrl_threshold};
+  assign ctrl_word = {1'b0, ctrl_clp_discard, ctrl_efci_enable, ctrl_age_period, ctrl_reply_port, ctrl_frame_limit, ctrl_threshold};
   assign ctrl_load = (step == STEP_EXEC) && (opcode == OP_CTRL_WRITE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,12 +193,14 @@ module mgmt #(
       ctrl_reply_port <= 4'd0;
       ctrl_age_period <= 4'd8;
       ctrl_efci_enable <= 1'b0;
+      ctrl_clp_discard <= 1'b0;
     end else if (ctrl_load) begin
       ctrl_threshold <= data_low[9:0];
       ctrl_frame_limit <= data_low[20:10];
       ctrl_reply_port <= data_low[24:21];
       ctrl_age_period <= data_low[28:25];
       ctrl_efci_enable <= data_low[29];
+      ctrl_clp_discard <= data_low[30];
     end
   end
 
@@ -250,7 +253,7 @@ module mgmt #(
         immediate_low = ctrl_word;
       end
       OP_CTRL_WRITE: begin
-        immediate_low = {2'd0, data_low[29:0]};
+        immediate_low = {1'b0, data_low[30:0]};
       end
       OP_FREE_READ: begin
         immediate_low = {22'd0, free_count};

@@ -189,6 +189,7 @@ module sungari_core #(
   logic [3:0]          ctrl_reply_port;
   logic [3:0]          ctrl_age_period;
   logic                ctrl_efci_enable;
+  logic                ctrl_clp_discard;
 
   // counter events
   logic                cnt_accepted;
@@ -340,6 +341,7 @@ module sungari_core #(
     .mgmt_push_slot       (mgmt_push_slot),
     .ctrl_threshold       (ctrl_threshold),
     .ctrl_frame_limit     (ctrl_frame_limit),
+    .ctrl_clp_discard     (ctrl_clp_discard),
     .cnt_accepted         (cnt_accepted),
     .cnt_drop_disabled    (cnt_drop_disabled),
     .cnt_drop_framing     (cnt_drop_framing),
@@ -650,6 +652,7 @@ module sungari_core #(
     .ctrl_reply_port            (ctrl_reply_port),
     .ctrl_age_period            (ctrl_age_period),
     .ctrl_efci_enable           (ctrl_efci_enable),
+    .ctrl_clp_discard           (ctrl_clp_discard),
     .cnt_accepted               (cnt_accepted),
     .cnt_drop_disabled          (cnt_drop_disabled),
     .cnt_drop_framing           (cnt_drop_framing),
