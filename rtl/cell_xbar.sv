@@ -1,4 +1,7 @@
-module cell_xbar (
+module cell_xbar #(
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
+) (
   input  logic             clk,
   input  logic             clk_free,
   input  logic             rst_n,
@@ -6,7 +9,7 @@ module cell_xbar (
   input  logic [3:0]       req_valid,
   input  logic [3:0]       req_write,
   input  logic [3:0][2:0]  req_bank,
-  input  logic [3:0][8:0]  req_addr,
+  input  logic [3:0][SLOT_BITS-1:0] req_addr,
   input  logic [3:0][63:0] req_wdata,
   input  logic [3:0][63:0] req_mask,
   output logic [3:0]       ret_valid,
@@ -43,7 +46,7 @@ module cell_xbar (
     logic        input_clk;
     logic        input_write;
     logic [1:0]  input_requester;
-    logic [8:0]  input_addr;
+    logic [SLOT_BITS-1:0] input_addr;
     logic [63:0] input_wdata;
     logic [63:0] input_mask;
 

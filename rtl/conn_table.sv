@@ -1,5 +1,7 @@
 module conn_table #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic        clk,
   input  logic        ram_clk,
@@ -31,8 +33,8 @@ module conn_table #(
 
   output logic        table_discard_valid,
   input  logic        table_discard_ready,
-  output logic [8:0]  table_discard_head,
-  output logic [8:0]  table_discard_tail,
+  output logic [SLOT_BITS-1:0] table_discard_head,
+  output logic [SLOT_BITS-1:0] table_discard_tail,
   output logic [10:0] table_discard_cells,
 
   input  logic [3:0]  ctrl_age_period,
@@ -477,8 +479,8 @@ module conn_table #(
       table_discard_tail <= '0;
       table_discard_cells <= '0;
     end else if (chain_closed) begin
-      table_discard_head <= old_state[10:2];
-      table_discard_tail <= old_state[19:11];
+      table_discard_head <= SLOT_BITS'(old_state[10:2]);
+      table_discard_tail <= SLOT_BITS'(old_state[19:11]);
       table_discard_cells <= old_state[30:20];
     end
   end

@@ -1,5 +1,7 @@
 module egr_sched #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic                clk,
   input  logic                clk_free,
@@ -8,26 +10,26 @@ module egr_sched #(
 
   input  logic                copy_valid,
   output logic                copy_ready,
-  input  logic [8:0]          copy_slot,
+  input  logic [SLOT_BITS-1:0] copy_slot,
   input  logic [31:0]         copy_leaf,
   input  logic                copy_last,
 
   input  logic                reply_valid,
   output logic                reply_ready,
-  input  logic [8:0]          reply_slot,
+  input  logic [SLOT_BITS-1:0] reply_slot,
 
   input  logic [MQ_COUNT-1:0] mq_nonempty,
   output logic [6:0]          mq_select,
-  input  logic [8:0]          mq_head,
+  input  logic [SLOT_BITS-1:0] mq_head,
   input  logic [31:0]         mq_header,
   input  logic                discard_nonempty,
-  input  logic [8:0]          discard_head,
+  input  logic [SLOT_BITS-1:0] discard_head,
   output logic                mq_dequeue_valid,
   output logic [6:0]          mq_dequeue_queue,
-  output logic [8:0]          mq_dequeue_next,
+  output logic [SLOT_BITS-1:0] mq_dequeue_next,
   output logic                mq_dequeue_eof,
   output logic                discard_dequeue_valid,
-  output logic [8:0]          discard_dequeue_next,
+  output logic [SLOT_BITS-1:0] discard_dequeue_next,
   output logic                mq_reading_valid,
   output logic [6:0]          mq_reading_queue,
   output logic                discard_reading_valid,
@@ -35,7 +37,7 @@ module egr_sched #(
   output logic                req_valid,
   output logic                req_write,
   output logic [2:0]          req_bank,
-  output logic [8:0]          req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0]         req_wdata,
   output logic [63:0]         req_mask,
   input  logic                ret_valid,
@@ -47,12 +49,12 @@ module egr_sched #(
   input  logic                fifo_reset,
 
   output logic                free0_valid,
-  output logic [8:0]          free0_slot,
+  output logic [SLOT_BITS-1:0] free0_slot,
 
   input  logic [3:0]          ctrl_reply_port,
   input  logic                ctrl_efci_enable,
   input  logic [9:0]          ctrl_threshold,
-  input  logic [9:0]          free_count,
+  input  logic [SLOT_BITS:0]  free_count,
   output logic                cnt_cells_sent,
   output logic                cnt_egress_lost,
   output logic                cnt_cells_marked
@@ -105,14 +107,14 @@ module egr_sched #(
   // next cell (b) and cell being written (a)
   logic                       b_valid;
   kind_t                      b_kind;
-  logic [8:0]                 b_slot;
+  logic [SLOT_BITS-1:0] b_slot;
   logic [31:0]                b_header;
   logic                       b_last;
   logic                       b_desc;
   logic [2:0]                 b_bank;
   logic                       a_valid;
   kind_t                      a_kind;
-  logic [8:0]                 a_slot;
+  logic [SLOT_BITS-1:0] a_slot;
   logic [31:0]                a_header;
   logic                       a_last;
   logic [2:0]                 a_bank;
@@ -501,11 +503,11 @@ module egr_sched #(
         desc_pending <= 1'b0;
         if (desc_merge) begin
           mq_dequeue_valid <= 1'b1;
-          mq_dequeue_next <= ret_data[8:0];
-          mq_dequeue_eof <= ret_data[9];
+          mq_dequeue_next <= ret_data[SLOT_BITS-1:0];
+          mq_dequeue_eof <= ret_data[SLOT_BITS];
         end else begin
           drain_ready <= 1'b1;
-          discard_dequeue_next <= ret_data[8:0];
+          discard_dequeue_next <= ret_data[SLOT_BITS-1:0];
         end
       end
       if (drain_finish) begin

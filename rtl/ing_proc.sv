@@ -1,5 +1,7 @@
 module ing_proc #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic        clk,
   input  logic        clk_free,
@@ -24,40 +26,40 @@ module ing_proc #(
   output logic [31:0] release_state,
 
   input  logic        alloc_ready,
-  input  logic [8:0]  alloc_slot,
-  input  logic [9:0]  free_count,
+  input  logic [SLOT_BITS-1:0] alloc_slot,
+  input  logic [SLOT_BITS:0] free_count,
   output logic        alloc_take,
   output logic        free1_valid,
-  output logic [8:0]  free1_slot,
+  output logic [SLOT_BITS-1:0] free1_slot,
 
   output logic        req_valid,
   output logic        req_write,
   output logic [2:0]  req_bank,
-  output logic [8:0]  req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0] req_wdata,
   output logic [63:0] req_mask,
 
   output logic        repl_push_valid,
-  output logic [8:0]  repl_push_slot,
+  output logic [SLOT_BITS-1:0] repl_push_slot,
   output logic [9:0]  repl_push_base,
   output logic [10:0] repl_push_count,
 
   output logic        frame_push_valid,
   input  logic        frame_push_ready,
   output logic [6:0]  frame_push_queue,
-  output logic [8:0]  frame_push_head,
-  output logic [8:0]  frame_push_tail,
+  output logic [SLOT_BITS-1:0] frame_push_head,
+  output logic [SLOT_BITS-1:0] frame_push_tail,
   output logic [10:0] frame_push_cells,
 
   output logic        discard_push_valid,
   input  logic        discard_push_ready,
-  output logic [8:0]  discard_push_head,
-  output logic [8:0]  discard_push_tail,
+  output logic [SLOT_BITS-1:0] discard_push_head,
+  output logic [SLOT_BITS-1:0] discard_push_tail,
   output logic [10:0] discard_push_cells,
 
   output logic        mgmt_push_valid,
   input  logic        mgmt_push_ready,
-  output logic [8:0]  mgmt_push_slot,
+  output logic [SLOT_BITS-1:0] mgmt_push_slot,
 
   input  logic [9:0]  ctrl_threshold,
   input  logic [10:0] ctrl_frame_limit,
@@ -133,7 +135,7 @@ module ing_proc #(
   logic [31:0] cell_state;
   logic        cell_decided;
   logic [2:0]  cell_outcome;
-  logic [8:0]  cell_slot;
+  logic [SLOT_BITS-1:0] cell_slot;
   logic [31:0] cell_next;
   logic        cell_link;
   logic        cell_close;
@@ -151,7 +153,7 @@ module ing_proc #(
   logic [1:0]  finish_kind;
   logic [2:0]  finish_outcome;
   logic        finish_stored;
-  logic [8:0]  finish_slot;
+  logic [SLOT_BITS-1:0] finish_slot;
   logic [31:0] finish_next;
   logic        finish_close;
   logic        finish_chain_discard;
@@ -359,9 +361,9 @@ module ing_proc #(
   assign state_cells = cell_state[30:20];
   assign grown_cells = state_cells + 11'd1;
 
-  assign room_ordinary = (free_count > 10'd2);
-  assign room_mgmt = (free_count != 10'd0);
-  assign slots_short = (free_count < ctrl_threshold);
+  assign room_ordinary = (free_count > (SLOT_BITS + 1)'(2));
+  assign room_mgmt = (free_count != '0);
+  assign slots_short = (free_count < (SLOT_BITS + 1)'(ctrl_threshold));
   assign early_discard = !state_open && slots_short;
   assign clp_discard = ctrl_clp_discard && cell_clp && slots_short;
   assign over_limit = state_open && (ctrl_frame_limit != 11'd0) && (grown_cells > ctrl_frame_limit);
@@ -416,11 +418,11 @@ module ing_proc #(
           decide_wait = !alloc_ready;
           decide_link = 1'b1;
           decide_close = cell_eof;
-          decide_next = merge_state(!cell_eof, 1'b0, state_head, alloc_slot, grown_cells);
+          decide_next = merge_state(!cell_eof, 1'b0, state_head, alloc_slot[8:0], grown_cells);
         end else begin
           decide_wait = !alloc_ready;
           decide_close = cell_eof;
-          decide_next = merge_state(!cell_eof, 1'b0, alloc_slot, alloc_slot, 11'd1);
+          decide_next = merge_state(!cell_eof, 1'b0, alloc_slot[8:0], alloc_slot[8:0], 11'd1);
         end
       end
       default: begin
@@ -472,14 +474,14 @@ module ing_proc #(
 
   // buffer writes waiting for their bank's phase
   logic [7:0]      pend_tag;
-  logic [7:0][8:0] pend_slot;
+  logic [7:0][SLOT_BITS-1:0] pend_slot;
   logic [7:0]      queue_set;
   logic            descriptor_eof;
   logic [9:0]      descriptor_base;
   logic [10:0]     descriptor_leaves;
   logic            link_pend;
-  logic [8:0]      link_slot;
-  logic [8:0]      link_next;
+  logic [SLOT_BITS-1:0] link_slot;
+  logic [SLOT_BITS-1:0] link_next;
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
@@ -572,7 +574,7 @@ module ing_proc #(
   // crossbar request register
   logic        req_link;
   logic [63:0] pick_wdata;
-  logic [8:0]  pick_addr;
+  logic [SLOT_BITS-1:0] pick_addr;
 
   always_comb begin
     pick_addr = pend_slot[pick_bank];
@@ -584,11 +586,11 @@ module ing_proc #(
       3'd4: pick_wdata = {bank_high[4], bank_low[4]};
       3'd5: pick_wdata = {bank_high[5], bank_low[5]};
       3'd6: pick_wdata = {bank_high[6], bank_low[6]};
-      default: pick_wdata = {33'd0, descriptor_leaves, descriptor_base, descriptor_eof, 9'd0};
+      default: pick_wdata = 64'({descriptor_leaves, descriptor_base, descriptor_eof, SLOT_BITS'(0)});
     endcase
     if (pick_link) begin
       pick_addr = link_slot;
-      pick_wdata = {55'd0, link_next};
+      pick_wdata = 64'(link_next);
     end
   end
 
@@ -615,7 +617,7 @@ module ing_proc #(
   end
 
   assign req_write = req_valid;
-  assign req_mask = {{55{!req_link}}, 9'h1ff};
+  assign req_mask = {{(64 - SLOT_BITS){!req_link}}, {SLOT_BITS{1'b1}}};
 
   // handover to the finishing stage
   logic [31:0] handover_next;
@@ -678,8 +680,8 @@ module ing_proc #(
       finish_queue <= cell_queue;
       finish_base <= cell_base;
       finish_leaves <= cell_leaves;
-      discard_push_head <= state_head;
-      discard_push_tail <= state_tail;
+      discard_push_head <= SLOT_BITS'(state_head);
+      discard_push_tail <= SLOT_BITS'(state_tail);
       discard_push_cells <= state_cells;
     end
   end
@@ -696,7 +698,7 @@ module ing_proc #(
       link_next <= '0;
     end else if (link_set) begin
       link_pend <= 1'b1;
-      link_slot <= state_tail;
+      link_slot <= SLOT_BITS'(state_tail);
       link_next <= cell_slot;
     end else if (pick_link_clear) begin
       link_pend <= 1'b0;
@@ -796,8 +798,8 @@ module ing_proc #(
   assign repl_push_count = finish_leaves;
   assign mgmt_push_slot = finish_slot;
   assign frame_push_queue = finish_queue;
-  assign frame_push_head = finish_next[10:2];
-  assign frame_push_tail = finish_next[19:11];
+  assign frame_push_head = SLOT_BITS'(finish_next[10:2]);
+  assign frame_push_tail = SLOT_BITS'(finish_next[19:11]);
   assign frame_push_cells = finish_next[30:20];
   assign release_conn = finish_conn;
   assign release_write = (finish_kind == KIND_MERGE);

@@ -1,31 +1,34 @@
-module linker (
+module linker #(
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
+) (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
   output logic        busy,
 
   input  logic        queue_link_valid,
-  input  logic [8:0]  queue_link_slot,
-  input  logic [8:0]  queue_link_next,
+  input  logic [SLOT_BITS-1:0] queue_link_slot,
+  input  logic [SLOT_BITS-1:0] queue_link_next,
   output logic        queue_link_take,
 
   input  logic        discard_link_valid,
-  input  logic [8:0]  discard_link_slot,
-  input  logic [8:0]  discard_link_next,
+  input  logic [SLOT_BITS-1:0] discard_link_slot,
+  input  logic [SLOT_BITS-1:0] discard_link_next,
   output logic        discard_link_take,
 
   input  logic        link_req_valid,
   output logic        link_req_ready,
   input  logic        link_req_write,
-  input  logic [8:0]  link_req_slot,
-  input  logic [8:0]  link_req_next,
+  input  logic [SLOT_BITS-1:0] link_req_slot,
+  input  logic [SLOT_BITS-1:0] link_req_next,
   output logic        link_rsp_valid,
   output logic [63:0] link_rsp_desc,
 
   output logic        req_valid,
   output logic        req_write,
   output logic [2:0]  req_bank,
-  output logic [8:0]  req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0] req_wdata,
   output logic [63:0] req_mask,
   input  logic        ret_valid,
@@ -38,13 +41,13 @@ module linker (
   logic [1:0]  phase;
   logic        hold_valid;
   logic        hold_write;
-  logic [8:0]  hold_slot;
-  logic [8:0]  hold_next;
+  logic [SLOT_BITS-1:0] hold_slot;
+  logic [SLOT_BITS-1:0] hold_next;
   logic [1:0]  turn;
   logic        issue_cycle;
   logic        repl_take;
-  logic [8:0]  req_next;
-  logic [30:0] rsp_desc;
+  logic [SLOT_BITS-1:0] req_next;
+  logic [31:0] rsp_desc;
 
   // phase copy, identical to the crossbar's
   always_ff @(posedge clk_free or negedge rst_n) begin
@@ -141,10 +144,10 @@ module linker (
   end
 
   assign req_bank = DESCRIPTOR_BANK;
-  assign req_wdata = {55'd0, req_next};
-  assign req_mask = {55'd0, {9{req_write}}};
+  assign req_wdata = 64'(req_next);
+  assign req_mask = 64'({SLOT_BITS{req_write}});
 
-  // return register; the descriptor has nothing above bit 30
+  // return register; the descriptor has nothing above bit 31
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_rsp_valid <= 1'b0;
@@ -152,12 +155,12 @@ module linker (
     end else begin
       link_rsp_valid <= ret_valid;
       if (ret_valid) begin
-        rsp_desc <= ret_data[30:0];
+        rsp_desc <= ret_data[31:0];
       end
     end
   end
 
-  assign link_rsp_desc = {33'd0, rsp_desc};
+  assign link_rsp_desc = {32'd0, rsp_desc};
 
   assign busy = hold_valid || req_valid || link_rsp_valid || link_req_valid || ret_valid;
 

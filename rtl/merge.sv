@@ -1,5 +1,7 @@
 module merge #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic                clk,
   input  logic                clk_free,
@@ -9,42 +11,42 @@ module merge #(
   input  logic                frame_push_valid,
   output logic                frame_push_ready,
   input  logic [6:0]          frame_push_queue,
-  input  logic [8:0]          frame_push_head,
-  input  logic [8:0]          frame_push_tail,
+  input  logic [SLOT_BITS-1:0] frame_push_head,
+  input  logic [SLOT_BITS-1:0] frame_push_tail,
   input  logic [10:0]         frame_push_cells,
 
   input  logic                discard_push_valid,
   output logic                discard_push_ready,
-  input  logic [8:0]          discard_push_head,
-  input  logic [8:0]          discard_push_tail,
+  input  logic [SLOT_BITS-1:0] discard_push_head,
+  input  logic [SLOT_BITS-1:0] discard_push_tail,
   input  logic [10:0]         discard_push_cells,
 
   input  logic                table_discard_valid,
   output logic                table_discard_ready,
-  input  logic [8:0]          table_discard_head,
-  input  logic [8:0]          table_discard_tail,
+  input  logic [SLOT_BITS-1:0] table_discard_head,
+  input  logic [SLOT_BITS-1:0] table_discard_tail,
   input  logic [10:0]         table_discard_cells,
 
   input  logic                link_req_valid,
   output logic                link_req_ready,
   input  logic                link_req_write,
-  input  logic [8:0]          link_req_slot,
-  input  logic [8:0]          link_req_next,
+  input  logic [SLOT_BITS-1:0] link_req_slot,
+  input  logic [SLOT_BITS-1:0] link_req_next,
   output logic                link_rsp_valid,
   output logic [63:0]         link_rsp_desc,
 
   output logic [MQ_COUNT-1:0] mq_nonempty,
   input  logic [6:0]          mq_select,
-  output logic [8:0]          mq_head,
+  output logic [SLOT_BITS-1:0] mq_head,
   output logic [31:0]         mq_header,
   output logic                discard_nonempty,
-  output logic [8:0]          discard_head,
+  output logic [SLOT_BITS-1:0] discard_head,
   input  logic                mq_dequeue_valid,
   input  logic [6:0]          mq_dequeue_queue,
-  input  logic [8:0]          mq_dequeue_next,
+  input  logic [SLOT_BITS-1:0] mq_dequeue_next,
   input  logic                mq_dequeue_eof,
   input  logic                discard_dequeue_valid,
-  input  logic [8:0]          discard_dequeue_next,
+  input  logic [SLOT_BITS-1:0] discard_dequeue_next,
   input  logic                mq_reading_valid,
   input  logic [6:0]          mq_reading_queue,
   input  logic                discard_reading_valid,
@@ -61,7 +63,7 @@ module merge #(
   output logic                req_valid,
   output logic                req_write,
   output logic [2:0]          req_bank,
-  output logic [8:0]          req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0]         req_wdata,
   output logic [63:0]         req_mask,
   input  logic                ret_valid,
@@ -72,22 +74,22 @@ module merge #(
   localparam int SLOTS = 1 << QUEUE_BITS;
 
   // queue registers; slots at and above MQ_COUNT read as empty
-  logic [8:0]            queue_head [SLOTS];
-  logic [8:0]            queue_tail [SLOTS];
+  logic [SLOT_BITS-1:0] queue_head [SLOTS];
+  logic [SLOT_BITS-1:0] queue_tail [SLOTS];
   logic [9:0]            queue_cells [SLOTS];
   logic [31:0]           queue_header [SLOTS];
   logic [SLOTS-1:0]      queue_boundary;
   logic [SLOTS-1:0]      pending_valid;
-  logic [8:0]            pending_head [SLOTS];
-  logic [8:0]            pending_tail [SLOTS];
+  logic [SLOT_BITS-1:0] pending_head [SLOTS];
+  logic [SLOT_BITS-1:0] pending_tail [SLOTS];
   logic [9:0]            pending_cells [SLOTS];
   logic [SLOTS-1:0]      queue_nonempty;
 
   // frame input
   logic                  frame_in_valid;
   logic [6:0]            frame_in_queue;
-  logic [8:0]            frame_in_head;
-  logic [8:0]            frame_in_tail;
+  logic [SLOT_BITS-1:0] frame_in_head;
+  logic [SLOT_BITS-1:0] frame_in_tail;
   logic [9:0]            frame_in_cells;
   logic                  frame_in_range;
   logic                  frame_move;
@@ -100,14 +102,14 @@ module merge #(
   logic                  arbiter_busy;
   logic                  op_valid;
   logic [QUEUE_BITS-1:0] op_queue;
-  logic [8:0]            op_head;
-  logic [8:0]            op_tail;
+  logic [SLOT_BITS-1:0] op_head;
+  logic [SLOT_BITS-1:0] op_tail;
   logic [9:0]            op_cells;
 
   // update port
   logic                  dequeue_valid;
   logic [QUEUE_BITS-1:0] dequeue_queue;
-  logic [8:0]            dequeue_next;
+  logic [SLOT_BITS-1:0] dequeue_next;
   logic                  dequeue_eof;
   logic                  reading_valid;
   logic [6:0]            reading_queue;
@@ -115,25 +117,25 @@ module merge #(
   logic [QUEUE_BITS-1:0] dequeue_index;
   logic [9:0]            dequeue_cells;
   logic [9:0]            op_queue_cells;
-  logic [8:0]            op_queue_tail;
+  logic [SLOT_BITS-1:0] op_queue_tail;
   logic                  op_fresh;
   logic                  op_ready;
   logic                  op_reading;
   logic                  append_empty;
   logic                  append;
   logic [9:0]            cells_next;
-  logic [8:0]            head_next;
+  logic [SLOT_BITS-1:0] head_next;
   logic                  queue_link_valid;
   logic                  queue_link_take;
 
   // discard list
   logic                  discard_in_valid;
-  logic [8:0]            discard_in_head;
-  logic [8:0]            discard_in_tail;
+  logic [SLOT_BITS-1:0] discard_in_head;
+  logic [SLOT_BITS-1:0] discard_in_tail;
   logic [9:0]            discard_in_cells;
   logic                  discard_turn;
-  logic [8:0]            list_head;
-  logic [8:0]            list_tail;
+  logic [SLOT_BITS-1:0] list_head;
+  logic [SLOT_BITS-1:0] list_tail;
   logic [9:0]            list_cells;
   logic                  discard_append_empty;
   logic                  discard_link_valid;
@@ -405,7 +407,9 @@ module merge #(
   assign discard_head = list_head;
 
   // linker, crossbar port 2
-  linker u_linker (
+  linker #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_linker (
     .clk                (clk),
     .clk_free           (clk_free),
     .rst_n              (rst_n),
@@ -487,10 +491,10 @@ module merge #(
   assert property (@(posedge clk) discard_dequeue_valid |-> list_cells != '0);
   assert property (@(posedge clk) mq_reading_valid |-> mq_select < 7'(MQ_COUNT) && mq_reading_queue == mq_select);
   assert property (@(posedge clk) frame_in_valid |-> frame_in_range && frame_in_cells != '0);
-  assert property (@(posedge clk) frame_push_valid |-> frame_push_cells < 11'd512);
-  assert property (@(posedge clk) discard_push_valid |-> discard_push_cells < 11'd512 && discard_push_cells != '0);
-  assert property (@(posedge clk) table_discard_valid |-> table_discard_cells < 11'd512 && table_discard_cells != '0);
+  assert property (@(posedge clk) frame_push_valid |-> frame_push_cells <= 11'(SLOT_COUNT - 2));
+  assert property (@(posedge clk) discard_push_valid |-> discard_push_cells <= 11'(SLOT_COUNT - 2) && discard_push_cells != '0);
+  assert property (@(posedge clk) table_discard_valid |-> table_discard_cells <= 11'(SLOT_COUNT - 2) && table_discard_cells != '0);
   assert property (@(posedge clk) grant_take |-> grant_queue < 7'(MQ_COUNT) && pending_valid[grant_index]);
-  assert property (@(posedge clk) list_cells <= 10'd512);
+  assert property (@(posedge clk) list_cells <= 10'(SLOT_COUNT - 2));
 
 endmodule

@@ -1,5 +1,7 @@
 module mgmt #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic        clk,
   input  logic        clk_free,
@@ -8,12 +10,12 @@ module mgmt #(
 
   input  logic        mgmt_push_valid,
   output logic        mgmt_push_ready,
-  input  logic [8:0]  mgmt_push_slot,
+  input  logic [SLOT_BITS-1:0] mgmt_push_slot,
 
   output logic        req_valid,
   output logic        req_write,
   output logic [2:0]  req_bank,
-  output logic [8:0]  req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0] req_wdata,
   output logic [63:0] req_mask,
   input  logic        ret_valid,
@@ -21,7 +23,7 @@ module mgmt #(
 
   output logic        reply_valid,
   input  logic        reply_ready,
-  output logic [8:0]  reply_slot,
+  output logic [SLOT_BITS-1:0] reply_slot,
 
   output logic        tbl_req_valid,
   input  logic        tbl_req_ready,
@@ -48,7 +50,7 @@ module mgmt #(
   input  logic [31:0] mq_rsp_header,
   input  logic [31:0] mq_rsp_state,
 
-  input  logic [9:0]  free_count,
+  input  logic [SLOT_BITS:0] free_count,
   input  logic        fifo_reset,
   input  logic        table_ready,
   output logic        fabric_reset_req,
@@ -119,10 +121,12 @@ module mgmt #(
   // queues of management slots and of replies
   logic       cell_valid;
   logic       cell_take;
-  logic [8:0] cell_next_slot;
+  logic [SLOT_BITS-1:0] cell_next_slot;
   logic       reply_push;
 
-  mgmt_slot_queue u_cell_queue (
+  mgmt_slot_queue #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_cell_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push_valid (mgmt_push_valid),
@@ -134,9 +138,11 @@ module mgmt #(
   );
 
   logic       reply_room;
-  logic [8:0] cell_slot;
+  logic [SLOT_BITS-1:0] cell_slot;
 
-  mgmt_slot_queue u_reply_queue (
+  mgmt_slot_queue #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_reply_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push_valid (reply_push),
@@ -256,7 +262,7 @@ module mgmt #(
         immediate_low = {1'b0, data_low[30:0]};
       end
       OP_FREE_READ: begin
-        immediate_low = {22'd0, free_count};
+        immediate_low = 32'(free_count);
       end
       OP_MQ_READ,
       OP_MQ_WRITE: begin
@@ -365,12 +371,12 @@ module mgmt #(
   logic [2:0] returns_left;
   logic       buffer_wait;
   logic [2:0] buffer_bank;
-  logic [8:0] buffer_slot;
+  logic [SLOT_BITS-1:0] buffer_slot;
   logic       pick_valid;
   logic       pick_write;
   logic       pick_buffer;
   logic [2:0] pick_bank;
-  logic [8:0] pick_addr;
+  logic [SLOT_BITS-1:0] pick_addr;
   logic [7:0] pick_fetch_clear;
   logic [7:0] pick_write_clear;
 
@@ -539,7 +545,7 @@ module mgmt #(
     end else if (launch && (opcode == OP_BUF_READ)) begin
       buffer_wait <= 1'b1;
       buffer_bank <= argument[11:9];
-      buffer_slot <= argument[12] ? cell_slot : argument[8:0];
+      buffer_slot <= argument[12] ? cell_slot : SLOT_BITS'(argument[8:0]);
     end else if (pick_buffer) begin
       buffer_wait <= 1'b0;
     end

@@ -1,16 +1,19 @@
-module mgmt_slot_queue (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       push_valid,
-  output logic       push_ready,
-  input  logic [8:0] push_slot,
-  output logic       pop_valid,
-  input  logic       pop_ready,
-  output logic [8:0] pop_slot
+module mgmt_slot_queue #(
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 push_valid,
+  output logic                 push_ready,
+  input  logic [SLOT_BITS-1:0] push_slot,
+  output logic                 pop_valid,
+  input  logic                 pop_ready,
+  output logic [SLOT_BITS-1:0] pop_slot
 );
 
   logic [2:0]      count;
-  logic [3:0][8:0] slots;
+  logic [3:0][SLOT_BITS-1:0] slots;
   logic            push_fire;
   logic            pop_fire;
   logic [2:0]      write_index;

@@ -1,4 +1,7 @@
-module repl (
+module repl #(
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
+) (
   input  logic        clk,
   input  logic        leaf0_ram_clk,
   input  logic        leaf1_ram_clk,
@@ -6,21 +9,21 @@ module repl (
   output logic        active,
 
   input  logic        repl_push_valid,
-  input  logic [8:0]  repl_push_slot,
+  input  logic [SLOT_BITS-1:0] repl_push_slot,
   input  logic [9:0]  repl_push_base,
   input  logic [10:0] repl_push_count,
 
   output logic        link_req_valid,
   input  logic        link_req_ready,
   output logic        link_req_write,
-  output logic [8:0]  link_req_slot,
-  output logic [8:0]  link_req_next,
+  output logic [SLOT_BITS-1:0] link_req_slot,
+  output logic [SLOT_BITS-1:0] link_req_next,
   input  logic        link_rsp_valid,
   input  logic [63:0] link_rsp_desc,
 
   output logic        copy_valid,
   input  logic        copy_ready,
-  output logic [8:0]  copy_slot,
+  output logic [SLOT_BITS-1:0] copy_slot,
   output logic [31:0] copy_leaf,
   output logic        copy_last,
 
@@ -36,9 +39,9 @@ module repl (
   localparam int COPY_DEPTH = 8;
 
   // wait list
-  logic [9:0]  list_count;
-  logic [8:0]  list_head;
-  logic [8:0]  list_tail;
+  logic [SLOT_BITS:0] list_count;
+  logic [SLOT_BITS-1:0] list_head;
+  logic [SLOT_BITS-1:0] list_tail;
   logic        head_valid;
   logic        head_known;
   logic [9:0]  head_base;
@@ -46,15 +49,15 @@ module repl (
 
   // link requests
   logic [1:0]  write_used;
-  logic [8:0]  write_slot [2];
-  logic [8:0]  write_next [2];
+  logic [SLOT_BITS-1:0] write_slot [2];
+  logic [SLOT_BITS-1:0] write_next [2];
   logic        read_pending;
-  logic [8:0]  read_slot;
+  logic [SLOT_BITS-1:0] read_slot;
   logic        read_sets_head;
 
   // walker
   logic        walk_active;
-  logic [8:0]  walk_slot;
+  logic [SLOT_BITS-1:0] walk_slot;
   logic [9:0]  walk_index;
   logic [10:0] walk_left;
 
@@ -66,12 +69,12 @@ module repl (
   logic        stage1_valid;
   logic        stage1_mgmt;
   logic        stage1_table;
-  logic [8:0]  stage1_slot;
+  logic [SLOT_BITS-1:0] stage1_slot;
   logic        stage1_last;
   logic        stage2_valid;
   logic        stage2_mgmt;
   logic        stage2_table;
-  logic [8:0]  stage2_slot;
+  logic [SLOT_BITS-1:0] stage2_slot;
   logic        stage2_last;
   logic [31:0] leaf_out0;
   logic [31:0] leaf_out1;
@@ -83,7 +86,7 @@ module repl (
   logic [3:0]  queue_count;
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
-  logic [8:0]  queue_slot [COPY_DEPTH];
+  logic [SLOT_BITS-1:0] queue_slot [COPY_DEPTH];
   logic [31:0] queue_leaf [COPY_DEPTH];
   logic        queue_last [COPY_DEPTH];
 
@@ -97,7 +100,7 @@ module repl (
   logic        read_load;
   logic        request_free;
   logic        walk_start;
-  logic [8:0]  start_slot;
+  logic [SLOT_BITS-1:0] start_slot;
   logic [9:0]  start_base;
   logic [10:0] start_count;
   logic [10:0] push_count;
@@ -114,12 +117,12 @@ module repl (
 
   // taking the head
   assign request_free = !link_req_valid || link_req_ready;
-  assign take = list_count != '0 && head_valid && !walk_active && !read_pending && (head_known && list_count == 10'd1 || write_used == '0 && request_free);
-  assign take_read = take && !(head_known && list_count == 10'd1);
+  assign take = list_count != '0 && head_valid && !walk_active && !read_pending && (head_known && list_count == (SLOT_BITS + 1)'(1) || write_used == '0 && request_free);
+  assign take_read = take && !(head_known && list_count == (SLOT_BITS + 1)'(1));
   assign take_walk = take && !take_read;
 
   // pushes
-  assign push_empty = repl_push_valid && (list_count == '0 || take && list_count == 10'd1);
+  assign push_empty = repl_push_valid && (list_count == '0 || take && list_count == (SLOT_BITS + 1)'(1));
   assign push_link = repl_push_valid && !push_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,7 +135,7 @@ module repl (
       head_base <= '0;
       head_count <= '0;
     end else begin
-      list_count <= list_count - 10'(take) + 10'(repl_push_valid);
+      list_count <= list_count - (SLOT_BITS + 1)'(take) + (SLOT_BITS + 1)'(repl_push_valid);
       if (push_empty) begin
         list_head <= repl_push_slot;
         list_tail <= repl_push_slot;
@@ -147,7 +150,7 @@ module repl (
         if (take) begin
           head_valid <= 1'b0;
         end else if (read_pending && link_rsp_valid && read_sets_head) begin
-          list_head <= link_rsp_desc[8:0];
+          list_head <= link_rsp_desc[SLOT_BITS-1:0];
           head_valid <= 1'b1;
           head_known <= 1'b0;
         end
@@ -212,7 +215,7 @@ module repl (
     end else if (take_read) begin
       read_pending <= 1'b1;
       read_slot <= list_head;
-      read_sets_head <= list_count != 10'd1;
+      read_sets_head <= list_count != (SLOT_BITS + 1)'(1);
     end else if (link_rsp_valid) begin
       read_pending <= 1'b0;
     end
@@ -222,8 +225,8 @@ module repl (
   // queued before the take has reached the buffer before the slot can be freed
   assign walk_start = take_walk || read_pending && link_rsp_valid;
   assign start_slot = take_walk ? list_head : read_slot;
-  assign start_base = take_walk ? head_base : link_rsp_desc[19:10];
-  assign start_count = take_walk ? head_count : link_rsp_desc[30:20] > 11'd1024 ? 11'd1024 : link_rsp_desc[30:20];
+  assign start_base = take_walk ? head_base : link_rsp_desc[SLOT_BITS+10:SLOT_BITS+1];
+  assign start_count = take_walk ? head_count : link_rsp_desc[SLOT_BITS+21:SLOT_BITS+11] > 11'd1024 ? 11'd1024 : link_rsp_desc[SLOT_BITS+21:SLOT_BITS+11];
   assign issue = walk_active && !leaf_pending && copy_credit != 4'(COPY_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -380,7 +383,7 @@ module repl (
   assert property (@(posedge clk) repl_push_valid |-> repl_push_count != '0);
   assert property (@(posedge clk) push_link && write_used == 2'd2 |-> write_load);
   assert property (@(posedge clk) link_rsp_valid |-> read_pending);
-  assert property (@(posedge clk) list_count <= 10'd512);
+  assert property (@(posedge clk) list_count <= (SLOT_BITS + 1)'(SLOT_COUNT));
   assert property (@(posedge clk) copy_credit <= 4'(COPY_DEPTH));
 
 endmodule

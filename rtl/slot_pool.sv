@@ -1,21 +1,25 @@
-module slot_pool (
-  input  logic       clk,
-  input  logic       rst_n,
-  output logic       active,
+module slot_pool #(
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  output logic               active,
 
-  output logic       alloc_ready,
-  output logic [8:0] alloc_slot,
-  output logic [9:0] free_count,
-  input  logic       alloc_take,
+  output logic               alloc_ready,
+  output logic [SLOT_BITS-1:0] alloc_slot,
+  output logic [SLOT_BITS:0] free_count,
+  input  logic               alloc_take,
 
-  input  logic       free0_valid,
-  input  logic [8:0] free0_slot,
-  input  logic       free1_valid,
-  input  logic [8:0] free1_slot
+  input  logic               free0_valid,
+  input  logic [SLOT_BITS-1:0] free0_slot,
+  input  logic               free1_valid,
+  input  logic [SLOT_BITS-1:0] free1_slot
 );
 
-  localparam int GROUPS = 32;
   localparam int GROUP_BITS = 16;
+  localparam int GROUPS = SLOT_COUNT / GROUP_BITS;
+  localparam int INDEX_BITS = $clog2(GROUPS);
 
   // used bitmap (the prefetched slot counts as used here)
   logic [GROUPS-1:0][GROUP_BITS-1:0] used;
@@ -26,19 +30,19 @@ module slot_pool (
 
   // search, group first and then slot
   logic              group_valid;
-  logic [4:0]        group_index;
+  logic [INDEX_BITS-1:0] group_index;
   logic              search;
 
   // the summary lags, so a new search starts only after the last reservation has reached it
   assign search = !alloc_ready && !group_valid && (|summary);
 
-  logic [4:0] first_group;
+  logic [INDEX_BITS-1:0] first_group;
 
   always_comb begin
     first_group = '0;
     for (int group = GROUPS - 1; group >= 0; group--) begin
       if (summary[group]) begin
-        first_group = 5'(group);
+        first_group = INDEX_BITS'(group);
       end
     end
   end
@@ -102,8 +106,8 @@ module slot_pool (
   logic [GROUP_BITS-1:0] free0_bit;
   logic [GROUP_BITS-1:0] free1_bit;
 
-  assign free0_group = free0_valid ? GROUPS'(1) << free0_slot[8:4] : '0;
-  assign free1_group = free1_valid ? GROUPS'(1) << free1_slot[8:4] : '0;
+  assign free0_group = free0_valid ? GROUPS'(1) << free0_slot[SLOT_BITS-1:4] : '0;
+  assign free1_group = free1_valid ? GROUPS'(1) << free1_slot[SLOT_BITS-1:4] : '0;
   assign reserve_group = group_valid ? GROUPS'(1) << group_index : '0;
   assign free0_bit = GROUP_BITS'(1) << free0_slot[3:0];
   assign free1_bit = GROUP_BITS'(1) << free1_slot[3:0];
@@ -145,12 +149,12 @@ module slot_pool (
   // free slots, the prefetched one included
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_count <= 10'd512;
+      free_count <= (SLOT_BITS + 1)'(SLOT_COUNT);
     end else begin
-      free_count <= free_count + 10'(free0_valid) + 10'(free1_valid) - 10'(alloc_take);
+      free_count <= free_count + (SLOT_BITS + 1)'(free0_valid) + (SLOT_BITS + 1)'(free1_valid) - (SLOT_BITS + 1)'(alloc_take);
       assert (!alloc_take || alloc_ready);
-      assert (!free0_valid || (used[free0_slot[8:4]][free0_slot[3:0]] && ! (alloc_ready && alloc_slot == free0_slot)));
-      assert (!free1_valid || (used[free1_slot[8:4]][free1_slot[3:0]] && ! (alloc_ready && alloc_slot == free1_slot)));
+      assert (!free0_valid || (used[free0_slot[SLOT_BITS-1:4]][free0_slot[3:0]] && ! (alloc_ready && alloc_slot == free0_slot)));
+      assert (!free1_valid || (used[free1_slot[SLOT_BITS-1:4]][free1_slot[3:0]] && ! (alloc_ready && alloc_slot == free1_slot)));
       assert (!(free0_valid && free1_valid) || free0_slot != free1_slot);
       assert (!group_valid || group_free != '0);
     end

@@ -1,5 +1,6 @@
 module sungari_core #(
-  parameter int MQ_COUNT = 32
+  parameter int MQ_COUNT = 32,
+  parameter int SLOT_COUNT = 1024
 ) (
   input  logic        ing_clk,
   input  logic [31:0] ing_data,
@@ -16,6 +17,8 @@ module sungari_core #(
   input  logic        scan_en,
   input  logic        test_mode
 );
+
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT);
 
   // clocks and resets
   logic                core_clk_free;
@@ -74,7 +77,7 @@ module sungari_core #(
   logic [3:0]          req_valid;
   logic [3:0]          req_write;
   logic [3:0][2:0]     req_bank;
-  logic [3:0][8:0]     req_addr;
+  logic [3:0][SLOT_BITS-1:0] req_addr;
   logic [3:0][63:0]    req_wdata;
   logic [3:0][63:0]    req_mask;
   logic [3:0]          ret_valid;
@@ -102,35 +105,35 @@ module sungari_core #(
   logic [63:0]         tbl_rsp_entry;
   logic                table_discard_valid;
   logic                table_discard_ready;
-  logic [8:0]          table_discard_head;
-  logic [8:0]          table_discard_tail;
+  logic [SLOT_BITS-1:0] table_discard_head;
+  logic [SLOT_BITS-1:0] table_discard_tail;
   logic [10:0]         table_discard_cells;
 
   // slots
   logic                alloc_ready;
-  logic [8:0]          alloc_slot;
-  logic [9:0]          free_count;
+  logic [SLOT_BITS-1:0] alloc_slot;
+  logic [SLOT_BITS:0]      free_count;
   logic                alloc_take;
   logic                free0_valid;
-  logic [8:0]          free0_slot;
+  logic [SLOT_BITS-1:0] free0_slot;
   logic                free1_valid;
-  logic [8:0]          free1_slot;
+  logic [SLOT_BITS-1:0] free1_slot;
 
   // replication
   logic                repl_push_valid;
-  logic [8:0]          repl_push_slot;
+  logic [SLOT_BITS-1:0] repl_push_slot;
   logic [9:0]          repl_push_base;
   logic [10:0]         repl_push_count;
   logic                link_req_valid;
   logic                link_req_ready;
   logic                link_req_write;
-  logic [8:0]          link_req_slot;
-  logic [8:0]          link_req_next;
+  logic [SLOT_BITS-1:0] link_req_slot;
+  logic [SLOT_BITS-1:0] link_req_next;
   logic                link_rsp_valid;
   logic [63:0]         link_rsp_desc;
   logic                copy_valid;
   logic                copy_ready;
-  logic [8:0]          copy_slot;
+  logic [SLOT_BITS-1:0] copy_slot;
   logic [31:0]         copy_leaf;
   logic                copy_last;
   logic                leaf_req_valid;
@@ -145,26 +148,26 @@ module sungari_core #(
   logic                frame_push_valid;
   logic                frame_push_ready;
   logic [6:0]          frame_push_queue;
-  logic [8:0]          frame_push_head;
-  logic [8:0]          frame_push_tail;
+  logic [SLOT_BITS-1:0] frame_push_head;
+  logic [SLOT_BITS-1:0] frame_push_tail;
   logic [10:0]         frame_push_cells;
   logic                discard_push_valid;
   logic                discard_push_ready;
-  logic [8:0]          discard_push_head;
-  logic [8:0]          discard_push_tail;
+  logic [SLOT_BITS-1:0] discard_push_head;
+  logic [SLOT_BITS-1:0] discard_push_tail;
   logic [10:0]         discard_push_cells;
   logic [MQ_COUNT-1:0] mq_nonempty;
   logic [6:0]          mq_select;
-  logic [8:0]          mq_head;
+  logic [SLOT_BITS-1:0] mq_head;
   logic [31:0]         mq_header;
   logic                discard_nonempty;
-  logic [8:0]          discard_head;
+  logic [SLOT_BITS-1:0] discard_head;
   logic                mq_dequeue_valid;
   logic [6:0]          mq_dequeue_queue;
-  logic [8:0]          mq_dequeue_next;
+  logic [SLOT_BITS-1:0] mq_dequeue_next;
   logic                mq_dequeue_eof;
   logic                discard_dequeue_valid;
-  logic [8:0]          discard_dequeue_next;
+  logic [SLOT_BITS-1:0] discard_dequeue_next;
   logic                mq_reading_valid;
   logic [6:0]          mq_reading_queue;
   logic                discard_reading_valid;
@@ -180,10 +183,10 @@ module sungari_core #(
   // management
   logic                mgmt_push_valid;
   logic                mgmt_push_ready;
-  logic [8:0]          mgmt_push_slot;
+  logic [SLOT_BITS-1:0] mgmt_push_slot;
   logic                reply_valid;
   logic                reply_ready;
-  logic [8:0]          reply_slot;
+  logic [SLOT_BITS-1:0] reply_slot;
   logic [9:0]          ctrl_threshold;
   logic [10:0]         ctrl_frame_limit;
   logic [3:0]          ctrl_reply_port;
@@ -288,7 +291,8 @@ module sungari_core #(
   );
 
   ing_proc #(
-    .MQ_COUNT (MQ_COUNT)
+    .MQ_COUNT   (MQ_COUNT),
+    .SLOT_COUNT (SLOT_COUNT)
   ) u_ing_proc (
     .clk                  (ing_proc_clk),
     .clk_free             (core_clk_free),
@@ -354,7 +358,8 @@ module sungari_core #(
   );
 
   conn_table #(
-    .MQ_COUNT (MQ_COUNT)
+    .MQ_COUNT   (MQ_COUNT),
+    .SLOT_COUNT (SLOT_COUNT)
   ) u_conn (
     .clk                        (conn_table_clk),
     .ram_clk                    (conn_table_ram_clk),
@@ -390,7 +395,9 @@ module sungari_core #(
     .cnt_frames_aged            (cnt_frames_aged)
   );
 
-  slot_pool u_slots (
+  slot_pool #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_slots (
     .clk         (slot_pool_clk),
     .rst_n       (core_rst_n),
     .active      (slot_pool_active),
@@ -404,7 +411,9 @@ module sungari_core #(
     .free1_slot  (free1_slot)
   );
 
-  cell_xbar u_xbar (
+  cell_xbar #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_xbar (
     .clk         (cell_xbar_clk),
     .clk_free    (core_clk_free),
     .rst_n       (core_rst_n),
@@ -420,7 +429,9 @@ module sungari_core #(
     .active      (cell_xbar_active)
   );
 
-  repl u_repl (
+  repl #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_repl (
     .clk             (repl_clk),
     .leaf0_ram_clk   (leaf0_ram_clk),
     .leaf1_ram_clk   (leaf1_ram_clk),
@@ -452,7 +463,8 @@ module sungari_core #(
   );
 
   merge #(
-    .MQ_COUNT (MQ_COUNT)
+    .MQ_COUNT   (MQ_COUNT),
+    .SLOT_COUNT (SLOT_COUNT)
   ) u_merge (
     .clk                   (merge_clk),
     .clk_free              (core_clk_free),
@@ -515,7 +527,8 @@ module sungari_core #(
   );
 
   egr_sched #(
-    .MQ_COUNT (MQ_COUNT)
+    .MQ_COUNT   (MQ_COUNT),
+    .SLOT_COUNT (SLOT_COUNT)
   ) u_egr_sched (
     .clk                   (egr_sched_clk),
     .clk_free              (core_clk_free),
@@ -601,7 +614,8 @@ module sungari_core #(
   );
 
   mgmt #(
-    .MQ_COUNT (MQ_COUNT)
+    .MQ_COUNT   (MQ_COUNT),
+    .SLOT_COUNT (SLOT_COUNT)
   ) u_mgmt (
     .clk                        (mgmt_clk),
     .clk_free                   (core_clk_free),
