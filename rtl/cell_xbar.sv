@@ -104,7 +104,7 @@ module cell_xbar #(
       .gated_clk   (ram_clk)
     );
 
-    ram_512x64 u_ram (
+    ram_1024x64 u_ram (
       .clk    (ram_clk),
       .enable (input_valid[bank]),
       .write  (input_write),
