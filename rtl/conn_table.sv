@@ -323,10 +323,11 @@ module conn_table #(
   assign old_config = read_data[31:0];
   assign old_state = read_data[63:32];
   assign old_open = old_state[0];
-  assign old_age = old_state[31];
+  assign old_age = old_state[0] && old_state[1];
 
   always_comb begin
     new_config = old_config;
+    // bit 1 of the state is age while open is set and discarding while it is clear
     new_state = old_state;
     close_chain = 1'b0;
     needs_write = 1'b0;
@@ -348,7 +349,6 @@ module conn_table #(
         close_chain = old_open;
         new_state[0] = 1'b0;
         new_state[1] = 1'b1;
-        new_state[31] = 1'b0;
       end
     end else if (old_open) begin
       needs_write = 1'b1;
@@ -356,9 +356,8 @@ module conn_table #(
         close_chain = 1'b1;
         new_state[0] = 1'b0;
         new_state[1] = 1'b1;
-        new_state[31] = 1'b0;
       end else begin
-        new_state[31] = 1'b1;
+        new_state[1] = 1'b1;
       end
     end
   end
@@ -479,9 +478,9 @@ module conn_table #(
       table_discard_tail <= '0;
       table_discard_cells <= '0;
     end else if (chain_closed) begin
-      table_discard_head <= SLOT_BITS'(old_state[10:2]);
-      table_discard_tail <= SLOT_BITS'(old_state[19:11]);
-      table_discard_cells <= old_state[30:20];
+      table_discard_head <= old_state[SLOT_BITS+1:2];
+      table_discard_tail <= old_state[2*SLOT_BITS+1:SLOT_BITS+2];
+      table_discard_cells <= {1'b0, old_state[31:2*SLOT_BITS+2]};
     end
   end
 
@@ -508,6 +507,7 @@ module conn_table #(
   assert property (@(posedge clk) (engine_state == ENGINE_WRITE) |-> engine_hold);
   assert property (@(posedge clk) chain_closed |-> !table_discard_valid);
   assert property (@(posedge clk) chain_closed |-> !engine_plain);
+  assert property (@(posedge clk) chain_closed |-> old_open && !new_state[0]);
   assert property (@(posedge clk) engine_hold |-> !(lookup_fire && (lookup_conn == engine_conn)));
   assert property (@(posedge clk) engine_hold |-> !(release_fire && release_write && (release_conn == engine_conn)));
 

@@ -89,10 +89,11 @@ module ing_proc #(
   localparam logic [2:0] OUTCOME_NO_SLOT = 3'd3;
   localparam logic [2:0] OUTCOME_DISCARD = 3'd4;
 
-  // merge state, entry bits 63:32
-  function automatic logic [31:0] merge_state(input logic open, input logic discarding, input logic [8:0] head,
-                                              input logic [8:0] tail, input logic [10:0] cells);
-    return {1'b0, cells, tail, head, discarding, open};
+  // merge state, entry bits 63:32; bit 1 is age while open and discarding while closed, and every write from
+  // here clears age
+  function automatic logic [31:0] merge_state(input logic open, input logic discarding, input logic [SLOT_BITS-1:0] head,
+                                              input logic [SLOT_BITS-1:0] tail, input logic [9:0] cells);
+    return {cells, tail, head, !open && discarding, open};
   endfunction
 
   // crossbar phase copy
@@ -343,8 +344,8 @@ module ing_proc #(
 
   logic        state_open;
   logic        state_discarding;
-  logic [8:0]  state_head;
-  logic [8:0]  state_tail;
+  logic [SLOT_BITS-1:0] state_head;
+  logic [SLOT_BITS-1:0] state_tail;
   logic [10:0] state_cells;
   logic [10:0] grown_cells;
   logic        room_ordinary;
@@ -355,10 +356,10 @@ module ing_proc #(
   logic        over_limit;
 
   assign state_open = cell_state[0];
-  assign state_discarding = cell_state[1];
-  assign state_head = cell_state[10:2];
-  assign state_tail = cell_state[19:11];
-  assign state_cells = cell_state[30:20];
+  assign state_discarding = !cell_state[0] && cell_state[1];
+  assign state_head = cell_state[11:2];
+  assign state_tail = cell_state[21:12];
+  assign state_cells = {1'b0, cell_state[31:22]};
   assign grown_cells = state_cells + 11'd1;
 
   assign room_ordinary = (free_count > (SLOT_BITS + 1)'(2));
@@ -371,7 +372,7 @@ module ing_proc #(
   always_comb begin
     decide_outcome = OUTCOME_STORE;
     decide_wait = 1'b0;
-    decide_next = {1'b0, cell_state[30:0]};
+    decide_next = cell_state;
     decide_link = 1'b0;
     decide_close = 1'b0;
     decide_chain_discard = 1'b0;
@@ -418,11 +419,11 @@ module ing_proc #(
           decide_wait = !alloc_ready;
           decide_link = 1'b1;
           decide_close = cell_eof;
-          decide_next = merge_state(!cell_eof, 1'b0, state_head, alloc_slot[8:0], grown_cells);
+          decide_next = merge_state(!cell_eof, 1'b0, state_head, alloc_slot, grown_cells[9:0]);
         end else begin
           decide_wait = !alloc_ready;
           decide_close = cell_eof;
-          decide_next = merge_state(!cell_eof, 1'b0, alloc_slot[8:0], alloc_slot[8:0], 11'd1);
+          decide_next = merge_state(!cell_eof, 1'b0, alloc_slot, alloc_slot, 10'd1);
         end
       end
       default: begin
@@ -637,7 +638,6 @@ module ing_proc #(
       handover_chain_discard = 1'b0;
       handover_frame_discarded = 1'b0;
       if (cell_kind == KIND_MERGE) begin
-        handover_next[31] = 1'b0;
         handover_next[0] = 1'b0;
         handover_next[1] = !abort_eof;
         handover_chain_discard = state_open;
@@ -680,8 +680,8 @@ module ing_proc #(
       finish_queue <= cell_queue;
       finish_base <= cell_base;
       finish_leaves <= cell_leaves;
-      discard_push_head <= SLOT_BITS'(state_head);
-      discard_push_tail <= SLOT_BITS'(state_tail);
+      discard_push_head <= state_head;
+      discard_push_tail <= state_tail;
       discard_push_cells <= state_cells;
     end
   end
@@ -698,7 +698,7 @@ module ing_proc #(
       link_next <= '0;
     end else if (link_set) begin
       link_pend <= 1'b1;
-      link_slot <= SLOT_BITS'(state_tail);
+      link_slot <= state_tail;
       link_next <= cell_slot;
     end else if (pick_link_clear) begin
       link_pend <= 1'b0;
@@ -798,9 +798,9 @@ module ing_proc #(
   assign repl_push_count = finish_leaves;
   assign mgmt_push_slot = finish_slot;
   assign frame_push_queue = finish_queue;
-  assign frame_push_head = SLOT_BITS'(finish_next[10:2]);
-  assign frame_push_tail = SLOT_BITS'(finish_next[19:11]);
-  assign frame_push_cells = finish_next[30:20];
+  assign frame_push_head = finish_next[11:2];
+  assign frame_push_tail = finish_next[21:12];
+  assign frame_push_cells = {1'b0, finish_next[31:22]};
   assign release_conn = finish_conn;
   assign release_write = (finish_kind == KIND_MERGE);
   assign release_state = finish_next;
@@ -858,6 +858,10 @@ module ing_proc #(
   assert property (@(posedge clk) entry_valid |-> cell_busy && !cell_entry_ok);
   assert property (@(posedge clk) lookup_fire |-> cell_busy && !cell_entry_ok);
   assert property (@(posedge clk) (queue_set & pend) == 8'd0);
+  assert property (@(posedge clk) release_valid && release_write |-> !(release_state[0] && release_state[1]));
+  assert property (@(posedge clk)
+    decide_fire && (cell_kind == KIND_MERGE) && (decide_outcome == OUTCOME_STORE) && state_open
+    |-> state_cells < 11'(SLOT_COUNT - 2));
   assert property (@(posedge clk) framing_total < 3'd4);
   assert property (@(posedge clk) pop_word |-> !pend[word_bank]);
   assert property (@(posedge clk)
