@@ -172,16 +172,16 @@ module mgmt #(
   // command in execution
   logic [1:0]  command_index;
   logic [3:0]  opcode;
-  logic [12:0] argument;
+  logic [13:0] argument;
   logic [31:0] data_high;
   logic [31:0] data_low;
 
   always_comb begin
     case (command_index)
-      2'd0: {opcode, argument, data_high, data_low} = {payload[0][31:28], payload[0][12:0], payload[1], payload[2]};
-      2'd1: {opcode, argument, data_high, data_low} = {payload[3][31:28], payload[3][12:0], payload[4], payload[5]};
-      2'd2: {opcode, argument, data_high, data_low} = {payload[6][31:28], payload[6][12:0], payload[7], payload[8]};
-      default: {opcode, argument, data_high, data_low} = {payload[9][31:28], payload[9][12:0], payload[10], payload[11]};
+      2'd0: {opcode, argument, data_high, data_low} = {payload[0][31:28], payload[0][13:0], payload[1], payload[2]};
+      2'd1: {opcode, argument, data_high, data_low} = {payload[3][31:28], payload[3][13:0], payload[4], payload[5]};
+      2'd2: {opcode, argument, data_high, data_low} = {payload[6][31:28], payload[6][13:0], payload[7], payload[8]};
+      default: {opcode, argument, data_high, data_low} = {payload[9][31:28], payload[9][13:0], payload[10], payload[11]};
     endcase
   end
 
@@ -545,7 +545,8 @@ module mgmt #(
     end else if (launch && (opcode == OP_BUF_READ)) begin
       buffer_wait <= 1'b1;
       buffer_bank <= argument[11:9];
-      buffer_slot <= argument[12] ? cell_slot : SLOT_BITS'(argument[8:0]);
+      // slot bit 9 is argument bit 13, a bit that release 2.3 ignores
+      buffer_slot <= argument[12] ? cell_slot : {argument[13], argument[8:0]};
     end else if (pick_buffer) begin
       buffer_wait <= 1'b0;
     end
