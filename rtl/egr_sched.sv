@@ -540,7 +540,7 @@ module egr_sched #(
 
   // congestion marking, decided once per cell as it moves into the writer; a copy written again after a fabric
   // reset keeps its decision
-  assign congested = {1'b0, free_count} < {ctrl_threshold, 1'b0};
+  assign congested = free_count < {ctrl_threshold, 1'b0};
   assign header_pti_oam = entry_data[0][35];
   assign header_pti_efci = entry_data[0][34];
 
