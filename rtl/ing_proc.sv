@@ -1,5 +1,7 @@
 module ing_proc #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic        clk,
   input  logic        clk_free,
@@ -24,43 +26,44 @@ module ing_proc #(
   output logic [31:0] release_state,
 
   input  logic        alloc_ready,
-  input  logic [8:0]  alloc_slot,
-  input  logic [9:0]  free_count,
+  input  logic [SLOT_BITS-1:0] alloc_slot,
+  input  logic [SLOT_BITS:0] free_count,
   output logic        alloc_take,
   output logic        free1_valid,
-  output logic [8:0]  free1_slot,
+  output logic [SLOT_BITS-1:0] free1_slot,
 
   output logic        req_valid,
   output logic        req_write,
   output logic [2:0]  req_bank,
-  output logic [8:0]  req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0] req_wdata,
   output logic [63:0] req_mask,
 
   output logic        repl_push_valid,
-  output logic [8:0]  repl_push_slot,
+  output logic [SLOT_BITS-1:0] repl_push_slot,
   output logic [9:0]  repl_push_base,
   output logic [10:0] repl_push_count,
 
   output logic        frame_push_valid,
   input  logic        frame_push_ready,
   output logic [6:0]  frame_push_queue,
-  output logic [8:0]  frame_push_head,
-  output logic [8:0]  frame_push_tail,
+  output logic [SLOT_BITS-1:0] frame_push_head,
+  output logic [SLOT_BITS-1:0] frame_push_tail,
   output logic [10:0] frame_push_cells,
 
   output logic        discard_push_valid,
   input  logic        discard_push_ready,
-  output logic [8:0]  discard_push_head,
-  output logic [8:0]  discard_push_tail,
+  output logic [SLOT_BITS-1:0] discard_push_head,
+  output logic [SLOT_BITS-1:0] discard_push_tail,
   output logic [10:0] discard_push_cells,
 
   output logic        mgmt_push_valid,
   input  logic        mgmt_push_ready,
-  output logic [8:0]  mgmt_push_slot,
+  output logic [SLOT_BITS-1:0] mgmt_push_slot,
 
   input  logic [9:0]  ctrl_threshold,
   input  logic [10:0] ctrl_frame_limit,
+  input  logic        ctrl_clp_discard,
 
   output logic        cnt_accepted,
   output logic        cnt_drop_disabled,
@@ -86,10 +89,11 @@ module ing_proc #(
   localparam logic [2:0] OUTCOME_NO_SLOT = 3'd3;
   localparam logic [2:0] OUTCOME_DISCARD = 3'd4;
 
-  // merge state, entry bits 63:32
-  function automatic logic [31:0] merge_state(input logic open, input logic discarding, input logic [8:0] head,
-                                              input logic [8:0] tail, input logic [10:0] cells);
-    return {1'b0, cells, tail, head, discarding, open};
+  // merge state, entry bits 63:32; bit 1 is age while open and discarding while closed, and every write from
+  // here clears age
+  function automatic logic [31:0] merge_state(input logic open, input logic discarding, input logic [SLOT_BITS-1:0] head,
+                                              input logic [SLOT_BITS-1:0] tail, input logic [9:0] cells);
+    return {cells, tail, head, !open && discarding, open};
   endfunction
 
   // crossbar phase copy
@@ -132,7 +136,7 @@ module ing_proc #(
   logic [31:0] cell_state;
   logic        cell_decided;
   logic [2:0]  cell_outcome;
-  logic [8:0]  cell_slot;
+  logic [SLOT_BITS-1:0] cell_slot;
   logic [31:0] cell_next;
   logic        cell_link;
   logic        cell_close;
@@ -150,7 +154,7 @@ module ing_proc #(
   logic [1:0]  finish_kind;
   logic [2:0]  finish_outcome;
   logic        finish_stored;
-  logic [8:0]  finish_slot;
+  logic [SLOT_BITS-1:0] finish_slot;
   logic [31:0] finish_next;
   logic        finish_close;
   logic        finish_chain_discard;
@@ -320,10 +324,12 @@ module ing_proc #(
     end
   end
 
-  // end of frame
+  // end of frame and cell loss priority
   logic cell_eof;
+  logic cell_clp;
 
   assign cell_eof = bank_high[0][1] && !bank_high[0][3];
+  assign cell_clp = bank_high[0][0];
 
   // decision
   logic        decide_ready;
@@ -338,31 +344,35 @@ module ing_proc #(
 
   logic        state_open;
   logic        state_discarding;
-  logic [8:0]  state_head;
-  logic [8:0]  state_tail;
+  logic [SLOT_BITS-1:0] state_head;
+  logic [SLOT_BITS-1:0] state_tail;
   logic [10:0] state_cells;
   logic [10:0] grown_cells;
   logic        room_ordinary;
   logic        room_mgmt;
+  logic        slots_short;
   logic        early_discard;
+  logic        clp_discard;
   logic        over_limit;
 
   assign state_open = cell_state[0];
-  assign state_discarding = cell_state[1];
-  assign state_head = cell_state[10:2];
-  assign state_tail = cell_state[19:11];
-  assign state_cells = cell_state[30:20];
+  assign state_discarding = !cell_state[0] && cell_state[1];
+  assign state_head = cell_state[11:2];
+  assign state_tail = cell_state[21:12];
+  assign state_cells = {1'b0, cell_state[31:22]};
   assign grown_cells = state_cells + 11'd1;
 
-  assign room_ordinary = (free_count > 10'd2);
-  assign room_mgmt = (free_count != 10'd0);
-  assign early_discard = !state_open && (free_count < ctrl_threshold);
+  assign room_ordinary = (free_count > (SLOT_BITS + 1)'(2));
+  assign room_mgmt = (free_count != '0);
+  assign slots_short = (free_count < (SLOT_BITS + 1)'(ctrl_threshold));
+  assign early_discard = !state_open && slots_short;
+  assign clp_discard = ctrl_clp_discard && cell_clp && slots_short;
   assign over_limit = state_open && (ctrl_frame_limit != 11'd0) && (grown_cells > ctrl_frame_limit);
 
   always_comb begin
     decide_outcome = OUTCOME_STORE;
     decide_wait = 1'b0;
-    decide_next = {1'b0, cell_state[30:0]};
+    decide_next = cell_state;
     decide_link = 1'b0;
     decide_close = 1'b0;
     decide_chain_discard = 1'b0;
@@ -381,7 +391,12 @@ module ing_proc #(
         end else if (!room_ordinary) begin
           decide_outcome = OUTCOME_NO_SLOT;
         end else begin
+          // a CLP-1 discard is decided in the cycle in which the cell would be stored, so it waits for the slot
+          // pool's next slot as a stored cell does
           decide_wait = !alloc_ready;
+          if (clp_discard) begin
+            decide_outcome = OUTCOME_DISCARD;
+          end
         end
       end
       KIND_MERGE: begin
@@ -404,11 +419,11 @@ module ing_proc #(
           decide_wait = !alloc_ready;
           decide_link = 1'b1;
           decide_close = cell_eof;
-          decide_next = merge_state(!cell_eof, 1'b0, state_head, alloc_slot, grown_cells);
+          decide_next = merge_state(!cell_eof, 1'b0, state_head, alloc_slot, grown_cells[9:0]);
         end else begin
           decide_wait = !alloc_ready;
           decide_close = cell_eof;
-          decide_next = merge_state(!cell_eof, 1'b0, alloc_slot, alloc_slot, 11'd1);
+          decide_next = merge_state(!cell_eof, 1'b0, alloc_slot, alloc_slot, 10'd1);
         end
       end
       default: begin
@@ -460,14 +475,14 @@ module ing_proc #(
 
   // buffer writes waiting for their bank's phase
   logic [7:0]      pend_tag;
-  logic [7:0][8:0] pend_slot;
+  logic [7:0][SLOT_BITS-1:0] pend_slot;
   logic [7:0]      queue_set;
   logic            descriptor_eof;
   logic [9:0]      descriptor_base;
   logic [10:0]     descriptor_leaves;
   logic            link_pend;
-  logic [8:0]      link_slot;
-  logic [8:0]      link_next;
+  logic [SLOT_BITS-1:0] link_slot;
+  logic [SLOT_BITS-1:0] link_next;
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
@@ -560,7 +575,7 @@ module ing_proc #(
   // crossbar request register
   logic        req_link;
   logic [63:0] pick_wdata;
-  logic [8:0]  pick_addr;
+  logic [SLOT_BITS-1:0] pick_addr;
 
   always_comb begin
     pick_addr = pend_slot[pick_bank];
@@ -572,11 +587,11 @@ module ing_proc #(
       3'd4: pick_wdata = {bank_high[4], bank_low[4]};
       3'd5: pick_wdata = {bank_high[5], bank_low[5]};
       3'd6: pick_wdata = {bank_high[6], bank_low[6]};
-      default: pick_wdata = {33'd0, descriptor_leaves, descriptor_base, descriptor_eof, 9'd0};
+      default: pick_wdata = 64'({descriptor_leaves, descriptor_base, descriptor_eof, SLOT_BITS'(0)});
     endcase
     if (pick_link) begin
       pick_addr = link_slot;
-      pick_wdata = {55'd0, link_next};
+      pick_wdata = 64'(link_next);
     end
   end
 
@@ -603,7 +618,7 @@ module ing_proc #(
   end
 
   assign req_write = req_valid;
-  assign req_mask = {{55{!req_link}}, 9'h1ff};
+  assign req_mask = {{(64 - SLOT_BITS){!req_link}}, {SLOT_BITS{1'b1}}};
 
   // handover to the finishing stage
   logic [31:0] handover_next;
@@ -623,7 +638,6 @@ module ing_proc #(
       handover_chain_discard = 1'b0;
       handover_frame_discarded = 1'b0;
       if (cell_kind == KIND_MERGE) begin
-        handover_next[31] = 1'b0;
         handover_next[0] = 1'b0;
         handover_next[1] = !abort_eof;
         handover_chain_discard = state_open;
@@ -784,9 +798,9 @@ module ing_proc #(
   assign repl_push_count = finish_leaves;
   assign mgmt_push_slot = finish_slot;
   assign frame_push_queue = finish_queue;
-  assign frame_push_head = finish_next[10:2];
-  assign frame_push_tail = finish_next[19:11];
-  assign frame_push_cells = finish_next[30:20];
+  assign frame_push_head = finish_next[11:2];
+  assign frame_push_tail = finish_next[21:12];
+  assign frame_push_cells = {1'b0, finish_next[31:22]};
   assign release_conn = finish_conn;
   assign release_write = (finish_kind == KIND_MERGE);
   assign release_state = finish_next;
@@ -844,6 +858,10 @@ module ing_proc #(
   assert property (@(posedge clk) entry_valid |-> cell_busy && !cell_entry_ok);
   assert property (@(posedge clk) lookup_fire |-> cell_busy && !cell_entry_ok);
   assert property (@(posedge clk) (queue_set & pend) == 8'd0);
+  assert property (@(posedge clk) release_valid && release_write |-> !(release_state[0] && release_state[1]));
+  assert property (@(posedge clk)
+    decide_fire && (cell_kind == KIND_MERGE) && (decide_outcome == OUTCOME_STORE) && state_open
+    |-> state_cells < 11'(SLOT_COUNT - 2));
   assert property (@(posedge clk) framing_total < 3'd4);
   assert property (@(posedge clk) pop_word |-> !pend[word_bank]);
   assert property (@(posedge clk)
