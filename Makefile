@@ -157,6 +157,8 @@ export EARLY_SINK_BUFFER := sg13g2_buf_8
 # latest arrival of the shift clock's tap after the fabric clock at the clock multiplexer, release 2.3's
 export SHIFT_TAP_LATENESS := 1.15
 export CLOCK_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# skew bound of the register trees, so that the fabric port registers keep to their mean on the larger die
+export CLOCK_MAX_SKEW := 0.15
 export PORT_SKEW_AIM := 0.1
 export HOLD_MARGIN := 0.1
 export RECOVER_SETUP_MARGIN := 0.15
@@ -174,7 +176,7 @@ export GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io
   $(SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export PICTURE_RESOLUTION := 5.0
 
-$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(SHIFT_TAP_LATENESS) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(CLOCK_TREE_BUFFERS) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
+$(eval $(call stage,9_cts,cts,$(B)/8_place.odb flow/scenes.tcl flow/clock_paths.tcl $(SDC_SHIFT),$(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_GATE) $(SHIFT_TAP_LATENESS) $(CLOCK_MAX_SKEW) $(ROOT_DELAY_CELL) $(FORWARD_CLOCK_DELAY_CELLS) $(EARLY_SINK_BUFFER) $(CLOCK_TREE_BUFFERS) $(PORT_SKEW_AIM) $(HOLD_MARGIN) $(RECOVER_SETUP_MARGIN)))
 $(eval $(call stage,10_grt,global_route,$(B)/9_cts.odb flow/scenes.tcl $(SDC_SHIFT),$(DIODE_CELL) $(ANTENNA_MARGIN) $(HOLD_MARGIN) $(ELECTRICAL_MARGIN)))
 $(eval $(call stage,11_route,route,$(B)/10_grt.odb flow/scenes.tcl $(SDC_SHIFT),$(FILL_CELLS)))
 # spare pins as routed: obstructions over every spare pin and the nets too close to one, for the routing ECO

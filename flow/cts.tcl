@@ -59,6 +59,37 @@ proc launchers_of {pins} {
     return $launchers
 }
 
+# registers that drive the given output ports, by their clock pins, traced from each port's pad back through
+# buffers and inverters; a path search would also find the reset synchronizer through the registers' clear arcs
+proc output_launchers {ports} {
+    set launchers {}
+    foreach port $ports {
+        set net [[[pad_of [get_full_name $port]] findITerm c2p] getNet]
+        while 1 {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL"} {
+                if {[lsearch -exact $launchers $clock] < 0} {
+                    lappend launchers $clock
+                }
+                break
+            }
+            if {![tree_cell $inst]} {
+                break
+            }
+            set net [[clock_input $inst] getNet]
+        }
+    }
+    if {[llength $launchers] == 0} {
+        error "cts: no register drives the forwarded clock's ports"
+    }
+    return $launchers
+}
+
 # registers that capture paths from the given pins, by their clock pins
 proc capturers_of {pins} {
     set capturers {}
@@ -166,7 +197,7 @@ foreach inst [$block getInsts] {
                 lappend outputs $port
             }
         }
-        dict set early_sinks $sink [dict create net [$sink getNet] launchers [launchers_of $outputs] early 0.0 \
+        dict set early_sinks $sink [dict create net [$sink getNet] launchers [output_launchers $outputs] early 0.0 \
             ports [forwarded_ports $outputs [[[$inst findITerm pad] getNet] getName]]]
     }
 }
@@ -214,7 +245,7 @@ $shift_input disconnect
 
 # One family of buffers, so that every way from the root to a register passes alike cells; left to choose, the tree
 # builder also paired inverters, which took about twice the cells and a fifth more wire.
-clock_tree_synthesis -sink_clustering_size 7 -buf_list $::env(CLOCK_TREE_BUFFERS)
+clock_tree_synthesis -sink_clustering_size 7 -buf_list $::env(CLOCK_TREE_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW)
 estimate_parasitics -placement
 set_scene func_slow
 
@@ -308,10 +339,11 @@ puts $report "delay cells at the register tree's root: [llength $root_delays] $:
 # clock reaches the multiplexer no later than SHIFT_TAP_LATENESS after the fabric clock does in the functional mode:
 # late enough to halve the shift-mode hold that fabric-to-core paths need, and no later than the ingress pins' shift
 # hold allows.
+# The tap's buffer stands at the root beside the chain, so that the chain's weak delay cells drive only its input
+# and the buffer drives the wire to the multiplexer.
 $shift_input connect $root_net
-set shift_box [$shift_mux getBBox]
 insert_buffer -buffer_cell $::env(EARLY_SINK_BUFFER) -load_pins [list [sta_pin $shift_input]] \
-    -location [list [to_um [$shift_box xMin]] [to_um [$shift_box yMin]]] -buffer_name shift_clock_tap \
+    -location [list [to_um [$root_box xMin]] [to_um [$root_box yMin]]] -buffer_name shift_clock_tap \
     -net_name shift_clock
 estimate_parasitics -placement
 set tap_inst [[driver_of [$shift_input getNet]] getInst]
@@ -528,8 +560,51 @@ foreach {iterm location ports} $forwarded {
 
 # timing repair on the built tree, setup first, then hold with a margin
 puts $report "\n[slack_table {after the tree}]"
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach side {max min} {
+        set worst [worst_endpoints $scene $side 8]
+        if {$worst ne ""} {
+            puts $report "  worst [expr {$side eq "max" ? "setup" : "hold"}] endpoints of $scene\n$worst"
+        }
+    }
+}
 
 repair_timing -setup -skip_last_gasp
+
+# Setup repair can string buffers one after another on a path, each driving the next alone, and then leave the path
+# failing (a memory's read data took nine, 0.9 ns). Every buffer that only the one before it drives is taken out, and
+# setup is repaired once more.
+proc buffer_chain_links {} {
+    set links {}
+    foreach net [[ord::get_db_block] getNets] {
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        foreach iterm $iterms {
+            if {$iterm ne $driver} {
+                set load [$iterm getInst]
+            }
+        }
+        if {[string match rebuffer* [[$driver getInst] getName]] && [string match rebuffer* [$load getName]]
+            && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+            && [string match sg13g2_buf_* [[$load getMaster] getName]] && ![$load isDoNotTouch]} {
+            lappend links [$load getName]
+        }
+    }
+    return $links
+}
+set links [buffer_chain_links]
+puts $report "\nbuffers taken out of chains after setup repair: [llength $links]"
+if {[llength $links] > 0} {
+    remove_buffers {*}$links
+    estimate_parasitics -placement
+    repair_timing -setup -skip_last_gasp
+}
 
 # cells on paths with slack are sized down, which gives back part of the area that the spare groups take
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)

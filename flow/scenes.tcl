@@ -65,3 +65,14 @@ proc slack_table {title} {
     }
     return [join $lines \n]
 }
+
+# the worst endpoints of one scene and side, with their startpoints
+proc worst_endpoints {scene side count} {
+    set lines {}
+    foreach path [find_timing_paths -scenes $scene -path_delay $side -slack_max 0 -group_path_count $count \
+                      -endpoint_path_count 1] {
+        lappend lines [format "    %8.3f  %s from %s" [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    return [join $lines \n]
+}

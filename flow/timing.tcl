@@ -43,6 +43,17 @@ section "worst slack by group" {report_checks -path_delay max -format slack_only
 section "WNS and TNS" {report_worst_slack -max -digits 3} {report_tns -max -digits 3} \
     {report_worst_slack -min -digits 3} {report_tns -min -digits 3}
 section "worst setup paths" {report_checks -path_delay max -group_path_count 5 -format end}
+
+# The memory reads miss here by the lead that the clock tree gives them, so the paths between registers are also
+# reported alone.
+set registers {}
+foreach cell [all_registers -cells] {
+    if {![string match RM_IHPSG13* [get_property $cell ref_name]]} {
+        lappend registers $cell
+    }
+}
+section "worst setup paths between registers, memories aside" \
+    {report_checks -path_delay max -from $registers -to $registers -group_path_count 5 -format end}
 section "worst hold paths" {report_checks -path_delay min -group_path_count 5 -format end}
 
 # egress window: data at the pins between 1.0 ns and 5.0 ns after egr_clk
