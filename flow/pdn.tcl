@@ -52,10 +52,9 @@ proc ring_side {block net side} {
     return $best
 }
 
-# Wide lines side by side for more than 50 um need 5 um between them, shorter runs the plain spacing. A strap may
-# overlap a wire or via of its own net, such as the grid generator's join from the ring to the pad ring, since the
-# two merge.
-proc clear_of {block own layer upright x1 y1 x2 y2} {
+# Wide lines side by side for more than 50 um need 5 um between them, shorter runs the plain spacing. Only vias
+# with a metal on the strap's layer count, so that the rails' via stacks below it do not shut a strap out.
+proc clear_of {block layer upright x1 y1 x2 y2} {
     set um [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
@@ -64,9 +63,6 @@ proc clear_of {block own layer upright x1 y1 x2 y2} {
                     continue
                 }
                 if {[$box isVia] && $layer ni [via_layers $box]} {
-                    continue
-                }
-                if {$net eq $own && [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
                     continue
                 }
                 if {$upright} {
@@ -147,7 +143,7 @@ foreach pad {pad_vdd_west pad_vdd_north pad_vdd_east pad_vdd_south pad_vss_west 
     while {[llength $placed] < 3 && $start + $width <= $high} {
         set end [expr {$start + $width}]
         set box [expr {$upright ? [list $start $from $end $to] : [list $from $start $to $end]}]
-        if {![clear_of $block $net $layer $upright {*}$box]} {
+        if {![clear_of $block $layer $upright {*}$box]} {
             incr start $step
             continue
         }
@@ -171,10 +167,36 @@ foreach pad {pad_vdd_west pad_vdd_north pad_vdd_east pad_vdd_south pad_vss_west 
         lappend placed [format {["%s", %.3f, %.3f]} $layer {*}[expr {$upright ? [list $across $depth] : [list $depth $across]}]]
         set start [expr {$end + 6 * $um}]
     }
+    # where the grid generator's own join already runs from the pin to the ring, it serves as the pad's strap
+    set joined 0
+    if {[llength $placed] == 0} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                if {$upright} {
+                    set along [expr {[$box yMin] <= $from && [$box yMax] >= $to}]
+                    set across [list [$box xMin] [$box xMax]]
+                } else {
+                    set along [expr {[$box xMin] <= $from && [$box xMax] >= $to}]
+                    set across [list [$box yMin] [$box yMax]]
+                }
+                lassign $across start end
+                if {$along && $start >= $low && $end <= $high} {
+                    set middle [expr {($start + $end) / 2.0 / $um}]
+                    set depth [expr {(([$pin xMin] + [$pin xMax]) * !$upright + ([$pin yMin] + [$pin yMax]) * $upright) / 2.0 / $um}]
+                    lappend placed [format {["%s", %.3f, %.3f]} $layer {*}[expr {$upright ? [list $middle $depth] : [list $depth $middle]}]]
+                    set joined 1
+                }
+            }
+        }
+    }
     if {[llength $placed] == 0} {
         error "pdn: no room for a strap from $pad to the $net ring"
     }
-    lappend strap_report [format "%-14s %s %d straps, feed points %s" $pad $layer [llength $placed] [join $placed ", "]]
+    lappend strap_report [format "%-14s %s %s, feed points %s" $pad $layer \
+        [expr {$joined ? "the grid's own join" : "[llength $placed] straps"}] [join $placed ", "]]
 }
 
 # the core grid from the pads to the rails, and the pad ring's own supplies, which abutment joins
