@@ -9,12 +9,14 @@ model_queues := s/^  CONNS: 2;/  CONNS: 1;/; s/^  QUEUES: 1;/  QUEUES: 2;/
 model_repl := s/^  CONNS: 2;/  CONNS: 1;/; s/^  REPLICATE: false;/  REPLICATE: true;/
 model_fault = s/^  FAULT: 0;/  FAULT: $(1);/
 
-# build and run one variant: name, model, sed script, then "pass" or the text the counterexample must show
+# build and run one variant: name, model, sed script, then "pass" or the text the counterexample must show. A broken
+# variant runs on one thread, since with two the first invariant to fail can differ from run to run (queue_fault2
+# once stopped on "open chains are intact").
 define model_variant
 $(MODEL_BUILD)/$(1).done: model/$(2).m model/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed '$(3)' model/$(2).m > $(MODEL_BUILD)/$(1).m
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --colour off -o $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(RUMUR) --quiet --threads $(if $(filter pass,$(4)),$(MODEL_THREADS),1) --deadlock-detection off --colour off -o $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 ifeq ($(4),pass)
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || { tail -n 60 $(MODEL_BUILD)/$(1).log; exit 1; }
