@@ -135,12 +135,19 @@ foreach pad {pad_vdd_west pad_vdd_north pad_vdd_east pad_vdd_south pad_vss_west 
         set high [$pin yMax]
     }
 
-    # up to three straps across the pin, clear of the grid's wires and vias
+    # Up to three straps across the pin, clear of the grid's wires and vias, 2 um inside the pad's edges and 8 um
+    # apart, from where three would stand centred on it. On the TopMetal1 rail of the north and south VSS pads one
+    # strap stands alone: a second one left a TopMetal1 spacing marker in the router's check of the derivative, once
+    # 41.5 um and once 61.5 um into the pad.
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
     set placed {}
-    set start $low
+    set low [expr {$low + 2 * $um}]
+    set high [expr {$high - 2 * $um}]
+    set group [expr {3 * $width + 2 * 8 * $um}]
+    set start [expr {max($low, ($low + $high - $group) / 2)}]
     set step [expr {$um / 2}]
-    while {[llength $placed] < 3 && $start + $width <= $high} {
+    set most [expr {$layer eq "TopMetal1" ? 1 : 3}]
+    while {[llength $placed] < $most && $start + $width <= $high} {
         set end [expr {$start + $width}]
         set box [expr {$upright ? [list $start $from $end $to] : [list $from $start $to $end]}]
         if {![clear_of $block $layer $upright {*}$box]} {
@@ -165,7 +172,7 @@ foreach pad {pad_vdd_west pad_vdd_north pad_vdd_east pad_vdd_south pad_vss_west 
         set across [expr {($start + $end) / 2.0 / $um}]
         set depth [expr {(([$pin xMin] + [$pin xMax]) * !$upright + ([$pin yMin] + [$pin yMax]) * $upright) / 2.0 / $um}]
         lappend placed [format {["%s", %.3f, %.3f]} $layer {*}[expr {$upright ? [list $across $depth] : [list $depth $across]}]]
-        set start [expr {$end + 6 * $um}]
+        set start [expr {$end + 8 * $um}]
     }
     # where the grid generator's own join already runs from the pin to the ring, it serves as the pad's strap
     set joined 0

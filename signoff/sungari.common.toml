@@ -98,5 +98,5 @@ reason = "lockup latches hold a chain's bit for half a cycle where the chain pas
 # own join where that already runs from its pin (flow/pdn.tcl, which prints these points in its report); each strap
 # is fed where it lies over its pad's supply pin
 [power]
-sources.VDD = [["TopMetal2", 289.000, 1103.165], ["TopMetal2", 1306.500, 2972.000], ["TopMetal2", 1333.500, 2972.000], ["TopMetal2", 1351.500, 2972.000], ["TopMetal2", 2972.000, 2212.665], ["TopMetal2", 1945.500, 289.000], ["TopMetal2", 1963.500, 289.000], ["TopMetal2", 1981.500, 289.000]]
-sources.VSS = [["TopMetal2", 309.000, 1220.655], ["TopMetal1", 1537.000, 2952.000], ["TopMetal1", 1560.500, 2952.000], ["TopMetal1", 1578.500, 2952.000], ["TopMetal2", 2952.000, 2092.655], ["TopMetal1", 1825.000, 309.000], ["TopMetal1", 1843.000, 309.000], ["TopMetal1", 1863.000, 309.000]]
+sources.VDD = [["TopMetal2", 289.000, 1103.170], ["TopMetal2", 1313.000, 2972.000], ["TopMetal2", 1333.500, 2972.000], ["TopMetal2", 1353.500, 2972.000], ["TopMetal2", 2972.000, 2212.670], ["TopMetal2", 1952.000, 289.000], ["TopMetal2", 1972.000, 289.000], ["TopMetal2", 1992.000, 289.000]]
+sources.VSS = [["TopMetal2", 309.000, 1220.655], ["TopMetal1", 1560.500, 2952.000], ["TopMetal2", 2952.000, 2092.655], ["TopMetal1", 1838.000, 309.000]]
