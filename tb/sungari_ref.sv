@@ -44,13 +44,16 @@ package sungari_ref_pkg;
 
   localparam bit [31:0] CTRL_RESET = (32'd8 << 25) | 32'd32;
   localparam bit [31:0] CTRL_MARKING = 32'h2000_0000;
-  localparam bit [31:0] CTRL_STORED = 32'h3FFF_FFFF;
+  localparam bit [31:0] CTRL_CLP_DISCARD = 32'h4000_0000;
+  localparam bit [31:0] CTRL_STORED = 32'h7FFF_FFFF;
   localparam int BUF_LATENCY = 4;
 
   // a management cell holds its own slot while it runs, so an idle chip reports one slot fewer
   localparam int IDLE_FREE_SEEN = SLOTS - 1;
 
-  // outcome of an ingress cell that the bench, not the model, decides
+  // outcome of an ingress cell that the bench, not the model, decides. FATE_EARLY_DISCARD is a cell that finds fewer
+  // free slots than the early-discard threshold, which drops the first cell of a frame and, with CLP-1 discard
+  // enabled, a CLP-1 replicate cell
   localparam int FATE_AUTO = 0;
   localparam int FATE_NO_SLOT = 1;
   localparam int FATE_EARLY_DISCARD = 2;
@@ -402,6 +405,11 @@ package sungari_ref_pkg;
       end
       if (item.fate == FATE_NO_SLOT) begin
         count(CNT_DROP_NO_SLOT);
+        dropped();
+        return;
+      end
+      if (item.fate == FATE_EARLY_DISCARD && (ctrl & CTRL_CLP_DISCARD) != 0 && ctrl[9:0] != 0 && item.w[1][0]) begin
+        count(CNT_DROP_DISCARD);
         dropped();
         return;
       end
