@@ -4,7 +4,8 @@ package sungari_ref_pkg;
 
   localparam int MQ_COUNT = 32;
   localparam int MGMT_CONN = 511;
-  localparam int SLOTS = 512;
+  localparam int CONNS = 512;
+  localparam int SLOTS = 1024;
 
   // opcodes
   localparam int OP_NOP = 0;
@@ -213,13 +214,14 @@ package sungari_ref_pkg;
   endclass
 
   class sungari_model;
-    bit [31:0] conn_config[SLOTS];
-    bit conn_open[SLOTS];
-    bit conn_discarding[SLOTS];
-    bit conn_window[SLOTS];
-    bit conn_unsure[SLOTS];
-    int conn_cells[SLOTS];
-    frame_record open_frame[SLOTS];
+    bit [31:0] conn_config[CONNS];
+    bit conn_open[CONNS];
+    bit conn_discarding[CONNS];
+    bit conn_window[CONNS];
+    bit conn_unsure[CONNS];
+    int conn_cells[CONNS];
+    frame_record open_frame[CONNS];
+    bit conn_age_clear[CONNS];
 
     bit [31:0] leaf[1024];
     bit leaf_known[1024];
@@ -273,8 +275,9 @@ package sungari_ref_pkg;
 
     // rst_n: every cell in the chip is lost, leaves are kept
     function void chip_reset();
-      for (int c = 0; c < SLOTS; c++) begin
+      for (int c = 0; c < CONNS; c++) begin
         conn_config[c] = 0;
+        conn_age_clear[c] = 0;
         conn_open[c] = 0;
         conn_discarding[c] = 0;
         conn_window[c] = 0;
@@ -502,6 +505,7 @@ package sungari_ref_pkg;
       tag_ref[item.w[2]] = frame.id;
       tag_index[item.w[2]] = frame.cells.size() - 1;
       conn_cells[c]++;
+      conn_age_clear[c] = ctrl[28:25] == 0;
       if (!frame.maybe) count(CNT_CELLS_ACCEPTED);
       if (eof) begin
         conn_open[c] = 0;
@@ -650,6 +654,7 @@ package sungari_ref_pkg;
           end
           OP_CTRL_WRITE: begin
             ctrl = m.lo[k] & CTRL_STORED;
+            if (ctrl[28:25] != 0) foreach (conn_age_clear[c]) conn_age_clear[c] = 0;
             high = 0;
             low = ctrl;
             ctrl_written(m, ctrl);
@@ -700,11 +705,16 @@ package sungari_ref_pkg;
       mask = 0;
       if (!quiet) return state;
       state[0] = conn_open[c];
-      state[1] = conn_discarding[c];
-      mask[1:0] = 2'b11;
+      mask[0] = 1;
+
+      // bit 33 is age while a frame is open, known only while the walk has been off since the last cell
       if (conn_open[c]) begin
-        state[30:20] = 11'(conn_cells[c]);
-        mask[30:20] = '1;
+        mask[1] = conn_age_clear[c];
+        state[31:22] = 10'(conn_cells[c]);
+        mask[31:22] = '1;
+      end else begin
+        state[1] = conn_discarding[c];
+        mask[1] = 1;
       end
       return state;
     endfunction
@@ -994,7 +1004,7 @@ package sungari_ref_pkg;
       int total;
       total = 0;
       exact = 1;
-      for (int c = 0; c < SLOTS; c++) begin
+      for (int c = 0; c < CONNS; c++) begin
         if (open_frame[c] == null) continue;
         total += open_frame[c].cells.size();
         if (open_frame[c].maybe || open_frame[c].lossy) exact = 0;
@@ -1060,7 +1070,7 @@ package sungari_ref_pkg;
         threshold = int'(value[9:0]);
         if (!value[29] || threshold == 0) begin
           may_clear = 1;
-        end else if (threshold >= 256) begin
+        end else if (2 * threshold >= SLOTS) begin
           may_set = 1;
         end else begin
           if (!bounded) slots_used(own, ready, low, high);

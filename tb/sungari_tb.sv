@@ -50,6 +50,7 @@ class bench_env;
     bit ing_force = 0;
     bit shift_phase = 0;
     bit shift_steady = 0;
+    bit probe_serial = 0;
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -375,6 +376,11 @@ class bench_env;
       end
     endfunction
 
+    // BUF_READ argument: slot bits 8:0, bank, own slot, slot bit 9
+    function bit [21:0] buf_arg(int slot, int bank, bit own = 0);
+      return 22'((((slot >> 9) & 1) << 13) | (int'(own) << 12) | ((bank & 7) << 9) | (slot & 511));
+    endfunction
+
     task setup_replicate(int conn, int base, int count);
       write_conn(conn, config_word(TYPE_REPLICATE, base, count, 0));
     endtask
@@ -384,8 +390,8 @@ class bench_env;
     endtask
 
     task send_mix(int cells, int rep_first, int rep_count, int merge_first, int merge_count, int drop_conn);
-      int left[512];
-      for (int i = 0; i < 512; i++) left[i] = 0;
+      int left[CONNS];
+      for (int i = 0; i < CONNS; i++) left[i] = 0;
       for (int i = 0; i < cells; i++) begin
         int pick;
         pick = random_below(100);
@@ -461,7 +467,7 @@ class bench_env;
           wait_idle();
           wait_cycles(stops[i]);
           m = new_mgmt();
-          for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, 22'((1 << 12) | ((half * 4 + k) << 9) | random_below(512)), random_word(), random_word());
+          for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, buf_arg(random_below(SLOTS), half * 4 + k, 1), random_word(), random_word());
           m.quiet = 1;
           mgmt(m);
           note_latency(m);
@@ -472,7 +478,7 @@ class bench_env;
       for (int i = 0; i < 4; i++) begin
         mgmt_cell m;
         m = new_mgmt();
-        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, 22'(((i * 4 + k) % 8 << 9) | random_below(512)), random_word(), random_word());
+        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, buf_arg(random_below(SLOTS), (i * 4 + k) % 8), random_word(), random_word());
         mgmt(m);
         note_latency(m);
       end
@@ -976,21 +982,22 @@ class bench_env;
       batch_flush();
       wait_idle();
 
-      // three interleaved 192-cell frames on one queue
-      for (int i = 0; i < 170; i++)
-        for (int c = 70; c < 73; c++) send_user(c, 0, c == 70 ? FATE_AUTO : FATE_MAYBE);
+      // three interleaved frames of about 380 cells on one queue, 1,022 cells held before the first no-slot drop
+      for (int i = 0; i < 341; i++)
+        for (int c = 70; c < 73; c++)
+          if (!(c == 72 && i == 340)) send_user(c, 0, c == 70 ? FATE_AUTO : FATE_MAYBE);
       wait_idle();
       m = new_mgmt();
       m.add(OP_FREE_READ, 0, 0, 0);
       m.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), 0, 0);
       m.loose[0] = 1;
       mgmt_quiet(m);
-      if (free_of(m, 0) != 1) fail($sformatf("free slots with 510 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
+      if (free_of(m, 0) != 1) fail($sformatf("free slots with 1022 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
       send_user(75, 1, FATE_NO_SLOT);
       send_user(74, 0, FATE_NO_SLOT);
       wait_idle();
-      for (int i = 170; i < 192; i++)
-        for (int c = 70; c < 73; c++) send_user(c, i == 191, c == 70 ? (i == 170 ? FATE_NO_SLOT : FATE_AUTO) : FATE_MAYBE);
+      for (int i = 341; i < 380; i++)
+        for (int c = 70; c < 73; c++) send_user(c, i == 379, c == 70 ? (i == 341 ? FATE_NO_SLOT : FATE_AUTO) : FATE_MAYBE);
       m = new_mgmt();
       m.add(OP_FREE_READ, 0, 0, 0);
       m.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), 0, 0);
@@ -1005,19 +1012,19 @@ class bench_env;
       send_user(74, 1);
       wait_idle();
 
-      // a 1,366-cell frame, and a frame that meets the early-discard threshold
-      for (int i = 0; i < 505; i++) send_user(73, 0);
+      // a 1,100-cell frame, and a frame that meets the early-discard threshold
+      for (int i = 0; i < 1017; i++) send_user(73, 0);
       wait_idle();
       m = new_mgmt();
       m.add(OP_FREE_READ, 0, 0, 0);
       m.add(OP_CONN_READ, 22'(73), 0, 0);
       m.loose[0] = 1;
       mgmt_quiet(m);
-      if (free_of(m, 0) != 6) fail($sformatf("free slots with 505 cells held and a management cell: %0d, expected 6", free_of(m, 0)));
+      if (free_of(m, 0) != 6) fail($sformatf("free slots with 1017 cells held and a management cell: %0d, expected 6", free_of(m, 0)));
       send_user(74, 0, FATE_EARLY_DISCARD);
       send_user(74, 0);
       send_user(74, 1);
-      for (int i = 505; i < 1366; i++) send_user(73, i == 1365, i == 510 ? FATE_NO_SLOT : FATE_AUTO);
+      for (int i = 1017; i < 1100; i++) send_user(73, i == 1099, i == 1022 ? FATE_NO_SLOT : FATE_AUTO);
       m = new_mgmt();
       m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), 0, 0);
       mgmt(m);
@@ -1473,7 +1480,7 @@ class bench_env;
       // with the buffer nearly full these go one at a time, so that none finds too few free slots
       foreach (side[i]) begin
         push(probe_cell(120, side[i]));
-        if (held_slots() > 500) wait_idle();
+        if (held_slots() > SLOTS - 12 || probe_serial) wait_idle();
       end
       if (discard_conn >= 0) begin
         send_user(discard_conn, 0, FATE_EARLY_DISCARD);
@@ -1549,32 +1556,51 @@ class bench_env;
       probe(0, 1);
       check_counters();
 
-      // thresholds whose double is above every free-slot count
+      // release 2.3 marked every cell from a threshold of 256; with 1,024 slots an idle buffer is not congested
+      // until 512
       set_marking(256, 1);
-      probe(1, 1);
+      probe(0, 1);
+      probe_serial = 1;
+      set_marking(511, 1);
+      probe(0, 1);
+      probe_serial = 0;
+
+      // thresholds whose double is above every free-slot count
       set_marking(512, 1);
-      probe(1, 0);
+      probe(1, 1);
       set_marking(600, 1);
       probe(1, 0, 141);
       set_marking(1023, 1);
       probe(1, 0, 141);
       check_counters();
 
-      // free slots 2T and 2T - 1 at the decision
-      set_marking(200, 1);
-      hold_slots(111);
+      // free slots 2T and 2T - 1 at the decision, with 2T above 511 and below
+      probe_serial = 1;
+      set_marking(511, 1);
+      hold_slots(1);
       probe(0, 1);
-      hold_slots(112);
+      hold_slots(2);
+      probe(1, 1);
+      probe_serial = 0;
+      set_marking(300, 1);
+      hold_slots(423);
+      probe(0, 1);
+      hold_slots(424);
+      probe(1, 1);
+      set_marking(200, 1);
+      hold_slots(623);
+      probe(0, 1);
+      hold_slots(624);
       probe(1, 1);
       set_marking(100, 1);
-      hold_slots(311);
+      hold_slots(823);
       probe(0, 1);
-      hold_slots(312);
+      hold_slots(824);
       probe(1, 1);
       set_marking(2, 1);
-      hold_slots(507);
+      hold_slots(1019);
       probe(0, 1);
-      hold_slots(508);
+      hold_slots(1020);
       probe(1, 1);
 
       // threshold 0 never marks, with the buffer nearly full
@@ -1590,9 +1616,9 @@ class bench_env;
 
     // the enable and the threshold rewritten while copies and frames leave
     task test_marking_write();
-      int from_threshold[6] = '{300, 300, 0, 300, 150, 200};
+      int from_threshold[6] = '{600, 600, 0, 600, 150, 200};
       bit from_enable[6] = '{0, 1, 1, 1, 1, 1};
-      int to_threshold[6] = '{300, 300, 300, 0, 200, 150};
+      int to_threshold[6] = '{600, 600, 600, 0, 200, 150};
       bit to_enable[6] = '{1, 0, 1, 1, 1, 1};
       setup_marking();
       for (int round = 0; round < 12; round++) begin
@@ -1602,7 +1628,7 @@ class bench_env;
         int set_before;
         mgmt_cell m;
         pick = round % 6;
-        if (pick == 4 && held_slots() == 0) hold_slots(112);
+        if (pick == 4 && held_slots() == 0) hold_slots(624);
         set_marking(from_threshold[pick], from_enable[pick]);
         exact_before = model.marks_exact;
         free_before = model.marks_free;
@@ -1638,7 +1664,7 @@ class bench_env;
         int set_before;
         setup_marking();
         set_marking(round == 1 ? 300 : 150, 1);
-        hold_slots(300);
+        hold_slots(812);
         egr_mode = round == 2 ? 2 : 1;
         set_before = model.marks_set;
         push(probe_cell(123, 3'b000));
@@ -1673,10 +1699,10 @@ class bench_env;
 
         // the enable stays off until written, whatever the threshold
         setup_marking();
-        set_marking(300, 0);
+        set_marking(600, 0);
         hold_slots(round * 100);
         probe(0, 1);
-        set_marking(300, 1);
+        set_marking(600, 1);
         probe(1, 1);
         send_user(130, 1);
         wait_idle();
@@ -1689,7 +1715,7 @@ class bench_env;
     task test_marking_fabric();
       mgmt_cell m;
       setup_marking();
-      set_marking(300, 1);
+      set_marking(600, 1);
       probe(1, 1);
       m = new_mgmt();
       m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
@@ -1716,7 +1742,7 @@ class bench_env;
         bit [31:0] lost;
         bit [31:0] least;
         set_marking(150, 1);
-        hold_slots(300);
+        hold_slots(812);
         probe(1, 1);
 
         egr_mode = round == 0 ? 2 : 1;
@@ -1817,8 +1843,8 @@ class bench_env;
       wait_idle();
     endtask
 
-    // with H slots held by open frames and nothing else in the chip, a cell finds 512 - H free slots, as
-    // FREE_READ shows (511 - H, since the management cell holds one)
+    // with H slots held by open frames and nothing else in the chip, a cell finds 1,024 - H free slots, as
+    // FREE_READ shows (1,023 - H, since the management cell holds one)
     task clp_level(int held);
       mgmt_cell m;
       hold_slots(held);
@@ -1875,8 +1901,12 @@ class bench_env;
       if (m.reply_low(1) != clp_ctrl(32, 1) || m.reply_low(3) != (CTRL_RESET | CTRL_CLP_DISCARD))
         fail($sformatf("control register %08h and %08h after writes with bits 31:30 set", m.reply_low(1), m.reply_low(3)));
 
-      // enable set, free slots T and T - 1 at the decision. The held cells of 131 are merge cells of either CLP,
-      // stored below the threshold.
+      // enable set, free slots T and T - 1 at the decision, first at thresholds that only an 11-bit free count
+      // reaches. The held cells of 131 are merge cells of either CLP, stored below the threshold.
+      set_clp(1023, 1);
+      clp_boundary(1023);
+      set_clp(512, 1);
+      clp_boundary(512);
       set_clp(200, 1);
       clp_boundary(200);
 
@@ -1914,15 +1944,16 @@ class bench_env;
       set_clp(32, 0);
     endtask
 
-    // rst_n in mid-traffic with the enable set and every CLP-1 replicate cell dropped (a threshold above every
-    // free-slot count), then a management cell and a CLP-1 cell in the first cycle that ing_ready allows
+    // rst_n in mid-traffic with the enable set and every CLP-1 replicate cell dropped (a threshold of 1,023 with
+    // two slots held), then a management cell and a CLP-1 cell in the first cycle that ing_ready allows
     task test_clp_reset();
       mgmt_cell m;
       mgmt_cell first;
       longint start;
       int low;
       setup_clp();
-      set_clp(600, 1);
+      set_clp(1023, 1);
+      hold_slots(2);
       for (int i = 0; i < 6; i++) clp_probe(121 + i % 3, 3'(random_below(4)), 1, FATE_EARLY_DISCARD);
       check_counters();
       egr_mode = 1;
@@ -1960,7 +1991,7 @@ class bench_env;
       // the enable stays clear until written: at the reset threshold of 32 a first merge cell is dropped and a
       // CLP-1 replicate cell is stored, both at 22 free slots
       setup_clp();
-      clp_level(490);
+      clp_level(SLOTS - 22);
       clp_probe(121, 3'b000, 1, FATE_EARLY_DISCARD);
       clp_probe(140, 3'b001, 1, FATE_EARLY_DISCARD);
       check_counters();
@@ -1971,8 +2002,9 @@ class bench_env;
       send_user(131, 1);
       wait_idle();
 
-      // FABRIC_RESET at idle leaves the enable, and a CLP-1 cell in the first cycle after it is dropped
-      set_clp(600, 1);
+      // FABRIC_RESET at idle leaves the enable. Two cells of 40 leaves go first after it and hold their slots
+      // while they are copied, so the CLP-1 cell behind them finds at most 1,022 free slots and is dropped.
+      set_clp(1023, 1);
       m = new_mgmt();
       m.add(OP_CTRL_READ, 0, 0, 0);
       m.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
@@ -1985,6 +2017,8 @@ class bench_env;
         low = pins.ing_ready ? 0 : low + 1;
       end
       walk_pending = 1;
+      push(data_cell(123, 3'b000, 0));
+      push(data_cell(123, 3'b000, 0));
       push(data_cell(121, 3'b000, 1));
       ing_queue[$].fate = FATE_EARLY_DISCARD;
       first = new_mgmt();
@@ -1996,7 +2030,7 @@ class bench_env;
       mgmt_wait(first, 500_000);
       wait_idle();
       runt_allowed = 0;
-      if (m.reply_low(2) != clp_ctrl(600, 1) || first.reply_low(0) != clp_ctrl(600, 1))
+      if (m.reply_low(2) != clp_ctrl(1023, 1) || first.reply_low(0) != clp_ctrl(1023, 1))
         fail($sformatf("control register %08h and %08h after a fabric reset", m.reply_low(2), first.reply_low(0)));
       check_counters();
       set_clp(32, 0);
@@ -2205,6 +2239,7 @@ class bench_env;
         wait_idle();
       end
     endtask
+
 
     task run_one(string name);
       case (name)
