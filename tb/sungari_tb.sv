@@ -16,6 +16,8 @@ endinterface
 
 import sungari_ref_pkg::*;
 
+typedef bit [31:0] cell_words_t[14];
+
 class bench_env;
     virtual sungari_pins pins;
     sungari_model model;
@@ -51,6 +53,10 @@ class bench_env;
     bit shift_phase = 0;
     bit shift_steady = 0;
     bit probe_serial = 0;
+    bit record_cells = 0;
+    cell_words_t sent_cells[bit [31:0]];
+    cell_words_t sent_mgmt[bit [31:0]];
+    bit [63:0] slot_tags[int];
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -141,6 +147,7 @@ class bench_env;
       item.w[2] = model.unique_tag();
       for (int i = 3; i < 14; i++) item.w[i] = random_word();
       for (int i = 0; i < 15; i++) item.gap[i] = ing_gap_max > 0 ? random_below(ing_gap_max + 1) : 0;
+      if (record_cells) sent_cells[item.w[2]] = item.w;
       return item;
     endfunction
 
@@ -235,6 +242,7 @@ class bench_env;
       m.payload(words);
       for (int i = 0; i < 12; i++) item.w[i + 2] = words[i];
       for (int i = 0; i < 15; i++) item.gap[i] = ing_gap_max > 0 ? random_below(ing_gap_max + 1) : 0;
+      if (record_cells) sent_mgmt[m.header] = item.w;
       push(item);
     endtask
 
@@ -2241,6 +2249,360 @@ class bench_env;
     endtask
 
 
+    // the derivative's buffer
+
+    // one user cell after another on a merge connection, none of them an end of frame
+    task hold_frame(int conn, int cells);
+      for (int i = 0; i < cells; i++) send_user(conn, 0);
+      wait_idle();
+    endtask
+
+    function bit [63:0] bank_word(cell_words_t w, int bank);
+      case (bank)
+        0: return {w[1], w[2]};
+        6: return {w[13], 23'b0, w[0][8:0]};
+        default: return {w[2 * bank + 1], w[2 * bank + 2]};
+      endcase
+    endfunction
+
+    // banks 0 to 7 of one slot, read with slot bit 9 in argument bit 13; banks 0 to 6 must hold one cell that the
+    // bench sent, found by its tag or by its management header
+    task check_slot(int slot, bit high_bits = 0);
+      bit [63:0] got[8];
+      cell_words_t w;
+      bit found;
+      for (int half = 0; half < 2; half++) begin
+        mgmt_cell m;
+        m = new_mgmt();
+        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, buf_arg(slot, half * 4 + k) | (high_bits ? above(14) : 22'b0),
+                                          random_word(), random_word());
+        mgmt_quiet(m);
+        note_latency(m);
+        for (int k = 0; k < 4; k++) got[half * 4 + k] = {m.reply_high(k), m.reply_low(k)};
+      end
+      found = 0;
+      if (sent_cells.exists(got[0][31:0])) begin
+        w = sent_cells[got[0][31:0]];
+        found = 1;
+      end else if (sent_mgmt.exists(got[0][63:32])) begin
+        w = sent_mgmt[got[0][63:32]];
+        found = 1;
+      end
+      if (!found) begin
+        fail($sformatf("slot %0d holds no cell that was sent: bank 0 %016h", slot, got[0]));
+        return;
+      end
+      for (int bank = 0; bank < 7; bank++)
+        if (got[bank] != bank_word(w, bank))
+          fail($sformatf("slot %0d bank %0d: %016h, expected %016h of the cell with header %08h", slot, bank, got[bank],
+                         bank_word(w, bank), w[1]));
+      slot_tags[slot] = got[0];
+    endtask
+
+    // every slot in use at once: 1,021 cells of an open frame, a cell of 40 copies held behind a stopped egress,
+    // and two management cells, the second in the last free slot
+    task test_fill();
+      mgmt_cell m;
+      mgmt_cell first;
+      mgmt_cell second;
+      record_cells = 1;
+
+      // a management command as the first cell after the core reset (N1)
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_ACCEPTED), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      m.quiet = 1;
+      mgmt(m);
+      if (free_of(m, 0) != IDLE_FREE_SEEN || m.reply_low(1) != 1)
+        fail($sformatf("first management cell after reset: %0d free slots, %0d cells accepted", free_of(m, 0), m.reply_low(1)));
+
+      write_leaves(806, 40);
+      setup_replicate(123, 806, 40);
+      write_queue(10, queue_header(10));
+      write_queue(11, queue_header(11));
+      setup_merge(70, 10);
+      setup_merge(71, 11);
+      batch_flush();
+      wait_idle();
+
+      // one short of full, then full: 1,021 and 1,022 cells in one open frame
+      hold_frame(70, 1021);
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
+      mgmt_quiet(m);
+      if (free_of(m, 0) != 2) fail($sformatf("free slots with 1021 cells held and a management cell: %0d, expected 2", free_of(m, 0)));
+      hold_frame(70, 1);
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
+      mgmt_quiet(m);
+      if (free_of(m, 0) != 1) fail($sformatf("free slots with 1022 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
+      if (m.reply_high(1)[31:22] != 10'd1022) fail($sformatf("open frame of 1022 cells reads %0d cells", m.reply_high(1)[31:22]));
+      send_user(123, 1, FATE_NO_SLOT);
+      send_user(71, 1, FATE_NO_SLOT);
+      wait_idle();
+
+      // the end of the frame finds no slot either and discards it; the next frame is one cell shorter, so that the
+      // copied cell takes a slot and the two management cells the last two
+      send_user(70, 1, FATE_NO_SLOT);
+      wait_idle();
+      hold_frame(70, 1021);
+      egr_mode = 3;
+      wait_cycles(40);
+      send_user(123, 0);
+      drain_ingress();
+      wait_ing(400);
+      first = new_mgmt();
+      for (int k = 0; k < 4; k++) first.add(OP_BUF_READ, buf_arg(1023, k), random_word(), random_word());
+      second = new_mgmt();
+      second.add(OP_FREE_READ, above(0), random_word(), random_word());
+      second.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), random_word(), random_word());
+      second.loose[0] = 1;
+      mgmt_send(first);
+      mgmt_send(second);
+      send_user(123, 0, FATE_NO_SLOT);
+      drain_ingress();
+      wait_ing(200);
+      egr_mode = 2;
+      mgmt_wait(first);
+      mgmt_wait(second);
+      wait_idle();
+      note_latency(first);
+      if (free_of(second, 0) > 1)
+        fail($sformatf("free slots with every slot but one in use and a management cell: %0d, expected 0 or 1", free_of(second, 0)));
+      $display("free slots seen by the management cell in the last slot: %0d", free_of(second, 0));
+
+      // slot bit 9 in argument bit 13, and slots below 512 as in release 2.3
+      check_slot(1023);
+      check_slot(511);
+      check_slot(512, 1);
+      check_slot(0);
+      check_slot(1022, 1);
+      if (slot_tags[1023] == slot_tags[511] || slot_tags[512] == slot_tags[0])
+        fail("slots 1023 and 511, or 512 and 0, hold the same cell");
+
+      // the 1,022-cell frame leaves whole, and the first cell after the drain is a management cell (N1)
+      send_user(70, 1);
+      wait_idle(2_000_000);
+      check_free_idle();
+      send_frame(71, 3);
+      wait_idle();
+      record_cells = 0;
+      sent_cells.delete();
+      sent_mgmt.delete();
+    endtask
+
+    // frames longer than 511 cells: one at a frame limit of 600, and one a cell over it, read back while open
+    task test_merge_long();
+      mgmt_cell m;
+      write_queue(20, queue_header(20));
+      write_queue(21, queue_header(21));
+      setup_merge(76, 20);
+      setup_merge(77, 21);
+      write_ctrl((CTRL_RESET & ~(32'hF << 25)) | (32'd600 << 10));
+      batch_flush();
+      wait_idle();
+
+      // the 601st cell discards its frame
+      hold_frame(77, 600);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+      if (m.reply_high(0)[1:0] != 2'b01 || m.reply_high(0)[31:22] != 10'd600)
+        fail($sformatf("open frame of 600 cells reads %08h", m.reply_high(0)));
+      send_user(77, 0);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_FRAMES_DISCARDED), random_word(), random_word());
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+      send_user(77, 1);
+
+      // the 600th cell ends a frame at the limit
+      hold_frame(76, 599);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(76), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(20), random_word(), random_word());
+      mgmt_quiet(m);
+      if (m.reply_high(0)[1:0] != 2'b01 || m.reply_high(0)[31:22] != 10'd599)
+        fail($sformatf("open frame of 599 cells reads %08h", m.reply_high(0)));
+      send_user(76, 1);
+      wait_idle(2_000_000);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(76), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_FRAMES_MERGED), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(20), random_word(), random_word());
+      mgmt_quiet(m);
+      send_frame(77, 3);
+      wait_idle();
+      write_ctrl(CTRL_RESET);
+      batch_flush();
+    endtask
+
+    // the age walk on an open frame, read back by CONN_READ: bit 33 rises within a visit, a cell clears it, and
+    // the frame is discarded at the second visit without a cell
+    task test_age_open();
+      int cells;
+      int reads;
+      bit seen_age;
+      bit refreshed;
+      bit closed;
+      longint refresh_cycle;
+      write_queue(13, queue_header(13));
+      setup_merge(115, 13);
+      write_ctrl((CTRL_RESET & ~(32'hF << 25)) | (32'd1 << 25));
+      batch_flush();
+      wait_idle();
+
+      cells = 3;
+      for (int i = 0; i < cells; i++) send_user(115, 0);
+      drain_ingress();
+      refresh_cycle = pins.core_cycles;
+      seen_age = 0;
+      refreshed = 0;
+      closed = 0;
+      for (reads = 0; reads < 60 && !closed; reads++) begin
+        mgmt_cell m;
+        bit [31:0] state;
+        m = new_mgmt();
+        m.add(OP_CONN_READ, 22'(115), random_word(), random_word());
+        m.loose[0] = 1;
+        mgmt(m);
+        state = m.reply_high(0);
+        if (!state[0]) begin
+          closed = 1;
+          if (!state[1]) fail($sformatf("aged frame leaves merge state %08h, expected discarding", state));
+          if (!seen_age) fail("frame aged without bit 33 seen set while open");
+          if (pins.core_cycles - refresh_cycle <= 2048)
+            fail($sformatf("frame aged %0d core cycles after its last cell, within one visit", pins.core_cycles - refresh_cycle));
+        end else begin
+          if (state[31:22] != 10'(cells)) fail($sformatf("open frame of %0d cells reads %08h", cells, state));
+          if (state[1]) seen_age = 1;
+          else if (seen_age) fail($sformatf("age bit fell without a cell: %08h", state));
+          if (!seen_age && pins.core_cycles - refresh_cycle > 2048 + 600)
+            fail($sformatf("age bit clear %0d core cycles after the last cell", pins.core_cycles - refresh_cycle));
+          if (seen_age && !refreshed) begin
+            send_user(115, 0);
+            drain_ingress();
+            refresh_cycle = pins.core_cycles;
+            cells++;
+            refreshed = 1;
+            seen_age = 0;
+          end
+        end
+        wait_cycles(250);
+      end
+      if (!closed) fail("open frame not aged");
+      if (!refreshed) fail("age bit never seen set");
+      model.aged(115);
+      send_user(115, 1);
+      send_frame(115, 3);
+      wait_idle();
+      write_ctrl(CTRL_RESET);
+      batch_flush();
+    endtask
+
+    // each reset alone with more than 512 cells stored and cells on the way, then a management command as the
+    // first cell in the first cycle that ing_ready allows
+    task test_reset_full();
+      mgmt_cell m;
+      mgmt_cell first;
+      int low;
+      write_leaves(600, 4);
+      setup_replicate(84, 600, 2);
+      write_queue(22, queue_header(22));
+      write_queue(23, queue_header(23));
+      setup_merge(82, 22);
+      setup_merge(83, 23);
+      batch_flush();
+      wait_idle();
+
+      // rst_n
+      hold_frame(82, 400);
+      hold_frame(83, 200);
+      egr_mode = 1;
+      for (int i = 0; i < 12; i++) send_user(84, random_below(2));
+      while (ing_queue.size() > 6) @(posedge pins.ing_clk);
+      while (!ing_busy) @(posedge pins.ing_clk);
+      repeat (5) @(posedge pins.ing_clk);
+      #1.9;
+      runt_allowed = 1;
+      pulse_reset(90);
+      ing_queue.delete();
+      model.uncertain_counters(16'(1 << CNT_DROP_FRAMING));
+      egr_mode = 2;
+      m = new_mgmt();
+      m.add(OP_FREE_READ, 0, 0, 0);
+      m.add(OP_CONN_READ, 22'(82), 0, 0);
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_ACCEPTED), 0, 0);
+      m.add(OP_MQ_READ, 22'(22), 0, 0);
+      m.quiet = 1;
+      mgmt(m);
+      runt_allowed = 0;
+      if (free_of(m, 0) != IDLE_FREE_SEEN || m.reply_high(1) != 0 || m.reply_low(1) != 0 || m.reply_low(2) != 1)
+        fail($sformatf("first management cell after rst_n with 600 cells stored: %0d free, entry %08h %08h, %0d accepted",
+                       free_of(m, 0), m.reply_high(1), m.reply_low(1), m.reply_low(2)));
+      resync_counters();
+
+      // FABRIC_RESET
+      write_leaves(600, 4);
+      setup_replicate(84, 600, 2);
+      write_queue(22, queue_header(22));
+      write_queue(23, queue_header(23));
+      setup_merge(82, 22);
+      setup_merge(83, 23);
+      batch_flush();
+      wait_idle();
+      hold_frame(82, 350);
+      hold_frame(83, 250);
+      egr_mode = 1;
+      runt_allowed = 1;
+      model.make_lossy();
+      model.lossy_window = 1;
+      model.uncertain_counters(16'hFFFF);
+      m = new_mgmt();
+      m.add(OP_FREE_READ, 0, 0, 0);
+      m.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
+      m.loose[0] = 1;
+      mgmt_send(m);
+      for (int i = 0; i < 12; i++) send_user(84, random_below(2));
+      low = 0;
+      while (low < 12) begin
+        @(posedge pins.ing_clk);
+        low = pins.ing_ready ? 0 : low + 1;
+      end
+      ing_queue.delete();
+      walk_pending = 1;
+      first = new_mgmt();
+      first.add(OP_CONN_READ, 22'(82), 0, 0);
+      first.add(OP_CONN_READ, 22'(83), 0, 0);
+      first.add(OP_CTRL_READ, 0, 0, 0);
+      first.add(OP_CONN_READ, 22'(84), 0, 0);
+      for (int k = 0; k < 4; k++) first.sure[k] = 1;
+      mgmt_send(first);
+      send_user(82, 1);
+      send_user(83, 1);
+      mgmt_wait(m, 500_000);
+      mgmt_wait(first, 500_000);
+      egr_mode = 2;
+      wait_idle();
+      runt_allowed = 0;
+      if (m.reply_low(0) > 1023 - 600) fail($sformatf("%0d free slots with 600 cells held", m.reply_low(0)));
+      resync_counters();
+      model.settle(1);
+      check_free_idle();
+      send_frame(82, 3);
+      send_frame(83, 2);
+      for (int i = 0; i < 4; i++) send_user(84, 1);
+      wait_idle();
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -2268,6 +2630,10 @@ class bench_env;
         "header_writes": test_header_writes();
         "clp_discard": test_clp_discard();
         "clp_reset": test_clp_reset();
+        "fill": test_fill();
+        "merge_long": test_merge_long();
+        "age_open": test_age_open();
+        "reset_full": test_reset_full();
         default: fail({"unknown test ", name});
       endcase
     endtask
