@@ -1012,6 +1012,7 @@ class bench_env;
       mgmt(m);
       wait_idle();
       model.uncertain_counters(16'hFFFF);
+      wait_free(IDLE_FREE_SEEN);
       check_free_idle();
       resync_counters();
 
@@ -1037,6 +1038,7 @@ class bench_env;
       m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), 0, 0);
       mgmt(m);
       wait_idle();
+      wait_free(IDLE_FREE_SEEN);
       check_counters();
       check_free_idle();
 
@@ -2251,6 +2253,20 @@ class bench_env;
 
     // the derivative's buffer
 
+    // the slots of a long discarded frame are freed some time after the discard, so later cells wait for the count
+    task wait_free(int expected);
+      mgmt_cell m;
+      for (int tries = 0; tries < 40; tries++) begin
+        m = new_mgmt();
+        m.add(OP_FREE_READ, above(0), random_word(), random_word());
+        m.loose[0] = 1;
+        mgmt_quiet(m);
+        if (free_of(m, 0) == expected) return;
+        wait_cycles(200);
+      end
+      fail($sformatf("free slots %0d, expected %0d once a discard has freed its slots", free_of(m, 0), expected));
+    endtask
+
     // one user cell after another on a merge connection, none of them an end of frame
     task hold_frame(int conn, int cells);
       for (int i = 0; i < cells; i++) send_user(conn, 0);
@@ -2328,19 +2344,19 @@ class bench_env;
       wait_idle();
 
       // one short of full, then full: 1,021 and 1,022 cells in one open frame
-      hold_frame(70, 1021);
+      hold_frame(70, SLOTS - 3);
       m = new_mgmt();
       m.add(OP_FREE_READ, above(0), random_word(), random_word());
       m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
       mgmt_quiet(m);
-      if (free_of(m, 0) != 2) fail($sformatf("free slots with 1021 cells held and a management cell: %0d, expected 2", free_of(m, 0)));
+      if (free_of(m, 0) != 2) fail($sformatf("free slots with %0d cells held and a management cell: %0d, expected 2", SLOTS - 3, free_of(m, 0)));
       hold_frame(70, 1);
       m = new_mgmt();
       m.add(OP_FREE_READ, above(0), random_word(), random_word());
       m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
       mgmt_quiet(m);
-      if (free_of(m, 0) != 1) fail($sformatf("free slots with 1022 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
-      if (m.reply_high(1)[31:22] != 10'd1022) fail($sformatf("open frame of 1022 cells reads %0d cells", m.reply_high(1)[31:22]));
+      if (free_of(m, 0) != 1) fail($sformatf("free slots with %0d cells held and a management cell: %0d, expected 1", SLOTS - 2, free_of(m, 0)));
+      if (m.reply_high(1)[31:22] != 10'(SLOTS - 2)) fail($sformatf("open frame of %0d cells reads %0d cells", SLOTS - 2, m.reply_high(1)[31:22]));
       send_user(123, 1, FATE_NO_SLOT);
       send_user(71, 1, FATE_NO_SLOT);
       wait_idle();
@@ -2349,14 +2365,15 @@ class bench_env;
       // copied cell takes a slot and the two management cells the last two
       send_user(70, 1, FATE_NO_SLOT);
       wait_idle();
-      hold_frame(70, 1021);
+      wait_free(IDLE_FREE_SEEN);
+      hold_frame(70, SLOTS - 3);
       egr_mode = 3;
       wait_cycles(40);
       send_user(123, 0);
       drain_ingress();
       wait_ing(400);
       first = new_mgmt();
-      for (int k = 0; k < 4; k++) first.add(OP_BUF_READ, buf_arg(1023, k), random_word(), random_word());
+      for (int k = 0; k < 4; k++) first.add(OP_BUF_READ, buf_arg(SLOTS - 1, k), random_word(), random_word());
       second = new_mgmt();
       second.add(OP_FREE_READ, above(0), random_word(), random_word());
       second.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), random_word(), random_word());
@@ -2376,12 +2393,12 @@ class bench_env;
       $display("free slots seen by the management cell in the last slot: %0d", free_of(second, 0));
 
       // slot bit 9 in argument bit 13, and slots below 512 as in release 2.3
-      check_slot(1023);
-      check_slot(511);
-      check_slot(512, 1);
+      check_slot(SLOTS - 1);
+      check_slot(SLOTS / 2 - 1);
+      check_slot(SLOTS / 2, 1);
       check_slot(0);
-      check_slot(1022, 1);
-      if (slot_tags[1023] == slot_tags[511] || slot_tags[512] == slot_tags[0])
+      check_slot(SLOTS - 2, 1);
+      if (slot_tags[SLOTS - 1] == slot_tags[SLOTS / 2 - 1] || slot_tags[SLOTS / 2] == slot_tags[0])
         fail("slots 1023 and 511, or 512 and 0, hold the same cell");
 
       // the 1,022-cell frame leaves whole, and the first cell after the drain is a management cell (N1)
@@ -2419,9 +2436,10 @@ class bench_env;
       m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
       m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), random_word(), random_word());
       m.add(OP_CNT_READ, 22'(CNT_FRAMES_DISCARDED), random_word(), random_word());
-      m.add(OP_FREE_READ, above(0), random_word(), random_word());
       mgmt_quiet(m);
       send_user(77, 1);
+      wait_idle();
+      wait_free(IDLE_FREE_SEEN);
 
       // the 600th cell ends a frame at the limit
       hold_frame(76, 599);
@@ -2596,6 +2614,7 @@ class bench_env;
       if (m.reply_low(0) > 1023 - 600) fail($sformatf("%0d free slots with 600 cells held", m.reply_low(0)));
       resync_counters();
       model.settle(1);
+      wait_free(IDLE_FREE_SEEN);
       check_free_idle();
       send_frame(82, 3);
       send_frame(83, 2);
