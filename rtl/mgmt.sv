@@ -1,5 +1,7 @@
 module mgmt #(
-  parameter int MQ_COUNT = 64
+  parameter int MQ_COUNT = 64,
+  parameter int SLOT_COUNT = 1024,
+  localparam int SLOT_BITS = $clog2(SLOT_COUNT)
 ) (
   input  logic        clk,
   input  logic        clk_free,
@@ -8,12 +10,12 @@ module mgmt #(
 
   input  logic        mgmt_push_valid,
   output logic        mgmt_push_ready,
-  input  logic [8:0]  mgmt_push_slot,
+  input  logic [SLOT_BITS-1:0] mgmt_push_slot,
 
   output logic        req_valid,
   output logic        req_write,
   output logic [2:0]  req_bank,
-  output logic [8:0]  req_addr,
+  output logic [SLOT_BITS-1:0] req_addr,
   output logic [63:0] req_wdata,
   output logic [63:0] req_mask,
   input  logic        ret_valid,
@@ -21,7 +23,7 @@ module mgmt #(
 
   output logic        reply_valid,
   input  logic        reply_ready,
-  output logic [8:0]  reply_slot,
+  output logic [SLOT_BITS-1:0] reply_slot,
 
   output logic        tbl_req_valid,
   input  logic        tbl_req_ready,
@@ -48,7 +50,7 @@ module mgmt #(
   input  logic [31:0] mq_rsp_header,
   input  logic [31:0] mq_rsp_state,
 
-  input  logic [9:0]  free_count,
+  input  logic [SLOT_BITS:0] free_count,
   input  logic        fifo_reset,
   input  logic        table_ready,
   output logic        fabric_reset_req,
@@ -119,10 +121,12 @@ module mgmt #(
   // queues of management slots and of replies
   logic       cell_valid;
   logic       cell_take;
-  logic [8:0] cell_next_slot;
+  logic [SLOT_BITS-1:0] cell_next_slot;
   logic       reply_push;
 
-  mgmt_slot_queue u_cell_queue (
+  mgmt_slot_queue #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_cell_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push_valid (mgmt_push_valid),
@@ -134,9 +138,11 @@ module mgmt #(
   );
 
   logic       reply_room;
-  logic [8:0] cell_slot;
+  logic [SLOT_BITS-1:0] cell_slot;
 
-  mgmt_slot_queue u_reply_queue (
+  mgmt_slot_queue #(
+    .SLOT_COUNT (SLOT_COUNT)
+  ) u_reply_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push_valid (reply_push),
@@ -166,16 +172,16 @@ module mgmt #(
   // command in execution
   logic [1:0]  command_index;
   logic [3:0]  opcode;
-  logic [12:0] argument;
+  logic [13:0] argument;
   logic [31:0] data_high;
   logic [31:0] data_low;
 
   always_comb begin
     case (command_index)
-      2'd0: {opcode, argument, data_high, data_low} = {payload[0][31:28], payload[0][12:0], payload[1], payload[2]};
-      2'd1: {opcode, argument, data_high, data_low} = {payload[3][31:28], payload[3][12:0], payload[4], payload[5]};
-      2'd2: {opcode, argument, data_high, data_low} = {payload[6][31:28], payload[6][12:0], payload[7], payload[8]};
-      default: {opcode, argument, data_high, data_low} = {payload[9][31:28], payload[9][12:0], payload[10], payload[11]};
+      2'd0: {opcode, argument, data_high, data_low} = {payload[0][31:28], payload[0][13:0], payload[1], payload[2]};
+      2'd1: {opcode, argument, data_high, data_low} = {payload[3][31:28], payload[3][13:0], payload[4], payload[5]};
+      2'd2: {opcode, argument, data_high, data_low} = {payload[6][31:28], payload[6][13:0], payload[7], payload[8]};
+      default: {opcode, argument, data_high, data_low} = {payload[9][31:28], payload[9][13:0], payload[10], payload[11]};
     endcase
   end
 
@@ -256,7 +262,7 @@ module mgmt #(
         immediate_low = {1'b0, data_low[30:0]};
       end
       OP_FREE_READ: begin
-        immediate_low = {22'd0, free_count};
+        immediate_low = 32'(free_count);
       end
       OP_MQ_READ,
       OP_MQ_WRITE: begin
@@ -365,12 +371,12 @@ module mgmt #(
   logic [2:0] returns_left;
   logic       buffer_wait;
   logic [2:0] buffer_bank;
-  logic [8:0] buffer_slot;
+  logic [SLOT_BITS-1:0] buffer_slot;
   logic       pick_valid;
   logic       pick_write;
   logic       pick_buffer;
   logic [2:0] pick_bank;
-  logic [8:0] pick_addr;
+  logic [SLOT_BITS-1:0] pick_addr;
   logic [7:0] pick_fetch_clear;
   logic [7:0] pick_write_clear;
 
@@ -539,7 +545,8 @@ module mgmt #(
     end else if (launch && (opcode == OP_BUF_READ)) begin
       buffer_wait <= 1'b1;
       buffer_bank <= argument[11:9];
-      buffer_slot <= argument[12] ? cell_slot : argument[8:0];
+      // slot bit 9 is argument bit 13, a bit that release 2.3 ignores
+      buffer_slot <= argument[12] ? cell_slot : {argument[13], argument[8:0]};
     end else if (pick_buffer) begin
       buffer_wait <= 1'b0;
     end
