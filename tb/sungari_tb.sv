@@ -55,7 +55,7 @@ class bench_env;
     bit probe_serial = 0;
     bit record_cells = 0;
     cell_words_t sent_cells[bit [31:0]];
-    cell_words_t sent_mgmt[bit [31:0]];
+    mgmt_cell sent_mgmt[bit [31:0]];
     bit [63:0] slot_tags[int];
 
     function new(virtual sungari_pins pins);
@@ -242,7 +242,7 @@ class bench_env;
       m.payload(words);
       for (int i = 0; i < 12; i++) item.w[i + 2] = words[i];
       for (int i = 0; i < 15; i++) item.gap[i] = ing_gap_max > 0 ? random_below(ing_gap_max + 1) : 0;
-      if (record_cells) sent_mgmt[m.header] = item.w;
+      if (record_cells) sent_mgmt[m.header] = m;
       push(item);
     endtask
 
@@ -2281,38 +2281,54 @@ class bench_env;
       endcase
     endfunction
 
-    // banks 0 to 7 of one slot, read with slot bit 9 in argument bit 13; banks 0 to 6 must hold one cell that the
-    // bench sent, found by its tag or by its management header
+    // the words that a slot holds when its bank 0 reads the header or tag of a cell that the bench sent. The
+    // reading cell finds its own slot as received, and an earlier management cell's slot holds that cell's reply,
+    // which is written over it after the last command.
+    function bit slot_words(bit [63:0] bank0, mgmt_cell reader, output cell_words_t w);
+      bit [31:0] words[12];
+      if (sent_cells.exists(bank0[31:0])) begin
+        w = sent_cells[bank0[31:0]];
+        return 1;
+      end
+      if (bank0[63:32] == reader.header) begin
+        reader.payload(words);
+        w[0] = 32'(MGMT_CONN);
+        w[1] = reader.header;
+        for (int i = 0; i < 12; i++) w[i + 2] = words[i];
+        return 1;
+      end
+      if (sent_mgmt.exists(bank0[63:32]) && sent_mgmt[bank0[63:32]].done) begin
+        w = sent_mgmt[bank0[63:32]].got;
+        w[0] = 32'(MGMT_CONN);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // banks 0 to 7 of one slot, read with slot bit 9 in argument bit 13 by three management cells, each of which
+    // reads bank 0 too; banks 0 to 6 must hold a cell that the bench sent or a reply
     task check_slot(int slot, bit high_bits = 0);
-      bit [63:0] got[8];
+      int banks[3][4] = '{'{0, 1, 2, 3}, '{0, 4, 5, 6}, '{0, 7, -1, -1}};
       cell_words_t w;
-      bit found;
-      for (int half = 0; half < 2; half++) begin
+      for (int part = 0; part < 3; part++) begin
         mgmt_cell m;
+        bit [63:0] got;
         m = new_mgmt();
-        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, buf_arg(slot, half * 4 + k) | (high_bits ? above(14) : 22'b0),
-                                          random_word(), random_word());
+        for (int k = 0; k < 4 && banks[part][k] >= 0; k++)
+          m.add(OP_BUF_READ, buf_arg(slot, banks[part][k]) | (high_bits ? above(14) : 22'b0), random_word(), random_word());
         mgmt_quiet(m);
         note_latency(m);
-        for (int k = 0; k < 4; k++) got[half * 4 + k] = {m.reply_high(k), m.reply_low(k)};
+        got = {m.reply_high(0), m.reply_low(0)};
+        if (part == 0) slot_tags[slot] = got;
+        if (!slot_words(got, m, w)) begin
+          fail($sformatf("slot %0d holds no cell that was sent: bank 0 %016h", slot, got));
+          return;
+        end
+        for (int k = 0; k < 4 && banks[part][k] >= 0 && banks[part][k] < 7; k++)
+          if ({m.reply_high(k), m.reply_low(k)} != bank_word(w, banks[part][k]))
+            fail($sformatf("slot %0d bank %0d: %016h, expected %016h of the cell with header %08h", slot, banks[part][k],
+                           {m.reply_high(k), m.reply_low(k)}, bank_word(w, banks[part][k]), w[1]));
       end
-      found = 0;
-      if (sent_cells.exists(got[0][31:0])) begin
-        w = sent_cells[got[0][31:0]];
-        found = 1;
-      end else if (sent_mgmt.exists(got[0][63:32])) begin
-        w = sent_mgmt[got[0][63:32]];
-        found = 1;
-      end
-      if (!found) begin
-        fail($sformatf("slot %0d holds no cell that was sent: bank 0 %016h", slot, got[0]));
-        return;
-      end
-      for (int bank = 0; bank < 7; bank++)
-        if (got[bank] != bank_word(w, bank))
-          fail($sformatf("slot %0d bank %0d: %016h, expected %016h of the cell with header %08h", slot, bank, got[bank],
-                         bank_word(w, bank), w[1]));
-      slot_tags[slot] = got[0];
     endtask
 
     // every slot in use at once: 1,021 cells of an open frame, a cell of 40 copies held behind a stopped egress,
