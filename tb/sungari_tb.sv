@@ -1575,13 +1575,14 @@ class bench_env;
       probe(0, 1);
       probe_serial = 0;
 
-      // thresholds whose double is above every free-slot count
+      // thresholds whose double is above every free-slot count; an idle buffer still has more free slots than
+      // any of them, so frames are not discarded early
       set_marking(512, 1);
       probe(1, 1);
       set_marking(600, 1);
-      probe(1, 0, 141);
+      probe(1, 1);
       set_marking(1023, 1);
-      probe(1, 0, 141);
+      probe(1, 1);
       check_counters();
 
       // free slots 2T and 2T - 1 at the decision, with 2T above 511 and below
@@ -1658,10 +1659,14 @@ class bench_env;
         $display("write %08h to %08h: %0d cells exact, %0d either way, %0d marked", marking_ctrl(from_threshold[pick],
                  from_enable[pick]), marking_ctrl(to_threshold[pick], to_enable[pick]), model.marks_exact - exact_before,
                  model.marks_free - free_before, model.marks_set - set_before);
-        if (pick == 5) check_counters();
+        // the held frames leave before the next round at 600, whose early discard would take the frames at
+        // 400 free slots
+        if (pick == 5) begin
+          check_counters();
+          for (int c = 130; c < 132; c++) send_user(c, 1);
+          wait_idle();
+        end
       end
-      send_user(130, 1);
-      wait_idle();
       check_counters();
       set_marking(32, 0);
     endtask
