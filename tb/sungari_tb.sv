@@ -1819,7 +1819,8 @@ class bench_env;
         resync_counters();
         model.settle(lost != 0 || runts != runts_before);
 
-        // the held frames were discarded, so the buffer is no longer congested
+        // the held frames were discarded, so the buffer is no longer congested once their slots are back
+        wait_free(IDLE_FREE_SEEN);
         probe(0, 1);
       end
       set_marking(32, 0);
