@@ -2626,10 +2626,13 @@ class bench_env;
       first.add(OP_CONN_READ, 22'(84), 0, 0);
       for (int k = 0; k < 4; k++) first.sure[k] = 1;
       mgmt_send(first);
-      send_user(82, 1);
-      send_user(83, 1);
       mgmt_wait(m, 500_000);
       mgmt_wait(first, 500_000);
+
+      // the ends of frame come after the reply, since a cell right behind the management cell may reach the entry
+      // before its read does
+      send_user(82, 1);
+      send_user(83, 1);
       egr_mode = 2;
       wait_idle();
       runt_allowed = 0;
