@@ -1638,7 +1638,8 @@ class bench_env;
         int free_before;
         int set_before;
         mgmt_cell m;
-        pick = round % 6;
+        // the rounds at 600 come before the held ones, whose 400 free slots would discard their frames early
+        pick = round < 8 ? round % 4 : 4 + round % 2;
         if (pick == 4 && held_slots() == 0) hold_slots(624);
         set_marking(from_threshold[pick], from_enable[pick]);
         exact_before = model.marks_exact;
@@ -1659,14 +1660,10 @@ class bench_env;
         $display("write %08h to %08h: %0d cells exact, %0d either way, %0d marked", marking_ctrl(from_threshold[pick],
                  from_enable[pick]), marking_ctrl(to_threshold[pick], to_enable[pick]), model.marks_exact - exact_before,
                  model.marks_free - free_before, model.marks_set - set_before);
-        // the held frames leave before the next round at 600, whose early discard would take the frames at
-        // 400 free slots
-        if (pick == 5) begin
-          check_counters();
-          for (int c = 130; c < 132; c++) send_user(c, 1);
-          wait_idle();
-        end
+        if (pick == 5) check_counters();
       end
+      for (int c = 130; c < 132; c++) send_user(c, 1);
+      wait_idle();
       check_counters();
       set_marking(32, 0);
     endtask
@@ -1678,8 +1675,8 @@ class bench_env;
         mgmt_cell m;
         int set_before;
         setup_marking();
-        set_marking(round == 1 ? 300 : 150, 1);
-        hold_slots(812);
+        set_marking(round == 1 ? 475 : 450, 1);
+        hold_slots(212);
         egr_mode = round == 2 ? 2 : 1;
         set_before = model.marks_set;
         push(probe_cell(123, 3'b000));
@@ -1756,8 +1753,8 @@ class bench_env;
         bit [31:0] lost_before;
         bit [31:0] lost;
         bit [31:0] least;
-        set_marking(150, 1);
-        hold_slots(812);
+        set_marking(450, 1);
+        hold_slots(212);
         probe(1, 1);
 
         egr_mode = round == 0 ? 2 : 1;
