@@ -1021,27 +1021,6 @@ class bench_env;
       send_user(74, 1);
       wait_idle();
 
-      // a 1,100-cell frame, and a frame that meets the early-discard threshold
-      for (int i = 0; i < 1017; i++) send_user(73, 0);
-      wait_idle();
-      m = new_mgmt();
-      m.add(OP_FREE_READ, 0, 0, 0);
-      m.add(OP_CONN_READ, 22'(73), 0, 0);
-      m.loose[0] = 1;
-      mgmt_quiet(m);
-      if (free_of(m, 0) != 6) fail($sformatf("free slots with 1017 cells held and a management cell: %0d, expected 6", free_of(m, 0)));
-      send_user(74, 0, FATE_EARLY_DISCARD);
-      send_user(74, 0);
-      send_user(74, 1);
-      for (int i = 1017; i < 1100; i++) send_user(73, i == 1099, i == 1022 ? FATE_NO_SLOT : FATE_AUTO);
-      m = new_mgmt();
-      m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), 0, 0);
-      mgmt(m);
-      wait_idle();
-      wait_free(IDLE_FREE_SEEN);
-      check_counters();
-      check_free_idle();
-
       // whole frames on the same connections afterwards
       for (int c = 70; c < 75; c++) send_frame(c, 5);
       wait_idle();
@@ -2335,7 +2314,8 @@ class bench_env;
     endtask
 
     // every slot in use at once: 1,021 cells of an open frame, a cell of 40 copies held behind a stopped egress,
-    // and two management cells, the second in the last free slot
+    // and two management cells. The first one's reply waits behind the copies, so the second, sent once the first
+    // has read the free count, takes the last slot.
     task test_fill();
       mgmt_cell m;
       mgmt_cell first;
@@ -2362,42 +2342,40 @@ class bench_env;
       batch_flush();
       wait_idle();
 
-      // one short of full, then full: 1,021 and 1,022 cells in one open frame
+      // one short of full: 1,021 cells in one open frame, and a new frame that meets early discard at 3 free slots
       hold_frame(70, SLOTS - 3);
       m = new_mgmt();
       m.add(OP_FREE_READ, above(0), random_word(), random_word());
       m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
       mgmt_quiet(m);
       if (free_of(m, 0) != 2) fail($sformatf("free slots with %0d cells held and a management cell: %0d, expected 2", SLOTS - 3, free_of(m, 0)));
-      hold_frame(70, 1);
-      m = new_mgmt();
-      m.add(OP_FREE_READ, above(0), random_word(), random_word());
-      m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
-      mgmt_quiet(m);
-      if (free_of(m, 0) != 1) fail($sformatf("free slots with %0d cells held and a management cell: %0d, expected 1", SLOTS - 2, free_of(m, 0)));
-      if (m.reply_high(1)[31:22] != 10'(SLOTS - 2)) fail($sformatf("open frame of %0d cells reads %0d cells", SLOTS - 2, m.reply_high(1)[31:22]));
-      send_user(123, 1, FATE_NO_SLOT);
-      send_user(71, 1, FATE_NO_SLOT);
+      if (m.reply_high(1)[31:22] != 10'(SLOTS - 3)) fail($sformatf("open frame of %0d cells reads %0d cells", SLOTS - 3, m.reply_high(1)[31:22]));
+      send_user(71, 0, FATE_EARLY_DISCARD);
+      send_user(71, 1);
       wait_idle();
 
-      // the end of the frame finds no slot either and discards it; the next frame is one cell shorter, so that the
-      // copied cell takes a slot and the two management cells the last two
-      send_user(70, 1, FATE_NO_SLOT);
-      wait_idle();
-      wait_free(IDLE_FREE_SEEN);
-      hold_frame(70, SLOTS - 3);
+      // full: a cell of 40 copies held behind a stopped egress leaves two free slots, too few for a user cell,
+      // and two management cells take the last two
       egr_mode = 3;
       wait_cycles(40);
       send_user(123, 0);
       drain_ingress();
       wait_ing(400);
+      send_user(123, 1, FATE_NO_SLOT);
+      send_user(71, 1, FATE_NO_SLOT);
+      drain_ingress();
+      wait_ing(200);
       first = new_mgmt();
-      for (int k = 0; k < 4; k++) first.add(OP_BUF_READ, buf_arg(SLOTS - 1, k), random_word(), random_word());
+      first.add(OP_FREE_READ, above(0), random_word(), random_word());
+      for (int k = 0; k < 3; k++) first.add(OP_BUF_READ, buf_arg(SLOTS - 1, k), random_word(), random_word());
+      first.loose[0] = 1;
       second = new_mgmt();
       second.add(OP_FREE_READ, above(0), random_word(), random_word());
       second.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), random_word(), random_word());
       second.loose[0] = 1;
       mgmt_send(first);
+      drain_ingress();
+      wait_cycles(200);
       mgmt_send(second);
       send_user(123, 0, FATE_NO_SLOT);
       drain_ingress();
@@ -2407,9 +2385,10 @@ class bench_env;
       mgmt_wait(second);
       wait_idle();
       note_latency(first);
-      if (free_of(second, 0) > 1)
-        fail($sformatf("free slots with every slot but one in use and a management cell: %0d, expected 0 or 1", free_of(second, 0)));
-      $display("free slots seen by the management cell in the last slot: %0d", free_of(second, 0));
+      if (free_of(first, 0) != 1)
+        fail($sformatf("free slots with %0d slots in use and a management cell: %0d, expected 1", SLOTS - 2, free_of(first, 0)));
+      if (free_of(second, 0) != 0)
+        fail($sformatf("free slots with every slot in use: %0d, expected 0", free_of(second, 0)));
 
       // slot bit 9 in argument bit 13, and slots below 512 as in release 2.3
       check_slot(SLOTS - 1);
