@@ -432,7 +432,7 @@ SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xs
 GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design_1k.json \
   BANK_RECORD=runs/bank_table_1k_116.rst
 # the sign-off command names a run by its plusargs, with ':' written as '_'
-LATENCY_RUN ?= test=latency,workload_marking
+LATENCY_RUN ?= test=latency,workload_marking,clp_reset
 
 verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 
