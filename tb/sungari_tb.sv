@@ -187,7 +187,9 @@ class bench_env;
       end
     endtask
 
-    task wait_idle(realtime limit = 1_000_000);
+    // a stray cell that leaves after the settling time is still caught as unexplained by a later wait, so only the
+    // end of a test, which a reset follows, waits longer
+    task wait_idle(realtime limit = 1_000_000, int settle = 80);
       realtime start;
       longint seen;
       drain_ingress();
@@ -202,7 +204,7 @@ class bench_env;
           end
         end
         seen = model.cells_seen;
-        wait_ing(150);
+        wait_ing(settle);
         if (model.outstanding() == 0 && seen == model.cells_seen && monitor_count == 0) break;
       end
       model.idle_point();
@@ -2660,7 +2662,7 @@ class bench_env;
 
     // the end of every test: all expected cells out, free slots and counters as the model has them
     task close_test();
-      wait_idle();
+      wait_idle(1_000_000, 300);
       check_free_idle();
       check_counters();
       model.settle();
