@@ -2322,6 +2322,7 @@ class bench_env;
       mgmt_cell m;
       mgmt_cell first;
       mgmt_cell second;
+      ingress_cell unstored;
       record_cells = 1;
 
       // a management command as the first cell after the core reset (N1)
@@ -2381,6 +2382,16 @@ class bench_env;
       mgmt_send(second);
       send_user(123, 0, FATE_NO_SLOT);
       drain_ingress();
+      wait_cycles(200);
+
+      // a management cell that finds no slot is dropped, counted and not answered
+      unstored = new();
+      unstored.w[0] = (random_word() & 32'hFFFF_FE00) | 32'(MGMT_CONN);
+      for (int i = 1; i < 14; i++) unstored.w[i] = random_word();
+      unstored.w[2] = {4'(OP_CTRL_READ), 6'b0, 22'(random_word())};
+      push(unstored);
+      drain_ingress();
+      model.count(CNT_DROP_NO_SLOT);
       wait_ing(200);
       egr_mode = 2;
       mgmt_wait(first);
