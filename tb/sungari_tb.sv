@@ -2338,6 +2338,7 @@ class bench_env;
 
       write_leaves(806, 40);
       setup_replicate(123, 806, 40);
+      setup_replicate(124, 806, 2);
       write_queue(10, queue_header(10));
       write_queue(11, queue_header(11));
       setup_merge(70, 10);
@@ -2412,9 +2413,27 @@ class bench_env;
       if (slot_tags[SLOTS - 1] == slot_tags[SLOTS / 2 - 1] || slot_tags[SLOTS / 2] == slot_tags[0])
         fail("slots 1023 and 511, or 512 and 0, hold the same cell");
 
-      // the 1,022-cell frame leaves whole, and the first cell after the drain is a management cell (N1)
+      // the 1,022-cell frame is queued behind two copies that fill the stopped egress FIFO, and leaves whole; the
+      // first cell after the drain is a management cell (N1). The scheduler may take two cells of the queue ahead
+      // of the FIFO's room, so the count read is 1,020 to 1,022.
+      egr_mode = 3;
+      wait_cycles(40);
+      send_user(124, 0);
+      drain_ingress();
+      wait_ing(200);
       send_user(70, 1);
+      drain_ingress();
+      wait_ing(200);
+      m = new_mgmt();
+      m.add(OP_MQ_READ, 22'(10), random_word(), random_word());
+      mgmt_send(m);
+      drain_ingress();
+      wait_ing(200);
+      egr_mode = 2;
+      mgmt_wait(m);
       wait_idle(2_000_000);
+      if (m.reply_high(0)[9:0] > 10'(SLOTS - 2) || m.reply_high(0)[9:0] < 10'(SLOTS - 4) || m.reply_high(0)[17])
+        fail($sformatf("queue holding a frame of %0d cells reads %08h", SLOTS - 2, m.reply_high(0)));
       check_free_idle();
       send_frame(71, 3);
       wait_idle();
