@@ -16,6 +16,8 @@ endinterface
 
 import sungari_ref_pkg::*;
 
+typedef bit [31:0] cell_words_t[14];
+
 class bench_env;
     virtual sungari_pins pins;
     sungari_model model;
@@ -50,6 +52,11 @@ class bench_env;
     bit ing_force = 0;
     bit shift_phase = 0;
     bit shift_steady = 0;
+    bit probe_serial = 0;
+    bit record_cells = 0;
+    cell_words_t sent_cells[bit [31:0]];
+    mgmt_cell sent_mgmt[bit [31:0]];
+    bit [63:0] slot_tags[int];
 
     function new(virtual sungari_pins pins);
       this.pins = pins;
@@ -140,6 +147,7 @@ class bench_env;
       item.w[2] = model.unique_tag();
       for (int i = 3; i < 14; i++) item.w[i] = random_word();
       for (int i = 0; i < 15; i++) item.gap[i] = ing_gap_max > 0 ? random_below(ing_gap_max + 1) : 0;
+      if (record_cells) sent_cells[item.w[2]] = item.w;
       return item;
     endfunction
 
@@ -179,7 +187,9 @@ class bench_env;
       end
     endtask
 
-    task wait_idle(realtime limit = 1_000_000);
+    // a stray cell that leaves after the settling time is still caught as unexplained by a later wait, so only the
+    // end of a test, which a reset follows, waits longer
+    task wait_idle(realtime limit = 1_000_000, int settle = 80);
       realtime start;
       longint seen;
       drain_ingress();
@@ -194,7 +204,7 @@ class bench_env;
           end
         end
         seen = model.cells_seen;
-        wait_ing(150);
+        wait_ing(settle);
         if (model.outstanding() == 0 && seen == model.cells_seen && monitor_count == 0) break;
       end
       model.idle_point();
@@ -234,6 +244,7 @@ class bench_env;
       m.payload(words);
       for (int i = 0; i < 12; i++) item.w[i + 2] = words[i];
       for (int i = 0; i < 15; i++) item.gap[i] = ing_gap_max > 0 ? random_below(ing_gap_max + 1) : 0;
+      if (record_cells) sent_mgmt[m.header] = m;
       push(item);
     endtask
 
@@ -375,6 +386,11 @@ class bench_env;
       end
     endfunction
 
+    // BUF_READ argument: slot bits 8:0, bank, own slot, slot bit 9
+    function bit [21:0] buf_arg(int slot, int bank, bit own = 0);
+      return 22'((((slot >> 9) & 1) << 13) | (int'(own) << 12) | ((bank & 7) << 9) | (slot & 511));
+    endfunction
+
     task setup_replicate(int conn, int base, int count);
       write_conn(conn, config_word(TYPE_REPLICATE, base, count, 0));
     endtask
@@ -384,8 +400,8 @@ class bench_env;
     endtask
 
     task send_mix(int cells, int rep_first, int rep_count, int merge_first, int merge_count, int drop_conn);
-      int left[512];
-      for (int i = 0; i < 512; i++) left[i] = 0;
+      int left[CONNS];
+      for (int i = 0; i < CONNS; i++) left[i] = 0;
       for (int i = 0; i < cells; i++) begin
         int pick;
         pick = random_below(100);
@@ -461,7 +477,7 @@ class bench_env;
           wait_idle();
           wait_cycles(stops[i]);
           m = new_mgmt();
-          for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, 22'((1 << 12) | ((half * 4 + k) << 9) | random_below(512)), random_word(), random_word());
+          for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, buf_arg(random_below(SLOTS), half * 4 + k, 1), random_word(), random_word());
           m.quiet = 1;
           mgmt(m);
           note_latency(m);
@@ -472,7 +488,7 @@ class bench_env;
       for (int i = 0; i < 4; i++) begin
         mgmt_cell m;
         m = new_mgmt();
-        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, 22'(((i * 4 + k) % 8 << 9) | random_below(512)), random_word(), random_word());
+        for (int k = 0; k < 4; k++) m.add(OP_BUF_READ, buf_arg(random_below(SLOTS), (i * 4 + k) % 8), random_word(), random_word());
         mgmt(m);
         note_latency(m);
       end
@@ -976,27 +992,29 @@ class bench_env;
       batch_flush();
       wait_idle();
 
-      // three interleaved 192-cell frames on one queue
-      for (int i = 0; i < 170; i++)
-        for (int c = 70; c < 73; c++) send_user(c, 0, c == 70 ? FATE_AUTO : FATE_MAYBE);
+      // three interleaved frames of about 380 cells on one queue, 1,022 cells held before the first no-slot drop
+      for (int i = 0; i < 341; i++)
+        for (int c = 70; c < 73; c++)
+          if (!(c == 72 && i == 340)) send_user(c, 0, c == 70 ? FATE_AUTO : FATE_MAYBE);
       wait_idle();
       m = new_mgmt();
       m.add(OP_FREE_READ, 0, 0, 0);
       m.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), 0, 0);
       m.loose[0] = 1;
       mgmt_quiet(m);
-      if (free_of(m, 0) != 1) fail($sformatf("free slots with 510 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
+      if (free_of(m, 0) != 1) fail($sformatf("free slots with 1022 cells held and a management cell: %0d, expected 1", free_of(m, 0)));
       send_user(75, 1, FATE_NO_SLOT);
       send_user(74, 0, FATE_NO_SLOT);
       wait_idle();
-      for (int i = 170; i < 192; i++)
-        for (int c = 70; c < 73; c++) send_user(c, i == 191, c == 70 ? (i == 170 ? FATE_NO_SLOT : FATE_AUTO) : FATE_MAYBE);
+      for (int i = 341; i < 380; i++)
+        for (int c = 70; c < 73; c++) send_user(c, i == 379, c == 70 ? (i == 341 ? FATE_NO_SLOT : FATE_AUTO) : FATE_MAYBE);
       m = new_mgmt();
       m.add(OP_FREE_READ, 0, 0, 0);
       m.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), 0, 0);
       mgmt(m);
       wait_idle();
       model.uncertain_counters(16'hFFFF);
+      wait_free(IDLE_FREE_SEEN);
       check_free_idle();
       resync_counters();
 
@@ -1004,26 +1022,6 @@ class bench_env;
       send_user(74, 0);
       send_user(74, 1);
       wait_idle();
-
-      // a 1,366-cell frame, and a frame that meets the early-discard threshold
-      for (int i = 0; i < 505; i++) send_user(73, 0);
-      wait_idle();
-      m = new_mgmt();
-      m.add(OP_FREE_READ, 0, 0, 0);
-      m.add(OP_CONN_READ, 22'(73), 0, 0);
-      m.loose[0] = 1;
-      mgmt_quiet(m);
-      if (free_of(m, 0) != 6) fail($sformatf("free slots with 505 cells held and a management cell: %0d, expected 6", free_of(m, 0)));
-      send_user(74, 0, FATE_EARLY_DISCARD);
-      send_user(74, 0);
-      send_user(74, 1);
-      for (int i = 505; i < 1366; i++) send_user(73, i == 1365, i == 510 ? FATE_NO_SLOT : FATE_AUTO);
-      m = new_mgmt();
-      m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), 0, 0);
-      mgmt(m);
-      wait_idle();
-      check_counters();
-      check_free_idle();
 
       // whole frames on the same connections afterwards
       for (int c = 70; c < 75; c++) send_frame(c, 5);
@@ -1473,7 +1471,7 @@ class bench_env;
       // with the buffer nearly full these go one at a time, so that none finds too few free slots
       foreach (side[i]) begin
         push(probe_cell(120, side[i]));
-        if (held_slots() > 500) wait_idle();
+        if (held_slots() > SLOTS - 12 || probe_serial) wait_idle();
       end
       if (discard_conn >= 0) begin
         send_user(discard_conn, 0, FATE_EARLY_DISCARD);
@@ -1537,7 +1535,7 @@ class bench_env;
       setup_marking();
       mix_ctrl_commands();
 
-      // bit 29 reads back, bits 31:30 read zero
+      // bits 30:29 read back, bit 31 reads zero
       m = new_mgmt();
       m.add(OP_CTRL_WRITE, above(0), random_word(), marking_ctrl(32, 1) | 32'hC000_0000);
       m.add(OP_CTRL_READ, above(0), random_word(), random_word());
@@ -1549,32 +1547,52 @@ class bench_env;
       probe(0, 1);
       check_counters();
 
-      // thresholds whose double is above every free-slot count
+      // release 2.3 marked every cell from a threshold of 256; with 1,024 slots an idle buffer is not congested
+      // until 512
       set_marking(256, 1);
-      probe(1, 1);
+      probe(0, 1);
+      probe_serial = 1;
+      set_marking(511, 1);
+      probe(0, 1);
+      probe_serial = 0;
+
+      // thresholds whose double is above every free-slot count; an idle buffer still has more free slots than
+      // any of them, so frames are not discarded early
       set_marking(512, 1);
-      probe(1, 0);
+      probe(1, 1);
       set_marking(600, 1);
-      probe(1, 0, 141);
+      probe(1, 1);
       set_marking(1023, 1);
-      probe(1, 0, 141);
+      probe(1, 1);
       check_counters();
 
-      // free slots 2T and 2T - 1 at the decision
-      set_marking(200, 1);
-      hold_slots(111);
+      // free slots 2T and 2T - 1 at the decision, with 2T above 511 and below
+      probe_serial = 1;
+      set_marking(511, 1);
+      hold_slots(1);
       probe(0, 1);
-      hold_slots(112);
+      hold_slots(2);
+      probe(1, 1);
+      probe_serial = 0;
+      set_marking(300, 1);
+      hold_slots(423);
+      probe(0, 1);
+      hold_slots(424);
+      probe(1, 1);
+      set_marking(200, 1);
+      hold_slots(623);
+      probe(0, 1);
+      hold_slots(624);
       probe(1, 1);
       set_marking(100, 1);
-      hold_slots(311);
+      hold_slots(823);
       probe(0, 1);
-      hold_slots(312);
+      hold_slots(824);
       probe(1, 1);
       set_marking(2, 1);
-      hold_slots(507);
+      hold_slots(1019);
       probe(0, 1);
-      hold_slots(508);
+      hold_slots(1020);
       probe(1, 1);
 
       // threshold 0 never marks, with the buffer nearly full
@@ -1590,9 +1608,9 @@ class bench_env;
 
     // the enable and the threshold rewritten while copies and frames leave
     task test_marking_write();
-      int from_threshold[6] = '{300, 300, 0, 300, 150, 200};
+      int from_threshold[6] = '{600, 600, 0, 600, 150, 200};
       bit from_enable[6] = '{0, 1, 1, 1, 1, 1};
-      int to_threshold[6] = '{300, 300, 300, 0, 200, 150};
+      int to_threshold[6] = '{600, 600, 600, 0, 200, 150};
       bit to_enable[6] = '{1, 0, 1, 1, 1, 1};
       setup_marking();
       for (int round = 0; round < 12; round++) begin
@@ -1601,8 +1619,9 @@ class bench_env;
         int free_before;
         int set_before;
         mgmt_cell m;
-        pick = round % 6;
-        if (pick == 4 && held_slots() == 0) hold_slots(112);
+        // the rounds at 600 come before the held ones, whose 400 free slots would discard their frames early
+        pick = round < 8 ? round % 4 : 4 + round % 2;
+        if (pick == 4 && held_slots() == 0) hold_slots(624);
         set_marking(from_threshold[pick], from_enable[pick]);
         exact_before = model.marks_exact;
         free_before = model.marks_free;
@@ -1624,7 +1643,7 @@ class bench_env;
                  model.marks_free - free_before, model.marks_set - set_before);
         if (pick == 5) check_counters();
       end
-      send_user(130, 1);
+      for (int c = 130; c < 132; c++) send_user(c, 1);
       wait_idle();
       check_counters();
       set_marking(32, 0);
@@ -1637,8 +1656,8 @@ class bench_env;
         mgmt_cell m;
         int set_before;
         setup_marking();
-        set_marking(round == 1 ? 300 : 150, 1);
-        hold_slots(300);
+        set_marking(round == 1 ? 475 : 450, 1);
+        hold_slots(212);
         egr_mode = round == 2 ? 2 : 1;
         set_before = model.marks_set;
         push(probe_cell(123, 3'b000));
@@ -1673,10 +1692,10 @@ class bench_env;
 
         // the enable stays off until written, whatever the threshold
         setup_marking();
-        set_marking(300, 0);
+        set_marking(600, 0);
         hold_slots(round * 100);
         probe(0, 1);
-        set_marking(300, 1);
+        set_marking(600, 1);
         probe(1, 1);
         send_user(130, 1);
         wait_idle();
@@ -1689,7 +1708,7 @@ class bench_env;
     task test_marking_fabric();
       mgmt_cell m;
       setup_marking();
-      set_marking(300, 1);
+      set_marking(600, 1);
       probe(1, 1);
       m = new_mgmt();
       m.add(OP_CNT_READ, 22'(CNT_CELLS_MARKED), 0, 0);
@@ -1715,8 +1734,8 @@ class bench_env;
         bit [31:0] lost_before;
         bit [31:0] lost;
         bit [31:0] least;
-        set_marking(150, 1);
-        hold_slots(300);
+        set_marking(450, 1);
+        hold_slots(212);
         probe(1, 1);
 
         egr_mode = round == 0 ? 2 : 1;
@@ -1778,10 +1797,237 @@ class bench_env;
         resync_counters();
         model.settle(lost != 0 || runts != runts_before);
 
-        // the held frames were discarded, so the buffer is no longer congested
+        // the held frames were discarded, so the buffer is no longer congested once their slots are back
+        wait_free(IDLE_FREE_SEEN);
         probe(0, 1);
       end
       set_marking(32, 0);
+    endtask
+
+    // selective CLP-1 discard
+
+    // the marking connections, a replicate connection with no leaf and a disabled one
+    task setup_clp();
+      setup_marking();
+      setup_replicate(124, 850, 0);
+      write_conn(125, 0);
+      batch_flush();
+      wait_idle();
+    endtask
+
+    // age walk off, so that open frames hold their slots
+    function bit [31:0] clp_ctrl(int threshold, bit enable);
+      return (enable ? CTRL_CLP_DISCARD : 32'h0) | 32'(threshold);
+    endfunction
+
+    task set_clp(int threshold, bit enable);
+      mgmt_cell m;
+      m = new_mgmt();
+      m.add(OP_CTRL_WRITE, above(0), random_word(), clp_ctrl(threshold, enable));
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+    endtask
+
+    // one cell onto a steady fill level, so that the free-slot count at its decision is exact
+    task clp_probe(int conn, bit [2:0] pti, bit clp, int fate = FATE_AUTO);
+      ingress_cell item;
+      item = data_cell(conn, pti, clp);
+      item.fate = fate;
+      push(item);
+      wait_idle();
+    endtask
+
+    // with H slots held by open frames and nothing else in the chip, a cell finds 1,024 - H free slots, as
+    // FREE_READ shows (1,023 - H, since the management cell holds one)
+    task clp_level(int held);
+      mgmt_cell m;
+      hold_slots(held);
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+      if (free_of(m, 0) != SLOTS - 1 - held)
+        fail($sformatf("free slots with %0d held and a management cell: %0d, expected %0d", held, free_of(m, 0),
+                       SLOTS - 1 - held));
+    endtask
+
+    // every kind of cell at F = T (stored) and at F = T - 1 (CLP-1 replicate cells dropped)
+    task clp_boundary(int threshold);
+      bit [31:0] discards;
+      clp_level(SLOTS - threshold);
+      discards = model.counter[CNT_DROP_DISCARD];
+      clp_probe(121, 3'b000, 1);
+      clp_probe(122, 3'b100, 1);
+      clp_probe(140, 3'b001, 1);
+      check_counters();
+      if (model.counter[CNT_DROP_DISCARD] != discards) fail($sformatf("cells discarded at %0d free slots", threshold));
+
+      clp_level(SLOTS + 1 - threshold);
+      clp_probe(121, 3'b000, 1, FATE_EARLY_DISCARD);
+      clp_probe(123, 3'b010, 1, FATE_EARLY_DISCARD);
+      clp_probe(122, 3'b100, 1, FATE_EARLY_DISCARD);
+      clp_probe(122, 3'b000, 0, FATE_EARLY_DISCARD);
+      clp_probe(120, 3'b001, 0, FATE_EARLY_DISCARD);
+      clp_probe(140, 3'b001, 1, FATE_EARLY_DISCARD);
+      clp_probe(141, 3'b000, 0, FATE_EARLY_DISCARD);
+      clp_probe(141, 3'b001, 1);
+      clp_probe(124, 3'b000, 1, FATE_EARLY_DISCARD);
+      clp_probe(125, 3'b000, 1, FATE_EARLY_DISCARD);
+      check_counters();
+
+      // three CLP-1 replicate cells, and the two frames that early discard dropped, one of them in two cells
+      if (model.counter[CNT_DROP_DISCARD] != discards + 6)
+        fail($sformatf("%0d cells discarded at %0d free slots, expected 6", model.counter[CNT_DROP_DISCARD] - discards,
+                       threshold - 1));
+    endtask
+
+    task test_clp_discard();
+      mgmt_cell m;
+      setup_clp();
+
+      // bit 30 reads back in the write reply and in CTRL_READ, bit 31 reads zero
+      m = new_mgmt();
+      m.add(OP_CTRL_WRITE, above(0), random_word(), clp_ctrl(32, 1) | 32'h8000_0000);
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      m.add(OP_CTRL_WRITE, above(0), random_word(), CTRL_RESET | 32'hC000_0000);
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+      if (m.reply_low(1) != clp_ctrl(32, 1) || m.reply_low(3) != (CTRL_RESET | CTRL_CLP_DISCARD))
+        fail($sformatf("control register %08h and %08h after writes with bits 31:30 set", m.reply_low(1), m.reply_low(3)));
+
+      // enable set, free slots T and T - 1 at the decision, first at thresholds that only an 11-bit free count
+      // reaches. The held cells of 131 are merge cells of either CLP, stored below the threshold.
+      set_clp(1023, 1);
+      clp_boundary(1023);
+      set_clp(512, 1);
+      clp_boundary(512);
+      set_clp(200, 1);
+      clp_boundary(200);
+
+      // enable clear: CLP-1 cells below the threshold are stored and copied
+      set_clp(200, 0);
+      clp_probe(121, 3'b000, 1, FATE_EARLY_DISCARD);
+      clp_probe(123, 3'b001, 1, FATE_EARLY_DISCARD);
+      clp_probe(122, 3'b100, 1, FATE_EARLY_DISCARD);
+      clp_probe(140, 3'b001, 1, FATE_EARLY_DISCARD);
+      check_counters();
+
+      set_clp(32, 1);
+      clp_boundary(32);
+      set_clp(4, 1);
+      clp_boundary(4);
+
+      // threshold 0 drops nothing, at 3 free slots
+      set_clp(0, 1);
+      clp_probe(121, 3'b000, 1);
+      clp_probe(140, 3'b001, 1);
+      check_counters();
+
+      // no slot comes before CLP-1 discard, at 2 free slots
+      set_clp(32, 1);
+      clp_level(SLOTS - 2);
+      clp_probe(121, 3'b000, 1, FATE_NO_SLOT);
+      clp_probe(122, 3'b000, 0, FATE_NO_SLOT);
+      clp_probe(124, 3'b000, 1, FATE_NO_SLOT);
+      check_counters();
+
+      // the end of the first held frame finds no slot either, and frees the slots for the second
+      clp_probe(130, 3'b001, 0, FATE_NO_SLOT);
+      clp_probe(131, 3'b001, 1);
+      check_counters();
+      set_clp(32, 0);
+    endtask
+
+    // rst_n in mid-traffic with the enable set and every CLP-1 replicate cell dropped (a threshold of 1,023 with
+    // two slots held), then a management cell and a CLP-1 cell in the first cycle that ing_ready allows
+    task test_clp_reset();
+      mgmt_cell m;
+      mgmt_cell first;
+      longint start;
+      int low;
+      setup_clp();
+      set_clp(1023, 1);
+      hold_slots(2);
+      for (int i = 0; i < 6; i++) clp_probe(121 + i % 3, 3'(random_below(4)), 1, FATE_EARLY_DISCARD);
+      check_counters();
+      egr_mode = 1;
+      start = cells_driven;
+      for (int i = 0; i < 30; i++) begin
+        bit clp;
+        clp = 1'(random_below(2));
+        push(data_cell(120 + i % 4, 3'(random_below(4)), clp));
+        ing_queue[$].fate = clp ? FATE_EARLY_DISCARD : FATE_AUTO;
+      end
+      while (cells_driven < start + 12) @(posedge pins.ing_clk);
+      while (!ing_busy) @(posedge pins.ing_clk);
+      repeat (4) @(posedge pins.ing_clk);
+      #1.3;
+      runt_allowed = 1;
+      pulse_reset(70);
+      ing_queue.delete();
+      model.uncertain_counters(16'(1 << CNT_DROP_FRAMING));
+      egr_mode = 2;
+
+      m = new_mgmt();
+      m.add(OP_CTRL_READ, 0, 0, 0);
+      m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), 0, 0);
+      m.add(OP_CONN_READ, 22'(121), 0, 0);
+      m.add(OP_FREE_READ, 0, 0, 0);
+      mgmt_send(m);
+      send_user(121, 0);
+      mgmt_wait(m, 500_000);
+      runt_allowed = 0;
+      if (m.reply_low(0) != CTRL_RESET) fail($sformatf("control register %08h after reset", m.reply_low(0)));
+      if (m.reply_low(1) != 0) fail($sformatf("DROP_DISCARD %0d after reset", m.reply_low(1)));
+      check_counters();
+      resync_counters();
+
+      // the enable stays clear until written: at the reset threshold of 32 a first merge cell is dropped and a
+      // CLP-1 replicate cell is stored, both at 22 free slots
+      setup_clp();
+      clp_level(SLOTS - 22);
+      clp_probe(121, 3'b000, 1, FATE_EARLY_DISCARD);
+      clp_probe(140, 3'b001, 1, FATE_EARLY_DISCARD);
+      check_counters();
+      set_clp(32, 1);
+      clp_probe(121, 3'b000, 1, FATE_EARLY_DISCARD);
+      check_counters();
+      send_user(130, 1);
+      send_user(131, 1);
+      wait_idle();
+
+      // FABRIC_RESET at idle leaves the enable. Two cells of 40 leaves go first after it and hold their slots
+      // while they are copied, so the CLP-1 cell behind them finds at most 1,022 free slots and is dropped.
+      set_clp(1023, 1);
+      m = new_mgmt();
+      m.add(OP_CTRL_READ, 0, 0, 0);
+      m.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
+      m.add(OP_CTRL_READ, 0, 0, 0);
+      runt_allowed = 1;
+      mgmt_send(m);
+      low = 0;
+      while (low < 12) begin
+        @(posedge pins.ing_clk);
+        low = pins.ing_ready ? 0 : low + 1;
+      end
+      walk_pending = 1;
+      push(data_cell(123, 3'b000, 0));
+      push(data_cell(123, 3'b000, 0));
+      push(data_cell(121, 3'b000, 1));
+      ing_queue[$].fate = FATE_EARLY_DISCARD;
+      first = new_mgmt();
+      first.add(OP_CTRL_READ, 0, 0, 0);
+      first.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), 0, 0);
+      mgmt_send(first);
+      push(data_cell(122, 3'b000, 0));
+      mgmt_wait(m, 500_000);
+      mgmt_wait(first, 500_000);
+      wait_idle();
+      runt_allowed = 0;
+      if (m.reply_low(2) != clp_ctrl(1023, 1) || first.reply_low(0) != clp_ctrl(1023, 1))
+        fail($sformatf("control register %08h and %08h after a fabric reset", m.reply_low(2), first.reply_low(0)));
+      check_counters();
+      set_clp(32, 0);
     endtask
 
     // reads of an idle queue straight after reads of a queue whose one-cell frames keep arriving; the idle
@@ -1988,6 +2234,427 @@ class bench_env;
       end
     endtask
 
+
+    // the derivative's buffer
+
+    // the slots of a long discarded frame are freed some time after the discard, so later cells wait for the count
+    task wait_free(int expected);
+      mgmt_cell m;
+      for (int tries = 0; tries < 40; tries++) begin
+        m = new_mgmt();
+        m.add(OP_FREE_READ, above(0), random_word(), random_word());
+        m.loose[0] = 1;
+        mgmt_quiet(m);
+        if (free_of(m, 0) == expected) return;
+        wait_cycles(200);
+      end
+      fail($sformatf("free slots %0d, expected %0d once a discard has freed its slots", free_of(m, 0), expected));
+    endtask
+
+    // one user cell after another on a merge connection, none of them an end of frame
+    task hold_frame(int conn, int cells);
+      for (int i = 0; i < cells; i++) send_user(conn, 0);
+      wait_idle();
+    endtask
+
+    function bit [63:0] bank_word(cell_words_t w, int bank);
+      case (bank)
+        0: return {w[1], w[2]};
+        6: return {w[13], 23'b0, w[0][8:0]};
+        default: return {w[2 * bank + 1], w[2 * bank + 2]};
+      endcase
+    endfunction
+
+    // the words that a slot holds when its bank 0 reads the header or tag of a cell that the bench sent. The
+    // reading cell finds its own slot as received, and an earlier management cell's slot holds that cell's reply,
+    // which is written over it after the last command.
+    function bit slot_words(bit [63:0] bank0, mgmt_cell reader, output cell_words_t w);
+      bit [31:0] words[12];
+      if (sent_cells.exists(bank0[31:0])) begin
+        w = sent_cells[bank0[31:0]];
+        return 1;
+      end
+      if (bank0[63:32] == reader.header) begin
+        reader.payload(words);
+        w[0] = 32'(MGMT_CONN);
+        w[1] = reader.header;
+        for (int i = 0; i < 12; i++) w[i + 2] = words[i];
+        return 1;
+      end
+      if (sent_mgmt.exists(bank0[63:32]) && sent_mgmt[bank0[63:32]].done) begin
+        w = sent_mgmt[bank0[63:32]].got;
+        w[0] = 32'(MGMT_CONN);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // banks 0 to 7 of one slot, read with slot bit 9 in argument bit 13 by three management cells, each of which
+    // reads bank 0 too; banks 0 to 6 must hold a cell that the bench sent or a reply
+    task check_slot(int slot, bit high_bits = 0);
+      int banks[3][4] = '{'{0, 1, 2, 3}, '{0, 4, 5, 6}, '{0, 7, -1, -1}};
+      cell_words_t w;
+      for (int part = 0; part < 3; part++) begin
+        mgmt_cell m;
+        bit [63:0] got;
+        m = new_mgmt();
+        for (int k = 0; k < 4 && banks[part][k] >= 0; k++)
+          m.add(OP_BUF_READ, buf_arg(slot, banks[part][k]) | (high_bits ? above(14) : 22'b0), random_word(), random_word());
+        mgmt_quiet(m);
+        note_latency(m);
+        got = {m.reply_high(0), m.reply_low(0)};
+        if (part == 0) slot_tags[slot] = got;
+        if (!slot_words(got, m, w)) begin
+          fail($sformatf("slot %0d holds no cell that was sent: bank 0 %016h", slot, got));
+          return;
+        end
+        for (int k = 0; k < 4 && banks[part][k] >= 0 && banks[part][k] < 7; k++)
+          if ({m.reply_high(k), m.reply_low(k)} != bank_word(w, banks[part][k]))
+            fail($sformatf("slot %0d bank %0d: %016h, expected %016h of the cell with header %08h", slot, banks[part][k],
+                           {m.reply_high(k), m.reply_low(k)}, bank_word(w, banks[part][k]), w[1]));
+      end
+    endtask
+
+    // every slot in use at once: 1,021 cells of an open frame, a cell of 40 copies held behind a stopped egress,
+    // and two management cells. The first one's reply waits behind the copies, so the second, sent once the first
+    // has read the free count, takes the last slot.
+    task test_fill();
+      mgmt_cell m;
+      mgmt_cell first;
+      mgmt_cell second;
+      ingress_cell unstored;
+      record_cells = 1;
+
+      // a management command as the first cell after the core reset (N1)
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_ACCEPTED), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
+      m.add(OP_CTRL_READ, above(0), random_word(), random_word());
+      m.quiet = 1;
+      mgmt(m);
+      if (free_of(m, 0) != IDLE_FREE_SEEN || m.reply_low(1) != 1)
+        fail($sformatf("first management cell after reset: %0d free slots, %0d cells accepted", free_of(m, 0), m.reply_low(1)));
+
+      write_leaves(806, 40);
+      setup_replicate(123, 806, 40);
+      setup_replicate(124, 806, 2);
+      write_queue(10, queue_header(10));
+      write_queue(11, queue_header(11));
+      setup_merge(70, 10);
+      setup_merge(71, 11);
+      batch_flush();
+      wait_idle();
+
+      // one short of full: 1,021 cells in one open frame, and a new frame that meets early discard at 3 free slots
+      hold_frame(70, SLOTS - 3);
+      m = new_mgmt();
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(70), random_word(), random_word());
+      mgmt_quiet(m);
+      if (free_of(m, 0) != 2) fail($sformatf("free slots with %0d cells held and a management cell: %0d, expected 2", SLOTS - 3, free_of(m, 0)));
+      if (m.reply_high(1)[31:22] != 10'(SLOTS - 3)) fail($sformatf("open frame of %0d cells reads %0d cells", SLOTS - 3, m.reply_high(1)[31:22]));
+      send_user(71, 0, FATE_EARLY_DISCARD);
+      send_user(71, 1);
+      wait_idle();
+
+      // full: a cell of 40 copies held behind a stopped egress leaves two free slots, too few for a user cell,
+      // and two management cells take the last two
+      egr_mode = 3;
+      wait_cycles(40);
+      send_user(123, 0);
+      drain_ingress();
+      wait_ing(400);
+      send_user(123, 1, FATE_NO_SLOT);
+      send_user(71, 1, FATE_NO_SLOT);
+      drain_ingress();
+      wait_ing(200);
+      first = new_mgmt();
+      first.add(OP_FREE_READ, above(0), random_word(), random_word());
+      for (int k = 0; k < 3; k++) first.add(OP_BUF_READ, buf_arg(SLOTS - 1, k), random_word(), random_word());
+      first.loose[0] = 1;
+      second = new_mgmt();
+      second.add(OP_FREE_READ, above(0), random_word(), random_word());
+      second.add(OP_CNT_READ, 22'(CNT_DROP_NO_SLOT), random_word(), random_word());
+      second.loose[0] = 1;
+      mgmt_send(first);
+      drain_ingress();
+      wait_cycles(200);
+      mgmt_send(second);
+      send_user(123, 0, FATE_NO_SLOT);
+      drain_ingress();
+      wait_cycles(200);
+
+      // a management cell that finds no slot is dropped, counted and not answered
+      unstored = new();
+      unstored.w[0] = (random_word() & 32'hFFFF_FE00) | 32'(MGMT_CONN);
+      for (int i = 1; i < 14; i++) unstored.w[i] = random_word();
+      unstored.w[2] = {4'(OP_CTRL_READ), 6'b0, 22'(random_word())};
+      push(unstored);
+      drain_ingress();
+      model.count(CNT_DROP_NO_SLOT);
+      wait_ing(200);
+      egr_mode = 2;
+      mgmt_wait(first);
+      mgmt_wait(second);
+      wait_idle();
+      note_latency(first);
+      if (free_of(first, 0) != 1)
+        fail($sformatf("free slots with %0d slots in use and a management cell: %0d, expected 1", SLOTS - 2, free_of(first, 0)));
+      if (free_of(second, 0) != 0)
+        fail($sformatf("free slots with every slot in use: %0d, expected 0", free_of(second, 0)));
+
+      // slot bit 9 in argument bit 13, and slots below 512 as in release 2.3
+      check_slot(SLOTS - 1);
+      check_slot(SLOTS / 2 - 1);
+      check_slot(SLOTS / 2, 1);
+      check_slot(0);
+      check_slot(SLOTS - 2, 1);
+      if (slot_tags[SLOTS - 1] == slot_tags[SLOTS / 2 - 1] || slot_tags[SLOTS / 2] == slot_tags[0])
+        fail("slots 1023 and 511, or 512 and 0, hold the same cell");
+
+      // the 1,022-cell frame is queued behind two copies that fill the stopped egress FIFO, and leaves whole; the
+      // first cell after the drain is a management cell (N1). The scheduler may take two cells of the queue ahead
+      // of the FIFO's room, so the count read is 1,020 to 1,022.
+      egr_mode = 3;
+      wait_cycles(40);
+      send_user(124, 0);
+      drain_ingress();
+      wait_ing(200);
+      send_user(70, 1);
+      drain_ingress();
+      wait_ing(200);
+      m = new_mgmt();
+      m.add(OP_MQ_READ, 22'(10), random_word(), random_word());
+      mgmt_send(m);
+      drain_ingress();
+      wait_ing(200);
+      egr_mode = 2;
+      mgmt_wait(m);
+      wait_idle(2_000_000);
+      if (m.reply_high(0)[9:0] > 10'(SLOTS - 2) || m.reply_high(0)[9:0] < 10'(SLOTS - 4) || m.reply_high(0)[17])
+        fail($sformatf("queue holding a frame of %0d cells reads %08h", SLOTS - 2, m.reply_high(0)));
+      check_free_idle();
+      send_frame(71, 3);
+      wait_idle();
+      record_cells = 0;
+      sent_cells.delete();
+      sent_mgmt.delete();
+    endtask
+
+    // frames longer than 511 cells: one at a frame limit of 600, and one a cell over it, read back while open
+    task test_merge_long();
+      mgmt_cell m;
+      write_queue(20, queue_header(20));
+      write_queue(21, queue_header(21));
+      setup_merge(76, 20);
+      setup_merge(77, 21);
+      write_ctrl((CTRL_RESET & ~(32'hF << 25)) | (32'd600 << 10));
+      batch_flush();
+      wait_idle();
+
+      // the 601st cell discards its frame
+      hold_frame(77, 600);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
+      m.add(OP_FREE_READ, above(0), random_word(), random_word());
+      mgmt_quiet(m);
+      if (m.reply_high(0)[1:0] != 2'b01 || m.reply_high(0)[31:22] != 10'd600)
+        fail($sformatf("open frame of 600 cells reads %08h", m.reply_high(0)));
+      send_user(77, 0);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_DROP_DISCARD), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_FRAMES_DISCARDED), random_word(), random_word());
+      mgmt_quiet(m);
+      send_user(77, 1);
+      wait_idle();
+      wait_free(IDLE_FREE_SEEN);
+
+      // the 600th cell ends a frame at the limit
+      hold_frame(76, 599);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(76), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(20), random_word(), random_word());
+      mgmt_quiet(m);
+      if (m.reply_high(0)[1:0] != 2'b01 || m.reply_high(0)[31:22] != 10'd599)
+        fail($sformatf("open frame of 599 cells reads %08h", m.reply_high(0)));
+      send_user(76, 1);
+      wait_idle(2_000_000);
+      m = new_mgmt();
+      m.add(OP_CONN_READ, 22'(76), random_word(), random_word());
+      m.add(OP_CONN_READ, 22'(77), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_FRAMES_MERGED), random_word(), random_word());
+      m.add(OP_MQ_READ, 22'(20), random_word(), random_word());
+      mgmt_quiet(m);
+      send_frame(77, 3);
+      wait_idle();
+      write_ctrl(CTRL_RESET);
+      batch_flush();
+    endtask
+
+    // the age walk on an open frame, read back by CONN_READ: bit 33 rises within a visit, a cell clears it, and
+    // the frame is discarded at the second visit without a cell
+    task test_age_open();
+      int cells;
+      int reads;
+      bit seen_age;
+      bit refreshed;
+      bit closed;
+      longint refresh_cycle;
+      write_queue(13, queue_header(13));
+      setup_merge(115, 13);
+      write_ctrl((CTRL_RESET & ~(32'hF << 25)) | (32'd1 << 25));
+      batch_flush();
+      wait_idle();
+
+      cells = 3;
+      for (int i = 0; i < cells; i++) send_user(115, 0);
+      drain_ingress();
+      refresh_cycle = pins.core_cycles;
+      seen_age = 0;
+      refreshed = 0;
+      closed = 0;
+      for (reads = 0; reads < 60 && !closed; reads++) begin
+        mgmt_cell m;
+        bit [31:0] state;
+        m = new_mgmt();
+        m.add(OP_CONN_READ, 22'(115), random_word(), random_word());
+        m.loose[0] = 1;
+        mgmt(m);
+        state = m.reply_high(0);
+        if (!state[0]) begin
+          closed = 1;
+          if (!state[1]) fail($sformatf("aged frame leaves merge state %08h, expected discarding", state));
+          if (!seen_age) fail("frame aged without bit 33 seen set while open");
+          if (pins.core_cycles - refresh_cycle <= 2048)
+            fail($sformatf("frame aged %0d core cycles after its last cell, within one visit", pins.core_cycles - refresh_cycle));
+        end else begin
+          if (state[31:22] != 10'(cells)) fail($sformatf("open frame of %0d cells reads %08h", cells, state));
+          if (state[1]) seen_age = 1;
+          else if (seen_age) fail($sformatf("age bit fell without a cell: %08h", state));
+          if (!seen_age && pins.core_cycles - refresh_cycle > 2048 + 600)
+            fail($sformatf("age bit clear %0d core cycles after the last cell", pins.core_cycles - refresh_cycle));
+          if (seen_age && !refreshed) begin
+            send_user(115, 0);
+            drain_ingress();
+            refresh_cycle = pins.core_cycles;
+            cells++;
+            refreshed = 1;
+            seen_age = 0;
+          end
+        end
+        wait_cycles(250);
+      end
+      if (!closed) fail("open frame not aged");
+      if (!refreshed) fail("age bit never seen set");
+      model.aged(115);
+      send_user(115, 1);
+      send_frame(115, 3);
+      wait_idle();
+      write_ctrl(CTRL_RESET);
+      batch_flush();
+    endtask
+
+    // each reset alone with more than 512 cells stored and cells on the way, then a management command as the
+    // first cell in the first cycle that ing_ready allows
+    task test_reset_full();
+      mgmt_cell m;
+      mgmt_cell first;
+      int low;
+      write_leaves(600, 4);
+      setup_replicate(84, 600, 2);
+      write_queue(22, queue_header(22));
+      write_queue(23, queue_header(23));
+      setup_merge(82, 22);
+      setup_merge(83, 23);
+      batch_flush();
+      wait_idle();
+
+      // rst_n
+      hold_frame(82, 400);
+      hold_frame(83, 200);
+      egr_mode = 1;
+      for (int i = 0; i < 12; i++) send_user(84, random_below(2));
+      while (ing_queue.size() > 6) @(posedge pins.ing_clk);
+      while (!ing_busy) @(posedge pins.ing_clk);
+      repeat (5) @(posedge pins.ing_clk);
+      #1.9;
+      runt_allowed = 1;
+      pulse_reset(90);
+      ing_queue.delete();
+      model.uncertain_counters(16'(1 << CNT_DROP_FRAMING));
+      egr_mode = 2;
+      m = new_mgmt();
+      m.add(OP_FREE_READ, 0, 0, 0);
+      m.add(OP_CONN_READ, 22'(82), 0, 0);
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_ACCEPTED), 0, 0);
+      m.add(OP_MQ_READ, 22'(22), 0, 0);
+      m.quiet = 1;
+      mgmt(m);
+      runt_allowed = 0;
+      if (free_of(m, 0) != IDLE_FREE_SEEN || m.reply_high(1) != 0 || m.reply_low(1) != 0 || m.reply_low(2) != 1)
+        fail($sformatf("first management cell after rst_n with 600 cells stored: %0d free, entry %08h %08h, %0d accepted",
+                       free_of(m, 0), m.reply_high(1), m.reply_low(1), m.reply_low(2)));
+      resync_counters();
+
+      // FABRIC_RESET
+      write_leaves(600, 4);
+      setup_replicate(84, 600, 2);
+      write_queue(22, queue_header(22));
+      write_queue(23, queue_header(23));
+      setup_merge(82, 22);
+      setup_merge(83, 23);
+      batch_flush();
+      wait_idle();
+      hold_frame(82, 350);
+      hold_frame(83, 250);
+      egr_mode = 1;
+      runt_allowed = 1;
+      model.make_lossy();
+      model.lossy_window = 1;
+      model.uncertain_counters(16'hFFFF);
+      m = new_mgmt();
+      m.add(OP_FREE_READ, 0, 0, 0);
+      m.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
+      m.loose[0] = 1;
+      mgmt_send(m);
+      for (int i = 0; i < 12; i++) send_user(84, random_below(2));
+      low = 0;
+      while (low < 12) begin
+        @(posedge pins.ing_clk);
+        low = pins.ing_ready ? 0 : low + 1;
+      end
+      ing_queue.delete();
+      walk_pending = 1;
+      first = new_mgmt();
+      first.add(OP_CONN_READ, 22'(82), 0, 0);
+      first.add(OP_CONN_READ, 22'(83), 0, 0);
+      first.add(OP_CTRL_READ, 0, 0, 0);
+      first.add(OP_CONN_READ, 22'(84), 0, 0);
+      for (int k = 0; k < 4; k++) first.sure[k] = 1;
+      mgmt_send(first);
+      mgmt_wait(m, 500_000);
+      mgmt_wait(first, 500_000);
+
+      // the ends of frame come after the reply, since a cell right behind the management cell may reach the entry
+      // before its read does
+      send_user(82, 1);
+      send_user(83, 1);
+      egr_mode = 2;
+      wait_idle();
+      runt_allowed = 0;
+      if (m.reply_low(0) > 1023 - 600) fail($sformatf("%0d free slots with 600 cells held", m.reply_low(0)));
+      resync_counters();
+      model.settle(1);
+      wait_free(IDLE_FREE_SEEN);
+      check_free_idle();
+      send_frame(82, 3);
+      send_frame(83, 2);
+      for (int i = 0; i < 4; i++) send_user(84, 1);
+      wait_idle();
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -2013,13 +2680,19 @@ class bench_env;
         "shift_phase": test_shift_phase();
         "overflow": test_overflow();
         "header_writes": test_header_writes();
+        "clp_discard": test_clp_discard();
+        "clp_reset": test_clp_reset();
+        "fill": test_fill();
+        "merge_long": test_merge_long();
+        "age_open": test_age_open();
+        "reset_full": test_reset_full();
         default: fail({"unknown test ", name});
       endcase
     endtask
 
     // the end of every test: all expected cells out, free slots and counters as the model has them
     task close_test();
-      wait_idle();
+      wait_idle(1_000_000, 300);
       check_free_idle();
       check_counters();
       model.settle();
