@@ -412,7 +412,7 @@ check-cases:
 check-cases: package-cases
 package-cases: $(PACKAGE_DEF)
 	@mkdir -p $(CHECKS)/cases
-	sed 's/105.0   2516.0/105.0   2517.0/' doc/package.rst > $(CHECKS)/cases/package.rst
+	sed 's/105.0   2881.0/105.0   2882.0/' doc/package.rst > $(CHECKS)/cases/package.rst
 	tests/cases/expect_fail.sh 'differs from' $(MAKE) --no-print-directory package-check PACKAGE_RECORD=$(CHECKS)/cases/package.rst \
 	  CHECKS=$(CHECKS)/cases/package
 .PHONY: package-cases
