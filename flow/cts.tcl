@@ -245,7 +245,11 @@ $shift_input disconnect
 
 # One family of buffers, so that every way from the root to a register passes alike cells; left to choose, the tree
 # builder also paired inverters, which took about twice the cells and a fifth more wire.
-clock_tree_synthesis -sink_clustering_size 7 -buf_list $::env(CLOCK_TREE_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW)
+# No gate of the clock network is copied, here or by timing repair: a copy of the fabric clock multiplexer took its
+# egress branch with no core input, since that input is off the tree while it is built, and egr_tx's registers had
+# no clock in shift mode.
+clock_tree_synthesis -sink_clustering_size 7 -buf_list $::env(CLOCK_TREE_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW) \
+    -no_gate_clones
 estimate_parasitics -placement
 set_scene func_slow
 
@@ -370,6 +374,7 @@ foreach net [lrange $chain 1 end] {
     set tap_net $net
     set tap_lateness $lateness
 }
+set_dont_touch [get_cells [$shift_mux getName]]
 puts $report [format "shift clock tap: %s on %s, %d of %d root delay cells ahead of it, %.3f ns after the fabric clock at the multiplexer at slow\n" \
     [$tap_inst getName] [$tap_net getName] [lsearch -exact $chain $tap_net] [llength $root_delays] $tap_lateness]
 
