@@ -1826,8 +1826,15 @@ Size
      - 33,850
 
 The count is the synthesized netlist's logic cells, buffers and ties aside. The size ceiling of the limits is for
-35,000 planned logic cells; the setting of 70,000 that the locked limits give is twice that (N5, not taken). The
-first synthesis gives the count, and the run record explains any gap from 33,850.
+35,000 planned logic cells; the setting of 70,000 that the locked limits give is twice that (N5, not taken).
+
+The first synthesis of the whole RTL (merge commit ``b0cf9f7``, run 53) gives 36,011 counted cells: 12,181 flops,
+1,251 clock gates and 22,503 logic cells, with 3,130 buffers aside, and 875,969 um\ :sup:`2`. That is 2,161 cells
+(6%) over the estimate and 1,011 over the 35,000 that the ceiling was planned for. Most of the gap is ``slot_pool``,
+which grows from 3,229 cells to about 7,000 where the estimate allowed 1,200 more: each of the 1,024 bitmap flops
+needs its own enable, free and reserve terms, and the two-level search adds its block summary. The flops are 113 over
+the estimate (wider counts and wait lists that the estimate did not list). The design is neither padded nor cut to the
+estimate.
 
 Outline estimate
 ~~~~~~~~~~~~~~~~
@@ -1837,6 +1844,24 @@ Synthesized cells of about 0.852 mm\ :sup:`2` (release 2.3's 0.802 plus the flop
 mm\ :sup:`2`, 56% needs a core of 3.580 / 0.56 = 6.394 mm\ :sup:`2`, a square of 2,528.6 um, and a die of 3,261 um,
 10.64 mm\ :sup:`2`. The first placement is built on this core. The outline at RTL freeze is taken from the routed design
 at 56% and joins the locked limits at this release's RTL freeze.
+
+Outline from the first routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed layout (run 53, commit ``11e2503``, with the RTL of merge ``b0cf9f7``) holds 54,493 standard
+cells with scan, clock tree, repair and 86 spare groups, covering 1.194 mm\ :sup:`2`, 1.36 times the synthesized
+0.876 mm\ :sup:`2`, which is release 2.2's growth. With the macros' 2.421 mm\ :sup:`2` that is 3.615 mm\ :sup:`2`, 56.54%
+of the estimated core of 2,528.64 x 2,528.82 um. At 56% it needs a core of 3.615 / 0.56 = 6.456 mm\ :sup:`2`: on the
+site and row grid 2,541.12 x 2,543.94 um (5,294 sites, 673 rows), 6.464 mm\ :sup:`2`, 55.92%. With the core corner at
+365.28 x 366.66 um and 365 um beyond its far edge, the die is 3,276 x 3,276 um, 10,732,176 um\ :sup:`2`, 15 um a side
+above the estimate. The band, channels and spine follow from the core (spine 972.2 um), and each side keeps room for
+its 22 or 23 pads at a pitch of 115 to 120 um.
+
+These figures become the outline of the RTL freeze if the RTL freezes as it stands. The freeze is not yet declared:
+placed timing between registers at slow at 6.43 ns, with ideal clocks and before repair, is -0.46 ns
+(``ing_proc``'s framing backlog from the ingress FIFO's read side, 7.2% of the period, and a counter's carry at -0.39
+ns), over the aim of about 5%, although the clock tree stage's repair closes it (+0.10 ns) and the routed design keeps
++0.19 ns.
 
 Verification
 ------------
