@@ -144,6 +144,7 @@ module egr_sched #(
   logic [2:0]                 word_entry;
   logic                       word_ready;
   logic [31:0]                word_value;
+  logic [13:0]                a_pick;
   logic                       a_done;
   logic                       free_now;
   logic                       drain_finish;
@@ -397,6 +398,19 @@ module egr_sched #(
     end
   end
 
+  // the word being written, one-hot: the egress FIFO's write data is picked from registers, without decoding a_word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_pick <= 14'd1;
+    end else if (transfer || a_done || fifo_reset) begin
+      a_pick <= 14'd1;
+    end else if (fifo_push) begin
+      a_pick <= {a_pick[12:0], 1'b0};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) a_pick == (14'd1 << a_word));
+
   // request register, crossbar port 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -520,22 +534,16 @@ module egr_sched #(
   assign word_entry = 3'((a_word - 4'd1) >> 1);
 
   always_comb begin
-    case (a_word)
-      4'd0: word_value = {26'd0, a_kind, a_header[31:28]};
-      4'd1: word_value = a_kind == KIND_REPLY ? entry_data[0][63:32] : {a_header[27:0], header_pti_oam, header_pti_efci || (a_mark && !header_pti_oam), entry_data[0][33:32]};
-      4'd2: word_value = entry_data[0][31:0];
-      4'd3: word_value = entry_data[1][63:32];
-      4'd4: word_value = entry_data[1][31:0];
-      4'd5: word_value = entry_data[2][63:32];
-      4'd6: word_value = entry_data[2][31:0];
-      4'd7: word_value = entry_data[3][63:32];
-      4'd8: word_value = entry_data[3][31:0];
-      4'd9: word_value = entry_data[4][63:32];
-      4'd10: word_value = entry_data[4][31:0];
-      4'd11: word_value = entry_data[5][63:32];
-      4'd12: word_value = entry_data[5][31:0];
-      default: word_value = entry_last;
-    endcase
+    word_value = {32{a_pick[0]}} & {26'd0, a_kind, a_header[31:28]};
+    word_value |= {32{a_pick[1]}} & (a_kind == KIND_REPLY ? entry_data[0][63:32]
+        : {a_header[27:0], header_pti_oam, header_pti_efci || (a_mark && !header_pti_oam), entry_data[0][33:32]});
+    for (int entry = 0; entry < 6; entry++) begin
+      word_value |= {32{a_pick[2 * entry + 2]}} & entry_data[entry][31:0];
+      if (entry < 5) begin
+        word_value |= {32{a_pick[2 * entry + 3]}} & entry_data[entry + 1][63:32];
+      end
+    end
+    word_value |= {32{a_pick[13]}} & entry_last;
   end
 
   // congestion marking, decided once per cell as it moves into the writer; a copy written again after a fabric
@@ -559,7 +567,7 @@ module egr_sched #(
   // a cell starts only when all its words fit, so the later words need no room check
   assign word_ready = a_word == '0 ? fifo_free >= CELL_WORDS : full_padded[word_entry];
   assign fifo_push = a_valid && word_ready && !fifo_reset;
-  assign fifo_data = {a_word == '0, word_value};
+  assign fifo_data = {a_pick[0], word_value};
   assign a_done = fifo_push && a_word == 4'd13;
 
   // slot frees: the writer's first, a drain waits for a free cycle

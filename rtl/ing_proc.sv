@@ -806,17 +806,21 @@ module ing_proc #(
   assign release_state = finish_next;
 
   // counter events
-  // framing errors are queued because the err flag of a new cell and the end of a cut cell can come together
+  // framing errors are queued because the err flag of a new cell and the end of a cut cell can come together; the err
+  // flag of a new cell is registered first, as it comes from the ingress FIFO's read side late in the cycle
   logic [1:0] framing_backlog;
   logic [2:0] framing_total;
+  logic       framing_start;
 
-  assign framing_total = 3'(framing_backlog) + 3'(pop_start && word_err) + 3'(finish_act && finish_abort);
+  assign framing_total = 3'(framing_backlog) + 3'(framing_start) + 3'(finish_act && finish_abort);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      framing_start <= 1'b0;
       framing_backlog <= '0;
       cnt_drop_framing <= 1'b0;
     end else begin
+      framing_start <= pop_start && word_err;
       cnt_drop_framing <= (framing_total != 3'd0);
       framing_backlog <= (framing_total == 3'd0) ? 2'd0 : 2'(framing_total - 3'd1);
     end
@@ -845,7 +849,7 @@ module ing_proc #(
   end
 
   assign active = fifo_valid || fifo_reset || cell_busy || finish_busy || (|pend) || link_pend || req_valid
-               || alloc_take || repl_push_valid || free1_valid || (framing_backlog != 2'd0) || cnt_drop_framing
+               || alloc_take || repl_push_valid || free1_valid || framing_start || (framing_backlog != 2'd0) || cnt_drop_framing
                || cnt_accepted || cnt_drop_disabled || cnt_drop_no_slot || cnt_drop_discard || cnt_drop_no_leaf
                || cnt_frames_discarded || cnt_frames_merged || cnt_mgmt_cells;
 

@@ -41,14 +41,48 @@ module mgmt_counters (
   assign step[11] = {1'b0, cnt_egress_lost};
   assign step[12] = {1'b0, cnt_cells_marked};
 
+  // Each counter is kept in three parts, bits 7:0, 15:8 and 31:16, and the carries between them come from registered
+  // flags that say whether a part is all ones (or, for the lowest part, one short of it), so that no carry runs
+  // through more than one part in a cycle. The flags follow the parts exactly: each is set from the part's next value.
+  logic [COUNTERS-1:0] low_ones;
+  logic [COUNTERS-1:0] low_short;
+  logic [COUNTERS-1:0] middle_ones;
+
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
+    logic [8:0]  low_sum;
+    logic        low_carry;
+    logic [7:0]  middle_next;
+    logic        middle_carry;
+
+    assign low_sum = 9'(count[index][7:0]) + 9'(step[index]);
+    assign low_carry = (step[index] == 2'd1 && low_ones[index])
+                    || (step[index] == 2'd2 && (low_ones[index] || low_short[index]));
+    assign middle_next = count[index][15:8] + 8'(low_carry);
+    assign middle_carry = low_carry && middle_ones[index];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count[index] <= '0;
+        low_ones[index] <= 1'b0;
+        low_short[index] <= 1'b0;
+        middle_ones[index] <= 1'b0;
       end else if (step[index] != 2'd0) begin
-        count[index] <= count[index] + 32'(step[index]);
+        count[index][7:0] <= low_sum[7:0];
+        count[index][15:8] <= middle_next;
+        count[index][31:16] <= count[index][31:16] + 16'(middle_carry);
+        low_ones[index] <= (low_sum[7:0] == 8'hff);
+        low_short[index] <= (low_sum[7:0] == 8'hfe);
+        middle_ones[index] <= (middle_next == 8'hff);
       end
     end
+
+    // the flags mirror the count
+    assert property (@(posedge clk) disable iff (!rst_n)
+      low_ones[index] == (count[index][7:0] == 8'hff) && low_short[index] == (count[index][7:0] == 8'hfe)
+      && middle_ones[index] == (count[index][15:8] == 8'hff));
+    // the parts together add the step
+    assert property (@(posedge clk) disable iff (!rst_n)
+      {middle_carry, middle_next, low_sum[7:0]} == 17'(count[index][15:0]) + 17'(step[index]));
   end
 
   always_comb begin
