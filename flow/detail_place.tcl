@@ -5,6 +5,13 @@ open_stage 7_stitch
 place_settings
 set block [ord::get_db_block]
 
+# Electrical repair (slew, capacitance, fanout) on the global placement, before legalization: without it the placed
+# timing reads weak cells that drive long wires, which the clock tree stage's first repair sizes in any case, and the
+# worst paths then move between placements with no change in their logic.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -sequence size -skip_last_gasp
+
 detailed_placement
 
 # Legalization moves a few registers by up to about 240 um, from crowded rows at the pads, so a register may leave
