@@ -353,6 +353,19 @@ bank-table: $(CHECKS)/bank_table.rst
 
 checks: scan-shift reset-xcheck bench-xstate bank-table
 
+# proofs that surviving mutants of the sign-off command's draw change no output, each seen to fail with a wrong
+# invariant (runs/r55_freeze.rst, section Mutants)
+MUTANT_PROOFS := build/mutant_proofs
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
+	python3 tests/mutants/formal_copy.py rtl/mgmt_slot_queue.sv tests/mutants/queue_entry3.svh \
+	  $(MUTANT_PROOFS)/queue_formal.sv
+	cp tests/mutants/queue_entry3.sby $(MUTANT_PROOFS)/
+	cd $(MUTANT_PROOFS) && { sby -f queue_entry3.sby prove > queue_entry3.log || { tail -n 5 queue_entry3.log; exit 1; }; } \
+	  && tail -n 1 queue_entry3.log
+	cd $(MUTANT_PROOFS) && $(CURDIR)/tests/cases/expect_fail.sh 'failed assertion' sby -f queue_entry3.sby wrong
+
 # each check must fail on its bad input, naming the fault
 check-cases:
 	python3 tests/cases/pads_swapped.py $(B)/8_place.def $(CHECKS)/cases/pads_swapped.def
