@@ -1857,11 +1857,61 @@ site and row grid 2,541.12 x 2,543.94 um (5,294 sites, 673 rows), 6.464 mm\ :sup
 above the estimate. The band, channels and spine follow from the core (spine 972.2 um), and each side keeps room for
 its 22 or 23 pads at a pitch of 115 to 120 um.
 
-These figures become the outline of the RTL freeze if the RTL freezes as it stands. The freeze is not yet declared:
-placed timing between registers at slow at 6.43 ns, with ideal clocks and before repair, is -0.46 ns
-(``ing_proc``'s framing backlog from the ingress FIFO's read side, 7.2% of the period, and a counter's carry at -0.39
-ns), over the aim of about 5%, although the clock tree stage's repair closes it (+0.10 ns) and the routed design keeps
-+0.19 ns.
+The RTL did not freeze as it stood: placed timing between registers at slow at 6.43 ns, with ideal clocks and before
+repair, was -0.46 ns (``ing_proc``'s framing backlog from the ingress FIFO's read side, 7.2% of the period, and a
+counter's carry at -0.39 ns), over the aim of about 5%, although the clock tree stage's repair closed it (+0.10 ns)
+and the routed design kept +0.19 ns. Section RTL freeze gives the changes and the outline from the frozen RTL's
+routed design.
+
+RTL freeze
+~~~~~~~~~~
+
+Three paths of run 53's placement were long in the RTL, and were changed (commit ``c8c0dc3``):
+
+- ``ing_proc`` counted a framing error of a new cell in the cycle that it popped the cell's first word, through the
+  ingress FIFO's read multiplexer and the high-fanout pop decision (-0.46 ns). The err flag is registered first, so
+  the framing error count steps one cycle later.
+- Each 32-bit event counter of ``mgmt_counters`` carried through all 32 bits in one cycle (-0.39 ns). A counter is now
+  kept in three parts, bits 7:0, 15:8 and 31:16, with registered flags that say whether the low part is all ones or
+  one short of it and whether the middle part is all ones; the carries come from the flags, and the value read is
+  the same in every cycle. Assertions hold the flags to the parts and the parts' sum to the step.
+- ``egr_sched`` decoded its word count to pick the egress FIFO's write word from fourteen sources, which then fans out
+  to the FIFO's 32 entries (-0.30 ns, -0.57 ns in the first placement after the other two changes). A one-hot register
+  beside the word count picks the word; an assertion holds it to the count.
+
+Placement also changed (commit ``768b30c``): electrical repair and a sizing-only setup repair run before
+legalization, so that placed timing reads cells sized for their loads. Without them the worst placed paths after the
+RTL change were weak cells on long wires (-0.81 ns at ``mgmt``'s reply payload, with slews over 1 ns), which moved
+from one placement to the next with no change in the logic.
+
+Run 55 (commit ``768b30c``) built the frozen RTL through the filled GDS:
+
+- synthesis: 36,104 counted cells (12,223 flops, 1,270 clock gates, 22,535 logic cells), 93 over run 53;
+- placed, at slow at 6.43 ns with ideal clocks, scan flops, clock gates, OCV and uncertainty: between registers
+  -0.34 ns (5.3% of the period, ``mgmt``'s reply payload from the command index), then -0.24 ns (``ing_proc``'s bank
+  words); the memory reads miss by up to 1.92 ns, which the clock tree's lead takes up;
+- after the clock tree's repair: +0.162 ns setup at slow and +0.100 ns hold at fast; routed after the ECO stage:
+  +0.214 ns and +0.101 ns, with no router violation.
+
+The RTL is frozen at commit ``c8c0dc3``, declared here with run 55's figures: every file under ``rtl/`` stays as it is
+there through closure and the release, but for a change that a failing check asks for, which comes with its own review
+and run. At the freeze the bench passes at both periods (16 of 16 runs; cell 23.14 and copy 22.78 cycles at 6.43 ns,
+17.19 and 17.15 at 8.5734 ns; read latency 4 on every bank), lines 99.90% and branches 99.34% are covered, the reset
+check and the bench in four states pass, and the placed netlist is proved equal to the RTL (the CI dry run of
+``772d01b``, and run 55's sign-off). The mutant draw catches 25 of 30 (the bar is 26) and 17 of 20 in control logic:
+the changed counters brought a survivor that needs 65,536 accepted cells, and of the others one is proved to change no
+output (``make mutant-proofs``), one is argued so, and two touch only a memory's idle clock and a clock gate's test
+pin. The run record of run 55 gives each; the miss stands in the pending list and is answered by better tests or
+proofs, not by RTL changes.
+
+Outline from the frozen RTL's routed design: run 55's routed layout holds 54,186 standard cells with scan, clock tree,
+repair and 88 spare groups, covering 1.196 mm\ :sup:`2`. With the macros' 2.421 mm\ :sup:`2` that is 3.617
+mm\ :sup:`2`, 56.56% of the estimated core. At 56% it needs 3.617 / 0.56 = 6.459 mm\ :sup:`2`, a square of 2,541.4
+um: on the site and row grid (0.48 um sites, 3.78 um rows) the core is 2,541.12 x 2,543.94 um (5,294 sites, 673 rows),
+6.464 mm\ :sup:`2`, 55.95%. A core of 5,295 sites and 672 rows would be 56.02%, over the target. With the core corner
+at 365.28 x 366.66 um and at least 365 um beyond its far edges (369.60 um east, 365.40 um north), the square die is 3,276 x 3,276 um, 10,732,176
+um\ :sup:`2`: the outline that run 53 gave, and 15 um a side above the estimate. It joins the locked limits with this
+freeze, and the layout moves to it in the closure that follows.
 
 Verification
 ------------

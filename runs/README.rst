@@ -493,13 +493,44 @@ are ideal and hold is reported only.
      - none
      - 0 (extra rules and density)
      - GDS ``312660d2223e``
+   * - 53
+     - ``11e2503``
+     - Sungari-RME 1K, first full pass: synthesis 36,011 cells, placement (reg-to-reg -0.46 at ideal clocks), clock
+       tree, routing, ECO stage, GDS; CI dry run 10 of 10; sign-off cut off with the machine
+     - +0.194 (slow)
+     - 0
+     - +0.104 (fast)
+     - none
+     - 0 (router)
+     - 54,493 cells, 56.54% of the estimated core
+   * - 54
+     - ``e3bd48b``
+     - run 53's layout again from an empty build, the same figures; sign-off stopped (155.52 MHz by the out-of-memory
+       killer, 22 checks passed; 116.64 MHz by hand in DRC, 27 checks passed), none failed
+     - +0.194 (slow)
+     - 0
+     - +0.104 (fast)
+     - none
+     - not reached
+     - as run 53
+   * - 55
+     - ``768b30c`` (sign-off ``255262d``)
+     - RTL freeze candidate: three long paths shortened, sizing at placement (reg-to-reg -0.34); full pass and
+       sign-off of both grades (not finished at the record's commit, no check failed), project checks pass at
+       both grades; CI dry run 10 of 10
+     - +0.214 (slow)
+     - 0
+     - +0.101 (fast)
+     - none
+     - LVS 25 of 25; DRC running
+     - 54,186 cells, 56.56% of the estimated core
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
 ``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27),
-``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52), ``r53_derivative.rst`` (runs 53 and 54) and ``r55_freeze.rst`` (run 55). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
 2.2 at each grade (run 41), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
 1.1 (run 14), and ``signoff.csv`` the figures that run 41 recorded for both grades.
 
@@ -508,6 +539,10 @@ Closed and open
 
 Closed:
 
+- Sungari-RME 1K: the first full pass (run 53) and the RTL freeze at ``c8c0dc3`` (run 55), with the outline from the
+  frozen RTL's routed design at 56% (core 2,541.12 x 2,543.94 um, die 3,276 um); placed setup between registers
+  -0.34 ns at slow at 6.43 ns; routed +0.214 ns setup and +0.101 ns hold; the project's checks pass at both grades on
+  run 55's layout, and CI moved to the derivative (10 of 10).
 - SIGNOFF PASS on release 2.3 at both grades with ``--release``, from an empty build, in one ``make signoff`` with the
   project's checks, the base-layer XOR, the slack comparison and the stricter antenna deck (run 52); recorded figures
   from runs 48 and 49.
@@ -528,6 +563,9 @@ Closed:
 
 Open:
 
+- Sungari-RME 1K is not signed off: run 55's sign-off had not finished at its record's commit; the mutant draw of the
+  frozen RTL is at 25 of 30 (bar 26), and the routed utilization on the estimated outline at 56.56%, both in
+  ``signoff/pending``; the outline joins the limits and the layout moves to it in the closure that follows.
 - The metal-only trial on release 2.2 failed its slack comparison outside the changed cones on five endpoints moved by
   coupling, +15.8 ps at most and -6.1 ps at worst (run 43); the trial does not ship.
 - The draw of seed 13 catches 13 of 20 control mutants, under the bar of 14; ``pending_cells[10]`` of ``merge`` is a
