@@ -516,13 +516,13 @@ are ideal and hold is reported only.
    * - 55
      - ``768b30c`` (sign-off ``255262d``)
      - RTL freeze candidate: three long paths shortened, sizing at placement (reg-to-reg -0.34); full pass and
-       sign-off of both grades (not finished at the record's commit, no check failed), project checks pass at
-       both grades; CI dry run 10 of 10
+       sign-off of both grades: SIGNOFF FAIL, 28 passed, record failed (no recorded row), mutants open (25 of 30);
+       project checks pass at both grades; CI dry run 10 of 10
      - +0.214 (slow)
      - 0
      - +0.101 (fast)
      - none
-     - LVS 25 of 25; DRC running
+     - 0 (extra rules and density); LVS 25 of 25
      - 54,186 cells, 56.56% of the estimated core
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
@@ -563,9 +563,10 @@ Closed:
 
 Open:
 
-- Sungari-RME 1K is not signed off: run 55's sign-off had not finished at its record's commit; the mutant draw of the
-  frozen RTL is at 25 of 30 (bar 26), and the routed utilization on the estimated outline at 56.56%, both in
-  ``signoff/pending``; the outline joins the limits and the layout moves to it in the closure that follows.
+- Sungari-RME 1K is not signed off: run 55 gave SIGNOFF FAIL at both grades on the record check (no recorded row yet),
+  with the mutant draw of the frozen RTL open at 25 of 30 (bar 26); both, and the routed utilization on the estimated
+  outline (56.56%), stand in ``signoff/pending``; the outline joins the limits and the layout moves to it in the
+  closure that follows.
 - The metal-only trial on release 2.2 failed its slack comparison outside the changed cones on five endpoints moved by
   coupling, +15.8 ps at most and -6.1 ps at worst (run 43); the trial does not ship.
 - The draw of seed 13 catches 13 of 20 control mutants, under the bar of 14; ``pending_cells[10]`` of ``merge`` is a

@@ -162,18 +162,60 @@ the argument for 13 is not a proof.
 Sign-off
 --------
 
-``make signoff THREADS=8 SIGNOFF_CORES=5`` on this build ran the sign-off command whole at both grades side by side.
-At the time of this record's commit it had not finished: every check that had ended had passed.
+``make signoff THREADS=8 SIGNOFF_CORES=5`` on this build ran the sign-off command whole at both grades side by side,
+in 2 hours 35 minutes (9,320 s at 155.52 MHz, 9,218 s at 116.64 MHz) (the DRC with the kit's extra rules took most of
+it). Both levels ended SIGNOFF FAIL, with the same checks: 28 passed, ``record`` failed because ``runs/signoff.csv``
+holds no row for the derivative's levels, and ``mutants`` was held open by its pending row (25 of 30).
 
 .. code-block:: text
 
-   sungari_1k_155: PASS lock design size structure antenna crossings equiv grid placement coverage bench
-                   parasitics routing electrical slack corners exceptions constrained clocks sdc power ir lvs rtl
-                   macros; N/A rebuilt frozen
-   sungari_1k:     PASS lock design size structure bench placement antenna grid crossings coverage equiv
-                   parasitics electrical slack corners macros exceptions clocks constrained sdc power routing lvs
-                   rtl ir; N/A rebuilt frozen
-   still running:  drc, gatesim, mutants, levels, goals, faults, record
+   sungari_1k_155: SIGNOFF FAIL (not signed off): 28 passed; failed: record; open: mutants;
+                   not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 9060 s
+           note: not counted: 1111 markers inside black boxes, where a bond pad meets its I/O cell
+   PASS  lvs          25 of 25 items passed, 4211 s
+   PASS  gatesim      24 of 24 items passed, 8842 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for sungari_1k_155: run once with --record, and commit it
+   figures: setup_slack_ns=0.209 hold_slack_ns=0.099 power_mw=155.09 die_area_um2=1.0634e+07
+            cell_area_um2=1.1958e+06 wire_length_um=4.8786e+06 bench_cell_ns=148.79 bench_copy_ns=146.48
+
+   sungari_1k:     SIGNOFF FAIL (not signed off): 28 passed; failed: record; open: mutants;
+                   not applicable: frozen, rebuilt, levels, faults
+   figures: setup_slack_ns=0.478 hold_slack_ns=0.099 power_mw=149.09 bench_cell_cycles=17.19
+            bench_copy_cycles=17.15
+
+.. list-table:: Worst slack by mode and corner, ns (both levels' reports)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode, corner
+     - Setup, 6.43 ns
+     - Setup, 8.5734 ns
+     - Hold
+     - Shift hold
+   * - slow
+     - +0.209
+     - +0.631
+     - +0.283
+     - +0.283
+   * - typical
+     - +0.561
+     - +0.561
+     - +0.177
+     - +0.177
+   * - fast
+     - +0.478
+     - +0.478
+     - +0.099
+     - +0.099
+
+The 8.5734 ns column's typical and fast setup equal the 6.43 ns column's: the worst paths there are the ports' and
+the memories' own, which the period does not move. Shift-mode setup is +0.887 ns at slow. Power at the workload:
+155.1 mW at 155.52 MHz (pads 119.9, clock 11.7, registers 15.8, macros 1.4 mW) and 149.1 mW at 116.64 MHz. Coverage:
+lines 99.90% and branches 99.34% at 6.43 ns, 100% and 99.47% at 8.5734 ns; mutants 25 of 30 and control 17 of 20 at
+both. The record row and the mutant row stand in ``signoff/pending``; the pending list's text was corrected during the
+run (the first text gave control 16 of 20), which changes no key.
 
 Static IR drop, from the ir check's logs:
 
@@ -183,9 +225,9 @@ Static IR drop, from the ir check's logs:
    116.64 MHz  VDD worst 2.94 mV (0.25%), VSS 2.97 mV (0.25%)
 
 The project's checks, run at each grade with the sign-off's bench logs (``make signoff-checks``, as ``make signoff``
-runs them), passed at both grades: the floorplan check on the final DEF, the package pin table (equal to
-``doc/package.rst``), the scan shift simulation (4 chains of 3,055, 3,056, 3,055 and 3,057 flops), the reset check,
-the bench in four states (12 runs) and the per-bank tables:
+runs them, started by hand once the benches had ended), passed at both grades: the floorplan check on the final DEF,
+the package pin table (equal to ``doc/package.rst``), the scan shift simulation (4 chains of 3,055, 3,056, 3,055 and
+3,057 flops), the reset check, the bench in four states (12 runs) and the per-bank tables:
 
 .. code-block:: text
 
