@@ -106,7 +106,9 @@ CI dry run
 A clean clone of ``768b30c`` with a cleared environment and an empty HOME ran ``.ci/run`` in 16.2 minutes: 9 passed and
 1 failed. The failed step was the bench's sign-off check: bench 16 of 16, coverage passing, and mutants 25 of 30 (bar
 26) with control 17 of 20. With the survivors and their causes in ``signoff/pending``, a clean clone of ``772d01b``
-ran ``.ci/run`` in 16.8 minutes beside the sign-off of both grades: 10 passed, 0 failed, the mutant check OPEN.
+ran ``.ci/run`` in 16.8 minutes beside the sign-off of both grades: 10 passed, 0 failed, the mutant check OPEN. A
+clean clone of ``a096a7c``, with the record row added to the pending list, ran it in 15.0 minutes: 10 passed, 0
+failed.
 
 .. code-block:: text
 
