@@ -282,7 +282,7 @@ bench-116:
 	signoff run signoff/sungari_1k.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench bench-116 reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
+CI_STEPS := bench bench-116 mutant-proofs reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \

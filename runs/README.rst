@@ -524,13 +524,23 @@ are ideal and hold is reported only.
      - none
      - 0 (extra rules and density); LVS 25 of 25
      - 54,186 cells, 56.56% of the estimated core
+   * - 56
+     - ``4aafdb5``
+     - mutant checks of both levels on run 55's RTL, in CI and on this host: passed at 155.52 MHz (survivors set aside
+       by the command), 25 of 30 at 116.64 MHz; the pending row narrowed and marked as a fault of the command
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
 ``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27),
-``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52), ``r53_derivative.rst`` (runs 53 and 54) and ``r55_freeze.rst`` (run 55). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52), ``r53_derivative.rst`` (runs 53 and 54), ``r55_freeze.rst`` (run 55) and ``r56_mutants.rst`` (run 56). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
 2.2 at each grade (run 41), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
 1.1 (run 14), and ``signoff.csv`` the figures that run 41 recorded for both grades.
 
