@@ -12,8 +12,9 @@ place, and the draw passed, so the pending row ``sungari_1k*:mutants:all`` had n
            note: all: set aside by rule, without proof, and redrawn: 8, 13, 17. Each changes only a RAM's idle pins,
                  unused reads or order of words, or scan mode
 
-The same RTL and bench, with the same command, were run three more times on this host (``--only
-lock,design,bench,coverage,mutants`` and ``--only lock,design,bench,mutants``, 7 or 8 jobs):
+The same RTL and bench, with the same command, were run four more times on this host (``--only
+lock,design,bench,coverage,mutants`` and ``--only lock,design,bench,mutants``, 7 or 8 jobs, the last in the CI dry run
+of ``a9d83db``):
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +40,10 @@ lock,design,bench,coverage,mutants`` and ``--only lock,design,bench,mutants``, 7
      - 26 of 30 (pass)
      - 13
      - 7, 8, 17, 20
+   * - ``sungari_1k_155``, this host, CI dry run
+     - 27 of 30 (pass)
+     - 8, 20
+     - 7, 13, 17
 
 Control mutants were 17 of 20 in every run (survivors 100, 102 and 103, as in release 2.3's run 50).
 
@@ -49,7 +54,7 @@ The set-aside analysis runs one property-directed reachability proof a survivor,
 (``prlimit --cpu=30`` in ``mutants/proofs/spread*.log.cmd``), and the equivalence proofs under 20 s. Neither limit
 grew with ``patience = 3``, although the command's help says that patience multiplies every tool's time-out. On this
 host most of these proofs end at the limit with an empty log, so the verdict depends on the host's speed: the same draw
-passes in CI and at 155.52 MHz here, and stops at 25 of 30 at 116.64 MHz here. This is a fault of the command, and the
+passes in CI and at 155.52 MHz here (with a different set aside each time), and stops at 25 of 30 at 116.64 MHz here. This is a fault of the command, and the
 pending row's reason now starts with ``tool:``.
 
 Survivor 7 is the one that a bench could catch: the accepted-cell counter's middle-part flag stuck at 0 shows only after
@@ -66,6 +71,8 @@ Fix
   its host sets aside at least one survivor, as it did.
 - ``make mutant-proofs`` joins CI as the project's own check that stands in, and ``.ci/run`` fails when the proof tool
   is missing.
+
+The CI dry run of ``a9d83db`` on this host passed 11 of 11 steps in 15.5 minutes.
 
 Not done: the bench is unchanged, as no test within its time reaches survivor 7. A sign-off of ``sungari_1k_155`` on
 this host can still fail its mutant check when the proof of 13 does not end in time.
