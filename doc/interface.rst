@@ -533,7 +533,7 @@ All counters are 32 bits, wrap around, are not cleared by reading, and are clear
      - Management cells received
    * - 11
      - ``EGRESS_LOST``
-     - Cells lost from the egress FIFO by a fabric reset
+     - Cells written whole into the egress FIFO that did not leave whole at a fabric reset (section Resets)
    * - 12
      - ``CELLS_MARKED``
      - Copies and merged cells written into the egress FIFO whose PTI bit 1 the chip set (release 1.2 on)
@@ -645,6 +645,13 @@ release 2.3 could not return.
    * - Longest open merge frame
      - 510 cells
      - 1,022 cells
+   * - ``EGRESS_LOST`` at a ``FABRIC_RESET``
+     - the cells in the egress FIFO as its write side last saw them, so the cell cut short is counted for some cut
+       positions and not for others
+     - every cell written whole that did not leave whole, the cell cut short included
+   * - Leaf words at ``rst_n``
+     - a ``LEAF_WRITE`` under way as ``rst_n`` falls can write an undefined word at any leaf
+     - every leaf keeps its word, and the leaf being written holds its old or its new word
 
 Order and contention
 --------------------
@@ -694,14 +701,17 @@ Resets
    * - ``rst_n`` low
      - Resets both clock domains. Every cell in the chip is lost, counters and the control register return to their
        reset values, and the connection table is written to zero in the 512 core cycles after the release, during which
-       ``ing_ready`` stays low. Leaf words keep their contents. The first cell may start in the first ``ing_clk`` cycle
-       in which the fabric sees ``ing_ready`` high.
+       ``ing_ready`` stays low. Every leaf word keeps its contents, and a leaf whose ``LEAF_WRITE`` was under way when
+       ``rst_n`` fell holds its old or its new word. The first cell may start in the first ``ing_clk`` cycle in which
+       the fabric sees ``ing_ready`` high.
    * - ``FABRIC_RESET`` command
      - Resets the fabric domain alone, for at least 16 ``ing_clk`` cycles. Words in the ingress FIFO are lost; a cell
        that was being received is dropped as a framing error, with its slot freed and its merge frame discarded. Cells
-       in the egress FIFO are lost and counted in ``EGRESS_LOST``, and a cell that was being sent is cut short (the
-       traffic manager drops it). A copy that was being written into the egress FIFO is written again in full after the
-       reset. Every open merge frame is discarded and every merge connection drops its cells up to its next
+       in the egress FIFO are lost, and a cell that was being sent is cut short (the traffic manager drops it).
+       ``EGRESS_LOST`` counts every cell that was written whole into the egress FIFO and did not leave whole, that is,
+       the cells still in the FIFO and the cell cut short, so ``CELLS_SENT`` less ``EGRESS_LOST`` is the number of
+       cells that the traffic manager received whole. A copy that was being written into the egress FIFO is written
+       again in full after the reset, and is neither lost nor counted. Every open merge frame is discarded and every merge connection drops its cells up to its next
        end-of-frame cell. The connection table's configuration, the buffer, the queues, the counters and the control
        register are kept. ``ing_ready`` stays low until the table has been walked (512 entries), and the reply leaves
        after the domain has left reset and the walk has ended.

@@ -34,7 +34,9 @@ module clk_rst (
   output logic leaf1_ram_clk,
 
   output logic core_rst_n,
+  output logic core_sync_rst_n,
   output logic fab_rst_n,
+  output logic fab_pad_rst_n,
   output logic core_fifo_rst_n
 );
 
@@ -54,7 +56,7 @@ module clk_rst (
   logic core_in_reset;
   logic fab_in_reset;
 
-  assign core_in_reset = !core_rst_n;
+  assign core_in_reset = !core_rst_n || !core_sync_rst_n;
   assign fab_in_reset = !fab_rst_n;
 
   // core unit gates
@@ -162,8 +164,17 @@ module clk_rst (
     .rst_n_out (core_rst_n)
   );
 
+  // a core reset that also falls at a clock edge, for registers that drive memory pins and so must not change
+  // between edges; the first stage can go metastable as rst_n falls
+  logic [1:0] core_sync_stage;
+
+  always_ff @(posedge core_clk_free) begin
+    core_sync_stage <= {core_sync_stage[0], core_rst_n};
+  end
+
+  assign core_sync_rst_n = core_sync_stage[1];
+
   // fabric reset, from the pad or from the management command
-  logic fab_pad_rst_n;
   logic fabric_reset_sync;
 
   reset_sync u_fab_reset_sync (

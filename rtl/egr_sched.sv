@@ -47,6 +47,7 @@ module egr_sched #(
   output logic [32:0]         fifo_data,
   input  logic [5:0]          fifo_free,
   input  logic                fifo_reset,
+  input  logic [1:0]          sent_gray,
 
   output logic                free0_valid,
   output logic [SLOT_BITS-1:0] free0_slot,
@@ -63,7 +64,6 @@ module egr_sched #(
   localparam logic [1:0] REQUESTER = 2'd1;
   localparam int GROUPS = (MQ_COUNT + 7) / 8;
   localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam logic [5:0] FIFO_DEPTH = 6'd32;
   localparam logic [5:0] CELL_WORDS = 6'd14;
 
   typedef enum logic [1:0] {
@@ -148,10 +148,12 @@ module egr_sched #(
   logic                       a_done;
   logic                       free_now;
   logic                       drain_finish;
-  logic [5:0]                 fifo_fill;
   logic                       fifo_reset_seen;
+  logic                       fifo_reset_end;
+  logic [1:0]                 written_count;
+  logic [1:0]                 sent_sync;
+  logic [1:0]                 sent_count;
   logic [1:0]                 lost_left;
-  logic [5:0]                 lost_words;
 
   // congestion marking
   logic                       congested;
@@ -592,28 +594,42 @@ module egr_sched #(
     end
   end
 
-  // cells lost by a fabric reset: whole cells still in the fifo as the write side saw it before the reset
-  assign lost_words = fifo_fill - (a_valid ? 6'(a_word) : 6'd0);
+  // cells lost by a fabric reset: cells written whole less cells that left whole, taken as the reset ends, when
+  // the fabric side has been held in reset long enough for its count to be stable here
+  for (genvar index = 0; index < 2; index++) begin : gen_sent_sync
+    sync_bit u_sent_sync (
+      .clk   (clk_free),
+      .rst_n (rst_n),
+      .d     (sent_gray[index]),
+      .q     (sent_sync[index])
+    );
+  end
+
+  assign sent_count = {sent_sync[1], sent_sync[1] ^ sent_sync[0]};
+  assign fifo_reset_end = fifo_reset_seen && !fifo_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_fill <= '0;
+      written_count <= '0;
       fifo_reset_seen <= 1'b0;
       lost_left <= '0;
       cnt_egress_lost <= 1'b0;
     end else begin
-      fifo_fill <= FIFO_DEPTH - fifo_free + 6'(fifo_push);
       fifo_reset_seen <= fifo_reset;
       cnt_egress_lost <= lost_left != '0;
-      if (fifo_reset && !fifo_reset_seen) begin
-        lost_left <= lost_words >= 2 * CELL_WORDS ? 2'd2 : lost_words >= CELL_WORDS ? 2'd1 : 2'd0;
-      end else if (lost_left != '0) begin
-        lost_left <= lost_left - 2'd1;
+      if (fifo_reset_end) begin
+        written_count <= sent_count;
+        lost_left <= written_count - sent_count;
+      end else begin
+        written_count <= written_count + 2'(a_done);
+        if (lost_left != '0) begin
+          lost_left <= lost_left - 2'd1;
+        end
       end
     end
   end
 
-  assign active = a_valid || b_valid || select_state != SELECT_IDLE || req_valid || tag_valid != '0 || desc_pending || drain_ready || mq_dequeue_valid || discard_dequeue_valid || mq_reading_valid || discard_reading_valid || lookup_guard != '0 || free0_valid || cnt_cells_sent || cnt_egress_lost || lost_left != '0 || fifo_fill != '0 || fifo_reset || fifo_reset_seen || reply_valid || copy_valid || discard_nonempty || mq_nonempty != '0;
+  assign active = a_valid || b_valid || select_state != SELECT_IDLE || req_valid || tag_valid != '0 || desc_pending || drain_ready || mq_dequeue_valid || discard_dequeue_valid || mq_reading_valid || discard_reading_valid || lookup_guard != '0 || free0_valid || cnt_cells_sent || cnt_egress_lost || lost_left != '0 || fifo_reset || fifo_reset_seen || reply_valid || copy_valid || discard_nonempty || mq_nonempty != '0;
 
   // rules relied on
   assert property (@(posedge clk_free) req_valid |-> req_bank[1:0] == REQUESTER + phase);

@@ -2,6 +2,7 @@ module egr_tx (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
+  input  logic        count_rst_n,
   output logic        active,
 
   input  logic        egr_ready,
@@ -13,7 +14,8 @@ module egr_tx (
   input  logic        fifo_rvalid,
   input  logic [32:0] fifo_rdata,
   input  logic [5:0]  fifo_rcount,
-  output logic        fifo_pop
+  output logic        fifo_pop,
+  output logic [1:0]  sent_gray
 );
 
   localparam int CELL_WORDS = 14;
@@ -63,15 +65,29 @@ module egr_tx (
   end
 
   // output registers, data zero between cells
+  logic egr_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egr_valid <= 1'b0;
       egr_soc <= 1'b0;
+      egr_last <= 1'b0;
       egr_data <= '0;
     end else begin
       egr_valid <= send;
       egr_soc <= start;
+      egr_last <= sending && fifo_rvalid && word_index == 4'(CELL_WORDS - 1);
       egr_data <= send ? fifo_rdata[31:0] : '0;
+    end
+  end
+
+  // cells that left whole, in Gray code for the core side. A last word that the fabric reset clears from the bus
+  // is not counted, and only the chip reset clears the count, so the core can read it while this domain is in reset.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      sent_gray <= '0;
+    end else if (egr_valid && egr_last) begin
+      sent_gray <= {sent_gray[0], !sent_gray[1]};
     end
   end
 

@@ -6,6 +6,7 @@ module repl #(
   input  logic        leaf0_ram_clk,
   input  logic        leaf1_ram_clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   output logic        active,
 
   input  logic        repl_push_valid,
@@ -229,8 +230,11 @@ module repl #(
   assign start_count = take_walk ? head_count : link_rsp_desc[SLOT_BITS+21:SLOT_BITS+11] > 11'd1024 ? 11'd1024 : link_rsp_desc[SLOT_BITS+21:SLOT_BITS+11];
   assign issue = walk_active && !leaf_pending && copy_credit != 4'(COPY_DEPTH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the walker, the management access and the credit drive the leaf tables' pins, so they are cleared by a reset
+  // that falls at a clock edge: an asynchronous clear would move those pins between edges, and a write under way
+  // could then land on any leaf
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       walk_active <= 1'b0;
       walk_slot <= '0;
       walk_index <= '0;
@@ -250,8 +254,8 @@ module repl #(
   // management access, one cycle after its handshake
   assign leaf_req_ready = !leaf_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       leaf_pending <= 1'b0;
       leaf_write <= 1'b0;
       leaf_index <= '0;
@@ -344,14 +348,20 @@ module repl #(
   assign queue_push = stage2_valid && !stage2_mgmt;
   assign queue_pop = copy_valid && copy_ready;
 
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      copy_credit <= '0;
+    end else begin
+      copy_credit <= copy_credit + 4'(issue) - 4'(queue_pop);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_credit <= '0;
       queue_count <= '0;
       queue_write <= '0;
       queue_read <= '0;
     end else begin
-      copy_credit <= copy_credit + 4'(issue) - 4'(queue_pop);
       queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
       queue_write <= queue_write + 3'(queue_push);
       queue_read <= queue_read + 3'(queue_pop);

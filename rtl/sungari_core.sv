@@ -38,6 +38,9 @@ module sungari_core #(
   logic                leaf1_ram_clk;
   logic                core_rst_n;
   logic                fab_rst_n;
+  logic                core_sync_rst_n;
+  logic                fab_pad_rst_n;
+  logic [1:0]          egr_sent_gray;
   logic                core_fifo_rst_n;
   logic                fifo_reset;
   logic                fabric_reset_req;
@@ -243,7 +246,9 @@ module sungari_core #(
     .leaf0_ram_clk     (leaf0_ram_clk),
     .leaf1_ram_clk     (leaf1_ram_clk),
     .core_rst_n        (core_rst_n),
+    .core_sync_rst_n   (core_sync_rst_n),
     .fab_rst_n         (fab_rst_n),
+    .fab_pad_rst_n     (fab_pad_rst_n),
     .core_fifo_rst_n   (core_fifo_rst_n)
   );
 
@@ -436,6 +441,7 @@ module sungari_core #(
     .leaf0_ram_clk   (leaf0_ram_clk),
     .leaf1_ram_clk   (leaf1_ram_clk),
     .rst_n           (core_rst_n),
+    .sync_rst_n      (core_sync_rst_n),
     .active          (repl_active),
     .repl_push_valid (repl_push_valid),
     .repl_push_slot  (repl_push_slot),
@@ -569,6 +575,7 @@ module sungari_core #(
     .fifo_data             (egr_fifo_wdata),
     .fifo_free             (egr_fifo_free),
     .fifo_reset            (fifo_reset),
+    .sent_gray             (egr_sent_gray),
     .free0_valid           (free0_valid),
     .free0_slot            (free0_slot),
     .ctrl_reply_port       (ctrl_reply_port),
@@ -601,6 +608,7 @@ module sungari_core #(
     .clk         (egr_tx_clk),
     .clk_free    (fab_clk_free),
     .rst_n       (fab_rst_n),
+    .count_rst_n (fab_pad_rst_n),
     .active      (egr_tx_active),
     .egr_ready   (egr_ready),
     .egr_clk     (egr_clk),
@@ -610,7 +618,8 @@ module sungari_core #(
     .fifo_rvalid (egr_fifo_valid),
     .fifo_rdata  (egr_fifo_rdata),
     .fifo_rcount (egr_fifo_count),
-    .fifo_pop    (egr_fifo_pop)
+    .fifo_pop    (egr_fifo_pop),
+    .sent_gray   (egr_sent_gray)
   );
 
   mgmt #(

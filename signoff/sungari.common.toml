@@ -68,6 +68,11 @@ reason = "fab_running rises on the fabric free clock once the fabric reset is re
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_egr_tx.sent_gray"]
+reason = "the count of cells that left whole is kept in Gray code on the fabric side, and each bit enters egr_sched through a two-flop synchronizer on the core free clock; it is read only as a fabric reset ends, when it has been still for the whole reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["egr_ready"]
 reason = "the traffic manager's ready is asynchronous and enters egr_tx through a synchronizer on the fabric free clock"
 
