@@ -46,6 +46,7 @@ class bench_env;
     mgmt_cell batch;
     bit walk_pending = 0;
     int runts = 0;
+    int runt_words = 0;
     bit [31:0] ctrl_force = 0;
     bit figures = 1;
     bit [31:0] header_flip = 0;
@@ -2655,6 +2656,104 @@ class bench_env;
       wait_idle();
     endtask
 
+    task read_sent_lost(output bit [31:0] sent, output bit [31:0] lost);
+      mgmt_cell m;
+      m = new_mgmt();
+      m.add(OP_CNT_READ, 22'(CNT_CELLS_SENT) | above(4), random_word(), random_word());
+      m.add(OP_CNT_READ, 22'(CNT_EGRESS_LOST) | above(4), random_word(), random_word());
+      m.loose[0] = 1;
+      m.loose[1] = 1;
+      m.quiet = 1;
+      mgmt(m);
+      sent = m.reply_low(0);
+      lost = m.reply_low(1);
+    endtask
+
+    // a FABRIC_RESET from about 3 us into the 64 copies of one cell, so that the cut falls after every word of a copy.
+    // The count is checked against the copies seen whole, and CELLS_SENT - EGRESS_LOST against every cell seen whole
+    // since the last read, its reply included.
+    task test_egress_lost();
+      int offsets[14] = '{default: 0};
+      bit [31:0] sent_before;
+      bit [31:0] lost_before;
+      int seen_before;
+      string covered;
+      string missed;
+      write_leaves(0, 64);
+      setup_replicate(455, 0, 64);
+      write_ctrl(0);
+      batch_flush();
+      wait_idle();
+      read_sent_lost(sent_before, lost_before);
+      seen_before = model.cells_seen;
+
+      for (int round = 0; round < 28; round++) begin
+        mgmt_cell reset_cell;
+        int copies_before;
+        int runts_before;
+        int low;
+        int whole;
+        int cut;
+        bit [31:0] sent;
+        bit [31:0] lost;
+
+        copies_before = model.copies_seen;
+        send_user(455, random_below(2));
+        while (model.copies_seen == copies_before) @(posedge pins.ing_clk);
+
+        // the reset command starts on the core's four-cycle bank phase, so steps of one ing_clk cycle moved the cut
+        // three or four words at a time at 8.5734 ns; a copy and five words more in each round spreads it wider
+        wait_ing(286 + 19 * round);
+
+        // reset cell
+        runt_allowed = 1;
+        runts_before = runts;
+        model.make_lossy();
+        model.lossy_window = 1;
+        model.uncertain_counters(16'hFFFF);
+        reset_cell = new_mgmt();
+        reset_cell.add(OP_FABRIC_RESET, above(0), random_word(), random_word());
+        mgmt_send(reset_cell);
+        low = 0;
+        while (low < 12) begin
+          @(posedge pins.ing_clk);
+          low = pins.ing_ready ? 0 : low + 1;
+        end
+        walk_pending = 1;
+        mgmt_wait(reset_cell, 500_000);
+        wait_idle();
+        runt_allowed = 0;
+
+        // counts against the cells seen
+        read_sent_lost(sent, lost);
+        whole = model.copies_seen - copies_before;
+        cut = runts == runts_before ? 0 : runt_words;
+        offsets[cut]++;
+        $display("egress_lost round %0d: cut after %0d words, %0d copies whole, EGRESS_LOST +%0d, CELLS_SENT +%0d",
+                 round, cut, whole, lost - lost_before, sent - sent_before);
+        if (runts - runts_before > 1) fail($sformatf("%0d egress cells cut by one fabric reset", runts - runts_before));
+        if (lost - lost_before != 32'(64 - whole))
+          fail($sformatf("EGRESS_LOST +%0d over a fabric reset, %0d of 64 copies seen whole, one cut after %0d words",
+                         lost - lost_before, whole, cut));
+        if ((sent - sent_before) - (lost - lost_before) != 32'(model.cells_seen - seen_before))
+          fail($sformatf("CELLS_SENT +%0d and EGRESS_LOST +%0d over a fabric reset, with %0d cells seen whole",
+                         sent - sent_before, lost - lost_before, model.cells_seen - seen_before));
+        sent_before = sent;
+        lost_before = lost;
+        seen_before = model.cells_seen;
+      end
+
+      // offsets reached
+      covered = "";
+      missed = "";
+      foreach (offsets[i])
+        if (offsets[i] > 0) covered = {covered, $sformatf(" %0d", i)};
+        else missed = {missed, $sformatf(" %0d", i)};
+      $display("egress_lost: cut after words%s; not reached:%s", covered, missed == "" ? " none" : missed);
+      resync_counters();
+      model.settle(1);
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -2686,6 +2785,7 @@ class bench_env;
         "merge_long": test_merge_long();
         "age_open": test_age_open();
         "reset_full": test_reset_full();
+        "egress_lost": test_egress_lost();
         default: fail({"unknown test ", name});
       endcase
     endtask
@@ -2999,6 +3099,7 @@ module sungari_tb;
   function automatic void runt(string cause);
     if (!env.runt_allowed) fail($sformatf("egress cell cut after %0d words by %s", env.monitor_count, cause));
     env.runts++;
+    env.runt_words = env.monitor_count;
     env.monitor_count = 0;
   endfunction
 
