@@ -10,6 +10,8 @@ interface sungari_pins;
   real core_period = 8.5734;
   longint core_cycles = 0;
   longint egr_cycles = 0;
+  int reset_edges = 0;
+  real reset_lead = 0;
 
   always @(posedge core_clk) core_cycles++;
 endinterface
@@ -90,6 +92,15 @@ class bench_env;
       waiting_table = 1;
       pins.reset_request = 0;
       while (pins.rst_n !== 1'b1) @(posedge pins.ing_clk);
+    endtask
+
+    // rst_n falls a lead before the core_clk edge that follows the given number of them, rather than on the fabric
+    // clock, so that a test can place the fall at a point of the core's work
+    task place_reset(int edges, real lead, real low_ns);
+      pins.reset_lead = lead;
+      pins.reset_edges = edges;
+      while (pins.rst_n !== 1'b0) @(posedge pins.ing_clk);
+      pulse_reset(low_ns);
     endtask
 
     task finish_run();
@@ -2754,6 +2765,99 @@ class bench_env;
       model.settle(1);
     endtask
 
+    // rst_n in the core cycles after a management cell of four leaf writes, a cycle later at each trial, so that
+    // across the trials it falls while the leaf tables are written. Every other leaf keeps its word, and the cell's
+    // leaves hold their new words up to the one under way and their old ones after it.
+    task test_leaf_reset();
+      localparam int TRIALS = 8;
+      localparam int FIRST_EDGE = 28;
+      bit [31:0] leaves[1024];
+      bit [31:0] fresh[4];
+      bit written[4];
+      mgmt_cell reads[$];
+      mgmt_cell burst;
+      int first;
+      int edges;
+      real lead;
+      int count;
+      int partial;
+
+      for (int number = 0; number < 1024; number++) begin
+        leaves[number] = random_word();
+        batch_add(OP_LEAF_WRITE, 22'(number) | above(10), random_word(), leaves[number]);
+      end
+      batch_flush();
+      wait_idle();
+
+      partial = 0;
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        // four neighbours, two in each table
+        first = (trial * 331 + 5) % 1021;
+        edges = FIRST_EDGE + trial;
+        lead = pins.core_period * (0.05 + 0.05 * (trial % 4));
+        burst = new_mgmt();
+        for (int k = 0; k < 4; k++) begin
+          fresh[k] = random_word() ^ leaves[first + k];
+          burst.add(OP_LEAF_WRITE, 22'(first + k) | above(10), random_word(), fresh[k]);
+        end
+        runt_allowed = 1;
+        mgmt_send(burst);
+        drain_ingress();
+        place_reset(edges, lead, 40);
+        ing_queue.delete();
+        egr_mode = 2;
+        while (pins.ing_ready !== 1'b1) @(posedge pins.ing_clk);
+        wait_cycles(4);
+
+        // every leaf read back
+        reads.delete();
+        for (int group = 0; group < 256; group++) begin
+          mgmt_cell m;
+          m = new_mgmt();
+          for (int k = 0; k < 4; k++) begin
+            m.add(OP_LEAF_READ, 22'(group * 4 + k) | above(10), random_word(), random_word());
+            m.loose[k] = 1;
+          end
+          mgmt_send(m);
+          reads.push_back(m);
+        end
+        foreach (reads[group]) mgmt_wait(reads[group], 500_000);
+        runt_allowed = 0;
+
+        count = 0;
+        foreach (reads[group]) begin
+          for (int k = 0; k < 4; k++) begin
+            int number;
+            bit [31:0] word;
+            number = group * 4 + k;
+            word = reads[group].reply_low(k);
+            if (number >= first && number < first + 4) begin
+              written[number - first] = word == fresh[number - first];
+              if (written[number - first]) count++;
+              else if (word != leaves[number])
+                fail($sformatf("leaf %0d after rst_n %0d core edges after its write's cell: %08h, neither old %08h nor new %08h",
+                               number, edges, word, leaves[number], fresh[number - first]));
+            end else if (word != leaves[number]) begin
+              fail($sformatf("leaf %0d after rst_n %0d core edges after the cell writing leaves %0d to %0d: %08h, expected %08h",
+                             number, edges, first, first + 3, word, leaves[number]));
+            end
+            leaves[number] = word;
+            model.leaf[number] = word;
+          end
+        end
+        for (int k = 1; k < 4; k++)
+          if (written[k] && !written[k - 1])
+            fail($sformatf("leaf %0d took its new word after rst_n, but leaf %0d, written before it, kept its old one",
+                           first + k, first + k - 1));
+        if (count > 0 && count < 4) partial++;
+        $display("leaf_reset: rst_n after %0d core edges, %.3f ns before the next, %0d of 4 leaves written",
+                 edges, lead, count);
+      end
+
+      // the sweep must have cut a cell's writes at least once
+      if (partial == 0) fail("leaf_reset: no rst_n fell between the first and the last leaf write of its cell");
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -2764,6 +2868,7 @@ class bench_env;
         "backpressure": test_backpressure();
         "exhaust": test_exhaust();
         "reset": test_reset();
+        "leaf_reset": test_leaf_reset();
         "fabric": test_fabric();
         "age": test_age();
         "links": test_links();
@@ -2907,6 +3012,19 @@ module sungari_tb;
     if (test_mode != pins.shift_request) begin
       test_mode = pins.shift_request;
       scan_en = pins.shift_request;
+    end
+  end
+
+  // placed falls of rst_n
+  initial forever begin
+    @(posedge core_clk);
+    if (pins.reset_edges > 0) begin
+      pins.reset_edges--;
+      if (pins.reset_edges == 0) begin
+        #(pins.core_period - pins.reset_lead);
+        pins.reset_request = 1;
+        rst_n = 0;
+      end
     end
   end
 
