@@ -282,7 +282,7 @@ bench-116:
 	signoff run signoff/sungari_1k.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench bench-116 mutant-proofs reset-xcheck bench-xstate place check-floorplan scan-shift-placed early early-116 equiv
+CI_STEPS := bench bench-116 mutant-proofs reset-xcheck bench-xstate leaf-pins place check-floorplan scan-shift-placed early early-116 equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
@@ -313,8 +313,8 @@ BANK_PERIOD ?= $(CORE_PERIOD)
 CHECKS ?= build/checks
 ANTENNA_GDS ?= $(B)/final/$(TOP).gds
 
-.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate antenna-strict bank-table checks check-cases route-cases \
-  package-check
+.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate leaf-pins antenna-strict bank-table checks check-cases \
+  route-cases package-check
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
@@ -327,6 +327,12 @@ reset-xcheck:
 XSTATE_DESIGN ?= design_1k_155.json
 bench-xstate:
 	python3 checks/bench_xstate.py --design $(XSTATE_DESIGN) --work $(CHECKS)/bench_xstate
+
+# the leaf tables' pins through the bench's leaf_reset test, at the core period of both grades
+LEAF_RTL ?= rtl
+leaf-pins:
+	python3 checks/leaf_pins.py --rtl $(LEAF_RTL) --design design_1k_155.json --design design_1k.json \
+	  --work $(CHECKS)/leaf_pins
 
 # the kit's antenna deck made stricter, on the filled GDS (about half an hour on one core)
 antenna-strict: $(ANTENNA_GDS)
@@ -351,7 +357,7 @@ $(CHECKS)/bank_table.rst: $(CHECKS)/bank_table.hash
 bank-table: $(CHECKS)/bank_table.rst
 	cp $< $(BANK_RECORD)
 
-checks: scan-shift reset-xcheck bench-xstate bank-table
+checks: scan-shift reset-xcheck bench-xstate leaf-pins bank-table
 
 # proofs that surviving mutants of the sign-off command's draw change no output, each seen to fail with a wrong
 # invariant (runs/r55_freeze.rst, section Mutants)
@@ -403,6 +409,9 @@ check-cases:
 	python3 tests/cases/reset_removed.py $(CHECKS)/cases/rtl_reset_removed
 	tests/cases/expect_fail.sh 'ing_ready unknown' python3 checks/reset_xcheck.py --rtl $(CHECKS)/cases/rtl_reset_removed \
 	  --work $(CHECKS)/cases/reset_removed
+	python3 tests/cases/leaf_clear_async.py $(CHECKS)/cases/rtl_leaf_clear_async
+	tests/cases/expect_fail.sh 'off the rising edges of A_CLK' python3 checks/leaf_pins.py \
+	  --rtl $(CHECKS)/cases/rtl_leaf_clear_async --work $(CHECKS)/cases/leaf_clear_async
 	python3 tests/cases/bench_start_low.py $(CHECKS)/cases/tb_start_low
 	tests/cases/expect_fail.sh 'assertion failed' python3 checks/bench_xstate.py --tb $(CHECKS)/cases/tb_start_low \
 	  --work $(CHECKS)/cases/bench_start_low
@@ -443,7 +452,7 @@ route-cases: $(B)/11_eco.odb
 SIGNOFF_OUT ?= build/signoff/sungari_155
 SIGNOFF_OUT_116 ?= build/signoff/sungari
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xstate bank-table
+SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xstate leaf-pins bank-table
 GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design_1k.json \
   BANK_RECORD=runs/bank_table_1k_116.rst
 # the sign-off command names a run by its plusargs, with ':' written as '_'
