@@ -394,6 +394,6 @@ module repl #(
   assert property (@(posedge clk) push_link && write_used == 2'd2 |-> write_load);
   assert property (@(posedge clk) link_rsp_valid |-> read_pending);
   assert property (@(posedge clk) list_count <= (SLOT_BITS + 1)'(SLOT_COUNT));
-  assert property (@(posedge clk) copy_credit <= 4'(COPY_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) copy_credit <= 4'(COPY_DEPTH));
 
 endmodule
