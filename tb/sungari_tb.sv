@@ -2680,16 +2680,35 @@ class bench_env;
       lost = m.reply_low(1);
     endtask
 
-    // a FABRIC_RESET from about 3 us into the 64 copies of one cell, so that the cut falls after every word of a copy.
-    // The count is checked against the copies seen whole, and CELLS_SENT - EGRESS_LOST against every cell seen whole
-    // since the last read, its reply included.
+    // how far a time lies after another on a circle of the given length
+    function automatic real ahead(real from, real to, real circle);
+      return (to - from) - circle * $floor((to - from) / circle);
+    endfunction
+
+    function automatic real arc_distance(real phase, real start, real length, real circle);
+      real beyond;
+      beyond = ahead(start, phase, circle);
+      if (beyond <= length) return 0;
+      return beyond - length < circle - beyond ? beyond - length : circle - beyond;
+    endfunction
+
+    // a FABRIC_RESET from 3 to 6 us into the 64 copies of one cell, aimed so that the cut falls after every word of a
+    // copy. The count is checked against the copies seen whole, and CELLS_SENT - EGRESS_LOST against every cell seen
+    // whole since the last read, its reply included.
     task test_egress_lost();
       int offsets[14] = '{default: 0};
+      bit known[14] = '{default: 0};
+      real arc_start[14];
+      real arc_length[14];
+      real core_start;
+      real bank_period;
+      real opening_phase;
       bit [31:0] sent_before;
       bit [31:0] lost_before;
       int seen_before;
       string covered;
       string missed;
+      string needed;
       write_leaves(0, 64);
       setup_replicate(455, 0, 64);
       write_ctrl(0);
@@ -2698,6 +2717,12 @@ class bench_env;
       read_sent_lost(sent_before, lost_before);
       seen_before = model.cells_seen;
 
+      // bank phase
+      @(posedge pins.core_clk);
+      core_start = $realtime;
+      repeat (64) @(posedge pins.core_clk);
+      bank_period = 4.0 * ($realtime - core_start) / 64.0;
+
       for (int round = 0; round < 28; round++) begin
         mgmt_cell reset_cell;
         int copies_before;
@@ -2705,16 +2730,54 @@ class bench_env;
         int low;
         int whole;
         int cut;
+        int target;
+        int delay;
+        int shift;
+        real first_copy;
+        real send_phase;
+        real best;
         bit [31:0] sent;
         bit [31:0] lost;
 
         copies_before = model.copies_seen;
         send_user(455, random_below(2));
         while (model.copies_seen == copies_before) @(posedge pins.ing_clk);
+        first_copy = $realtime;
 
-        // the reset command starts on the core's four-cycle bank phase, so steps of one ing_clk cycle moved the cut
-        // three or four words at a time at 8.5734 ns; a copy and five words more in each round spreads it wider
-        wait_ing(286 + 19 * round);
+        // the reset command starts on the core's four-cycle bank phase, so a delay of n words cuts a copy after
+        // n + shift words, with a shift set by the bank phase of the send alone. Each round aims at the offset reached
+        // least, with the delay whose phase lies nearest the phases that gave the shift it needs; the second half
+        // starts afresh half a bank period away from the first.
+        if (round == 14) known = '{default: 0};
+        target = 1;
+        for (int i = 2; i < 15; i++) if (offsets[i % 14] < offsets[target]) target = i % 14;
+        delay = 286;
+        best = -1;
+        for (int d = 286; d < 286 + 14 * 24; d++) begin
+          int need;
+          real phase;
+          real distance;
+          bit taken;
+          phase = ahead(core_start, first_copy + 10.0 * d, bank_period);
+          need = ((target - d) % 14 + 14) % 14;
+          if (round == 14) begin
+            distance = arc_distance(phase, opening_phase + bank_period / 2.0, 0, bank_period);
+          end else begin
+            if (!known[need]) continue;
+            taken = 0;
+            foreach (known[h])
+              if (known[h] && h != need && arc_distance(phase, arc_start[h], arc_length[h], bank_period) == 0) taken = 1;
+            if (taken) continue;
+            distance = arc_distance(phase, arc_start[need], arc_length[need], bank_period);
+          end
+          if (best < 0 || distance < best) begin
+            best = distance;
+            delay = d;
+          end
+        end
+        wait_ing(delay);
+        send_phase = ahead(core_start, $realtime, bank_period);
+        if (round == 0) opening_phase = send_phase;
 
         // reset cell
         runt_allowed = 1;
@@ -2740,8 +2803,8 @@ class bench_env;
         whole = model.copies_seen - copies_before;
         cut = runts == runts_before ? 0 : runt_words;
         offsets[cut]++;
-        $display("egress_lost round %0d: cut after %0d words, %0d copies whole, EGRESS_LOST +%0d, CELLS_SENT +%0d",
-                 round, cut, whole, lost - lost_before, sent - sent_before);
+        $display("egress_lost round %0d: delay %0d, phase %0.3f ns, aimed after %0d, cut after %0d words, %0d copies whole, EGRESS_LOST +%0d, CELLS_SENT +%0d",
+                 round, delay, send_phase, target, cut, whole, lost - lost_before, sent - sent_before);
         if (runts - runts_before > 1) fail($sformatf("%0d egress cells cut by one fabric reset", runts - runts_before));
         if (lost - lost_before != 32'(64 - whole))
           fail($sformatf("EGRESS_LOST +%0d over a fabric reset, %0d of 64 copies seen whole, one cut after %0d words",
@@ -2752,15 +2815,37 @@ class bench_env;
         sent_before = sent;
         lost_before = lost;
         seen_before = model.cells_seen;
+
+        // arc of the shift
+        shift = ((cut - delay) % 14 + 14) % 14;
+        if (!known[shift]) begin
+          known[shift] = 1;
+          arc_start[shift] = send_phase;
+          arc_length[shift] = 0;
+        end else if (arc_distance(send_phase, arc_start[shift], arc_length[shift], bank_period) > 0) begin
+          real forward;
+          real backward;
+          forward = ahead(arc_start[shift], send_phase, bank_period);
+          backward = arc_length[shift] + ahead(send_phase, arc_start[shift], bank_period);
+          if (forward <= backward) begin
+            arc_length[shift] = forward;
+          end else begin
+            arc_start[shift] = send_phase;
+            arc_length[shift] = backward;
+          end
+        end
       end
 
       // offsets reached
       covered = "";
       missed = "";
+      needed = "";
       foreach (offsets[i])
         if (offsets[i] > 0) covered = {covered, $sformatf(" %0d", i)};
         else missed = {missed, $sformatf(" %0d", i)};
+      for (int i = 1; i < 14; i++) if (offsets[i] == 0) needed = {needed, $sformatf(" %0d", i)};
       $display("egress_lost: cut after words%s; not reached:%s", covered, missed == "" ? " none" : missed);
+      if (needed != "") fail($sformatf("no fabric reset cut a copy after words%s", needed));
       resync_counters();
       model.settle(1);
     endtask
