@@ -66,8 +66,8 @@ Resets
    * - ``FABRIC_RESET``
      - management command
      - Resets the fabric domain alone, for at least 16 ``ing_clk`` cycles. The chip releases it by itself, and the
-       reply cell leaves after the release and the table walk. Cells in the egress FIFO are lost and counted in
-       ``EGRESS_LOST``, and a cell being sent is cut short.
+       reply cell leaves after the release and the table walk. Cells in the egress FIFO are lost and a cell being sent
+       is cut short, and both are counted in ``EGRESS_LOST``.
 
 The order of bring-up is:
 
@@ -230,10 +230,11 @@ generated, and fault coverage is not known.
 SRAM test ports
 ---------------
 
-The eleven SRAMs (nine ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and two ``RM_IHPSG13_1P_512x32_c2_bm_bist``) are not on
-the scan chains, and their built-in test ports are not brought out. The memory wrappers tie ``A_BIST_EN``,
-``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0,
-and ``A_DLY`` to 1.
+The eleven SRAMs (eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` for the cell buffer, one
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` for the connection table and two ``RM_IHPSG13_1P_512x32_c2_bm_bist`` for the leaf
+words) are not on the scan chains, and their built-in test ports are not brought out. The memory wrappers tie
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM`` to 0, and ``A_DLY`` to 1.
 
 The memories are therefore tested through management commands (*Sungari-RME interface*, section Management):
 ``CONN_READ`` and ``CONN_WRITE`` reach the configuration bits of the connection table, ``LEAF_READ`` and
@@ -326,10 +327,10 @@ From release 1.2 on, the chip can set the EFCI bit of user cells that it sends w
 off after every chip reset. It is turned on by bit 29 of the control register, written with ``CTRL_WRITE`` together
 with the other fields, so a host that writes the control register of release 1.1 with bit 29 at zero keeps release
 1.1's behaviour. The buffer counts as congested while fewer slots are free than twice the early-discard threshold
-(control register bits 9:0), so with the reset threshold of 32 cells are marked while fewer than 64 of the 512 slots
-are free, before early discard starts at 32. A threshold of 0 turns both off; a threshold of 256 or more marks every
-user cell while marking is on. Counter 12 (``CELLS_MARKED``) counts the cells that the chip marked. The exact rule,
-and which cells may take the old or the new setting around a ``CTRL_WRITE``, are in the *Sungari-RME interface*,
+(control register bits 9:0), so with the reset threshold of 32 cells are marked while fewer than 64 of the 1,024
+slots are free, before early discard starts at 32. A threshold of 0 turns both off; a threshold of 512 or more marks
+every user cell while marking is on. Counter 12 (``CELLS_MARKED``) counts the cells that the chip marked. The exact
+rule, and which cells may take the old or the new setting around a ``CTRL_WRITE``, are in the *Sungari-RME interface*,
 section Congestion marking.
 
 Release 1.2 was an ECO of the release 1.1 layout. From release 2.0 the marking logic is built with the rest of the
@@ -341,7 +342,7 @@ Selective cell discard
 From release 2.3 on, the chip can drop CLP-1 cells of replicate connections while its buffer is short of slots
 (*Sungari-RME interface*, section Selective cell discard). The rule uses the free-slot count and the early-discard
 threshold that already decide a merge frame's early discard, so with the reset threshold of 32 a CLP-1 replicate cell
-is dropped while fewer than 32 of the 512 slots are free. It is turned on by bit 30 of the control register, written
+is dropped while fewer than 32 of the 1,024 slots are free. It is turned on by bit 30 of the control register, written
 with ``CTRL_WRITE`` together with the other fields, so a host that writes the register with bit 30 at zero keeps
 release 2.2's behaviour, cycle for cycle. A core reset clears the bit and a fabric reset leaves it. Dropped cells are
 counted in ``DROP_DISCARD`` with the cells of discarded frames, so software that needs the two apart counts its merge

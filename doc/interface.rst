@@ -66,7 +66,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - Core clock, 116.64 MHz. The scan clock in test mode.
+     - Core clock, 155.52 MHz (6.4300 ns) or 116.64 MHz (8.5734 ns), by grade. The scan clock in test mode.
    * - ``rst_n``
      - in
      - none
@@ -142,8 +142,11 @@ Framing errors
 
 - A word with ``ing_soc`` high before the current cell has 14 words ends that cell as a framing error, and starts a new
   cell.
-- Words with ``ing_soc`` low while no cell is open are discarded. Each such run of words counts one framing error.
-- A cell that a fabric reset cuts short is a framing error.
+- Words with ``ing_soc`` low while no cell is open are discarded. Each such run of words counts one framing error. A
+  run lasts up to the next word with ``ing_soc`` high, whatever idle cycles it holds, and is counted when that cell
+  arrives.
+- A cell that a fabric reset cuts short is a framing error. Words that arrive while the fabric domain is in reset are
+  ignored and not counted. The words of a cut cell that arrive after the reset are a run of words outside a cell.
 
 A cell with a framing error is dropped whole and counted in ``DROP_FRAMING``. If it was on a merge connection with an
 open frame, that frame is discarded (see `Merge connections`_).
@@ -181,7 +184,7 @@ Timing at the pins
    * - ``ing_clk`` period
      - 10.0 ns
    * - ``core_clk`` period
-     - 8.5734 ns (116.64 MHz)
+     - 6.4300 ns (155.52 MHz) or 8.5734 ns (116.64 MHz), by grade
 
 Connections
 -----------
@@ -288,7 +291,9 @@ into the egress FIFO. At idle all 1,024 slots are free.
 
 Replication waits for nothing at the ingress: cells of replicate connections queue in the buffer in arrival order
 while earlier cells are still being copied, so a connection with 1,024 leaves or a paused egress stalls no ingress
-traffic until the buffer is full.
+traffic until the buffer is full. Management cells are the exception. While their replies cannot leave, the chip holds
+15 of them, or fewer when other cells wait ahead of the replies, and the next one stops the ingress until replies
+leave.
 
 Merge connections
 ~~~~~~~~~~~~~~~~~
@@ -318,9 +323,14 @@ A frame is discarded in these cases:
    * - The frame receives no cell during two passes of the age walk
      - none (the cells already stored are freed)
 
-In each case the cells stored so far are freed without being sent, ``FRAMES_DISCARDED`` counts the frame, and the
-connection then drops its cells up to and including the next end-of-frame cell (counted in ``DROP_DISCARD``). A cell
-that triggers the discard and is itself an end-of-frame cell ends the discard at once. A framing error before the
+A merge cell's outcome is decided in this order: the connection is discarding (``DROP_DISCARD``), no slot
+(``DROP_NO_SLOT``), early discard or frame limit (``DROP_DISCARD``), stored.
+
+In every case of the table the cells stored so far are freed without being sent, ``FRAMES_DISCARDED`` counts the
+frame, and the connection then drops its cells up to and including the next end-of-frame cell (counted in
+``DROP_DISCARD``). The slots of a discarded frame are freed one at a time, about one every 8 core cycles while no cell
+waits to leave, and at least one for every two copies or merged cells sent meanwhile. A cell that triggers the discard
+and is itself an end-of-frame cell ends the discard at once. A framing error before the
 header (so that the end-of-frame bit is unknown) starts a discard. A frame whose first cell is dropped is discarded
 whole even though no cell of it was stored, so a frame never leaves without its first cell. After a management write that
 takes the connection out of merge type, no cells are dropped for the old frame. A ``FABRIC_RESET`` discards every open
@@ -340,9 +350,10 @@ Management
 
 A management cell is an ingress cell on connection 511. Its 12 payload words hold four commands of three words each:
 command *k* (0 to 3) is in payload words 3\ *k*, 3\ *k* + 1 and 3\ *k* + 2, as the command word, the data high word
-and the data low word. The commands are executed in order, 0 to 3. After all four, the chip sends the same cell back
-as a reply: the egress prefix has source 2 and the reply port of the control register, the header is the management
-cell's header unchanged, and each command's three words are replaced by its reply.
+and the data low word. The commands are executed in order, 0 to 3. Commands after a ``FABRIC_RESET`` in the same
+cell execute after the reset and the table walk have ended. After all four, the chip sends the same cell back as a
+reply: the egress prefix has source 2 and the reply port of the control register, the header is the management cell's
+header unchanged, and each command's three words are replaced by its reply.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -530,10 +541,11 @@ All counters are 32 bits, wrap around, are not cleared by reading, and are clear
      - Cells written into the egress FIFO: copies, merged cells and replies
    * - 10
      - ``MGMT_CELLS``
-     - Management cells received
+     - Management cells stored
    * - 11
      - ``EGRESS_LOST``
-     - Cells written whole into the egress FIFO that did not leave whole at a fabric reset (section Resets)
+     - Cells written into the egress FIFO that a fabric reset kept from leaving whole: those in the FIFO and the cell
+       cut short on the bus
    * - 12
      - ``CELLS_MARKED``
      - Copies and merged cells written into the egress FIFO whose PTI bit 1 the chip set (release 1.2 on)
@@ -648,10 +660,10 @@ release 2.3 could not return.
    * - ``EGRESS_LOST`` at a ``FABRIC_RESET``
      - the cells in the egress FIFO as its write side last saw them, so the cell cut short is counted for some cut
        positions and not for others
-     - every cell written whole that did not leave whole, the cell cut short included
+     - the cell cut short always counted
    * - Leaf words at ``rst_n``
      - a ``LEAF_WRITE`` under way as ``rst_n`` falls can write an undefined word at any leaf
-     - every leaf keeps its word, and the leaf being written holds its old or its new word
+     - no leaf but the one being written can change
 
 Order and contention
 --------------------
@@ -671,7 +683,11 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Connection table entry
      - A management write to an entry that a cell in flight has read waits until that cell is finished with it, so a
        cell sees either the old or the new configuration whole. Which one a cell arriving during a write sees is free.
-       A management read returns the entry at some point during the command.
+       A management read returns the entry at some point during the command. A replicate cell's copies use the leaf
+       base and count that the cell read when it arrived.
+   * - Leaf word
+     - Each copy takes the leaf word as replication reads it, so the copies of a cell that arrives after the
+       ``LEAF_WRITE`` reply carry the new word, and copies of earlier cells either.
    * - Buffer slot
      - A slot is reused only after the last read of its previous cell, so a copy never reads a later cell.
    * - Merge queue
@@ -681,8 +697,9 @@ Where two requests meet on one resource, the outcome is as follows.
      - The copies of one cell leave in leaf order. Copies for one leaf leave in the order in which their cells
        arrived on the connection. How copies of different connections interleave is free.
    * - Egress bus
-     - Replies go first, then copies and merged cells alternate while both are waiting. How frames of different merge
-       queues interleave, and how copies interleave with frames, is free.
+     - Replies go first. A reply leaves after at most four cells that the chip had taken before it (two in the egress
+       FIFO and two being read). Copies and merged cells then alternate one for one while both are waiting. How frames
+       of different merge queues interleave is free.
    * - Replies
      - Replies leave in the order in which their management cells arrived.
    * - Management commands
@@ -701,20 +718,19 @@ Resets
    * - ``rst_n`` low
      - Resets both clock domains. Every cell in the chip is lost, counters and the control register return to their
        reset values, and the connection table is written to zero in the 512 core cycles after the release, during which
-       ``ing_ready`` stays low. Every leaf word keeps its contents, and a leaf whose ``LEAF_WRITE`` was under way when
-       ``rst_n`` fell holds its old or its new word. The first cell may start in the first ``ing_clk`` cycle in which
-       the fabric sees ``ing_ready`` high.
+       ``ing_ready`` stays low. Leaf words keep their contents, and a leaf whose ``LEAF_WRITE`` was under way holds its
+       old or its new word. The first cell may start in the first ``ing_clk`` cycle in which the fabric sees
+       ``ing_ready`` high.
    * - ``FABRIC_RESET`` command
      - Resets the fabric domain alone, for at least 16 ``ing_clk`` cycles. Words in the ingress FIFO are lost; a cell
        that was being received is dropped as a framing error, with its slot freed and its merge frame discarded. Cells
-       in the egress FIFO are lost, and a cell that was being sent is cut short (the traffic manager drops it).
-       ``EGRESS_LOST`` counts every cell that was written whole into the egress FIFO and did not leave whole, that is,
-       the cells still in the FIFO and the cell cut short, so ``CELLS_SENT`` less ``EGRESS_LOST`` is the number of
-       cells that the traffic manager received whole. A copy that was being written into the egress FIFO is written
-       again in full after the reset, and is neither lost nor counted. Every open merge frame is discarded and every merge connection drops its cells up to its next
-       end-of-frame cell. The connection table's configuration, the buffer, the queues, the counters and the control
-       register are kept. ``ing_ready`` stays low until the table has been walked (512 entries), and the reply leaves
-       after the domain has left reset and the walk has ended.
+       in the egress FIFO are lost, and a cell that was being sent is cut short (the traffic manager drops it). Both
+       are counted in ``EGRESS_LOST``. A copy, merged cell or reply that was being written into the egress FIFO is
+       written again in full after the reset. Every open merge frame is discarded and every merge connection drops its
+       cells up to its next end-of-frame cell. The connection table's configuration, the buffer, the queues, the
+       counters and the control register are kept. ``ing_ready`` stays low until the table has been walked (512
+       entries, four core cycles an entry and six for a merge connection with a valid queue, more for one with an open
+       frame), and the reply leaves after the domain has left reset and the walk has ended.
 
 While either domain is in reset, ``ing_ready`` and ``egr_valid`` are low. The fabric domain enters and leaves reset on
 ``ing_clk`` edges, so the egress bus changes at most once in each ``egr_clk`` cycle.

@@ -245,9 +245,9 @@ the fabric reset request into the fabric domain, and its release back into the c
 Every unit's clock passes through its own clock gate, enabled while the unit has work. Synthesis adds a gate for each
 register bank with an enable, above all the merge queue registers. The crossbar's phase counter and the requesters'
 copies of it, the FIFO pointer synchronizers and the ``egr_ready`` synchronizer sit on ungated branches, so they keep
-counting and see new work while a unit is idle. ``ing_rx``'s gate is closed only while the fabric domain is in reset.
-In test mode the clock multiplexer gives the fabric registers ``core_clk``, so one scan clock shifts every chain, and
-``scan_en`` opens every clock gate.
+counting and see new work while a unit is idle. ``ing_rx``'s gate never closes, because its enable is high both in and
+out of the fabric reset. In test mode the clock multiplexer gives the fabric registers ``core_clk``, so one scan clock
+shifts every chain, and ``scan_en`` opens every clock gate.
 
 Resets
 ~~~~~~
