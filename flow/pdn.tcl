@@ -52,7 +52,7 @@ proc ring_side {block net side} {
     return $best
 }
 
-# Wide lines side by side for more than 50 um need 5 um between them, shorter runs the plain spacing. Only vias
+# Wide lines side by side for more than 45 um need 6 um between them, shorter runs the plain spacing. Only vias
 # with a metal on the strap's layer count, so that the rails' via stacks below it do not shut a strap out.
 proc clear_of {block layer upright x1 y1 x2 y2} {
     set um [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -19,6 +19,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # memories
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
 # the platform's copy of this memory's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which is the kit's
 # 0.064 pF written in farads, so the kit's own Liberty is read instead
 [[macro]]
