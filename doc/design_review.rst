@@ -751,3 +751,42 @@ review's.
      - low
      - ``FREE_READ`` returns the free count as the slot pool gives it, which already leaves out the cell's own slot.
      - bench ``fill``: ``FREE_READ`` at idle (1,023), full (1) and one short (2)
+
+Release 3.0: faults found after the RTL freeze
+----------------------------------------------
+
+Two faults were found in the frozen RTL (``c8c0dc3``) after run 55 had laid it out. Both were also in release 2.3.
+They are mended in one RTL change after the freeze (*Sungari-RME design plan*, section RTL freeze), laid out once in
+run 57.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - ``EGRESS_LOST`` took the cells lost at a ``FABRIC_RESET`` from the egress FIFO's fill as its write side saw it,
+       through the read pointer's synchronizer and two more registers. The last three or four words that the fabric
+       side had sent still counted as held, so a copy cut after 1 or 2 words (3 at 6.43 ns) was counted and one cut
+       after 4 to 13 words was not, while ``CELLS_SENT`` counted it every time.
+     - medium
+     - The fabric side keeps a 2-bit Gray count of the cells whose last word stayed on the bus for its whole cycle,
+       cleared by the chip reset alone. The core side counts the cells written whole, and as the FIFO's core side
+       leaves reset it counts the difference into ``EGRESS_LOST`` and takes the fabric count as its own.
+     - bench ``egress_lost`` at both periods: the reset swept over every word offset of a copy on the bus, with
+       ``EGRESS_LOST`` checked exactly against the copies that did not arrive whole
+   * - F2
+     - The registers that drive the leaf tables' enable, write, address and data pins were cleared asynchronously by
+       the core reset, and the tables' clock gates are held open in reset, so an ``rst_n`` falling just before a clock
+       edge during a ``LEAF_WRITE`` moved every pin group at once and could write an undefined word at any leaf.
+     - high
+     - Those registers (the walker, the management access and the copy credit in ``repl``) are cleared by a core
+       reset that falls at a clock edge, from two flops behind the core reset synchronizer, and every core clock
+       gate stays open until that reset has risen. The banks and the connection table keep their asynchronous clears: the buffer's
+       contents are not used after ``rst_n``, and the table is written to zero after it.
+     - bench ``leaf_reset`` (leaf words after an ``rst_n`` in mid-cycle during ``LEAF_WRITE`` bursts), and the
+       project check ``make leaf-pins``, which fails when a leaf table's pin moves other than at its clock edge

@@ -1913,6 +1913,23 @@ at 365.28 x 366.66 um and at least 365 um beyond its far edges (369.60 um east, 
 um\ :sup:`2`: the outline that run 53 gave, and 15 um a side above the estimate. It joins the locked limits with this
 freeze, and the layout moves to it in the closure that follows.
 
+Two faults found after the freeze (*Sungari-RME design review*, section Release 3.0: faults found after the RTL
+freeze) changed ``rtl/`` once more, in one change so that the design is laid out once:
+
+- ``EGRESS_LOST`` is counted from what left the chip. ``egr_tx`` keeps a 2-bit Gray count of the cells whose last word
+  stayed on the bus for its whole cycle, cleared only by the chip reset, and ``egr_sched`` counts the cells written
+  whole into the egress FIFO. As the FIFO's core side leaves a fabric reset, with the fabric side held in reset long
+  enough for the count's synchronizer to settle, the difference is counted as lost and the write count takes the
+  fabric count (commit ``bc41024``).
+- The registers that drive the leaf tables' pins (``repl``'s walker, management access and copy credit) are cleared
+  by ``core_sync_rst_n``, the core reset passed through two more flops, which falls at a clock edge, and every core
+  clock gate stays open until it has risen (commit ``bc41024``). The copy credit's bound is asserted only out of reset
+  (commit ``1214439``).
+
+The derivative's RTL is that of ``1214439`` from then on, under the same rule. Its cell count is 36,255, 151 over the
+frozen RTL, and the bench's figures and read latency are unchanged. Run 57 laid it out once, from synthesis on the same
+outline estimate and flow settings as run 55, with no ECO script of its own.
+
 Verification
 ------------
 
