@@ -15,25 +15,41 @@ repair_timing -setup -sequence size -skip_last_gasp
 detailed_placement
 
 # Legalization moves a few registers by up to about 240 um, from crowded rows at the pads, so a register may leave
-# the reach of every spare flip-flop that placement gave it. Such registers get groups of their own.
-set flops {}
+# the reach of every spare flip-flop that placement gave it. Such registers get groups of their own. Legalizing a new
+# group can push it out of the dense spine region by up to about 100 um, so the reach is taken again after each pass.
+proc spare_flop_points {block} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_flop_\d$} [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend flops [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    return $flops
+}
+
 set groups 0
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_\d+_flop_\d$} [$inst getName]]} {
-        set box [$inst getBBox]
-        lappend flops [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    }
     if {[regexp {^spare_\d+_tie_low0$} [$inst getName]]} {
         incr groups
     }
 }
-set registers [concat {*}[dict values [spare_registers [spare_clock_nets]]]]
-set added [spare_cover $registers $flops $::env(SPARE_BOUND)]
-foreach point $added {
-    spare_insert $groups {*}$point PLACED
-    incr groups
-}
-if {[llength $added] > 0} {
+set added {}
+for {set pass 1} {1} {incr pass} {
+    set registers [concat {*}[dict values [spare_registers [spare_clock_nets]]]]
+    set points [spare_cover $registers [spare_flop_points $block] $::env(SPARE_BOUND)]
+    if {[llength $points] == 0} {
+        break
+    }
+    if {$pass > 4} {
+        error "detail_place: after 4 passes [llength $points] more spare groups are needed for registers out of reach"
+    }
+    foreach point $points {
+        spare_insert $groups {*}$point PLACED
+        incr groups
+    }
+    lappend added {*}$points
     detailed_placement
 }
 check_placement -verbose -report_file_name $build/8_place.placement.rpt
@@ -71,7 +87,8 @@ set report [open $build/8_place.rpt w]
 puts $report [format "standard cells %d, area %.0f um2" $cells $cell_area]
 puts $report [format "macros area %.0f um2" $macro_area]
 puts $report [format "utilization %.1f %% of the core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-puts $report "spare groups added after legalization: [llength $added] ([join $added {, }]), $groups in all"
+puts $report "spare groups added after legalization: [llength $added] in [expr {$pass - 1}] passes\
+    ([join $added {, }]), $groups in all"
 close $report
 puts [exec cat $build/8_place.rpt]
 
