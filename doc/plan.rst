@@ -1927,8 +1927,9 @@ freeze) changed ``rtl/`` once more, in one change so that the design is laid out
   (commit ``1214439``).
 
 The derivative's RTL is that of ``1214439`` from then on, under the same rule. Its cell count is 36,255, 151 over the
-frozen RTL, and the bench's figures and read latency are unchanged. Run 57 laid it out once, from synthesis on the same
-outline estimate and flow settings as run 55, with no ECO script of its own.
+frozen RTL, and the bench's figures and read latency are unchanged. Run 58 laid it out from synthesis on the same
+outline estimate and flow settings as run 55, with spare groups added in passes after legalization, and with no ECO
+script of its own.
 
 Verification
 ------------
