@@ -756,8 +756,8 @@ Release 3.0: faults found after the RTL freeze
 ----------------------------------------------
 
 Two faults were found in the frozen RTL (``c8c0dc3``) after run 55 had laid it out. Both were also in release 2.3.
-They are mended in one RTL change after the freeze (*Sungari-RME design plan*, section RTL freeze), laid out once in
-run 57.
+They are mended in one RTL change after the freeze (*Sungari-RME design plan*, section RTL freeze), laid out in
+run 58.
 
 .. list-table::
    :header-rows: 1
