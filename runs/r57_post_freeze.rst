@@ -263,7 +263,9 @@ CI dry run
 
 A clean clone of ``b16ce2e`` (run 58's scripts, with the README's and documents' changes) with a cleared environment
 and an empty HOME ran ``.ci/run`` in 19.4 minutes beside the sign-off: 12 passed, 0 failed, the leaf tables' pin
-check among them. Its mutant check at 155.52 MHz passed with 13, 17 and 21 set aside and 7 and 20 surviving. Its
+check among them. Its mutant check at 155.52 MHz passed with 13, 17 and 21 set aside and 7 and 20 surviving. A clean
+clone of ``7c434df``, which adds this record and the status tables, ran it in 14.9 minutes with the host otherwise
+idle: 12 passed, 0 failed. Its
 placement, the same as run 58's, read at slow at 6.43 ns with ideal clocks:
 
 .. code-block:: text
