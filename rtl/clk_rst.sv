@@ -35,6 +35,7 @@ module clk_rst (
 
   output logic core_rst_n,
   output logic core_sync_rst_n,
+  output logic core_edge_rst_n,
   output logic fab_rst_n,
   output logic fab_pad_rst_n,
   output logic core_fifo_rst_n
@@ -173,6 +174,11 @@ module clk_rst (
   end
 
   assign core_sync_rst_n = core_sync_stage[1];
+
+  // the first stage also closes the leaf tables' write pin. It may take either value at the edge at which rst_n
+  // falls, when only a write already decided can go on, and it is low from the next edge on, before any request
+  // taken from registers that the asynchronous reset was clearing can reach the tables
+  assign core_edge_rst_n = core_sync_stage[0];
 
   // fabric reset, from the pad or from the management command
   logic fabric_reset_sync;

@@ -6,6 +6,7 @@ module mgmt #(
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   output logic        active,
 
   input  logic        mgmt_push_valid,
@@ -293,18 +294,12 @@ module mgmt #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_req_valid <= 1'b0;
-      leaf_req_valid <= 1'b0;
       mq_cmd_valid <= 1'b0;
     end else begin
       if (launch && ((opcode == OP_CONN_READ) || (opcode == OP_CONN_WRITE))) begin
         tbl_req_valid <= 1'b1;
       end else if (tbl_req_ready) begin
         tbl_req_valid <= 1'b0;
-      end
-      if (launch && ((opcode == OP_LEAF_READ) || (opcode == OP_LEAF_WRITE))) begin
-        leaf_req_valid <= 1'b1;
-      end else if (leaf_req_ready) begin
-        leaf_req_valid <= 1'b0;
       end
       if (launch && ((opcode == OP_MQ_READ) || (opcode == OP_MQ_WRITE))) begin
         mq_cmd_valid <= 1'b1;
@@ -319,9 +314,6 @@ module mgmt #(
       tbl_req_write <= 1'b0;
       tbl_req_conn <= '0;
       tbl_req_config <= '0;
-      leaf_req_write <= 1'b0;
-      leaf_req_index <= '0;
-      leaf_req_data <= '0;
       mq_cmd_write <= 1'b0;
       mq_cmd_queue <= '0;
       mq_cmd_header <= '0;
@@ -329,12 +321,32 @@ module mgmt #(
       tbl_req_write <= (opcode == OP_CONN_WRITE);
       tbl_req_conn <= argument[8:0];
       tbl_req_config <= data_low;
-      leaf_req_write <= (opcode == OP_LEAF_WRITE);
-      leaf_req_index <= argument[9:0];
-      leaf_req_data <= data_low;
       mq_cmd_write <= (opcode == OP_MQ_WRITE);
       mq_cmd_queue <= argument[6:0];
       mq_cmd_header <= data_low;
+    end
+  end
+
+  // the leaf request is cleared by the edge-aligned reset, as the registers in repl that take it, so that it holds
+  // still between edges. A request loaded at the edge at which rst_n falls can mix old and new bits, and the leaf
+  // tables' write pin is closed by the time it gets there
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      leaf_req_valid <= 1'b0;
+      leaf_req_write <= 1'b0;
+      leaf_req_index <= '0;
+      leaf_req_data <= '0;
+    end else begin
+      if (launch && ((opcode == OP_LEAF_READ) || (opcode == OP_LEAF_WRITE))) begin
+        leaf_req_valid <= 1'b1;
+      end else if (leaf_req_ready) begin
+        leaf_req_valid <= 1'b0;
+      end
+      if (launch) begin
+        leaf_req_write <= (opcode == OP_LEAF_WRITE);
+        leaf_req_index <= argument[9:0];
+        leaf_req_data <= data_low;
+      end
     end
   end
 
@@ -754,5 +766,6 @@ module mgmt #(
   assert property (@(posedge clk) req_valid && req_write |-> (req_bank != 3'd7));
   assert property (@(posedge clk) return_valid == tag_valid_last);
   assert property (@(posedge clk) tbl_rsp_valid || leaf_rsp_valid || mq_rsp_valid |-> response_due);
+  assert property (@(posedge clk) launch |-> sync_rst_n);
 
 endmodule

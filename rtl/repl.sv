@@ -7,6 +7,7 @@ module repl #(
   input  logic        leaf1_ram_clk,
   input  logic        rst_n,
   input  logic        sync_rst_n,
+  input  logic        edge_rst_n,
   output logic        active,
 
   input  logic        repl_push_valid,
@@ -108,6 +109,7 @@ module repl #(
   logic        issue;
   logic        sram_access;
   logic        sram_write;
+  logic        table_write;
   logic [9:0]  sram_index;
   logic        queue_push;
   logic        queue_pop;
@@ -270,16 +272,17 @@ module repl #(
     end
   end
 
-  // leaf tables
+  // leaf tables; a write that the reset stops at the pin becomes a read of its leaf, and nothing takes its data
   assign sram_access = leaf_pending || issue;
   assign sram_write = leaf_pending && leaf_write;
+  assign table_write = sram_write && edge_rst_n;
   assign sram_index = leaf_pending ? leaf_index : walk_index;
 
   ram_512x32 u_leaf0 (
     .clk    (leaf0_ram_clk),
     .enable (sram_access && !sram_index[0]),
-    .write  (sram_write),
-    .read   (!sram_write),
+    .write  (table_write),
+    .read   (!table_write),
     .addr   (sram_index[9:1]),
     .wdata  (leaf_data),
     .mask   ('1),
@@ -289,8 +292,8 @@ module repl #(
   ram_512x32 u_leaf1 (
     .clk    (leaf1_ram_clk),
     .enable (sram_access && sram_index[0]),
-    .write  (sram_write),
-    .read   (!sram_write),
+    .write  (table_write),
+    .read   (!table_write),
     .addr   (sram_index[9:1]),
     .wdata  (leaf_data),
     .mask   ('1),

@@ -39,6 +39,7 @@ module sungari_core #(
   logic                core_rst_n;
   logic                fab_rst_n;
   logic                core_sync_rst_n;
+  logic                core_edge_rst_n;
   logic                fab_pad_rst_n;
   logic [1:0]          egr_sent_gray;
   logic                core_fifo_rst_n;
@@ -247,6 +248,7 @@ module sungari_core #(
     .leaf1_ram_clk     (leaf1_ram_clk),
     .core_rst_n        (core_rst_n),
     .core_sync_rst_n   (core_sync_rst_n),
+    .core_edge_rst_n   (core_edge_rst_n),
     .fab_rst_n         (fab_rst_n),
     .fab_pad_rst_n     (fab_pad_rst_n),
     .core_fifo_rst_n   (core_fifo_rst_n)
@@ -442,6 +444,7 @@ module sungari_core #(
     .leaf1_ram_clk   (leaf1_ram_clk),
     .rst_n           (core_rst_n),
     .sync_rst_n      (core_sync_rst_n),
+    .edge_rst_n      (core_edge_rst_n),
     .active          (repl_active),
     .repl_push_valid (repl_push_valid),
     .repl_push_slot  (repl_push_slot),
@@ -629,6 +632,7 @@ module sungari_core #(
     .clk                        (mgmt_clk),
     .clk_free                   (core_clk_free),
     .rst_n                      (core_rst_n),
+    .sync_rst_n                 (core_sync_rst_n),
     .active                     (mgmt_active),
     .mgmt_push_valid            (mgmt_push_valid),
     .mgmt_push_ready            (mgmt_push_ready),
