@@ -282,7 +282,7 @@ bench-116:
 	signoff run signoff/sungari_1k.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_116
 
 # cheap steps first, and the layout checks only on a placement that was made
-CI_STEPS := bench bench-116 mutant-proofs reset-xcheck bench-xstate leaf-pins place check-floorplan scan-shift-placed early early-116 equiv
+CI_STEPS := bench bench-116 mutant-proofs reset-xcheck bench-xstate leaf-pins leaf-setup place check-floorplan scan-shift-placed early early-116 equiv
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
@@ -313,8 +313,8 @@ BANK_PERIOD ?= $(CORE_PERIOD)
 CHECKS ?= build/checks
 ANTENNA_GDS ?= $(B)/final/$(TOP).gds
 
-.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate leaf-pins antenna-strict bank-table checks check-cases \
-  route-cases package-check
+.PHONY: scan-shift scan-shift-placed reset-xcheck bench-xstate leaf-pins leaf-setup antenna-strict bank-table checks \
+  check-cases route-cases package-check
 
 scan-shift:
 	python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_STITCH) --work $(CHECKS)/scan_shift
@@ -333,6 +333,12 @@ LEAF_RTL ?= rtl
 leaf-pins:
 	python3 checks/leaf_pins.py --rtl $(LEAF_RTL) --design design_1k_155.json --design design_1k.json \
 	  --work $(CHECKS)/leaf_pins
+
+# the leaf words through rst_n placed 0.05 ns before each edge of a leaf write, with the setup windows of the
+# registers between mgmt and the leaf tables modeled
+leaf-setup:
+	python3 checks/leaf_setup.py --rtl $(LEAF_RTL) --design design_1k_155.json --design design_1k.json \
+	  --work $(CHECKS)/leaf_setup
 
 # the kit's antenna deck made stricter, on the filled GDS (about half an hour on one core)
 antenna-strict: $(ANTENNA_GDS)
@@ -357,7 +363,7 @@ $(CHECKS)/bank_table.rst: $(CHECKS)/bank_table.hash
 bank-table: $(CHECKS)/bank_table.rst
 	cp $< $(BANK_RECORD)
 
-checks: scan-shift reset-xcheck bench-xstate leaf-pins bank-table
+checks: scan-shift reset-xcheck bench-xstate leaf-pins leaf-setup bank-table
 
 # proofs that surviving mutants of the sign-off command's draw change no output, each seen to fail with a wrong
 # invariant (runs/r55_freeze.rst, section Mutants)
@@ -412,6 +418,9 @@ check-cases:
 	python3 tests/cases/leaf_clear_async.py $(CHECKS)/cases/rtl_leaf_clear_async
 	tests/cases/expect_fail.sh 'off the rising edges of A_CLK' python3 checks/leaf_pins.py \
 	  --rtl $(CHECKS)/cases/rtl_leaf_clear_async --work $(CHECKS)/cases/leaf_clear_async
+	python3 tests/cases/leaf_write_ungated.py $(CHECKS)/cases/rtl_leaf_write_ungated
+	tests/cases/expect_fail.sh 'leaves written that the cell did not name' python3 checks/leaf_setup.py \
+	  --rtl $(CHECKS)/cases/rtl_leaf_write_ungated --work $(CHECKS)/cases/leaf_write_ungated
 	python3 tests/cases/bench_start_low.py $(CHECKS)/cases/tb_start_low
 	tests/cases/expect_fail.sh 'assertion failed' python3 checks/bench_xstate.py --tb $(CHECKS)/cases/tb_start_low \
 	  --work $(CHECKS)/cases/bench_start_low
@@ -452,7 +461,7 @@ route-cases: $(B)/11_eco.odb
 SIGNOFF_OUT ?= build/signoff/sungari_155
 SIGNOFF_OUT_116 ?= build/signoff/sungari
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xstate leaf-pins bank-table
+SIGNOFF_CHECKS := check-floorplan package-check scan-shift reset-xcheck bench-xstate leaf-pins leaf-setup bank-table
 GRADE_116 = CHECKS=build/checks/116 SIGNOFF_OUT=$(SIGNOFF_OUT_116) BANK_PERIOD=8.5734 XSTATE_DESIGN=design_1k.json \
   BANK_RECORD=runs/bank_table_1k_116.rst
 # the sign-off command names a run by its plusargs, with ':' written as '_'

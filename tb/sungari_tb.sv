@@ -12,6 +12,11 @@ interface sungari_pins;
   longint egr_cycles = 0;
   int reset_edges = 0;
   real reset_lead = 0;
+  // a leaf write at one of whose edges a wrapper drops rst_n: 0 mgmt loads it, 1 repl takes it, 2 the table is written
+  bit take_armed = 0;
+  int take_leaf = 0;
+  int take_point = 0;
+  real take_lead = 0;
 
   always @(posedge core_clk) core_cycles++;
 endinterface
@@ -2943,6 +2948,131 @@ class bench_env;
       if (partial == 0) fail("leaf_reset: no rst_n fell between the first and the last leaf write of its cell");
     endtask
 
+    // rst_n placed by a wrapper a lead before one edge of one of a cell's four leaf writes. Only the wrapper sees
+    // the edges, so without it no rst_n falls and the trial fails at its time limit.
+    task test_leaf_take();
+      localparam int TRIALS = 26;
+      localparam int PLACED = 24;
+      localparam real PLACE_LIMIT = 20_000;
+      bit [31:0] leaves[1024];
+      bit [31:0] fresh[4];
+      int numbers[4];
+      bit written[4];
+      string points[3] = '{"load", "take", "write"};
+      mgmt_cell reads[$];
+      mgmt_cell burst;
+      int trials;
+      int command;
+      int point;
+      real lead;
+      realtime start;
+      int count;
+      string named;
+
+      trials = TRIALS;
+      void'($value$plusargs("take_trials=%d", trials));
+
+      for (int number = 0; number < 1024; number++) begin
+        leaves[number] = random_word();
+        batch_add(OP_LEAF_WRITE, 22'(number) | above(10), random_word(), leaves[number]);
+      end
+      batch_flush();
+      wait_idle();
+
+      for (int trial = 0; trial < trials; trial++) begin
+        deadline = $realtime + 1_000_000;
+        command = trial % 4;
+        point = trial < PLACED ? (trial / 4) % 3 : 1;
+        lead = trial < PLACED ? 0.05 : 1.0;
+
+        // four other leaves each trial, alternating between the tables
+        for (int k = 0; k < 4; k++) begin
+          bit taken;
+          do begin
+            numbers[k] = random_below(512) * 2 + (k + trial) % 2;
+            taken = 0;
+            for (int j = 0; j < k; j++) if (numbers[j] == numbers[k]) taken = 1;
+          end while (taken);
+        end
+        named = $sformatf("%0d, %0d, %0d and %0d", numbers[0], numbers[1], numbers[2], numbers[3]);
+
+        burst = new_mgmt();
+        for (int k = 0; k < 4; k++) begin
+          fresh[k] = random_word() | 32'h1;
+          fresh[k] ^= leaves[numbers[k]];
+          burst.add(OP_LEAF_WRITE, 22'(numbers[k]) | above(10), random_word(), fresh[k]);
+        end
+        pins.take_leaf = numbers[command];
+        pins.take_point = point;
+        pins.take_lead = lead;
+        pins.take_armed = 1;
+        runt_allowed = 1;
+        mgmt_send(burst);
+
+        start = $realtime;
+        while (pins.rst_n !== 1'b0) begin
+          @(posedge pins.ing_clk);
+          if ($realtime - start > PLACE_LIMIT) begin
+            fail($sformatf("leaf_take: no rst_n placed within %0.0f ns of the cell of trial %0d", PLACE_LIMIT, trial));
+            finish_run();
+          end
+        end
+        pins.take_armed = 0;
+        pulse_reset(40);
+        ing_queue.delete();
+        egr_mode = 2;
+        while (pins.ing_ready !== 1'b1) @(posedge pins.ing_clk);
+        wait_cycles(4);
+
+        // every leaf read back
+        reads.delete();
+        for (int group = 0; group < 256; group++) begin
+          mgmt_cell m;
+          m = new_mgmt();
+          for (int k = 0; k < 4; k++) begin
+            m.add(OP_LEAF_READ, 22'(group * 4 + k) | above(10), random_word(), random_word());
+            m.loose[k] = 1;
+          end
+          mgmt_send(m);
+          reads.push_back(m);
+        end
+        foreach (reads[group]) mgmt_wait(reads[group], 500_000);
+        runt_allowed = 0;
+
+        count = 0;
+        written = '{default: 0};
+        foreach (reads[group]) begin
+          for (int k = 0; k < 4; k++) begin
+            int number;
+            int slot;
+            bit [31:0] word;
+            number = group * 4 + k;
+            word = reads[group].reply_low(k);
+            slot = -1;
+            for (int j = 0; j < 4; j++) if (numbers[j] == number) slot = j;
+            if (slot >= 0) begin
+              written[slot] = word == fresh[slot];
+              if (written[slot]) count++;
+              else if (word != leaves[number])
+                fail($sformatf("leaf_take: trial %0d, leaf %0d holds %08h, neither its old %08h nor its new %08h",
+                               trial, number, word, leaves[number], fresh[slot]));
+            end else if (word != leaves[number]) begin
+              fail($sformatf("leaf_take: trial %0d, leaf %0d holds %08h, not its old %08h, and is not named by its cell (leaves %s)",
+                             trial, number, word, leaves[number], named));
+            end
+            leaves[number] = word;
+            model.leaf[number] = word;
+          end
+        end
+        for (int k = 1; k < 4; k++)
+          if (written[k] && !written[k - 1])
+            fail($sformatf("leaf_take: trial %0d, leaf %0d took its new word, but leaf %0d, written before it, kept its old one",
+                           trial, numbers[k], numbers[k - 1]));
+        $display("leaf_take: trial %0d, command %0d, %s edge, lead %.3f ns, %0d of 4 leaves new", trial, command,
+                 points[point], lead, count);
+      end
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -2954,6 +3084,7 @@ class bench_env;
         "exhaust": test_exhaust();
         "reset": test_reset();
         "leaf_reset": test_leaf_reset();
+        "leaf_take": test_leaf_take();
         "fabric": test_fabric();
         "age": test_age();
         "links": test_links();
