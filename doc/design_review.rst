@@ -757,7 +757,7 @@ Release 3.0: faults found after the RTL freeze
 
 Two faults were found in the frozen RTL (``c8c0dc3``) after run 55 had laid it out. Both were also in release 2.3.
 They are mended in one RTL change after the freeze (*Sungari-RME design plan*, section RTL freeze), laid out in
-run 58.
+run 58. A third fault was left by the fix of F2 and is mended in a second change, laid out in run 59.
 
 .. list-table::
    :header-rows: 1
@@ -790,3 +790,17 @@ run 58.
        contents are not used after ``rst_n``, and the table is written to zero after it.
      - bench ``leaf_reset`` (leaf words after an ``rst_n`` in mid-cycle during ``LEAF_WRITE`` bursts), and the
        project check ``make leaf-pins``, which fails when a leaf table's pin moves other than at its clock edge
+   * - F3
+     - The registers in ``repl`` that take a management leaf request (F2's fix) sampled ``mgmt``'s leaf request,
+       which the core reset cleared asynchronously. An ``rst_n`` falling inside their setup window at the edge at
+       which ``repl`` took a ``LEAF_WRITE`` could leave them with the write pending and a partly cleared leaf number
+       and word, which the next edge wrote into a leaf that the cell did not name.
+     - high
+     - ``mgmt``'s leaf request is also cleared by ``core_sync_rst_n``, so it changes only at clock edges, and the
+       tables' write pin also needs the first flop of that reset's chain, which samples the core reset at every edge.
+       Only the edge whose setup window the fall of the reset reaches can take mixed bits. A request mixed there
+       reaches the pin two edges later, when that flop has been low for an edge, and a write taken before it keeps
+       its old or gets its new word.
+     - project check ``make leaf-setup``: the bench's ``leaf_take`` test at both periods with ``rst_n`` 0.05 ns
+       before each edge of a ``LEAF_WRITE``, under a model in which a register whose input moved less than 0.15 ns
+       before an edge takes each such bit old or new at random, and every leaf read back

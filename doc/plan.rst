@@ -1913,8 +1913,8 @@ at 365.28 x 366.66 um and at least 365 um beyond its far edges (369.60 um east, 
 um\ :sup:`2`: the outline that run 53 gave, and 15 um a side above the estimate. It joins the locked limits with this
 freeze, and the layout moves to it in the closure that follows.
 
-Two faults found after the freeze (*Sungari-RME design review*, section Release 3.0: faults found after the RTL
-freeze) changed ``rtl/`` once more, in one change so that the design is laid out once:
+Three faults found after the freeze (*Sungari-RME design review*, section Release 3.0: faults found after the RTL
+freeze) changed ``rtl/`` twice. The first change mends two of them, so that the design is laid out once:
 
 - ``EGRESS_LOST`` is counted from what left the chip. ``egr_tx`` keeps a 2-bit Gray count of the cells whose last word
   stayed on the bus for its whole cycle, cleared only by the chip reset, and ``egr_sched`` counts the cells written
@@ -1926,8 +1926,15 @@ freeze) changed ``rtl/`` once more, in one change so that the design is laid out
   clock gate stays open until it has risen (commit ``bc41024``). The copy credit's bound is asserted only out of reset
   (commit ``1214439``).
 
-The derivative's RTL is that of ``1214439`` from then on, under the same rule. Its cell count is 36,255, 151 over the
-frozen RTL, and the bench's figures and read latency are unchanged. Run 58 laid it out from synthesis on the same
+The second change mends the fault that the first left in the leaf path (commit ``8f431da``):
+
+- ``mgmt``'s leaf request is cleared by ``core_sync_rst_n`` as well, and the leaf tables' write pin also needs
+  ``core_edge_rst_n``, the first flop of that reset's chain, which samples the core reset at every edge. A request
+  that the fall of ``rst_n`` leaves with mixed bits is loaded only at the edge whose setup window the fall reaches,
+  and it arrives at the pin two edges later, when that flop is low.
+
+The derivative's RTL is that of ``8f431da`` from then on, under the same rule. Its cell count is 36,535, 431 over the
+frozen RTL, and the bench's figures and read latency are unchanged. Run 59 laid it out from synthesis on the same
 outline estimate and flow settings as run 55, with spare groups added in passes after legalization, and with no ECO
 script of its own.
 
