@@ -561,7 +561,7 @@ are ideal and hold is reported only.
      - second RTL change after the freeze (``mgmt``'s leaf request on the edge-aligned reset, leaf write pin closed by
        its first stage): synthesis 36,535 cells through the filled GDS; sign-off of both grades: SIGNOFF OPEN, 29
        passed, record open (pending); mutants pass at both grades; project checks pass at both grades, ``make
-       leaf-setup`` on the same RTL
+       leaf-setup`` on the same RTL; CI dry run of ``3fcb68d`` 13 of 13
      - +0.199 (slow)
      - 0
      - +0.101 (fast)

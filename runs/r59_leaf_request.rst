@@ -236,7 +236,16 @@ command's proofs of 8, 17 and 21 did not end within their CPU limit and those mu
 proved 8 and set 17 and 21 aside in run 58. The dry run was stopped there. ``signoff run ... --only
 lock,design,bench,coverage,mutants -j 4`` on the same clone beside the sign-off then passed with 26 of 30 (17 set
 aside, 8 and 21 surviving), and the sign-off's own draw above set 8, 13, 17 and 21 aside. Which mutants the command
-sets aside follows the host's load; the design and the draw are unchanged.
+sets aside follows the host's load and differs from run to run (section CI dry run); the design and the draw are
+unchanged.
+
+CI dry run
+----------
+
+A clean clone of ``3fcb68d`` (this record and the documents of run 59) with a cleared environment and an empty HOME
+ran ``.ci/run`` in 15.1 minutes with the host otherwise idle: 13 passed, 0 failed, ``make leaf-setup`` among them
+with the figures of section Test. Its mutant draw at 155.52 MHz passed with 27 of 30 (13 and 21 set aside, 7, 17 and
+20 surviving). Its placement is run 59's (between registers -0.30 ns at ``u_core.u_egr_fifo.storage[10][23]``).
 
 Not run
 -------
