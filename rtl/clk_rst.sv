@@ -158,11 +158,13 @@ module clk_rst (
   );
 
   // core reset
+  logic core_pad_rst_n;
+
   reset_sync u_core_reset_sync (
     .clk       (core_clk_free),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_pad_rst_n)
   );
 
   // a core reset that also falls at a clock edge, for registers that drive memory pins and so must not change
@@ -170,7 +172,7 @@ module clk_rst (
   logic [1:0] core_sync_stage;
 
   always_ff @(posedge core_clk_free) begin
-    core_sync_stage <= {core_sync_stage[0], core_rst_n};
+    core_sync_stage <= {core_sync_stage[0], core_pad_rst_n};
   end
 
   assign core_sync_rst_n = core_sync_stage[1];
@@ -179,6 +181,27 @@ module clk_rst (
   // falls, when only a write already decided can go on, and it is low from the next edge on, before any request
   // taken from registers that the asynchronous reset was clearing can reach the tables
   assign core_edge_rst_n = core_sync_stage[0];
+
+  // the asynchronous core reset is released at the edge at which core_sync_rst_n rises, never before. After an
+  // rst_n pulse shorter than a cycle the synchronizer alone would release it before core_sync_rst_n had fallen, and
+  // registers on the two resets feed each other (the walker into the read stages, the credit against the queue)
+  logic core_release;
+
+  always_ff @(posedge core_clk_free or negedge core_pad_rst_n) begin
+    if (!core_pad_rst_n) begin
+      core_release <= 1'b0;
+    end else begin
+      core_release <= core_sync_stage[0];
+    end
+  end
+
+  // test mode takes rst_n straight through, as in the synchronizer, by a kit multiplexer that cannot glitch
+  sg13g2_mux2_1 u_core_reset_bypass (
+    .A0 (core_release),
+    .A1 (core_pad_rst_n),
+    .S  (test_mode),
+    .X  (core_rst_n)
+  );
 
   // fabric reset, from the pad or from the management command
   logic fabric_reset_sync;
