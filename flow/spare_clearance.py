@@ -764,14 +764,14 @@ def area(rects):
 OBSTRUCTED_LAYERS = ("Metal2",)
 
 
-def obstructions(layout, skipped=frozenset(), skipped_cells=frozenset()):
+def obstructions(layout, skipped=frozenset(), skipped_cells=frozenset(), rerouted=frozenset()):
     """Boxes that keep other nets' wiring a spacing away from the spare pins, and the slivers left out."""
     spacing = {layer: layout.tech["layers"][layer]["spacing"] for layer in LAYERS}
     grid = layout.tech["grid"]
     _, own, _ = clearance(layout)
     boxes, owners, dropped = [], [], 0
     for index, pin in enumerate(layout.pins):
-        if pin["group"] in skipped or pin["instance"] in skipped_cells:
+        if pin["group"] in skipped or pin["instance"] in skipped_cells or pin["net"] in rerouted:
             continue
         for layer in OBSTRUCTED_LAYERS:
             for pin_layer, rect in pin["shapes"]:
@@ -859,8 +859,12 @@ def main():
         skipped_cells = frozenset()
         if arguments.cells_only:
             skipped, skipped_cells = set(), frozenset(used_cells(listed))
-        boxes, owners, dropped = obstructions(layout, skipped, skipped_cells)
+        # A tie net that runs too close to another group's pin is routed again, and the holes cut for its old wiring
+        # can wall its new wiring out of its own pins (spare_75_inv_1/A in run 60). Its pins get no box: they are on
+        # a net, so the router keeps other nets a spacing away, and the floorplan check judges the result.
         nets = offenders(layout)
+        rerouted = frozenset() if arguments.change else frozenset(nets)
+        boxes, owners, dropped = obstructions(layout, skipped, skipped_cells, rerouted)
         write_tcl(arguments.out, arguments.def_file, boxes, nets, owners if arguments.change else None)
         print(f"spare_obstructions: {len(boxes)} boxes on {' and '.join(OBSTRUCTED_LAYERS)}, "
               f"{dropped / layout.units ** 2:.4f} um2 of slivers left out")
@@ -874,6 +878,10 @@ def main():
                   f"({' '.join(f'spare_{group}' for group in groups) or 'none'}), "
                   f"{len({pin['instance'] for pin in layout.pins if pin['group'] not in skipped})} cells obstructed")
         print(f"spare_offenders: {len(nets)} nets")
+        if rerouted:
+            ties = sorted({pin["net"] for pin in layout.pins if pin["net"] in rerouted})
+            print(f"spare_pins_unobstructed: {sum(pin['net'] in rerouted for pin in layout.pins)} pins on the tie nets "
+                  f"routed again ({' '.join(ties) or 'none'})")
         print(f"wrote {arguments.out}")
         return 0
     except (Failure, OSError, ValueError, IndexError, KeyError) as error:
