@@ -17,6 +17,12 @@ interface sungari_pins;
   int take_leaf = 0;
   int take_point = 0;
   real take_lead = 0;
+  // rst_n low for less than a core cycle: it falls a delay after the core_clk edge that follows the given number of
+  // them and rises a width later
+  int pulse_edges = 0;
+  real pulse_delay = 0;
+  real pulse_width = 0;
+  int pulses = 0;
 
   always @(posedge core_clk) core_cycles++;
 endinterface
@@ -106,6 +112,21 @@ class bench_env;
       pins.reset_edges = edges;
       while (pins.rst_n !== 1'b0) @(posedge pins.ing_clk);
       pulse_reset(low_ns);
+    endtask
+
+    // the pulse ends before the next core_clk edge, so the model is reset at that edge, before any egress cell can
+    // follow it
+    task short_reset(int edges, real delay, real width);
+      int count;
+      count = pins.pulses;
+      pins.pulse_delay = delay;
+      pins.pulse_width = width;
+      pins.pulse_edges = edges;
+      while (pins.pulses == count) @(posedge pins.core_clk);
+      reset_epoch++;
+      model.chip_reset();
+      release_cycle = pins.core_cycles;
+      waiting_table = 1;
     endtask
 
     task finish_run();
@@ -3073,6 +3094,71 @@ class bench_env;
       end
     endtask
 
+    // rst_n pulses shorter than a core cycle, swept over the leaf reads of an 8-leaf cell. At both periods the walker
+    // reads the cell's first leaf 12 or 13 core edges after its last ingress word, one leaf an edge, and the sweep
+    // runs from three edges before the first read to three after the last. The last trial lands on the second read
+    // again, so that the burst after it runs on whatever state such a pulse leaves.
+    task test_reset_short();
+      localparam int READ_EDGE = 12;
+      localparam int FIRST_EDGE = READ_EDGE - 3;
+      localparam int EDGES = 14;
+      localparam int TRIALS = 3 * EDGES + 1;
+      real delays[3];
+      real delay;
+      real width;
+      int edges;
+      int seen_cells;
+      int seen_copies;
+      int seen_merged;
+      string named;
+
+      width = pins.core_period * 0.4;
+      delays = '{pins.core_period * 0.05, pins.core_period * 0.17, pins.core_period * 0.29};
+
+      write_leaves(400, 64);
+      setup_replicate(130, 400, 8);
+      setup_replicate(131, 400, 64);
+      batch_flush();
+      wait_idle();
+
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        edges = trial < 3 * EDGES ? FIRST_EDGE + trial % EDGES : READ_EDGE + 1;
+        delay = delays[trial < 3 * EDGES ? trial / EDGES : 1];
+        named = $sformatf("trial %0d, rst_n %0d core edges after the cell, %.2f ns after the edge", trial, edges, delay);
+
+        send_user(130, random_below(2));
+        drain_ingress();
+        runt_allowed = 1;
+        short_reset(edges, delay, width);
+        seen_cells = model.cells_seen;
+
+        // nothing leaves up to the end of the table walk
+        while (pins.ing_ready !== 1'b1) @(posedge pins.ing_clk);
+        wait_cycles(4);
+        if (model.cells_seen != seen_cells || monitor_count != 0)
+          fail($sformatf("reset_short: %s: egress cells after the pulse, before any new cell was sent: %0d", named,
+                         model.cells_seen - seen_cells + int'(monitor_count != 0)));
+
+        // connections again, leaves kept
+        seen_copies = model.copies_seen;
+        seen_merged = model.merged_seen;
+        setup_replicate(130, 400, 8);
+        setup_replicate(131, 400, 64);
+        batch_flush();
+        runt_allowed = 0;
+        if (model.copies_seen != seen_copies || model.merged_seen != seen_merged)
+          fail($sformatf("reset_short: %s: copies and merged cells among the replies after the pulse: %0d and %0d", named,
+                         model.copies_seen - seen_copies, model.merged_seen - seen_merged));
+        $display("reset_short: %s, low for %.2f ns", named, width);
+      end
+
+      // copies of the 64-leaf connection with egr_ready pausing
+      egr_mode = 1;
+      for (int i = 0; i < 6; i++) send_user(131, random_below(2));
+      wait_idle(2_000_000);
+      egr_mode = 2;
+    endtask
+
     task run_one(string name);
       case (name)
         "workload": test_workload();
@@ -3106,6 +3192,7 @@ class bench_env;
         "merge_long": test_merge_long();
         "age_open": test_age_open();
         "reset_full": test_reset_full();
+        "reset_short": test_reset_short();
         "egress_lost": test_egress_lost();
         default: fail({"unknown test ", name});
       endcase
@@ -3221,10 +3308,12 @@ module sungari_tb;
   // through an interface
   assign pins.rst_n = rst_n;
 
+  bit pulse_low = 0;
+
   initial forever begin
     @(posedge ing_clk);
     #1.7;
-    if (rst_n == pins.reset_request) rst_n = !pins.reset_request;
+    if (rst_n == pins.reset_request && !pulse_low) rst_n = !pins.reset_request;
     if (test_mode != pins.shift_request) begin
       test_mode = pins.shift_request;
       scan_en = pins.shift_request;
@@ -3240,6 +3329,23 @@ module sungari_tb;
         #(pins.core_period - pins.reset_lead);
         pins.reset_request = 1;
         rst_n = 0;
+      end
+    end
+  end
+
+  // short pulses of rst_n
+  initial forever begin
+    @(posedge core_clk);
+    if (pins.pulse_edges > 0) begin
+      pins.pulse_edges--;
+      if (pins.pulse_edges == 0) begin
+        #(pins.pulse_delay);
+        pulse_low = 1;
+        rst_n = 0;
+        #(pins.pulse_width);
+        rst_n = 1;
+        pulse_low = 0;
+        pins.pulses++;
       end
     end
   end
