@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: checks/leaf_setup.py [--rtl DIR] [--tb DIR] [--design JSON]... [--work DIR] [--timeout SECONDS]"""
+"""usage: checks/leaf_setup.py [--rtl DIR] [--tb DIR] [--design JSON]... [--seed N] [--work DIR] [--timeout SECONDS]"""
 import argparse
 import json
 import re
@@ -66,8 +66,9 @@ def judge_trials(period, trials, placements):
     return problems
 
 
-def run_period(period, files, work, timeout_s):
-    code, lines, log = simulate("leaf_setup_tb", files, work, [TEST, f"+period_ns={period}"], timeout_s)
+def run_period(period, seed, files, work, timeout_s):
+    code, lines, log = simulate("leaf_setup_tb", files, work, [TEST, f"+period_ns={period}", f"+seed={seed}"],
+                                timeout_s)
     found, unparsed = parse(lines)
     errors = [line for line in lines if ERROR.search(line)]
     unnamed = [line for line in lines if UNNAMED.fullmatch(line)]
@@ -78,9 +79,11 @@ def run_period(period, files, work, timeout_s):
     if len(found[SUMMARY]) != 1:
         return None, [f"at {period} ns the wrapper gave no summary (exit {code}), see {log}"]
     placed, mgmt, repl, edge, unknown, mixed, writes = (int(value) for value in found[SUMMARY][0].groups())
+    loaded = sum(1 for match in found[DISTURBED]
+                 if match[1] == "mgmt request" and match[4].startswith("valid 1 write 1"))
     print(f"{period} ns: exit {code}, {'BENCH PASS' if passed else 'no BENCH PASS'}, {placed} placements, disturbances "
-          f"{mgmt} mgmt request, {repl} repl take, {edge} edge reset, {mixed} mixed writes taken by repl, {writes} "
-          f"leaf writes in reset")
+          f"{mgmt} mgmt request, {repl} repl take, {edge} edge reset, {loaded} mixed writes loaded by mgmt and {mixed} "
+          f"taken by repl, {writes} leaf writes in reset")
 
     problems = []
     if unparsed:
@@ -106,8 +109,8 @@ def run_period(period, files, work, timeout_s):
     # request that the mgmt model mixed
     if repl == 0 and mixed == 0:
         problems.append(f"at {period} ns the model never disturbed the repl take group, nor did repl take a mixed "
-                        f"write")
-    return (placed, mgmt, repl, edge, mixed, writes), problems
+                        f"write ({loaded} loaded by mgmt)")
+    return (placed, mgmt, repl, edge, loaded, mixed, writes), problems
 
 
 def check():
@@ -115,6 +118,7 @@ def check():
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
     parser.add_argument("--tb", type=Path, default=ROOT / "tb")
     parser.add_argument("--design", type=Path, action="append")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/leaf_setup")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -133,15 +137,16 @@ def check():
     counts = []
     problems = []
     for period in periods:
-        count, found = run_period(period, files, args.work / f"period_{period}", args.timeout)
+        count, found = run_period(period, args.seed, files, args.work / f"period_{period}", args.timeout)
         counts.append(count)
         problems += found
     if problems:
         raise Failure("; ".join(problems))
-    print(f"leaf_setup: PASS on {len(sources)} files of {args.rtl}, at {' and '.join(f'{p} ns' for p in periods)}, "
+    print(f"leaf_setup: PASS on {len(sources)} files of {args.rtl}, seed {args.seed}, at "
+          f"{' and '.join(f'{p} ns' for p in periods)}, "
           + "; ".join(f"{placed} placements, disturbances {mgmt} mgmt request, {repl} repl take and {edge} edge reset, "
-                      f"{mixed} mixed writes taken, {writes} leaf writes in reset"
-                      for placed, mgmt, repl, edge, mixed, writes in counts))
+                      f"{loaded} mixed writes loaded and {mixed} taken, {writes} leaf writes in reset"
+                      for placed, mgmt, repl, edge, loaded, mixed, writes in counts))
 
 
 if __name__ == "__main__":

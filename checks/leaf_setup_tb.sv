@@ -141,10 +141,13 @@ module leaf_setup_tb;
   longint mgmt_edge_ps = -1;
   longint mgmt_forced_ps = -1;
   logic [MGMT_STATE-1:0] mgmt_forced;
+  int launch_edges = 0;
 
   always @(posedge `LEAF_CORE.u_mgmt.clk) begin
     longint at;
     logic [MGMT_INPUTS-1:0] mask;
+    logic [MGMT_INPUTS-1:0] early;
+    logic [MGMT_INPUTS-1:0] late;
     logic [MGMT_INPUTS-1:0] taken;
     logic [MGMT_STATE-1:0] held;
     logic [MGMT_STATE-1:0] rtl;
@@ -155,7 +158,22 @@ module leaf_setup_tb;
     held = u_mgmt_state.moved(mgmt_edge_ps, at, mgmt_forced_ps);
     mgmt_edge_ps = at;
     if (mask != 0 && held == 0) begin
-      taken = mix(u_mgmt_inputs.value_at(at - WINDOW_PS, 1), u_mgmt_inputs.value_at(at, 0), mask);
+      early = u_mgmt_inputs.value_at(at - WINDOW_PS, 1);
+      late = u_mgmt_inputs.value_at(at, 0);
+      taken = mix(early, late, mask);
+
+      // where launch moved, it and the opcode go by a fixed cycle instead (both old, launch old with the opcode
+      // new, both new), so that the load edges of every run hand repl mixed writes, and at different writes of the
+      // cell. The seeded choice alone could pass all eight load edges of a run without one.
+      if (mask[48]) begin
+        case (launch_edges % 3)
+          0: taken[48:44] = early[48:44];
+          1: taken[48:44] = {early[48], late[47:44]};
+          default: taken[48:44] = late[48:44];
+        endcase
+        launch_edges++;
+      end
+
       next = mgmt_next(taken, u_mgmt_state.value_at(at, 0));
       rtl = {`LEAF_CORE.u_mgmt.leaf_req_valid, `LEAF_CORE.u_mgmt.leaf_req_write, `LEAF_CORE.u_mgmt.leaf_req_index,
              `LEAF_CORE.u_mgmt.leaf_req_data};
@@ -221,11 +239,12 @@ module leaf_setup_tb;
     mask = u_repl_inputs.moved(at - WINDOW_PS, at, -1);
     held = u_repl_state.moved(repl_edge_ps, at, repl_forced_ps);
 
-    // a leaf write that the mgmt request model mixed, taken here by the RTL itself
+    // a leaf write that the mgmt request model mixed, offered at this edge and seen taken by the RTL itself
     taken = u_repl_inputs.value_at(at, 0);
     rtl = u_repl_state.value_at(at, 0);
     if (mgmt_forced_ps > repl_edge_ps && taken[44] === 1'b1 && taken[43] === 1'b1 && taken[0] === 1'b1
-        && rtl[43] === 1'b0) begin
+        && rtl[43] === 1'b0 && `LEAF_CORE.u_repl.leaf_pending === 1'b1 && `LEAF_CORE.u_repl.leaf_write === 1'b1
+        && `LEAF_CORE.u_repl.leaf_index === taken[42:33] && `LEAF_CORE.u_repl.leaf_data === taken[32:1]) begin
       mixed_taken++;
       $display("setup: repl took a mixed write at %.3f ns: index %03h data %08h", at / 1000.0, taken[42:33],
                taken[32:1]);
@@ -258,7 +277,7 @@ module leaf_setup_tb;
   end
 
   // edge reset first stage
-  leaf_setup_window #(.WIDTH(1)) u_edge_inputs (.value (`LEAF_CORE.u_clk_rst.core_rst_n));
+  leaf_setup_window #(.WIDTH(1)) u_edge_inputs (.value (`LEAF_CORE.u_clk_rst.core_pad_rst_n));
   leaf_setup_window #(.WIDTH(1)) u_edge_state (.value (`LEAF_CORE.u_clk_rst.core_sync_stage[0]));
 
   longint edge_edge_ps = -1;
