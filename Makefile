@@ -184,7 +184,7 @@ export SPARE_CLEARANCE := $(B)/11_route.spares.tcl
 $(SPARE_CLEARANCE): $(B)/11_route.odb flow/spare_clearance.py flow/check_floorplan.py
 	python3 flow/spare_clearance.py obstructions $(B)/11_route.def $@
 
-$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl flow/clock_paths.tcl flow/spares.tcl $(SPARE_CLEARANCE) $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PORT_SKEW_AIM) $(FILL_CELLS)))
+$(eval $(call stage,11_eco,eco,$(B)/11_route.odb flow/scenes.tcl flow/unrouted.tcl flow/clock_paths.tcl flow/spares.tcl flow/spare_clearance.py $(SPARE_CLEARANCE) $(SDC_SHIFT),$(ECO_ELECTRICAL_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PORT_SKEW_AIM) $(FILL_CELLS)))
 
 # final DEF, netlist and GDS (seal ring, bond pads, metal fill)
 INPUTS_12_finish = flow/finish.tcl flow/gds.tcl flow/setup.tcl flow/stream_gds.py flow/fill.py $(B)/11_eco.odb $(KIT_VIEWS) $(GDS_FILES) $(LAYER_MAP) tools/tools.mk

@@ -98,6 +98,38 @@ source $::env(SPARE_CLEARANCE)
 puts $report "obstructions over spare pins: [create_obstructions $spare_obstructions],\
     nets too close to spare pins: [llength $spare_offenders]"
 
+# A tie net too close to another group's pin is routed again first, with every other spare pin obstructed, and its
+# own pins are obstructed after, less the new wiring. Holes cut for its old wiring walled it out of its own pins
+# (spare_75_inv_1/A in run 60).
+if {[llength $spare_tie_offenders] > 0} {
+    foreach name $spare_tie_offenders {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/11_eco.ties.drc.rpt
+    write_def $build/11_eco.ties.def
+    set tie_arguments {}
+    foreach name $spare_tie_offenders {
+        lappend tie_arguments --pins-of $name
+    }
+    exec python3 [file join [file dirname [info script]] spare_clearance.py] obstructions {*}$tie_arguments \
+        $build/11_eco.ties.def $build/11_eco.ties.tcl
+    source $build/11_eco.ties.tcl
+    puts $report "tie nets routed first: [llength $spare_tie_offenders] ([join $spare_tie_offenders]),\
+        obstructions over their pins: [create_obstructions $spare_tie_obstructions]"
+    set others {}
+    foreach name $spare_offenders {
+        if {$name ni $spare_tie_offenders} {
+            lappend others $name
+        }
+    }
+    set spare_offenders $others
+    global_route -start_incremental
+}
+
 # fabric port registers within the port skew bound, on the extracted wires
 set_scene func_slow
 puts $report [balance_port_registers fab_clk $::env(PORT_SKEW_AIM)]

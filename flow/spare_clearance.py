@@ -764,7 +764,7 @@ def area(rects):
 OBSTRUCTED_LAYERS = ("Metal2",)
 
 
-def obstructions(layout, skipped=frozenset(), skipped_cells=frozenset(), rerouted=frozenset()):
+def obstructions(layout, skipped=frozenset(), skipped_cells=frozenset(), rerouted=frozenset(), only=None):
     """Boxes that keep other nets' wiring a spacing away from the spare pins, and the slivers left out."""
     spacing = {layer: layout.tech["layers"][layer]["spacing"] for layer in LAYERS}
     grid = layout.tech["grid"]
@@ -772,6 +772,8 @@ def obstructions(layout, skipped=frozenset(), skipped_cells=frozenset(), reroute
     boxes, owners, dropped = [], [], 0
     for index, pin in enumerate(layout.pins):
         if pin["group"] in skipped or pin["instance"] in skipped_cells or pin["net"] in rerouted:
+            continue
+        if only is not None and pin["net"] not in only:
             continue
         for layer in OBSTRUCTED_LAYERS:
             for pin_layer, rect in pin["shapes"]:
@@ -800,11 +802,19 @@ def tcl_word(name):
     return "{" + name + "}" if re.search(r"[\s\[\]$;\"]", name) else name
 
 
-def write_tcl(path, def_file, boxes, nets, owners=None):
+def write_tcl(path, def_file, boxes, nets, owners=None, ties=None, variable="spare_obstructions"):
     lines = [f"# spare pin obstructions from {os.path.basename(def_file)}, written by flow/spare_clearance.py",
-             "set spare_obstructions {"]
+             f"set {variable} {{"]
     lines += [f"    {{{layer} {int(rect[0])} {int(rect[1])} {int(rect[2])} {int(rect[3])}}}" for layer, rect in boxes]
     lines.append("}")
+    if nets is None:
+        with open(path, "w") as out:
+            out.write("\n".join(lines) + "\n")
+        return
+    if ties is not None:
+        lines.append("set spare_tie_offenders {")
+        lines += [f"    {tcl_word(net)}" for net in ties]
+        lines.append("}")
     if owners is not None:
         lines.append("set spare_obstruction_cells {")
         lines += [f"    {tcl_word(owner)}" for owner in owners]
@@ -830,6 +840,9 @@ def main():
     blocks.add_argument("out", metavar="OUT.tcl")
     blocks.add_argument("--cells-only", action="store_true",
                         help="leave out only the cells that the change list uses, not their whole groups")
+    blocks.add_argument("--pins-of", action="append", default=[], metavar="NET",
+                        help="boxes over the pins of this tie net alone, less its wiring as it now is "
+                             "(spare_tie_obstructions)")
     for command in (check, blocks):
         command.add_argument("--change", action="append", default=[], metavar="FILE",
                              help="change list of a metal-only change; obstructions leave out the groups it uses")
@@ -859,13 +872,32 @@ def main():
         skipped_cells = frozenset()
         if arguments.cells_only:
             skipped, skipped_cells = set(), frozenset(used_cells(listed))
-        # A tie net that runs too close to another group's pin is routed again, and the holes cut for its old wiring
-        # can wall its new wiring out of its own pins (spare_75_inv_1/A in run 60). Its pins get no box: they are on
-        # a net, so the router keeps other nets a spacing away, and the floorplan check judges the result.
+        if arguments.pins_of:
+            named = set(arguments.pins_of)
+            pins = [pin for pin in layout.pins if pin["net"] in named]
+            missing = sorted(named - {pin["net"] for pin in pins})
+            if missing:
+                raise Failure(f"--pins-of names nets on no spare pin: {' '.join(missing)}")
+            _, _, touched = clearance(layout)
+            open_pins = [pin["name"] for index, pin in enumerate(layout.pins) if pin["net"] in named and index not in touched]
+            if open_pins:
+                raise Failure(f"pins not reached by their tie net's wiring: {' '.join(open_pins)}")
+            boxes, _, dropped = obstructions(layout, only=named)
+            write_tcl(arguments.out, arguments.def_file, boxes, None, variable="spare_tie_obstructions")
+            print(f"spare_tie_obstructions: {len(boxes)} boxes over {len(pins)} pins of {len(named)} tie nets, "
+                  f"{dropped / layout.units ** 2:.4f} um2 of slivers left out")
+            print(f"wrote {arguments.out}")
+            return 0
+        # A tie net that runs too close to another group's pin is routed again before the rest, with every other
+        # spare pin obstructed, and only then are its own pins obstructed, less its new wiring: holes cut for its old
+        # wiring walled it out of its own pins (spare_75_inv_1/A in run 60). A metal-only change routes its groups'
+        # ties first in any case, so there the boxes stay as before.
         nets = offenders(layout)
-        rerouted = frozenset() if arguments.change else frozenset(nets)
-        boxes, owners, dropped = obstructions(layout, skipped, skipped_cells, rerouted)
-        write_tcl(arguments.out, arguments.def_file, boxes, nets, owners if arguments.change else None)
+        spare_nets = {pin["net"] for pin in layout.pins}
+        ties = [] if arguments.change else [net for net in nets if net in spare_nets]
+        boxes, owners, dropped = obstructions(layout, skipped, skipped_cells, frozenset(ties))
+        write_tcl(arguments.out, arguments.def_file, boxes, nets, owners if arguments.change else None,
+                  None if arguments.change else ties)
         print(f"spare_obstructions: {len(boxes)} boxes on {' and '.join(OBSTRUCTED_LAYERS)}, "
               f"{dropped / layout.units ** 2:.4f} um2 of slivers left out")
         if arguments.cells_only:
@@ -878,10 +910,9 @@ def main():
                   f"({' '.join(f'spare_{group}' for group in groups) or 'none'}), "
                   f"{len({pin['instance'] for pin in layout.pins if pin['group'] not in skipped})} cells obstructed")
         print(f"spare_offenders: {len(nets)} nets")
-        if rerouted:
-            ties = sorted({pin["net"] for pin in layout.pins if pin["net"] in rerouted})
-            print(f"spare_pins_unobstructed: {sum(pin['net'] in rerouted for pin in layout.pins)} pins on the tie nets "
-                  f"routed again ({' '.join(ties) or 'none'})")
+        if ties:
+            print(f"spare_tie_offenders: {len(ties)} tie nets routed first, {sum(pin['net'] in ties for pin in layout.pins)} "
+                  f"pins left for their own boxes ({' '.join(ties)})")
         print(f"wrote {arguments.out}")
         return 0
     except (Failure, OSError, ValueError, IndexError, KeyError) as error:
