@@ -757,7 +757,8 @@ Release 3.0: faults found after the RTL freeze
 
 Two faults were found in the frozen RTL (``c8c0dc3``) after run 55 had laid it out. Both were also in release 2.3.
 They are mended in one RTL change after the freeze (*Sungari-RME design plan*, section RTL freeze), laid out in
-run 58. A third fault was left by the fix of F2 and is mended in a second change, laid out in run 59.
+run 58. A third fault was left by the fix of F2 and is mended in a second change, laid out in run 59, and a fourth,
+also left by that fix, is mended in a third change, laid out in run 60.
 
 .. list-table::
    :header-rows: 1
@@ -797,10 +798,26 @@ run 58. A third fault was left by the fix of F2 and is mended in a second change
        and word, which the next edge wrote into a leaf that the cell did not name.
      - high
      - ``mgmt``'s leaf request is also cleared by ``core_sync_rst_n``, so it changes only at clock edges, and the
-       tables' write pin also needs the first flop of that reset's chain, which samples the core reset at every edge.
-       Only the edge whose setup window the fall of the reset reaches can take mixed bits. A request mixed there
+       tables' write pin also needs the first flop of that reset's chain, which samples the reset synchronizer at
+       every edge. Only the edge whose setup window the fall of the reset reaches can take mixed bits. A request mixed there
        reaches the pin two edges later, when that flop has been low for an edge, and a write taken before it keeps
        its old or gets its new word.
      - project check ``make leaf-setup``: the bench's ``leaf_take`` test at both periods with ``rst_n`` 0.05 ns
        before each edge of a ``LEAF_WRITE``, under a model in which a register whose input moved less than 0.15 ns
        before an edge takes each such bit old or new at random, and every leaf read back
+   * - F4
+     - The registers that F2's fix put on ``core_sync_rst_n`` (``repl``'s walker and copy credit) feed registers
+       that the core reset clears asynchronously (the leaf read stages), or are counted against them (the copy
+       queue). The core reset rose at the second core edge after ``rst_n`` rose, and ``core_sync_rst_n`` falls two or
+       three edges after ``rst_n`` falls, so after an ``rst_n`` pulse between two core edges the read stages took one
+       more leaf read of a cell that the reset had discarded. Its copy left the chip after the reset, and the credit
+       wrapped from 0 to 15 as it left and stayed one below the copies held, so that nine copies could later fill the
+       eight-entry queue.
+     - high
+     - The core reset is released from one more flop, loaded from the first flop of ``core_sync_rst_n``'s chain and
+       cleared by the synchronizer's output, so it rises at the same edge as ``core_sync_rst_n`` and every core
+       register leaves reset at that edge, whatever the pulse width. The core leaves reset at the fourth core edge
+       after ``rst_n`` rises.
+     - bench ``reset_short`` at both periods: ``rst_n`` low for 0.4 of a core period between two edges, at 0.05,
+       0.17 and 0.29 of a period after each of the 14 edges around an 8-leaf cell's leaf reads, no egress cell until
+       new cells are sent, then copies of a 64-leaf connection with ``egr_ready`` pausing, every copy checked

@@ -59,8 +59,9 @@ Resets
      - Effect
    * - ``rst_n`` low
      - pin, active low
-     - Resets both clock domains. It is asserted asynchronously and released through a two-stage reset synchronizer
-       in each domain. After the release the connection table is written to zero in 512 core cycles (3.29 us at
+     - Resets both clock domains, with no minimum low time. It is asserted asynchronously. The fabric domain leaves
+       reset at the second ``ing_clk`` edge after ``rst_n`` rises and the core domain at the fourth ``core_clk``
+       edge. After the release the connection table is written to zero in 512 core cycles (3.29 us at
        155.52 MHz, 4.39 us at 116.64 MHz), and ``ing_ready`` stays low until that walk ends. Leaf words keep their
        contents.
    * - ``FABRIC_RESET``
@@ -82,8 +83,9 @@ A fabric reset needs no release from the system. While it lasts, ``ing_ready`` a
 traffic manager must drop the egress cell that it cut short (fewer than 14 words). The full list of what each reset
 keeps and loses is in the *Sungari-RME interface*, section Resets.
 
-The bench holds ``rst_n`` low for 40 ns or more with both clocks running, and its twelve runs pass (run 4). A shorter
-pulse, a release with a clock stopped and the order in which the supplies come up were not simulated.
+The bench holds ``rst_n`` low for 40 ns or more with both clocks running, except in its ``reset_short`` test, which
+holds it low for 0.4 of a core period between two ``core_clk`` edges, and its twelve runs pass at both grades (run
+60). A release with a clock stopped and the order in which the supplies come up were not simulated.
 
 Bus flow control
 ----------------

@@ -253,7 +253,9 @@ Resets
 ~~~~~~
 
 ``rst_n`` is asserted asynchronously and released through a reset synchronizer in each domain, which ``test_mode``
-bypasses. It resets both domains. After every core reset, ``conn_table`` writes all 512 entries to zero (disabled, no
+bypasses. It resets both domains. In the core domain the asynchronous reset is released from one more flop, at the
+edge at which ``core_sync_rst_n`` rises (section RTL freeze), so every core register leaves reset at the fourth
+``core_clk`` edge after ``rst_n`` rises, however short the pulse. After every core reset, ``conn_table`` writes all 512 entries to zero (disabled, no
 open frame) in 512 cycles, and ``ing_ready`` stays low until the walk ends, so no open-frame state survives a reset.
 
 The ``FABRIC_RESET`` command resets the fabric domain alone. It is a pulse: ``mgmt`` holds the request for 64 core
@@ -1929,14 +1931,24 @@ freeze) changed ``rtl/`` twice. The first change mends two of them, so that the 
 The second change mends the fault that the first left in the leaf path (commit ``8f431da``):
 
 - ``mgmt``'s leaf request is cleared by ``core_sync_rst_n`` as well, and the leaf tables' write pin also needs
-  ``core_edge_rst_n``, the first flop of that reset's chain, which samples the core reset at every edge. A request
-  that the fall of ``rst_n`` leaves with mixed bits is loaded only at the edge whose setup window the fall reaches,
-  and it arrives at the pin two edges later, when that flop is low.
+  ``core_edge_rst_n``, the first flop of that reset's chain, which samples the reset synchronizer at every edge. A
+  request that the fall of ``rst_n`` leaves with mixed bits is loaded only at the edge whose setup window the fall
+  reaches, and it arrives at the pin two edges later, when that flop is low.
 
-The derivative's RTL is that of ``8f431da`` from then on, under the same rule. Its cell count is 36,535, 431 over the
-frozen RTL, and the bench's figures and read latency are unchanged. Run 59 laid it out from synthesis on the same
-outline estimate and flow settings as run 55, with spare groups added in passes after legalization, and with no ECO
-script of its own.
+The third change mends a fault that the first left between the two core resets (commit ``f5d4dfd``):
+
+- The asynchronous core reset (``core_rst_n``) is released from the flop ``core_release``, which the synchronizer's
+  output (``core_pad_rst_n``) clears and ``core_sync_stage[0]`` loads, so it rises at the same edge as
+  ``core_sync_rst_n``. Released by the synchronizer alone, after an ``rst_n`` pulse shorter than a core cycle it had
+  risen before ``core_sync_rst_n`` had cleared ``repl``'s walker and copy credit. The core now leaves reset two core
+  edges later than before.
+
+The derivative's RTL is that of ``f5d4dfd`` from then on, under the same rule. Its cell count is 36,325, 221 over the
+frozen RTL. The bench's figures at 6.43 ns moved with the change (22.63 and 22.59 cycles per cell and per copy,
+from 23.14 and 22.78), and those at 8.5734 ns and the read latency are unchanged. Run 60 laid it out from synthesis
+on the same outline estimate and flow settings as run 55, with spare groups added in passes after legalization, and
+with no ECO script of its own. The flow's routing ECO stage now routes a spare tie net that runs too close to
+another group's pin before the other nets (commit ``66f0902``).
 
 Verification
 ------------
