@@ -568,13 +568,26 @@ are ideal and hold is reported only.
      - none
      - 0 (extra rules and density); LVS 25 of 25
      - 53,987 cells, 56.54% of the estimated core
+   * - 60
+     - ``f5d4dfd`` (tests ``5fedbf7``, ``d5441fe``; flow ``66f0902``)
+     - third RTL change after the freeze (the asynchronous core reset released at the edge at which
+       ``core_sync_rst_n`` rises): synthesis 36,325 cells through the filled GDS, the routing ECO stage mended to
+       route crowding spare tie nets first; sign-off of both grades: SIGNOFF OPEN, 29 passed, record open
+       (pending); mutants pass at both grades; project checks pass at both grades; CI dry run of ``66f0902``
+       13 of 13
+     - +0.160 (slow)
+     - 0
+     - +0.100 (fast)
+     - none
+     - 0 (extra rules and density); LVS 25 of 25
+     - 54,658 cells, 56.71% of the estimated core
 
 Records: ``r01_synthesis.rst``, ``r02_placement.rst``, ``r03_route_trial.rst``, ``r04_bench.rst``,
 ``r05_inverted_clock.rst``, ``r06_signoff.rst``, ``r07_outline.rst``, ``r08_baseline.rst``, ``r09_closure.rst``,
 ``r10_release.rst`` (runs 10 and 11), ``r12_release.rst`` (runs 12 to 16), ``r17_eco.rst`` (run 17),
 ``r18_signoff.rst`` (runs 18 and 19), ``r20_trial.rst`` (run 20), ``r21_first_passes.rst`` (runs 21 and 22),
 ``r23_signoff.rst`` (runs 23 and 24), ``r25_spares_trial.rst`` (run 25), ``r26_signoff.rst`` (runs 26 and 27),
-``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52), ``r53_derivative.rst`` (runs 53 and 54), ``r55_freeze.rst`` (run 55), ``r56_mutants.rst`` (run 56), ``r57_post_freeze.rst`` (runs 57 and 58) and ``r59_leaf_request.rst`` (run 59). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
+``r28_metal_trial.rst`` (run 28), ``r29_area_recovery.rst`` (runs 29 to 40) and ``r41_signoff.rst`` (runs 41 to 43), ``r44_release23.rst`` (runs 44 to 47), ``r48_signoff23.rst`` (runs 48 and 49), ``r50_mutants23.rst`` (run 50), ``r51_release23.rst`` (runs 51 and 52), ``r53_derivative.rst`` (runs 53 and 54), ``r55_freeze.rst`` (run 55), ``r56_mutants.rst`` (run 56), ``r57_post_freeze.rst`` (runs 57 and 58), ``r59_leaf_request.rst`` (run 59) and ``r60_short_reset.rst`` (run 60). ``bank_table_155.rst`` and ``bank_table_116.rst`` are the per-bank tables of release
 2.2 at each grade (run 41), ``bank_table.rst`` that of release 1.2 (run 18) and ``bank_table_1.1.rst`` that of release
 1.1 (run 14), and ``signoff.csv`` the figures that run 41 recorded for both grades.
 
@@ -583,6 +596,11 @@ Closed and open
 
 Closed:
 
+- Sungari-RME 1K, third change after the freeze: an ``rst_n`` pulse shorter than a core cycle can no longer let a
+  copy of a lost cell leave or leave the copy credit one short, as every core register leaves reset at one edge
+  (``f5d4dfd``); the bench's ``reset_short`` test fails on the RTL before it and passes after (``5fedbf7``); run 60
+  laid it out and passed 29 checks of the sign-off at both grades and the project's checks, with the figures of the
+  release kept (145.51 ns and 17.19 cycles a cell, 4 cycles every bank read).
 - Sungari-RME 1K, second change after the freeze: an ``rst_n`` inside a register's setup window during a
   ``LEAF_WRITE`` can no longer write a leaf that the cell did not name (``8f431da``); ``make leaf-setup`` fails on
   the RTL before it and passes after (``fe9eaeb``); run 59 laid it out and passed 29 checks of the sign-off at both
@@ -617,9 +635,9 @@ Closed:
 
 Open:
 
-- Sungari-RME 1K is not signed off: run 59 gave SIGNOFF OPEN at both grades on the record check (no recorded row
-  yet), which stands in ``signoff/pending`` with the routed utilization on the estimated outline (56.54%); the outline
-  joins the limits and the layout moves to it in the closure that follows.
+- Sungari-RME 1K is not signed off: run 60 gave SIGNOFF OPEN at both grades on the record check (no recorded row yet), which stands in ``signoff/pending`` with the routed
+  utilization on the estimated outline (56.71%); the outline joins the limits and the layout moves to it in the
+  closure that follows.
 - The metal-only trial on release 2.2 failed its slack comparison outside the changed cones on five endpoints moved by
   coupling, +15.8 ps at most and -6.1 ps at worst (run 43); the trial does not ship.
 - The draw of seed 13 catches 13 of 20 control mutants, under the bar of 14; ``pending_cells[10]`` of ``merge`` is a
